@@ -1,0 +1,422 @@
+Kangaroo-BRE interface
+======================
+
+Kangaroo-BRE takes a band's display list on the edge stream and image pixels on
+the image stream, and sends contone CMYK lines on the pixel stream. You control
+it and read its counters over the register ring. This page gives everything
+that can be seen at the ports and registers, and what happens wherever two
+requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     -
+     - Core clock, 120 MHz (8.333 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``edge_tvalid``, ``edge_tready``
+     - in, out
+     - ``clk``
+     - Edge stream handshake
+   * - ``edge_tdata[63:0]``
+     - in
+     - ``clk``
+     - Edge record or command word
+   * - ``edge_tuser``
+     - in
+     - ``clk``
+     - 0 for an edge record, 1 for a command
+   * - ``edge_tlast``
+     - in
+     - ``clk``
+     - Last word of a band
+   * - ``img_tvalid``, ``img_tready``
+     - in, out
+     - ``clk``
+     - Image stream handshake
+   * - ``img_tdata[63:0]``
+     - in
+     - ``clk``
+     - One image word, two pixels (bits 31:0 the even pixel)
+   * - ``img_tlast``
+     - in
+     - ``clk``
+     - Not used by the renderer; the DMA engine may drive it as it likes
+   * - ``pix_tvalid``, ``pix_tready``
+     - out, in
+     - ``clk``
+     - Pixel stream handshake
+   * - ``pix_tdata[63:0]``
+     - out
+     - ``clk``
+     - One pixel pair (bits 31:0 the even pixel)
+   * - ``pix_tuser``
+     - out
+     - ``clk``
+     - Line mark, constant over every word of a line (see Line marks)
+   * - ``pix_tlast``
+     - out
+     - ``clk``
+     - Last word (pair 511) of each line
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low, asserted asynchronously
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_error``
+     - in
+     - ``ring_clk``
+     - Frame arriving from the previous node
+   * - ``ring_in_node[3:0]``, ``ring_in_addr[7:0]``, ``ring_in_data[31:0]``
+     - in
+     - ``ring_clk``
+     - Frame arriving from the previous node
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - Frame leaving to the next node, same fields, registered
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     -
+     - Test mode, bypasses both reset synchronizers
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     -
+     - Scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``. The RTL ties
+       ``scan_out`` low, and the chains are stitched in the layout.
+
+All AXI4-Stream ports follow the usual rule: a word moves in a cycle where
+both ``tvalid`` and ``tready`` are 1 at the rising edge of ``clk``. The
+renderer never waits for ``tready`` before raising ``pix_tvalid``, and it keeps
+``pix_tvalid`` and the word stable until the word moves.
+
+Edge stream
+-----------
+
+The host sends one band at a time. A band opens with a BAND command, may
+continue with FILL and IMAGE commands, and then carries its edge records sorted
+by start line and then by x. ``edge_tlast`` marks the band's last word. A BAND
+command with ``edge_tlast`` at 1 is an empty band, which renders background
+lines.
+
+Edge record (``edge_tuser`` = 0)
+   One record describes one edge of one fill level. x is a page coordinate, so
+   you send the same records for each of the five tile columns.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Bits
+        - Field
+        - Format
+      * - 63:42
+        - ``x0``, the page x at the start line
+        - signed, 14 integer and 8 fraction bits
+      * - 41:24
+        - ``dx``, the step in x per line
+        - signed, 8 integer and 10 fraction bits
+      * - 23:17
+        - ``start``, the first line, counted within the band
+        - unsigned, 0 to 127
+      * - 16:10
+        - ``count``, the number of lines
+        - unsigned, 1 to 127
+      * - 9:1
+        - ``level``, the fill level
+        - unsigned, below ``FILL_LEVELS``
+      * - 0
+        - ``dir``, winding direction
+        - 1 adds one, 0 subtracts one
+
+Command (``edge_tuser`` = 1)
+   Bits 63:60 hold the opcode. Unused bits must be 0 and are ignored.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Opcode
+        - Name
+        - Fields
+      * - 1
+        - BAND
+        - ``[12:0]`` column left x (page pixels), ``[22:16]`` lines in the band minus 1
+      * - 2
+        - FILL
+        - ``[56:48]`` level, ``[45:44]`` kind, ``[42]`` rule, ``[39:32]`` alpha, ``[31:0]`` color
+      * - 3
+        - IMAGE
+        - ``[58:56]`` rectangle index, ``[55]`` enable, ``[54:46]`` level,
+          ``[45:33]`` left x (page pixels), ``[32:20]`` width in pixels,
+          ``[19:13]`` first line, ``[7:0]`` line count (0 to 128)
+
+Fill kinds are 0 solid color, 1 image, 2 color with constant alpha and 3 image
+with constant alpha. Kinds 0 and 1 are opaque. The rule is 0 for nonzero and 1
+for even-odd. FILL entries and IMAGE rectangles stay in force across bands
+until they are written again or the core is reset.
+
+Record checks
+   The intake drops a word and counts it in ``BAD_WORDS`` when any of these
+   holds:
+
+   * an edge record arrives while no band is open;
+   * its ``count`` is 0, its ``level`` is not below ``FILL_LEVELS``, or its
+     ``start`` is not below the band's line count;
+   * its ``start`` is below the ``start`` of the band's previous accepted
+     record;
+   * a command has an opcode other than 1, 2 or 3, or its level is not below
+     ``FILL_LEVELS``;
+   * a BAND command arrives while a band is open;
+   * a FILL or IMAGE command arrives after the band's first edge record, or
+     while no band is open.
+
+   ``edge_tlast`` closes the open band even on a dropped word. Every field
+   value of ``x0`` and ``dx`` is legal. Because records of a band are held to
+   increasing start lines below the band's line count, the stepper never meets
+   a record that starts before its current line, and every record of a band is
+   used by that band.
+
+Image stream
+------------
+
+For every line of the band, the image stream carries one word per pixel pair
+for every enabled IMAGE rectangle that covers that pair, in pair order, and
+within one pair in increasing level (increasing rectangle index for equal
+levels). A rectangle covers pair p of line y when line y lies in
+[first line, first line + line count) and either pixel of the pair, at page x
+``column + 2p`` or ``column + 2p + 1``, lies in [left x, left x + width).
+Bits 31:0 of the word are the even pixel and 63:32 the odd one. A pair that
+no rectangle covers has no word. The renderer pops every such word as it passes
+the pair, whether or not the image is visible there, so a hidden image never
+shifts the stream.
+
+Pixel stream
+------------
+
+Each line leaves as 512 words, pair 0 first, with ``pix_tlast`` on pair 511.
+Lines leave in order, and the bands in the order their BAND commands arrived. A
+band of N lines gives exactly N lines.
+
+Line marks
+   ``pix_tuser`` is 1 on every word of a line in which the next active list
+   reached its 256-edge cap and dropped an edge, or an edge had to be written
+   out of order. It is 0 otherwise.
+
+Rendering
+---------
+
+Every pixel's color follows from the records alone, as described here.
+
+Crossings
+   An edge is active on band lines ``start`` to ``start + count - 1``. On line
+   y its position is ``X = x0 + dx * (y - start)``, computed exactly with 10
+   fraction bits. Its crossing takes effect from tile pixel
+   ``t = clamp(ceil(X - column - 0.5), 0, 1024)``, which is the first pixel
+   whose center lies at or right of X. In fixed point this is
+   ``t = (Xf - 1024 * column + 511) >> 10`` with an arithmetic shift, where Xf
+   is X with 10 fraction bits.
+
+Winding
+   Every level has a 9-bit winding counter, zero at the start of every line.
+   A crossing adds 1 (``dir`` = 1) or subtracts 1 to its level's counter,
+   modulo 512. Pixel t sees every crossing whose t is at most its own. A level
+   is inside at a pixel when its counter is nonzero (nonzero rule) or odd
+   (even-odd rule).
+
+Visible levels
+   At each pixel, take the inside levels from the highest level downwards, at
+   most four, and stop after the first opaque one. If the last level taken is
+   opaque, it is the bottom layer; otherwise the bottom layer is the
+   background color ``BG_COLOR``. The layers above the bottom are blended in
+   order from bottom to top.
+
+Colors
+   A color fill gives its color. An image fill gives the pixel of its image
+   word when an enabled rectangle of that level covers the pair, and its color
+   otherwise. When two enabled rectangles name one level, the one with the
+   lower index gives the pixel.
+
+Blending
+   A transparent layer with alpha a and source color s over the color d below
+   gives, for each of the four 8-bit channels,
+   ``d + floor((s - d) * w / 256)`` with ``w = a + (a >> 7)``, so alpha 255
+   gives s and alpha 0 gives d.
+
+A level whose FILL entry has not been written since the core reset renders an
+undefined color.
+
+Registers
+---------
+
+The renderer is node ``RING_NODE`` (parameter, default 1) on the register ring.
+Addresses are word addresses. Registers 0x00 and 0x01 live in the ring clock
+domain. The others live in the core and are reached through a four-phase
+handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4B42_0000 + ``FILL_LEVELS``
+     - Block identifier and level count
+   * - 0x01
+     - ``RING_STATUS``
+     - RO
+     - 0
+     - Bit 0 the core is in reset, bit 1 a core access is pending
+   * - 0x10
+     - ``BG_COLOR``
+     - RW
+     - 0
+     - Background color, 32 bits
+   * - 0x20
+     - ``BAD_WORDS``
+     - RO
+     - 0
+     - Edge stream words dropped by the record checks
+   * - 0x21
+     - ``OUT_OF_ORDER``
+     - RO
+     - 0
+     - Edges written to the next list out of order
+   * - 0x22
+     - ``LIST_DROPS``
+     - RO
+     - 0
+     - Edges dropped at the 256-edge cap of the next list
+   * - 0x23
+     - ``LINES_DONE``
+     - RO
+     - 0
+     - Lines sent on the pixel stream
+   * - 0x24
+     - ``BANDS_DONE``
+     - RO
+     - 0
+     - Bands whose last line was sent
+
+Counters are 32 bits, wrap, and clear only with the core reset. ``BG_COLOR`` is
+sampled by the compositor at the start of each line.
+
+Ring frames
+-----------
+
+A frame is one ``ring_clk`` cycle with ``ring_in_valid`` at 1. The node
+registers every frame, so a frame leaves on ``ring_out_*`` one cycle after it
+arrives. A frame that is not for this node (another ``node``, or ``ack``
+already 1) leaves unchanged. A request is a frame with this node's number and
+``ack`` at 0. The answer is a frame with ``ack`` at 1, the request's ``write``,
+``node`` and ``addr``, and ``data`` holding the read value or the written one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Answer
+   * - 0x00 or 0x01, read
+     - In place, one cycle later, ``error`` 0
+   * - 0x00 or 0x01, write; any unlisted address
+     - In place, ``error`` 1, nothing changes
+   * - Core register while ``RING_STATUS`` bit 0 is 1
+     - In place, ``error`` 1, nothing changes
+   * - Core register while another core access is pending
+     - The request leaves unchanged (``ack`` 0), so the master sees it return
+       unserved and sends it again later
+   * - Core register otherwise
+     - The request is taken and its slot leaves empty. The answer leaves in the
+       first empty slot after the core has acknowledged, ``error`` 0. A write
+       to a read-only core register is answered with ``error`` 1 and changes
+       nothing.
+
+A core access takes about ten ``ring_clk`` cycles. At most one is pending.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer, so the logic leaves reset on the second rising edge of
+its clock after the reset pin rises. While a domain is in reset its ports take
+nothing: ``edge_tready``, ``img_tready`` and ``pix_tvalid`` are 0 for the core,
+and ``ring_out_valid`` is 0 for the ring, so frames that arrive then are lost.
+A word offered in the first cycle after the logic leaves reset moves normally.
+
+Core reset alone
+   Rendering stops at once and every band, line and word in flight is lost.
+   The level flags, IMAGE rectangles, ``BG_COLOR`` and counters return to
+   their reset values. The fill table keeps its contents, but you must send
+   every FILL entry and IMAGE rectangle again before the next band. The ring
+   keeps running: ``RING_STATUS`` bit 0 reads 1, core accesses are answered
+   with ``error`` 1, and a pending core access is answered with ``error`` 1 as
+   soon as the ring sees the reset.
+
+Ring reset alone
+   Rendering goes on and the core's registers keep their values. A core access
+   that had been taken is either applied exactly once or not at all; its answer
+   is lost with the ring. No access is applied without a request, and none is
+   applied twice.
+
+After either reset a read of ``BG_COLOR`` returns the value that the
+compositor uses. Test mode (``test_mode`` at 1) passes both reset pins straight
+to the logic.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - New-edge buffer
+     - Intake write and stepper read in one cycle
+     - The read goes first; the intake keeps the record in its input stage, and
+       ``edge_tready`` falls once that stage is full.
+   * - New-edge buffer
+     - Intake writes when the buffer holds 256 records
+     - ``edge_tready`` stays 0 until the stepper has read a record.
+   * - Image FIFO
+     - Intake write and compositor read
+     - While the FIFO is empty a word passes through a flop stage to the
+       compositor and the memory is idle. While it holds words the compositor
+       reads it and a new word waits in the intake stage.
+   * - Fill table and level flags
+     - FILL command and compositor reads
+     - A FILL or IMAGE command waits, with ``edge_tready`` at 0, until every
+       band whose BAND command came before it has left the compositor.
+   * - Line buffers
+     - Compositor write and line writer read
+     - They never meet on one buffer. The compositor waits while both buffers
+       are full.
+   * - ``BG_COLOR``
+     - Ring write and compositor use
+     - The compositor takes the new value from the next line that starts after
+       the core has acknowledged the write.
+   * - Core registers
+     - Two ring requests
+     - The second leaves unserved while the first is pending.
