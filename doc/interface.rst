@@ -216,9 +216,13 @@ Lines leave in order, and the bands in the order their BAND commands arrived. A
 band of N lines gives exactly N lines.
 
 Line marks
-   ``pix_tuser`` is 1 on every word of a line in which the next active list
-   reached its 256-edge cap and dropped an edge, or an edge had to be written
-   out of order. It is 0 otherwise.
+   ``pix_tuser`` is 1 on every word of line y+1 when, during the pass of line
+   y, the active list for line y+1 reached its 256-edge cap and dropped an
+   edge, or an edge had to be written to it out of order. It is 0 otherwise.
+   The edges kept are the first 256 that the insertion window writes, which
+   are the ones with the lowest x on line y+1 when no edge is out of order.
+   An edge written out of order gives its crossing at the position of the
+   crossing before it on that line.
 
 Rendering
 ---------
