@@ -1,0 +1,72 @@
+# Tool commands, synthesis and equivalence
+
+SYNTHESIS_TOOL ?= gatesyn
+PLACE_ROUTE_TOOL ?= laypnr
+SIMULATOR_TOOL ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+TOOL_THREADS ?= 8
+
+# Kit views for synthesis
+PDK_ROOT ?= /opt/pdk
+SYNTHESIS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTHESIS_CELL_LIB := $(SYNTHESIS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTHESIS_SRAM_LIBS := $(foreach shape,256x64 256x48 512x64,$(SYNTHESIS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(shape)_c2_bm_bist_slow_1p08V_125C.lib)
+SYNTHESIS_TECH_LEF := $(SYNTHESIS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Design sources from design.json
+design_list = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))'))
+SYNTHESIS_TOP ?= kangaroo_bre
+SYNTHESIS_RTL := $(call design_list,files)
+SYNTHESIS_INCLUDES := $(call design_list,inc)
+
+# Settings, overridable from the command line
+# SYNTHESIS_PARAMETERS takes NAME=VALUE words for the top's parameters.
+SYNTHESIS_DIR ?= build/synth
+SYNTHESIS_PARAMETERS ?=
+SYNTHESIS_DONT_USE ?= $(DONT_USE_CELLS)
+SYNTHESIS_SDC ?= constraints/kangaroo_bre_func.sdc
+SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).v
+
+.PHONY: synthesis equivalence
+
+synthesis: $(SYNTHESIS_NETLIST)
+
+$(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTHESIS_DIR)
+	rm -rf $(SYNTHESIS_NETLIST) $(SYNTHESIS_DIR)/stages
+	SYNTHESIS_TOP='$(SYNTHESIS_TOP)' \
+	SYNTHESIS_DIR='$(SYNTHESIS_DIR)' \
+	SYNTHESIS_LIBS='$(SYNTHESIS_CELL_LIB) $(SYNTHESIS_SRAM_LIBS)' \
+	SYNTHESIS_TECH_LEF='$(SYNTHESIS_TECH_LEF)' \
+	SYNTHESIS_THREADS='$(TOOL_THREADS)' \
+	SYNTHESIS_DONT_USE='$(SYNTHESIS_DONT_USE)' \
+	SYNTHESIS_PARAMETERS='$(SYNTHESIS_PARAMETERS)' \
+	SYNTHESIS_INCLUDES='$(SYNTHESIS_INCLUDES)' \
+	SYNTHESIS_RTL='$(SYNTHESIS_RTL)' \
+	SYNTHESIS_SDC='$(SYNTHESIS_SDC)' \
+	SYNTHESIS_SDC_DIR=/opt/signoff \
+	$(SYNTHESIS_TOOL) --run-record $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).run.json \
+	  tools/synth.tcl > $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log 2>&1 \
+	  || { tail -n 40 $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log; exit 1; }
+	@cat $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).counts.txt
+
+# Equivalence of the flow's last netlist with the RTL
+# EQUIVALENCE_NETLIST is the placed netlist with its scan chains stitched.
+EQUIVALENCE_NETLIST ?=
+EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_WALL_S ?= 900
+
+equivalence: $(SYNTHESIS_NETLIST)
+	@test -n '$(EQUIVALENCE_NETLIST)' || { echo 'equivalence: EQUIVALENCE_NETLIST is not set'; exit 1; }
+	SYNTHESIS_TOOL='$(SYNTHESIS_TOOL)' \
+	EQUIVALENCE_TOOL='$(EQUIVALENCE_TOOL)' \
+	TOOL_THREADS='$(TOOL_THREADS)' \
+	EQUIVALENCE_TOP='$(SYNTHESIS_TOP)' \
+	EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)' \
+	EQUIVALENCE_WALL_S='$(EQUIVALENCE_WALL_S)' \
+	EQUIVALENCE_STAGES='$(SYNTHESIS_DIR)/stages' \
+	EQUIVALENCE_LIBS='$(SYNTHESIS_CELL_LIB) $(SYNTHESIS_SRAM_LIBS)' \
+	EQUIVALENCE_PARAMETERS='$(SYNTHESIS_PARAMETERS)' \
+	EQUIVALENCE_INCLUDES='$(SYNTHESIS_INCLUDES)' \
+	EQUIVALENCE_RTL='$(SYNTHESIS_RTL)' \
+	bash tools/equivalence.sh '$(EQUIVALENCE_NETLIST)'
