@@ -1,0 +1,168 @@
+Kangaroo-BRE design review
+==========================
+
+The architecture plan was reviewed against the requirements before any design
+work, by reviewers who had no part in writing it. They worked concrete cases
+through the plan and checked their figures against the kit's Liberty and LEF
+files. No flow was run for the review. Every finding below comes with the case
+that fails, and the specification now carries each fix. A later change of the
+architecture is reviewed the same way and added to this table.
+
+The covering runs of the testbench are being written. Until a run exists, its
+cell says what the run must show and is marked pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - high
+     - A line covered end to end by an opaque image needs 512 writes and 512
+       reads of the single-ported image FIFO. That is 1,024 cycles, or 768
+       when the FIFO starts full, against the 640 allowed.
+     - While the FIFO is empty an image word bypasses the macro through a flop
+       stage and the macro stays idle. While the FIFO holds words the
+       compositor reads it and the intake waits.
+     - Pending. The workload run must include full-width opaque image lines
+       and report ``line_cycles`` of 640 or less.
+   * - R2
+     - high
+     - A photo at level 5 over x 100 to 499 lies under an opaque glyph at
+       level 9 over x 200 to 209. If only visible pixels are popped, 390 of
+       the photo's 400 words leave the stream on each line, so the photo
+       shifts 10 pixels a line and runs into the next band.
+     - Image words are read by position. An IMAGE command gives each image's
+       rectangle, the stream carries one word per covered pair for every
+       rectangle, and the compositor pops them all and drops the hidden ones.
+     - Pending. A run with text over a photo, an image under four transparent
+       layers and two overlapping images must match the reference model pixel
+       for pixel.
+   * - R3
+     - high
+     - A4 is 4,961 pixels wide, past the 4,095 that a 13-bit signed x
+       reaches, so the edges of the fifth column wrap negative and the column
+       renders inverted. A dx limit of 64 pixels per line is also too small
+       for shallow curve segments.
+     - x has 14 integer and 8 fraction bits and dx has 8 integer and 10
+       fraction bits. Flatter edges are sent as one-line edges, and the
+       intake checks every field.
+     - Pending. A run with edges beyond page x 4,096 in the fifth column and
+       dx near both limits must match the model.
+   * - R4
+     - high
+     - With toggle handshakes, a ring reset after an odd number of transfers
+       flips the request, and the core applies a write of reset data in
+       mid-band. A core reset alone repeats the last write.
+     - Four-phase handshakes return to idle in reset, and each reset,
+       synchronized, also resets the other half. The held words are not
+       reset. A core register access during a core reset is answered with an
+       error, and a read after either reset returns what the core uses.
+     - Pending. Runs must apply each reset alone in mid-traffic after an odd
+       and an even number of transfers, and make an access in the first cycle
+       after each reset ends, with no write lost, repeated or invented.
+   * - R5
+     - high
+     - 128 continuing edges are interleaved with 128 edges that start on the
+       next line, at x 896 to 1,023. The window must write 256 entries while
+       only 128 are read, so crossings come one per two cycles and the line
+       takes 768 cycles.
+     - Starting edges are merged on their own start line, in a three-way
+       merge of the current list, the new-edge buffer and the side buffer, so
+       every active edge costs one cycle. A span queue of 32 entries covers
+       the latency between lines.
+     - Pending. The workload run must include lines with narrow spans at the
+       right and many starting edges, within 640 cycles.
+   * - R6
+     - high
+     - 256 edges of a pie chart meet within one or two pixels and give 255
+       spans that paint nothing. Each still costs a fetch cycle, and the line
+       takes 767 cycles.
+     - Crossings between the same two pixel centers update their counters but
+       give one span, so a span that covers no pixel never reaches the
+       compositor.
+     - Pending. The workload run must include a line of converging edges,
+       within 640 cycles.
+   * - R7
+     - high
+     - The SRAM data hold is 1.05 ns at the slow corner, against about 0.3 ns
+       from a register, so hold repair puts a delay cell on each of about 600
+       SRAM inputs. The kit update bans those cells, and replacing them takes
+       three to five buffers each, about 2,400 of the 2,480 changes the ECO
+       may make.
+     - Each SRAM wrapper launches the macro's inputs half a cycle late
+       through a latch that is open while ``clk`` is low. Banned cells are
+       priced by their replacement, and the layout check fails above 1,500
+       priced changes.
+     - Pending first layout. The layout check and the runs table must record
+       the priced banned-cell count at every layout, and sign-off must show
+       hold met at the SRAM pins.
+   * - R8
+     - high
+     - A shallow edge with dx of -20 pixels crosses a run of edges 2 pixels
+       apart, passing 10 of them a line. The window moves an edge at most 7
+       places, so the edge falls further behind on each line and is 60 pixels
+       out after 10 lines.
+     - An edge that the window cannot place goes to a side buffer of 8
+       entries sorted by x, which the next pass merges. Only an overflow of
+       the side buffer is written out of order, counted, and given the
+       previous crossing's position.
+     - Pending. A run with an edge of dx -20 crossing a dense run of edges
+       must match the model.
+   * - R9
+     - medium
+     - An even-odd star at level 40 lies under an opaque fill at level 41. The
+       inside test and the opaque stop need the rule and opacity bits of all
+       256 levels in every cycle, but the plan kept them only in the fill
+       table SRAM.
+     - The rule, opacity and image flags of every level are held in flops in
+       the level table, written together with the fill entry.
+     - Pending. Runs with both rules under opaque and transparent layers must
+       match the model.
+   * - R10
+     - medium
+     - A record for line 5 that arrives after records for line 9 stalls at
+       the head of the new-edge buffer, the buffer fills, and ``edge_tready``
+       stays low for good. A level at or above ``FILL_LEVELS`` indexes a
+       counter that does not exist.
+     - The intake checks start-line order, level, line count and field ranges,
+       and drops and counts a bad word in ``BAD_WORDS``. With the start order
+       held, the stepper never meets a record that starts before its line.
+     - Pending. A run with malformed records in mid-band must show the stream
+       flowing on, the right ``BAD_WORDS`` count and the other records
+       rendered as the model says.
+   * - R11
+     - medium
+     - 250 continuing and 10 starting edges wrap the next list's address and
+       overwrite its four leftmost edges, which unbalances their levels for
+       the rest of the band.
+     - The next list is capped at 256 edges. Further edges are dropped and
+       counted in ``LIST_DROPS``, and the next line is marked on
+       ``pix_tuser``.
+     - Pending. A run with a line of 257 edges must show the drop count, the
+       mark and the pixels the model gives.
+   * - R12
+     - medium
+     - Fill entries wait for the previous band to drain, and the next band's
+       256 starting records then stream in behind them, leaving a gap of about
+       1,190 cycles between lines.
+     - Records of a band without fill entries enter while the band before it
+       renders, the throughput figure spans two bands with the boundary, and
+       the cost of a fill change is stated in the specification. Banking the
+       fill table by band was not taken, because it changes the fill table's
+       shape, which the requirements fix.
+     - Pending. The workload run must span two consecutive bands and report
+       ``line_cycles`` of 640 or less across the boundary.
+
+The review also recomputed these parts of the plan and found them sound: the
+macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of
+the seven SRAMs with 40 um channels, the pin counts against the edge lengths,
+the SRAM clock-to-output (5.15 to 5.6 ns for 256 words and 6.4 to 6.7 ns for
+512 words) with capture at the pins, both one-cycle loops (about 5.8 ns and 4
+ns derated, against 8.08 ns), the 9-bit counters, the port budgets with
+registered ports, an insertion delay near 2.1 to 2.3 ns, and the banned-cell
+list.
