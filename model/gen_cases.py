@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+"""Kangaroo-BRE testbench cases"""
+
+import argparse
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kb_model  # noqa: E402
+from kb_words import Stream  # noqa: E402
+
+FILL_LEVELS = 128
+BAD_LEVEL = 511
+
+KIND_COLOR = 0
+KIND_IMAGE = 1
+KIND_COLOR_ALPHA = 2
+KIND_IMAGE_ALPHA = 3
+
+NONZERO = 0
+EVEN_ODD = 1
+
+INFO_FIELDS = ["edge_words", "image_words", "lines", "bad_words", "out_of_order",
+               "list_drops", "lines_done", "bands_done", "bg_color", "bands"]
+
+
+def color(level, salt=0):
+    value = (level * 0x9E3779B1 + salt * 0x85EBCA77 + 0x1234567) & 0xFFFFFFFF
+    return value ^ (value >> 15)
+
+
+def opaque(level, salt=0):
+    return (level, KIND_COLOR, NONZERO, 0, color(level, salt))
+
+
+def no_rects():
+    return [(index, 0, 0, 0, 0, 0, 0) for index in range(8)]
+
+
+def rects(*entries):
+    table = {index: (index, 0, 0, 0, 0, 0, 0) for index in range(8)}
+    for entry in entries:
+        table[entry[0]] = entry
+    return [table[index] for index in range(8)]
+
+
+def span_edges(left, right, start, count, level, dx_left=0, dx_right=0):
+    return [(left, dx_left, start, count, level, 1), (right, dx_right, start, count, level, 0)]
+
+
+def polygon_edges(points, level, x_scale=1):
+    """Edges of a closed polygon, sampled at line centers, on the record grid."""
+    edges = []
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if y1 == y2:
+            continue
+        top, bottom = min(y1, y2), max(y1, y2)
+        start = math.ceil(top - 0.5)
+        last = math.ceil(bottom - 0.5) - 1
+        if last < start:
+            continue
+        slope = (x2 - x1) / (y2 - y1) * x_scale
+        x_start = (x1 + (start + 0.5 - y1) * (x2 - x1) / (y2 - y1)) * x_scale
+        dx = Fraction(round(slope * 1024), 1024)
+        x0 = Fraction(round(x_start * 256), 256)
+        edges.append((x0, dx, start, last - start + 1, level, 1 if y2 > y1 else 0))
+    return edges
+
+
+def star(center_x, center_y, radius, level, x_scale):
+    corners = []
+    for k in range(5):
+        angle = math.radians(-90 + 144 * k)
+        corners.append((center_x / x_scale + radius * math.cos(angle), center_y + radius * math.sin(angle)))
+    return polygon_edges(corners, level, x_scale)
+
+
+# Workload line patterns
+
+def narrow_spans(first_x, start, levels, continuing_from=None):
+    """256 edges one pixel apart, every other pixel covered by a one-pixel span."""
+    edges = []
+    for i in range(256):
+        level = levels[(i // 2) % len(levels)]
+        count = 2 if continuing_from is not None and i >= continuing_from else 1
+        edges.append((first_x + i, 0, start, count, level, 1 if i % 2 == 0 else 0))
+    return edges
+
+
+def interleaved_starts(start, levels):
+    """128 starting edges half a pixel right of the continuing ones at 896 to 1023."""
+    edges = []
+    for k in range(128):
+        level = levels[(k // 2) % len(levels)]
+        edges.append((Fraction(1793, 2) + k, 0, start, 1, level, 1 if k % 2 == 0 else 0))
+    return edges
+
+
+def converging(start, center, levels):
+    """254 edges within two pixels of center, one slice per pair."""
+    edges = []
+    for j in range(254):
+        level = levels[(j // 2) % len(levels)]
+        edges.append((center + Fraction(j, 128), 0, start, 1, level, 1 if j % 2 == 0 else 0))
+    return edges
+
+
+def case_workload():
+    stream = Stream()
+    fills = [opaque(level) for level in (10, 11, 12, 13)]
+    fills += [opaque(level) for level in range(2, 10)]
+    fills += [opaque(level) for level in range(40, 48)]
+    fills.append((30, KIND_IMAGE, NONZERO, 0, color(30)))
+    image_rects = rects((0, 1, 30, 0, 1024, 0, 4))
+    left_levels = [10, 30, 11, 30, 12, 30, 13, 30]
+    right_levels = [30, 12, 30, 10, 30, 13, 30, 11]
+    start_levels = [11, 30, 13, 10]
+    full_image = span_edges(-3, 1030, 0, 1, 30)
+
+    edges = narrow_spans(1, 0, left_levels)
+    edges += narrow_spans(768, 1, right_levels, continuing_from=128)
+    edges += interleaved_starts(2, start_levels)
+    edges += [(x, dx, 3, n, level, up) for x, dx, _, n, level, up in full_image]
+    edges += converging(3, 511, list(range(2, 10)))
+    stream.band(0, 4, fills=fills, rects=image_rects, edges=edges)
+
+    edges = narrow_spans(1, 0, right_levels)
+    edges += [(x, dx, 1, n, level, up) for x, dx, _, n, level, up in full_image]
+    edges += converging(1, 511, list(range(40, 48)))
+    edges += narrow_spans(768, 2, left_levels, continuing_from=128)
+    edges += interleaved_starts(3, start_levels[::-1])
+    stream.band(0, 4, edges=edges)
+    return stream, 0x01020304
+
+
+def case_images():
+    stream = Stream()
+    column = 1024
+    fills = [
+        (5, KIND_IMAGE, NONZERO, 0, 0x55555555),
+        opaque(9),
+        (12, KIND_IMAGE, NONZERO, 0, color(12)),
+        (20, KIND_IMAGE_ALPHA, NONZERO, 100, color(20)),
+        (7, KIND_IMAGE, NONZERO, 0, color(7)),
+        (13, KIND_COLOR_ALPHA, NONZERO, 200, color(13)),
+        (14, KIND_COLOR_ALPHA, NONZERO, 128, color(14)),
+        (15, KIND_COLOR_ALPHA, NONZERO, 64, color(15)),
+        (16, KIND_COLOR_ALPHA, NONZERO, 255, color(16)),
+        (21, KIND_IMAGE, NONZERO, 0, color(21)),
+        (22, KIND_IMAGE_ALPHA, NONZERO, 90, color(22)),
+        (25, KIND_IMAGE, NONZERO, 0, color(25)),
+    ]
+    image_rects = rects(
+        (0, 1, 5, column + 100, 400, 0, 6),
+        (1, 1, 12, column + 300, 301, 1, 3),
+        (2, 1, 12, column + 250, 200, 0, 4),
+        (3, 1, 20, column + 601, 150, 0, 4),
+        (4, 1, 7, column + 700, 100, 0, 4),
+        (5, 0, 8, column, 1024, 0, 4),
+        (6, 1, 21, column - 40, 100, 0, 4),
+        (7, 1, 21, column + 1000, 100, 2, 2),
+    )
+    edges = []
+    edges += span_edges(column + 100, column + 500, 0, 4, 5)
+    edges += span_edges(column + 200, column + 210, 0, 4, 9)
+    edges += span_edges(column + 250, column + 620, 0, 4, 12, dx_left=3, dx_right=-2)
+    edges += span_edges(column + 590, column + 760, 0, 4, 20)
+    edges += span_edges(column + 690, column + 810, 0, 4, 7)
+    for level in (13, 14, 15):
+        edges += span_edges(column + 700, column + 800, 0, 4, level)
+    edges += span_edges(column + 700, column + 760, 0, 4, 16)
+    edges += span_edges(column - 5, column + 70, 0, 4, 21)
+    edges += span_edges(column + 950, column + 1030, 0, 4, 22)
+    stream.band(column, 4, fills=fills, rects=image_rects, edges=edges)
+
+    # Full-width opaque image over lines 0 and 1, then the photo disabled
+    later_rects = [(0, 0, 5, column + 100, 400, 0, 6), (5, 1, 25, column, 1024, 0, 2)]
+    edges = span_edges(column - 10, column + 1100, 0, 2, 25)
+    edges += span_edges(column + 100, column + 500, 0, 3, 5)
+    edges += span_edges(column + 300, column + 320, 2, 1, 9)
+    stream.band(column, 3, rects=later_rects, edges=edges)
+    return stream, 0x0A0B0C0D
+
+
+def case_rules():
+    stream = Stream()
+    fills = [
+        (40, KIND_COLOR, EVEN_ODD, 0, color(40)),
+        opaque(41),
+        (42, KIND_COLOR_ALPHA, NONZERO, 64, color(42)),
+        (50, KIND_COLOR, NONZERO, 0, color(50)),
+        (51, KIND_COLOR_ALPHA, NONZERO, 128, color(51)),
+        opaque(52),
+        (60, KIND_COLOR_ALPHA, EVEN_ODD, 160, color(60)),
+        (61, KIND_COLOR_ALPHA, NONZERO, 200, color(61)),
+        (62, KIND_IMAGE, EVEN_ODD, 0, color(62)),
+    ]
+    image_rects = rects((0, 1, 62, 720, 80, 0, 12))
+    edges = star(200, 6, 6, 40, 10)
+    edges += span_edges(200, 300, 0, 12, 41)
+    edges += span_edges(120, 200, 2, 8, 42)
+    edges += star(500, 6, 6, 50, 10)
+    edges += span_edges(450, 560, 3, 6, 51)
+    edges += span_edges(520, 530, 0, 12, 52, dx_left=Fraction(1, 4), dx_right=Fraction(1, 4))
+    edges += star(760, 6, 6, 62, 10)
+    edges += star(770, 6, 5, 60, 12)
+    edges += span_edges(700, 840, 4, 4, 61)
+    stream.band(0, 12, fills=fills, rects=image_rects, edges=edges)
+
+    # 256 crossings of one level: the counter reaches 256 and must not read as zero
+    fills = [opaque(70), (71, KIND_COLOR, EVEN_ODD, 0, color(71)), opaque(72)]
+    edges = [(600 + Fraction(k, 4), 0, 0, 1, 70, 1) for k in range(256)]
+    edges += [(200 + Fraction(k, 4), 0, 1, 1, 72, 0) for k in range(255)]
+    edges += [(900, 0, 1, 1, 71, 1)]
+    stream.band(0, 2, fills=fills, rects=no_rects(), edges=edges)
+
+    # Alpha values on both sides of every channel
+    fills = [(80, KIND_COLOR, NONZERO, 0, 0x00FF807F)]
+    edges = span_edges(0, 1024, 0, 1, 80)
+    for index, alpha in enumerate((0, 1, 2, 127, 128, 129, 254, 255)):
+        level = 81 + index
+        fills.append((level, KIND_COLOR_ALPHA, NONZERO, alpha, 0xFF0081FE))
+        edges += span_edges(100 * index + 10, 100 * index + 60, 0, 1, level)
+    fills.append((90, KIND_COLOR_ALPHA, NONZERO, 77, 0x12345678))
+    fills.append((91, KIND_COLOR_ALPHA, NONZERO, 201, 0x9ABCDEF0))
+    fills.append((92, KIND_COLOR_ALPHA, NONZERO, 33, 0x0F1E2D3C))
+    for level in (90, 91, 92):
+        edges += span_edges(850, 1000, 0, 1, level)
+    stream.band(0, 1, fills=fills, edges=edges)
+    return stream, 0x10203040
+
+
+def case_column():
+    stream = Stream()
+    fills = [opaque(3), opaque(4), opaque(5), opaque(6), opaque(7), (8, KIND_COLOR_ALPHA, NONZERO, 128, color(8))]
+    dx_max = Fraction(131071, 1024)
+    edges = [
+        (4100, dx_max, 0, 8, 3, 1),
+        (5119, -128, 0, 8, 3, 0),
+        (-8192, -128, 0, 8, 4, 1),
+        (600, 0, 0, 8, 4, 0),
+        (4500, 0, 0, 8, 5, 1),
+        (Fraction(8191 * 256 + 255, 256), dx_max, 0, 8, 5, 0),
+        (Fraction(4600 * 256 + 127, 256), Fraction(1, 1024), 0, 8, 6, 1),
+        (Fraction(4900 * 256 + 129, 256), Fraction(-1, 1024), 0, 8, 6, 0),
+        (3000, Fraction(3, 2), 0, 8, 7, 1),
+        (4300, 0, 0, 8, 7, 0),
+        (4090, Fraction(5, 1024), 0, 8, 8, 1),
+        (5130, -Fraction(5, 1024), 0, 8, 8, 0),
+    ]
+    for column, lines in ((4096, 8), (3072, 4), (0, 4)):
+        stream.band(column, lines, fills=fills if column == 4096 else (), rects=no_rects() if column == 4096 else (),
+                    edges=[e for e in edges if e[2] < lines])
+    return stream, 0x00C0FFEE
+
+
+def case_sorting():
+    stream = Stream()
+    fills = [opaque(level) for level in range(10, 16)] + [opaque(20), opaque(21)]
+    fills += [opaque(level) for level in range(30, 46)]
+    fills += [opaque(level) for level in (50, 51, 52, 53)]
+    edges = []
+    for k in range(60):
+        edges.append((300 + 2 * k, 0, 0, 10, 10 + (k // 2) % 6, 1 if k % 2 == 0 else 0))
+    edges += span_edges(420, 600, 0, 10, 20, dx_left=-20)
+    edges += span_edges(250, 330, 0, 10, 21, dx_right=20)
+    stream.band(0, 10, fills=fills, rects=no_rects(), edges=edges)
+
+    # 256 edges converging to two pixels on line 3
+    edges = []
+    for k in range(256):
+        dx = -Fraction(k - 128, 8)
+        x0 = 600 + Fraction(k, 128) - 3 * dx
+        edges.append((x0, dx, 0, 4, 30 + (k // 2) % 16, 1 if k % 2 == 0 else 0))
+    stream.band(0, 4, edges=edges)
+
+    # 128 continuing edges interleaved with 128 starting ones at 896 to 1023
+    edges = narrow_spans(768, 0, [50, 51, 52, 53], continuing_from=128)
+    edges += interleaved_starts(1, [53, 52, 51, 50])
+    stream.band(0, 2, edges=edges)
+    return stream, 0x00000000
+
+
+def case_records():
+    from kb_words import band, fill, image, record
+    stream = Stream()
+    bad = 0
+
+    # Edge record, FILL and IMAGE before any band
+    stream.record(record(10, 0, 0, 1, 3, 1))
+    stream.command(fill(3, KIND_COLOR, NONZERO, 0, 0x33))
+    stream.command(image(0, 1, 3, 0, 10, 0, 1))
+    bad += 3
+
+    stream.command(band(0, 6))
+    stream.command(fill(3, KIND_COLOR, NONZERO, 0, color(3)))
+    stream.command(fill(BAD_LEVEL, KIND_COLOR, NONZERO, 0, 0x44))
+    stream.command(image(1, 1, BAD_LEVEL, 0, 10, 0, 6))
+    stream.command(fill(4, KIND_COLOR, NONZERO, 0, color(4)))
+    for entry in no_rects():
+        stream.command(image(*entry))
+    stream.command(0)
+    stream.command(4 << 60)
+    bad += 4
+    stream.record(record(100, 1, 0, 6, 3, 1))
+    stream.record(record(300, -1, 0, 6, 3, 0))
+    stream.record(record(120, 0, 1, 0, 4, 1))
+    stream.record(record(130, 0, 1, 3, BAD_LEVEL, 1))
+    stream.command(fill(4, KIND_COLOR, NONZERO, 0, 0x0BADF00D))
+    stream.command(image(2, 1, 4, 0, 1024, 0, 6))
+    stream.command(band(0, 2))
+    stream.command(15 << 60)
+    bad += 6
+    stream.record(record(200, 0, 2, 3, 4, 1))
+    stream.record(record(250, 0, 2, 3, 4, 0))
+    stream.record(record(400, 0, 1, 2, 4, 1))
+    stream.record(record(410, 0, 6, 1, 4, 0))
+    bad += 2
+    stream.record(record(500, 0, 5, 1, 4, 1))
+    stream.record(record(510, 0, 5, 1, 4, 0))
+    stream.record(record(520, 0, 4, 1, 4, 0), last=True)
+    bad += 1
+
+    # Words between bands
+    stream.record(record(10, 0, 0, 1, 3, 1))
+    stream.command(fill(3, KIND_COLOR, NONZERO, 0, 0x33))
+    bad += 2
+
+    # 257 edges continue from line 0, two more start on line 2
+    fills = [opaque(6), opaque(7)]
+    edges = []
+    for k in range(257):
+        x = 2 * k + (1 if k >= 128 else 0)
+        edges.append((x, 0, 0, 4, 6 if k % 4 < 2 else 7, 1 if k % 2 == 0 else 0))
+    edges += [(101, 0, 2, 2, 7, 1), (103, 0, 2, 2, 7, 0)]
+    stream.band(0, 4, fills=fills, edges=edges)
+
+    stream.command(band(0, 2), last=True)
+    return stream, 0x00FF00FF, bad
+
+
+def case_bands():
+    stream = Stream()
+    fills = [opaque(3), (4, KIND_IMAGE, NONZERO, 0, color(4)), (5, KIND_COLOR_ALPHA, NONZERO, 150, color(5))]
+    edges = span_edges(100, 300, 0, 3, 3, dx_left=5) + span_edges(200, 700, 0, 3, 4)
+    edges += span_edges(250, 600, 1, 2, 5)
+    stream.band(0, 3, fills=fills, rects=rects((0, 1, 4, 400, 64, 0, 3)), edges=edges)
+
+    # New colors and rectangle for the next band, sent while the first renders
+    fills = [opaque(3, salt=1), (5, KIND_COLOR_ALPHA, EVEN_ODD, 60, color(5, salt=1))]
+    edges = span_edges(100, 300, 0, 3, 3) + span_edges(200, 700, 0, 3, 4) + span_edges(250, 650, 0, 3, 5)
+    edges += span_edges(260, 640, 1, 1, 5)
+    stream.band(0, 3, fills=fills, rects=[(0, 1, 4, 420, 100, 1, 2)], edges=edges)
+
+    # Records only, entering while the previous band renders
+    edges = span_edges(1100, 1900, 0, 3, 4) + span_edges(1500, 1600, 0, 1, 3)
+    stream.band(1024, 3, edges=edges)
+    stream.band(2048, 2, edges=span_edges(2050, 2100, 1, 1, 3))
+    stream.band(0, 1)
+    stream.band(0, 2, edges=span_edges(10, 20, 0, 2, 3) + span_edges(30, 40, 1, 1, 5))
+    return stream, 0x44332211
+
+
+def case_plain(lines, salt, covered):
+    """A band of moving shapes; covered puts an opaque layer over every pixel."""
+    stream = Stream()
+    fills = [opaque(3, salt), opaque(4, salt), (5, KIND_COLOR_ALPHA, NONZERO, 96, color(5, salt)),
+             (6, KIND_IMAGE, NONZERO, 0, color(6, salt)), opaque(1, salt)]
+    edges = span_edges(100, 400, 0, lines, 3, dx_left=7, dx_right=-3)
+    edges += span_edges(300, 800, 1, lines - 1, 4, dx_left=Fraction(-5, 2), dx_right=4)
+    edges += span_edges(50, 900, 2, lines - 2, 5)
+    edges += span_edges(600, 700, 0, lines, 6)
+    if covered:
+        edges += span_edges(-1, 1025, 0, lines, 1)
+    stream.band(0, lines, fills=fills, rects=rects((3, 1, 6, 640, 40, 0, lines)), edges=edges)
+    return stream
+
+
+def empty_band(lines):
+    stream = Stream()
+    stream.band(0, lines)
+    return stream
+
+
+def cases():
+    found = {}
+    stream, bg = case_workload()
+    found["workload"] = (stream, bg, 0)
+    stream, bg = case_images()
+    found["images"] = (stream, bg, 0)
+    stream, bg = case_rules()
+    found["rules"] = (stream, bg, 0)
+    stream, bg = case_column()
+    found["column"] = (stream, bg, 0)
+    stream, bg = case_sorting()
+    found["sorting"] = (stream, bg, 0)
+    stream, bg, bad = case_records()
+    found["records"] = (stream, bg, bad)
+    stream, bg = case_bands()
+    found["bands"] = (stream, bg, 0)
+    found["registers_v"] = (empty_band(2), 0x5A5A0001, 0)
+    found["registers_w"] = (empty_band(2), 0xA5A5FFFE, 0)
+    found["core_reset_a"] = (case_plain(8, 1, False), 0x0000A0A0, 0)
+    found["core_reset_b"] = (case_plain(8, 2, False), 0x0000B0B0, 0)
+    found["core_reset_after"] = (case_plain(4, 3, False), 0x00000000, 0)
+    found["ring_reset_cover"] = (case_plain(8, 4, True), 0x000A000A, 0)
+    found["ring_reset_after_a"] = (case_plain(3, 5, False), 0x000A000A, 0)
+    found["ring_reset_after_n"] = (case_plain(3, 5, False), 0x000E000E, 0)
+    found["ring_reset_mid"] = (case_plain(8, 6, False), 0x000C000C, 0)
+    return found
+
+
+def hex_file(path, title, values, digits):
+    with open(path, "w") as handle:
+        handle.write("// %s, generated by model/gen_cases.py\n" % title)
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def write_case(root, name, stream, background, bad_expected):
+    generator = random.Random("kangaroo-bre:" + name)
+
+    def image_source(band, line, pair, rect):
+        return generator.getrandbits(64)
+
+    lines, image_words, counters = kb_model.run(stream.words, background, FILL_LEVELS, image_source)
+    if counters["BAD_WORDS"] != bad_expected:
+        raise kb_model.ModelError("%s: %d bad words, %d intended" % (name, counters["BAD_WORDS"], bad_expected))
+
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    hex_file(os.path.join(folder, "edge.hex"), name + " edge stream {tlast, tuser, tdata}",
+             [(last << 65) | (user << 64) | data for data, user, last in stream.words], 17)
+    hex_file(os.path.join(folder, "image.hex"), name + " image stream", image_words, 16)
+    hex_file(os.path.join(folder, "pixel.hex"), name + " pixel stream {tuser, tdata}",
+             [(mark << 64) | word for mark, words in lines for word in words], 17)
+    info = {
+        "edge_words": len(stream.words),
+        "image_words": len(image_words),
+        "lines": len(lines),
+        "bad_words": counters["BAD_WORDS"],
+        "out_of_order": counters["OUT_OF_ORDER"],
+        "list_drops": counters["LIST_DROPS"],
+        "lines_done": counters["LINES_DONE"],
+        "bands_done": counters["BANDS_DONE"],
+        "bg_color": background,
+        "bands": counters["BANDS_DONE"],
+    }
+    hex_file(os.path.join(folder, "info.hex"), name + " " + " ".join(INFO_FIELDS),
+             [info[field] for field in INFO_FIELDS], 8)
+    marks = sum(mark for mark, _ in lines)
+    print("case %-20s %5d edge words %6d image words %3d lines %2d marked  bad %2d drops %d"
+          % (name, len(stream.words), len(image_words), len(lines), marks,
+             counters["BAD_WORDS"], counters["LIST_DROPS"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    for name, (stream, background, bad) in cases().items():
+        if args.names and name not in args.names:
+            continue
+        write_case(args.out, name, stream, background, bad)
+
+
+if __name__ == "__main__":
+    main()
