@@ -281,10 +281,10 @@ Band boundary
 ~~~~~~~~~~~~~
 
 The records of a band that has no FILL or IMAGE command enter while the band
-before it renders. A line of 640 cycles uses the new-edge buffer for at most
-256 reads, so at least 384 cycles per line are left for intake writes, which
-is enough for the up to 256 records that start on the next band's first line.
-A band boundary then adds no cycles, as long as the DMA engine keeps the edge
+before it renders. A line takes at least 512 cycles, one per pixel pair, and
+reads the new-edge buffer at most 256 times, so at least 256 cycles per line
+are left for intake writes. That is enough for the up to 256 records that
+start on the next band's first line, and a band boundary then adds no cycles, as long as the DMA engine keeps the edge
 stream full. The throughput figure spans a boundary, so the workload run
 measures this.
 
@@ -524,9 +524,8 @@ Pins lie only where no macro is flush with the edge.
      -
      - 323
 
-On the estimated core the north-east corner left of no macro is about 400 um
-wide, so the 98 ring pins need a pitch of about 4 um there. Every other group
-has a longer free stretch.
+On the estimated core the north edge is free of macros for about 400 um at
+its east end, so the 98 ring pins need a pitch of about 4 um there.
 
 Power grid
 ~~~~~~~~~~
@@ -754,8 +753,8 @@ Verification
 A reference model computes every pixel of a band from the words sent to the
 block, by the rules in "Kangaroo-BRE interface", section Rendering. The
 self-checking top-level testbench is written from this specification and the
-interface, apart from the RTL, and compares every pixel
-word and register read with the model. Its runs are chosen by name and are
+interface, independently of the RTL, and compares every pixel word and
+register read with the model. Its runs are chosen by name and are
 being written. Each finding of the design review names the run that covers
 it, in "Kangaroo-BRE design review".
 
