@@ -50,6 +50,7 @@ module kb_edge_stepper (
   logic        advance;
   logic        band_start;
   logic        turn;
+  logic        last_event;
 
   // Current list read-ahead
   logic [7:0]  read_address;
@@ -380,8 +381,11 @@ module kb_edge_stepper (
     .rdata (b_rdata)
   );
 
-  // Turn to the next line once the window has drained into the next list
-  assign turn = (state == STEP_FLUSH) && !(e1_valid && !e1_end) && !(e2_valid && !e2_end) && window_empty && !window_write;
+  // Turn to the next line once the window has drained
+  // The window's last write may still be in its output register. It goes to
+  // the list that is now complete, so it is counted in the turn.
+  assign turn = (state == STEP_FLUSH) && !(e1_valid && !e1_end) && !(e2_valid && !e2_end) && window_empty;
+  assign last_event = window_write && (list_full || window_write_late);
 
   // Sequence lines and bands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -415,7 +419,7 @@ module kb_edge_stepper (
         next_length <= next_length + 9'd1;
       end
 
-      if (window_write && (list_full || window_write_late)) begin
+      if (last_event) begin
         mark_next <= 1'b1;
       end
 
@@ -447,12 +451,12 @@ module kb_edge_stepper (
         line <= line + 7'd1;
         line_is_last <= (line + 7'd1 == last_line);
         current_is_b <= !current_is_b;
-        mark_current <= mark_next;
+        mark_current <= mark_next || last_event;
         mark_next <= 1'b0;
         next_length <= 9'd0;
         read_address <= 8'd0;
-        reads_left <= next_length;
-        list_left <= next_length;
+        reads_left <= next_length + 9'(list_write);
+        list_left <= next_length + 9'(list_write);
       end
     end
   end
