@@ -1,0 +1,120 @@
+# Kangaroo-BRE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+PDK_ROOT ?= /opt/pdk
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+FLOW_DIR := build/flow
+KIT_OUT := $(FLOW_DIR)/kit
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+FLOW_THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Kit exclusions, shared by synthesis and the layout's repairs
+DONT_USE_CELLS := $(shell grep -v '^\#' $(KIT_DIR)/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells 2>/dev/null)
+
+# The placed netlist, with its chains stitched, is the one proved against the RTL
+EQUIVALENCE_NETLIST := $(FLOW_DIR)/6_place.v
+
+include tools/tools.mk
+
+PLACE_NETLIST ?= $(SYNTHESIS_NETLIST)
+SDC_FILE ?= constraints/kangaroo_bre_func.sdc
+FLOW_RUN = $(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+export RESULTS_DIR := $(abspath $(FLOW_DIR))
+export REPORTS_DIR := $(abspath $(REPORT_DIR))
+export SYNTH_NETLIST = $(abspath $(PLACE_NETLIST))
+export SDC_FILE := $(abspath $(SDC_FILE))
+export WIRE_RC_FILE := $(abspath $(KIT_OUT)/wire_rc.tcl)
+export BANNED_CELLS_FILE := $(abspath $(KIT_OUT)/banned_cells.txt)
+export NUM_CORES := $(FLOW_THREADS)
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT_OUT)/wire_rc.tcl $(SDC_FILE)
+
+.PHONY: kit floorplan scan_swap pdn global_place scan_stitch place report image \
+  check-layout check-layout-bad ci-place clean-flow
+
+# Kit views derived at build time
+kit: $(KIT_OUT)/banned_cells.txt $(KIT_OUT)/wire_rc.tcl $(KIT_OUT)/wire_rc_eco.tcl
+
+$(KIT_OUT)/banned_cells.txt: scripts/banned_cells.py scripts/liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/banned_cells.py \
+	  --liberty $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --output $@
+
+$(KIT_OUT)/wire_rc.tcl: scripts/wire_rc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/wire_rc.py --kit-config $(KIT_DIR)/libs.tech/librelane/config.tcl --output $@
+
+$(KIT_OUT)/wire_rc_eco.tcl: scripts/wire_rc.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/wire_rc.py --kit-config $(KIT_DIR)/libs.tech/librelane/config.tcl \
+	  --scale 1.12 --output $@
+
+# Layout stages, each from the database of the one before
+# $(1) database, $(2) script, $(3) inputs
+define stage
+$(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "== $(2)"
+	@start=$$$$(date +%s); \
+	$(FLOW_RUN) flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | awk '/^[a-z_]+: |^stage |^Error/' \
+	  || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(PLACE_NETLIST)))
+$(eval $(call stage,2_scan_swap,scan_swap,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pdn,pdn,$(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call stage,4_global_place,global_place,$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call stage,6_place,detail_place,$(FLOW_DIR)/5_scan_stitch.odb $(KIT_OUT)/banned_cells.txt))
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan_swap: $(FLOW_DIR)/2_scan_swap.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+global_place: $(FLOW_DIR)/4_global_place.odb
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+place: $(FLOW_DIR)/6_place.odb
+
+$(FLOW_DIR)/6_place.v $(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
+
+# Timing, loops, utilization and priced banned cells of the placed layout
+report: $(REPORT_DIR)/6_place_metrics.txt
+
+$(REPORT_DIR)/6_place_metrics.txt: $(FLOW_DIR)/6_place.odb flow/report_place.tcl
+	$(FLOW_RUN) flow/report_place.tcl 2>&1 | tee $(LOG_DIR)/report_place.log | awk '/^report_place|^worst|^tns|^Error/'
+
+# Floorplan and scan targets held against the placed layout
+LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py --settings flow/settings.tcl \
+  --banned $(KIT_OUT)/banned_cells.txt
+
+check-layout: $(FLOW_DIR)/6_place.def $(FLOW_DIR)/2_scan_swap.def $(KIT_OUT)/banned_cells.txt
+	$(LAYOUT_CHECK) --floorplan-def $(FLOW_DIR)/2_scan_swap.def --placed-def $(FLOW_DIR)/6_place.def
+
+# The check must fail on the committed bad layout
+check-layout-bad: $(KIT_OUT)/banned_cells.txt
+	@if $(LAYOUT_CHECK) --floorplan-def tests/cases/layout_bad.def \
+	    --placed-def tests/cases/layout_bad.def; then \
+	  echo "check-layout-bad: the check passed a bad layout"; exit 1; \
+	else echo "check-layout-bad: the check failed the bad layout, as it must"; fi
+
+# Placement gate for continuous integration
+ci-place: $(FLOW_DIR)/6_place.odb
+	CHECK_STAGE=6_place $(FLOW_RUN) flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log \
+	  | awk '/^check_place|^FAIL|^Error/'
+	$(MAKE) --no-print-directory check-layout
+
+# Picture of the placed layout, committed as doc/layout.png
+image: $(FLOW_DIR)/6_place.def flow/image.tcl
+	IMAGE_DEF=$(abspath $(FLOW_DIR)/6_place.def) IMAGE_FILE=$(abspath doc/layout.png) IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/image.tcl \
+	  2>&1 | tee $(LOG_DIR)/image.log | tail -n 3
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)

@@ -1,0 +1,106 @@
+# Kangaroo-BRE flow settings
+
+# Design
+set ::env(DESIGN_NAME) kangaroo_bre
+set ::env(KIT_DIR) $::env(PDK_ROOT)/ihp-sg13g2
+set ::env(NUM_CORES) [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+# Setup: kit views
+set ::env(TECH_LEF) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set ::env(SC_LEF) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set ::env(SRAM_DIR) $::env(KIT_DIR)/libs.ref/sg13g2_sram
+set ::env(MACRO_MASTERS) {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set ::env(TRACKS_INFO) $::env(KIT_DIR)/libs.tech/librelane/sg13g2_stdcell/tracks.info
+set ::env(DONT_USE_FILE) $::env(KIT_DIR)/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells
+set ::env(PLACE_SITE) CoreSite
+
+# Setup: corners, named as the kit's Liberty files end
+set ::env(CORNERS) {slow typ fast}
+set ::env(CORNER_SUFFIX_slow) {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+set ::env(CORNER_SUFFIX_typ) {stdcell typ_1p20V_25C sram typ_1p20V_25C}
+set ::env(CORNER_SUFFIX_fast) {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+set ::env(SIGNAL_WIRE_RC_LAYERS) {Metal2 Metal3}
+set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
+
+# Floorplan: core size
+set ::env(CORE_UTILIZATION) 53
+set ::env(CORE_WIDTH_TO_HEIGHT) 1.6
+set ::env(CORE_MARGIN) {3.78 3.78 4.80 4.80}
+
+# Floorplan: macros
+# Each role: master, instance name pattern, orientation.
+set ::env(MACRO_ROLES) {
+  new_edge_buffer RM_IHPSG13_1P_256x64_c2_bm_bist {(u_neb|new_edge_buffer)\.} R0
+  active_list_a   RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_a\.}              R0
+  active_list_b   RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_b\.}              MX
+  image_fifo      RM_IHPSG13_1P_256x64_c2_bm_bist {image}                   MX
+  fill_table      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {u_fill_table\.} R0
+  line_buffer_0   RM_IHPSG13_1P_512x64_c2_bm_bist {(buffer|lb)_?0\.}        R0
+  line_buffer_1   RM_IHPSG13_1P_512x64_c2_bm_bist {(buffer|lb)_?1\.}        MX
+}
+set ::env(MACRO_CHANNEL) 60
+set ::env(MACRO_CHANNEL_MIN) 40
+set ::env(STEPPER_HEIGHT) 200
+set ::env(MACRO_PLACE_HALO) {10 4}
+
+# Floorplan: pins
+set ::env(IO_PLACER_H) Metal3
+set ::env(IO_PLACER_V) Metal4
+set ::env(IO_SOUTH_MIDDLE_SPAN) 240
+# Each port pattern: side, and the stretch of that side.
+set ::env(IO_REGIONS) {
+  edge_*    left   upper
+  img_*     left   lower
+  pix_*     right  all
+  ring_*    top    east
+  clk       bottom middle
+  rst_n     bottom middle
+  scan_*    bottom middle
+  test_mode bottom middle
+}
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+
+# Power grid
+set ::env(PDN_RAIL_WIDTH) 0.44
+set ::env(PDN_TM1_WIDTH) 2.2
+set ::env(PDN_TM1_PITCH) 75.6
+set ::env(PDN_TM1_OFFSET) 13.6
+set ::env(PDN_SRAM_M5_WIDTH) 1.6
+set ::env(PDN_SRAM_M5_PITCH) 18.0
+set ::env(PDN_SRAM_M5_OFFSET) 4.0
+
+# Scan
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_IN_PORT) scan_in
+set ::env(SCAN_OUT_PORT) scan_out
+# Each clock port and the chains it takes, numbered from the first chain index.
+set ::env(SCAN_CHAINS) {clk 0 8 ring_clk 8 1}
+set ::env(SCAN_SYNC_FIRST_STAGE) {*first_stage*}
+set ::env(SCAN_BAND) 40
+
+# Placement
+set ::env(PLACE_DENSITY) 0.60
+set ::env(GPL_TIMING_DRIVEN) 1
+set ::env(GPL_ROUTABILITY_DRIVEN) 1
+
+# Reports
+set ::env(REPORT_CORNER) slow
+set ::env(WNS_TARGET) -0.42
+# Each one-cycle loop: the registers that it starts and ends on
+set ::env(LOOP_PATTERNS) {
+  insertion_window {*u_window.entry*}
+  winding_counter  {*u_level_table.counter*}
+}
+# Changes that the kit update will cost for each banned cell, as priced in the plan.
+set ::env(BANNED_PRICES) {
+  sg13g2_dlygate4sd1_1 3
+  sg13g2_dlygate4sd2_1 4
+  sg13g2_dlygate4sd3_1 6
+  sg13g2_a221oi_1      3
+}
+set ::env(BANNED_PRICE_LIMIT) 1500
