@@ -295,34 +295,52 @@ module kb_edge_intake #(
   end
 
   // Count the records of each band in the buffer
+  // neb_pop comes late from the stepper, so it only selects between counts
+  // that are already incremented and decremented.
   assign neb_band_records = slot_records[head_slot];
   assign neb_band_closed = slot_closed[head_slot];
+
+  for (genvar i = 0; i < 3; i++) begin : g_slot
+    logic       added;
+    logic       taken;
+    logic [8:0] records_up;
+    logic [8:0] records_down;
+
+    assign added = record_write && (open_slot == 2'(i));
+    assign taken = neb_pop && (head_slot == 2'(i));
+    assign records_up = slot_records[i] + 9'd1;
+    assign records_down = slot_records[i] - 9'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_records[i] <= 9'd0;
+        slot_closed[i] <= 1'b0;
+      end else if (consume && band_go && (tail_slot == 2'(i))) begin
+        slot_records[i] <= 9'd0;
+        slot_closed[i] <= word_last;
+      end else if (neb_band_next && (head_slot == 2'(i))) begin
+        slot_records[i] <= 9'd0;
+        slot_closed[i] <= 1'b0;
+      end else begin
+        if (added && !taken) begin
+          slot_records[i] <= records_up;
+        end else if (taken && !added) begin
+          slot_records[i] <= records_down;
+        end
+
+        if (closing && (open_slot == 2'(i))) begin
+          slot_closed[i] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_slot <= 2'd0;
       open_slot <= 2'd0;
       tail_slot <= 2'd0;
-      for (int i = 0; i < 3; i++) begin
-        slot_records[i] <= 9'd0;
-        slot_closed[i] <= 1'b0;
-      end
     end else begin
-      for (int i = 0; i < 3; i++) begin
-        if (consume && band_go && (tail_slot == 2'(i))) begin
-          slot_records[i] <= 9'd0;
-          slot_closed[i] <= word_last;
-        end else if (neb_band_next && (head_slot == 2'(i))) begin
-          slot_records[i] <= 9'd0;
-          slot_closed[i] <= 1'b0;
-        end else begin
-          slot_records[i] <= slot_records[i] + 9'(record_write && (open_slot == 2'(i))) - 9'(neb_pop && (head_slot == 2'(i)));
-          if (closing && (open_slot == 2'(i))) begin
-            slot_closed[i] <= 1'b1;
-          end
-        end
-      end
-
       if (consume && band_go) begin
         open_slot <= tail_slot;
         tail_slot <= (tail_slot == 2'd2) ? 2'd0 : tail_slot + 2'd1;
@@ -351,7 +369,12 @@ module kb_edge_intake #(
         read_pointer <= read_pointer + 8'd1;
       end
 
-      neb_count <= neb_count + 9'(record_write) - 9'(neb_pop);
+      if (record_write && !neb_pop) begin
+        neb_count <= neb_count + 9'd1;
+      end else if (neb_pop && !record_write) begin
+        neb_count <= neb_count - 9'd1;
+      end
+
       pop_sent <= neb_pop;
       neb_rvalid <= pop_sent;
     end
