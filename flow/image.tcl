@@ -10,12 +10,9 @@ foreach master $::env(MACRO_MASTERS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins, with the grid's top straps only
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# Draw cells, macros and the TopMetal1 straps, without the cells' own metal
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)

@@ -19,9 +19,9 @@ proc worst_slack {from to} {
 report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $timing
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $timing
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
@@ -47,7 +47,7 @@ set read_slack [worst_slack $macros [all_registers]]
 set write_slack [worst_slack [all_registers] $macros]
 dict set metrics sram_read_ns $read_slack
 dict set metrics sram_write_ns $write_slack
-puts [format "report_place: SRAM read slack %s ns, write slack %s ns" $read_slack $write_slack]
+puts [format "report_place: SRAM read slack %.3f ns, write slack %.3f ns" $read_slack $write_slack]
 report_checks -from $macros -corner $corner -digits 3 -group_path_count 3 >> $timing
 
 # Sum areas and utilization
@@ -89,6 +89,62 @@ foreach name $banned {
   puts "report_place: banned $name $count instances"
 }
 puts "report_place: priced banned cells $priced (limit $::env(BANNED_PRICE_LIMIT))"
+
+# Read the congestion from a trial global route, which is not saved
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion $::env(REPORTS_DIR)/6_place_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+set overflow 0
+set edges 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr overflow [expr {$usage - $capacity}]
+      incr edges
+    }
+  }
+  close $handle
+}
+dict set metrics overflow $overflow
+puts "report_place: global route overflow $overflow tracks on $edges gcell edges"
+
+# Estimate the static drop, fed where the chip's TopMetal2 straps would cross
+# the TopMetal1 straps
+set_power_activity -input -activity $::env(POWER_INPUT_ACTIVITY)
+report_power -corner typ >> $timing
+foreach net {VDD VSS} {
+  set sources $::env(REPORTS_DIR)/$net.vsrc
+  set handle [open $sources w]
+  set volts [expr {$net eq "VDD" ? $::env(POWER_SUPPLY_VOLTS) : 0.0}]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      for {set y [expr {$::env(PDN_FEED_OFFSET)}]} {$y < [microns [$wire yMax]]} {set y [expr {$y + $::env(PDN_FEED_PITCH)}]} {
+        if {$y > [microns [$wire yMin]]} {
+          puts $handle "$x,$y,$::env(PDN_TM1_WIDTH),$volts"
+        }
+      }
+    }
+  }
+  close $handle
+  sta::with_output_to_variable drop_log {
+    analyze_power_grid -net $net -corner typ -vsrc $sources
+  }
+  if {![regexp {Worstcase IR drop: *([0-9.eE+-]+)} $drop_log -> drop]} {
+    error "report_place: no drop reported for $net"
+  }
+  dict set metrics ir_drop_${net}_pct [expr {100.0 * $drop / $::env(POWER_SUPPLY_VOLTS)}]
+  puts [format "report_place: static drop on %s %.2f mV (%.2f %%)" $net [expr {1000 * $drop}] \
+    [expr {100.0 * $drop / $::env(POWER_SUPPLY_VOLTS)}]]
+}
 
 # Write the figures for the run table
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]

@@ -70,6 +70,9 @@ set ::env(PDN_RAIL_WIDTH) 0.44
 set ::env(PDN_TM1_WIDTH) 2.2
 set ::env(PDN_TM1_PITCH) 75.6
 set ::env(PDN_TM1_OFFSET) 13.6
+# Feed points of the drop estimate: a TopMetal2 strap of the chip every pitch
+set ::env(PDN_FEED_PITCH) 75.6
+set ::env(PDN_FEED_OFFSET) 20.0
 set ::env(PDN_SRAM_M5_WIDTH) 1.6
 set ::env(PDN_SRAM_M5_PITCH) 18.0
 set ::env(PDN_SRAM_M5_OFFSET) 4.0
@@ -88,6 +91,10 @@ set ::env(PLACE_DENSITY) 0.60
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 
+# Routing
+# Metal2 carries the cells' pin access, so it gets the largest reduction.
+set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # Reports
 set ::env(REPORT_CORNER) slow
 set ::env(WNS_TARGET) -0.42
@@ -104,3 +111,5 @@ set ::env(BANNED_PRICES) {
   sg13g2_a221oi_1      3
 }
 set ::env(BANNED_PRICE_LIMIT) 1500
+set ::env(POWER_INPUT_ACTIVITY) 0.15
+set ::env(POWER_SUPPLY_VOLTS) 1.2
