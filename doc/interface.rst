@@ -185,8 +185,8 @@ Record checks
    * a command has an opcode other than 1, 2 or 3, or its level is not below
      ``FILL_LEVELS``;
    * a BAND command arrives while a band is open;
-   * a FILL or IMAGE command arrives after the band's first edge record, or
-     while no band is open.
+   * a FILL or IMAGE command arrives after any edge record word of the band
+     (accepted or dropped), or while no band is open.
 
    ``edge_tlast`` closes the open band even on a dropped word. Every field
    value of ``x0`` and ``dx`` is legal. Because records of a band are held to
@@ -367,7 +367,10 @@ two-stage synchronizer, so the logic leaves reset on the second rising edge of
 its clock after the reset pin rises. While a domain is in reset its ports take
 nothing: ``edge_tready``, ``img_tready`` and ``pix_tvalid`` are 0 for the core,
 and ``ring_out_valid`` is 0 for the ring, so frames that arrive then are lost.
-A word offered in the first cycle after the logic leaves reset moves normally.
+The ring node takes a frame that arrives in the first ``ring_clk`` cycle after
+its logic leaves reset. ``edge_tready`` is registered and first rises on the
+third rising edge of ``clk`` after ``rst_n`` rises, ``img_tready`` may rise one
+cycle earlier, and the first word offered while ready is 1 moves normally.
 
 Core reset alone
    Rendering stops at once and every band, line and word in flight is lost.
