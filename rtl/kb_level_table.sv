@@ -33,15 +33,7 @@ module kb_level_table #(
   logic [8:0]             counter_next;
   logic                   level_in_range;
   logic [FILL_LEVELS-1:0] counter_write;
-  logic                   table_clk;
-
-  // Gate the counter clock on every crossing or clear
-  kb_clock_gate u_counter_gate (
-    .clk       (clk),
-    .enable    (update | clear),
-    .scan_en   (scan_en),
-    .gated_clk (table_clk)
-  );
+  logic [FILL_LEVELS-1:0] flag_select;
 
   // Read the crossing's counter
   always_comb begin
@@ -75,36 +67,62 @@ module kb_level_table #(
     end
   end
 
-  // Write back in the same cycle
-  always_ff @(posedge table_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < FILL_LEVELS; l++) begin
-        counter[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < FILL_LEVELS; l++) begin
-        if (counter_write[l]) begin
-          counter[l] <= counter_next;
-        end
-      end
+  always_comb begin
+    for (int l = 0; l < FILL_LEVELS; l++) begin
+      flag_select[l] = flag_write & (flag_level == 9'(l));
     end
   end
 
-  // Hold the flags of every level
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rule <= '0;
-      level_opaque <= '0;
-      level_image <= '0;
-    end else if (flag_write) begin
-      for (int l = 0; l < FILL_LEVELS; l++) begin
-        if (flag_level == 9'(l)) begin
-          rule[l] <= flag_rule;
-          level_opaque[l] <= flag_opaque;
-          level_image[l] <= flag_image;
-        end
+  // Clock each level's counter and flags through gates of their own, which
+  // replace a hold multiplexer on every bit
+  for (genvar l = 0; l < FILL_LEVELS; l++) begin : g_level
+    logic       counter_clk;
+    logic       flag_clk;
+    logic [8:0] count;
+    logic       rule_flag;
+    logic       opaque_flag;
+    logic       image_flag;
+
+    kb_clock_gate u_counter_gate (
+      .clk       (clk),
+      .enable    (counter_write[l]),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    // Write back in the same cycle
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= counter_next;
       end
     end
+
+    assign counter[l] = count;
+
+    kb_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (flag_select[l]),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rule_flag <= 1'b0;
+        opaque_flag <= 1'b0;
+        image_flag <= 1'b0;
+      end else begin
+        rule_flag <= flag_rule;
+        opaque_flag <= flag_opaque;
+        image_flag <= flag_image;
+      end
+    end
+
+    assign rule[l] = rule_flag;
+    assign level_opaque[l] = opaque_flag;
+    assign level_image[l] = image_flag;
   end
 
   // Apply the fill rule

@@ -197,10 +197,24 @@ module kb_span_gen #(
   assign bypass = load & (queue_count == '0) & result_valid;
   assign queue_push = result_valid & ~bypass;
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_entry[write_pointer] <= result_entry;
+  // Clock each entry through a gate of its own, which replaces a hold
+  // multiplexer on every bit. The entries hold data only and are not reset.
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    kb_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (queue_push & (write_pointer == 5'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= result_entry;
     end
+
+    assign queue_entry[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
