@@ -8,8 +8,9 @@ files. No flow was run for the review. Every finding below comes with the case
 that fails, and the specification now carries each fix. A later change of the
 architecture is reviewed the same way and added to this table.
 
-The covering runs of the testbench are being written. Until a run exists, its
-cell says what the run must show and is marked pending.
+The covering runs are runs of the top-level testbench, chosen by name
+(``+test=NAME``), each named below with what it applies. No result of them is
+recorded yet. R7 is covered by the layout, which does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ cell says what the run must show and is marked pending.
      - While the FIFO is empty an image word bypasses the macro through a flop
        stage and the macro stays idle. While the FIFO holds words the
        compositor reads it and the intake waits.
-     - Pending. The workload run must include full-width opaque image lines
-       and report ``line_cycles`` of 640 or less.
+     - ``workload`` (a full-width opaque image line in each band, with
+       ``line_cycles`` held to 640 by sign-off) and ``images`` (two
+       full-width opaque image lines). Not yet run.
    * - R2
      - high
      - A photo at level 5 over x 100 to 499 lies under an opaque glyph at
@@ -39,9 +41,9 @@ cell says what the run must show and is marked pending.
      - Image words are read by position. An IMAGE command gives each image's
        rectangle, the stream carries one word per covered pair for every
        rectangle, and the compositor pops them all and drops the hidden ones.
-     - Pending. A run with text over a photo, an image under four transparent
-       layers and two overlapping images must match the reference model pixel
-       for pixel.
+     - ``images``: the photo and glyph of the failing case, an image under
+       four transparent layers, and two overlapping images at one level,
+       checked pixel for pixel against the reference model. Not yet run.
    * - R3
      - high
      - A4 is 4,961 pixels wide, past the 4,095 that a 13-bit signed x
@@ -51,8 +53,9 @@ cell says what the run must show and is marked pending.
      - x has 14 integer and 8 fraction bits and dx has 8 integer and 10
        fraction bits. Flatter edges are sent as one-line edges, and the
        intake checks every field.
-     - Pending. A run with edges beyond page x 4,096 in the fifth column and
-       dx near both limits must match the model.
+     - ``column``: the fifth column (left x 4,096) with edges out to the
+       x limit and dx at both limits, then the same records for two more
+       columns. Not yet run.
    * - R4
      - high
      - With toggle handshakes, a ring reset after an odd number of transfers
@@ -62,9 +65,10 @@ cell says what the run must show and is marked pending.
        synchronized, also resets the other half. The held words are not
        reset. A core register access during a core reset is answered with an
        error, and a read after either reset returns what the core uses.
-     - Pending. Runs must apply each reset alone in mid-traffic after an odd
-       and an even number of transfers, and make an access in the first cycle
-       after each reset ends, with no write lost, repeated or invented.
+     - ``core_reset`` and ``ring_reset``: each reset alone in mid-band after
+       an odd and an even number of core transfers, with a core access
+       pending, and traffic or a ring access offered from the first cycle
+       after the reset. Not yet run.
    * - R5
      - high
      - 128 continuing edges are interleaved with 128 edges that start on the
@@ -75,8 +79,9 @@ cell says what the run must show and is marked pending.
        merge of the current list, the new-edge buffer and the side buffer, so
        every active edge costs one cycle. A span queue of 32 entries covers
        the latency between lines.
-     - Pending. The workload run must include lines with narrow spans at the
-       right and many starting edges, within 640 cycles.
+     - ``workload`` (narrow spans at the right with 128 interleaved starting
+       edges, in both bands) and ``sorting`` (the failing case itself). Not
+       yet run.
    * - R6
      - high
      - 256 edges of a pie chart meet within one or two pixels and give 255
@@ -85,8 +90,8 @@ cell says what the run must show and is marked pending.
      - Crossings between the same two pixel centers update their counters but
        give one span, so a span that covers no pixel never reaches the
        compositor.
-     - Pending. The workload run must include a line of converging edges,
-       within 640 cycles.
+     - ``workload`` (254 edges within two pixels, in both bands) and
+       ``sorting`` (256 edges converging to two pixels). Not yet run.
    * - R7
      - high
      - The SRAM data hold is 1.05 ns at the slow corner, against about 0.3 ns
@@ -111,8 +116,8 @@ cell says what the run must show and is marked pending.
        entries sorted by x, which the next pass merges. Only an overflow of
        the side buffer is written out of order, counted, and given the
        previous crossing's position.
-     - Pending. A run with an edge of dx -20 crossing a dense run of edges
-       must match the model.
+     - ``sorting``: an edge of dx -20 crossing 60 edges 2 pixels apart over
+       10 lines. Not yet run.
    * - R9
      - medium
      - An even-odd star at level 40 lies under an opaque fill at level 41. The
@@ -121,8 +126,8 @@ cell says what the run must show and is marked pending.
        table SRAM.
      - The rule, opacity and image flags of every level are held in flops in
        the level table, written together with the fill entry.
-     - Pending. Runs with both rules under opaque and transparent layers must
-       match the model.
+     - ``rules``: the even-odd star under an opaque level, both rules under
+       transparent layers, and 256 crossings of one level. Not yet run.
    * - R10
      - medium
      - A record for line 5 that arrives after records for line 9 stalls at
@@ -132,9 +137,9 @@ cell says what the run must show and is marked pending.
      - The intake checks start-line order, level, line count and field ranges,
        and drops and counts a bad word in ``BAD_WORDS``. With the start order
        held, the stepper never meets a record that starts before its line.
-     - Pending. A run with malformed records in mid-band must show the stream
-       flowing on, the right ``BAD_WORDS`` count and the other records
-       rendered as the model says.
+     - ``records``: bad words before, inside and between bands, with
+       ``BAD_WORDS`` and the pixels of the good records checked. Not yet
+       run.
    * - R11
      - medium
      - 250 continuing and 10 starting edges wrap the next list's address and
@@ -143,8 +148,8 @@ cell says what the run must show and is marked pending.
      - The next list is capped at 256 edges. Further edges are dropped and
        counted in ``LIST_DROPS``, and the next line is marked on
        ``pix_tuser``.
-     - Pending. A run with a line of 257 edges must show the drop count, the
-       mark and the pixels the model gives.
+     - ``records``: 257 continuing edges and two starting ones, with
+       ``LIST_DROPS``, the line mark and the pixels checked. Not yet run.
    * - R12
      - medium
      - Fill entries wait for the previous band to drain, and the next band's
@@ -155,8 +160,9 @@ cell says what the run must show and is marked pending.
        the cost of a fill change is stated in the specification. Banking the
        fill table by band was not taken, because it changes the fill table's
        shape, which the requirements fix.
-     - Pending. The workload run must span two consecutive bands and report
-       ``line_cycles`` of 640 or less across the boundary.
+     - ``workload`` (two bands, the boundary inside ``line_cycles``) and
+       ``bands`` (records that enter while the previous band renders, and a
+       fill change). Not yet run.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of

@@ -754,9 +754,45 @@ A reference model computes every pixel of a band from the words sent to the
 block, by the rules in "Kangaroo-BRE interface", section Rendering. The
 self-checking top-level testbench is written from this specification and the
 interface, independently of the RTL, and compares every pixel word and
-register read with the model. Its runs are chosen by name and are
-being written. Each finding of the design review names the run that covers
-it, in "Kangaroo-BRE design review".
+register read with the model. Its runs are chosen by name (``+test=NAME``),
+and each finding of the design review names the run that covers it, in
+"Kangaroo-BRE design review".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Sustained traffic over two bands at the worst line, with the
+       throughput figure below
+   * - ``images``
+     - Images by position, hidden and overlapping images, transparent layers
+       over images, full-width opaque images
+   * - ``rules``
+     - Both winding rules under opaque and transparent layers, 256 crossings
+       of one level, alpha values at the ends of their range
+   * - ``column``
+     - The fifth tile column, x and dx at their limits
+   * - ``sorting``
+     - Edges that overtake others, converging edges, starting edges
+       interleaved with continuing ones
+   * - ``records``
+     - Malformed words before, inside and between bands, and a next list
+       over its 256-edge cap
+   * - ``bands``
+     - Fill changes between bands, records that enter while a band renders,
+       empty and short bands
+   * - ``registers``
+     - The registers and the ring frame cases, and ``BG_COLOR`` on background
+       lines
+   * - ``core_reset``, ``ring_reset``
+     - Each reset alone in mid-band, after odd and even transfer counts,
+       with traffic from the first cycle after it
+   * - ``stalls``
+     - Stream cases with random gaps on both input streams and random
+       back-pressure on ``pix_tready``, chosen by the seed
 
 One run is a sustained workload. It prints ``FIGURE line_cycles N``, the
 longest interval in cycles between the last words of consecutive lines on
@@ -773,7 +809,8 @@ control output is unknown after reset, and a layout check that holds the
 placed design to this floorplan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers) and to the priced banned-cell limit.
 
-No run has been made yet, so this page holds no measured figure.
+No result of these runs or of any synthesis or layout is recorded yet, so
+this page holds no measured figure.
 
 RTL freeze
 ----------
