@@ -372,12 +372,13 @@ logic, so the reset pins are controlled from outside during test.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``kb_clock_gate``, with
 ``scan_en`` on the test enable, so every gated clock runs during shift. They
-stop the clock of four groups while those are idle:
+stop the clock of these groups while they are idle or not being written:
 
-* the level table (winding counters),
+* the level table, with a gate for each level's counter and for its flags,
 * the insertion window,
-* the compositor datapath,
-* the line writer.
+* each entry of the span queue,
+* the compositor datapath and the image rectangles,
+* the line writer datapath.
 
 Floorplan and clocking
 ----------------------
