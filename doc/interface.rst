@@ -197,7 +197,7 @@ Record checks
 Image stream
 ------------
 
-For every line of the band, the image stream carries one word per pixel pair
+For every line of the band (line y counted within the band), the image stream carries one word per pixel pair
 for every enabled IMAGE rectangle that covers that pair, in pair order, and
 within one pair in increasing level (increasing rectangle index for equal
 levels). A rectangle covers pair p of line y when line y lies in
@@ -415,7 +415,7 @@ Shared resources
    * - Fill table and level flags
      - FILL command and compositor reads
      - A FILL or IMAGE command waits, with ``edge_tready`` at 0, until every
-       band whose BAND command came before it has left the compositor.
+       band before the open one has left the compositor.
    * - Line buffers
      - Compositor write and line writer read
      - They never meet on one buffer. The compositor waits while both buffers
