@@ -222,7 +222,12 @@ Line marks
    The edges kept are the first 256 that the insertion window writes, which
    are the ones with the lowest x on line y+1 when no edge is out of order.
    An edge written out of order gives its crossing at the position of the
-   crossing before it on that line.
+   crossing before it on that line. On a band's last line no edge goes to a
+   next list, so nothing is dropped or marked there. Edges that the insertion
+   window can no longer place wait in an eight-entry side buffer, shared
+   between the edges still to be merged on the current line and those set
+   aside for the next, so an edge is written out of order only once that
+   buffer is full.
 
 Rendering
 ---------
