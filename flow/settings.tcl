@@ -39,8 +39,8 @@ set ::env(MACRO_ROLES) {
   active_list_b   RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_b\.}              MX
   image_fifo      RM_IHPSG13_1P_256x64_c2_bm_bist {image}                   MX
   fill_table      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {u_fill_table\.} R0
-  line_buffer_0   RM_IHPSG13_1P_512x64_c2_bm_bist {(buffer|lb)_?0\.}        R0
-  line_buffer_1   RM_IHPSG13_1P_512x64_c2_bm_bist {(buffer|lb)_?1\.}        MX
+  line_buffer_0   RM_IHPSG13_1P_512x64_c2_bm_bist {buffer(\\?\[0\\?\]|_0)} R0
+  line_buffer_1   RM_IHPSG13_1P_512x64_c2_bm_bist {buffer(\\?\[1\\?\]|_1)} MX
 }
 set ::env(MACRO_CHANNEL) 60
 set ::env(MACRO_CHANNEL_MIN) 40
