@@ -13,7 +13,7 @@
     "rtl/kb_insert_window.sv",
     "rtl/kb_edge_stepper.sv",
     "rtl/kb_level_table.sv",
-    "rtl/kb_top_four.sv",
+    "rtl/kb_top_bits.sv",
     "rtl/kb_level_priority.sv",
     "rtl/kb_span_gen.sv",
     "rtl/kb_blend_pixel.sv",
