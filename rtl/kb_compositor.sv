@@ -56,9 +56,12 @@ module kb_compositor #(
   output logic        band_done
 );
 
+  localparam int SPAN_DEPTH = 6;
+  localparam int LAYER_DEPTH = 10;
+
   typedef struct packed {
     logic [31:0] match;
-    logic [2:0]  first;
+    logic [3:0]  first;
     logic        mark;
     logic        last;
     logic [2:0]  layers;
@@ -108,30 +111,39 @@ module kb_compositor #(
   end
 
   // Count buffer entries
+  function automatic logic [3:0] advance_layer(logic [3:0] slot, logic [2:0] step);
+    logic [4:0] sum;
+    sum = {1'b0, slot} + {2'b00, step};
+    return sum >= 5'(LAYER_DEPTH) ? 4'(sum - 5'(LAYER_DEPTH)) : sum[3:0];
+  endfunction
+
+  function automatic logic [2:0] advance_slot(logic [2:0] slot, logic [1:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, slot} + {2'b00, step};
+    return sum >= 4'(SPAN_DEPTH) ? 3'(sum - 4'(SPAN_DEPTH)) : sum[2:0];
+  endfunction
+
   logic [2:0]  span_tail;
   logic [2:0]  span_head;
   logic [3:0]  span_used;
-  logic [7:0]  span_complete;
-  logic [2:0]  layer_tail;
+  logic [SPAN_DEPTH-1:0] span_complete;
+  logic [2:0]  span_after_head;
+  logic [3:0]  layer_tail;
   logic [3:0]  layer_used;
   logic        span_free;
   logic        layer_free;
 
-  assign span_free = !span_used[3];
-  assign layer_free = !layer_used[3];
+  assign span_free = span_used < 4'(SPAN_DEPTH);
+  assign span_after_head = advance_slot(span_head, 2'd1);
+  assign layer_free = layer_used < 4'(LAYER_DEPTH);
 
-  // Hold the span being fetched
-  logic        fetch_valid;
+  // Fetch the span at the input
+  // The span stays on span_* until its last fill read is issued, so the
+  // input itself serves as the fetch stage.
   logic [1:0]  fetch_index;
-  logic [2:0]  fetch_layers;
-  logic [8:0]  fetch_level [4];
-  logic [3:0]  fetch_image;
-  logic [8:0]  fetch_last_pair;
-  logic        fetch_split;
-  logic        fetch_last;
-  logic        fetch_mark;
-  logic [2:0]  fetch_first;
+  logic [3:0]  fetch_first;
   logic [7:0]  fetch_match [3];
+  logic [8:0]  span_level [4];
   logic        fetch_empty;
   logic        fetch_final;
   logic [1:0]  fetch_layer;
@@ -141,58 +153,44 @@ module kb_compositor #(
   logic        fetch_step;
   logic        fetch_issue;
   logic        fetch_alloc;
-  logic        span_take;
   span_entry_t span_word;
 
-  assign fetch_empty = fetch_layers == 3'd0;
-  assign fetch_final = fetch_empty || {1'b0, fetch_index} == fetch_layers - 3'd1;
-  assign fetch_layer = fetch_layers[1:0] - 2'd1 - fetch_index;
-  assign fetch_read_level = fetch_level[fetch_layer];
-  assign match_now = fetch_image[fetch_layer] ? rect_match : 8'd0;
+  assign span_level[0] = span_level0;
+  assign span_level[1] = span_level1;
+  assign span_level[2] = span_level2;
+  assign span_level[3] = span_level3;
+  assign fetch_empty = span_layers == 3'd0;
+  assign fetch_final = fetch_empty || {1'b0, fetch_index} == span_layers - 3'd1;
+  assign fetch_layer = span_layers[1:0] - 2'd1 - fetch_index;
+  assign fetch_read_level = span_level[fetch_layer];
+  assign match_now = span_image[fetch_layer] ? rect_match : 8'd0;
 
   // Issue one fill read per layer, bottom layer first
   // Fill writes arrive only while no band is in the compositor. A write still
   // takes the port ahead of a read, which then waits a cycle.
   always_comb begin
     if (fetch_empty) begin
-      fetch_step = fetch_valid && span_free;
+      fetch_step = span_valid && span_free;
     end else begin
-      fetch_step = fetch_valid && layer_free && !fill_write && (!fetch_final || span_free);
+      fetch_step = span_valid && layer_free && !fill_write && (!fetch_final || span_free);
     end
   end
 
   assign fetch_issue = fetch_step && !fetch_empty;
   assign fetch_alloc = fetch_step && fetch_final;
-  assign span_ready = !fetch_valid || fetch_alloc;
-  assign span_take = span_valid && span_ready;
+  assign span_ready = fetch_alloc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fetch_index <= '0;
-    end else if (span_take) begin
-      fetch_valid <= 1'b1;
       fetch_index <= '0;
     end else if (fetch_alloc) begin
-      fetch_valid <= 1'b0;
+      fetch_index <= '0;
     end else if (fetch_issue) begin
       fetch_index <= fetch_index + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (span_take) begin
-      fetch_layers <= span_layers;
-      fetch_level[0] <= span_level0;
-      fetch_level[1] <= span_level1;
-      fetch_level[2] <= span_level2;
-      fetch_level[3] <= span_level3;
-      fetch_image <= span_image;
-      fetch_last_pair <= span_stop[9:1] - {8'd0, !span_stop[0]};
-      fetch_split <= span_stop[0];
-      fetch_last <= span_last;
-      fetch_mark <= span_mark;
-    end
     if (fetch_issue && fetch_index == 2'd0) begin
       fetch_first <= layer_tail;
     end
@@ -203,11 +201,11 @@ module kb_compositor #(
 
   // Assemble the span entry
   always_comb begin
-    span_word.last_pair = fetch_last_pair;
-    span_word.split = fetch_split;
-    span_word.layers = fetch_layers;
-    span_word.last = fetch_last;
-    span_word.mark = fetch_mark;
+    span_word.last_pair = span_stop[9:1] - {8'd0, !span_stop[0]};
+    span_word.split = span_stop[0];
+    span_word.layers = span_layers;
+    span_word.last = span_last;
+    span_word.mark = span_mark;
     span_word.first = fetch_index == 2'd0 ? layer_tail : fetch_first;
     for (int i = 0; i < 4; i++) begin
       if (i < int'(fetch_index)) begin
@@ -256,11 +254,11 @@ module kb_compositor #(
   // Follow reads to their data
   logic       arrive1_valid;
   logic       arrive1_last;
-  logic [2:0] arrive1_index;
+  logic [3:0] arrive1_index;
   logic [2:0] arrive1_slot;
   logic       arrive2_valid;
   logic       arrive2_last;
-  logic [2:0] arrive2_index;
+  logic [3:0] arrive2_index;
   logic [2:0] arrive2_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,18 +285,18 @@ module kb_compositor #(
 
   // Store fetched layers
   layer_entry_t layer_word;
-  layer_entry_t layer_mem [8];
+  layer_entry_t layer_mem [LAYER_DEPTH];
 
   assign layer_word.color = fill_rdata[31:0];
   assign layer_word.weight = fill_rdata[47] ? {1'b0, fill_rdata[39:32]} + {8'd0, fill_rdata[39]} : 9'd256;
 
-  for (genvar e = 0; e < 8; e++) begin : g_layer
+  for (genvar e = 0; e < LAYER_DEPTH; e++) begin : g_layer
     logic         entry_clk;
     layer_entry_t entry;
 
     kb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (arrive2_valid && arrive2_index == e),
+      .enable    (arrive2_valid && arrive2_index == 4'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -311,9 +309,9 @@ module kb_compositor #(
   end
 
   // Store span entries
-  span_entry_t span_mem [8];
+  span_entry_t span_mem [SPAN_DEPTH];
 
-  for (genvar e = 0; e < 8; e++) begin : g_span
+  for (genvar e = 0; e < SPAN_DEPTH; e++) begin : g_span
     logic        entry_clk;
     span_entry_t entry;
 
@@ -386,9 +384,9 @@ module kb_compositor #(
   logic        can_work;
 
   assign current_span = span_mem[span_head];
-  assign next_span = span_mem[span_head + 3'd1];
+  assign next_span = span_mem[span_after_head];
   assign current_ok = span_used != 4'd0 && span_complete[span_head];
-  assign next_ok = span_used > 4'd1 && span_complete[span_head + 3'd1];
+  assign next_ok = span_used > 4'd1 && span_complete[span_after_head];
   assign current_ends = current_span.last_pair == pair;
   assign odd_next = current_ends && current_span.split;
   assign next_ends = next_span.last_pair == pair;
@@ -459,7 +457,7 @@ module kb_compositor #(
   // Select each pixel's operands
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      layer[q] = layer_mem[pixel_span[q].first + op_count[q]];
+      layer[q] = layer_mem[advance_layer(pixel_span[q].first, op_count[q])];
       if (need[q]) begin
         source[q] = image_data[32*q +: 32];
       end else if (pixel_span[q].layers == 3'd0) begin
@@ -565,12 +563,12 @@ module kb_compositor #(
       layer_tail <= '0;
       layer_used <= '0;
     end else begin
-      span_tail <= span_tail + {2'b00, fetch_alloc};
-      span_head <= span_head + {1'b0, retire_count};
+      span_tail <= advance_slot(span_tail, {1'b0, fetch_alloc});
+      span_head <= advance_slot(span_head, retire_count);
       span_used <= span_used + {3'b000, fetch_alloc} - {2'b00, retire_count};
-      layer_tail <= layer_tail + {2'b00, fetch_issue};
+      layer_tail <= advance_layer(layer_tail, {2'b00, fetch_issue});
       layer_used <= layer_used + {3'b000, fetch_issue} - retire_layers;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < SPAN_DEPTH; e++) begin
         if (fetch_alloc && span_tail == 3'(e)) begin
           span_complete[e] <= fetch_empty;
         end else if (arrive2_last && arrive2_slot == 3'(e)) begin
