@@ -56,22 +56,24 @@ module kb_image_fifo (
   // A read is issued only while the output stage has room for it and for
   // every read still in flight, so the memory's two-cycle latency never
   // overfills the stage. Reads go first and the intake waits meanwhile.
-  // Once the memory is empty, the intake word waits for the last reads to
-  // land and then passes through, unless the output stage is full. Writing
-  // it to the memory instead would make every later word take a read too.
+  // The intake word is written to the memory only while the output stage is
+  // claimed in full. Once the memory is empty, the word otherwise waits for
+  // the last reads to land and then passes through. Writing it to the memory
+  // instead would make every later word take a read too.
   assign output_claimed = output_count + {2'd0, read_stage1} + {2'd0, read_stage2};
   assign memory_read = (memory_count != 9'd0) & (output_claimed < 3'(OUTPUT_DEPTH));
+  assign memory_write = (intake_count != 2'd0) & (output_claimed >= 3'(OUTPUT_DEPTH)) & (memory_count != 9'd256);
   assign pass_through = (intake_count != 2'd0) & (memory_count == 9'd0) & ~read_stage1 & ~read_stage2 & (output_count < 3'(OUTPUT_DEPTH));
-  assign memory_write = (intake_count != 2'd0) & ~pass_through & ~memory_read & (memory_count != 9'd256)
-                      & ((memory_count != 9'd0) | (output_claimed >= 3'(OUTPUT_DEPTH)));
   assign intake_pop = pass_through | memory_write;
   assign output_push = pass_through | read_stage2;
 
   assign intake_count_next = intake_count + {1'b0, intake_push} - {1'b0, intake_pop};
 
   // Hold arriving words in the intake stage
+  // The free slot at the write pointer takes img_tdata in every ready cycle,
+  // so img_tvalid only reaches the pointers.
   always_ff @(posedge clk) begin
-    if (intake_push) begin
+    if (intake_open) begin
       intake_word[intake_write_pointer] <= img_tdata;
     end
   end
@@ -123,7 +125,7 @@ module kb_image_fifo (
     .clk   (clk),
     .req   (memory_read | memory_write),
     .write (memory_write),
-    .addr  (memory_write ? memory_write_pointer : memory_read_pointer),
+    .addr  (memory_read ? memory_read_pointer : memory_write_pointer),
     .wdata (intake_head),
     .rdata (memory_rdata)
   );

@@ -63,6 +63,7 @@ module kb_line_writer (
   logic [66:0] skid_head;
   logic [66:0] landing_word;
   logic [66:0] output_word;
+  logic        output_open;
   logic        output_load;
   logic        output_move;
   logic        pix_band_end;
@@ -161,8 +162,12 @@ module kb_line_writer (
   assign landing_word = {stage2_band_end, stage2_mark, stage2_tlast, landing_data};
 
   // Move words to the output register, through the skid buffer when it holds any
+  // A landing word is always written to the free slot at the write pointer,
+  // and pix_tdata loads whenever it may change, so pix_tready only reaches
+  // the pointers and one enable.
   assign output_move = pix_tvalid & pix_tready;
-  assign output_load = (~pix_tvalid | pix_tready) & ((skid_count != 2'd0) | read_stage2);
+  assign output_open = ~pix_tvalid | pix_tready;
+  assign output_load = output_open & ((skid_count != 2'd0) | read_stage2);
   assign skid_pop = output_load & (skid_count != 2'd0);
   assign skid_push = read_stage2 & ~(output_load & (skid_count == 2'd0));
   assign skid_head = skid_word[skid_read_pointer];
@@ -179,11 +184,11 @@ module kb_line_writer (
   );
 
   always_ff @(posedge datapath_clk) begin
-    if (skid_push) begin
+    if (read_stage2) begin
       skid_word[skid_write_pointer] <= landing_word;
     end
 
-    if (output_load) begin
+    if (output_open) begin
       pix_tdata <= output_word[63:0];
     end
   end

@@ -28,21 +28,21 @@ module kb_regs (
   logic        serve;
   logic        write_bg_color;
   logic [31:0] read_value;
-  logic [31:0] bad_words;
-  logic [31:0] out_of_order;
-  logic [31:0] list_drops;
-  logic [31:0] lines_done;
-  logic [31:0] bands_done;
+  logic [4:0]  count_event;
+  logic [15:0] count_low [5];
+  logic [15:0] count_high [5];
+  logic [4:0]  count_carry;
+  logic [31:0] count_value [5];
 
   assign serve = core_ready & ~core_acknowledge & ring_request & ~ring_reset_seen;
   assign write_bg_color = serve & request_write & (request_addr == 8'h10);
 
   assign read_value = ({32{request_addr == 8'h10}} & bg_color)
-                    | ({32{request_addr == 8'h20}} & bad_words)
-                    | ({32{request_addr == 8'h21}} & out_of_order)
-                    | ({32{request_addr == 8'h22}} & list_drops)
-                    | ({32{request_addr == 8'h23}} & lines_done)
-                    | ({32{request_addr == 8'h24}} & bands_done);
+                    | ({32{request_addr == 8'h20}} & count_value[0])
+                    | ({32{request_addr == 8'h21}} & count_value[1])
+                    | ({32{request_addr == 8'h22}} & count_value[2])
+                    | ({32{request_addr == 8'h23}} & count_value[3])
+                    | ({32{request_addr == 8'h24}} & count_value[4]);
 
   // Run the acknowledge side of the handshake
   // After a core reset, core_ready rises only once the ring node has shown
@@ -90,32 +90,29 @@ module kb_regs (
   end
 
   // Count the status events
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bad_words <= 32'd0;
-      out_of_order <= 32'd0;
-      list_drops <= 32'd0;
-      lines_done <= 32'd0;
-      bands_done <= 32'd0;
-    end else begin
-      if (count_bad_word) begin
-        bad_words <= bad_words + 32'd1;
-      end
+  // Each counter is split into halves, and the carry into the upper half is
+  // registered so that no 32-bit carry chain sits in one cycle. A read adds a
+  // carry that is still pending, so the value read is always exact.
+  assign count_event = {count_band, count_line, count_list_drop, count_out_of_order, count_bad_word};
 
-      if (count_out_of_order) begin
-        out_of_order <= out_of_order + 32'd1;
-      end
+  for (genvar i = 0; i < 5; i++) begin : g_count
+    assign count_value[i] = {count_high[i] + {15'd0, count_carry[i]}, count_low[i]};
 
-      if (count_list_drop) begin
-        list_drops <= list_drops + 32'd1;
-      end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_low[i] <= 16'd0;
+        count_high[i] <= 16'd0;
+        count_carry[i] <= 1'b0;
+      end else begin
+        if (count_event[i]) begin
+          count_low[i] <= count_low[i] + 16'd1;
+        end
 
-      if (count_line) begin
-        lines_done <= lines_done + 32'd1;
-      end
+        if (count_carry[i]) begin
+          count_high[i] <= count_high[i] + 16'd1;
+        end
 
-      if (count_band) begin
-        bands_done <= bands_done + 32'd1;
+        count_carry[i] <= count_event[i] & (count_low[i] == 16'hffff);
       end
     end
   end
