@@ -297,7 +297,7 @@ handshake.
      - ``RING_STATUS``
      - RO
      - 0
-     - Bit 0 the core is in reset, bit 1 a core access is pending
+     - Bit 0 the core is not ready (in reset, or within a few cycles after it), bit 1 a core access is pending
    * - 0x10
      - ``BG_COLOR``
      - RW
@@ -384,7 +384,9 @@ Core reset alone
    every FILL entry and IMAGE rectangle again before the next band. The ring
    keeps running: ``RING_STATUS`` bit 0 reads 1, core accesses are answered
    with ``error`` 1, and a pending core access is answered with ``error`` 1 as
-   soon as the ring sees the reset.
+   soon as the ring sees the reset. After the core leaves reset,
+   ``RING_STATUS`` bit 0 stays 1 until the core has seen the request line low
+   and the ring has seen the core ready, about six ``ring_clk`` cycles.
 
 Ring reset alone
    Rendering goes on and the core's registers keep their values. A core access

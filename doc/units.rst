@@ -136,7 +136,11 @@ Units and their ports
    ``kb_sync``), ``request_write``, ``request_addr[7:0]``,
    ``request_data[31:0]`` (held words from the ring domain) and
    ``ring_reset_seen`` (the ring reset, synchronized). Outputs
-   ``core_acknowledge``, ``answer_data[31:0]``, ``answer_error`` (held words).
+   ``core_acknowledge``, ``answer_data[31:0]``, ``answer_error`` (held words),
+   and ``core_ready``, which rises after a core reset only once the ring has
+   shown (``core_ready_seen``, synchronized back) that it saw it low and the
+   request is low. The ring node takes ``~core_ready`` (synchronized) as the
+   core's reset.
 
 ``kb_ring_node`` (``ring_clk`` domain)
    Ring frames in and out, ``ID`` and ``RING_STATUS``, and the request side of
