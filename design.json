@@ -43,7 +43,7 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/kangaroo_bre.mk", "sdc": ["constraints/kangaroo_bre_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/kangaroo_bre_func.sdc"]},
   "goal": null,
   "lineage": {
     "kind": "own",
