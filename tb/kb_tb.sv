@@ -1,0 +1,1025 @@
+// Kangaroo-BRE top-level testbench
+`timescale 1ns/1ps
+
+module kb_tb;
+
+  localparam int EDGE_WORDS_MAX = 4096;
+  localparam int IMAGE_WORDS_MAX = 8192;
+  localparam int PIXEL_WORDS_MAX = 16384;
+  localparam int LINE_PAIRS = 512;
+  localparam logic [3:0] NODE = 4'd1;
+  localparam int STALL_LIMIT = 10000;
+  localparam int RING_TIMEOUT = 400;
+  localparam string CASE_ROOT = "tests/cases/";
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_RING_STATUS = 8'h01;
+  localparam logic [7:0] ADDR_BG_COLOR = 8'h10;
+  localparam logic [7:0] ADDR_BAD_WORDS = 8'h20;
+  localparam logic [7:0] ADDR_OUT_OF_ORDER = 8'h21;
+  localparam logic [7:0] ADDR_LIST_DROPS = 8'h22;
+  localparam logic [7:0] ADDR_LINES_DONE = 8'h23;
+  localparam logic [7:0] ADDR_BANDS_DONE = 8'h24;
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  int edge_gap;
+  int image_gap;
+  int pix_ready;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic edge_tvalid;
+  wire edge_tready;
+  logic [63:0] edge_tdata;
+  logic edge_tuser;
+  logic edge_tlast;
+  logic img_tvalid;
+  wire img_tready;
+  logic [63:0] img_tdata;
+  logic img_tlast;
+  wire pix_tvalid;
+  logic pix_tready;
+  wire [63:0] pix_tdata;
+  wire pix_tuser;
+  wire pix_tlast;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic ring_in_ack;
+  logic ring_in_error;
+  logic [3:0] ring_in_node;
+  logic [7:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire ring_out_ack;
+  wire ring_out_error;
+  wire [3:0] ring_out_node;
+  wire [7:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+
+  kangaroo_bre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_tvalid(edge_tvalid),
+    .edge_tready(edge_tready),
+    .edge_tdata(edge_tdata),
+    .edge_tuser(edge_tuser),
+    .edge_tlast(edge_tlast),
+    .img_tvalid(img_tvalid),
+    .img_tready(img_tready),
+    .img_tdata(img_tdata),
+    .img_tlast(img_tlast),
+    .pix_tvalid(pix_tvalid),
+    .pix_tready(pix_tready),
+    .pix_tdata(pix_tdata),
+    .pix_tuser(pix_tuser),
+    .pix_tlast(pix_tlast),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_error(ring_in_error),
+    .ring_in_node(ring_in_node),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_error(ring_out_error),
+    .ring_out_node(ring_out_node),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Failure and pseudo-random patterns
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (test %s, at %0t ps)", reason, test_name, $time);
+    $fatal(1, "testbench check failed");
+  endtask
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  // Clocks and cycle counts
+
+  int unsigned clk_cycle = 0;
+  int unsigned ring_cycle = 0;
+  logic rst_at_edge = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3;
+    forever #20 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+    rst_at_edge <= rst_n;
+  end
+
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Case memories
+
+  logic [65:0] edge_mem [0:EDGE_WORDS_MAX-1];
+  logic [63:0] image_mem [0:IMAGE_WORDS_MAX-1];
+  logic [64:0] pixel_mem [0:PIXEL_WORDS_MAX-1];
+  logic [31:0] info_mem [0:15];
+
+  string case_name = "";
+  int case_lines = 0;
+  logic [31:0] case_bg = '0;
+  int case_bad = 0;
+  int case_out_of_order = 0;
+  int case_drops = 0;
+  int case_bands = 0;
+
+  int expected_bad = 0;
+  int expected_out_of_order = 0;
+  int expected_drops = 0;
+  int expected_lines = 0;
+  int expected_bands = 0;
+
+  // Stream control, written only by the sequence below
+  int edge_total = 0;
+  int image_total = 0;
+  int pixel_total = 0;
+  bit streams_run = 1'b0;
+  int load_id = 0;
+  bit checks_armed = 1'b0;
+  bit ring_reset_check = 1'b0;
+
+  // Edge stream driver
+
+  // Every stream and ring port is registered on the rising edge, so the bench
+  // drives and samples on the falling edge. A word moves on the next rising
+  // edge when valid and ready are both 1 here and the core is not in reset then.
+
+  int edge_sent = 0;
+  bit edge_move = 1'b0;
+  int edge_load = 0;
+  logic [31:0] edge_random = 32'h1;
+
+  initial begin
+    edge_tvalid = 1'b0;
+    edge_tdata = '0;
+    edge_tuser = 1'b0;
+    edge_tlast = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (edge_load != load_id) begin
+        edge_load = load_id;
+        edge_sent = 0;
+        edge_move = 1'b0;
+        edge_tvalid = 1'b0;
+      end
+      if (edge_move && rst_at_edge) begin
+        edge_sent = edge_sent + 1;
+        edge_tvalid = 1'b0;
+      end
+      edge_random = xorshift(edge_random);
+      if (!streams_run) begin
+        edge_tvalid = 1'b0;
+      end else if (!edge_tvalid && edge_sent < edge_total && (edge_random % 100) >= edge_gap) begin
+        {edge_tlast, edge_tuser, edge_tdata} = edge_mem[edge_sent];
+        edge_tvalid = 1'b1;
+      end
+      edge_move = edge_tvalid && edge_tready === 1'b1;
+    end
+  end
+
+  // Image stream driver
+
+  int image_sent = 0;
+  bit image_move = 1'b0;
+  int image_load = 0;
+  logic [31:0] image_random = 32'h2;
+
+  initial begin
+    img_tvalid = 1'b0;
+    img_tdata = '0;
+    img_tlast = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (image_load != load_id) begin
+        image_load = load_id;
+        image_sent = 0;
+        image_move = 1'b0;
+        img_tvalid = 1'b0;
+      end
+      if (image_move && rst_at_edge) begin
+        image_sent = image_sent + 1;
+        img_tvalid = 1'b0;
+      end
+      image_random = xorshift(image_random);
+      if (!streams_run) begin
+        img_tvalid = 1'b0;
+      end else if (!img_tvalid && image_sent < image_total && (image_random % 100) >= image_gap) begin
+        img_tdata = image_mem[image_sent];
+        img_tlast = image_random[20];
+        img_tvalid = 1'b1;
+      end
+      image_move = img_tvalid && img_tready === 1'b1;
+    end
+  end
+
+  // Pixel stream monitor
+
+  int pixel_received = 0;
+  int pixel_lines = 0;
+  int pixel_load = 0;
+  bit pixel_move = 1'b0;
+  logic [65:0] pixel_word = '0;
+  bit pixel_waiting = 1'b0;
+  logic [65:0] pixel_held = '0;
+  logic [31:0] pixel_random = 32'h3;
+  int unsigned line_end_cycle = 0;
+  int unsigned line_interval_max = 0;
+
+  task automatic check_pixel(input logic [65:0] word);
+    logic [64:0] expected;
+    int line;
+    int pair;
+    if (pixel_received >= pixel_total)
+      fail($sformatf("extra pixel word after %0d lines of case %s", pixel_lines, case_name));
+    expected = pixel_mem[pixel_received];
+    line = pixel_received / LINE_PAIRS;
+    pair = pixel_received % LINE_PAIRS;
+    if (word[63:0] !== expected[63:0])
+      fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h",
+                     case_name, line, pair, word[63:0], expected[63:0]));
+    if (word[64] !== expected[64])
+      fail($sformatf("case %s line %0d pair %0d: pix_tuser %b, expected %b",
+                     case_name, line, pair, word[64], expected[64]));
+    if (word[65] !== (pair == LINE_PAIRS - 1))
+      fail($sformatf("case %s line %0d pair %0d: pix_tlast %b", case_name, line, pair, word[65]));
+  endtask
+
+  initial begin
+    pix_tready = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (pixel_load != load_id) begin
+        pixel_load = load_id;
+        pixel_received = 0;
+        pixel_lines = 0;
+        pixel_move = 1'b0;
+        pixel_waiting = 1'b0;
+        line_end_cycle = 0;
+        line_interval_max = 0;
+      end
+
+      // Commit the word that moved on the last rising edge
+      if (pixel_move && rst_at_edge) begin
+        check_pixel(pixel_word);
+        pixel_received = pixel_received + 1;
+        if (pixel_word[65]) begin
+          if (pixel_lines > 0 && clk_cycle - line_end_cycle > line_interval_max)
+            line_interval_max = clk_cycle - line_end_cycle;
+          line_end_cycle = clk_cycle;
+          pixel_lines = pixel_lines + 1;
+        end
+      end
+
+      // Hold a refused word stable until it moves
+      if (pixel_waiting && rst_at_edge && rst_n === 1'b1) begin
+        if (pix_tvalid !== 1'b1)
+          fail("pix_tvalid fell before its word moved");
+        if ({pix_tlast, pix_tuser, pix_tdata} !== pixel_held)
+          fail("pixel word changed before it moved");
+      end
+
+      if (checks_armed && rst_n === 1'b0 && pix_tvalid !== 1'b0)
+        fail("pix_tvalid is not 0 during the core reset");
+      if (checks_armed && rst_n === 1'b1 && $isunknown({pix_tvalid, edge_tready, img_tready}))
+        fail("a stream handshake output is unknown after reset");
+
+      pixel_random = xorshift(pixel_random);
+      pix_tready = (pixel_random % 100) < pix_ready;
+      pixel_word = {pix_tlast, pix_tuser, pix_tdata};
+      pixel_move = pix_tvalid === 1'b1 && pix_tready;
+      pixel_waiting = pix_tvalid === 1'b1 && !pix_tready;
+      pixel_held = pixel_word;
+    end
+  end
+
+  // Ports refuse transfers during the core reset
+
+  always @(negedge clk) begin
+    if (checks_armed && rst_n === 1'b0) begin
+      if (edge_tready !== 1'b0)
+        fail("edge_tready is not 0 during the core reset");
+      if (img_tready !== 1'b0)
+        fail("img_tready is not 0 during the core reset");
+    end
+  end
+
+  // Ring frames leaving the node
+
+  typedef struct {
+    logic write;
+    logic ack;
+    logic error;
+    logic [3:0] node;
+    logic [7:0] addr;
+    logic [31:0] data;
+    int unsigned stamp;
+  } frame_t;
+
+  frame_t ring_received[$];
+
+  initial begin
+    frame_t frame;
+    forever begin
+      @(negedge ring_clk);
+      if (checks_armed && ring_rst_n === 1'b1 && $isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown after reset");
+      if (ring_reset_check && ring_rst_n === 1'b0 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not 0 during the ring reset");
+      if (ring_out_valid === 1'b1) begin
+        frame.write = ring_out_write;
+        frame.ack = ring_out_ack;
+        frame.error = ring_out_error;
+        frame.node = ring_out_node;
+        frame.addr = ring_out_addr;
+        frame.data = ring_out_data;
+        frame.stamp = ring_cycle;
+        ring_received.push_back(frame);
+      end
+    end
+  end
+
+  // Ring master
+
+  int core_transfers = 0;
+  logic [31:0] current_bg = '0;
+
+  function automatic string access_name(input logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic bit core_register(input logic [7:0] addr);
+    return addr == ADDR_BG_COLOR || (addr >= ADDR_BAD_WORDS && addr <= ADDR_BANDS_DONE);
+  endfunction
+
+  // Present one frame from the next falling edge; stamp is the cycle of the edge that samples it
+  task automatic ring_present(input logic write, input logic ack, input logic [3:0] node,
+                              input logic [7:0] addr, input logic [31:0] data, output int unsigned stamp);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_ack = ack;
+    ring_in_error = 1'b0;
+    ring_in_node = node;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    stamp = ring_cycle + 1;
+  endtask
+
+  task automatic ring_idle();
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_send(input logic write, input logic ack, input logic [3:0] node,
+                           input logic [7:0] addr, input logic [31:0] data, output int unsigned stamp);
+    ring_present(write, ack, node, addr, data, stamp);
+    ring_idle();
+  endtask
+
+  task automatic ring_take(output frame_t frame, input string what);
+    int waited = 0;
+    while (ring_received.size() == 0) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+      if (waited > RING_TIMEOUT)
+        fail($sformatf("no ring frame came back for %s", what));
+    end
+    frame = ring_received.pop_front();
+  endtask
+
+  task automatic ring_quiet(input int cycles, input string what);
+    repeat (cycles) @(negedge ring_clk);
+    if (ring_received.size() != 0)
+      fail($sformatf("unexpected ring frame (node %0d addr %02h ack %b) %s",
+                     ring_received[0].node, ring_received[0].addr, ring_received[0].ack, what));
+  endtask
+
+  // Keep one copy of the access loop in a server process, because each inlined
+  // call of it would add to the build time of the compiled simulation.
+  typedef enum {ACCESS, EXPECT_VALUE, EXPECT_ERROR} check_t;
+
+  typedef struct {
+    logic write;
+    logic [7:0] addr;
+    logic [31:0] data;
+    bit in_place;
+    check_t check;
+    logic [31:0] expected;
+    string name;
+  } request_t;
+
+  request_t ring_requests[$];
+  int ring_posted = 0;
+  int ring_served = 0;
+  logic [31:0] ring_value = '0;
+  logic ring_error = 1'b0;
+
+  initial begin
+    request_t request;
+    frame_t frame;
+    int unsigned stamp;
+    int resends;
+    string what;
+    bit done;
+    forever begin
+      wait (ring_requests.size() != 0);
+      request = ring_requests.pop_front();
+      what = $sformatf("%s of %02h", access_name(request.write), request.addr);
+      resends = 0;
+      done = 1'b0;
+      while (!done) begin
+        ring_send(request.write, 1'b0, NODE, request.addr, request.data, stamp);
+        ring_take(frame, what);
+        if (!frame.ack && frame.node == NODE && frame.addr == request.addr && frame.write == request.write) begin
+          if (request.in_place || frame.stamp != stamp || frame.data !== request.data || frame.error)
+            fail($sformatf("%s came back changed or late while unserved", what));
+          resends = resends + 1;
+          if (resends > 20)
+            fail($sformatf("%s stays unserved", what));
+          repeat (3) @(negedge ring_clk);
+        end else begin
+          if (!frame.ack || frame.node != NODE || frame.addr != request.addr || frame.write != request.write)
+            fail($sformatf("unexpected frame (node %0d addr %02h ack %b write %b) while waiting for %s",
+                           frame.node, frame.addr, frame.ack, frame.write, what));
+          if (request.in_place && frame.stamp != stamp)
+            fail($sformatf("%s answered %0d cycles after its slot", what, frame.stamp - stamp));
+          if (!request.in_place && frame.stamp <= stamp)
+            fail($sformatf("%s answered in its own slot", what));
+          if (request.write && !frame.error && frame.data !== request.data)
+            fail($sformatf("%s answered with data %08h", what, frame.data));
+          done = 1'b1;
+        end
+      end
+
+      case (request.check)
+        EXPECT_VALUE: begin
+          $display("  %s %08h", request.name, frame.data);
+          if (frame.error)
+            fail($sformatf("%s answered with error", what));
+          if (frame.data !== request.expected)
+            fail($sformatf("%s reads %08h, expected %08h", request.name, frame.data, request.expected));
+        end
+        EXPECT_ERROR: begin
+          if (frame.error !== 1'b1)
+            fail($sformatf("%s answered without error", what));
+        end
+        default: ;
+      endcase
+      if (core_register(request.addr) && !frame.error)
+        core_transfers = core_transfers + 1;
+      ring_value = frame.data;
+      ring_error = frame.error;
+      ring_served = ring_served + 1;
+    end
+  end
+
+  task automatic ring_request(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                              input bit in_place, input check_t check, input logic [31:0] expected,
+                              input string name);
+    request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.in_place = in_place;
+    request.check = check;
+    request.expected = expected;
+    request.name = name;
+    ring_requests.push_back(request);
+    ring_posted = ring_posted + 1;
+    wait (ring_served == ring_posted);
+  endtask
+
+  task automatic ring_expect(input logic [7:0] addr, input logic [31:0] expected, input string name);
+    ring_request(1'b0, addr, '0, !core_register(addr), EXPECT_VALUE, expected, name);
+  endtask
+
+  task automatic ring_expect_error(input logic write, input logic [7:0] addr, input bit in_place);
+    ring_request(write, addr, {24'h0BAD_00, addr}, in_place, EXPECT_ERROR, '0, "");
+  endtask
+
+  task automatic write_bg(input logic [31:0] color);
+    ring_request(1'b1, ADDR_BG_COLOR, color, 1'b0, ACCESS, '0, "");
+    if (ring_error)
+      fail("write of BG_COLOR answered with error");
+    current_bg = color;
+    ring_expect(ADDR_BG_COLOR, color, "BG_COLOR");
+  endtask
+
+  task automatic check_id();
+    logic [31:0] id;
+    ring_request(1'b0, ADDR_ID, '0, 1'b1, ACCESS, '0, "");
+    id = ring_value;
+    $display("  ID %08h (FILL_LEVELS %0d)", id, id[15:0]);
+    if (ring_error || id[31:16] !== 16'h4B42 || id[15:0] < 128 || id[15:0] > 320)
+      fail($sformatf("ID reads %08h", id));
+  endtask
+
+  task automatic check_counters();
+    logic [7:0] addrs [7];
+    logic [31:0] values [7];
+    string names [7];
+    addrs = '{ADDR_BAD_WORDS, ADDR_OUT_OF_ORDER, ADDR_LIST_DROPS, ADDR_LINES_DONE, ADDR_BANDS_DONE,
+              ADDR_BG_COLOR, ADDR_RING_STATUS};
+    values = '{expected_bad, expected_out_of_order, expected_drops, expected_lines, expected_bands,
+               current_bg, 32'h0};
+    names = '{"BAD_WORDS", "OUT_OF_ORDER", "LIST_DROPS", "LINES_DONE", "BANDS_DONE", "BG_COLOR", "RING_STATUS"};
+    $display("counters after case %s", case_name);
+    for (int i = 0; i < 7; i++)
+      ring_expect(addrs[i], values[i], names[i]);
+  endtask
+
+  // Case steps, served by one process for the same reason
+  typedef enum {CASE_LOAD, CASE_START, CASE_WAIT, CASE_FINISH} case_command_t;
+
+  case_command_t case_command;
+  string case_argument = "";
+  int case_wanted_lines = 0;
+  int case_posted = 0;
+  int case_served = 0;
+
+  initial begin
+    string folder;
+    int idle;
+    int seen;
+    int wanted;
+    forever begin
+      wait (case_posted != case_served);
+
+      // Load the case files and hand the new totals to the drivers
+      if (case_command == CASE_LOAD || case_command == CASE_START) begin
+        streams_run = 1'b0;
+        @(negedge clk);
+        folder = {CASE_ROOT, case_argument, "/"};
+        $readmemh({folder, "edge.hex"}, edge_mem);
+        $readmemh({folder, "image.hex"}, image_mem);
+        $readmemh({folder, "pixel.hex"}, pixel_mem);
+        $readmemh({folder, "info.hex"}, info_mem);
+        case_name = case_argument;
+        case_lines = info_mem[2];
+        case_bad = info_mem[3];
+        case_out_of_order = info_mem[4];
+        case_drops = info_mem[5];
+        case_bands = info_mem[7];
+        case_bg = info_mem[8];
+        if (info_mem[0] == 0 || info_mem[0] > EDGE_WORDS_MAX || info_mem[1] > IMAGE_WORDS_MAX
+            || case_lines * LINE_PAIRS > PIXEL_WORDS_MAX || info_mem[6] != case_lines)
+          fail($sformatf("case %s does not fit the testbench", case_name));
+        edge_total = info_mem[0];
+        image_total = info_mem[1];
+        pixel_total = case_lines * LINE_PAIRS;
+        load_id = load_id + 1;
+        wait (edge_load == load_id && image_load == load_id && pixel_load == load_id);
+        $display("case %s: %0d edge words, %0d image words, %0d lines, background %08h",
+                 case_name, edge_total, image_total, case_lines, case_bg);
+      end
+
+      // Start the streams on the background that BG_COLOR holds
+      if (case_command == CASE_START) begin
+        if (case_bg !== current_bg)
+          fail($sformatf("case %s renders on %08h but BG_COLOR holds %08h", case_name, case_bg, current_bg));
+        streams_run = 1'b1;
+      end
+
+      // Wait for lines, failing when the pixel stream stops moving
+      if (case_command == CASE_WAIT || case_command == CASE_FINISH) begin
+        wanted = case_command == CASE_WAIT ? case_wanted_lines : case_lines;
+        idle = 0;
+        seen = pixel_received;
+        while (pixel_lines < wanted) begin
+          @(negedge clk);
+          if (pixel_received != seen) begin
+            seen = pixel_received;
+            idle = 0;
+          end else begin
+            idle = idle + 1;
+            if (idle > STALL_LIMIT)
+              fail($sformatf("case %s stalls after %0d lines and %0d words (%0d of %0d edge words, %0d of %0d image words taken)",
+                             case_name, pixel_lines, pixel_received % LINE_PAIRS,
+                             edge_sent, edge_total, image_sent, image_total));
+          end
+        end
+      end
+
+      // Check that every input word was taken and no output word follows
+      if (case_command == CASE_FINISH) begin
+        repeat (200) @(negedge clk);
+        if (edge_sent != edge_total)
+          fail($sformatf("case %s: %0d of %0d edge words taken", case_name, edge_sent, edge_total));
+        if (image_sent != image_total)
+          fail($sformatf("case %s: %0d of %0d image words taken", case_name, image_sent, image_total));
+        if (pixel_received != pixel_total)
+          fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, pixel_received, pixel_total));
+        streams_run = 1'b0;
+        expected_bad = expected_bad + case_bad;
+        expected_out_of_order = expected_out_of_order + case_out_of_order;
+        expected_drops = expected_drops + case_drops;
+        expected_lines = expected_lines + case_lines;
+        expected_bands = expected_bands + case_bands;
+        $display("case %s: %0d lines exact", case_name, pixel_lines);
+      end
+
+      case_served = case_served + 1;
+    end
+  end
+
+  task automatic case_step(input case_command_t command, input string name, input int lines);
+    case_command = command;
+    case_argument = name;
+    case_wanted_lines = lines;
+    case_posted = case_posted + 1;
+    wait (case_served == case_posted);
+  endtask
+
+  task automatic load_case(input string name);
+    case_step(CASE_LOAD, name, 0);
+  endtask
+
+  task automatic start_case(input string name);
+    case_step(CASE_START, name, 0);
+  endtask
+
+  task automatic wait_lines(input int lines);
+    case_step(CASE_WAIT, "", lines);
+  endtask
+
+  task automatic finish_case();
+    case_step(CASE_FINISH, "", 0);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    if (case_bg !== current_bg)
+      write_bg(case_bg);
+    start_case(name);
+    finish_case();
+    check_counters();
+  endtask
+
+  // Resets
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_ack = 1'b0;
+    ring_in_error = 1'b0;
+    ring_in_node = '0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    repeat (4) @(negedge ring_clk);
+    #1 ring_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    #1 rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    checks_armed = 1'b1;
+    ring_reset_check = 1'b1;
+    current_bg = '0;
+    core_transfers = 0;
+    $display("power-on reset done");
+  endtask
+
+  // Wait until the ring sees the core out of reset
+  task automatic core_ready();
+    int polls = 0;
+    do begin
+      polls = polls + 1;
+      if (polls > 20)
+        fail("RING_STATUS still shows the core in reset 20 reads after the release");
+      ring_request(1'b0, ADDR_RING_STATUS, '0, 1'b1, ACCESS, '0, "");
+    end while (ring_value[0] !== 1'b0);
+    $display("  RING_STATUS %08h after %0d reads", ring_value, polls);
+  endtask
+
+  // Reset the core just after the node has taken a request, with a band in flight
+  task automatic core_reset_pending(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                                    input string next_case);
+    frame_t frame;
+    int unsigned stamp;
+    $display("core reset after %0d lines of case %s, %0d core transfers, %s of %02h pending",
+             pixel_lines, case_name, core_transfers, access_name(write), addr);
+    // Assert the reset 2 ns after the sampling edge, before the request can cross to the core
+    ring_present(write, 1'b0, NODE, addr, data, stamp);
+    @(posedge ring_clk);
+    #2 rst_n = 1'b0;
+    streams_run = 1'b0;
+    ring_idle();
+
+    ring_take(frame, "the pending access");
+    if (!frame.ack || frame.node != NODE || frame.addr != addr || frame.write != write)
+      fail("unexpected frame while the core access was pending");
+    if (frame.stamp <= stamp)
+      fail("the access was answered in its own slot instead of being taken");
+    if (frame.error !== 1'b1)
+      fail("the access pending at the core reset was answered without error");
+
+    ring_expect(ADDR_RING_STATUS, 32'h1, "RING_STATUS");
+    ring_expect_error(1'b0, ADDR_LINES_DONE, 1'b1);
+    ring_expect_error(1'b1, ADDR_BG_COLOR, 1'b1);
+
+    // Offer the next case from the first cycle after the reset
+    load_case(next_case);
+    streams_run = 1'b1;
+    repeat (6) @(negedge clk);
+    #1 rst_n = 1'b1;
+    expected_bad = 0;
+    expected_out_of_order = 0;
+    expected_drops = 0;
+    expected_lines = 0;
+    expected_bands = 0;
+    core_transfers = 0;
+    current_bg = '0;
+    $display("core reset released");
+    core_ready();
+    ring_expect(ADDR_BG_COLOR, 32'h0, "BG_COLOR");
+    if (case_bg !== 32'h0)
+      fail("the case after a core reset must render on the reset background");
+  endtask
+
+  // Reset the ring just after the node has taken a request, with a band in flight
+  task automatic ring_reset_pending(input logic write, input logic [7:0] addr, input logic [31:0] data,
+                                    input logic [31:0] bg_before, output logic [31:0] bg_after);
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned ignored;
+    int unsigned first_stamp;
+    $display("ring reset after %0d lines of case %s, %0d core transfers, %s of %02h pending",
+             pixel_lines, case_name, core_transfers, access_name(write), addr);
+    ring_send(write, 1'b0, NODE, addr, data, stamp);
+    wait (ring_cycle == stamp + 1);
+    #3 ring_rst_n = 1'b0;
+
+    // Frames during the reset are lost
+    ring_send(1'b0, 1'b0, NODE, ADDR_ID, '0, ignored);
+    ring_send(1'b0, 1'b0, 4'd2, ADDR_ID, '0, ignored);
+    @(negedge ring_clk);
+    #1 ring_rst_n = 1'b1;
+
+    // The frame sampled on the second edge is lost, the one on the third is served
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_ack = 1'b0;
+    ring_in_node = NODE;
+    ring_in_addr = ADDR_RING_STATUS;
+    ring_in_data = '0;
+    @(negedge ring_clk);
+    ring_in_addr = ADDR_BG_COLOR;
+    first_stamp = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    core_transfers = 0;
+
+    ring_take(frame, "the first access after the ring reset");
+    if (!frame.ack || frame.node != NODE || frame.addr != ADDR_BG_COLOR || frame.write)
+      fail($sformatf("frame (node %0d addr %02h ack %b) came back after the ring reset instead of the first access",
+                     frame.node, frame.addr, frame.ack));
+    if (frame.error)
+      fail("the first access after the ring reset was answered with error");
+    if (frame.stamp <= first_stamp)
+      fail("the first access after the ring reset was answered in its own slot");
+    core_transfers = 1;
+    bg_after = frame.data;
+    $display("  BG_COLOR %08h after the ring reset", bg_after);
+    if (bg_after !== bg_before && !(write && addr == ADDR_BG_COLOR && bg_after === data))
+      fail($sformatf("BG_COLOR reads %08h after the ring reset", bg_after));
+    ring_quiet(30, "after the ring reset");
+  endtask
+
+  // Read BG_COLOR once more where needed to reach the wanted parity of core transfers
+  task automatic transfer_parity(input int parity);
+    if (core_transfers % 2 != parity)
+      ring_expect(ADDR_BG_COLOR, current_bg, "BG_COLOR");
+    $display("%0d core transfers since the last reset", core_transfers);
+  endtask
+
+  // Runs
+
+  task automatic test_streams(input string names[$]);
+    power_on();
+    check_id();
+    foreach (names[i]) run_case(names[i]);
+  endtask
+
+  task automatic test_workload();
+    power_on();
+    check_id();
+    load_case("workload");
+    write_bg(case_bg);
+    start_case("workload");
+    finish_case();
+    $display("FIGURE line_cycles %0d", line_interval_max);
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned stamp_second;
+    int unsigned stamp_status;
+    power_on();
+    check_id();
+    ring_expect(ADDR_RING_STATUS, 32'h0, "RING_STATUS");
+    $display("ring-domain and unlisted addresses");
+    ring_expect_error(1'b1, ADDR_ID, 1'b1);
+    ring_expect_error(1'b1, ADDR_RING_STATUS, 1'b1);
+    check_id();
+    ring_expect_error(1'b0, 8'h02, 1'b1);
+    ring_expect_error(1'b0, 8'h0F, 1'b1);
+    ring_expect_error(1'b0, 8'h11, 1'b1);
+    ring_expect_error(1'b1, 8'h25, 1'b1);
+    ring_expect_error(1'b0, 8'hFF, 1'b1);
+
+    $display("frames for other nodes and answers pass unchanged");
+    ring_send(1'b1, 1'b0, 4'd2, ADDR_BG_COLOR, 32'h1234_5678, stamp);
+    ring_take(frame, "a frame for node 2");
+    if (frame.stamp != stamp || frame.node != 4'd2 || frame.ack || !frame.write
+        || frame.addr != ADDR_BG_COLOR || frame.data !== 32'h1234_5678 || frame.error)
+      fail("a frame for node 2 did not pass unchanged one cycle later");
+    ring_send(1'b0, 1'b1, NODE, ADDR_LINES_DONE, 32'hCAFE_0001, stamp);
+    ring_take(frame, "an answer frame");
+    if (frame.stamp != stamp || frame.node != NODE || !frame.ack || frame.write
+        || frame.addr != ADDR_LINES_DONE || frame.data !== 32'hCAFE_0001 || frame.error)
+      fail("a frame with ack 1 did not pass unchanged one cycle later");
+
+    $display("core registers from reset");
+    ring_expect(ADDR_BG_COLOR, 32'h0, "BG_COLOR");
+    check_counters();
+
+    $display("read-only core registers refuse writes");
+    ring_expect_error(1'b1, ADDR_BAD_WORDS, 1'b0);
+    ring_expect_error(1'b1, ADDR_LINES_DONE, 1'b0);
+    ring_expect(ADDR_BAD_WORDS, 32'h0, "BAD_WORDS");
+    ring_expect(ADDR_LINES_DONE, 32'h0, "LINES_DONE");
+
+    $display("a second core request while one is pending comes back unserved");
+    ring_send(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'h0000_5EED, stamp);
+    ring_send(1'b0, 1'b0, NODE, ADDR_BANDS_DONE, '0, stamp_second);
+    ring_send(1'b0, 1'b0, NODE, ADDR_RING_STATUS, '0, stamp_status);
+    ring_take(frame, "the second core request");
+    if (frame.ack || frame.addr != ADDR_BANDS_DONE || frame.stamp != stamp_second)
+      fail("the second core request did not come back unserved in its own slot");
+    ring_take(frame, "RING_STATUS");
+    if (!frame.ack || frame.addr != ADDR_RING_STATUS || frame.stamp != stamp_status || frame.data[1] !== 1'b1)
+      fail("RING_STATUS does not show the pending core access");
+    ring_take(frame, "the first core request");
+    if (!frame.ack || frame.error || frame.addr != ADDR_BG_COLOR || frame.data !== 32'h0000_5EED)
+      fail("the first core request was not answered");
+    current_bg = 32'h0000_5EED;
+    ring_expect(ADDR_BANDS_DONE, 32'h0, "BANDS_DONE");
+    ring_expect(ADDR_BG_COLOR, 32'h0000_5EED, "BG_COLOR");
+
+    $display("background lines follow BG_COLOR");
+    run_case("registers_v");
+    run_case("registers_w");
+  endtask
+
+  task automatic test_core_reset();
+    power_on();
+    check_id();
+    load_case("core_reset_a");
+    write_bg(case_bg);
+    transfer_parity(1);
+    start_case("core_reset_a");
+    wait_lines(2);
+    core_reset_pending(1'b1, ADDR_BG_COLOR, 32'hDEAD_0001, "core_reset_after");
+    finish_case();
+    check_counters();
+
+    load_case("core_reset_b");
+    write_bg(case_bg);
+    transfer_parity(0);
+    start_case("core_reset_b");
+    wait_lines(3);
+    core_reset_pending(1'b0, ADDR_LINES_DONE, '0, "core_reset_after");
+    finish_case();
+    check_counters();
+    check_id();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] bg;
+    power_on();
+    check_id();
+    load_case("ring_reset_after_a");
+    write_bg(case_bg);
+    transfer_parity(1);
+    start_case("ring_reset_cover");
+    wait_lines(2);
+    ring_reset_pending(1'b1, ADDR_BG_COLOR, 32'h000E000E, current_bg, bg);
+    finish_case();
+    current_bg = bg;
+    check_counters();
+    if (bg === 32'h000A000A)
+      start_case("ring_reset_after_a");
+    else
+      start_case("ring_reset_after_n");
+    finish_case();
+    check_counters();
+    check_id();
+
+    load_case("ring_reset_mid");
+    write_bg(case_bg);
+    transfer_parity(0);
+    start_case("ring_reset_mid");
+    wait_lines(2);
+    ring_reset_pending(1'b0, ADDR_LINES_DONE, '0, current_bg, bg);
+    finish_case();
+    check_counters();
+    check_id();
+  endtask
+
+  // Sequence
+
+  initial begin
+    string names[$];
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 0;
+    if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 0;
+    if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 100;
+    if (test_name == "stalls") begin
+      if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 30;
+      if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 30;
+      if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 55;
+    end
+    edge_random = 32'h9E37_79B9 ^ seed;
+    image_random = 32'h85EB_CA6B ^ (seed << 8);
+    pixel_random = 32'hC2B2_AE35 ^ (seed << 16);
+    $display("test %s, seed %0d, clk period %0.3f ns, edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%",
+             test_name, seed, period_ns, edge_gap, image_gap, pix_ready);
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      default: begin
+        if (test_name == "stalls" && seed % 2 == 1)
+          names = '{"workload", "images", "records"};
+        else if (test_name == "stalls")
+          names = '{"sorting", "rules", "bands", "column"};
+        else if (test_name inside {"images", "rules", "column", "sorting", "records", "bands"})
+          names = '{test_name};
+        else
+          fail($sformatf("unknown test %s", test_name));
+        test_streams(names);
+      end
+    endcase
+    repeat (50) @(negedge clk);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+
+  initial begin
+    #5ms;
+    fail("watchdog: the run did not finish in 5 ms");
+  end
+
+endmodule
