@@ -117,7 +117,7 @@ set y(image_fifo) $core_y0
 set x(line_buffer_1) [expr {$core_x1 - $width(line_buffer_1)}]
 set y(line_buffer_1) $core_y0
 set x(line_buffer_0) [expr {$core_x1 - $width(line_buffer_0)}]
-set y(line_buffer_0) [expr {$y(active_list_b) - $channel - $height(line_buffer_0)}]
+set y(line_buffer_0) [expr {$y(line_buffer_1) + $height(line_buffer_1) + $::env(LINE_WRITER_HEIGHT)}]
 foreach role [array names macro] {
   set x($role) [expr {round($x($role) / 0.005) * 0.005}]
   set y($role) [expr {round($y($role) / 0.005) * 0.005}]

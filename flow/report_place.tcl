@@ -27,8 +27,17 @@ report_tns -digits 3
 
 # Report each one-cycle loop
 set metrics [dict create]
+set register_names [dict create]
+foreach register [all_registers -cells] {
+  dict set register_names [get_full_name $register] 1
+}
 foreach {loop pattern} $::env(LOOP_PATTERNS) {
-  set registers [get_cells $pattern]
+  set registers {}
+  foreach cell [get_cells $pattern] {
+    if {[dict exists $register_names [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
   if {[llength $registers] == 0} {
     error "report_place: loop $loop matches no register"
   }
@@ -97,7 +106,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 set congestion $::env(REPORTS_DIR)/6_place_congestion.rpt
 file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+# Leave the clock nets out, as they have no tree yet
+global_route -allow_congestion -congestion_report_file $congestion \
+  -skip_large_fanout_nets $::env(GRT_SKIP_FANOUT)
 set overflow 0
 set edges 0
 if {[file exists $congestion]} {

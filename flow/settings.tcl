@@ -45,6 +45,7 @@ set ::env(MACRO_ROLES) {
 set ::env(MACRO_CHANNEL) 60
 set ::env(MACRO_CHANNEL_MIN) 40
 set ::env(STEPPER_HEIGHT) 200
+set ::env(LINE_WRITER_HEIGHT) 300
 set ::env(MACRO_PLACE_HALO) {10 4}
 
 # Floorplan: pins
@@ -94,6 +95,7 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 # Routing
 # Metal2 carries the cells' pin access, so it gets the largest reduction.
 set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::env(GRT_SKIP_FANOUT) 100
 
 # Reports
 set ::env(REPORT_CORNER) slow
@@ -101,7 +103,7 @@ set ::env(WNS_TARGET) -0.42
 # Each one-cycle loop: the registers that it starts and ends on
 set ::env(LOOP_PATTERNS) {
   insertion_window {*u_window.entry*}
-  winding_counter  {*u_level_table.counter*}
+  winding_counter  {*u_level_table*.count*}
 }
 # Changes that the kit update will cost for each banned cell, as priced in the plan.
 set ::env(BANNED_PRICES) {
