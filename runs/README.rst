@@ -1,0 +1,28 @@
+Layout runs
+===========
+
+Every layout run that decided something has a row here and a record beside
+this file. Figures come from ``make report``, which times the placed layout at
+the slow corner in the functional mode with ideal clocks, the committed SDC's
+5 % derate and 0.25 ns setup uncertainty, and wires estimated from placement.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+The columns are read as follows.
+
+* Setup WNS is the worst setup slack over all endpoints, positive when met.
+  Hold is the worst hold slack at the fast corner, with ideal clocks, so it
+  says little before the clock tree is built.
+* Overflow is the sum of demand over capacity on the gcell edges of a trial
+  global route of the placed layout, which is not saved. Nets with more than
+  100 pins (the clocks, which have no tree yet) are left out of it.
+* DRC count stays empty until a run reaches detailed routing.
+* Utilization is standard cells and macros over the core after repair.
+* Static drop is the worse of VDD and VSS, at the typical corner with an
+  input activity of 0.15 and the supplies fed where the chip's TopMetal2
+  straps would cross the block's TopMetal1 straps (every 75.6 um).
+
+The netlist column names the commit whose RTL was synthesized and the
+``FILL_LEVELS`` value it was built with.
