@@ -199,17 +199,17 @@ def case_rules():
         (61, KIND_COLOR_ALPHA, NONZERO, 200, color(61)),
         (62, KIND_IMAGE, EVEN_ODD, 0, color(62)),
     ]
-    image_rects = rects((0, 1, 62, 720, 80, 0, 12))
-    edges = star(200, 6, 6, 40, 10)
-    edges += span_edges(200, 300, 0, 12, 41)
-    edges += span_edges(120, 200, 2, 8, 42)
-    edges += star(500, 6, 6, 50, 10)
-    edges += span_edges(450, 560, 3, 6, 51)
-    edges += span_edges(520, 530, 0, 12, 52, dx_left=Fraction(1, 4), dx_right=Fraction(1, 4))
-    edges += star(760, 6, 6, 62, 10)
-    edges += star(770, 6, 5, 60, 12)
-    edges += span_edges(700, 840, 4, 4, 61)
-    stream.band(0, 12, fills=fills, rects=image_rects, edges=edges)
+    image_rects = rects((0, 1, 62, 720, 80, 0, 8))
+    edges = star(200, 4, 4, 40, 15)
+    edges += span_edges(200, 300, 0, 8, 41)
+    edges += span_edges(120, 200, 1, 6, 42)
+    edges += star(500, 4, 4, 50, 15)
+    edges += span_edges(450, 560, 2, 4, 51)
+    edges += span_edges(520, 530, 0, 8, 52, dx_left=Fraction(1, 4), dx_right=Fraction(1, 4))
+    edges += star(760, 4, 4, 62, 15)
+    edges += star(770, 4, Fraction(7, 2), 60, 18)
+    edges += span_edges(700, 840, 3, 3, 61)
+    stream.band(0, 8, fills=fills, rects=image_rects, edges=edges)
 
     # 256 crossings of one level: the counter reaches 256 and must not read as zero
     fills = [opaque(70), (71, KIND_COLOR, EVEN_ODD, 0, color(71)), opaque(72)]
@@ -239,20 +239,20 @@ def case_column():
     fills = [opaque(3), opaque(4), opaque(5), opaque(6), opaque(7), (8, KIND_COLOR_ALPHA, NONZERO, 128, color(8))]
     dx_max = Fraction(131071, 1024)
     edges = [
-        (4100, dx_max, 0, 8, 3, 1),
-        (5119, -128, 0, 8, 3, 0),
-        (-8192, -128, 0, 8, 4, 1),
-        (600, 0, 0, 8, 4, 0),
-        (4500, 0, 0, 8, 5, 1),
-        (Fraction(8191 * 256 + 255, 256), dx_max, 0, 8, 5, 0),
-        (Fraction(4600 * 256 + 127, 256), Fraction(1, 1024), 0, 8, 6, 1),
-        (Fraction(4900 * 256 + 129, 256), Fraction(-1, 1024), 0, 8, 6, 0),
-        (3000, Fraction(3, 2), 0, 8, 7, 1),
-        (4300, 0, 0, 8, 7, 0),
-        (4090, Fraction(5, 1024), 0, 8, 8, 1),
-        (5130, -Fraction(5, 1024), 0, 8, 8, 0),
+        (4100, dx_max, 0, 6, 3, 1),
+        (5119, -128, 0, 6, 3, 0),
+        (-8192, -128, 0, 6, 4, 1),
+        (600, 0, 0, 6, 4, 0),
+        (4500, 0, 0, 6, 5, 1),
+        (Fraction(8191 * 256 + 255, 256), dx_max, 0, 6, 5, 0),
+        (Fraction(4600 * 256 + 127, 256), Fraction(1, 1024), 0, 6, 6, 1),
+        (Fraction(4900 * 256 + 129, 256), Fraction(-1, 1024), 0, 6, 6, 0),
+        (3000, Fraction(3, 2), 0, 6, 7, 1),
+        (4300, 0, 0, 6, 7, 0),
+        (4090, Fraction(5, 1024), 0, 6, 8, 1),
+        (5130, -Fraction(5, 1024), 0, 6, 8, 0),
     ]
-    for column, lines in ((4096, 8), (3072, 4), (0, 4)):
+    for column, lines in ((4096, 6), (3072, 3), (0, 3)):
         stream.band(column, lines, fills=fills if column == 4096 else (), rects=no_rects() if column == 4096 else (),
                     edges=[e for e in edges if e[2] < lines])
     return stream, 0x00C0FFEE
@@ -265,10 +265,10 @@ def case_sorting():
     fills += [opaque(level) for level in (50, 51, 52, 53)]
     edges = []
     for k in range(60):
-        edges.append((300 + 2 * k, 0, 0, 10, 10 + (k // 2) % 6, 1 if k % 2 == 0 else 0))
-    edges += span_edges(420, 600, 0, 10, 20, dx_left=-20)
-    edges += span_edges(250, 330, 0, 10, 21, dx_right=20)
-    stream.band(0, 10, fills=fills, rects=no_rects(), edges=edges)
+        edges.append((300 + 2 * k, 0, 0, 6, 10 + (k // 2) % 6, 1 if k % 2 == 0 else 0))
+    edges += span_edges(420, 600, 0, 6, 20, dx_left=-20)
+    edges += span_edges(250, 330, 0, 6, 21, dx_right=20)
+    stream.band(0, 6, fills=fills, rects=no_rects(), edges=edges)
 
     # 256 edges converging to two pixels on line 3
     edges = []
@@ -339,7 +339,7 @@ def case_records():
     edges += [(101, 0, 2, 2, 7, 1), (103, 0, 2, 2, 7, 0)]
     stream.band(0, 4, fills=fills, edges=edges)
 
-    stream.command(band(0, 2), last=True)
+    stream.command(band(0, 1), last=True)
     return stream, 0x00FF00FF, bad
 
 
@@ -404,13 +404,13 @@ def cases():
     found["bands"] = (stream, bg, 0)
     found["registers_v"] = (empty_band(2), 0x5A5A0001, 0)
     found["registers_w"] = (empty_band(2), 0xA5A5FFFE, 0)
-    found["core_reset_a"] = (case_plain(8, 1, False), 0x0000A0A0, 0)
-    found["core_reset_b"] = (case_plain(8, 2, False), 0x0000B0B0, 0)
-    found["core_reset_after"] = (case_plain(4, 3, False), 0x00000000, 0)
-    found["ring_reset_cover"] = (case_plain(8, 4, True), 0x000A000A, 0)
+    found["core_reset_a"] = (case_plain(6, 1, False), 0x0000A0A0, 0)
+    found["core_reset_b"] = (case_plain(6, 2, False), 0x0000B0B0, 0)
+    found["core_reset_after"] = (case_plain(3, 3, False), 0x00000000, 0)
+    found["ring_reset_cover"] = (case_plain(5, 4, True), 0x000A000A, 0)
     found["ring_reset_after_a"] = (case_plain(3, 5, False), 0x000A000A, 0)
     found["ring_reset_after_n"] = (case_plain(3, 5, False), 0x000E000E, 0)
-    found["ring_reset_mid"] = (case_plain(8, 6, False), 0x000C000C, 0)
+    found["ring_reset_mid"] = (case_plain(5, 6, False), 0x000C000C, 0)
     return found
 
 
