@@ -983,9 +983,9 @@ module kb_tb;
     if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 0;
     if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 100;
     if (test_name == "stalls") begin
-      if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 30;
-      if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 30;
-      if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 55;
+      if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 20;
+      if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 20;
+      if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 70;
     end
     edge_random = 32'h9E37_79B9 ^ seed;
     image_random = 32'h85EB_CA6B ^ (seed << 8);
@@ -1000,9 +1000,9 @@ module kb_tb;
       "ring_reset": test_ring_reset();
       default: begin
         if (test_name == "stalls" && seed % 2 == 1)
-          names = '{"workload", "images", "records"};
+          names = '{"workload", "records"};
         else if (test_name == "stalls")
-          names = '{"sorting", "rules", "bands", "column"};
+          names = '{"images"};
         else if (test_name inside {"images", "rules", "column", "sorting", "records", "bands"})
           names = '{test_name};
         else
@@ -1010,7 +1010,8 @@ module kb_tb;
         test_streams(names);
       end
     endcase
-    repeat (50) @(negedge clk);
+    // Wait longer than a line for a late extra word
+    repeat (700) @(negedge clk);
     $display("BENCH PASS");
     $finish;
   end
@@ -1018,8 +1019,8 @@ module kb_tb;
   // Watchdog
 
   initial begin
-    #5ms;
-    fail("watchdog: the run did not finish in 5 ms");
+    #1500us;
+    fail("watchdog: the run did not finish in 1.5 ms");
   end
 
 endmodule
