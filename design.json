@@ -34,7 +34,11 @@
   "more_resets": [
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload"]},
+  "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 12,
+            "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=images", "+test=rules", "+test=column", "+test=sorting",
+                         "+test=records", "+test=bands", "+test=registers", "+test=core_reset",
+                         "+test=ring_reset", "+test=stalls +seed=1", "+test=stalls +seed=2"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",
   "macros": [
