@@ -46,6 +46,11 @@ set ratio $::env(CORE_WIDTH_TO_HEIGHT)
 set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {round(sqrt($core_area / $ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $ratio / $site_width) * $site_width}]
+
+# Keep the frozen size once the outline is frozen
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 lassign $::env(CORE_MARGIN) margin_bottom margin_top margin_left margin_right
 set core_x0 $margin_left
 set core_y0 $margin_bottom
