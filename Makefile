@@ -37,7 +37,7 @@ export NUM_CORES := $(FLOW_THREADS)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT_OUT)/wire_rc.tcl $(SDC_FILE)
 
 .PHONY: kit floorplan scan_swap pdn global_place scan_stitch place report image \
-  check-layout check-layout-bad ci-place clean-flow
+  check-layout check-layout-bad ci-place ci-place-bad clean-flow
 
 # Kit views derived at build time
 kit: $(KIT_OUT)/banned_cells.txt $(KIT_OUT)/wire_rc.tcl $(KIT_OUT)/wire_rc_eco.tcl
@@ -109,6 +109,17 @@ ci-place: $(FLOW_DIR)/6_place.odb
 	CHECK_STAGE=6_place $(FLOW_RUN) flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log \
 	  | awk '/^check_place|^FAIL|^Error/'
 	$(MAKE) --no-print-directory check-layout
+
+# The gate must fail on a damaged copy and on constraints that match nothing
+ci-place-bad: $(FLOW_DIR)/6_place.odb
+	$(FLOW_RUN) flow/damage_place.tcl 2>&1 | tee $(LOG_DIR)/damage_place.log | awk '/^damage_place|^Error/'
+	cp $(SDC_FILE) $(FLOW_DIR)/damaged.sdc
+	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(FLOW_DIR)/damaged.sdc
+	echo 'unset_output_delay -clock clk [get_ports pix_tlast]' >> $(FLOW_DIR)/damaged.sdc
+	@if CHECK_STAGE=6_damaged SDC_FILE=$(abspath $(FLOW_DIR)/damaged.sdc) $(FLOW_RUN) flow/check_place.tcl 2>&1 \
+	    | tee $(LOG_DIR)/check_place_bad.log | awk '/^check_place|^FAIL/'; then \
+	  echo "ci-place-bad: the gate passed a damaged layout"; exit 1; \
+	else echo "ci-place-bad: the gate failed the damaged layout, as it must"; fi
 
 # Picture of the placed layout, committed as doc/layout.png
 # RUN names the row of runs/runs.csv that the picture shows.

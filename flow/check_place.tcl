@@ -22,13 +22,30 @@ puts "check_place: constraints read, [llength $failures] warnings"
 # Check that every endpoint is constrained
 estimate_parasitics -placement
 sta::with_output_to_variable setup_log {
-  check_setup -verbose
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+    -loops -generated_clocks -clock_gating
 }
 set setup_lines [lsearch -all -inline -not [split [string trim $setup_log] "\n"] ""]
 foreach line $setup_lines {
   lappend failures "check_setup: [string trim $line]"
 }
 puts "check_place: check_setup printed [llength $setup_lines] lines"
+
+# Check the input delays, but for the inputs that the SDC bounds otherwise
+sta::with_output_to_variable input_log {
+  check_setup -verbose -no_input_delay
+}
+foreach line [split [string trim $input_log] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  if {$name in $::env(CI_UNDELAYED_INPUTS)} {
+    puts "check_place: $name has no input delay, as planned"
+  } else {
+    lappend failures "check_setup: input $name has no input delay"
+  }
+}
 
 # Check the macros: placed, fixed, in the core, unrotated, not overlapping
 set core [$block getCoreArea]

@@ -99,6 +99,11 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::env(GRT_SKIP_FANOUT) 100
 
+# Placement gate
+# The reset pins are asynchronous and the SDC bounds them by set_max_delay
+# alone, so they may lack an input delay.
+set ::env(CI_UNDELAYED_INPUTS) {rst_n ring_rst_n}
+
 # Reports
 set ::env(REPORT_CORNER) slow
 set ::env(WNS_TARGET) -0.42
