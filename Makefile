@@ -82,7 +82,8 @@ global_place: $(FLOW_DIR)/4_global_place.odb
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_DIR)/6_place.odb
 
-$(FLOW_DIR)/6_place.v $(FLOW_DIR)/6_place.def: $(FLOW_DIR)/6_place.odb
+# Each stage writes its DEF and netlist along with its database
+$(FLOW_DIR)/%.def $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb ;
 
 # Timing, loops, utilization and priced banned cells of the placed layout
 report: $(REPORT_DIR)/6_place_metrics.txt
