@@ -97,8 +97,9 @@ module kb_level_priority #(
   end
 
   // Pick the four highest live groups
-  kb_top_four #(
+  kb_top_bits #(
     .WIDTH      (GROUPS),
+    .COUNT      (4),
     .INDEX_BITS (GROUP_BITS)
   ) u_group_pick (
     .vector (stage1_live),
@@ -130,16 +131,22 @@ module kb_level_priority #(
     end
   end
 
-  // Find the top four levels in each picked group
+  // Find the top levels in each picked group. Every group before it gives
+  // at least one level, so group k can add at most 4 - k.
   for (genvar k = 0; k < 4; k++) begin : g_find
-    kb_top_four #(
+    kb_top_bits #(
       .WIDTH      (GROUP_SIZE),
+      .COUNT      (4 - k),
       .INDEX_BITS (4)
     ) u_level_find (
       .vector (stage2_vector[k]),
       .count  (find_count[k]),
-      .index  (find_index[k])
+      .index  (find_index[k][3-k:0])
     );
+
+    if (k > 0) begin : g_unused
+      assign find_index[k][3:4-k] = '0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

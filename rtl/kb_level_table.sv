@@ -28,9 +28,10 @@ module kb_level_table #(
 
   logic [8:0]             counter [FILL_LEVELS];
   logic [8:0]             counter_padded [TABLE_SIZE];
-  logic [FILL_LEVELS-1:0] rule;
   logic [8:0]             counter_read;
   logic [8:0]             counter_next;
+  logic                   next_odd;
+  logic                   next_nonzero;
   logic                   level_in_range;
   logic [FILL_LEVELS-1:0] counter_write;
   logic [FILL_LEVELS-1:0] flag_select;
@@ -59,6 +60,9 @@ module kb_level_table #(
     end
   end
 
+  assign next_odd = counter_next[0];
+  assign next_nonzero = |counter_next;
+
   assign level_in_range = update_level < 9'(FILL_LEVELS);
 
   always_comb begin
@@ -79,6 +83,7 @@ module kb_level_table #(
     logic       counter_clk;
     logic       flag_clk;
     logic [8:0] count;
+    logic       inside_flag;
     logic       rule_flag;
     logic       opaque_flag;
     logic       image_flag;
@@ -90,16 +95,25 @@ module kb_level_table #(
       .gated_clk (counter_clk)
     );
 
-    // Write back in the same cycle
+    // Write back in the same cycle, with the inside bit of the new value.
+    // The rule is only written while every counter is zero, because a fill
+    // entry waits until earlier bands have left, so the bit stays valid.
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
+        inside_flag <= 1'b0;
       end else begin
         count <= counter_next;
+        if (rule_flag) begin
+          inside_flag <= next_odd;
+        end else begin
+          inside_flag <= next_nonzero;
+        end
       end
     end
 
     assign counter[l] = count;
+    assign level_inside[l] = inside_flag;
 
     kb_clock_gate u_flag_gate (
       .clk       (clk),
@@ -120,20 +134,8 @@ module kb_level_table #(
       end
     end
 
-    assign rule[l] = rule_flag;
     assign level_opaque[l] = opaque_flag;
     assign level_image[l] = image_flag;
-  end
-
-  // Apply the fill rule
-  always_comb begin
-    for (int l = 0; l < FILL_LEVELS; l++) begin
-      if (rule[l]) begin
-        level_inside[l] = counter[l][0];
-      end else begin
-        level_inside[l] = |counter[l];
-      end
-    end
   end
 
 endmodule
