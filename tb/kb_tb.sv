@@ -301,8 +301,12 @@ module kb_tb;
         check_pixel(pixel_word);
         pixel_received = pixel_received + 1;
         if (pixel_word[65]) begin
-          if (pixel_lines > 0 && clk_cycle - line_end_cycle > line_interval_max)
-            line_interval_max = clk_cycle - line_end_cycle;
+          if (pixel_lines > 0) begin
+            $display("  line %0d of case %s out, %0d cycles after the line before",
+                     pixel_lines, case_name, clk_cycle - line_end_cycle);
+            if (clk_cycle - line_end_cycle > line_interval_max)
+              line_interval_max = clk_cycle - line_end_cycle;
+          end
           line_end_cycle = clk_cycle;
           pixel_lines = pixel_lines + 1;
         end
