@@ -82,6 +82,7 @@ module kb_level_priority #(
     end
   end
 
+  // Register the cut groups
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -107,6 +108,7 @@ module kb_level_priority #(
     .index  (pick_group)
   );
 
+  // Select their levels
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < pick_count) begin
@@ -117,6 +119,7 @@ module kb_level_priority #(
     end
   end
 
+  // Register the picked groups
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
@@ -149,6 +152,7 @@ module kb_level_priority #(
     end
   end
 
+  // Register the group lists
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
@@ -184,6 +188,7 @@ module kb_level_priority #(
     end
   end
 
+  // Register the result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;

@@ -217,6 +217,7 @@ module kb_span_gen #(
     assign queue_entry[e] = entry;
   end
 
+  // Move the pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;

@@ -5,8 +5,8 @@ module kb_top_bits #(
   parameter int COUNT = 4,
   parameter int INDEX_BITS = $clog2(WIDTH)
 ) (
-  input  logic [WIDTH-1:0]           vector,
-  output logic [2:0]                 count,
+  input  logic [WIDTH-1:0]                 vector,
+  output logic [2:0]                       count,
   output logic [COUNT-1:0][INDEX_BITS-1:0] index
 );
 
