@@ -44,11 +44,11 @@ module kb_span_gen #(
   localparam int QUEUE_ENTRIES = 32;
   localparam int CAPACITY = QUEUE_ENTRIES + 1;
 
-  // Stall while fewer than ten places are free: one for the token that
-  // arrives with the decision, one for the token sent in the cycle the stepper
-  // sees the stall, and eight more so that the stepper may react late.
-  localparam int STALL_MARGIN = 8;
-  localparam int STALL_LIMIT = CAPACITY - 2 - STALL_MARGIN;
+  // Stall while fewer than two places are free: one for the token that
+  // arrives with the decision and one for the token sent in the cycle the
+  // stepper sees the stall. A wider margin costs the line two cycles per
+  // place where the queue runs full, which the 640-cycle line cannot spare.
+  localparam int STALL_LIMIT = CAPACITY - 2;
 
   logic        taken_valid;
   logic        taken_end;
