@@ -231,6 +231,8 @@ class Netlist:
         self.layout = layout
         self.lef = lef
         self.pin_net = {}
+        self.drivers = {}
+        self.clock_ports = {}
         for net, connections in layout.nets.items():
             for instance, pin in connections:
                 self.pin_net[(instance, pin)] = net
@@ -245,8 +247,11 @@ class Netlist:
         return self.layout.components[instance]["master"]
 
     def driver(self, net):
-        drivers = [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if self.direction(instance, pin) == "OUTPUT"]
-        return drivers[0] if len(drivers) == 1 else None
+        if net not in self.drivers:
+            drivers = [(instance, pin) for instance, pin in self.layout.nets.get(net, [])
+                       if self.direction(instance, pin) == "OUTPUT"]
+            self.drivers[net] = drivers[0] if len(drivers) == 1 else None
+        return self.drivers[net]
 
     def loads(self, net):
         return [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if self.direction(instance, pin) == "INPUT"]
@@ -256,6 +261,11 @@ class Netlist:
 
     def clock_port(self, instance):
         net = self.pin_net.get((instance, "CLK"))
+        if net not in self.clock_ports:
+            self.clock_ports[net] = self.trace_clock(net)
+        return self.clock_ports[net]
+
+    def trace_clock(self, net):
         for _ in range(64):
             if net is None:
                 return None
