@@ -253,6 +253,7 @@ if {$unplaced ne {}} {
 
 # Put clk at the middle of the south edge, the rest by wire length
 place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle_x 0] -force_to_die_boundary
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$excludes
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+  -min_distance $::env(IO_MIN_DISTANCE) {*}$excludes
 
 write_stage 1_floorplan -def

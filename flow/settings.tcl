@@ -54,6 +54,8 @@ set ::env(MACRO_PLACE_HALO) {10 4}
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal4
 set ::env(IO_SOUTH_MIDDLE_SPAN) 240
+# Spread each bus over a few hundred microns of its edge for the neighbours' wiring
+set ::env(IO_MIN_DISTANCE) 3
 # Each port pattern: side, and the stretch of that side.
 set ::env(IO_REGIONS) {
   edge_*    left   upper
