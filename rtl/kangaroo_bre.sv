@@ -1,7 +1,7 @@
 // Kangaroo-BRE band renderer
 
 module kangaroo_bre #(
-  parameter int FILL_LEVELS = 256,
+  parameter int FILL_LEVELS = 128,
   parameter int RING_NODE = 1
 ) (
   input  logic        clk,

@@ -1,7 +1,7 @@
 // Compositor
 
 module kb_compositor #(
-  parameter int FILL_LEVELS = 256
+  parameter int FILL_LEVELS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,

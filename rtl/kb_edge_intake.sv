@@ -1,7 +1,7 @@
 // Edge stream intake
 
 module kb_edge_intake #(
-  parameter int FILL_LEVELS = 256
+  parameter int FILL_LEVELS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Visible level pipeline
 
 module kb_level_priority #(
-  parameter int FILL_LEVELS = 256,
+  parameter int FILL_LEVELS = 128,
   parameter int PAYLOAD_BITS = 13
 ) (
   input  logic                    clk,

@@ -1,7 +1,7 @@
 // Winding counters and level flags
 
 module kb_level_table #(
-  parameter int FILL_LEVELS = 256
+  parameter int FILL_LEVELS = 128
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -2,7 +2,7 @@
 
 module kb_ring_node #(
   parameter int RING_NODE = 1,
-  parameter int FILL_LEVELS = 256
+  parameter int FILL_LEVELS = 128
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

@@ -1,7 +1,7 @@
 // Span generator
 
 module kb_span_gen #(
-  parameter int FILL_LEVELS = 256
+  parameter int FILL_LEVELS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
