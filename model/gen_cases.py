@@ -234,6 +234,30 @@ def case_rules():
     return stream, 0x10203040
 
 
+def case_levels():
+    """Every level below 128, opaque in one band and transparent in the other, under both rules."""
+    stream = Stream()
+    for flip in (0, 1):
+        fills = []
+        for level in range(128):
+            opaque_now = (level % 3 == 0) != bool(flip)
+            kind = KIND_COLOR if opaque_now else KIND_COLOR_ALPHA
+            alpha = 0 if opaque_now else 40 + (level * 37 + flip * 91) % 200
+            fills.append((level, kind, (level + flip) % 2, alpha, color(level, salt=flip)))
+        edges = []
+        for level in range(128):
+            line = level // 32
+            x = 32 * (level % 32)
+            edges += [(x, 0, line, 1, level, 1), (x + 4, 0, line, 1, level, 1),
+                      (x + 8, 0, line, 1, level, 0), (x + 12, 0, line, 1, level, 0)]
+            if level >= 1:
+                edges += span_edges(x + 2, x + 10, line, 1, level - 1)
+            if level >= 2:
+                edges += span_edges(x + 6, x + 14, line, 1, level - 2)
+        stream.band(0, 4, fills=fills, rects=no_rects() if not flip else (), edges=edges)
+    return stream, 0x20406080
+
+
 def case_column():
     stream = Stream()
     fills = [opaque(3), opaque(4), opaque(5), opaque(6), opaque(7), (8, KIND_COLOR_ALPHA, NONZERO, 128, color(8))]
@@ -269,6 +293,30 @@ def case_sorting():
     edges += span_edges(420, 600, 0, 6, 20, dx_left=-20)
     edges += span_edges(250, 330, 0, 6, 21, dx_right=20)
     stream.band(0, 6, fills=fills, rects=no_rects(), edges=edges)
+
+    # Ten edges that each move left past five others a line, within the window
+    fills = [opaque(level) for level in (16, 17, 18, 22)]
+    edges = []
+    for k in range(60):
+        edges.append((100 + 2 * k, 0, 0, 6, 16 + (k // 2) % 3, 1 if k % 2 == 0 else 0))
+    for k in range(10):
+        edges.append((161 + 6 * k, -10, 0, 6, 22, 1 if k % 2 == 0 else 0))
+    stream.band(0, 6, fills=fills, edges=edges)
+
+    # Four edges in the side buffer at once, merged with edges starting beside them
+    fills = [opaque(level) for level in (24, 25, 26, 27)]
+    edges = []
+    for k in range(80):
+        edges.append((300 + 2 * k, 0, 0, 6, 24 + (k // 2) % 2, 1 if k % 2 == 0 else 0))
+    # Space them unevenly, so that on some line the side buffer takes one edge
+    # in the cycle in which it gives one to the merge.
+    for k, offset in enumerate((0, 6, 8, 14)):
+        edges.append((471 + offset, -20, 0, 6, 26, 1 if k % 2 == 0 else 0))
+    for line in range(1, 6):
+        x = 471 - 20 * line
+        edges += span_edges(x - Fraction(3, 2), x - Fraction(1, 2), line, 1, 27)
+        edges += span_edges(x + Fraction(1, 4), x + Fraction(3, 4), line, 1, 27)
+    stream.band(0, 6, fills=fills, edges=edges)
 
     # 256 edges converging to two pixels on line 3
     edges = []
@@ -396,6 +444,8 @@ def cases():
     found["rules"] = (stream, bg, 0)
     stream, bg = case_column()
     found["column"] = (stream, bg, 0)
+    stream, bg = case_levels()
+    found["levels"] = (stream, bg, 0)
     stream, bg = case_sorting()
     found["sorting"] = (stream, bg, 0)
     stream, bg, bad = case_records()
