@@ -834,6 +834,48 @@ module kb_tb;
     ring_quiet(30, "after the ring reset");
   endtask
 
+  // Pulse the core reset for two cycles while idle; the ring must still see it
+  task automatic short_core_reset();
+    frame_t frame;
+    int seen_reset = 0;
+    $display("core reset for two cycles while idle");
+    @(negedge clk);
+    #1 rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    #1 rst_n = 1'b1;
+
+    // Read RING_STATUS in twelve back-to-back slots
+    for (int i = 0; i < 12; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_write = 1'b0;
+      ring_in_ack = 1'b0;
+      ring_in_node = NODE;
+      ring_in_addr = ADDR_RING_STATUS;
+      ring_in_data = '0;
+    end
+    ring_idle();
+    for (int i = 0; i < 12; i++) begin
+      ring_take(frame, "RING_STATUS");
+      if (!frame.ack || frame.error || frame.addr != ADDR_RING_STATUS)
+        fail("a RING_STATUS read after a short core reset was not answered in place");
+      if (frame.data[0])
+        seen_reset = seen_reset + 1;
+    end
+    $display("  RING_STATUS bit 0 was 1 in %0d of 12 slots", seen_reset);
+    if (seen_reset == 0)
+      fail("RING_STATUS never showed the short core reset");
+    expected_bad = 0;
+    expected_out_of_order = 0;
+    expected_drops = 0;
+    expected_lines = 0;
+    expected_bands = 0;
+    core_transfers = 0;
+    current_bg = '0;
+    core_ready();
+    check_counters();
+  endtask
+
   // Read BG_COLOR once more where needed to reach the wanted parity of core transfers
   task automatic transfer_parity(input int parity);
     if (core_transfers % 2 != parity)
@@ -933,6 +975,8 @@ module kb_tb;
     core_reset_pending(1'b1, ADDR_BG_COLOR, 32'hDEAD_0001, "core_reset_after");
     finish_case();
     check_counters();
+    write_bg(32'h0000_0BAD);
+    short_core_reset();
 
     load_case("core_reset_b");
     write_bg(case_bg);
@@ -1007,7 +1051,9 @@ module kb_tb;
           names = '{"workload", "records"};
         else if (test_name == "stalls")
           names = '{"images"};
-        else if (test_name inside {"images", "rules", "column", "sorting", "records", "bands"})
+        else if (test_name == "rules")
+          names = '{"rules", "levels"};
+        else if (test_name inside {"images", "column", "sorting", "records", "bands"})
           names = '{test_name};
         else
           fail($sformatf("unknown test %s", test_name));
