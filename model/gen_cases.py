@@ -378,6 +378,17 @@ def case_records():
     stream.command(fill(3, KIND_COLOR, NONZERO, 0, 0x33))
     bad += 2
 
+    # A FILL after a dropped record, then 257 edges that continue past the band's end
+    stream.command(band(0, 2))
+    stream.record(record(50, 0, 0, 1, BAD_LEVEL, 1))
+    stream.command(fill(3, KIND_COLOR, NONZERO, 0, 0x0BADF00D))
+    bad += 2
+    for k in range(257):
+        stream.record(record(3 * k, 0, 1, 5, 3, 1 if k % 2 == 0 else 0))
+    stream.record(record(0, 0, 0, 1, 3, 1))
+    bad += 1
+    stream.close()
+
     # 257 edges continue from line 0, two more start on line 2
     fills = [opaque(6), opaque(7)]
     edges = []

@@ -101,8 +101,7 @@ class Band:
         self.fills = None
         self.rects = None
         self.last_start = 0
-        self.edge_seen = False
-        self.edge_dropped = False
+        self.record_seen = False
 
 
 def crossing_pixel(x, column):
@@ -197,24 +196,18 @@ class Renderer:
         return False
 
     def _commands_open(self, band):
-        if band is None:
-            return False
-        if band.edge_dropped and not band.edge_seen:
-            raise ModelError("command after a dropped first record in band %d" % band.number)
-        return not band.edge_seen
+        return band is not None and not band.record_seen
 
     def _record(self, data, band):
         if band is None:
             return False
+        band.record_seen = True
         record = Record(data)
         if record.count == 0 or record.level >= self.fill_levels or record.start >= band.lines:
-            band.edge_dropped = True
             return False
         if record.start < band.last_start:
-            band.edge_dropped = True
             return False
         band.last_start = record.start
-        band.edge_seen = True
         band.records.append(record)
         return True
 
@@ -235,6 +228,9 @@ class Renderer:
             words = self._line(band, line, active, background, images)
             lines.append((mark, words))
 
+            # The last line of a band writes no next list
+            if line == band.lines - 1:
+                break
             following = []
             for edge in active:
                 if line < edge.last_line:
@@ -245,8 +241,6 @@ class Renderer:
             following.sort(key=lambda e: e.x)
             mark = 0
             if len(following) > LIST_CAP:
-                if line == band.lines - 1:
-                    raise ModelError("cap on the last line of band %d" % band.number)
                 if following[LIST_CAP - 1].x == following[LIST_CAP].x:
                     raise ModelError("equal x at the cap after line %d of band %d" % (line, band.number))
                 self.list_drops += len(following) - LIST_CAP
