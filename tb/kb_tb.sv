@@ -727,6 +727,23 @@ module kb_tb;
     $display("power-on reset done");
   endtask
 
+  // Check the cycle in which the input streams become ready after the core reset
+  task automatic check_ready_rise();
+    logic [2:0] edge_ready;
+    logic [2:0] image_ready;
+    for (int i = 0; i < 3; i++) begin
+      @(negedge clk);
+      edge_ready[i] = edge_tready;
+      image_ready[i] = img_tready;
+    end
+    if (edge_ready !== 3'b100)
+      fail($sformatf("edge_tready after the first three edges out of reset is %b, expected 100 (third edge first)",
+                     {edge_ready[0], edge_ready[1], edge_ready[2]}));
+    if (image_ready[0] !== 1'b0 || image_ready[2] !== 1'b1)
+      fail($sformatf("img_tready after the first three edges out of reset is %b",
+                     {image_ready[0], image_ready[1], image_ready[2]}));
+  endtask
+
   // Wait until the ring sees the core out of reset
   task automatic core_ready();
     int polls = 0;
@@ -770,6 +787,7 @@ module kb_tb;
     streams_run = 1'b1;
     repeat (6) @(negedge clk);
     #1 rst_n = 1'b1;
+    check_ready_rise();
     expected_bad = 0;
     expected_out_of_order = 0;
     expected_drops = 0;
@@ -843,6 +861,7 @@ module kb_tb;
     #1 rst_n = 1'b0;
     repeat (2) @(negedge clk);
     #1 rst_n = 1'b1;
+    check_ready_rise();
 
     // Read RING_STATUS in twelve back-to-back slots
     for (int i = 0; i < 12; i++) begin
