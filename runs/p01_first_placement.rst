@@ -71,6 +71,13 @@ names it ``viaTop1Array`` (ODB-0421). With the kit's technology and cell LEFs
 named under ``[platform]`` in a trial configuration, the early run gave
 SIGNOFF PARTIAL with sdc, constrained and exceptions passing.
 
+The equivalence check of ``make equivalence`` ended INCONCLUSIVE (exit 2) on
+the placed netlist of p02, and just the same on the synthesized netlist it
+came from, after 864 s: "no relation between the registers was found; name
+the reset, which may be ring_rst_n=0, rst_n=0". The placed netlist is
+therefore not proved equal to the RTL. Since the synthesized netlist fails
+alike, the check's set-up, not the layout, is the first thing to mend.
+
 Not checked: the netlist has about 41 % more cells than the plan's 31,000,
 so these figures will move once ``FILL_LEVELS`` is set. No clock tree was
 built, so the hold figure and the SRAM read slack ignore insertion delay and
