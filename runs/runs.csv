@@ -5,3 +5,4 @@ p03,2fc7b03 FILL_LEVELS 256,detailed placement,-3.478,-4444.974,0.099,45,not rou
 p04,2fc7b03 FILL_LEVELS 256,detailed placement,0.498,0.000,0.097,5,not routed,1069600,54.6,4.63,p04_grid_pitch.rst
 p05,2fc7b03 FILL_LEVELS 256,detailed placement,0.540,0.000,0.097,21,not routed,1071383,54.7,12.83,p04_grid_pitch.rst
 p06,2fc7b03 FILL_LEVELS 256,detailed placement,0.403,0.000,0.098,7,not routed,1070962,54.7,1.39,p06_pin_spread.rst
+p07,dcbe973 FILL_LEVELS 128,detailed placement,0.769,0.000,0.097,20,not routed,911418,54.6,1.40,p07_fill_levels_128.rst
