@@ -48,4 +48,5 @@ rectangles (95), the insertion window (73) and the visible-level pipeline
 (47).
 
 ``make ci-place`` fails on this run for the same reason, through
-``make check-layout``; ``check_place`` itself passed.
+``make check-layout``; ``check_place`` itself passed. ``doc/layout.png``
+shows this run.
