@@ -254,8 +254,31 @@ def case_levels():
                 edges += span_edges(x + 2, x + 10, line, 1, level - 1)
             if level >= 2:
                 edges += span_edges(x + 6, x + 14, line, 1, level - 2)
-        stream.band(0, 4, fills=fills, rects=no_rects() if not flip else (), edges=edges)
+        edges += deep_stacks(4, [level for level in range(128) if (level % 3 == 0) == bool(flip)])
+        stream.band(0, 5, fills=fills, rects=no_rects() if not flip else (), edges=edges)
     return stream, 0x20406080
+
+
+def deep_stacks(line, transparent):
+    """Four transparent levels spread over groups of 16 levels in every way, over a fifth level."""
+    shares = [(4,), (3, 1), (1, 3), (2, 2), (2, 1, 1), (1, 2, 1), (1, 1, 2), (1, 1, 1, 1)]
+    group_sets = [(7, 5, 2, 1), (6, 4, 3, 0), (5, 3, 1, 0)]
+    edges = []
+    region = 0
+    for groups in group_sets:
+        for share in shares:
+            levels = []
+            for count, group in zip(share, groups):
+                members = [level for level in transparent if level // 16 == group]
+                levels += members[len(members) - count:]
+            below = [level for level in range(16 * groups[len(share) - 1]) if level not in levels]
+            if below:
+                levels.append(below[(region * 7) % len(below)])
+            x = 24 * region + 2
+            for depth, level in enumerate(levels):
+                edges += span_edges(x + depth, x + 20 - depth, line, 1, level)
+            region += 1
+    return edges
 
 
 def case_column():
