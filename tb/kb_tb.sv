@@ -852,38 +852,30 @@ module kb_tb;
     ring_quiet(30, "after the ring reset");
   endtask
 
-  // Pulse the core reset for two cycles while idle; the ring must still see it
+  // Pulse the core reset for two cycles just after the node has taken a write.
+  // The ring must still see the reset and refuse the write, and the core must
+  // not apply it once it is out of reset.
   task automatic short_core_reset();
     frame_t frame;
-    int seen_reset = 0;
-    $display("core reset for two cycles while idle");
-    @(negedge clk);
-    #1 rst_n = 1'b0;
-    repeat (2) @(negedge clk);
-    #1 rst_n = 1'b1;
-    check_ready_rise();
+    int unsigned stamp;
+    $display("core reset for two cycles, %0d core transfers, write of %02h pending", core_transfers, ADDR_BG_COLOR);
+    ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'h5A5A_5A5A, stamp);
+    @(posedge ring_clk);
+    #2 rst_n = 1'b0;
+    fork
+      begin
+        repeat (2) @(negedge clk);
+        #1 rst_n = 1'b1;
+        check_ready_rise();
+      end
+      ring_idle();
+    join
 
-    // Read RING_STATUS in twelve back-to-back slots
-    for (int i = 0; i < 12; i++) begin
-      @(negedge ring_clk);
-      ring_in_valid = 1'b1;
-      ring_in_write = 1'b0;
-      ring_in_ack = 1'b0;
-      ring_in_node = NODE;
-      ring_in_addr = ADDR_RING_STATUS;
-      ring_in_data = '0;
-    end
-    ring_idle();
-    for (int i = 0; i < 12; i++) begin
-      ring_take(frame, "RING_STATUS");
-      if (!frame.ack || frame.error || frame.addr != ADDR_RING_STATUS)
-        fail("a RING_STATUS read after a short core reset was not answered in place");
-      if (frame.data[0])
-        seen_reset = seen_reset + 1;
-    end
-    $display("  RING_STATUS bit 0 was 1 in %0d of 12 slots", seen_reset);
-    if (seen_reset == 0)
-      fail("RING_STATUS never showed the short core reset");
+    ring_take(frame, "the write pending at the short core reset");
+    if (!frame.ack || frame.node != NODE || frame.addr != ADDR_BG_COLOR || !frame.write)
+      fail("unexpected frame while the write was pending at the short core reset");
+    if (frame.error !== 1'b1)
+      fail("the write pending at a two-cycle core reset was answered without error");
     expected_bad = 0;
     expected_out_of_order = 0;
     expected_drops = 0;
