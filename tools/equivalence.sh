@@ -42,6 +42,15 @@ echo "equivalence: writing the reference"
 ${SYNTHESIS_TOOL:-gatesyn} ref "${reference_options[@]}" $EQUIVALENCE_RTL > "$work/ref.log" 2>&1 \
   || { cat "$work/ref.log"; echo "equivalence: the reference could not be written" >&2; exit 4; }
 
+# Let an x of the reference take any value where the RTL leaves one
+# An array read past its end is x in the RTL and any value in the netlist.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "equivalence: the reference holds x, so golden_x is dont_care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
+fi
+
 # Copy the netlist without the scan outputs, and the synthesis stages as hints
 python3 "$(dirname "$0")/drop_ports.py" "$netlist" "$work/in/net.v" "$top" $scan_outputs
 cp -r "$stages" "$work/in/stages"
@@ -57,7 +66,7 @@ cp -r "$stages" "$work/in/stages"
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " $EQUIVALENCE_LIBS | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'ring_clk']"
   echo "constants: {scan_en: 0}"
@@ -76,6 +85,6 @@ status=0
 grep -i "verdict" "$work/run.log" || tail -n 20 "$work/run.log"
 if [ "$status" -ne 0 ]; then
   echo "equivalence: FAIL (exit $status)"
-  exit 1
+  exit "$status"
 fi
 echo "equivalence: PASS"

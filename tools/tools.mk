@@ -27,14 +27,15 @@ SYNTHESIS_DONT_USE ?= $(DONT_USE_CELLS)
 SYNTHESIS_SDC ?= constraints/kangaroo_bre_func.sdc
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).v
 
-.PHONY: synthesis equivalence
+.PHONY: synthesis equivalence equivalence-bad
 
 synthesis: $(SYNTHESIS_NETLIST)
 
 $(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTHESIS_DIR)
-	rm -rf $(SYNTHESIS_NETLIST) $(SYNTHESIS_DIR)/stages
-	SYNTHESIS_TOP='$(SYNTHESIS_TOP)' \
+	@rm -rf $(SYNTHESIS_NETLIST) $(SYNTHESIS_DIR)/stages
+	@echo "synthesis: $(SYNTHESIS_TOP) $(SYNTHESIS_PARAMETERS) into $(SYNTHESIS_NETLIST), log in $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log"
+	@SYNTHESIS_TOP='$(SYNTHESIS_TOP)' \
 	SYNTHESIS_DIR='$(SYNTHESIS_DIR)' \
 	SYNTHESIS_LIBS='$(SYNTHESIS_CELL_LIB) $(SYNTHESIS_SRAM_LIBS)' \
 	SYNTHESIS_TECH_LEF='$(SYNTHESIS_TECH_LEF)' \
@@ -56,17 +57,27 @@ EQUIVALENCE_NETLIST ?=
 EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_WALL_S ?= 900
 
-equivalence: $(SYNTHESIS_NETLIST)
-	@test -n '$(EQUIVALENCE_NETLIST)' || { echo 'equivalence: EQUIVALENCE_NETLIST is not set'; exit 1; }
+EQUIVALENCE_ENV = \
 	SYNTHESIS_TOOL='$(SYNTHESIS_TOOL)' \
 	EQUIVALENCE_TOOL='$(EQUIVALENCE_TOOL)' \
 	TOOL_THREADS='$(TOOL_THREADS)' \
 	EQUIVALENCE_TOP='$(SYNTHESIS_TOP)' \
-	EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)' \
 	EQUIVALENCE_WALL_S='$(EQUIVALENCE_WALL_S)' \
 	EQUIVALENCE_STAGES='$(SYNTHESIS_DIR)/stages' \
 	EQUIVALENCE_LIBS='$(SYNTHESIS_CELL_LIB) $(SYNTHESIS_SRAM_LIBS)' \
 	EQUIVALENCE_PARAMETERS='$(SYNTHESIS_PARAMETERS)' \
 	EQUIVALENCE_INCLUDES='$(SYNTHESIS_INCLUDES)' \
-	EQUIVALENCE_RTL='$(SYNTHESIS_RTL)' \
-	bash tools/equivalence.sh '$(EQUIVALENCE_NETLIST)'
+	EQUIVALENCE_RTL='$(SYNTHESIS_RTL)'
+
+equivalence: $(SYNTHESIS_NETLIST)
+	@test -n '$(EQUIVALENCE_NETLIST)' || { echo 'equivalence: EQUIVALENCE_NETLIST is not set'; exit 1; }
+	@$(EQUIVALENCE_ENV) EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)' bash tools/equivalence.sh '$(EQUIVALENCE_NETLIST)'
+
+# The job must find a difference in a netlist with one AND gate turned into an OR
+equivalence-bad: $(SYNTHESIS_NETLIST)
+	@mkdir -p $(EQUIVALENCE_DIR)_bad
+	@sed '0,/^\( *\)sg13g2_and2_1 /s//\1sg13g2_or2_1 /' $(SYNTHESIS_NETLIST) > $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v
+	@status=0; $(EQUIVALENCE_ENV) EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)_bad/run' \
+	  bash tools/equivalence.sh $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence-bad: the job found the planted difference, as it must"; \
+	else echo "equivalence-bad: the job ended with $$status on a netlist that differs"; exit 1; fi
