@@ -115,3 +115,9 @@ reason = "test_mode bypasses both reset synchronizers, so the tester drives ever
 what = "latch"
 names = ["*.u_latch*"]
 reason = "each SRAM wrapper launches the macro's inputs from sg13g2_dllrq_1 latches open while clk is low, so the macro's input hold is met without delay cells"
+
+# Kit views
+# The flow reads the kit's own technology LEF, whose via rules
+# (viaTop1Array) the layout's DEF names, so sign-off reads the same LEF.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
