@@ -116,6 +116,12 @@ what = "latch"
 names = ["*.u_latch*"]
 reason = "each SRAM wrapper launches the macro's inputs from sg13g2_dllrq_1 latches open while clk is low, so the macro's input hold is met without delay cells"
 
+# Unread image stream flag
+[[allow]]
+what = "unread_input"
+names = ["img_tlast"]
+reason = "the interface leaves img_tlast unused, because image words are counted by the rectangles of the band command"
+
 # Kit views
 # The flow reads the kit's own technology LEF, whose via rules
 # (viaTop1Array) the layout's DEF names, so sign-off reads the same LEF.
