@@ -9,8 +9,10 @@ that fails, and the specification now carries each fix. A later change of the
 architecture is reviewed the same way and added to this table.
 
 The covering runs are runs of the top-level testbench, chosen by name
-(``+test=NAME``), each named below with what it applies. No result of them is
-recorded yet. R7 is covered by the layout, which does not exist yet.
+(``+test=NAME``), each named below with what it applies. "Passed" means that
+the run ended in ``BENCH PASS`` in the sign-off bench check at commit e2c49a5,
+where the workload gave ``line_cycles`` 639. R7 is covered by the layout
+check, whose figures come from the placement runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        compositor reads it and the intake waits.
      - ``workload`` (a full-width opaque image line in each band, with
        ``line_cycles`` held to 640 by sign-off) and ``images`` (two
-       full-width opaque image lines). Not yet run.
+       full-width opaque image lines). Passed.
    * - R2
      - high
      - A photo at level 5 over x 100 to 499 lies under an opaque glyph at
@@ -43,7 +45,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        rectangle, and the compositor pops them all and drops the hidden ones.
      - ``images``: the photo and glyph of the failing case, an image under
        four transparent layers, and two overlapping images at one level,
-       checked pixel for pixel against the reference model. Not yet run.
+       checked pixel for pixel against the reference model. Passed.
    * - R3
      - high
      - A4 is 4,961 pixels wide, past the 4,095 that a 13-bit signed x
@@ -55,7 +57,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        intake checks every field.
      - ``column``: the fifth column (left x 4,096) with edges out to the
        x limit and dx at both limits, then the same records for two more
-       columns. Not yet run.
+       columns. Passed.
    * - R4
      - high
      - With toggle handshakes, a ring reset after an odd number of transfers
@@ -68,7 +70,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
      - ``core_reset`` and ``ring_reset``: each reset alone in mid-band after
        an odd and an even number of core transfers, with a core access
        pending, and traffic or a ring access offered from the first cycle
-       after the reset. Not yet run.
+       after the reset. Passed.
    * - R5
      - high
      - 128 continuing edges are interleaved with 128 edges that start on the
@@ -80,8 +82,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        every active edge costs one cycle. A span queue of 32 entries covers
        the latency between lines.
      - ``workload`` (narrow spans at the right with 128 interleaved starting
-       edges, in both bands) and ``sorting`` (the failing case itself). Not
-       yet run.
+       edges, in both bands) and ``sorting`` (the failing case itself). Passed.
    * - R6
      - high
      - 256 edges of a pie chart meet within one or two pixels and give 255
@@ -91,7 +92,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        give one span, so a span that covers no pixel never reaches the
        compositor.
      - ``workload`` (254 edges within two pixels, in both bands) and
-       ``sorting`` (256 edges converging to two pixels). Not yet run.
+       ``sorting`` (256 edges converging to two pixels). Passed.
    * - R7
      - high
      - The SRAM data hold is 1.05 ns at the slow corner, against about 0.3 ns
@@ -103,9 +104,10 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        through a latch that is open while ``clk`` is low. Banned cells are
        priced by their replacement, and the layout check fails above 1,500
        priced changes.
-     - Pending first layout. The layout check and the runs table must record
-       the priced banned-cell count at every layout, and sign-off must show
-       hold met at the SRAM pins.
+     - The layout check prices the banned cells at every placement. Run p07
+       (``FILL_LEVELS`` 128) placed 617 ``sg13g2_a221oi_1`` cells, priced
+       1,851, so the check fails there and this finding is open. Hold at the
+       SRAM pins waits for the clock tree and sign-off.
    * - R8
      - high
      - A shallow edge with dx of -20 pixels crosses a run of edges 2 pixels
@@ -117,7 +119,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        the side buffer is written out of order, counted, and given the
        previous crossing's position.
      - ``sorting``: an edge of dx -20 crossing 60 edges 2 pixels apart over
-       10 lines. Not yet run.
+       six lines. Passed.
    * - R9
      - medium
      - An even-odd star at level 40 lies under an opaque fill at level 41. The
@@ -127,7 +129,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
      - The rule, opacity and image flags of every level are held in flops in
        the level table, written together with the fill entry.
      - ``rules``: the even-odd star under an opaque level, both rules under
-       transparent layers, and 256 crossings of one level. Not yet run.
+       transparent layers, and 256 crossings of one level. Passed.
    * - R10
      - medium
      - A record for line 5 that arrives after records for line 9 stalls at
@@ -138,8 +140,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        and drops and counts a bad word in ``BAD_WORDS``. With the start order
        held, the stepper never meets a record that starts before its line.
      - ``records``: bad words before, inside and between bands, with
-       ``BAD_WORDS`` and the pixels of the good records checked. Not yet
-       run.
+       ``BAD_WORDS`` and the pixels of the good records checked. Passed.
    * - R11
      - medium
      - 250 continuing and 10 starting edges wrap the next list's address and
@@ -149,7 +150,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        counted in ``LIST_DROPS``, and the next line is marked on
        ``pix_tuser``.
      - ``records``: 257 continuing edges and two starting ones, with
-       ``LIST_DROPS``, the line mark and the pixels checked. Not yet run.
+       ``LIST_DROPS``, the line mark and the pixels checked. Passed.
    * - R12
      - medium
      - Fill entries wait for the previous band to drain, and the next band's
@@ -162,7 +163,7 @@ recorded yet. R7 is covered by the layout, which does not exist yet.
        shape, which the requirements fix.
      - ``workload`` (two bands, the boundary inside ``line_cycles``) and
        ``bands`` (records that enter while the previous band renders, and a
-       fill change). Not yet run.
+       fill change). Passed.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of
