@@ -455,9 +455,19 @@ module kb_compositor #(
   assign pair_done = can_work && finish[0] && finish[1] && pending_left == 8'd0;
 
   // Select each pixel's operands
+  // Entries 8 and 9 are read apart from the first eight, because a single
+  // ten-way read is built from five-input AND-OR-INVERT cells, which the kit
+  // update bans.
+  logic [3:0]   layer_index [2];
+  layer_entry_t layer_low   [2];
+  layer_entry_t layer_high  [2];
+
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      layer[q] = layer_mem[advance_layer(pixel_span[q].first, op_count[q])];
+      layer_index[q] = advance_layer(pixel_span[q].first, op_count[q]);
+      layer_low[q] = layer_mem[{1'b0, layer_index[q][2:0]}];
+      layer_high[q] = layer_index[q][0] ? layer_mem[9] : layer_mem[8];
+      layer[q] = layer_index[q][3] ? layer_high[q] : layer_low[q];
       if (need[q]) begin
         source[q] = image_data[32*q +: 32];
       end else if (pixel_span[q].layers == 3'd0) begin
