@@ -221,7 +221,10 @@ module kb_edge_stepper (
   assign pick_neb = neb_ready && (!list_ready || !list_le_neb) && (!side_ready || neb_le_side);
   assign pick_side = side_ready && (!list_ready || !list_le_side) && (!neb_ready || !neb_le_side);
 
-  assign merged = ({61{pick_list}} & list_head) | ({61{pick_neb}} & neb_entry) | ({61{pick_side}} & side_head);
+  // Pass on the picked edge
+  // The word is read only when an edge is taken, so the side buffer's head
+  // stands as the default.
+  assign merged = pick_list ? list_head : (pick_neb ? neb_entry : side_head);
 
   // Load the crossing stage
   always_ff @(posedge clk or negedge rst_n) begin
