@@ -337,7 +337,9 @@ module kb_compositor #(
   logic [7:0]  cover_ahead;
   logic [63:0] order;
 
-  kb_image_rects u_rects (
+  kb_image_rects #(
+    .LEVEL_BITS ($clog2(FILL_LEVELS))
+  ) u_rects (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

@@ -1,6 +1,8 @@
 // Image rectangles
 
-module kb_image_rects (
+module kb_image_rects #(
+  parameter int LEVEL_BITS = 9
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -8,13 +10,17 @@ module kb_image_rects (
   input  logic        rect_write,
   input  logic [2:0]  rect_index,
   input  logic        rect_enable,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]  rect_level,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [12:0] rect_left,
   input  logic [12:0] rect_width,
   input  logic [6:0]  rect_first,
   input  logic [7:0]  rect_count,
 
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]  match_level,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  match,
 
   input  logic [13:0] cover_x,
@@ -28,7 +34,9 @@ module kb_image_rects (
 
   logic [7:0]  active;
   logic [7:0]  left_zero;
-  logic [8:0]  level      [8];
+  logic [LEVEL_BITS-1:0] level [8];
+  logic [LEVEL_BITS-1:0] new_level;
+  logic [LEVEL_BITS-1:0] fetch_level;
   logic [12:0] left_limit [8];
   logic [13:0] right      [8];
   logic [6:0]  first_line [8];
@@ -37,6 +45,12 @@ module kb_image_rects (
   logic [7:0]  line_now;
   logic [7:0]  x_hit;
   logic [7:0]  before_new;
+
+  // Keep the low level bits
+  // The upper bits are always 0. The intake drops an IMAGE command whose
+  // level is not below FILL_LEVELS, and no span carries such a level.
+  assign new_level = rect_level[LEVEL_BITS-1:0];
+  assign fetch_level = match_level[LEVEL_BITS-1:0];
 
   // Store rectangle fields
   // left_limit holds left - 1 so that the pair test needs no adder per pair.
@@ -50,14 +64,14 @@ module kb_image_rects (
       .gated_clk (rect_clk)
     );
 
-    logic [8:0]  level_reg;
+    logic [LEVEL_BITS-1:0] level_reg;
     logic [12:0] left_limit_reg;
     logic [13:0] right_reg;
     logic [6:0]  first_line_reg;
     logic [7:0]  end_line_reg;
 
     always_ff @(posedge rect_clk) begin
-      level_reg <= rect_level;
+      level_reg <= new_level;
       left_limit_reg <= rect_left - 13'd1;
       right_reg <= {1'b0, rect_left} + {1'b0, rect_width};
       first_line_reg <= rect_first;
@@ -88,7 +102,7 @@ module kb_image_rects (
   // order[8*r + j] is set when rectangle j pops before rectangle r.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      before_new[j] = level[j] < rect_level || (level[j] == rect_level && j < int'(rect_index));
+      before_new[j] = level[j] < new_level || (level[j] == new_level && j < int'(rect_index));
     end
   end
 
@@ -108,7 +122,7 @@ module kb_image_rects (
   // Match a fill level
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      match[r] = active[r] && level[r] == match_level;
+      match[r] = active[r] && level[r] == fetch_level;
     end
   end
 
