@@ -459,7 +459,8 @@ module kb_compositor #(
   // Select each pixel's operands
   // Entries 8 and 9 are read apart from the first eight, because a single
   // ten-way read is built from five-input AND-OR-INVERT cells, which the kit
-  // update bans.
+  // update bans. A background span blends with weight 0, which passes the
+  // base through, so its source is left as the layer read gives it.
   logic [3:0]   layer_index [2];
   layer_entry_t layer_low   [2];
   layer_entry_t layer_high  [2];
@@ -470,13 +471,7 @@ module kb_compositor #(
       layer_low[q] = layer_mem[{1'b0, layer_index[q][2:0]}];
       layer_high[q] = layer_index[q][0] ? layer_mem[9] : layer_mem[8];
       layer[q] = layer_index[q][3] ? layer_high[q] : layer_low[q];
-      if (need[q]) begin
-        source[q] = image_data[32*q +: 32];
-      end else if (pixel_span[q].layers == 3'd0) begin
-        source[q] = 32'd0;
-      end else begin
-        source[q] = layer[q].color;
-      end
+      source[q] = need[q] ? image_data[32*q +: 32] : layer[q].color;
       weight[q] = pixel_span[q].layers == 3'd0 ? 9'd0 : layer[q].weight;
     end
   end
