@@ -183,6 +183,13 @@ def case_images():
     edges += span_edges(column + 100, column + 500, 0, 3, 5)
     edges += span_edges(column + 300, column + 320, 2, 1, 9)
     stream.band(column, 3, rects=later_rects, edges=edges)
+
+    # Overlap two rectangles whose levels differ in bit 2 only, the lower index on the higher level
+    tie_rects = [(0, 1, 5, column + 200, 100, 0, 2), (1, 1, 1, column + 250, 100, 0, 2),
+                 (5, 0, 25, column, 1024, 0, 2)]
+    edges = span_edges(column + 200, column + 300, 0, 2, 5)
+    edges += span_edges(column + 240, column + 360, 0, 2, 1)
+    stream.band(column, 2, fills=[(1, KIND_IMAGE, NONZERO, 0, color(1))], rects=tie_rects, edges=edges)
     return stream, 0x0A0B0C0D
 
 
