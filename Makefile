@@ -133,3 +133,61 @@ image: $(FLOW_DIR)/6_place.def flow/image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)
+
+# Clock tree, routing and final views, each from the database of the one before
+ROUTE_THREADS ?= 8
+# A global route with overflow stops before detailed routing unless this is 1
+ROUTE_WITH_OVERFLOW ?= 0
+export ROUTE_WITH_OVERFLOW
+# Hold repair after routing times the shift mode as well
+SHIFT_SDC_FILE ?= constraints/kangaroo_bre_shift.sdc
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
+
+.PHONY: cts global_route route finish gds check-clocks check-clocks-bad
+
+# The router stages take more threads, but not the stages they depend on
+route_stage = $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(call stage,$(1),$(2),$(3)))
+
+$(eval $(call stage,7_cts,cts,$(FLOW_DIR)/6_place.odb flow/figures.tcl $(KIT_OUT)/banned_cells.txt))
+$(eval $(call route_stage,8_global_route,global_route,$(FLOW_DIR)/7_cts.odb flow/figures.tcl))
+$(eval $(call route_stage,9_route,detail_route,$(FLOW_DIR)/8_global_route.odb flow/figures.tcl $(SHIFT_SDC_FILE)))
+$(eval $(call route_stage,final,finish,$(FLOW_DIR)/9_route.odb flow/figures.tcl))
+$(FLOW_DIR)/8_global_route.odb $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/final.odb: private NUM_CORES = $(ROUTE_THREADS)
+
+cts: $(FLOW_DIR)/7_cts.odb
+global_route: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_route.odb
+finish: $(FLOW_DIR)/final.odb
+
+# Merge the kit's cell and SRAM layouts into the routed DEF
+SRAM_SHAPES := 256x64 256x48 512x64
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --top kangaroo_bre \
+	  --map $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map \
+	  --lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach shape,$(SRAM_SHAPES),--lef $(KIT_DIR)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(shape)_c2_bm_bist.lef) \
+	  --gds $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach shape,$(SRAM_SHAPES),--gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(shape)_c2_bm_bist.gds) \
+	  --output $@ 2>&1 | tee $(LOG_DIR)/gds.log
+
+# Insertion delay and skew at every corner, against the specification's limits
+CLOCK_STAGE ?= 7_cts
+CLOCK_LATENCY_LIMIT ?= 2.7
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_SRAM_EARLY_LIMIT ?= 0.4
+clock_run = for corner in slow typ fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_LATENCY_LIMIT=$(1) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CLOCK_SRAM_EARLY_LIMIT=$(CLOCK_SRAM_EARLY_LIMIT) $(FLOW_RUN) scripts/clock_tree.tcl 2>&1 \
+	  | tee $(LOG_DIR)/clocks_$(CLOCK_STAGE)_$$corner.log | awk '/^clock_tree|^FAIL|^Error/' || exit 1; done
+
+check-clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_tree.tcl
+	@$(call clock_run,$(CLOCK_LATENCY_LIMIT))
+
+# The check must fail when the insertion delay limit is below the tree's
+check-clocks-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_tree.tcl
+	@if ( $(call clock_run,1.0) ); then \
+	  echo "check-clocks-bad: the check passed a tree over its limit"; exit 1; \
+	else echo "check-clocks-bad: the check failed a tree over its limit, as it must"; fi

@@ -1,0 +1,86 @@
+# Detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+# Start only from a global route without overflow and with setup near met
+# ROUTE_WITH_OVERFLOW=1 lets a global route with overflow through, and is
+# for trials whose run record says so.
+set handle [open $::env(REPORTS_DIR)/8_global_route_metrics.txt]
+set global [dict create {*}[read $handle]]
+close $handle
+if {[dict get $global overflow] > 0} {
+  set message "detail_route: the global route overflows by [dict get $global overflow] tracks"
+  if {!$::env(ROUTE_WITH_OVERFLOW)} {
+    error $message
+  }
+  puts "$message, routed as ROUTE_WITH_OVERFLOW asks"
+}
+if {[dict get $global wns_ns] < $::env(WNS_TARGET)} {
+  error [format "detail_route: setup WNS %.3f ns at global route is below %.3f ns" \
+    [dict get $global wns_ns] $::env(WNS_TARGET)]
+}
+
+# Time the functional mode as a named mode, so that the shift mode can join it
+read_db $::env(RESULTS_DIR)/8_global_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+set_wire_values
+
+# Route signals and clocks on the global routes' layers
+# Metal1 is reached only for the cells' pins, and nothing goes above Metal5.
+set violations $::env(REPORTS_DIR)/9_route_drc.rpt
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $violations \
+  -verbose 1
+
+# Time the extracted wires
+# Global routes read hold about 0.1 ns worse than extraction (run r02), so
+# hold is repaired here, where delay cells go only to real misses. The margin
+# covers the sign-off extraction's smaller capacitance at the fast corner.
+set rules $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+slack_figures detail_route "routed, functional mode"
+
+# Add the shift mode at every corner
+# The functional mode holds scan_in at 0, so only the shift mode times the
+# hold of the scan inputs.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach corner $::env(CORNERS) {
+  set libraries [list $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::env(CORNER_SUFFIX_$corner) stdcell].lib]
+  foreach master $::env(MACRO_MASTERS) {
+    lappend libraries $::env(SRAM_DIR)/lib/${master}_[dict get $::env(CORNER_SUFFIX_$corner) sram].lib
+  }
+  define_scene shift_$corner -mode shift -liberty $libraries
+}
+slack_figures detail_route "routed, both modes"
+
+# Repair hold in both modes
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental
+
+# Route the repaired nets
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $violations \
+  -verbose 1
+extract_parasitics -for_timing -ext_model_file $rules
+slack_figures detail_route "after hold repair, both modes"
+
+# Count the violations that the router left
+if {![file exists $violations]} {
+  error "detail_route: the router wrote no violation report"
+}
+set handle [open $violations]
+set count [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "detail_route: $count router violations"
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/9_route_antenna.rpt]
+puts "detail_route: $antennas antenna violations"
+
+write_stage 9_route -def

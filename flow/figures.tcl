@@ -1,0 +1,67 @@
+# Stage figures
+
+# Count and price the banned cells of the design
+proc price_banned_cells {stage} {
+  set handle [open $::env(BANNED_CELLS_FILE)]
+  set banned [split [string trim [read $handle]] "\n"]
+  close $handle
+  set prices [dict create {*}$::env(BANNED_PRICES)]
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $banned} {
+      dict incr counts $master
+    }
+  }
+  set priced 0
+  foreach master $banned {
+    if {![dict exists $prices $master]} {
+      error "$stage: banned cell $master has no price"
+    }
+    set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    incr priced [expr {$count * [dict get $prices $master]}]
+    puts "$stage: banned $master $count instances"
+  }
+  puts "$stage: priced banned cells $priced (limit $::env(BANNED_PRICE_LIMIT))"
+  return $priced
+}
+
+# Read setup and hold slack from the parasitics in place
+proc slack_figures {stage label} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "%s: %s, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $label $wns $tns $hold]
+  return [dict create wns_ns $wns tns_ns $tns hold_ns $hold]
+}
+
+# Sum the standard-cell area and utilization, fill and taps aside
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [dict create cells $cells cell_area_um2 $cell_area \
+    utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+# Write the figures of a stage for the run table
+proc write_figures {stage figures} {
+  set handle [open $::env(REPORTS_DIR)/${stage}_metrics.txt w]
+  dict for {key value} $figures {
+    puts $handle "$key $value"
+  }
+  close $handle
+}

@@ -1,0 +1,135 @@
+# Insertion delay and skew
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+set latency_limit $::env(CLOCK_LATENCY_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set early_limit $::env(CLOCK_SRAM_EARLY_LIMIT)
+set failures {}
+
+# Load one corner alone, so that every arrival is that corner's
+define_corners $corner
+set suffix [dict get $::env(CORNER_SUFFIX_$corner) stdcell]
+read_liberty $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+set suffix [dict get $::env(CORNER_SUFFIX_$corner) sram]
+foreach master $::env(MACRO_MASTERS) {
+  read_liberty $::env(SRAM_DIR)/lib/${master}_$suffix.lib
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(WIRE_RC_FILE)
+set_wire_rc -signal -layers $::env(SIGNAL_WIRE_RC_LAYERS)
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_RC_LAYERS)
+
+# Take parasitics from the wires where the stage has them
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set source "extracted wires"
+  puts "clock_tree: $stage at $corner, extracted wires"
+
+  # Fail where a driven net has no parasitics, since its arrivals would be too early
+  sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "clock_tree: no parasitic annotation report"
+  }
+  set loaded 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "clock_tree: no pin or port $name"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] > 0} {
+      incr loaded
+      lappend failures "$name drives [llength $loads] pins without parasitics"
+    }
+  }
+  puts "clock_tree: $unannotated drivers without parasitics, $loaded of them with loads"
+} else {
+  estimate_parasitics -placement
+  set source "placement estimate"
+  puts "clock_tree: $stage at $corner, placement estimate"
+}
+# Drop the derates, so that each arrival is the tree's own delay
+foreach kind {-early -late} {
+  set_timing_derate $kind -cell_delay 1.0
+  set_timing_derate $kind -net_delay 1.0
+}
+
+# Collect the arrival at every flop and SRAM clock pin
+set report [open $::env(REPORTS_DIR)/${stage}_clocks_$corner.txt w]
+puts $report "# clock pin, clock, kind, arrival (ns), $stage at $corner, $source"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flops {}
+  set srams {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    set pin_name [get_full_name $pin]
+    if {![string is double -strict $arrival] || $arrival > 1e6} {
+      lappend failures "$name: $pin_name has no arrival ($arrival)"
+      continue
+    }
+    set kind [expr {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
+    lappend [expr {$kind eq "sram" ? "srams" : "flops"}] $arrival
+    puts $report "$pin_name $name $kind [format %.4f $arrival]"
+  }
+  if {$flops eq {}} {
+    lappend failures "$name: no flop clock pin found"
+    continue
+  }
+
+  # Judge the latest arrival, the spread and the SRAM lead
+  set all [concat $flops $srams]
+  set latest [tcl::mathfunc::max {*}$all]
+  set earliest [tcl::mathfunc::min {*}$all]
+  set skew [expr {$latest - $earliest}]
+  set flop_earliest [tcl::mathfunc::min {*}$flops]
+  set flop_latest [tcl::mathfunc::max {*}$flops]
+  puts [format "clock_tree: %s %s insertion delay %.3f to %.3f ns, skew %.3f ns over %d flops and %d SRAM pins" \
+    $corner $name $earliest $latest $skew [llength $flops] [llength $srams]]
+  puts [format "clock_tree: %s %s flops %.3f to %.3f ns" $corner $name $flop_earliest $flop_latest]
+  if {$latest > $latency_limit} {
+    lappend failures [format "%s: insertion delay %.3f ns is over %.3f ns" $name $latest $latency_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s: skew %.3f ns is over %.3f ns" $name $skew $skew_limit]
+  }
+  if {$srams ne {}} {
+    set sram_earliest [tcl::mathfunc::min {*}$srams]
+    set sram_latest [tcl::mathfunc::max {*}$srams]
+    set lead [expr {$flop_earliest - $sram_earliest}]
+    puts [format "clock_tree: %s %s SRAM pins %.3f to %.3f ns, %.3f ns ahead of the earliest flop" \
+      $corner $name $sram_earliest $sram_latest $lead]
+    if {$lead > $early_limit} {
+      lappend failures [format "%s: an SRAM clock leads the flops by %.3f ns, over %.3f ns" $name $lead $early_limit]
+    }
+  }
+}
+close $report
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {$failures ne {}} {
+  error "clock_tree: [llength $failures] failures at $corner"
+}
+puts "clock_tree: $corner pass"
