@@ -6,6 +6,13 @@ SIMULATOR_TOOL ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 TOOL_THREADS ?= 8
 
+# Report each tool command and its version
+tools:
+	@status=0; for tool in $(SYNTHESIS_TOOL) $(PLACE_ROUTE_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL); do \
+	  if command -v $$tool > /dev/null; then echo "found $$($$tool --version 2>&1 | head -n 1)"; \
+	  else echo "missing $$tool"; status=1; fi; \
+	done; exit $$status
+
 # Kit views for synthesis
 PDK_ROOT ?= /opt/pdk
 SYNTHESIS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -27,7 +34,7 @@ SYNTHESIS_DONT_USE ?= $(DONT_USE_CELLS)
 SYNTHESIS_SDC ?= constraints/kangaroo_bre_func.sdc
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).v
 
-.PHONY: synthesis equivalence equivalence-bad
+.PHONY: tools synthesis equivalence equivalence-bad
 
 synthesis: $(SYNTHESIS_NETLIST)
 
