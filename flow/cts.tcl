@@ -16,17 +16,14 @@ foreach port [get_ports $::env(SCAN_IN_PORT)*] {
 }
 detailed_placement
 
-# Build one tree per clock
+# Build one tree per clock, of buffers alone
 # IHP's Liberty allows a fanout of 8 on every pin, clock buffers included,
-# so the leaf clusters hold 8 sinks at most. The skew bound keeps the builder
-# from spending skew on data paths. No distance between buffers is given,
-# because every distance tried (160 to 600 um) lengthened the tree.
+# so the leaf clusters hold 8 sinks at most. No distance between buffers is
+# given, because every distance tried (160 to 600 um) lengthened the tree.
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 \
-  -max_skew 0.25 \
-  -no_inverters
+  -sink_clustering_size 8
 report_clock_latency -digits 3
 
 # Time the port budgets against the built tree

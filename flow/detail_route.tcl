@@ -40,8 +40,7 @@ detailed_route \
 # Global routes read hold about 0.1 ns worse than extraction (run r02), so
 # hold is repaired here, where delay cells go only to real misses. The margin
 # covers the sign-off extraction's smaller capacitance at the fast corner.
-set rules $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+read_extracted 9_route
 slack_figures detail_route "routed, functional mode"
 
 # Add the shift mode at every corner
@@ -69,7 +68,7 @@ detailed_route \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $violations \
   -verbose 1
-extract_parasitics -for_timing -ext_model_file $rules
+read_extracted 9_route
 slack_figures detail_route "after hold repair, both modes"
 
 # Count the violations that the router left

@@ -57,6 +57,14 @@ proc area_figures {} {
     utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
+# Extract the routed wires and give them to the timer
+proc read_extracted {name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Write the figures of a stage for the run table
 proc write_figures {stage figures} {
   set handle [open $::env(REPORTS_DIR)/${stage}_metrics.txt w]

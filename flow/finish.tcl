@@ -32,19 +32,19 @@ foreach net {VDD VSS} {
 # Check the wires again with the fill in place
 set violations $::env(REPORTS_DIR)/final_drc.rpt
 file delete $violations
-detailed_route -check_only -output_drc $violations -verbose 0
+drt::check_drc -output_file $violations
 if {![file exists $violations]} {
-  error "finish: the router wrote no violation report"
+  error "finish: the rule check wrote no report"
 }
 set handle [open $violations]
 set count [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-puts "finish: $count router violations"
+puts "finish: $count rule violations"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt]
 puts "finish: $antennas antenna violations"
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+read_extracted final
 set figures [slack_figures finish "extracted"]
 dict set figures drc $count
 dict set figures antennas $antennas

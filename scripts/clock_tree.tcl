@@ -32,7 +32,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set spef $::env(REPORTS_DIR)/${stage}_clocks_$corner.spef
+  extract_parasitics -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
   set source "extracted wires"
   puts "clock_tree: $stage at $corner, extracted wires"
 
