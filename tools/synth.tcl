@@ -32,6 +32,12 @@ foreach folder $::env(SYNTHESIS_INCLUDES) {
   lappend rtl_options -include $folder
 }
 read_rtl {*}$rtl_options $::env(SYNTHESIS_RTL)
+
+# Aim at 8.0 ns with more weight on speed
+# At the 8.333 ns period the mapper packed off-critical selects into
+# sg13g2_a221oi_1, which the kit update bans: 566 of them, priced 1,698
+# changes against the plan's 1,500. Aimed at 8.0 ns it maps about 260.
+set_free_period -least 8.0
 link_design $top
 
 # Keep the instantiated clock gates and SRAM input latches
@@ -48,7 +54,7 @@ foreach master {sg13g2_slgcp_1 sg13g2_dllrq_1} {
 read_sdc -read_dir $::env(SYNTHESIS_SDC_DIR) $::env(SYNTHESIS_SDC)
 
 # Build
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages -tradeoff 10
 write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/$top.cells.txt
 report_results > $out_dir/$top.results.txt
