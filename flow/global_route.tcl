@@ -6,13 +6,15 @@ set ::clock_tree_built 1
 read_stage 7_cts
 
 # Route on Metal2 to Metal5, with the cells' pins reached on Metal1
+# The routes carry no timing weights, because with them the overflow at the
+# macro corners was higher on both netlists tried (run r03).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion $::env(REPORTS_DIR)/8_global_route_congestion.rpt
 file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+global_route -allow_congestion -congestion_report_file $congestion -critical_nets_percentage 0
 
 # Sum the overflow of a congestion report, which the router leaves out when
 # no gcell edge overflows
@@ -50,7 +52,7 @@ check_placement -verbose
 
 # Route every net again, so that the congestion report covers the repairs
 file delete $congestion
-global_route -allow_congestion -congestion_report_file $congestion
+global_route -allow_congestion -congestion_report_file $congestion -critical_nets_percentage 0
 lassign [overflow $congestion] tracks edges
 puts "global_route: after repair, overflow $tracks tracks on $edges gcell edges"
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/8_global_route_antenna.rpt]

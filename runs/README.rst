@@ -26,3 +26,17 @@ The columns are read as follows.
 
 The netlist column names the commit whose RTL was synthesized and the
 ``FILL_LEVELS`` value it was built with.
+
+Rows from r01 on are routed layouts, built by ``make gds``. They read as
+follows.
+
+* Setup WNS and hold are the figures of the sign-off command's slack check
+  (``--only slack,electrical``) on the routed DEF, with extracted parasitics
+  in both modes at every corner. TNS is the flow's own, on its extracted
+  wires.
+* Overflow is that of the global route after its repairs, over the adjusted
+  capacity of every layer, with every net routed, clocks included.
+* DRC count is the number of the router's rule violations after fill.
+* Cell area and utilization leave fill out and count the port, clock and
+  repair buffers.
+* The static drop was not run on these layouts.
