@@ -380,15 +380,35 @@ module kb_compositor #(
   span_entry_t pixel_span [2];
   logic        current_ok;
   logic        next_ok;
+  logic        current_complete;
+  logic        next_complete;
   logic        current_ends;
   logic        odd_next;
   logic        next_ends;
   logic        can_work;
 
-  assign current_span = span_mem[span_head];
-  assign next_span = span_mem[span_after_head];
-  assign current_ok = span_used != 4'd0 && span_complete[span_head];
-  assign next_ok = span_used > 4'd1 && span_complete[span_after_head];
+  // Read the span buffer within its six entries
+  // The slot pointers are three bits wide and never pass 5, so codes 6 and 7
+  // read entry 5 rather than an entry that does not exist.
+  always_comb begin
+    current_span = span_mem[SPAN_DEPTH-1];
+    next_span = span_mem[SPAN_DEPTH-1];
+    current_complete = span_complete[SPAN_DEPTH-1];
+    next_complete = span_complete[SPAN_DEPTH-1];
+    for (int e = 0; e < SPAN_DEPTH - 1; e++) begin
+      if (span_head == 3'(e)) begin
+        current_span = span_mem[e];
+        current_complete = span_complete[e];
+      end
+      if (span_after_head == 3'(e)) begin
+        next_span = span_mem[e];
+        next_complete = span_complete[e];
+      end
+    end
+  end
+
+  assign current_ok = span_used != 4'd0 && current_complete;
+  assign next_ok = span_used > 4'd1 && next_complete;
   assign current_ends = current_span.last_pair == pair;
   assign odd_next = current_ends && current_span.split;
   assign next_ends = next_span.last_pair == pair;

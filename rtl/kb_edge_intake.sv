@@ -297,8 +297,22 @@ module kb_edge_intake #(
   // Count the records of each band in the buffer
   // neb_pop comes late from the stepper, so it only selects between counts
   // that are already incremented and decremented.
-  assign neb_band_records = slot_records[head_slot];
-  assign neb_band_closed = slot_closed[head_slot];
+  always_comb begin
+    case (head_slot)
+      2'd1: begin
+        neb_band_records = slot_records[1];
+        neb_band_closed = slot_closed[1];
+      end
+      2'd2: begin
+        neb_band_records = slot_records[2];
+        neb_band_closed = slot_closed[2];
+      end
+      default: begin
+        neb_band_records = slot_records[0];
+        neb_band_closed = slot_closed[0];
+      end
+    endcase
+  end
 
   for (genvar i = 0; i < 3; i++) begin : g_slot
     logic       added;

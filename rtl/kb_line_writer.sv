@@ -170,7 +170,13 @@ module kb_line_writer (
   assign output_load = output_open & ((skid_count != 2'd0) | read_stage2);
   assign skid_pop = output_load & (skid_count != 2'd0);
   assign skid_push = read_stage2 & ~(output_load & (skid_count == 2'd0));
-  assign skid_head = skid_word[skid_read_pointer];
+  always_comb begin
+    case (skid_read_pointer)
+      2'd1: skid_head = skid_word[1];
+      2'd2: skid_head = skid_word[2];
+      default: skid_head = skid_word[0];
+    endcase
+  end
   assign output_word = (skid_count != 2'd0) ? skid_head : landing_word;
 
   // Gate the output datapath while no word is on its way
