@@ -6,6 +6,7 @@ p04,2fc7b03 FILL_LEVELS 256,detailed placement,0.498,0.000,0.097,5,not routed,10
 p05,2fc7b03 FILL_LEVELS 256,detailed placement,0.540,0.000,0.097,21,not routed,1071383,54.7,12.83,p04_grid_pitch.rst
 p06,2fc7b03 FILL_LEVELS 256,detailed placement,0.403,0.000,0.098,7,not routed,1070962,54.7,1.39,p06_pin_spread.rst
 p07,dcbe973 FILL_LEVELS 128,detailed placement,0.769,0.000,0.097,20,not routed,911418,54.6,1.40,p07_fill_levels_128.rst
+p08,3917327 FILL_LEVELS 128,detailed placement,0.750,0.000,0.096,9,not routed,906545,53.9,1.41,p08_synthesis_aim.rst
 r01,dcbe973 FILL_LEVELS 128,detailed route and GDS,0.653,0.000,0.010,26,0,956191,56.1,,r01_first_route.rst
 r02,dfbfff0 FILL_LEVELS 128,detailed route and GDS,0.707,0.000,0.021,15,0,947721,56.1,,r02_hold_after_route.rst
 r03,3917327 FILL_LEVELS 128,detailed route and GDS,0.745,0.000,0.062,14,0,948514,55.3,,r03_untimed_global_route.rst
