@@ -56,20 +56,26 @@ foreach corner $::env(CORNERS) {
 }
 slack_figures detail_route "routed, both modes"
 
-# Repair hold in both modes
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental
-
-# Route the repaired nets
-detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $violations \
-  -verbose 1
-read_extracted 9_route
-slack_figures detail_route "after hold repair, both modes"
+# Repair hold in both modes, and route the repairs
+# The new wires move hold again, so the repair goes on for up to three
+# rounds until the extracted wires meet the margin.
+set margin 0.03
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $violations \
+    -verbose 1
+  read_extracted 9_route
+  slack_figures detail_route "after hold repair round $round, both modes"
+}
 
 # Count the violations that the router left
 if {![file exists $violations]} {

@@ -10,3 +10,4 @@ p08,3917327 FILL_LEVELS 128,detailed placement,0.750,0.000,0.096,9,not routed,90
 r01,dcbe973 FILL_LEVELS 128,detailed route and GDS,0.653,0.000,0.010,26,0,956191,56.1,,r01_first_route.rst
 r02,dfbfff0 FILL_LEVELS 128,detailed route and GDS,0.707,0.000,0.021,15,0,947721,56.1,,r02_hold_after_route.rst
 r03,3917327 FILL_LEVELS 128,detailed route and GDS,0.745,0.000,0.062,14,0,948514,55.3,,r03_untimed_global_route.rst
+r04,276f510 FILL_LEVELS 128,detailed route and GDS,0.666,0.000,0.075,6,0,950927,55.3,,r04_corner_keepouts.rst
