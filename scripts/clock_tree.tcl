@@ -100,7 +100,7 @@ foreach clock [all_clocks] {
     continue
   }
 
-  # Judge the latest arrival, the spread and the SRAM lead
+  # Judge the latest arrival, the spread and how early the SRAMs are clocked
   set all [concat $flops $srams]
   set latest [tcl::mathfunc::max {*}$all]
   set earliest [tcl::mathfunc::min {*}$all]
@@ -119,11 +119,11 @@ foreach clock [all_clocks] {
   if {$srams ne {}} {
     set sram_earliest [tcl::mathfunc::min {*}$srams]
     set sram_latest [tcl::mathfunc::max {*}$srams]
-    set lead [expr {$flop_earliest - $sram_earliest}]
+    set early [expr {$flop_earliest - $sram_earliest}]
     puts [format "clock_tree: %s %s SRAM pins %.3f to %.3f ns, %.3f ns ahead of the earliest flop" \
-      $corner $name $sram_earliest $sram_latest $lead]
-    if {$lead > $early_limit} {
-      lappend failures [format "%s: an SRAM clock leads the flops by %.3f ns, over %.3f ns" $name $lead $early_limit]
+      $corner $name $sram_earliest $sram_latest $early]
+    if {$early > $early_limit} {
+      lappend failures [format "%s: an SRAM clock comes %.3f ns before the flops, over %.3f ns" $name $early $early_limit]
     }
   }
 }
