@@ -5,8 +5,9 @@ Kangaroo-BRE is the display-list band renderer of the printer controller. It
 turns the display list of one band into contone CMYK lines of 1,024 pixels at
 32 bits per pixel, and sends them to the halftone engine. One pass covers one
 tile column, so you send each band five times to cover an A4 page at 600 dpi
-(4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz, with about
-31,000 standard cells and seven SRAM macros.
+(4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz with seven
+SRAM macros. The requirements plan about 31,000 standard cells, and the block
+synthesizes to 38,838 at its smallest accepted size (see Size).
 
 The renderer works one scanline at a time, as in "Scanline-based rendering of
 2D vector graphics" (section 3). Every path that crosses a line is resolved
@@ -54,18 +55,20 @@ The line writer then streams the finished line east on ``pix_*``.
        is empty and from the FIFO otherwise
      - image FIFO
    * - Edge stepper and sorter
-     - ``kb_edge_stepper``, ``kb_insert_window``
+     - ``kb_edge_stepper``, ``kb_insert_window``, ``kb_side_buffer``,
+       ``kb_prefetch_fifo``
      - Merges the current list, the records that start on the line and the
        side buffer, sends one crossing per edge, steps each edge and inserts
        it into the next list
      - active edge lists A and B
    * - Span generator
-     - ``kb_span_gen``, ``kb_level_table``, ``kb_level_priority``
+     - ``kb_span_gen``, ``kb_level_table``, ``kb_level_priority``,
+       ``kb_top_bits``
      - Updates the winding counter of each crossing's level, applies the
        level's rule, finds the top four visible levels and queues spans
      - none (flops)
    * - Compositor
-     - ``kb_compositor``
+     - ``kb_compositor``, ``kb_image_rects``, ``kb_blend_pixel``
      - Fetches the fill of each visible level, blends bottom to top two pixels
        per cycle, and writes pixel pairs to a line buffer
      - fill table
@@ -183,19 +186,30 @@ Edge pass
    records of the new-edge buffer that start on this line, and the side buffer
    of late edges. It takes one edge per cycle, so every edge active on the
    line costs exactly one cycle, whether it started on this line or earlier.
-   Each edge gives one crossing (pixel, level, direction) to the span
-   generator. Its x is then stepped, and the edge goes to the insertion window
-   unless its line count is used up.
+   The current list and the new-edge buffer are each read ahead into a queue
+   of four entries, which hides the two-cycle SRAM read. Each edge gives one
+   crossing (pixel, level, direction) to the span generator. Its x is then
+   stepped, and the edge goes to the insertion window unless its line count
+   is used up.
 
 Insertion window
    The window holds eight entries and writes its smallest to the next list
    once it is full. Its compare-and-shift is a loop of one cycle. An edge that
-   has moved left past an entry already written goes to the side buffer
-   (eight entries, sorted by x), which the next pass merges like starting
-   edges. Only when the side buffer is full is an edge written out of order,
-   which is counted in ``OUT_OF_ORDER`` and marked on ``pix_tuser``. The next
-   list holds at most 256 edges, and a further edge is dropped, counted in
-   ``LIST_DROPS`` and marked.
+   has moved left past an entry already written goes to the side buffer,
+   which the next pass merges like starting edges. The next list holds at
+   most 256 edges, and a further edge is dropped, counted in ``LIST_DROPS``
+   and marked on ``pix_tuser``.
+
+Side buffer
+   One buffer of eight entries serves two lines at once. It holds the late
+   edges that the current pass is still merging and the late edges that the
+   window sets aside for the next line, and each entry is tagged with the
+   parity of its line. Entries of the line being merged stay at the bottom in
+   x order and are the only ones the merge sees. Entries for the next line
+   sort behind them by x, and become visible when the parity turns at the
+   line change. An edge is written out of order only when all eight places
+   are taken, counting both lines. Such an edge is counted in
+   ``OUT_OF_ORDER`` and marked on ``pix_tuser``.
 
 End of a pass
    The pass for line N ends only when the head of the new-edge buffer starts
@@ -204,21 +218,32 @@ End of a pass
 
 Spans
    The span generator reads the counter of the crossing's level through a
-   256-way multiplexer, adds the direction and writes it back in the same
-   cycle. A level is inside when its counter is odd (even-odd) or nonzero
-   (nonzero), by the rule bit held beside the counter. A pipeline behind the
-   counters finds the top four inside levels with a 256-bit priority encoder,
-   stopping at the first opaque one, and is split over as many stages as
-   timing needs. Counters are 9 bits, exact for 256 crossings of one level,
-   and are cleared at the start of every line. Crossings that fall between
+   multiplexer of ``FILL_LEVELS`` ways, adds the direction and writes it back
+   in the same cycle. A level is inside when its counter is odd (even-odd) or
+   nonzero (nonzero), by the rule bit held beside the counter. The inside bit
+   is kept in a flop, written with the counter from its new value. A pipeline
+   of four register stages behind the counters finds the top four inside levels,
+   stopping at the first opaque one. It cuts the levels into groups of 16,
+   picks the four highest live groups and then the highest levels within
+   them. Counters are 9 bits, exact for 256 crossings of one level, and are
+   cleared at the start of every line. Crossings that fall between
    the same two pixel centers update their counters but give one span, so a
    span that covers no pixel never reaches the compositor.
 
 Span queue
-   A queue of 32 spans sits between the span generator and the compositor. It
-   lets the edge pass of the next line start while the compositor paints the
+   A queue of 32 spans and the register that presents the head span, 33
+   places in all, sits between the span generator and the compositor. It lets
+   the edge pass of the next line start while the compositor paints the
    current one, and it covers the pipeline latency at the change of line, so
-   the compositor never idles between lines.
+   the compositor never idles between lines. The span generator counts every
+   token in flight and every span held, and stalls the stepper when fewer than
+   two of the 33 places are free. One place takes the token that arrives in
+   the cycle of the decision and the other the token that the stepper sends
+   in the cycle it sees the stall, because the stall is registered. No further
+   margin is kept. Each extra free place costs the worst line of the workload
+   two cycles, because the queue then runs full earlier. With eight more
+   places the worst line took 655 cycles, against 639 with the exact margin
+   (commit b2e3e1e).
 
 Compositor
    The compositor fetches one fill entry per cycle, one for an opaque span and
@@ -251,6 +276,36 @@ order changes (384 background pairs first, then the 256 spans at one per
 cycle) and the count is the same. The edge pass of 256 cycles runs beside the
 compositor through the span queue, so the compositor sets the line time.
 
+The workload run of the testbench measured a worst line of 639 cycles at
+commit e2c49a5, one cycle inside the bound. Lines 2 and 7 of the workload set
+it. Each has 128 continuing and 128 starting edges at x 896 to 1,023 and
+follows a line of 256 one-pixel spans at the right end. The other lines took
+512 to 638 cycles.
+
+Narrow spans after wide background
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is an open weakness, found by reasoning and not by a run. The bound of
+640 cycles assumes that the compositor sets the pace. When the narrow spans at
+the right end are made of two crossings each, as a shape one pixel wide is,
+the edge pass delivers only one of them every two cycles and sets the pace
+instead. For a line with wide background followed by N such spans at the
+right end, the background takes 512 - N/2 cycles and the spans then take two
+cycles each, less two cycles for each span that the queue holds ahead. The
+line takes about
+
+.. math::
+
+   512 + 1.5\,N - 2\,Q
+
+cycles, where Q is the number of those spans already waiting in the span queue
+when the compositor reaches them. With N = 128 (all 256 edges) the line stays
+within 640 cycles only when Q is at least 32, which is the whole queue. Lines 2
+and 7 of the workload are of this kind and take 639 cycles. Other
+arrangements of such spans that leave fewer of them queued ahead can take more
+than 640 cycles. No testbench run covers them, and the design keeps no margin
+for them.
+
 Other layers
 ~~~~~~~~~~~~
 
@@ -261,7 +316,8 @@ Other layers
    * - Case
      - Cost
    * - Opaque layers, up to 256 active edges
-     - At most 640 cycles per line
+     - At most 640 cycles per line while the compositor sets the pace, and
+       possibly more with narrow spans of two crossings after wide background
    * - Each transparent layer over a pair
      - One more cycle for that pair, so a pair with a bottom layer and three
        transparent layers takes 4 cycles
@@ -284,8 +340,8 @@ The records of a band that has no FILL or IMAGE command enter while the band
 before it renders. A line takes at least 512 cycles, one per pixel pair, and
 reads the new-edge buffer at most 256 times, so at least 256 cycles per line
 are left for intake writes. That is enough for the up to 256 records that
-start on the next band's first line, and a band boundary then adds no cycles, as long as the DMA engine keeps the edge
-stream full. The throughput figure spans a boundary, so the workload run
+start on the next band's first line, and a band boundary then adds no cycles,
+as long as the DMA engine keeps the edge stream full. The throughput figure spans a boundary, so the workload run
 measures this.
 
 Cost of a fill change
@@ -336,6 +392,14 @@ of one domain alone therefore never creates, repeats or loses a transfer. The
 held data words of the handshakes are not reset. What you see at the ports
 during and after each reset is in "Kangaroo-BRE interface", section Resets.
 
+A short core reset needs one more step. After the core leaves reset,
+``core_ready`` rises only once the ring node has echoed it back low
+(``core_ready_seen``, synchronized), and then only in a later cycle in which
+the request is low. The extra cycle covers the two synchronizers resolving a
+cycle apart. The ring node answers with an error every core access that it
+took before ``core_ready`` rose, so a request that the ring refused during the
+reset is never served after it.
+
 Every path between the two domains is either a synchronized request or
 acknowledge, or a held word that stays stable while it is read. The
 constraints bound each such path to one ``clk`` period (8.333 ns) without
@@ -368,17 +432,56 @@ domain (``scan_in[8]`` to ``scan_out[8]``), so no chain crosses a domain. The
 scan ports are declared in the RTL with the outputs tied low, and the chains
 are stitched in the layout by location. The latches of the SRAM wrappers are
 not in a chain. ``test_mode`` at 1 passes both reset pins straight to the
-logic, so the reset pins are controlled from outside during test.
+logic, so the reset pins are controlled from outside during test. The
+placement of run p08 stitched 9,013 flops into eight chains of 1,114 flops
+(one of 1,115) on ``clk`` and one of 100 flops on ``ring_clk``. Each
+synchronizer's first stage is stitched just before its second stage, so no
+chain ends on a first stage.
+
+Clock gating
+~~~~~~~~~~~~
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``kb_clock_gate``, with
-``scan_en`` on the test enable, so every gated clock runs during shift. They
-stop the clock of these groups while they are idle or not being written:
+``scan_en`` on the test enable, so every gated clock runs during shift. Most
+of them clock one register word that is written only now and then. A gate per
+word replaces the hold multiplexer that every bit of the word would otherwise
+need. For the winding counters this took the span generator from 25,541 to
+15,594 cells at 256 levels in a trial synthesis (commit 1f2037f), and it keeps
+a multiplexer out of the counter's one-cycle loop.
 
-* the level table, with a gate for each level's counter and for its flags,
-* the insertion window,
-* each entry of the span queue,
-* the compositor datapath and the image rectangles,
-* the line writer datapath.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Register group
+     - Gates
+     - Clock enabled when
+   * - Winding counter and inside bit of each level
+     - ``FILL_LEVELS``
+     - A crossing of that level arrives, or the line ends and every counter
+       is cleared
+   * - Rule, opacity and image flags of each level
+     - ``FILL_LEVELS``
+     - A FILL command writes that level
+   * - Each entry of the span queue
+     - 32
+     - A span is written to that entry
+   * - Compositor layer entries, span entries, operand and pixel registers
+       and background color
+     - 21
+     - The entry is written, or the pixel datapath advances
+   * - Image rectangles
+     - 8
+     - An IMAGE command writes that rectangle
+   * - Insertion window
+     - 1
+     - The stepper is not idle
+   * - Line writer output datapath
+     - 1
+     - A word is on its way to ``pix_*``
+
+At 128 levels this gives 319 gates, which is the count of the synthesis of
+commit 3917327, and 575 at 256 levels.
 
 Floorplan and clocking
 ----------------------
@@ -418,33 +521,44 @@ Core size
 
 The core is a rectangle of 1.6:1 (width to height) at 53 % starting
 utilization, counted as the cells of the scan netlist and the macros over the
-core area. With A_cells the cell area of the netlist with its scan flops,
+core area. With A_cells the cell area of the netlist, each flop counted at the
+area of its scan twin,
 
 .. math::
 
    A_{core} = \frac{743{,}777\ \mu m^2 + A_{cells}}{0.53}, \qquad
    H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
 
+The floorplan rounds H to whole rows (3.78 um) and W to whole sites
+(0.48 um).
+
 .. list-table::
    :header-rows: 1
 
    * - Source of A_cells
      - A_cells (um2)
-     - A_core (um2)
      - W x H (um)
+     - Utilization
    * - Plan estimate
      - 650,000
-     - 2,629,768
      - 2,051 x 1,282
-   * - First synthesis of the scan netlist
-     - pending first synthesis
-     - pending first synthesis
-     - pending first synthesis
+     - 53 %
+   * - First synthesis, 256 levels (commit 2fc7b03, run p01)
+     - 1,013,633
+     - 2,304.48 x 1,440.18
+     - 53 %
+   * - Synthesis at 128 levels aimed at 8.0 ns (commit 3917327, runs p08
+       and r03)
+     - 882,983
+     - 2,213.76 x 1,383.48
+     - 53.1 %
 
-The row "pending first synthesis" is filled from the cell area that the first
-synthesis at the chosen ``FILL_LEVELS`` reports, with the area of the scan
-flops in place of the plain ones. The outline is fixed at RTL freeze and does
-not change after it.
+The current core is 2,213.76 by 1,383.48 um (3,062,693 um2, 366 rows), and
+the die is 2,223.36 by 1,391.04 um with margins of 4.8 um east and west and
+3.78 um north and south. After placement, with the repair buffers, the
+utilization is 53.9 % (run p08). The flow still sizes the core from the
+netlist, so the next synthesis can move it by a few microns. The outline is
+fixed at RTL freeze and does not change after it.
 
 Placement
 ~~~~~~~~~
@@ -452,52 +566,100 @@ Placement
 The SRAMs have all their pins on one long edge, on Metal2, and block Metal1 to
 Metal4, so only Metal5 crosses them. They are placed unrotated, R0 with the
 pins down or MX with the pins up, with the pins facing the logic that uses
-them. A macro that sits on the core edge is flush with it, and macros are at
-least 40 um apart, so north-south routes pass through the gaps in the macro
-rows. The first floorplan is drawn below for the estimated core, to scale in
-width only.
+them. A macro that sits on the core edge is flush with it. The floorplan
+script finds each macro by its master and instance name and places it from
+the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left corner (um)
+     - Placed
+   * - New-edge buffer
+     - R0
+     - 4.80, 1,268.48
+     - North-west corner
+   * - Active edge list A
+     - R0
+     - 849.28, 1,268.48
+     - North edge, 60 um east of the new-edge buffer
+   * - Active edge list B
+     - MX
+     - 849.28, 949.70
+     - Under list A, with 200 um of rows for the stepper between them
+   * - Fill table
+     - R0
+     - 4.80, 576.74
+     - West edge, top at the core's middle
+   * - Image FIFO
+     - MX
+     - 4.80, 3.78
+     - South-west corner
+   * - Line buffer 1
+     - MX
+     - 1,434.08, 3.78
+     - South-east corner
+   * - Line buffer 0
+     - R0
+     - 1,434.08, 495.12
+     - East edge, 300 um of rows for the line writer above line buffer 1
+
+The positions are those of the floorplan of run p08. Macros are at least
+40 um apart, and every macro carries a halo of 10 um east and west and 4 um
+north and south. The 60 um channel between the new-edge buffer and list A
+carries a soft blockage, which keeps logic out of it and leaves it to routes
+and buffers. Line buffer 0 first sat one channel under list B, and the global
+route then overflowed by 1,073 tracks in that channel. It now sits a fixed
+300 um above line buffer 1, which leaves open rows under list B (run p01).
+The drawing shows the floorplan of run p08, to scale in width only, and the
+picture under it the placement of the same run.
 
 ::
 
-                                                             north: ring_* pins
-     +------------------------------------------------------------------------+
-     |+--------------------------+ +--------------------------+               |
-     || NEB 256x64, R0           | | AEL A 256x64, R0         |   ring node   |
-     |+---------pins v-----------+ +---------pins v-----------+               |
-     |                                                                        |
-   edge_* ->   edge intake             stepper, insertion window,             |
-     |                                 side buffer, merge                     |
-     |                                                                        |
-     |+--------------------+       +---------pins ^-----------+               |
-     || FILL 256x48, R0    |       | AEL B 256x64, MX         |               |
-     |+------pins v--------+       +--------------------------+               |
-     |                                                                        |
-     |                                            +--------------------------+|
-     |         span generator                     | LB0 512x64, R0           ||
-     |         (level table)                      |                          ||
-     |                                            +---------pins v-----------+|
-   img_* ->    image FIFO        compositor          line writer           -> pix_*
-     |                                            +---------pins ^-----------+|
-     |+---------pins ^-----------+                | LB1 512x64, MX           ||
-     || IMG 256x64, MX           |  clk, rst_n,   |                          ||
-     |+--------------------------+  scan_*        +--------------------------+|
-     +------------------------------------------------------------------------+
-                         south: clock and test pins
+                                                               north: ring_* pins
+          +------------------------------------------------------oooooooooooo--------+
+          |+------------------------+  +------------------------+                    |
+          || NEB 256x64, R0         |  | AEL A 256x64, R0       |                    |
+          |+---------pins v---------+  +---------pins v---------+                    |
+          |                              stepper, insertion window,                  |
+          |                              side buffer and merge                       |
+          |                            +---------pins ^---------+                    |
+          |                            | AEL B 256x64, MX       |                    |
+   edge_* >                            +------------------------+                    |
+          >                                                                          |
+          |                                               +-------------------------+|
+          |+------------------+                           | LB0 512x64, R0          ||
+          || FILL 256x48, R0  |                           |                         ||
+          |+------pins v------+                           +----------pins v---------+|
+          |                                                     line writer          > pix_*
+   img_*  >                                               +----------pins ^---------+>
+          >                                               |                         ||
+          |+---------pins ^---------+                     | LB1 512x64, MX          ||
+          || IMG 256x64, MX         |                     |                         ||
+          |+------------------------+                     +-------------------------+|
+          +--------------------------------oooocoooo---------------------------------+
+                                       south: clk (c), reset and test pins
+
+.. image:: layout.png
+   :alt: Placement of run p08
 
 The stepper sits between the two active edge lists, whose pins face it from
-above and below, with the new-edge buffer beside them. The level table is the
-densest knot of the design (every counter behind a 256-way read multiplexer
-and a 256-bit priority encoder), so it sits at the center between the stepper
-and the compositor, away from the macro channels. The fill table faces the
-compositor from the west, the image FIFO from the south-west, and the line
-writer sits between the two line buffers at the east edge. These positions are
-the starting point. The placement density, the congestion map and the worst
-paths may move them before RTL freeze.
+above and below, with the new-edge buffer beside them. The line writer sits
+between the two line buffers at the east edge, whose pins face it. The fill
+table faces the compositor from the west and the image FIFO from the
+south-west. The other logic, the level table among it, is placed by the
+timing-driven placer and not fixed by the floorplan.
 
 Pins
 ~~~~
 
-Pins lie only where no macro is flush with the edge.
+Pins lie only where no macro is flush with the edge. Each bus keeps its bits
+in index order, and the pins of each group are at least 3 um apart, so that
+each bus spreads over a few hundred microns of its edge for the neighbors'
+wiring. The stretches below are those of the floorplan of run p08, in um
+from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -505,47 +667,139 @@ Pins lie only where no macro is flush with the edge.
    * - Edge
      - Group
      - Pins
-   * - West, upper half (between NEB and FILL)
+     - Layer
+     - Stretch (um)
+   * - West, between the fill table and the new-edge buffer
      - ``edge_*``
      - 68
-   * - West, lower half (between FILL and IMG)
+     - Metal3
+     - y 700.56 to 925.68
+   * - West, between the image FIFO and the fill table
      - ``img_*``
      - 67
-   * - East (beside the line writer)
+     - Metal3
+     - y 129.36 to 351.12
+   * - East, between the line buffers
      - ``pix_*``
      - 68
-   * - North, east end (over the ring node)
+     - Metal3
+     - y 243.60 to 468.72
+   * - North, east of list A
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - 98
-   * - South, middle (between IMG and LB1)
+     - Metal4
+     - x 1,644.96 to 1,970.88
+   * - South, middle
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 22
+     - Metal4
+     - x 993.12 to 1,228.32, with ``clk`` at x 1,111.68
    * - Total
      -
      - 323
+     -
+     -
 
-On the estimated core the north edge is free of macros for about 400 um at
-its east end, so the 98 ring pins need a pitch of about 4 um there.
+``clk`` is placed at the middle of the south edge. The other pins are placed
+by wire length within their stretch, so their positions can move with the
+netlist until RTL freeze.
 
 Power grid
 ~~~~~~~~~~
 
-The grid uses the Metal1 rails of the rows, horizontal Metal5 straps, and
-vertical TopMetal1 straps that are the block's supply pins. The Metal5 straps
-cross every SRAM's Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) and connect to them. TopMetal2 is left free for the chip's own
-grid. The strap pitch is set from the static IR drop limit of 3 % per rail
-(36 mV at the typical 1.2 V corner), with the supply fed at the points where
-the chip's TopMetal2 straps cross the block's TopMetal1 straps. The pitch and
-the drop figure come from the first power grid run, which has not been made.
+The grid has three layers:
+
+* Metal1 rails of 0.44 um along the rows.
+* Vertical TopMetal1 straps of 2.2 um, which are the block's supply pins. Each
+  net has a strap every 75.6 um, and VDD and VSS alternate 37.8 um apart. Via
+  stacks join the rails to every strap.
+* Horizontal Metal5 straps of 1.6 um at an 18 um pitch, only over the SRAMs.
+  They cross every 39 um band of an SRAM's periphery supply (``VDD!``) and
+  every array stripe (``VDDARRAY!``, ``VSS!``) on Metal4, and join the
+  TopMetal1 straps above.
+
+TopMetal2 is left free for the chip's own grid. Metal5 carries no strap over
+the standard-cell rows. It runs parallel to the rails, and the grid
+generator's channel repair stopped wherever a Metal5 strap lay over the rows,
+so over the logic Metal5 is left to signals.
+
+The strap pitch is set from the static IR drop limit of 3 % per rail (36 mV
+at the typical 1.2 V corner), with the supply fed where the chip's TopMetal2
+straps cross the block's TopMetal1 straps, taken as every 75.6 um along each
+strap. A rail of width w between two straps of its net at pitch P, feeding a
+row of height h at a current density J, drops
+
+.. math::
+
+   \Delta V_{rail} = \frac{J\,h\,R_{sheet}\,P^2}{8\,w}
+
+along its length, and each via stack carries J h P. With the kit's Metal1
+sheet resistance of 0.135 ohm the rail is 0.307 ohm/um. The densest spot of
+the first placements (3.2e-7 A/um2, under list B) gives only 0.3 mV of rail
+drop at P = 75.6 um, so the drop is set by the via stacks, about 0.1 mA each
+through Via1 to TopVia1, and grows with P. The router's static analysis, at
+an input activity of 0.15 on the 256-level netlist, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - TopMetal1 pitch (um)
+     - VDD drop
+     - VSS drop
+   * - p02
+     - 75.6
+     - 1.48 %
+     - 1.10 %
+   * - p04
+     - 151.2
+     - 4.63 %
+     - 3.89 %
+   * - p05
+     - 302.4
+     - 5.80 %
+     - 12.83 %
+
+Doubling the pitch from 75.6 um tripled the drop and broke the limit, so the
+flow keeps 75.6 um, which leaves about half of the 3 % for places where the
+workload's activity runs above 0.15. On the current netlist the same estimate
+gives 1.41 % on VDD and 1.35 % on VSS (run p08). These figures rest on an
+input activity of 0.15, not on the workload's activity, and on placement
+before the clock tree. The sign-off drop analysis has not been run.
 
 Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge and is balanced to every flop,
 latch and SRAM clock pin. ``ring_clk`` enters from the north and has its own
-small tree in the north-east. The targets are in the timing budgets below.
+small tree. Both trees are built of buffers, with leaf clusters of eight and an
+``sg13g2_buf_16`` root. The first routed layout of the current netlist (run
+r03, a trial with the kit's nominal extraction rules) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion delay, routed (ns)
+     - Skew (ns)
+   * - Slow
+     - 1.335 to 1.764
+     - 0.429
+   * - Typical
+     - 0.864 to 1.148
+     - 0.283
+   * - Fast
+     - 0.590 to 0.779
+     - 0.190
+
+Routing more than doubled the skew at the slow corner. Most flops arrive
+between 1.40 and 1.50 ns, while the insertion window's registers behind its
+clock gate arrive at 1.73 to 1.76 ns, which leaves 0.17 ns of the 0.6 ns skew
+limit. The SRAM clock pins arrive from 0.031 ns after the earliest flop, so no
+SRAM clock is launched early. ``ring_clk`` reached its 100 flops in 0.467 to
+0.474 ns at the slow corner in run r02, the routed trial of the netlist before
+(commit dfbfff0).
 
 SRAM input latch
 ~~~~~~~~~~~~~~~~
@@ -558,7 +812,8 @@ input hold, up to 1.05 ns at the slow corner, is met by design, where a
 register launching on the rising edge gives only about 0.3 ns. Without the
 latch, hold repair would put a delay cell on each of about 600 SRAM inputs,
 and the kit update bans those cells. The wrappers also tie ``A_DLY`` to 1 and
-the BIST inputs off, as the macro datasheet asks.
+the BIST inputs off, as the macro datasheet asks. In the first routed trial
+(run r01) the SRAM inputs kept about 3.8 ns of hold slack at the fast corner.
 
 Timing budgets
 --------------
@@ -659,52 +914,174 @@ The design review estimated them at about 5.8 ns and 4 ns derated, against the
 8.083 ns available. Their slack is recorded at every layout, because the
 extra capacitance of the kit update hits both.
 
-Size plan
----------
+Measured timing
+~~~~~~~~~~~~~~~
+
+The figures below are of the netlist of commit 3917327. Run p08 is its
+placement, timed with ideal clocks and wires estimated from placement. Run
+r03 is its first routed trial, with the sign-off timing check on extracted
+wires in both modes at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 22 18
+
+   * - Item
+     - Target
+     - Measured
+     - Run
+   * - Setup WNS, placed
+     - -0.42 ns or better
+     - 0.750 ns
+     - p08
+   * - Insertion window loop, slack
+     - Positive
+     - 2.222 ns
+     - p08
+   * - Winding counter loop, slack
+     - Positive
+     - 2.898 ns
+     - p08
+   * - SRAM read, slack
+     - Positive
+     - 0.750 ns
+     - p08
+   * - Setup WNS, routed, sign-off check
+     - Positive
+     - 0.745 ns
+     - r03
+   * - Hold WNS, routed, sign-off check
+     - Positive
+     - 0.062 ns
+     - r03
+   * - Insertion delay, ``clk``, slow corner
+     - 2.7 ns at most
+     - 1.764 ns
+     - r03
+   * - Skew, ``clk``, slow corner
+     - 0.6 ns at most
+     - 0.429 ns
+     - r03
+
+The worst setup path of p08 is the core reset's recovery into the register
+counters, through the reset's buffer tree. In r03 the worst setup path is the
+read of line buffer 0 at the slow corner, and the worst hold ends on an input
+latch of the fill table's wrapper. The insertion delay of r03 leaves
+2.7 - 1.12 x 1.764 = 0.724 ns for the kit update, more than planned. DRC, LVS,
+the antenna and routing checks of sign-off, and power and drop were not run on
+r03.
+
+Size
+----
 
 The size is set by the parameter ``FILL_LEVELS``, planned at 256 and accepted
-from 128 to 320. The level table grows by about 40 cells per level.
+from 128 to 320. The plan counted the cells at the first synthesis and then
+set ``FILL_LEVELS`` to the accepted value that comes nearest to 31,000 cells.
+The fill table takes the 512x64 macro above 256 levels, and the ceiling is
+62,000 cells. Cell counts below are standard cells (the seven macros left out)
+from synthesis with the slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL of commit
+     - ``FILL_LEVELS``
+     - Synthesis aim
+     - Standard cells
+     - Registers
+   * - 2fc7b03, the first synthesis (run p01)
+     - 256
+     - 8.333 ns
+     - 43,856
+     - 10,780
+   * - 2901c53
+     - 256
+     - 8.333 ns
+     - 42,833
+     - 10,975
+   * - 2901c53 (run p07)
+     - 128
+     - 8.333 ns
+     - 37,782
+     - 9,167
+   * - 3917327 (runs p08 and r03)
+     - 128
+     - 8.0 ns
+     - 38,838
+     - 9,013
+
+Run p01 gives the first count as 43,863 cells, which includes the macros.
+Run p07 was built from commit dcbe973, which carries the RTL of 2901c53.
+
+Choice of FILL_LEVELS
+~~~~~~~~~~~~~~~~~~~~~
+
+The same RTL (commit 2901c53) at 256 and at 128 levels gives the cost of one
+fill level and the part of the design that does not depend on it:
+
+.. math::
+
+   \frac{42{,}833 - 37{,}782}{256 - 128} \approx 39.5\ \text{cells per level},
+   \qquad 37{,}782 - 128 \times 39.5 \approx 32{,}726\ \text{cells}
+
+The part that does not scale with the levels is already above 31,000 cells,
+so no value of ``FILL_LEVELS`` reaches 31,000. The plan's formula gives the
+same answer from the first count:
+
+.. math::
+
+   FILL\_LEVELS = 256 + \frac{31{,}000 - 43{,}856}{40} \approx -65
+
+which lies below the accepted range. ``FILL_LEVELS`` is therefore set to 128,
+the lowest accepted value and the nearest to 31,000 cells (commit 2901c53).
+The fill table keeps the 256x48 macro. At 128 levels the block has 38,838
+cells, about 25 % more than the requirements plan. The locked limits state
+62,000 cells as the planned size, and this difference is listed as an open
+item of sign-off.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Each unit was also synthesized alone from commit 3917327, at 128 levels, with
+the block's synthesis script and constraints. The constraints then name ports
+that the unit lacks, so the unit's ports are not constrained. These counts are
+unit-alone estimates. They include each unit's SRAM wrappers, latches and own
+buffers, and they do not add up exactly to the full netlist, because synthesis
+buffers and maps the whole block differently.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Planned cells at 256 levels
-     - First synthesis
+     - Planned at 256 levels
+     - Synthesized alone at 128 levels
    * - Span generator with level table, rule, opacity and image flags
+       (``kb_span_gen``)
      - 12,500
-     - pending first synthesis
-   * - Compositor with image rectangles
+     - 9,766
+   * - Compositor with image rectangles (``kb_compositor``)
      - 6,500
-     - pending first synthesis
-   * - Edge stepper, window, side buffer and merge
+     - 9,256
+   * - Edge stepper, window, side buffer and merge (``kb_edge_stepper``)
      - 5,000
-     - pending first synthesis
-   * - Edge and image intake
+     - 11,120
+   * - Edge and image intake (``kb_edge_intake``, ``kb_image_fifo``)
      - 3,000
-     - pending first synthesis
-   * - Line writer, ring node, registers, SRAM wrappers and input latches
+     - 4,273
+   * - Line writer, ring node and registers (``kb_line_writer``,
+       ``kb_ring_node``, ``kb_regs``)
      - 3,500
-     - pending first synthesis
+     - 3,616
    * - Synthesis buffers
      - 3,000
-     - pending first synthesis
+     - Within the units
    * - Total
      - 33,500
-     - pending first synthesis
+     - 38,031 for the units alone, 38,838 for the block
 
-The first synthesis runs at 256 levels and counts N cells. ``FILL_LEVELS`` is
-then set to the value in 128 to 320 that comes nearest to 31,000 cells,
-
-.. math::
-
-   FILL\_LEVELS = 256 + \frac{31{,}000 - N}{40}
-
-and a second synthesis at that value confirms the count. With the plan's
-33,500 cells this gives about 193 levels, so the 256x48 fill table stays. Above
-256 levels the fill table takes the 512x64 macro. The ceiling is 62,000 cells.
-The chosen value, the count and the run that made it will replace the
-placeholders in this section.
+The plan's counts are for 256 levels and the unit counts for 128, so only the
+block totals compare directly: 42,833 cells at 256 levels (commit 2901c53)
+against the planned 33,500.
 
 Kit update and ECO
 ------------------
@@ -722,8 +1099,9 @@ A kit script derives the banned list and the scaled layer values from the
 installed kit at build time, so neither is typed in by hand. The ECO keeps
 the outline, the pins and the SRAM placement, and leaves the ECO database with
 no banned instance. It may add, remove or resize at most 8 % of the
-standard-cell instances, about 2,480 at 31,000 cells, which keeps the frozen
-floorplan's review valid.
+standard-cell instances, which keeps the frozen floorplan's review valid. That
+is about 3,100 changes at the 38,838 cells of commit 3917327, against 2,480 at
+the planned 31,000.
 
 Each banned instance in a layout is priced by the changes that replace it at
 the slow corner:
@@ -744,9 +1122,55 @@ the slow corner:
 
 The priced total and the slack of both one-cycle loops are recorded at every
 layout from the first one. The layout check fails when the priced total passes
-1,500, which leaves about 1,000 changes for the repair that the extra
-capacitance needs. The ECO has its own sign-off configuration with the same
-limits, a table of what stays frozen, and its own targets.
+1,500. The plan set that limit to leave about 1,000 changes for the repair
+that the extra capacitance needs, and it stays at 1,500 although the larger
+block allows more changes. The ECO has its own sign-off configuration with the
+same limits, a table of what stays frozen, and its own targets. It is not
+written yet.
+
+Synthesis aim
+~~~~~~~~~~~~~
+
+Synthesis aims at 8.0 ns, not at the 8.333 ns period, with more weight on
+speed. The reason is the price of the banned cells. ``sg13g2_a221oi_1`` is the
+only drive-1 AND-OR-INVERT cell of five inputs in the kit, and no cell is
+withheld from the frozen database, so its count depends on how synthesis maps
+selects and comparators. At the 8.333 ns period it packed logic off the
+critical paths into this cell. Aimed at 8.0 ns it builds half as many, at
+1,333 more cells (38,838 against 37,505 for the same RTL, commit 3917327).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis aim
+     - Standard cells
+     - ``a221oi_1``
+     - Delay cells
+     - Priced
+   * - p07, placed (commit dcbe973)
+     - 8.333 ns
+     - 37,782
+     - 617
+     - 0
+     - 1,851
+   * - p08, placed (commit 3917327)
+     - 8.0 ns
+     - 38,838
+     - 277
+     - 0
+     - 831
+   * - r03, routed (commit 3917327)
+     - 8.0 ns
+     - 38,838
+     - 279
+     - 6 ``dlygate4sd1_1``
+     - 855
+
+Between p07 and p08, commits 7b04f69 to dfbfff0 also reshaped the selects that
+synthesis packed into the cell, which brought the count at 8.333 ns to 566.
+The count still moves by 30 to 60 with the synthesis seed, and the delay cells
+of r03 come from the hold repair after routing.
 
 Verification
 ------------
@@ -804,18 +1228,65 @@ Sign-off reads the figure as ``bench_line_cycles`` and holds it to 640 at
 most. The same run gives the switching activity for the power and IR drop
 figures.
 
-Beyond the sign-off command, the project's own scripts cover a scan shift
-simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, and a layout check that holds the
+Beyond the sign-off command, the project's own scripts are to cover a scan
+shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, and a layout check that holds the
 placed design to this floorplan (utilization, keep-outs, pin sides, macro
 orientation, chains, routing layers) and to the priced banned-cell limit.
 
-No result of these runs or of any synthesis or layout is recorded yet, so
-this page holds no measured figure.
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Check
+     - Result
+     - Where
+   * - Sign-off function checks, all twelve runs
+     - Pass, ``bench_line_cycles`` 639
+     - Commit e2c49a5
+   * - Mutants
+     - 27 of 30 caught over all modules, 19 of 20 in control logic
+     - Commit e2c49a5
+   * - Twelve runs in the simulator's four-state mode, with the streams'
+       valid and ready outputs and ``ring_out_valid`` known after reset
+     - Pass
+     - Commit e2c49a5
+   * - Layout check
+     - Pass, 831 priced banned cells
+     - Run p08
+   * - Sign-off timing and electrical checks, routed
+     - Pass, setup 0.745 ns, hold 0.062 ns
+     - Run r03
+   * - Sign-off register-by-register RTL check, placed
+     - Fail, 835 of 10,284 registers' next states differ from the RTL
+     - 128 levels
+   * - Equivalence of the placed netlist with the RTL
+     - Proved
+     - Commit 276f510
+
+The surviving mutants and the cases that no run covers are listed in
+"Top-level testbench", sections Results and Not covered. The RTL check's
+mismatch has no known cause yet, because the equivalence job proves the same
+netlist equal to the RTL. It stays listed as an open item of sign-off, as does
+the difference between the locked cell count and the planned 31,000.
+
+Commit 276f510 changed the RTL after the netlist of runs p08 and r03. Its
+commit reports that all twelve runs still pass with ``line_cycles`` 639 and
+that its placed netlist is proved equal to the RTL. No run record covers its
+layout yet.
+
+Not done yet: the scan shift simulation through every chain, the power and
+drop figures from the workload's activity, the ECO and its sign-off
+configuration, and a full sign-off run of the block.
 
 RTL freeze
 ----------
 
 RTL freeze has not been declared. At freeze, ``FILL_LEVELS``, the core outline
 and the pin order are fixed, the outline joins the specification's limits, and
-coverage joins the checks run on every landing.
+coverage joins the checks run on every landing. Until then ``FILL_LEVELS`` is
+128 by default, the flow sizes the core from each new netlist, and the pin
+placer may move pins within their stretches.
