@@ -6,9 +6,13 @@ flat. It takes the edge and image streams from the DMA engine on its west
 edge, sends pixels to the halftone engine on its east edge, and joins the
 register ring on its north edge. Its outline, pins and SRAM placement are fixed
 at RTL freeze and stay the same through the ECO for the kit update, so you can
-place the block once and take either database. The core is a 1.6:1 rectangle,
-estimated at 2,051 by 1,282 um until the first synthesis gives its size, as
-derived in "Kangaroo-BRE specification", section Floorplan and clocking.
+place the block once and take either database.
+
+The die is 2,223.36 by 1,391.04 um, around a core of 2,213.76 by 1,383.48 um
+at 1.6:1, for the netlist of commit 3917327 (runs p08 and r03). RTL freeze
+has not been declared, so the flow still sizes the core from each new netlist
+and the outline can move by a few microns until then. The derivation is in
+"Kangaroo-BRE specification", section Floorplan and clocking.
 
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
@@ -17,45 +21,54 @@ power and time the block on the chip.
 Pins
 ----
 
-The pins sit only where no SRAM is flush with the edge. Groups follow the
-interface's port groups. The exact order of the pins within each group comes
-with the pin order file that the flow writes, which is not yet produced.
+The pins sit only where no SRAM is flush with the edge, on Metal3 on the west
+and east edges and on Metal4 on the north and south edges. Groups follow the
+interface's port groups. Each bus keeps its bits in index order, with bit 0 at
+the south end of a west or east bus and at the west end of a north bus, and
+pins are at least 3 um apart. The stretches below are those of the floorplan
+of run p08, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 10 12 14
+   :widths: 14 34 7 20 10 15
 
    * - Edge
      - Group
      - Pins
+     - Stretch (um)
      - Clock
      - Neighbor
-   * - West, upper half
+   * - West
      - ``edge_tvalid``, ``edge_tready``, ``edge_tdata[63:0]``,
        ``edge_tuser``, ``edge_tlast``
      - 68
+     - y 700.56 to 925.68
      - ``clk``
      - DMA engine
-   * - West, lower half
+   * - West
      - ``img_tvalid``, ``img_tready``, ``img_tdata[63:0]``, ``img_tlast``
      - 67
+     - y 129.36 to 351.12
      - ``clk``
      - DMA engine
    * - East
      - ``pix_tvalid``, ``pix_tready``, ``pix_tdata[63:0]``, ``pix_tuser``,
        ``pix_tlast``
      - 68
+     - y 243.60 to 468.72
      - ``clk``
      - Halftone engine
-   * - North, east end
+   * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (48), ``ring_out_*`` (48)
      - 98
+     - x 1,644.96 to 1,970.88
      - ``ring_clk``
      - Register ring
-   * - South, middle
+   * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 22
+     - x 993.12 to 1,228.32
      -
      - Clock, reset and test
    * - Total
@@ -63,6 +76,13 @@ with the pin order file that the flow writes, which is not yet produced.
      - 323
      -
      -
+     -
+
+``clk`` sits at x 1,111.68 um, the middle of the south edge. The other pins are
+placed by wire length within their stretch, so a pin can still move within it
+until RTL freeze. The pin order file, which will give the exact position of
+every pin, is not produced yet. Until it is, the floorplan's DEF is the only
+record of the positions.
 
 Signals and pins use Metal1 to Metal5 only. The block's supply straps use
 TopMetal1, and TopMetal2 over the block is left to the chip's power grid. Do
@@ -77,22 +97,41 @@ Clocks
    * - Clock
      - Pin
      - Frequency
-     - Insertion delay inside the block
+     - Insertion delay limit inside the block
    * - ``clk``
      - South, middle
      - 120 MHz (8.333 ns)
-     - At most 2.7 ns to every flop and SRAM clock pin, planned at 2.3 ns,
-       with 0.6 ns skew
+     - At most 2.7 ns to every flop and SRAM clock pin, with 0.6 ns skew
    * - ``ring_clk``
-     - North, east end
+     - North
      - 25 MHz (40 ns), asynchronous to ``clk``
      - At most 2.7 ns
 
 The insertion delay is capped so that the chip's clock tree can balance the
-block with its neighbors. The measured delay of each database will be given in
-its Liberty model, from the first routed run, which has not been made. Drive
-each clock pin as the block's budgets assume (see Port budgets), and balance
-the chip tree to the delay in the Liberty model, not to the cap.
+block with its neighbors. The first routed trial of the current netlist (run
+r03) measured the delays below, extracted with the kit's nominal rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion delay (ns)
+     - ``clk`` skew (ns)
+   * - Slow
+     - 1.335 to 1.764
+     - 0.429
+   * - Typical
+     - 0.864 to 1.148
+     - 0.283
+   * - Fast
+     - 0.590 to 0.779
+     - 0.190
+
+``ring_clk`` reached its 100 flops in 0.467 to 0.474 ns at the slow corner in
+run r02, the routed trial of the netlist before (commit dfbfff0). These
+delays are well under the 2.3 ns that the plan assumed. Each database's
+Liberty model will carry its own delay, and that model is not produced yet.
+Balance the chip tree to the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
 
@@ -105,7 +144,8 @@ released inside the block through a two-stage synchronizer on the second
 rising edge of its own clock after the pin rises. You therefore need no timing
 relation between a reset pin and its clock, but the clock must run for the
 release. Any low pulse on a reset pin resets its domain, so drive both pins
-free of glitches.
+free of glitches. Inside the block, the path from each reset pin to its
+registers is held to 8.333 ns.
 
 You may reset either domain alone while the other runs. The outcome of each
 case, and that no port accepts a transfer while the logic behind it is in
@@ -161,35 +201,67 @@ functional port budgets also hold in scan shift.
 
 The time left inside is the period less the budget and the 0.25 ns setup
 uncertainty. The minimum delay on every port is 0 ns against the same
-arrival. The block drives ``edge_tready``, ``img_tready``, ``pix_*`` and
-``ring_out_*`` straight from registers.
+arrival. ``edge_tready``, ``img_tready``, ``pix_*`` and ``ring_out_*`` come
+straight from registers, and every port that switches has one buffer next to
+its pin. In the routed trial r03 the sign-off timing check passed in both
+modes at every corner, on extracted wires and with these budgets in the
+constraints.
 
 The budgets assume that every input is driven by an ``sg13g2_buf_2`` and that
 every output carries 20 fF, which stand for the neighbors' drivers and
 wiring. If a neighbor drives more weakly or loads a pin more, the block's
 timing views no longer cover that pin.
 
-``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` have no budget in
-functional mode. ``scan_en`` and ``test_mode`` are held at 0 there.
+``scan_en`` and ``test_mode`` have no budget in functional mode, where they
+are held at 0. ``rst_n`` and ``ring_rst_n`` have no budget either, and are
+timed only from the pin to the registers, as given under Resets.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps, one supply and its
-ground. The SRAMs' array supply joins the core supply inside the block. The
-block uses Metal1 rails and horizontal Metal5 straps below them, and leaves
-TopMetal2 free, so that the chip's TopMetal2 straps can cross it. Feed the
-block where the chip's TopMetal2 straps cross its TopMetal1 straps, with a via
-stack at every crossing. The block's grid is designed for feeds at those
-points.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
+run the full height of the core. VDD has 29 straps with centers at
+x = 56.2 + 75.6 k um (k = 0 to 28), and VSS has 30 at x = 18.4 + 75.6 k um
+(k = 0 to 29), in die coordinates (floorplan of run p08). One further VSS
+piece of TopMetal1, 130 um long at x 820.2 um, lies in the channel between
+the new-edge buffer and active list A and comes from the SRAM grid. The SRAMs'
+array supply joins the core supply inside the block. The block uses Metal1
+rails, and Metal5 straps over the SRAMs only, below the TopMetal1 straps, and
+leaves TopMetal2 free.
+
+Feed the block where the chip's TopMetal2 straps cross its TopMetal1 straps,
+with a via stack at every crossing. The block's drop estimate feeds each
+TopMetal1 strap every 75.6 um along its length, from 20 um above the die's
+south edge, which stands for chip TopMetal2 straps of each net at a pitch of
+75.6 um. A sparser chip grid leaves a larger drop inside the block than the
+estimate shows.
 
 The block's limit is a static IR drop of 3 % per rail, measured from its
 TopMetal1 pins at the typical corner. In a hierarchy the drops of the levels
 add, so the chip-level limit is shared out between the levels. The 3 % is the
 block's own share, and the drop of the chip's grid up to the feed points must
-fit in what the chip keeps for itself. The block's power and drop figures will
-come from its first power grid run with the workload activity, which has not
-been made.
+fit in what the chip keeps for itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner, input activity 0.15
+     - Estimate
+     - Run
+   * - Power, placed, before the clock tree
+     - 102 mW
+     - p08
+   * - Static drop, VDD
+     - 16.9 mV (1.41 %)
+     - p08
+   * - Static drop, VSS
+     - 16.2 mV (1.35 %)
+     - p08
+
+These are estimates of the router's static analysis on the placed layout, and
+the SRAMs' share comes from their Liberty models alone. Power and drop with the
+workload's activity, on a routed layout with its clock tree, and the sign-off
+drop analysis have not been run.
 
 Scan
 ----
@@ -212,34 +284,44 @@ Scan
 Scan is full and no chain crosses a clock domain. Shift runs with both clocks
 at 25 MHz, ``scan_en`` and ``test_mode`` at 1, and both reset pins high. The
 chains are stitched in the layout, so the RTL ties ``scan_out`` low, and only
-the netlists of the frozen and ECO databases carry the chains. Chain lengths
-will be listed here from the first layout with scan, which has not been made.
+the netlists of the layout carry the chains. In run p08 chains 0 to 7 hold
+1,114 flops each (chain 4 holds 1,115) and chain 8 holds 100, 9,013 flops in
+all. The chain lengths move with the netlist until RTL freeze. No scan shift
+simulation through the chains has been run yet.
 
 Hand-off views
 --------------
 
-Both the frozen database and the ECO database are handed over, each with the
-views below and the pin order file. The ECO database keeps the frozen one's
-outline, pins and SRAM placement, so the two are interchangeable on the chip.
+Both the frozen database and the ECO database are to be handed over, each
+with the views below and the pin order file. The ECO database keeps the frozen
+one's outline, pins and SRAM placement, so the two are interchangeable on the
+chip.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - State
    * - GDS
      - Full layout with the SRAM macros merged
+     - Built by ``make gds`` (run r03)
+   * - Netlist
+     - Verilog netlist with the scan chains, without fill cells
+     - Built by ``make gds``
+   * - SPEF
+     - Extracted parasitics of the block, from the kit's nominal rules
+     - Built by ``make gds``
    * - LEF
      - Outline, pins and obstructions
+     - No make target yet
    * - Liberty
      - Timing model at the slow, typical and fast corners
-   * - Netlist
-     - Verilog netlist with the scan chains
-   * - SPEF
-     - Extracted parasitics of the block
+     - No make target yet
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
+     - Kept with the design, no hand-off target yet
 
-The make targets that build these views are not written yet. The ECO
+Neither database is signed off yet, and the ECO has not been written. The ECO
 database is the one to tape out, because only it is free of the cells that
 the kit update bans.
