@@ -10,8 +10,9 @@ IHP SG13G2 at 120 MHz. Its documents are these:
    * - Title
      - Content
    * - Kangaroo-BRE specification
-     - The design, its cycle counts, floorplan, clocking, timing budgets, size
-       plan, ECO plan and verification
+     - The design, its cycle counts, clock gating, floorplan, power grid,
+       timing budgets and measured timing, size and the choice of
+       ``FILL_LEVELS``, ECO plan, and verification with its results
    * - Kangaroo-BRE interface
      - Ports, formats, rendering rules, registers, resets and shared resources
    * - Unit interfaces
@@ -19,5 +20,5 @@ IHP SG13G2 at 120 MHz. Its documents are these:
    * - Kangaroo-BRE design review
      - Findings of the plan's review, their fixes and the runs that cover them
    * - Kangaroo-BRE integration notes
-     - Pins, clocks, resets, budgets, power, scan and hand-off views for chip
-       integration
+     - Outline, pins, clocks, resets, budgets, power feeds, scan and hand-off
+       views for chip integration
