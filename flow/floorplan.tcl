@@ -186,6 +186,24 @@ foreach entry $gaps {
   puts [format "floorplan: soft blockage between %s and %s, %.1f um" $role $other [expr {max($gap_x, $gap_y)}]]
 }
 
+# Keep cells off the macro corners
+# Routes that turn round an SRAM crowd at its corners, where every routed
+# run overflowed and the late clock branches sat (run r04).
+set corner_keepout 80.0
+set units_per_micron [$block getDbUnitsPerMicron]
+foreach role $roles {
+  lassign $box($role) x0 y0 x1 y1
+  foreach {corner_x corner_y} [list $x0 $y0 $x1 $y0 $x0 $y1 $x1 $y1] {
+    set keepout [list \
+      [expr {max($corner_x - $corner_keepout / 2, $core_x0)}] \
+      [expr {max($corner_y - $corner_keepout / 2, $core_y0)}] \
+      [expr {min($corner_x + $corner_keepout / 2, $core_x1)}] \
+      [expr {min($corner_y + $corner_keepout / 2, $core_y1)}]]
+    odb::dbBlockage_create $block {*}[lmap value $keepout {expr {round($value * $units_per_micron)}}]
+  }
+}
+puts [format "floorplan: %d corner keep-outs of %.0f um" [expr {4 * [llength $roles]}] $corner_keepout]
+
 # Cut the rows under the macros and their halos
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
