@@ -12,7 +12,7 @@ The covering runs are runs of the top-level testbench, chosen by name
 (``+test=NAME``), each named below with what it applies. "Passed" means that
 the run ended in ``BENCH PASS`` in the sign-off bench check at commit e2c49a5,
 where the workload gave ``line_cycles`` 639. R7 is covered by the layout
-check, whose figures come from the placement runs in ``runs/``.
+check, whose figures come from the layout runs in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -104,10 +104,12 @@ check, whose figures come from the placement runs in ``runs/``.
        through a latch that is open while ``clk`` is low. Banned cells are
        priced by their replacement, and the layout check fails above 1,500
        priced changes.
-     - The layout check prices the banned cells at every placement. Run p07
-       (``FILL_LEVELS`` 128) placed 617 ``sg13g2_a221oi_1`` cells, priced
-       1,851, so the check fails there and this finding is open. Hold at the
-       SRAM pins waits for the clock tree and sign-off.
+     - The layout check prices the banned cells at every layout. p07 placed
+       617 ``sg13g2_a221oi_1`` cells, priced 1,851, and failed. With
+       synthesis aimed at 8.0 ns, p08 placed 277 (831) and the routed r04,
+       after hold repair, priced 1,030 with six delay cells. The SRAM inputs
+       kept about 3.8 ns of hold slack at the fast corner in r01, and
+       sign-off's slack check passed on r04.
    * - R8
      - high
      - A shallow edge with dx of -20 pixels crosses a run of edges 2 pixels
