@@ -152,3 +152,40 @@ Units and their ports
    asserts asynchronously, releases after two edges, and passes the pin
    straight through while ``test_mode`` is 1. ``kb_clock_gate`` wraps
    ``sg13g2_slgcp_1`` (``GATE`` the enable, ``SCE`` tied to ``scan_en``).
+
+Sub-modules
+-----------
+
+These modules sit inside one unit and have no port of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Inside
+     - Job
+   * - ``kb_insert_window``
+     - ``kb_edge_stepper``
+     - The eight sorted entries of the insertion window, with the write of the
+       smallest to the next list and the hand-over to the side buffer
+   * - ``kb_side_buffer``
+     - ``kb_edge_stepper``
+     - Eight entries sorted by x, each tagged with the parity of the line it
+       belongs to, so one buffer serves the line being merged and the next
+   * - ``kb_prefetch_fifo``
+     - ``kb_edge_stepper``
+     - Four-entry read-ahead queue that hides the two-cycle SRAM read of the
+       current list and of the new-edge buffer
+   * - ``kb_level_table``
+     - ``kb_span_gen``
+     - Winding counters, level flags and inside bits
+   * - ``kb_level_priority``, ``kb_top_bits``
+     - ``kb_span_gen``
+     - The pipelined search for the top four visible levels, in groups of 16
+   * - ``kb_image_rects``
+     - ``kb_compositor``
+     - The eight IMAGE rectangles, their coverage of each pair and the order in
+       which their words are popped
+   * - ``kb_blend_pixel``
+     - ``kb_compositor``
+     - One pixel's four channels of the blend
