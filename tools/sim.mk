@@ -1,0 +1,8 @@
+# Simulator commands for the scan and four-state checks
+
+SIMULATOR_THREADS ?= 4
+
+# Compile and run a testbench in four states, without the cells' timing
+# $(1) file lists, $(2) top module, $(3) log
+simulate = $(SIMULATOR_TOOL) sim $(foreach list,$(1),-f $(list)) --top $(2) -nospecify \
+  --threads $(SIMULATOR_THREADS) 2>&1 | tee $(3)
