@@ -192,3 +192,74 @@ check-clocks-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_tree.tcl
 	@if ( $(call clock_run,1.0) ); then \
 	  echo "check-clocks-bad: the check passed a tree over its limit"; exit 1; \
 	else echo "check-clocks-bad: the check failed a tree over its limit, as it must"; fi
+
+# Scan shift and four-state checks
+include tools/sim.mk
+
+CHECK_DIR := build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS ?= $(REPORT_DIR)/scan_chains.txt
+SCAN_CUT_CHAIN ?= 3
+XPROP_NETLIST ?= $(SCAN_NETLIST)
+CELL_MODELS := $(addprefix $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+SRAM_MODELS := $(foreach shape,$(SRAM_SHAPES),$(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(shape)_c2_bm_bist.v) \
+  $(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+DESIGN_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+
+# Copy the netlist and chain report into $(1), with set-up options $(2)
+scan_setup = $(PYTHON) tb/scan/scan_setup.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --output $(1) \
+  $(foreach model,$(CELL_MODELS) $(SRAM_MODELS),--cells $(model)) $(2) \
+  && printf '%s\n' tb/scan/kb_scan_tb.sv $(1)/kangaroo_bre.v $(SRAM_MODELS) $(CELL_MODELS) > $(1)/files.f
+
+check-scan:
+	@$(call scan_setup,$(CHECK_DIR)/scan,)
+	@start=$$SECONDS; \
+	$(call simulate,$(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/chains.args,kb_scan_tb,$(CHECK_DIR)/scan/run.log); \
+	grep -q '^SCAN PASS$$' $(CHECK_DIR)/scan/run.log || { echo "check-scan: no SCAN PASS in $(CHECK_DIR)/scan/run.log"; exit 1; }; \
+	echo "check-scan: every chain shifted, $$(( SECONDS - start )) s"
+
+# The check must fail on a copy of the netlist with one hop of a chain skipped
+check-scan-bad:
+	@$(call scan_setup,$(CHECK_DIR)/scan_bad,--cut $(SCAN_CUT_CHAIN))
+	@if $(call simulate,$(CHECK_DIR)/scan_bad/files.f $(CHECK_DIR)/scan_bad/chains.args,kb_scan_tb,$(CHECK_DIR)/scan_bad/run.log); then \
+	  echo "check-scan-bad: the check passed a cut chain"; exit 1; fi
+	@grep -q '^kb_scan_tb: chain $(SCAN_CUT_CHAIN) length [0-9]* FAIL' $(CHECK_DIR)/scan_bad/run.log \
+	  && grep -q '^SCAN FAIL$$' $(CHECK_DIR)/scan_bad/run.log \
+	  || { echo "check-scan-bad: the run ended without naming chain $(SCAN_CUT_CHAIN)"; exit 1; }
+	@echo "check-scan-bad: the check failed the cut chain $(SCAN_CUT_CHAIN), as it must"
+
+# Run the four-state testbench on the RTL and on the final netlist
+check-xprop:
+	@test -f $(XPROP_NETLIST) || { echo "check-xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/xprop_rtl $(CHECK_DIR)/xprop_netlist
+	@cp $(XPROP_NETLIST) $(CHECK_DIR)/xprop_netlist/kangaroo_bre.v
+	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(DESIGN_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(CHECK_DIR)/xprop_rtl/files.f
+	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(CHECK_DIR)/xprop_netlist/kangaroo_bre.v $(SRAM_MODELS) $(CELL_MODELS) \
+	  > $(CHECK_DIR)/xprop_netlist/files.f
+	@failed=""; for run in rtl netlist; do \
+	  echo "check-xprop: $$run"; start=$$SECONDS; \
+	  log=$(CHECK_DIR)/xprop_$$run/run.log; \
+	  $(call simulate,$(CHECK_DIR)/xprop_$$run/files.f,kb_xprop_tb,$$log) && grep -q '^XPROP PASS$$' $$log \
+	    && echo "check-xprop: $$run passed, $$(( SECONDS - start )) s" \
+	    || { echo "check-xprop: $$run FAILED, $$(( SECONDS - start )) s"; failed="$$failed $$run"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-xprop: failed on$$failed"; exit 1; fi
+
+# The check must fail on RTL whose pix_tlast register has lost its reset
+XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
+
+check-xprop-bad:
+	@rm -rf $(CHECK_DIR)/xprop_bad && mkdir -p $(CHECK_DIR)/xprop_bad/rtl
+	@cp $(DESIGN_RTL) $(CHECK_DIR)/xprop_bad/rtl/
+	@sed -i '0,/^ *pix_tlast <= 1.b0;$$/{//d}' $(CHECK_DIR)/xprop_bad/rtl/kb_line_writer.sv
+	@! cmp -s rtl/kb_line_writer.sv $(CHECK_DIR)/xprop_bad/rtl/kb_line_writer.sv \
+	  || { echo "check-xprop-bad: the reset of pix_tlast was not found"; exit 1; }
+	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(XPROP_BAD_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(CHECK_DIR)/xprop_bad/files.f
+	@if $(call simulate,$(CHECK_DIR)/xprop_bad/files.f,kb_xprop_tb,$(CHECK_DIR)/xprop_bad/run.log); then \
+	  echo "check-xprop-bad: the check passed RTL without the reset of pix_tlast"; exit 1; fi
+	@grep -q '^kb_xprop_tb: pix_tlast unknown at' $(CHECK_DIR)/xprop_bad/run.log \
+	  && grep -q '^XPROP FAIL$$' $(CHECK_DIR)/xprop_bad/run.log \
+	  || { echo "check-xprop-bad: the run ended without naming pix_tlast"; exit 1; }
+	@echo "check-xprop-bad: the check failed RTL without the reset of pix_tlast, as it must"
