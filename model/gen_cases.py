@@ -360,6 +360,16 @@ def case_sorting():
     edges = narrow_spans(768, 0, [50, 51, 52, 53], continuing_from=128)
     edges += interleaved_starts(1, [53, 52, 51, 50])
     stream.band(0, 2, edges=edges)
+
+    # Two edges that move left past exactly eight others a line, so that each
+    # lands below the full window but not below the edge written last.
+    fills = [opaque(level) for level in (54, 55, 56)]
+    edges = []
+    for k in range(40):
+        edges.append((300 + 2 * k, 0, 0, 4, 54 + (k // 2) % 2, 1 if k % 2 == 0 else 0))
+    edges.append((357, -Fraction(65, 4), 0, 4, 56, 1))
+    edges.append((369, -Fraction(65, 4), 0, 4, 56, 0))
+    stream.band(0, 4, fills=fills, edges=edges)
     return stream, 0x00000000
 
 
