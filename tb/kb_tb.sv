@@ -887,6 +887,97 @@ module kb_tb;
     check_counters();
   endtask
 
+  // Reset both domains at once, with a band in flight and a BG_COLOR write taken.
+  // In test mode the pins reach the logic directly, so each domain leaves reset
+  // as its pin rises instead of two edges later.
+  task automatic both_resets(input bit test, input string next_case);
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned first_stamp;
+    $display("both resets after %0d lines of case %s, test_mode %0d, %0d core transfers, write of %02h pending",
+             pixel_lines, case_name, test, core_transfers, ADDR_BG_COLOR);
+    test_mode = test;
+    ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'hB0B0_0001, stamp);
+    @(posedge ring_clk);
+    #2 rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    streams_run = 1'b0;
+    ring_idle();
+
+    // Open the clock gates through their test enable while both domains are held
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+    scan_in = '1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Offer the next case from the first cycle after the reset
+    load_case(next_case);
+    streams_run = 1'b1;
+    fork
+      begin
+        if (test) begin
+          // Release just after a rising edge, because in test mode img_tready
+          // follows the pin at once and the drivers sample it on the falling edge.
+          @(posedge clk);
+          #1 rst_n = 1'b1;
+          @(negedge clk);
+          if (edge_tready !== 1'b0)
+            fail("in test mode edge_tready rose before the first edge out of reset");
+          @(negedge clk);
+          if (edge_tready !== 1'b1 || img_tready !== 1'b1)
+            fail($sformatf("in test mode edge_tready %b and img_tready %b after the first edge out of reset",
+                           edge_tready, img_tready));
+        end else begin
+          @(negedge clk);
+          #1 rst_n = 1'b1;
+          check_ready_rise();
+        end
+      end
+      begin
+        // Present frames from the edge on which the pin rises; only the first
+        // one after the ring logic leaves reset may be answered.
+        @(negedge ring_clk);
+        #1 ring_rst_n = 1'b1;
+        ring_in_valid = 1'b1;
+        ring_in_write = 1'b0;
+        ring_in_ack = 1'b0;
+        ring_in_node = NODE;
+        ring_in_data = '0;
+        ring_in_addr = test ? ADDR_ID : ADDR_RING_STATUS;
+        if (!test) begin
+          repeat (2) @(negedge ring_clk);
+          ring_in_addr = ADDR_ID;
+        end
+        first_stamp = ring_cycle + 1;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+      end
+    join
+
+    ring_take(frame, "the first access after both resets");
+    if (!frame.ack || frame.error || frame.node != NODE || frame.addr != ADDR_ID || frame.write
+        || frame.data[31:16] !== 16'h4B42 || frame.stamp != first_stamp)
+      fail($sformatf("frame (addr %02h ack %b error %b data %08h, %0d cycles after its slot) after both resets",
+                     frame.addr, frame.ack, frame.error, frame.data, frame.stamp - first_stamp));
+    ring_quiet(30, "after both resets");
+    test_mode = 1'b0;
+
+    expected_bad = 0;
+    expected_out_of_order = 0;
+    expected_drops = 0;
+    expected_lines = 0;
+    expected_bands = 0;
+    core_transfers = 0;
+    current_bg = '0;
+    $display("both resets released");
+    core_ready();
+    ring_expect(ADDR_BG_COLOR, 32'h0, "BG_COLOR");
+    if (case_bg !== 32'h0)
+      fail("the case after both resets must render on the reset background");
+  endtask
+
   // Read BG_COLOR once more where needed to reach the wanted parity of core transfers
   task automatic transfer_parity(input int parity);
     if (core_transfers % 2 != parity)
@@ -995,6 +1086,23 @@ module kb_tb;
     start_case("core_reset_b");
     wait_lines(3);
     core_reset_pending(1'b0, ADDR_LINES_DONE, '0, "core_reset_after");
+    finish_case();
+    check_counters();
+    check_id();
+
+    load_case("core_reset_a");
+    write_bg(case_bg);
+    start_case("core_reset_a");
+    wait_lines(2);
+    both_resets(1'b0, "core_reset_after");
+    finish_case();
+    check_counters();
+
+    load_case("core_reset_b");
+    write_bg(case_bg);
+    start_case("core_reset_b");
+    wait_lines(1);
+    both_resets(1'b1, "core_reset_after");
     finish_case();
     check_counters();
     check_id();
