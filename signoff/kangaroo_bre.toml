@@ -127,3 +127,9 @@ reason = "the interface leaves img_tlast unused, because image words are counted
 # (viaTop1Array) the layout's DEF names, so sign-off reads the same LEF.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "kb_level_table"
+text = ["if (l < FILL_LEVELS) begin"]
+reason = "the padding arm is live only when FILL_LEVELS is not a power of two; at 128 levels the table has exactly 128 entries, every index l is below FILL_LEVELS, and no input leads to it"
