@@ -216,8 +216,9 @@ scan_setup = $(PYTHON) tb/scan/scan_setup.py --chains $(SCAN_CHAINS) --netlist $
 check-scan:
 	@$(call scan_setup,$(CHECK_DIR)/scan,)
 	@start=$$SECONDS; \
-	$(call simulate,$(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/chains.args,kb_scan_tb,$(CHECK_DIR)/scan/run.log); \
-	grep -q '^SCAN PASS$$' $(CHECK_DIR)/scan/run.log || { echo "check-scan: no SCAN PASS in $(CHECK_DIR)/scan/run.log"; exit 1; }; \
+	$(call simulate,$(CHECK_DIR)/scan/files.f $(CHECK_DIR)/scan/chains.args,kb_scan_tb,$(CHECK_DIR)/scan/run.log) \
+	  && grep -q '^SCAN PASS$$' $(CHECK_DIR)/scan/run.log \
+	  || { echo "check-scan: the run failed, see $(CHECK_DIR)/scan/run.log"; exit 1; }; \
 	echo "check-scan: every chain shifted, $$(( SECONDS - start )) s"
 
 # The check must fail on a copy of the netlist with one hop of a chain skipped

@@ -138,6 +138,9 @@ def main():
     parser.add_argument("--cut", type=int, help="rewire one scan hop of this chain")
     args = parser.parse_args()
 
+    for path in [args.chains, args.netlist] + args.cells:
+        if not Path(path).is_file():
+            fail(f"no file {path}")
     chains = read_chains(args.chains)
     text = Path(args.netlist).read_text()
     print(f"scan_setup: {len(chains)} chains in {args.chains}, netlist {args.netlist}")
