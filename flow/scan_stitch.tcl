@@ -200,6 +200,33 @@ proc output_net {block inst} {
   return $net
 }
 
+# Tell whether a flop's reset pin comes from logic rather than a tie cell
+# Placement may have buffered the tie nets, so look through buffers and
+# inverters.
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 dict for {index entry} $chains {
   lassign $entry port strip
@@ -210,6 +237,23 @@ dict for {index entry} $chains {
       lappend ordered {*}[lindex $unit 0]
     }
   }
+  # End the chain on a flop with a working reset
+  # scan_out shows the last flop in the functional mode too, so a flop whose
+  # reset pin is tied would leave the port unknown after reset.
+  for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+    set flop [lindex $ordered $position]
+    if {[dict exists $follower $flop] || $flop in $followers} {
+      continue
+    }
+    if {[has_reset $flop]} {
+      set ordered [concat [lreplace $ordered $position $position] [list $flop]]
+      break
+    }
+  }
+  if {$position < 0} {
+    error "scan_stitch: chain $index has no flop with a working reset"
+  }
+
   set previous [port_net $block "$::env(SCAN_IN_PORT)\[$index\]"]
   foreach flop $ordered {
     [$flop findITerm SCD] connect $previous
