@@ -25,7 +25,7 @@ NONZERO = 0
 EVEN_ODD = 1
 
 INFO_FIELDS = ["edge_words", "image_words", "lines", "bad_words", "out_of_order",
-               "list_drops", "lines_done", "bands_done", "bg_color", "bands"]
+               "list_drops", "lines_done", "bands_done", "bg_color", "bands", "next_lines", "bg_next"]
 
 
 def color(level, salt=0):
@@ -480,8 +480,9 @@ def case_plain(lines, salt, covered):
 
 
 def empty_band(lines):
+    """A band without records, which turns off every image rectangle first."""
     stream = Stream()
-    stream.band(0, lines)
+    stream.band(0, lines, rects=no_rects())
     return stream
 
 
@@ -505,6 +506,7 @@ def cases():
     found["bands"] = (stream, bg, 0)
     found["registers_v"] = (empty_band(2), 0x5A5A0001, 0)
     found["registers_w"] = (empty_band(2), 0xA5A5FFFE, 0)
+    found["registers_switch"] = (case_plain(8, 7, False), 0x5A5A0001, 0, 0x13579BDF)
     found["core_reset_a"] = (case_plain(6, 1, False), 0x0000A0A0, 0)
     found["core_reset_b"] = (case_plain(6, 2, False), 0x0000B0B0, 0)
     found["core_reset_after"] = (case_plain(3, 3, False), 0x00000000, 0)
@@ -522,15 +524,28 @@ def hex_file(path, title, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(root, name, stream, background, bad_expected):
+def render(name, stream, background):
     generator = random.Random("kangaroo-bre:" + name)
 
     def image_source(band, line, pair, rect):
         return generator.getrandbits(64)
 
-    lines, image_words, counters = kb_model.run(stream.words, background, FILL_LEVELS, image_source)
+    return kb_model.run(stream.words, background, FILL_LEVELS, image_source)
+
+
+def write_case(root, name, stream, background, bad_expected, background_next=None):
+    lines, image_words, counters = render(name, stream, background)
     if counters["BAD_WORDS"] != bad_expected:
         raise kb_model.ModelError("%s: %d bad words, %d intended" % (name, counters["BAD_WORDS"], bad_expected))
+
+    # Render the same stream on the background that a write in mid-band brings
+    lines_next = []
+    if background_next is not None:
+        lines_next, image_words_next, counters_next = render(name, stream, background_next)
+        if image_words_next != image_words or counters_next != counters:
+            raise kb_model.ModelError("%s: the background changes more than the pixels" % name)
+        if all(line == other for line, other in zip(lines, lines_next)):
+            raise kb_model.ModelError("%s: no line shows the background" % name)
 
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
@@ -539,6 +554,9 @@ def write_case(root, name, stream, background, bad_expected):
     hex_file(os.path.join(folder, "image.hex"), name + " image stream", image_words, 16)
     hex_file(os.path.join(folder, "pixel.hex"), name + " pixel stream {tuser, tdata}",
              [(mark << 64) | word for mark, words in lines for word in words], 17)
+    if lines_next:
+        hex_file(os.path.join(folder, "pixel_next.hex"), name + " pixel stream on the next background {tuser, tdata}",
+                 [(mark << 64) | word for mark, words in lines_next for word in words], 17)
     info = {
         "edge_words": len(stream.words),
         "image_words": len(image_words),
@@ -550,6 +568,8 @@ def write_case(root, name, stream, background, bad_expected):
         "bands_done": counters["BANDS_DONE"],
         "bg_color": background,
         "bands": counters["BANDS_DONE"],
+        "next_lines": len(lines_next),
+        "bg_next": background_next or 0,
     }
     hex_file(os.path.join(folder, "info.hex"), name + " " + " ".join(INFO_FIELDS),
              [info[field] for field in INFO_FIELDS], 8)
@@ -564,10 +584,10 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    for name, (stream, background, bad) in cases().items():
+    for name, entry in cases().items():
         if args.names and name not in args.names:
             continue
-        write_case(args.out, name, stream, background, bad)
+        write_case(args.out, name, *entry)
 
 
 if __name__ == "__main__":
