@@ -151,6 +151,7 @@ module kb_tb;
   logic [65:0] edge_mem [0:EDGE_WORDS_MAX-1];
   logic [63:0] image_mem [0:IMAGE_WORDS_MAX-1];
   logic [64:0] pixel_mem [0:PIXEL_WORDS_MAX-1];
+  logic [64:0] pixel_next_mem [0:PIXEL_WORDS_MAX-1];
   logic [31:0] info_mem [0:15];
 
   string case_name = "";
@@ -160,6 +161,8 @@ module kb_tb;
   int case_out_of_order = 0;
   int case_drops = 0;
   int case_bands = 0;
+  int case_next_lines = 0;
+  logic [31:0] case_bg_next = '0;
 
   int expected_bad = 0;
   int expected_out_of_order = 0;
@@ -263,6 +266,12 @@ module kb_tb;
   int unsigned line_end_cycle = 0;
   int unsigned line_interval_max = 0;
 
+  // Background change in mid-band, for cases with a second pixel file
+  int switch_line = -1;
+  int switch_due = 1 << 30;
+  bit line_old_fits = 1'b0;
+  bit line_next_fits = 1'b0;
+
   task automatic check_pixel(input logic [65:0] word);
     logic [64:0] expected;
     int line;
@@ -272,9 +281,27 @@ module kb_tb;
     expected = pixel_mem[pixel_received];
     line = pixel_received / LINE_PAIRS;
     pair = pixel_received % LINE_PAIRS;
-    if (word[63:0] !== expected[63:0])
-      fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h",
-                     case_name, line, pair, word[63:0], expected[63:0]));
+    if (case_next_lines == 0) begin
+      if (word[63:0] !== expected[63:0])
+        fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h",
+                       case_name, line, pair, word[63:0], expected[63:0]));
+    end else begin
+      // Hold each line wholly to one background, and never go back to the old one
+      if (pair == 0) begin
+        line_old_fits = switch_line < 0 && line < switch_due;
+        line_next_fits = 1'b1;
+      end
+      line_old_fits = line_old_fits && word[63:0] === expected[63:0];
+      line_next_fits = line_next_fits && word[63:0] === pixel_next_mem[pixel_received][63:0];
+      if (!line_old_fits && !line_next_fits)
+        fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h on the old background or %016h on the new one (first line on the new one %0d, due by %0d)",
+                       case_name, line, pair, word[63:0], expected[63:0], pixel_next_mem[pixel_received][63:0],
+                       switch_line, switch_due));
+      if (pair == LINE_PAIRS - 1 && !line_old_fits && switch_line < 0) begin
+        switch_line = line;
+        $display("  line %0d of case %s is the first on the new background", line, case_name);
+      end
+    end
     if (word[64] !== expected[64])
       fail($sformatf("case %s line %0d pair %0d: pix_tuser %b, expected %b",
                      case_name, line, pair, word[64], expected[64]));
@@ -294,6 +321,8 @@ module kb_tb;
         pixel_waiting = 1'b0;
         line_end_cycle = 0;
         line_interval_max = 0;
+        switch_line = -1;
+        switch_due = 1 << 30;
       end
 
       // Commit the word that moved on the last rising edge
@@ -606,6 +635,12 @@ module kb_tb;
         case_drops = info_mem[5];
         case_bands = info_mem[7];
         case_bg = info_mem[8];
+        case_next_lines = info_mem[10];
+        case_bg_next = info_mem[11];
+        if (case_next_lines != 0 && case_next_lines != case_lines)
+          fail($sformatf("case %s has %0d lines on the next background", case_name, case_next_lines));
+        if (case_next_lines != 0)
+          $readmemh({folder, "pixel_next.hex"}, pixel_next_mem);
         if (info_mem[0] == 0 || info_mem[0] > EDGE_WORDS_MAX || info_mem[1] > IMAGE_WORDS_MAX
             || case_lines * LINE_PAIRS > PIXEL_WORDS_MAX || info_mem[6] != case_lines)
           fail($sformatf("case %s does not fit the testbench", case_name));
@@ -1060,6 +1095,42 @@ module kb_tb;
     current_bg = 32'h0000_5EED;
     ring_expect(ADDR_BANDS_DONE, 32'h0, "BANDS_DONE");
     ring_expect(ADDR_BG_COLOR, 32'h0000_5EED, "BG_COLOR");
+
+    $display("an answer waits for the first empty slot");
+    ring_present(1'b0, 1'b0, NODE, ADDR_BG_COLOR, '0, stamp);
+    for (int i = 0; i < 40; i++)
+      ring_present(1'b0, 1'b0, 4'd2, 8'(i), 32'hF000_0000 + i, stamp_second);
+    ring_idle();
+    for (int i = 0; i < 40; i++) begin
+      ring_take(frame, "a frame for node 2 in a full ring");
+      if (frame.stamp != stamp + 1 + i || frame.node != 4'd2 || frame.ack || frame.addr != 8'(i)
+          || frame.data !== 32'hF000_0000 + i)
+        fail($sformatf("frame %0d of a full ring did not pass unchanged in its own slot", i));
+    end
+    ring_take(frame, "the answer after a full ring");
+    if (!frame.ack || frame.error || frame.node != NODE || frame.addr != ADDR_BG_COLOR
+        || frame.data !== 32'h0000_5EED || frame.stamp != stamp_second + 1)
+      fail($sformatf("the answer after a full ring came %0d cycles after the first empty slot",
+                     frame.stamp - stamp_second - 1));
+    core_transfers = core_transfers + 1;
+
+    $display("a BG_COLOR write while a band renders");
+    load_case("registers_switch");
+    write_bg(case_bg);
+    start_case("registers_switch");
+    wait_lines(2);
+    ring_request(1'b1, ADDR_BG_COLOR, case_bg_next, 1'b0, ACCESS, '0, "");
+    if (ring_error)
+      fail("write of BG_COLOR in mid-band answered with error");
+    // The compositor may already have started the line after the two that the
+    // line buffers hold, so the third line after the one leaving must change.
+    switch_due = pixel_lines + 3;
+    current_bg = case_bg_next;
+    $display("  BG_COLOR write answered during line %0d, the new background due by line %0d", pixel_lines, switch_due);
+    finish_case();
+    if (switch_line < 0)
+      fail("no line of the case rendered on the new background");
+    check_counters();
 
     $display("background lines follow BG_COLOR");
     run_case("registers_v");
