@@ -606,8 +606,12 @@ module kb_compositor #(
   end
 
   // Register the blend operations
-  logic        blend_op    [2];
-  logic        blend_first [2];
+  // Keep the two pixels' flags in packed vectors. Synthesis and the sign-off
+  // RTL reader number the elements of an unpacked one-bit array in opposite
+  // orders, and the register comparison then pairs each pixel's flag with the
+  // other pixel's.
+  logic [1:0]  blend_op;
+  logic [1:0]  blend_first;
   logic        blend_write;
   logic        blend_line_done;
   logic        blend_mark;
