@@ -30,8 +30,9 @@ set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_WIDTH_TO_HEIGHT) 1.6
 set ::env(CORE_MARGIN) {3.78 3.78 4.80 4.80}
-# Width and height of the frozen core; empty sizes the core from the netlist.
-set ::env(CORE_SIZE) {}
+# Width and height of the core, frozen at RTL freeze (commit 687bc8c) from
+# the 53 % starting utilization at 1.6:1; empty sizes the core from the netlist.
+set ::env(CORE_SIZE) {2213.76 1383.48}
 
 # Floorplan: macros
 # Each role: master, instance name pattern, orientation.
