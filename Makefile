@@ -264,3 +264,10 @@ check-xprop-bad:
 	  && grep -q '^XPROP FAIL$$' $(CHECK_DIR)/xprop_bad/run.log \
 	  || { echo "check-xprop-bad: the run ended without naming pix_tlast"; exit 1; }
 	@echo "check-xprop-bad: the check failed RTL without the reset of pix_tlast, as it must"
+
+# Feed points of sign-off's drop analysis, where the chip's TopMetal2 straps
+# would cross the block's TopMetal1 straps; the output is committed
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
+	  --output signoff/kangaroo_bre_power.toml

@@ -1,5 +1,5 @@
 # Kangaroo-BRE sign-off
-include = "signoff/kangaroo_bre.limits.toml"
+include = ["signoff/kangaroo_bre.limits.toml", "signoff/kangaroo_bre_power.toml"]
 design = "design.json"
 
 [files]
