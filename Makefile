@@ -271,3 +271,25 @@ check-xprop-bad:
 power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
 	  --output signoff/kangaroo_bre_power.toml
+
+# Whole sign-off: every stage from the RTL to GDS, the sign-off command and
+# the project's own checks, each run even when one before it fails
+# The global route still overflows by a few tracks at the south-east corner
+# of active list B, which detailed routing clears (run f01), so the flow is
+# let through with ROUTE_WITH_OVERFLOW.
+OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
+  check-scan check-scan-bad check-xprop check-xprop-bad
+.PHONY: signoff
+signoff:
+	$(MAKE) gds ROUTE_WITH_OVERFLOW=1
+	@failed=""; \
+	echo "== sign-off command"; \
+	signoff run signoff/kangaroo_bre.toml || failed="$$failed signoff"; \
+	echo "== feed points of the drop analysis"; \
+	{ $(MAKE) power-sources && git diff --exit-code --stat signoff/kangaroo_bre_power.toml; } || failed="$$failed power-sources"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) $$check CLOCK_STAGE=final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
