@@ -1285,8 +1285,9 @@ configuration, and a full sign-off run of the block.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze, ``FILL_LEVELS``, the core outline
-and the pin order are fixed, the outline joins the specification's limits, and
-coverage joins the checks run on every landing. Until then ``FILL_LEVELS`` is
-128 by default, the flow sizes the core from each new netlist, and the pin
-placer may move pins within their stretches.
+RTL freeze is declared at commit 687bc8c. ``FILL_LEVELS`` is 128, and the
+core is frozen at 2,213.76 by 1,383.48 um (``CORE_SIZE`` in the flow
+settings), which the netlist of that commit gives at 53.1 % starting
+utilization and 1.6:1. The die is 2,223.36 by 1,391.04 um, 3.093 mm2. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and coverage is checked on every landing.

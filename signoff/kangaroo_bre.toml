@@ -133,3 +133,14 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 module = "kb_level_table"
 text = ["if (l < FILL_LEVELS) begin"]
 reason = "the padding arm is live only when FILL_LEVELS is not a power of two; at 128 levels the table has exactly 128 entries, every index l is below FILL_LEVELS, and no input leads to it"
+
+# Outline frozen at RTL freeze (commit 687bc8c)
+[[goal]]
+figure = "core_width_um"
+min = 2213.75
+max = 2213.77
+
+[[goal]]
+figure = "core_height_um"
+min = 1383.47
+max = 1383.49
