@@ -190,6 +190,12 @@ def case_images():
     edges = span_edges(column + 200, column + 300, 0, 2, 5)
     edges += span_edges(column + 240, column + 360, 0, 2, 1)
     stream.band(column, 2, fills=[(1, KIND_IMAGE, NONZERO, 0, color(1))], rects=tie_rects, edges=edges)
+
+    # Eight rectangles at one level, each overlapping the next one only, so
+    # that every rectangle but the last gives the pixel over a later one
+    staggered = [(index, 1, 127, column + 100 * index + 10, 190, 0, 1) for index in range(8)]
+    edges = span_edges(column, column + 1024, 0, 1, 127)
+    stream.band(column, 1, fills=[(127, KIND_IMAGE, NONZERO, 0, color(127))], rects=staggered, edges=edges)
     return stream, 0x0A0B0C0D
 
 
