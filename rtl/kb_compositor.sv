@@ -301,8 +301,16 @@ module kb_compositor #(
       .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry <= layer_word;
+    // Clear the entry in reset
+    // A background span reads whatever entry its index names as the source
+    // and blends it with weight 0, so an entry never written since reset
+    // would carry x into a four-state simulation's pixels.
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= layer_word;
+      end
     end
 
     assign layer_mem[e] = entry;
