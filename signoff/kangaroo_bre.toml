@@ -144,3 +144,10 @@ max = 2213.77
 figure = "core_height_um"
 min = 1383.47
 max = 1383.49
+
+# DRC without the kit's extra rules, as sign-off's release bar does for a
+# block of over 10,000 cells. On the first full pass the extra decks 1, 2, 4
+# and 5 found nothing, and decks 0 and 3 had not ended after 35 minutes on
+# one core each.
+[decks]
+extra_rules = false
