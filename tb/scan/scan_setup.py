@@ -13,7 +13,7 @@ PORT_LINE = re.compile(r"^\s*(input|output|inout)\b\s*(?:\[[^\]]*\]\s*)?([^;]*);
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 BUS_PORT = re.compile(r"^\s*(input|output)\s*\[(\d+):0\]\s*(\w+)\s*;", re.M)
-PASS_CELLS = re.compile(r"^sg13g2_(buf|dlygate|inv)_")
+PASS_CELLS = re.compile(r"^sg13g2_(buf_|dlygate4sd[0-9]_|inv_)")
 
 
 def fail(message):
