@@ -58,6 +58,8 @@ cp -r "$stages" "$work/in/stages"
 # Job
 # Two clocks need control_rule off, so glitches and crossings are left to
 # the sign-off crossing check. Scan is compared with scan_en held at 0.
+# Both resets are named and held for four ticks, which covers the two-stage
+# synchronizers, so that a difference is searched for from the reset state.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -70,6 +72,8 @@ cp -r "$stages" "$work/in/stages"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'ring_clk']"
   echo "constants: {scan_en: 0}"
+  echo "reset: {rst_n: 0, ring_rst_n: 0}"
+  echo "reset_cycles: 4"
   echo "control_rule: off"
   echo "hints: ['in/stages']"
   echo "threads: $threads"

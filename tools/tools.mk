@@ -80,10 +80,10 @@ equivalence: $(SYNTHESIS_NETLIST)
 	@test -n '$(EQUIVALENCE_NETLIST)' || { echo 'equivalence: EQUIVALENCE_NETLIST is not set'; exit 1; }
 	@$(EQUIVALENCE_ENV) EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)' bash tools/equivalence.sh '$(EQUIVALENCE_NETLIST)'
 
-# The job must find a difference in a netlist with one AND gate turned into an OR
+# The job must find a difference in a netlist with two ring output registers' inputs swapped
 equivalence-bad: $(SYNTHESIS_NETLIST)
 	@mkdir -p $(EQUIVALENCE_DIR)_bad
-	@sed '0,/^\( *\)sg13g2_and2_1 /s//\1sg13g2_or2_1 /' $(SYNTHESIS_NETLIST) > $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v
+	@python3 tools/plant_difference.py $(SYNTHESIS_NETLIST) $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v
 	@status=0; $(EQUIVALENCE_ENV) EQUIVALENCE_DIR='$(EQUIVALENCE_DIR)_bad/run' \
 	  bash tools/equivalence.sh $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equivalence-bad: the job found the planted difference, as it must"; \
