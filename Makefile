@@ -274,14 +274,11 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 
 # Whole sign-off: every stage from the RTL to GDS, the sign-off command and
 # the project's own checks, each run even when one before it fails
-# The global route still overflows by a few tracks at the south-east corner
-# of active list B, which detailed routing clears (run f01), so the flow is
-# let through with ROUTE_WITH_OVERFLOW.
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad
 .PHONY: signoff
 signoff:
-	$(MAKE) gds ROUTE_WITH_OVERFLOW=1
+	$(MAKE) gds
 	@failed=""; \
 	echo "== sign-off command"; \
 	signoff run signoff/kangaroo_bre.toml || failed="$$failed signoff"; \

@@ -40,3 +40,10 @@ follows.
 * Cell area and utilization leave fill out and count the port, clock and
   repair buffers.
 * The static drop was not run on these layouts.
+
+Rows f01 and f02 are whole sign-off runs. Setup WNS and hold of f01 are the
+flow's own on its extracted wires, because f01 was stopped before it printed
+its figures, and those of f02 are the sign-off command's. Their static drop
+is the sign-off command's, with the workload's activity, fed where the chip's
+TopMetal2 straps would cross the block's TopMetal1 straps (f02), or over every
+TopMetal1 pin shape (f01).

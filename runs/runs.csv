@@ -11,3 +11,5 @@ r01,dcbe973 FILL_LEVELS 128,detailed route and GDS,0.653,0.000,0.010,26,0,956191
 r02,dfbfff0 FILL_LEVELS 128,detailed route and GDS,0.707,0.000,0.021,15,0,947721,56.1,,r02_hold_after_route.rst
 r03,3917327 FILL_LEVELS 128,detailed route and GDS,0.745,0.000,0.062,14,0,948514,55.3,,r03_untimed_global_route.rst
 r04,276f510 FILL_LEVELS 128,detailed route and GDS,0.666,0.000,0.075,6,0,950927,55.3,,r04_corner_keepouts.rst
+f01,276f510 FILL_LEVELS 128,whole sign-off (stopped in DRC),0.718,0.000,0.084,3,0,948938,55.3,0.08,f01_first_full_signoff.rst
+f02,462aec1 FILL_LEVELS 128,whole sign-off,0.614,0.000,0.034,0,0,951713,55.4,0.07,f02_full_signoff.rst
