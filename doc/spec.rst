@@ -766,7 +766,8 @@ flow keeps 75.6 um, which leaves about half of the 3 % for places where the
 workload's activity runs above 0.15. On the current netlist the same estimate
 gives 1.41 % on VDD and 1.35 % on VSS (run p08). These figures rest on an
 input activity of 0.15, not on the workload's activity, and on placement
-before the clock tree. The sign-off drop analysis has not been run.
+before the clock tree. Sign-off's drop analysis, with the workload's activity
+and the same feed points, gives 0.07 % on the routed layout (run f02).
 
 Clock tree
 ~~~~~~~~~~
@@ -1244,43 +1245,37 @@ Results
    * - Check
      - Result
      - Where
-   * - Sign-off function checks, all twelve runs
+   * - Whole sign-off of the frozen design's routed layout
+     - Every check passed but ``record``, which had no recorded figures
+       yet; setup slack 0.614 ns, hold slack 0.034 ns, DRC and LVS clean,
+       static drop 0.07 %
+     - Run f02
+   * - Testbench, all twelve runs, in sign-off's bench check
      - Pass, ``bench_line_cycles`` 639
-     - Commit e2c49a5
-   * - Mutants
-     - 27 of 30 caught over all modules, 19 of 20 in control logic
-     - Commit e2c49a5
-   * - Twelve runs in the simulator's four-state mode, with the streams'
-       valid and ready outputs and ``ring_out_valid`` known after reset
+     - Run f02
+   * - The same twelve runs in the simulator's four-state mode
      - Pass
-     - Commit e2c49a5
-   * - Layout check
-     - Pass, 831 priced banned cells
-     - Run p08
-   * - Sign-off timing and electrical checks, routed
-     - Pass, setup 0.745 ns, hold 0.062 ns
-     - Run r03
-   * - Sign-off register-by-register RTL check, placed
-     - Fail, 835 of 10,284 registers' next states differ from the RTL
-     - 128 levels
-   * - Equivalence of the placed netlist with the RTL
+     - Commit 462aec1
+   * - Coverage
+     - 99.8 % of lines, 99.8 % of branches
+     - Run f02
+   * - Mutants
+     - 27 of 30 caught over all modules, 18 of 20 in control logic
+     - Run f02
+   * - Layout check, clock check, scan shift through all nine chains,
+       four-state run of the RTL and the routed netlist
+     - Pass, each seen to fail on its bad input
+     - Run f02
+   * - Equivalence of the placed netlist with the RTL, from reset
      - Proved
-     - Commit 276f510
+     - Commit 126c9dc
 
 The surviving mutants and the cases that no run covers are listed in
-"Top-level testbench", sections Results and Not covered. The RTL check's
-mismatch has no known cause yet, because the equivalence job proves the same
-netlist equal to the RTL. It stays listed as an open item of sign-off, as does
-the difference between the locked cell count and the planned 31,000.
+"Top-level testbench", sections Results and Not covered. The difference
+between the locked cell count and the planned 31,000 stays listed as an open
+item of sign-off.
 
-Commit 276f510 changed the RTL after the netlist of runs p08 and r03. Its
-commit reports that all twelve runs still pass with ``line_cycles`` 639 and
-that its placed netlist is proved equal to the RTL. No run record covers its
-layout yet.
-
-Not done yet: the scan shift simulation through every chain, the power and
-drop figures from the workload's activity, the ECO and its sign-off
-configuration, and a full sign-off run of the block.
+Not done yet: the ECO for the kit update and its sign-off configuration.
 
 RTL freeze
 ----------
