@@ -47,3 +47,7 @@ its figures, and those of f02 are the sign-off command's. Their static drop
 is the sign-off command's, with the workload's activity, fed where the chip's
 TopMetal2 straps would cross the block's TopMetal1 straps (f02), or over every
 TopMetal1 pin shape (f01).
+
+``signoff.csv`` holds the main figures of run f03, written by the sign-off
+command (``signoff run signoff/kangaroo_bre.toml --record``). Its ``record``
+check compares later runs with it.

@@ -20,8 +20,21 @@ repair, so no override was needed. The run took 24 minutes with twelve cores.
 The lock is not applicable in a clone outside the project's folder, where the
 locked limits are not beside it. The only failure was ``record``, because the
 project had no ``runs/signoff.csv`` yet. f03 ran the same sign-off on the same
-layout with ``--record`` at commit 126c9dc, which writes that file, and its
-verdict is given below.
+layout with ``--record`` at commit 126c9dc, which wrote that file, in 25
+minutes:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1222 s
+   PASS  lvs          12 of 12 items passed, 1380 s
+   PASS  drc          3 of 3 items passed, 1488 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kangaroo_bre: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every figure of f03 equals f02's. Because both ran in a clone outside the
+project's folder, the lock check had no locked files beside it. In the
+project's folder ``signoff run signoff/kangaroo_bre.toml --only lock`` passed
+(2 of 2 items) on the same configuration.
 
 .. list-table::
    :header-rows: 1

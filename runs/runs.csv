@@ -13,3 +13,4 @@ r03,3917327 FILL_LEVELS 128,detailed route and GDS,0.745,0.000,0.062,14,0,948514
 r04,276f510 FILL_LEVELS 128,detailed route and GDS,0.666,0.000,0.075,6,0,950927,55.3,,r04_corner_keepouts.rst
 f01,276f510 FILL_LEVELS 128,whole sign-off (stopped in DRC),0.718,0.000,0.084,3,0,948938,55.3,0.08,f01_first_full_signoff.rst
 f02,462aec1 FILL_LEVELS 128,whole sign-off,0.614,0.000,0.034,0,0,951713,55.4,0.07,f02_full_signoff.rst
+f03,462aec1 FILL_LEVELS 128,whole sign-off with --record (SIGNOFF PASS),0.614,0.000,0.034,0,0,951713,55.4,0.07,f02_full_signoff.rst
