@@ -233,8 +233,11 @@ Feed the block where the chip's TopMetal2 straps cross its TopMetal1 straps,
 with a via stack at every crossing. The block's drop estimate feeds each
 TopMetal1 strap every 75.6 um along its length, from 20 um above the die's
 south edge, which stands for chip TopMetal2 straps of each net at a pitch of
-75.6 um. A sparser chip grid leaves a larger drop inside the block than the
-estimate shows.
+75.6 um. Sign-off's drop analysis uses the same points, which
+``make power-sources`` writes from the routed layout to
+``signoff/kangaroo_bre_power.toml`` (551 on VDD, 572 on VSS). With the
+workload's activity it reads 0.86 mV on VDD, 0.07 % (run f02). A sparser chip
+grid leaves a larger drop inside the block than these figures show.
 
 The block's limit is a static IR drop of 3 % per rail, measured from its
 TopMetal1 pins at the typical corner. In a hierarchy the drops of the levels
