@@ -108,8 +108,9 @@ Clocks
      - At most 2.7 ns
 
 The insertion delay is capped so that the chip's clock tree can balance the
-block with its neighbors. The first routed trial of the current netlist (run
-r03) measured the delays below, extracted with the kit's nominal rules.
+block with its neighbors. The frozen design's routed layout (run f02)
+measured the delays below with ``make check-clocks CLOCK_STAGE=final``, on
+extracted wires, to every flop and SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -117,20 +118,24 @@ r03) measured the delays below, extracted with the kit's nominal rules.
    * - Corner
      - ``clk`` insertion delay (ns)
      - ``clk`` skew (ns)
+     - ``ring_clk`` insertion delay (ns)
    * - Slow
-     - 1.335 to 1.764
-     - 0.429
+     - 1.332 to 1.636
+     - 0.304
+     - 0.449 to 0.457
    * - Typical
-     - 0.864 to 1.148
-     - 0.283
+     - 0.866 to 1.100
+     - 0.234
+     - 0.287 to 0.292
    * - Fast
-     - 0.590 to 0.779
-     - 0.190
+     - 0.591 to 0.783
+     - 0.192
+     - 0.195 to 0.197
 
-``ring_clk`` reached its 100 flops in 0.467 to 0.474 ns at the slow corner in
-run r02, the routed trial of the netlist before (commit dfbfff0). These
-delays are well under the 2.3 ns that the plan assumed. Each database's
-Liberty model will carry its own delay, and that model is not produced yet.
+Sign-off gives a mean arrival of 1.548 ns on ``clk`` at the slow corner and a
+skew of 0.433 ns over its registers (run f02). These delays are well under the
+2.3 ns that the plan assumed. Each database's Liberty model will carry its own
+delay, and that model is not produced yet.
 Balance the chip tree to the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
