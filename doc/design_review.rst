@@ -106,10 +106,11 @@ check, whose figures come from the layout runs in ``runs/``.
        priced changes.
      - The layout check prices the banned cells at every layout. p07 placed
        617 ``sg13g2_a221oi_1`` cells, priced 1,851, and failed. With
-       synthesis aimed at 8.0 ns, p08 placed 277 (831) and the routed r04,
-       after hold repair, priced 1,030 with six delay cells. The SRAM inputs
-       kept about 3.8 ns of hold slack at the fast corner in r01, and
-       sign-off's slack check passed on r04.
+       synthesis aimed at 8.0 ns, p08 placed 277 (831), and the frozen
+       design's routed layout, after hold repair, prices 1,082 with twelve
+       delay cells (run f02). The SRAM inputs kept about 3.8 ns of hold slack
+       at the fast corner in r01, and sign-off's hold check passed in f02
+       and f03.
    * - R8
      - high
      - A shallow edge with dx of -20 pixels crosses a run of edges 2 pixels
