@@ -88,3 +88,17 @@ the release bar does above 10,000 cells. The global route of the earlier
 layouts in the same floorplan had 3 to 4 tracks of overflow at the south-east
 corner of active list B and were routed with ``ROUTE_WITH_OVERFLOW``. This
 one had none, so ``make gds`` and ``make signoff`` keep the overflow gate.
+
+``make signoff`` was then run in a fresh clone of commit 240f259. It rebuilt
+every stage from synthesis to GDS with the same figures (no overflow, setup
+0.749 ns and hold 0.081 ns on the flow's extraction, 1,082 priced banned
+cells), and in 29 minutes gave:
+
+::
+
+   SIGNOFF PASS kangaroo_bre: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff: every step passed
+
+The ``record`` check passed there against ``runs/signoff.csv``, the drop feed
+points it wrote equal the committed ones, and the project's own checks and
+their bad inputs all behaved as above.
