@@ -91,6 +91,27 @@ class RenderingTest(unittest.TestCase):
         self.assertEqual([pixel(lines, 0, x) for x in (0, 1, 2, 3, 4, 6, 9, 10)],
                          [0x55, 0x55, 0x51000001, 0xA1000001, 0x99, 0x51000003, 0xA1000004, 0x55])
 
+    def test_x_beyond_x0_field(self):
+        # x0 is 14.8 bits, yet x keeps stepping exactly: 8,000 + 2 * 100 = 8,200
+        for column, covered in ((4096, range(1024)), (0, range(1000, 1024))):
+            stream = words.Stream()
+            stream.band(column, 3, fills=[(5, 0, 0, 0, 0x55)],
+                        edges=[(1000, 0, 0, 3, 5, 1), (8000, 100, 0, 3, 5, 0)])
+            lines, _, _ = render(stream, 0xBB)
+            expected = [0x55 if x in covered else 0xBB for x in range(1024)]
+            self.assertEqual([pixel(lines, 2, x) for x in range(1024)], expected)
+
+    def test_rectangles_carry_to_next_band(self):
+        stream = words.Stream()
+        stream.band(0, 1, fills=[(5, 1, 0, 0, 0x55), (6, 0, 0, 0, 0x66)],
+                    rects=[(0, 1, 5, 2058, 4, 0, 1)], edges=[(0, 0, 0, 1, 6, 1), (20, 0, 0, 1, 6, 0)])
+        stream.band(2048, 1, edges=[(2056, 0, 0, 1, 5, 1), (2064, 0, 0, 1, 5, 0)])
+        lines, images, _ = render(stream, 0xBB)
+        self.assertEqual(images, [image_word(1, 0, 5, 0), image_word(1, 0, 6, 0)])
+        self.assertEqual([pixel(lines, 0, x) for x in (19, 20, 1000)], [0x66, 0xBB, 0xBB])
+        self.assertEqual([pixel(lines, 1, x) for x in (7, 8, 9, 10, 13, 14, 16)],
+                         [0xBB, 0x55, 0x55, 0x50000005, 0xA0000006, 0x55, 0xBB])
+
     def test_cap(self):
         edges = [(x, 0, 0, 3, 3, 1 if x % 2 == 0 else 0) for x in range(257)]
         stream = words.Stream()
