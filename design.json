@@ -36,9 +36,9 @@
   ],
   "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 12,
             "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=images", "+test=rules", "+test=column", "+test=sorting",
-                         "+test=records", "+test=bands", "+test=registers", "+test=core_reset",
-                         "+test=ring_reset", "+test=stalls +seed=1", "+test=stalls +seed=2"]},
+            "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands",
+                         "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
+                         "+test=stalls +seed=2", "+test=next_band", "+test=edge_range", "+test=late_records"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",
   "macros": [

@@ -11,7 +11,7 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import kb_model  # noqa: E402
-from kb_words import Stream  # noqa: E402
+from kb_words import Stream, record  # noqa: E402
 
 FILL_LEVELS = 128
 BAD_LEVEL = 511
@@ -25,7 +25,11 @@ NONZERO = 0
 EVEN_ODD = 1
 
 INFO_FIELDS = ["edge_words", "image_words", "lines", "bad_words", "out_of_order",
-               "list_drops", "lines_done", "bands_done", "bg_color", "bands", "next_lines", "bg_next"]
+               "list_drops", "lines_done", "bands_done", "bg_color", "bands", "next_lines", "bg_next",
+               "hold_word", "hold_cycles", "late_word", "late_line", "early_first", "early_last", "early_line"]
+NO_WORD = 0xFFFFFFFF
+NEXT_BAND_A_LINES = 16
+EDGE_RANGE_LINES = 44
 
 
 def color(level, salt=0):
@@ -135,6 +139,64 @@ def case_workload():
     edges += interleaved_starts(3, start_levels[::-1])
     stream.band(0, 4, edges=edges)
     return stream, 0x01020304
+
+
+def case_workload_narrow():
+    """Narrow spans at the right end after wide background, the rest of 256 edges outside the column.
+
+    The first line only leads in, so that the interval of every later line is measured.
+    """
+    stream = Stream()
+    fills = [opaque(level) for level in (10, 11, 12, 13)]
+    fills += [opaque(level) for level in range(2, 10)]
+    fills += [opaque(level) for level in range(40, 48)]
+    fills.append((30, KIND_IMAGE, NONZERO, 0, color(30)))
+    image_rects = rects((0, 1, 30, 0, 1024, 0, 4))
+    right_levels = [30, 12, 30, 10, 30, 13, 30, 11]
+    lines = [narrow_spans(1, 0, [10, 30, 11, 30, 12, 30, 13, 30]),
+             right_after_background(50, "right", right_levels, single=True),
+             right_after_background(50, "left", right_levels, single=True)]
+    for count in (33, 65, 97):
+        lines += [right_after_background(count, side, right_levels, single=True) for side in ("right", "left")]
+    for count in (33, 65, 97):
+        lines += [right_after_background(count, side, right_levels, single=False) for side in ("right", "left")]
+    lines.append(right_after_background(128, "right", right_levels, single=False))
+    for first in range(0, len(lines), 4):
+        group = lines[first:first + 4]
+        edges = []
+        for line, pattern in enumerate(group):
+            edges += [(x, dx, line, n, level, up) for x, dx, _, n, level, up in pattern]
+        if first == 0:
+            stream.band(0, len(group), fills=fills, rects=image_rects, edges=edges)
+        else:
+            stream.band(0, len(group), edges=edges)
+    return stream, 0x01020304
+
+
+def right_after_background(spans, side, levels, single):
+    """256 edges: one-pixel spans at the right end of column 0, the rest outside it.
+
+    With single, each span starts at one crossing (shapes and gaps alternate);
+    otherwise each span is a one-pixel shape whose two crossings share a pixel
+    with its neighbours, so every span boundary holds two crossings.
+    """
+    edges = []
+    if single:
+        for i in range(spans):
+            level = levels[(i // 2) % len(levels)]
+            edges.append((1024 - spans + i, 0, 0, 1, level, 1 if i % 2 == 0 else 0))
+    else:
+        for i in range(spans):
+            level = levels[i % len(levels)]
+            edges += [(1024 - spans + i, 0, 0, 1, level, 1), (1024 - spans + i + 1, 0, 0, 1, level, 0)]
+    rest = 256 - len(edges)
+    # Pair the edges left of the column on one level each, so that the line starts on background
+    left = rest - rest % 2 if side == "left" else 0
+    for j in range(left):
+        edges.append((-300 + j, 0, 0, 1, 2 + (j // 2) % 8, 1 if j % 2 == 0 else 0))
+    for j in range(rest - left):
+        edges.append((1030 + Fraction(j, 4), 0, 0, 1, 40 + j % 8, 1 if j % 2 == 0 else 0))
+    return edges
 
 
 def case_images():
@@ -470,6 +532,94 @@ def case_bands():
     return stream, 0x44332211
 
 
+def case_next_band(a_lines):
+    """Band B enters while band A renders, in another column, under A's image rectangles."""
+    stream = Stream()
+    column_b = 2048
+    fills = [opaque(10), (11, KIND_COLOR_ALPHA, NONZERO, 150, color(11)), opaque(12),
+             (13, KIND_COLOR_ALPHA, EVEN_ODD, 70, color(13)), (20, KIND_IMAGE, NONZERO, 0, color(20)),
+             (21, KIND_IMAGE, NONZERO, 0, color(21)), (22, KIND_IMAGE_ALPHA, NONZERO, 100, color(22))]
+    image_rects = rects((0, 1, 20, 200, 40, 0, 128), (1, 1, 21, column_b + 300, 60, 3, 9),
+                        (2, 1, 22, 1000, 1100, 0, 128))
+    edges = span_edges(50, 400, 0, min(a_lines, 127), 10, dx_left=Fraction(1, 4), dx_right=-Fraction(1, 2))
+    edges += span_edges(150, 350, 1, a_lines - 1, 20)
+    edges += span_edges(300, 360, 3, a_lines - 3, 11, dx_left=2, dx_right=-1)
+    edges += span_edges(980, 1100, 6, a_lines - 6, 22)
+    edges += span_edges(600, 650, 10, a_lines - 10, 12, dx_left=1, dx_right=1)
+    edges += span_edges(560, 620, 10, a_lines - 10, 13, dx_left=-2)
+    stream.band(0, a_lines, fills=fills, rects=image_rects, edges=edges)
+
+    band_word = len(stream.words)
+    edges = span_edges(column_b - 8, column_b + 150, 0, 12, 22)
+    edges += span_edges(column_b + 100, column_b + 500, 0, 12, 10, dx_left=3)
+    edges += span_edges(column_b + 280, column_b + 430, 5, 7, 21, dx_right=-2)
+    edges += span_edges(column_b + 600, column_b + 700, 11, 1, 12)
+    edges += span_edges(column_b + 650, column_b + 720, 11, 1, 11)
+    stream.band(column_b, 12, edges=edges)
+    timing = {"early_first": band_word, "early_last": band_word + 1, "early_line": a_lines - 1}
+    return stream, 0x00B0B0B0, timing
+
+
+def case_edge_range(lines):
+    """Edges whose exact x leaves the 14-bit range of x0, in columns 4 and 0.
+
+    Column 4 gets enough lines for the edges stepping from 4,000 and -4,000 to
+    pass the range. Column 0 gets a short band, in which edges that start near
+    the range's ends pass it after two steps.
+    """
+    stream = Stream()
+    x_max = Fraction(8191 * 256 + 255, 256)
+    dx_max = Fraction(131071, 1024)
+    # Opaque levels, with the shapes that leave the range late on top so that no other hides them
+    fills = [opaque(level) for level in range(3, 12)]
+    edges = [(-8192, -128, 0, 127, 3, 1), (3000, 0, 0, 127, 3, 0)]
+    edges += [(-8192, dx_max, 0, 127, 4, 1), (-8100, 0, 0, 127, 4, 0)]
+    edges += [(x_max, -128, 0, 127, 5, 1), (8100, 0, 0, 127, 5, 0)]
+    edges += [(2000, 0, 0, 127, 6, 1), (x_max, dx_max, 0, 127, 6, 0)]
+    edges += span_edges(640, 660, 0, 60, 7) + span_edges(4400, 4420, 0, 60, 7)
+    edges += [(1000, 0, 0, 60, 8, 1), (4000, 100, 0, 60, 8, 0)]
+    edges += [(-4000, -100, 0, 60, 9, 1), (600, 0, 0, 60, 9, 0)]
+    edges += [(1000, 0, 0, 4, 10, 1), (8000, 100, 0, 4, 10, 0)]
+    edges += [(-8000, -100, 0, 4, 11, 1), (600, 0, 0, 4, 11, 0)]
+    stream.band(4096, lines, fills=fills, rects=no_rects(), edges=edges)
+    stream.band(0, 4, edges=edges)
+    return stream, 0x00E0E0E0
+
+
+HOLD_CYCLES = 2000
+
+
+def case_late_line():
+    """A record of line 2 held back while the pass of line 2 merges the current list."""
+    stream = Stream()
+    fills = [opaque(14), opaque(15), opaque(16)]
+    stream.band(0, 4, fills=fills, rects=no_rects(), last=False)
+    for edge in span_edges(10, 500, 0, 4, 14) + span_edges(50, 60, 2, 2, 15):
+        stream.record(record(*edge))
+    held = len(stream.words)
+    for edge in span_edges(100, 300, 2, 2, 16):
+        stream.record(record(*edge))
+    stream.close()
+    timing = {"hold_word": held, "hold_cycles": HOLD_CYCLES, "late_word": held, "late_line": 1}
+    return stream, 0x00101010, timing
+
+
+def case_late_band():
+    """A record of the next band's first line held back while that band's first pass runs."""
+    stream = Stream()
+    fills = [opaque(14), opaque(15), opaque(16)]
+    stream.band(0, 2, fills=fills, rects=no_rects(), edges=span_edges(10, 500, 0, 2, 14))
+    stream.band(0, 3, last=False)
+    for edge in [(10, 0, 0, 3, 14, 1)] + span_edges(50, 60, 0, 1, 15):
+        stream.record(record(*edge))
+    held = len(stream.words)
+    for edge in span_edges(100, 300, 0, 2, 16) + [(500, 0, 0, 3, 14, 0)]:
+        stream.record(record(*edge))
+    stream.close()
+    timing = {"hold_word": held, "hold_cycles": HOLD_CYCLES, "late_word": held, "late_line": 1}
+    return stream, 0x00101010, timing
+
+
 def case_plain(lines, salt, covered):
     """A band of moving shapes; covered puts an opaque layer over every pixel."""
     stream = Stream()
@@ -496,6 +646,7 @@ def cases():
     found = {}
     stream, bg = case_workload()
     found["workload"] = (stream, bg, 0)
+    found["workload_narrow"] = (*case_workload_narrow(), 0)
     stream, bg = case_images()
     found["images"] = (stream, bg, 0)
     stream, bg = case_rules()
@@ -520,6 +671,13 @@ def cases():
     found["ring_reset_after_a"] = (case_plain(3, 5, False), 0x000A000A, 0)
     found["ring_reset_after_n"] = (case_plain(3, 5, False), 0x000E000E, 0)
     found["ring_reset_mid"] = (case_plain(5, 6, False), 0x000C000C, 0)
+    stream, bg, timing = case_next_band(NEXT_BAND_A_LINES)
+    found["next_band"] = (stream, bg, 0, None, timing)
+    found["edge_range"] = (*case_edge_range(EDGE_RANGE_LINES), 0)
+    stream, bg, timing = case_late_line()
+    found["late_line"] = (stream, bg, 0, None, timing)
+    stream, bg, timing = case_late_band()
+    found["late_band"] = (stream, bg, 0, None, timing)
     return found
 
 
@@ -539,7 +697,7 @@ def render(name, stream, background):
     return kb_model.run(stream.words, background, FILL_LEVELS, image_source)
 
 
-def write_case(root, name, stream, background, bad_expected, background_next=None):
+def write_case(root, name, stream, background, bad_expected, background_next=None, timing=None):
     lines, image_words, counters = render(name, stream, background)
     if counters["BAD_WORDS"] != bad_expected:
         raise kb_model.ModelError("%s: %d bad words, %d intended" % (name, counters["BAD_WORDS"], bad_expected))
@@ -576,7 +734,15 @@ def write_case(root, name, stream, background, bad_expected, background_next=Non
         "bands": counters["BANDS_DONE"],
         "next_lines": len(lines_next),
         "bg_next": background_next or 0,
+        "hold_word": NO_WORD,
+        "hold_cycles": 0,
+        "late_word": NO_WORD,
+        "late_line": 0,
+        "early_first": NO_WORD,
+        "early_last": NO_WORD,
+        "early_line": 0,
     }
+    info.update(timing or {})
     hex_file(os.path.join(folder, "info.hex"), name + " " + " ".join(INFO_FIELDS),
              [info[field] for field in INFO_FIELDS], 8)
     marks = sum(mark for mark, _ in lines)

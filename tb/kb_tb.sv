@@ -3,10 +3,11 @@
 
 module kb_tb;
 
-  localparam int EDGE_WORDS_MAX = 4096;
-  localparam int IMAGE_WORDS_MAX = 8192;
-  localparam int PIXEL_WORDS_MAX = 16384;
+  localparam int EDGE_WORDS_MAX = 8192;
+  localparam int IMAGE_WORDS_MAX = 16384;
+  localparam int PIXEL_WORDS_MAX = 131072;
   localparam int LINE_PAIRS = 512;
+  localparam int LINES_MAX = PIXEL_WORDS_MAX / LINE_PAIRS;
   localparam logic [3:0] NODE = 4'd1;
   localparam int STALL_LIMIT = 10000;
   localparam int RING_TIMEOUT = 400;
@@ -152,7 +153,7 @@ module kb_tb;
   logic [63:0] image_mem [0:IMAGE_WORDS_MAX-1];
   logic [64:0] pixel_mem [0:PIXEL_WORDS_MAX-1];
   logic [64:0] pixel_next_mem [0:PIXEL_WORDS_MAX-1];
-  logic [31:0] info_mem [0:15];
+  logic [31:0] info_mem [0:31];
 
   string case_name = "";
   int case_lines = 0;
@@ -163,6 +164,15 @@ module kb_tb;
   int case_bands = 0;
   int case_next_lines = 0;
   logic [31:0] case_bg_next = '0;
+
+  // Order of edge words against pixel lines, -1 where a case sets none
+  int case_hold_word = -1;
+  int case_hold_cycles = 0;
+  int case_late_word = -1;
+  int case_late_line = 0;
+  int case_early_first = -1;
+  int case_early_last = -1;
+  int case_early_line = 0;
 
   int expected_bad = 0;
   int expected_out_of_order = 0;
@@ -189,6 +199,9 @@ module kb_tb;
   bit edge_move = 1'b0;
   int edge_load = 0;
   logic [31:0] edge_random = 32'h1;
+  bit edge_held = 1'b0;
+  int edge_hold_left = 0;
+  int unsigned edge_taken_at [EDGE_WORDS_MAX];
 
   initial begin
     edge_tvalid = 1'b0;
@@ -202,17 +215,30 @@ module kb_tb;
         edge_sent = 0;
         edge_move = 1'b0;
         edge_tvalid = 1'b0;
+        edge_held = 1'b0;
+        edge_hold_left = 0;
       end
       if (edge_move && rst_at_edge) begin
+        edge_taken_at[edge_sent] = clk_cycle;
         edge_sent = edge_sent + 1;
         edge_tvalid = 1'b0;
       end
       edge_random = xorshift(edge_random);
       if (!streams_run) begin
         edge_tvalid = 1'b0;
-      end else if (!edge_tvalid && edge_sent < edge_total && (edge_random % 100) >= edge_gap) begin
-        {edge_tlast, edge_tuser, edge_tdata} = edge_mem[edge_sent];
-        edge_tvalid = 1'b1;
+      end else if (!edge_tvalid && edge_sent < edge_total) begin
+        // Pause once before the case's held word
+        if (edge_sent == case_hold_word && !edge_held) begin
+          edge_held = 1'b1;
+          edge_hold_left = case_hold_cycles;
+          $display("  edge stream paused for %0d cycles before word %0d", case_hold_cycles, edge_sent);
+        end
+        if (edge_hold_left > 0) begin
+          edge_hold_left = edge_hold_left - 1;
+        end else if ((edge_random % 100) >= edge_gap) begin
+          {edge_tlast, edge_tuser, edge_tdata} = edge_mem[edge_sent];
+          edge_tvalid = 1'b1;
+        end
       end
       edge_move = edge_tvalid && edge_tready === 1'b1;
     end
@@ -265,6 +291,8 @@ module kb_tb;
   logic [31:0] pixel_random = 32'h3;
   int unsigned line_end_cycle = 0;
   int unsigned line_interval_max = 0;
+  int unsigned line_first_at [LINES_MAX];
+  int unsigned line_last_at [LINES_MAX];
 
   // Background change in mid-band, for cases with a second pixel file
   int switch_line = -1;
@@ -328,8 +356,11 @@ module kb_tb;
       // Commit the word that moved on the last rising edge
       if (pixel_move && rst_at_edge) begin
         check_pixel(pixel_word);
+        if (pixel_received % LINE_PAIRS == 0)
+          line_first_at[pixel_lines] = clk_cycle;
         pixel_received = pixel_received + 1;
         if (pixel_word[65]) begin
+          line_last_at[pixel_lines] = clk_cycle;
           if (pixel_lines > 0) begin
             $display("  line %0d of case %s out, %0d cycles after the line before",
                      pixel_lines, case_name, clk_cycle - line_end_cycle);
@@ -637,12 +668,23 @@ module kb_tb;
         case_bg = info_mem[8];
         case_next_lines = info_mem[10];
         case_bg_next = info_mem[11];
+        case_hold_word = info_mem[12];
+        case_hold_cycles = info_mem[13];
+        case_late_word = info_mem[14];
+        case_late_line = info_mem[15];
+        case_early_first = info_mem[16];
+        case_early_last = info_mem[17];
+        case_early_line = info_mem[18];
         if (case_next_lines != 0 && case_next_lines != case_lines)
           fail($sformatf("case %s has %0d lines on the next background", case_name, case_next_lines));
         if (case_next_lines != 0)
           $readmemh({folder, "pixel_next.hex"}, pixel_next_mem);
         if (info_mem[0] == 0 || info_mem[0] > EDGE_WORDS_MAX || info_mem[1] > IMAGE_WORDS_MAX
-            || case_lines * LINE_PAIRS > PIXEL_WORDS_MAX || info_mem[6] != case_lines)
+            || case_lines * LINE_PAIRS > PIXEL_WORDS_MAX || info_mem[6] != case_lines
+            || $isunknown(info_mem[18]) || case_hold_word >= int'(info_mem[0])
+            || case_late_word >= int'(info_mem[0]) || case_early_last >= int'(info_mem[0])
+            || case_early_first > case_early_last || case_late_line >= case_lines
+            || case_early_line >= case_lines)
           fail($sformatf("case %s does not fit the testbench", case_name));
         edge_total = info_mem[0];
         image_total = info_mem[1];
@@ -689,6 +731,7 @@ module kb_tb;
           fail($sformatf("case %s: %0d of %0d image words taken", case_name, image_sent, image_total));
         if (pixel_received != pixel_total)
           fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, pixel_received, pixel_total));
+        check_word_order();
         streams_run = 1'b0;
         expected_bad = expected_bad + case_bad;
         expected_out_of_order = expected_out_of_order + case_out_of_order;
@@ -701,6 +744,40 @@ module kb_tb;
       case_served = case_served + 1;
     end
   end
+
+  // Lines completely out on pix_* by a given cycle
+  function automatic int lines_out_by(input int unsigned cycle);
+    int count = 0;
+    for (int line = 0; line < case_lines; line++)
+      if (line_last_at[line] <= cycle)
+        count = count + 1;
+    return count;
+  endfunction
+
+  // Check that the case's words were taken in the intended order against its lines
+  task automatic check_word_order();
+    int words[2];
+    if (case_early_last >= 0) begin
+      words = '{case_early_first, case_early_last};
+      foreach (words[i]) begin
+        $display("  edge word %0d taken at cycle %0d, with %0d lines out; line %0d left at cycle %0d",
+                 words[i], edge_taken_at[words[i]], lines_out_by(edge_taken_at[words[i]]),
+                 case_early_line, line_last_at[case_early_line]);
+        if (edge_taken_at[words[i]] >= line_last_at[case_early_line])
+          fail($sformatf("case %s: edge word %0d was taken at cycle %0d, not before line %0d had left (cycle %0d)",
+                         case_name, words[i], edge_taken_at[words[i]], case_early_line,
+                         line_last_at[case_early_line]));
+      end
+    end
+    if (case_late_word >= 0) begin
+      $display("  edge word %0d taken at cycle %0d; line %0d started leaving at cycle %0d",
+               case_late_word, edge_taken_at[case_late_word], case_late_line, line_first_at[case_late_line]);
+      if (edge_taken_at[case_late_word] <= line_first_at[case_late_line])
+        fail($sformatf("case %s: edge word %0d was taken at cycle %0d, before line %0d started leaving (cycle %0d)",
+                       case_name, case_late_word, edge_taken_at[case_late_word], case_late_line,
+                       line_first_at[case_late_line]));
+    end
+  endtask
 
   task automatic case_step(input case_command_t command, input string name, input int lines);
     case_command = command;
@@ -738,6 +815,9 @@ module kb_tb;
   // Resets
 
   task automatic power_on();
+    // Leave the falling edge of clk to the port checks of a run already under way
+    if (checks_armed)
+      #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -759,6 +839,11 @@ module kb_tb;
     ring_reset_check = 1'b1;
     current_bg = '0;
     core_transfers = 0;
+    expected_bad = 0;
+    expected_out_of_order = 0;
+    expected_drops = 0;
+    expected_lines = 0;
+    expected_bands = 0;
     $display("power-on reset done");
   endtask
 
@@ -1028,14 +1113,24 @@ module kb_tb;
     foreach (names[i]) run_case(names[i]);
   endtask
 
+  // The narrow-span lines follow in a case of their own, so that the stalls
+  // run can take the workload's first case alone
   task automatic test_workload();
+    int unsigned longest;
     power_on();
     check_id();
     load_case("workload");
     write_bg(case_bg);
     start_case("workload");
     finish_case();
-    $display("FIGURE line_cycles %0d", line_interval_max);
+    longest = line_interval_max;
+    check_counters();
+    load_case("workload_narrow");
+    start_case("workload_narrow");
+    finish_case();
+    if (line_interval_max > longest)
+      longest = line_interval_max;
+    $display("FIGURE line_cycles %0d", longest);
     check_counters();
   endtask
 
@@ -1215,6 +1310,8 @@ module kb_tb;
 
   initial begin
     string names[$];
+    string tests[$];
+    int start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 0;
@@ -1231,27 +1328,40 @@ module kb_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%",
              test_name, seed, period_ns, edge_gap, image_gap, pix_ready);
 
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      default: begin
-        if (test_name == "stalls" && seed % 2 == 1)
-          names = '{"workload", "records"};
-        else if (test_name == "stalls")
-          names = '{"images"};
-        else if (test_name == "rules")
-          names = '{"rules", "levels"};
-        else if (test_name inside {"images", "column", "sorting", "records", "bands"})
-          names = '{test_name};
-        else
-          fail($sformatf("unknown test %s", test_name));
-        test_streams(names);
+    // Run each test of a comma-separated list, each from its own power-on reset
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
       end
-    endcase
-    // Wait longer than a line for a late extra word
-    repeat (700) @(negedge clk);
+    end
+    foreach (tests[t]) begin
+      $display("test %s", tests[t]);
+      case (tests[t])
+        "workload": test_workload();
+        "registers": test_registers();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        default: begin
+          if (tests[t] == "stalls" && seed % 2 == 1)
+            names = '{"workload", "records"};
+          else if (tests[t] == "stalls")
+            names = '{"images"};
+          else if (tests[t] == "rules")
+            names = '{"rules", "levels"};
+          else if (tests[t] == "late_records")
+            names = '{"late_line", "late_band"};
+          else if (tests[t] inside {"images", "column", "sorting", "records", "bands", "next_band", "edge_range"})
+            names = '{tests[t]};
+          else
+            fail($sformatf("unknown test %s", tests[t]));
+          test_streams(names);
+        end
+      endcase
+      // Wait longer than a line for a late extra word
+      repeat (700) @(negedge clk);
+    end
     $display("BENCH PASS");
     $finish;
   end
