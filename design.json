@@ -38,7 +38,8 @@
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands",
                          "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
-                         "+test=stalls +seed=2", "+test=next_band", "+test=edge_range", "+test=late_records"]},
+                         "+test=stalls +seed=2", "+test=next_band", "+test=edge_range", "+test=late_records",
+                         "+test=reset_sweep"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",
   "macros": [

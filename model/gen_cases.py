@@ -678,6 +678,9 @@ def cases():
     found["late_line"] = (stream, bg, 0, None, timing)
     stream, bg, timing = case_late_band()
     found["late_band"] = (stream, bg, 0, None, timing)
+    found["sweep_zero"] = (empty_band(1), 0x00000000, 0)
+    found["sweep_5a"] = (empty_band(1), 0x5A5A5A5A, 0)
+    found["sweep_a5"] = (empty_band(1), 0xA5A5A5A5, 0)
     return found
 
 

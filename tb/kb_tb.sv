@@ -803,6 +803,12 @@ module kb_tb;
     case_step(CASE_FINISH, "", 0);
   endtask
 
+  task automatic render_case(input string name);
+    load_case(name);
+    start_case(name);
+    finish_case();
+  endtask
+
   task automatic run_case(input string name);
     load_case(name);
     if (case_bg !== current_bg)
@@ -1306,6 +1312,234 @@ module kb_tb;
     check_id();
   endtask
 
+  // Check the answer to a BG_COLOR write that a reset may have cut short
+  task automatic check_cut_answer(input frame_t frame, input int unsigned stamp, input logic [31:0] value,
+                                  input string what);
+    if (!frame.ack || frame.node != NODE || frame.addr != ADDR_BG_COLOR || !frame.write)
+      fail($sformatf("frame (node %0d addr %02h ack %b write %b) came back for %s",
+                     frame.node, frame.addr, frame.ack, frame.write, what));
+    if (frame.stamp <= stamp)
+      fail($sformatf("%s was answered in its own slot", what));
+    if (!frame.error && frame.data !== value)
+      fail($sformatf("%s answered without error but with data %08h", what, frame.data));
+  endtask
+
+  // Read BG_COLOR once the core takes accesses again after a core reset
+  task automatic read_bg_after_core_reset(output logic [31:0] value, input string what);
+    frame_t frame;
+    int unsigned stamp;
+    int tries = 0;
+    forever begin
+      ring_send(1'b0, 1'b0, NODE, ADDR_BG_COLOR, '0, stamp);
+      ring_take(frame, what);
+      if (!frame.ack || frame.node != NODE || frame.addr != ADDR_BG_COLOR || frame.write)
+        fail($sformatf("frame (node %0d addr %02h ack %b write %b) came back for %s",
+                       frame.node, frame.addr, frame.ack, frame.write, what));
+      if (!frame.error)
+        break;
+      tries = tries + 1;
+      if (tries > 30)
+        fail($sformatf("core accesses are still refused 30 reads after %s", what));
+    end
+    value = frame.data;
+  endtask
+
+  // Sweep a 20 ns core reset pulse, between two ring_clk rising edges, over
+  // every nanosecond of a BG_COLOR write's handshake, up to the ring cycle
+  // after its answer leaves
+  task automatic core_pulse_sweep();
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned span;
+    int pulses = 0;
+    int errors = 0;
+    logic [31:0] value;
+    logic [31:0] read;
+    string what;
+
+    // Measure one write without a reset
+    ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'hC0DE_0000, stamp);
+    ring_idle();
+    ring_take(frame, "the reference write");
+    check_cut_answer(frame, stamp, 32'hC0DE_0000, "the reference write");
+    if (frame.error)
+      fail("the reference write was answered with error");
+    span = frame.stamp - stamp;
+    $display("core reset pulses: a BG_COLOR write takes %0d ring cycles from its slot to its answer", span);
+
+    for (int offset = 1; offset < 40 * span + 20; offset++) begin
+      if (offset % 40 == 0 || offset % 40 >= 20)
+        continue;
+      value = 32'hC0DE_0000 | offset;
+      what = $sformatf("the write of %08h with a core reset pulse %0d ns after its slot", value, offset);
+      ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, value, stamp);
+      @(posedge ring_clk);
+      fork
+        begin
+          #(offset);
+          rst_n = 1'b0;
+          #20;
+          rst_n = 1'b1;
+        end
+        ring_idle();
+      join
+      ring_take(frame, what);
+      check_cut_answer(frame, stamp, value, what);
+      if (frame.error)
+        errors = errors + 1;
+      read_bg_after_core_reset(read, what);
+      if (read !== 32'h0)
+        fail($sformatf("BG_COLOR reads %08h after %s, expected 0", read, what));
+      pulses = pulses + 1;
+    end
+    $display("  %0d pulses by %0t, %0d writes answered with error and %0d without; BG_COLOR read 0 after each",
+             pulses, $time, errors, pulses - errors);
+    core_transfers = 0;
+    current_bg = '0;
+    expected_bad = 0;
+    expected_out_of_order = 0;
+    expected_drops = 0;
+    expected_lines = 0;
+    expected_bands = 0;
+    run_case("sweep_zero");
+  endtask
+
+  // Write the complement of BG_COLOR with ring_rst_n falling offset ns after
+  // the write's slot, then read BG_COLOR back
+  task automatic ring_reset_write(input int offset, output bit applied);
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned read_stamp;
+    bit answered;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    string what;
+
+    old_value = current_bg;
+    new_value = ~current_bg;
+    what = $sformatf("the write of %08h over %08h with ring_rst_n falling %0d ns after its slot",
+                     new_value, old_value, offset);
+    ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, new_value, stamp);
+    @(posedge ring_clk);
+    fork
+      begin
+        #(offset);
+        ring_rst_n = 1'b0;
+      end
+      ring_idle();
+    join
+    @(negedge ring_clk);
+    #1 ring_rst_n = 1'b1;
+
+    // Take the answer if it left before the reset
+    answered = 1'b0;
+    while (ring_received.size() != 0) begin
+      frame = ring_received.pop_front();
+      if (answered || frame.error)
+        fail($sformatf("unexpected frame (addr %02h ack %b error %b) around %s",
+                       frame.addr, frame.ack, frame.error, what));
+      check_cut_answer(frame, stamp, new_value, what);
+      answered = 1'b1;
+    end
+
+    // Read from the first cycle in which the ring node takes frames again
+    @(negedge ring_clk);
+    ring_send(1'b0, 1'b0, NODE, ADDR_BG_COLOR, '0, read_stamp);
+    ring_take(frame, $sformatf("the read of BG_COLOR after %s", what));
+    if (!frame.ack || frame.error || frame.node != NODE || frame.addr != ADDR_BG_COLOR || frame.write)
+      fail($sformatf("the read of BG_COLOR after %s came back with ack %b error %b addr %02h",
+                     what, frame.ack, frame.error, frame.addr));
+    if (frame.data !== old_value && frame.data !== new_value)
+      fail($sformatf("BG_COLOR reads %08h after %s", frame.data, what));
+    if (answered && frame.data !== new_value)
+      fail($sformatf("BG_COLOR reads %08h after %s, whose answer had come", frame.data, what));
+    applied = frame.data === new_value;
+    current_bg = frame.data;
+  endtask
+
+  function automatic string outcome(input bit applied);
+    if (applied)
+      return "applied";
+    return "lost";
+  endfunction
+
+  // Render a band on the background that BG_COLOR reads
+  task automatic render_background();
+    if (current_bg === 32'h5A5A_5A5A)
+      render_case("sweep_5a");
+    else
+      render_case("sweep_a5");
+  endtask
+
+  // Sweep the fall of ring_rst_n over every nanosecond of a BG_COLOR write's
+  // handshake, up to the ring cycle after its answer leaves, writing the
+  // complement of the value held each time. Then sweep again from 1 ns before
+  // the first offset where the outcome turned to 1 ns after the last, and
+  // render a band after every reset there, because that is where the core
+  // loads the register.
+  task automatic ring_reset_sweep();
+    frame_t frame;
+    int unsigned stamp;
+    int unsigned span;
+    int resets = 0;
+    int applied = 0;
+    int bands = 0;
+    bit was_applied;
+    bit last_applied;
+    int turns[$];
+
+    write_bg(32'h5A5A_5A5A);
+    ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'hA5A5_A5A5, stamp);
+    ring_idle();
+    ring_take(frame, "the reference write");
+    check_cut_answer(frame, stamp, 32'hA5A5_A5A5, "the reference write");
+    if (frame.error)
+      fail("the reference write was answered with error");
+    span = frame.stamp - stamp;
+    current_bg = 32'hA5A5_A5A5;
+    $display("ring resets from %0t: a BG_COLOR write takes %0d ring cycles from its slot to its answer", $time, span);
+
+    // Leave out the instants of ring_clk edges, where the order of the reset
+    // and the edge is a race of the simulation
+    for (int offset = 1; offset < 40 * (span + 1); offset++) begin
+      if (offset % 20 == 0)
+        continue;
+      ring_reset_write(offset, was_applied);
+      if (offset > 1 && was_applied != last_applied) begin
+        $display("  ring_rst_n %0d ns after the slot: the write is %s, %s at %0d ns",
+                 offset, outcome(was_applied), outcome(last_applied), offset - 1);
+        turns.push_back(offset);
+      end
+      last_applied = was_applied;
+      applied = applied + was_applied;
+      resets = resets + 1;
+    end
+    $display("  %0d ring resets by %0t, the write applied after %0d of them", resets, $time, applied);
+    render_background();
+    bands = bands + 1;
+
+    if (turns.size() != 0) begin
+      for (int offset = turns[0] - 1; offset <= turns[$] + 1; offset++) begin
+        if (offset < 1 || offset >= 40 * (span + 1) || offset % 20 == 0)
+          continue;
+        ring_reset_write(offset, was_applied);
+        $display("  ring_rst_n %0d ns after the slot: the write is %s", offset, outcome(was_applied));
+        render_background();
+        bands = bands + 1;
+      end
+    end
+    $display("  %0d background bands rendered after ring resets by %0t", bands, $time);
+    check_counters();
+  endtask
+
+  task automatic test_reset_sweep();
+    power_on();
+    check_id();
+    core_pulse_sweep();
+    ring_reset_sweep();
+    check_id();
+  endtask
+
   // Sequence
 
   initial begin
@@ -1343,6 +1577,7 @@ module kb_tb;
         "registers": test_registers();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
+        "reset_sweep": test_reset_sweep();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
