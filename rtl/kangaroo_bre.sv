@@ -105,12 +105,10 @@ module kangaroo_bre #(
   logic        span_ready;
   logic [10:0] span_start;
   logic [10:0] span_stop;
-  logic [2:0]  span_layers;
-  logic [8:0]  span_level0;
-  logic [8:0]  span_level1;
-  logic [8:0]  span_level2;
-  logic [8:0]  span_level3;
-  logic [3:0]  span_image;
+  logic        span_empty;
+  logic        span_final;
+  logic [8:0]  span_level;
+  logic        span_image;
   logic        span_eol;
   logic        span_last;
   logic        span_mark;
@@ -301,11 +299,9 @@ module kangaroo_bre #(
     .span_ready  (span_ready),
     .span_start  (span_start),
     .span_stop   (span_stop),
-    .span_layers (span_layers),
-    .span_level0 (span_level0),
-    .span_level1 (span_level1),
-    .span_level2 (span_level2),
-    .span_level3 (span_level3),
+    .span_empty  (span_empty),
+    .span_final  (span_final),
+    .span_level  (span_level),
     .span_image  (span_image),
     .span_eol    (span_eol),
     .span_last   (span_last),
@@ -321,11 +317,9 @@ module kangaroo_bre #(
     .span_ready   (span_ready),
     .span_start   (span_start),
     .span_stop    (span_stop),
-    .span_layers  (span_layers),
-    .span_level0  (span_level0),
-    .span_level1  (span_level1),
-    .span_level2  (span_level2),
-    .span_level3  (span_level3),
+    .span_empty   (span_empty),
+    .span_final   (span_final),
+    .span_level   (span_level),
     .span_image   (span_image),
     .span_eol     (span_eol),
     .span_last    (span_last),

@@ -11,12 +11,10 @@ module kb_compositor #(
   output logic        span_ready,
   input  logic [10:0] span_start,
   input  logic [10:0] span_stop,
-  input  logic [2:0]  span_layers,
-  input  logic [8:0]  span_level0,
-  input  logic [8:0]  span_level1,
-  input  logic [8:0]  span_level2,
-  input  logic [8:0]  span_level3,
-  input  logic [3:0]  span_image,
+  input  logic        span_empty,
+  input  logic        span_final,
+  input  logic [8:0]  span_level,
+  input  logic        span_image,
   input  logic        span_eol,
   input  logic        span_last,
   input  logic        span_mark,
@@ -138,15 +136,14 @@ module kb_compositor #(
   assign layer_free = layer_used < 4'(LAYER_DEPTH);
 
   // Fetch the span at the input
-  // The span stays on span_* until its last fill read is issued, so the
-  // input itself serves as the fetch stage.
+  // The layers of a span arrive on span_* one at a time, bottom layer first,
+  // and each leaves when its fill read is issued, so the input itself serves
+  // as the fetch stage.
   logic [1:0]  fetch_index;
   logic [3:0]  fetch_first;
   logic [7:0]  fetch_match [3];
-  logic [8:0]  span_level [4];
   logic        fetch_empty;
   logic        fetch_final;
-  logic [1:0]  fetch_layer;
   logic [8:0]  fetch_read_level;
   logic [7:0]  match_now;
   logic [7:0]  rect_match;
@@ -155,15 +152,10 @@ module kb_compositor #(
   logic        fetch_alloc;
   span_entry_t span_word;
 
-  assign span_level[0] = span_level0;
-  assign span_level[1] = span_level1;
-  assign span_level[2] = span_level2;
-  assign span_level[3] = span_level3;
-  assign fetch_empty = span_layers == 3'd0;
-  assign fetch_final = fetch_empty || {1'b0, fetch_index} == span_layers - 3'd1;
-  assign fetch_layer = span_layers[1:0] - 2'd1 - fetch_index;
-  assign fetch_read_level = span_level[fetch_layer];
-  assign match_now = span_image[fetch_layer] ? rect_match : 8'd0;
+  assign fetch_empty = span_empty;
+  assign fetch_final = span_final;
+  assign fetch_read_level = span_level;
+  assign match_now = span_image ? rect_match : 8'd0;
 
   // Issue one fill read per layer, bottom layer first
   // Fill writes arrive only while no band is in the compositor. A write still
@@ -178,7 +170,7 @@ module kb_compositor #(
 
   assign fetch_issue = fetch_step && !fetch_empty;
   assign fetch_alloc = fetch_step && fetch_final;
-  assign span_ready = fetch_alloc;
+  assign span_ready = fetch_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,7 +195,7 @@ module kb_compositor #(
   always_comb begin
     span_word.last_pair = span_stop[9:1] - {8'd0, !span_stop[0]};
     span_word.split = span_stop[0];
-    span_word.layers = span_layers;
+    span_word.layers = fetch_empty ? 3'd0 : 3'(fetch_index) + 3'd1;
     span_word.last = span_last;
     span_word.mark = span_mark;
     span_word.first = fetch_index == 2'd0 ? layer_tail : fetch_first;

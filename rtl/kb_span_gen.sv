@@ -26,12 +26,10 @@ module kb_span_gen #(
   input  logic        span_ready,
   output logic [10:0] span_start,
   output logic [10:0] span_stop,
-  output logic [2:0]  span_layers,
-  output logic [8:0]  span_level0,
-  output logic [8:0]  span_level1,
-  output logic [8:0]  span_level2,
-  output logic [8:0]  span_level3,
-  output logic [3:0]  span_image,
+  output logic        span_empty,
+  output logic        span_final,
+  output logic [8:0]  span_level,
+  output logic        span_image,
   output logic        span_eol,
   output logic        span_last,
   output logic        span_mark
@@ -40,15 +38,19 @@ module kb_span_gen #(
   localparam int INDEX_BITS = $clog2(FILL_LEVELS);
   localparam int TABLE_SIZE = 1 << INDEX_BITS;
   localparam int PAYLOAD_BITS = 13;
-  localparam int ENTRY_BITS = PAYLOAD_BITS + 3 + 36;
-  localparam int QUEUE_ENTRIES = 32;
+  localparam int ENTRY_BITS = PAYLOAD_BITS + 2 + INDEX_BITS;
+  localparam int QUEUE_ENTRIES = 128;
+  localparam int BANK_ENTRIES = QUEUE_ENTRIES / 4;
+  localparam int POINTER_BITS = $clog2(QUEUE_ENTRIES);
   localparam int CAPACITY = QUEUE_ENTRIES + 1;
 
-  // Stall while fewer than two places are free: one for the token that
-  // arrives with the decision and one for the token sent in the cycle the
-  // stepper sees the stall. A wider margin costs the line two cycles per
-  // place where the queue runs full, which the 640-cycle line cannot spare.
-  localparam int STALL_LIMIT = CAPACITY - 2;
+  // Each layer of a span takes one queue place, so a place stands for at
+  // least one compositor cycle. A token in flight holds four places until its
+  // span is written, because its layer count is not known before then. Stall
+  // while fewer than eight places are free: four for the token that arrives
+  // with the decision and four for the token sent in the cycle the stepper
+  // sees the stall.
+  localparam int STALL_LIMIT = CAPACITY - 8;
 
   logic        taken_valid;
   logic        taken_end;
@@ -74,28 +76,29 @@ module kb_span_gen #(
   logic [PAYLOAD_BITS-1:0] result_payload;
   logic [2:0]              result_layers;
   logic [3:0][8:0]         result_level;
-  logic [ENTRY_BITS-1:0]   result_entry;
 
   logic                    token_dropped;
   logic                    span_pop;
-  logic [5:0]              reserved;
-  logic [5:0]              reserved_next;
+  logic [2:0]              result_places;
+  logic [8:0]              reserved;
+  logic [8:0]              reserved_next;
 
-  logic [ENTRY_BITS-1:0]   queue_entry [QUEUE_ENTRIES];
-  logic [4:0]              read_pointer;
-  logic [4:0]              write_pointer;
-  logic [5:0]              queue_count;
+  logic [ENTRY_BITS-1:0]   bank_entry [4][BANK_ENTRIES];
+  logic [ENTRY_BITS-1:0]   bank_write_entry [4];
+  logic [3:0]              bank_write;
+  logic [POINTER_BITS-3:0] bank_write_index [4];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0]   queue_count;
   logic                    load;
   logic                    queue_read;
-  logic                    bypass;
-  logic                    queue_push;
-  logic [ENTRY_BITS-1:0]   next_entry;
-  logic [10:0]             next_stop;
-  logic                    next_last;
-  logic                    next_mark;
-  logic [2:0]              next_layers;
-  logic [3:0][8:0]         next_level;
-  logic [3:0]              next_image;
+  logic [ENTRY_BITS-1:0]   head_entry;
+  logic [10:0]             head_stop;
+  logic                    head_last;
+  logic                    head_mark;
+  logic                    head_empty;
+  logic                    head_final;
+  logic [INDEX_BITS-1:0]   head_level;
 
   // Register the token
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,12 +177,14 @@ module kb_span_gen #(
     .result_level     (result_level)
   );
 
-  assign result_entry = {result_payload, result_layers, result_level};
+  // Count the places that each result takes, one for a span without layers
+  assign result_places = (result_layers == 3'd0) ? 3'd1 : result_layers;
 
-  // Count tokens and spans held, and stall before the queue can overflow
+  // Count places reserved and held, and stall before the queue can overflow
   assign token_dropped = taken_valid & ~close;
   assign span_pop = span_valid & span_ready;
-  assign reserved_next = reserved + 6'(token_valid) - 6'(token_dropped) - 6'(span_pop);
+  assign reserved_next = reserved + (token_valid ? 9'd4 : 9'd0) - (token_dropped ? 9'd4 : 9'd0)
+                       - (result_valid ? 9'(3'd4 - result_places) : 9'd0) - 9'(span_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,34 +192,48 @@ module kb_span_gen #(
       token_stall <= 1'b1;
     end else begin
       reserved <= reserved_next;
-      token_stall <= reserved_next > 6'(STALL_LIMIT);
+      token_stall <= reserved_next > 9'(STALL_LIMIT);
     end
   end
 
-  // Queue the spans
-  assign load = ~span_valid | span_ready;
-  assign queue_read = load & (queue_count != '0);
-  assign bypass = load & (queue_count == '0) & result_valid;
-  assign queue_push = result_valid & ~bypass;
-
-  // Clock each entry through a gate of its own, which replaces a hold
-  // multiplexer on every bit. The entries hold data only and are not reset.
-  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] entry;
-
-    kb_clock_gate u_entry_gate (
-      .clk       (clk),
-      .enable    (queue_push & (write_pointer == 5'(e))),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= result_entry;
+  // Spread the layers of a span over four banks, bottom layer first
+  // Layer j of a span goes to place write_pointer + j, which lies in bank
+  // (write_pointer + j) mod 4, so every bank takes at most one layer a cycle.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      logic [1:0] layer;
+      logic [POINTER_BITS-1:0] place;
+      offset = 2'(b) - write_pointer[1:0];
+      layer = result_layers[1:0] - 2'd1 - offset;
+      place = write_pointer + POINTER_BITS'(offset);
+      bank_write[b] = result_valid & (3'(offset) < result_places);
+      bank_write_index[b] = place[POINTER_BITS-1:2];
+      bank_write_entry[b] = {result_payload, result_layers == 3'd0, 3'(offset) == result_places - 3'd1,
+                             result_level[layer][INDEX_BITS-1:0]};
     end
+  end
 
-    assign queue_entry[e] = entry;
+  // Clock each place through a gate of its own, which replaces a hold
+  // multiplexer on every bit. The places hold data only and are not reset.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar e = 0; e < BANK_ENTRIES; e++) begin : g_place
+      logic                  place_clk;
+      logic [ENTRY_BITS-1:0] place;
+
+      kb_clock_gate u_place_gate (
+        .clk       (clk),
+        .enable    (bank_write[b] & (bank_write_index[b] == (POINTER_BITS-2)'(e))),
+        .scan_en   (scan_en),
+        .gated_clk (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        place <= bank_write_entry[b];
+      end
+
+      assign bank_entry[b][e] = place;
+    end
   end
 
   // Move the pointers
@@ -224,52 +243,44 @@ module kb_span_gen #(
       read_pointer <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        write_pointer <= write_pointer + 5'd1;
+      if (result_valid) begin
+        write_pointer <= write_pointer + POINTER_BITS'(result_places);
       end
       if (queue_read) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
-      queue_count <= queue_count + 6'(queue_push) - 6'(queue_read);
+      queue_count <= queue_count + (result_valid ? (POINTER_BITS+1)'(result_places) : '0) - (POINTER_BITS+1)'(queue_read);
     end
   end
 
-  // Look up the image flags of the next span
+  // Read the head place and look up its image flag
+  assign load = ~span_valid | span_ready;
+  assign queue_read = load & (queue_count != '0);
+  assign head_entry = bank_entry[read_pointer[1:0]][read_pointer[POINTER_BITS-1:2]];
+  assign {head_stop, head_last, head_mark, head_empty, head_final, head_level} = head_entry;
   assign image_padded = TABLE_SIZE'(level_image);
-  assign next_entry = queue_read ? queue_entry[read_pointer] : result_entry;
-  assign {next_stop, next_last, next_mark, next_layers, next_level} = next_entry;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      next_image[k] = (3'(k) < next_layers) & image_padded[next_level[k][INDEX_BITS-1:0]];
-    end
-  end
-
-  // Present the head span
+  // Present the head layer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
       span_stop <= '0;
       span_last <= 1'b0;
       span_mark <= 1'b0;
-      span_layers <= '0;
-      span_level0 <= '0;
-      span_level1 <= '0;
-      span_level2 <= '0;
-      span_level3 <= '0;
-      span_image <= '0;
+      span_empty <= 1'b0;
+      span_final <= 1'b0;
+      span_level <= '0;
+      span_image <= 1'b0;
     end else if (load) begin
-      span_valid <= queue_read | bypass;
-      if (queue_read | bypass) begin
-        span_stop <= next_stop;
-        span_last <= next_last;
-        span_mark <= next_mark;
-        span_layers <= next_layers;
-        span_level0 <= next_level[0];
-        span_level1 <= next_level[1];
-        span_level2 <= next_level[2];
-        span_level3 <= next_level[3];
-        span_image <= next_image;
+      span_valid <= queue_read;
+      if (queue_read) begin
+        span_stop <= head_stop;
+        span_last <= head_last;
+        span_mark <= head_mark;
+        span_empty <= head_empty;
+        span_final <= head_final;
+        span_level <= 9'(head_level);
+        span_image <= image_padded[head_level];
       end
     end
   end
@@ -278,7 +289,7 @@ module kb_span_gen #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_start <= '0;
-    end else if (span_pop) begin
+    end else if (span_pop & span_final) begin
       if (span_eol) begin
         span_start <= '0;
       end else begin
