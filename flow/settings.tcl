@@ -30,9 +30,10 @@ set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_WIDTH_TO_HEIGHT) 1.6
 set ::env(CORE_MARGIN) {3.78 3.78 4.80 4.80}
-# Width and height of the core, frozen at RTL freeze (commit 687bc8c) from
-# the 53 % starting utilization at 1.6:1; empty sizes the core from the netlist.
-set ::env(CORE_SIZE) {2213.76 1383.48}
+# Width and height of the core, frozen again with the 128-place span queue
+# (commit 912f64e) from the 53 % starting utilization at 1.6:1; empty sizes
+# the core from the netlist.
+set ::env(CORE_SIZE) {2274.24 1421.28}
 
 # Floorplan: macros
 # Each role: master, instance name pattern, orientation.
@@ -48,7 +49,9 @@ set ::env(MACRO_ROLES) {
 set ::env(MACRO_CHANNEL) 60
 set ::env(MACRO_CHANNEL_MIN) 40
 set ::env(STEPPER_HEIGHT) 200
-set ::env(LINE_WRITER_HEIGHT) 300
+# Rows between the line buffers. At 300 um the spare rows drew logic whose
+# nets then rounded line buffer 0 (run r05).
+set ::env(LINE_WRITER_HEIGHT) 240
 set ::env(MACRO_PLACE_HALO) {10 4}
 
 # Floorplan: pins
