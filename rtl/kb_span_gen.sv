@@ -39,7 +39,7 @@ module kb_span_gen #(
   localparam int TABLE_SIZE = 1 << INDEX_BITS;
   localparam int PAYLOAD_BITS = 13;
   localparam int ENTRY_BITS = PAYLOAD_BITS + 2 + INDEX_BITS;
-  localparam int QUEUE_ENTRIES = 128;
+  localparam int QUEUE_ENTRIES = 256;
   localparam int BANK_ENTRIES = QUEUE_ENTRIES / 4;
   localparam int POINTER_BITS = $clog2(QUEUE_ENTRIES);
   localparam int CAPACITY = QUEUE_ENTRIES + 1;
