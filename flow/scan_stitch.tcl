@@ -121,6 +121,13 @@ foreach flop $flops {
 set followers [dict values $follower]
 puts "scan_stitch: [dict size $follower] synchronizer first stages"
 
+# Release the nets between the stages while the chains are stitched
+# Each first stage's output also feeds its second stage's scan input. The
+# nets are kept from repair again afterwards.
+foreach first [dict keys $follower] {
+  [[$first findITerm Q] getNet] setDoNotTouch 0
+}
+
 # Build units: a flop, or a first stage with its second
 set units [dict create]
 foreach flop $flops {
@@ -291,6 +298,10 @@ dict for {index entry} $chains {
 close $report
 if {$chained != [llength $flops]} {
   error "scan_stitch: $chained of [llength $flops] flops chained"
+}
+
+foreach first [dict keys $follower] {
+  [[$first findITerm Q] getNet] setDoNotTouch 1
 }
 
 write_stage 5_scan_stitch -def

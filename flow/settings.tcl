@@ -30,10 +30,10 @@ set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_WIDTH_TO_HEIGHT) 1.6
 set ::env(CORE_MARGIN) {3.78 3.78 4.80 4.80}
-# Width and height of the core, frozen again with the 128-place span queue
-# (commit 912f64e) from the 53 % starting utilization at 1.6:1; empty sizes
+# Width and height of the core, frozen again with the 256-place span queue
+# (commit ab542ce) from the 53 % starting utilization at 1.6:1; empty sizes
 # the core from the netlist.
-set ::env(CORE_SIZE) {2274.24 1421.28}
+set ::env(CORE_SIZE) {2407.20 1504.44}
 
 # Floorplan: macros
 # Each role: master, instance name pattern, orientation.
@@ -48,7 +48,9 @@ set ::env(MACRO_ROLES) {
 }
 set ::env(MACRO_CHANNEL) 60
 set ::env(MACRO_CHANNEL_MIN) 40
-set ::env(STEPPER_HEIGHT) 200
+# Rows between the active lists. At 200 um the stepper spilled under list B,
+# and its nets overflowed the global route at that list's west end (run r06).
+set ::env(STEPPER_HEIGHT) 300
 # Rows between the line buffers. At 300 um the spare rows drew logic whose
 # nets then rounded line buffer 0 (run r05).
 set ::env(LINE_WRITER_HEIGHT) 240

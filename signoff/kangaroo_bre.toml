@@ -134,16 +134,16 @@ module = "kb_level_table"
 text = ["if (l < FILL_LEVELS) begin"]
 reason = "the padding arm is live only when FILL_LEVELS is not a power of two; at 128 levels the table has exactly 128 entries, every index l is below FILL_LEVELS, and no input leads to it"
 
-# Outline frozen again with the 128-place span queue (commit 912f64e)
+# Outline frozen again with the 256-place span queue (commit ab542ce)
 [[goal]]
 figure = "core_width_um"
-min = 2274.23
-max = 2274.25
+min = 2407.19
+max = 2407.21
 
 [[goal]]
 figure = "core_height_um"
-min = 1421.27
-max = 1421.29
+min = 1504.43
+max = 1504.45
 
 # DRC without the kit's extra rules, as sign-off's release bar does for a
 # block of over 10,000 cells. On the first full pass the extra decks 1, 2, 4
