@@ -11,7 +11,8 @@ KIT_OUT := $(FLOW_DIR)/kit
 LOG_DIR := $(FLOW_DIR)/logs
 REPORT_DIR := $(FLOW_DIR)/reports
 FLOW_THREADS ?= 4
-IMAGE_WIDTH ?= 640
+# The viewer leaves standard cells out of narrower pictures of this core
+IMAGE_WIDTH ?= 720
 PYTHON ?= python3
 OPENROAD ?= openroad
 
