@@ -9,10 +9,14 @@ that fails, and the specification now carries each fix. A later change of the
 architecture is reviewed the same way and added to this table.
 
 The covering runs are runs of the top-level testbench, chosen by name
-(``+test=NAME``), each named below with what it applies. "Passed" means that
-the run ended in ``BENCH PASS`` in the sign-off bench check at commit e2c49a5,
-where the workload gave ``line_cycles`` 639. R7 is covered by the layout
-check, whose figures come from the layout runs in ``runs/``.
+(``+test=NAME``), each named below with what it applies. For R1 to R12
+"Passed" means that the run ended in ``BENCH PASS`` in the sign-off bench
+check at commit e2c49a5, where the workload gave ``line_cycles`` 639. R7 is
+covered by the layout check, whose figures come from the layout runs in
+``runs/``. R13 to R17 come from a second review of the plan, by reading only,
+and their runs were made on the RTL as it stood and again after the fix of
+R16. R18 and R19 come from the review of that fix, which worked the new span
+queue through cases and simulated them.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +83,8 @@ check, whose figures come from the layout runs in ``runs/``.
        takes 768 cycles.
      - Starting edges are merged on their own start line, in a three-way
        merge of the current list, the new-edge buffer and the side buffer, so
-       every active edge costs one cycle. A span queue of 32 entries covers
-       the latency between lines.
+       every active edge costs one cycle. A span queue covers the latency
+       between lines (32 spans at first, 256 layer places since R16 and R18).
      - ``workload`` (narrow spans at the right with 128 interleaved starting
        edges, in both bands) and ``sorting`` (the failing case itself). Passed.
    * - R6
@@ -167,6 +171,108 @@ check, whose figures come from the layout runs in ``runs/``.
      - ``workload`` (two bands, the boundary inside ``line_cycles``) and
        ``bands`` (records that enter while the previous band renders, and a
        fill change). Passed.
+   * - R13
+     - high
+     - Band A has 128 lines and its last record starts on line 10. Band B has
+       no FILL entries, so its BAND command and records enter while A renders.
+       If the stepper took the buffer's head as A's, it would drop B's records
+       for lines 0 to 10 and draw B's line 11 records in A, and B's BAND
+       command would change A's column and image rectangles.
+     - Already handled. The intake counts each band's records in the buffer
+       and the stepper reads only those of the band it renders. Columns are
+       queued per band, and FILL and IMAGE commands wait until the bands
+       before them have left the compositor. The specification now states
+       this (section Band boundary).
+     - ``next_band``: B's BAND word and a record are taken before A's last
+       line leaves, B starts records on lines 0, 5 and 11 and uses A's
+       rectangles. Passed at commit 711c3ac and after R16's change.
+   * - R14
+     - high
+     - The record fields add up to 64 bits only with 14 integer bits of x0.
+       An edge at x0 4,000 with dx +100 passes 8,191 after 42 steps, and a
+       14-bit x would wrap to -8,184 and invert the fill for the rest of its
+       lines.
+     - Already handled. The active list keeps x with 16 integer bits, which
+       holds every reachable x (at most about 24,320 either way), so x never
+       wraps. The specification states the range (section Records and
+       commands), and the model checks it.
+     - ``edge_range`` (columns 0 and 4, both directions and both field
+       limits over 127 lines). Passed at commit 711c3ac and after R16's
+       change.
+   * - R15
+     - high
+     - The stepper waits for the intake only before a pass ends. A record that
+       starts on line N at x 100 is held back by the DMA engine while the
+       current list has edges at 10 and 500, so the span from 10 to 500 is
+       sent without it.
+     - Already handled. Every edge of a pass waits until the new-edge
+       buffer's head is known to start after the line, is compared by x, or
+       the band's records are finished. The specification now says so
+       (section Pipeline and cycle counts).
+     - ``late_records``: the edge stream stops for 2,000 cycles before such a
+       record, and before a record of the next band's first line, and the
+       held records must be taken after the line before started leaving.
+       Passed at commit 711c3ac and after R16's change.
+   * - R16
+     - high
+     - 50 one-pixel spans at the right end of a line after wide background,
+       and 206 edges beyond the column. The 32-span queue fills while the
+       compositor paints about 487 background pairs, the edge pass stalls,
+       and the 206 spanless crossings that follow push the line to about 710
+       cycles.
+     - Fixed at commit 912f64e. The span queue holds places of one layer
+       each, so a place is at least one compositor cycle, and the compositor
+       takes one layer a cycle. It had 128 places, and 256 since R18. The
+       specification derives the size (section Edge pass against a wide
+       span). The outline was derived again for the larger netlist.
+     - ``workload`` (case ``workload_narrow``): 15 such lines with the
+       spanless edges on either side. On the 32-span queue (commit 711c3ac)
+       13 of them took 658 to 901 cycles. With 128 and with 256 places all
+       take 527 to 574.
+   * - R17
+     - high
+     - With the foreign reset used as an asynchronous clear, a ring reset
+       falling just before a ``clk`` edge can tear a 32-bit register load.
+       With it sampled, a 20 ns core reset can fall between two ``ring_clk``
+       edges and be missed, and a write already taken is repeated.
+     - Already handled. No reset clears a flop of the other domain. The
+       ring's reset enters the core as data through a synchronizer, and a
+       core reset holds ``core_ready`` low until the ring has echoed it, so a
+       reset of any length is seen. The specification now says so (section
+       Clocks, resets and modes).
+     - ``reset_sweep``: a 20 ns core reset swept in 1 ns steps over a write's
+       handshake, and a ring reset swept the same way. Passed at commit
+       711c3ac and after R16's change. Metastability at the crossing is left
+       to sign-off's clock-domain-crossing check.
+   * - R18
+     - high
+     - From the review of the 128-place queue. A line with wide background
+       and 128 one-pixel spans at the right end fills the queue, and the next
+       line has all its 256 edges outside the column, so its only span closes
+       at its line end. The stepper is then only about 127 places ahead and
+       still has over 380 tokens to step before that span, and the next line
+       takes 656 to 885 cycles (outside edges left, right, and across a band
+       boundary).
+     - Fixed at commit ab542ce. The queue holds 256 places, at least 229 of
+       them filled when the stepper stalls, which the two-line count in the
+       specification needs (at least 193).
+     - ``workload`` (case ``workload_next``, the review's lines). On the
+       128-place queue the figures above; on 256 places see
+       "Top-level testbench", section Runs for R13 to R18.
+   * - R19
+     - medium
+     - From the same review. The first band after a reset starts 256 records
+       on line 0, and line 1 carries the same edges. The records arrive while
+       line 0 is stepped, so each costs a write and a read of the
+       single-ported new-edge buffer, line 0's pass takes about twice as long,
+       and line 1 follows it after 754 cycles. When line 1 also starts 256
+       records of its own, a probe of the same kind took 924 cycles.
+     - Still open. The buffer's macro and its one port are fixed by the
+       requirements, so the line can only wait for its records. The bound of
+       640 cycles holds once the records of a line are in the buffer before
+       its pass, as at a band boundary where the next band's records enter
+       during the last line of the band before.
+     - Listed. No run of the testbench holds this case to 640 cycles.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of

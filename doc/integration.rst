@@ -8,11 +8,12 @@ register ring on its north edge. Its outline, pins and SRAM placement are fixed
 at RTL freeze and stay the same through the ECO for the kit update, so you can
 place the block once and take either database.
 
-The die is 2,223.36 by 1,391.04 um, around a core of 2,213.76 by 1,383.48 um
-at 1.6:1, for the netlist of commit 3917327 (runs p08 and r03). RTL freeze
-has not been declared, so the flow still sizes the core from each new netlist
-and the outline can move by a few microns until then. The derivation is in
-"Kangaroo-BRE specification", section Floorplan and clocking.
+The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
+at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
+settings of commit aa083a4, run r06). It replaces the outline of the first
+RTL freeze (2,223.36 by 1,391.04 um), which that change outgrew. The
+derivation is in "Kangaroo-BRE specification", section Floorplan and
+clocking.
 
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
@@ -25,8 +26,8 @@ The pins sit only where no SRAM is flush with the edge, on Metal3 on the west
 and east edges and on Metal4 on the north and south edges. Groups follow the
 interface's port groups. Each bus keeps its bits in index order, with bit 0 at
 the south end of a west or east bus and at the west end of a north bus, and
-pins are at least 3 um apart. The stretches below are those of the floorplan
-of run p08, in um from the die's south-west corner.
+pins are at least 3 um apart. The stretches below are those of the routed
+layout of run r06, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -42,33 +43,33 @@ of run p08, in um from the die's south-west corner.
      - ``edge_tvalid``, ``edge_tready``, ``edge_tdata[63:0]``,
        ``edge_tuser``, ``edge_tlast``
      - 68
-     - y 700.56 to 925.68
+     - y 952.56 to 1,177.68
      - ``clk``
      - DMA engine
    * - West
      - ``img_tvalid``, ``img_tready``, ``img_tdata[63:0]``, ``img_tlast``
      - 67
-     - y 129.36 to 351.12
+     - y 129.36 to 347.76, and ``img_tlast`` at 619.92
      - ``clk``
      - DMA engine
    * - East
      - ``pix_tvalid``, ``pix_tready``, ``pix_tdata[63:0]``, ``pix_tuser``,
        ``pix_tlast``
      - 68
-     - y 243.60 to 468.72
+     - y 203.28 to 428.40
      - ``clk``
      - Halftone engine
    * - North
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (48), ``ring_out_*`` (48)
      - 98
-     - x 1,644.96 to 1,970.88
+     - x 1,742.40 to 2,068.32
      - ``ring_clk``
      - Register ring
    * - South
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 22
-     - x 993.12 to 1,228.32
+     - x 1,090.56 to 1,325.76
      -
      - Clock, reset and test
    * - Total
@@ -78,11 +79,11 @@ of run p08, in um from the die's south-west corner.
      -
      -
 
-``clk`` sits at x 1,111.68 um, the middle of the south edge. The other pins are
-placed by wire length within their stretch, so a pin can still move within it
-until RTL freeze. The pin order file, which will give the exact position of
-every pin, is not produced yet. Until it is, the floorplan's DEF is the only
-record of the positions.
+``clk`` sits at x 1,208.64 um, the middle of the south edge. The other pins are
+placed by wire length within their stretch, and a netlist change can move a
+pin within it. The pin order file, which will give the exact position of
+every pin, is not produced yet. Until it is, the routed DEF is the only record
+of the positions.
 
 Signals and pins use Metal1 to Metal5 only. The block's supply straps use
 TopMetal1, and TopMetal2 over the block is left to the chip's power grid. Do
@@ -108,7 +109,7 @@ Clocks
      - At most 2.7 ns
 
 The insertion delay is capped so that the chip's clock tree can balance the
-block with its neighbors. The frozen design's routed layout (run f02)
+block with its neighbors. The routed layout of run r06
 measured the delays below with ``make check-clocks CLOCK_STAGE=final``, on
 extracted wires, to every flop and SRAM clock pin.
 
@@ -120,17 +121,17 @@ extracted wires, to every flop and SRAM clock pin.
      - ``clk`` skew (ns)
      - ``ring_clk`` insertion delay (ns)
    * - Slow
-     - 1.332 to 1.636
-     - 0.304
-     - 0.449 to 0.457
+     - 1.483 to 1.745
+     - 0.263
+     - 0.465 to 0.475
    * - Typical
-     - 0.866 to 1.100
-     - 0.234
-     - 0.287 to 0.292
+     - 0.979 to 1.181
+     - 0.202
+     - 0.298 to 0.305
    * - Fast
-     - 0.591 to 0.783
-     - 0.192
-     - 0.195 to 0.197
+     - 0.678 to 0.843
+     - 0.165
+     - 0.201 to 0.206
 
 Sign-off gives a mean arrival of 1.548 ns on ``clk`` at the slow corner and a
 skew of 0.433 ns over its registers (run f02). These delays are well under the
@@ -225,9 +226,9 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
-run the full height of the core. VDD has 29 straps with centers at
-x = 56.2 + 75.6 k um (k = 0 to 28), and VSS has 30 at x = 18.4 + 75.6 k um
-(k = 0 to 29), in die coordinates (floorplan of run p08). One further VSS
+run the full height of the core. VDD has 32 straps with centers at
+x = 56.2 + 75.6 k um (k = 0 to 31), and VSS has 32 at x = 18.4 + 75.6 k um
+(k = 0 to 31), in die coordinates (run r06). One further VSS
 piece of TopMetal1, 130 um long at x 820.2 um, lies in the channel between
 the new-edge buffer and active list A and comes from the SRAM grid. The SRAMs'
 array supply joins the core supply inside the block. The block uses Metal1

@@ -237,7 +237,7 @@ Every pixel's color follows from the records alone, as described here.
 Crossings
    An edge is active on band lines ``start`` to ``start + count - 1``. On line
    y its position is ``X = x0 + dx * (y - start)``, computed exactly with 10
-   fraction bits. Its crossing takes effect from tile pixel
+   fraction bits. X never wraps, also where it leaves the range of ``x0``. Its crossing takes effect from tile pixel
    ``t = clamp(ceil(X - column - 0.5), 0, 1024)``, which is the first pixel
    whose center lies at or right of X. In fixed point this is
    ``t = (Xf - 1024 * column + 511) >> 10`` with an arithmetic shift, where Xf
@@ -411,6 +411,16 @@ Shared resources
      - Intake write and stepper read in one cycle
      - The read goes first; the intake keeps the record in its input stage, and
        ``edge_tready`` falls once that stage is full.
+   * - New-edge buffer
+     - Records of the next band while a band renders
+     - They wait in the buffer behind the rendering band's records and are
+       read only after its last line has been stepped. The next band's column
+       is kept with its BAND command and used from its first line on.
+   * - New-edge buffer
+     - Stepper waiting for a record that has not arrived
+     - The stepper sends no crossing of line N until the buffer's head shows
+       whether a record starts on line N. A late record delays the line and
+       never changes its pixels.
    * - New-edge buffer
      - Intake writes when the buffer holds 256 records
      - ``edge_tready`` stays 0 until the stepper has read a record.

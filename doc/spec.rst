@@ -152,6 +152,13 @@ tile columns, and the BAND command gives the column's left x. The 14 integer
 bits reach 8,191, which covers the 4,961-pixel page and shapes that start off
 it.
 
+On later lines an edge can leave that range. From x0 = 8,191.996 with dx =
+127.999, after 126 steps it lies at about 24,320, and the mirror case reaches
+-24,320. The active list therefore keeps x with 16 integer bits (-32,768 to
+32,767.999), so x stays exact on every line of a band and never wraps. The
+crossing pixel is clamped to the column only when it is computed, and an
+edge that has left the page simply stays beyond the column's end.
+
 You must send an edge flatter than 128 pixels per line as one-line edges,
 because dx holds at most 128 pixels. The line count is at most 127, so an edge
 that spans all 128 lines of a full band is sent as two records. An active edge
@@ -211,10 +218,14 @@ Side buffer
    are taken, counting both lines. Such an edge is counted in
    ``OUT_OF_ORDER`` and marked on ``pix_tuser``.
 
-End of a pass
-   The pass for line N ends only when the head of the new-edge buffer starts
-   after line N or the band's last record has arrived. The stepper therefore
-   waits for the intake rather than miss a starting edge.
+Starting edges
+   Every edge of the pass waits for the new-edge buffer, not only the pass's
+   end. An edge is sent only when the buffer's head record is known, either
+   starting after line N, or starting on line N (it then takes part in the
+   comparison by x), or when the band's last record has arrived and been
+   read. A record that the DMA engine holds back therefore delays the line
+   but never changes it, and the pass for line N ends only under the same
+   condition.
 
 Spans
    The span generator reads the counter of the crossing's level through a
@@ -231,19 +242,22 @@ Spans
    span that covers no pixel never reaches the compositor.
 
 Span queue
-   A queue of 32 spans and the register that presents the head span, 33
-   places in all, sits between the span generator and the compositor. It lets
-   the edge pass of the next line start while the compositor paints the
-   current one, and it covers the pipeline latency at the change of line, so
-   the compositor never idles between lines. The span generator counts every
-   token in flight and every span held, and stalls the stepper when fewer than
-   two of the 33 places are free. One place takes the token that arrives in
-   the cycle of the decision and the other the token that the stepper sends
-   in the cycle it sees the stall, because the stall is registered. No further
-   margin is kept. Each extra free place costs the worst line of the workload
-   two cycles, because the queue then runs full earlier. With eight more
-   places the worst line took 655 cycles, against 639 with the exact margin
-   (commit b2e3e1e).
+   A queue of 256 places and the register that presents its head sit between
+   the span generator and the compositor. Each layer of a span takes one
+   place, bottom layer first, and a span without layers (background) takes
+   one place, so every place stands for at least one compositor cycle. The
+   places are spread over four banks, and the up to four layers of a span are
+   written in one cycle, one to each bank. The queue lets the edge pass run
+   ahead of the compositor while it paints a wide span, and it covers the
+   pipeline latency at the change of line. The section "Edge pass against a
+   wide span" below derives its size.
+
+   The span generator counts the places held and reserves four places for
+   every token in flight, because a token's layer count is known only when
+   its span is written. It stalls the stepper when fewer than eight places
+   are free. Four take the token that arrives in the cycle of the decision
+   and four the token that the stepper sends in the cycle it sees the stall,
+   because the stall is registered.
 
 Compositor
    The compositor fetches one fill entry per cycle, one for an opaque span and
@@ -276,35 +290,52 @@ order changes (384 background pairs first, then the 256 spans at one per
 cycle) and the count is the same. The edge pass of 256 cycles runs beside the
 compositor through the span queue, so the compositor sets the line time.
 
-The workload run of the testbench measured a worst line of 639 cycles at
-commit e2c49a5, one cycle inside the bound. Lines 2 and 7 of the workload set
-it. Each has 128 continuing and 128 starting edges at x 896 to 1,023 and
-follows a line of 256 one-pixel spans at the right end. The other lines took
-512 to 638 cycles.
+The workload run of the testbench measured a worst line of 638 cycles at
+commits 912f64e and ab542ce, two cycles inside the bound, on the first line of its first
+case's second band. Lines 2 and 7 of that case (128 continuing and 128
+starting edges at x 896 to 1,023 after a line of 256 one-pixel spans at the
+right end) took 639 cycles with the 32-span queue and take 573 now. The other
+lines take 512 to 637 cycles.
 
-Narrow spans after wide background
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Edge pass against a wide span
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is an open weakness, found by reasoning and not by a run. The bound of
-640 cycles assumes that the compositor sets the pace. When the narrow spans at
-the right end are made of two crossings each, as a shape one pixel wide is,
-the edge pass delivers only one of them every two cycles and sets the pace
-instead. For a line with wide background followed by N such spans at the
-right end, the background takes 512 - N/2 cycles and the spans then take two
-cycles each, less two cycles for each span that the queue holds ahead. The
-line takes about
+The bound of 640 cycles holds only while the compositor sets the pace. When
+it paints a wide span, the edge pass runs ahead until the span queue is full
+and then stalls. From then on the stepper is only as far ahead as the queued
+places, each at least one compositor cycle. Crossings beyond either end of the
+column, and crossings between the same two pixel centers, give no place, and
+when the stepper meets a long run of them the compositor finishes the queued
+places and then waits.
+
+The longest such run spans two lines. Take a line L with wide background and
+then N one-pixel spans at the right end, with its other 256 - N edges right of
+the column, followed by a line L + 1 whose 256 edges all lie outside the
+column, so that its only span closes with its line end. Let Q be the places
+queued when the stepper stalls in L, with N at least Q. When the background
+ends, the compositor has about N + 1 cycles of work left in L, while the
+stepper still has (N - Q) + (256 - N) + 1 tokens of L and 257 tokens of
+L + 1 before L + 1's first place. L + 1 then follows L after about
 
 .. math::
 
-   512 + 1.5\,N - 2\,Q
+   512 + (514 - Q) - (N + 1) = 1025 - Q - N \le 1025 - 2\,Q
 
-cycles, where Q is the number of those spans already waiting in the span queue
-when the compositor reaches them. With N = 128 (all 256 edges) the line stays
-within 640 cycles only when Q is at least 32, which is the whole queue. Lines 2
-and 7 of the workload are of this kind and take 639 cycles. Other
-arrangements of such spans that leave fewer of them queued ahead can take more
-than 640 cycles. No testbench run covers them, and the design keeps no margin
-for them.
+cycles, which stays within 640 only for Q of at least 193. With the outside
+edges left of the column the count is 769 - Q, and the line L itself takes
+at most about 769 - 1.5 Q. Up to five tokens are in flight between the
+stepper's token register and the queue, and each holds four places, so a
+full queue of 256 places still holds at least 256 + 1 - 8 - 5 x 4 = 229
+places when the stepper stalls. The estimate then gives at most 567 cycles
+plus the pipeline latency of about 12 cycles.
+
+A queue of 128 places (commit 912f64e) held at least 101 places when it
+stalled. It met the first line of such a pair, and the review of that change
+found the second: lines that followed one-pixel spans filling the queue took
+656 to 885 cycles (R18 in "Kangaroo-BRE design review"). The second case of
+the workload run (``workload_narrow``) has 15 lines of the first kind. With
+the 32-span queue (commit 711c3ac) 13 of them took 658 to 901 cycles, and
+with 128 and 256 places they take 527 to 574.
 
 Other layers
 ~~~~~~~~~~~~
@@ -316,8 +347,7 @@ Other layers
    * - Case
      - Cost
    * - Opaque layers, up to 256 active edges
-     - At most 640 cycles per line while the compositor sets the pace, and
-       possibly more with narrow spans of two crossings after wide background
+     - At most 640 cycles per line
    * - Each transparent layer over a pair
      - One more cycle for that pair, so a pair with a bottom layer and three
        transparent layers takes 4 cycles
@@ -337,7 +367,14 @@ Band boundary
 ~~~~~~~~~~~~~
 
 The records of a band that has no FILL or IMAGE command enter while the band
-before it renders. A line takes at least 512 cycles, one per pixel pair, and
+before it renders. They never reach the band that renders. The intake counts
+the records of each band in the new-edge buffer (up to three bands), and the
+stepper reads only the records of the band that it renders. It takes the next
+band, with the column of its BAND command, only after the last line of the
+current one. The compositor takes each band's column from a queue of four, and
+FILL and IMAGE commands wait until every band before them has left the
+compositor, so a band without them renders with the fills and rectangles of
+the band before. A line takes at least 512 cycles, one per pixel pair, and
 reads the new-edge buffer at most 256 times, so at least 256 cycles per line
 are left for intake writes. That is enough for the up to 256 records that
 start on the next band's first line, and a band boundary then adds no cycles,
@@ -400,6 +437,15 @@ cycle apart. The ring node answers with an error every core access that it
 took before ``core_ready`` rose, so a request that the ring refused during the
 reset is never served after it.
 
+A reset never reaches a flop of the other domain as an asynchronous clear.
+The ring's reset enters the core only as data through ``kb_sync``, and the
+core's reset reaches the ring only through ``core_ready`` and its synchronizer.
+A reset in one domain therefore cannot change a register load that is under
+way in the other, and a reset of any length is seen on the other side. The
+ring logic stays in reset for at least two ``ring_clk`` cycles (80 ns), which
+the core samples about nine times, and a core reset holds ``core_ready`` low
+until the ring has echoed it.
+
 Every path between the two domains is either a synchronized request or
 acknowledge, or a held word that stays stable while it is read. The
 constraints bound each such path to one ``clk`` period (8.333 ns) without
@@ -433,8 +479,8 @@ scan ports are declared in the RTL with the outputs tied low, and the chains
 are stitched in the layout by location. The latches of the SRAM wrappers are
 not in a chain. ``test_mode`` at 1 passes both reset pins straight to the
 logic, so the reset pins are controlled from outside during test. The
-placement of run p08 stitched 9,013 flops into eight chains of 1,114 flops
-(one of 1,115) on ``clk`` and one of 100 flops on ``ring_clk``. Each
+placement of run r06 stitched 12,865 flops into eight chains of 1,595 or
+1,596 flops on ``clk`` and one of 100 flops on ``ring_clk``. Each
 synchronizer's first stage is stitched just before its second stage, so no
 chain ends on a first stage.
 
@@ -463,9 +509,9 @@ a multiplexer out of the counter's one-cycle loop.
    * - Rule, opacity and image flags of each level
      - ``FILL_LEVELS``
      - A FILL command writes that level
-   * - Each entry of the span queue
-     - 32
-     - A span is written to that entry
+   * - Each place of the span queue
+     - 256
+     - A layer is written to that place
    * - Compositor layer entries, span entries, operand and pixel registers
        and background color
      - 21
@@ -552,13 +598,22 @@ The floorplan rounds H to whole rows (3.78 um) and W to whole sites
      - 882,983
      - 2,213.76 x 1,383.48
      - 53.1 %
+   * - The same with the 128-place span queue (commit 912f64e, run r05)
+     - 973,190
+     - 2,274.24 x 1,421.28
+     - 53.1 %
+   * - The same with the 256-place span queue (commit ab542ce, run r06)
+     - 1,174,673
+     - 2,407.20 x 1,504.44
+     - 53.0 %
 
-The current core is 2,213.76 by 1,383.48 um (3,062,693 um2, 366 rows), and
-the die is 2,223.36 by 1,391.04 um with margins of 4.8 um east and west and
-3.78 um north and south. After placement, with the repair buffers, the
-utilization is 53.9 % (run p08). The flow still sizes the core from the
-netlist, so the next synthesis can move it by a few microns. The outline is
-fixed at RTL freeze and does not change after it.
+The core is 2,407.20 by 1,504.44 um (3,621,488 um2, 398 rows), and the die
+is 2,416.80 by 1,512.00 um with margins of 4.8 um east and west and 3.78 um
+north and south. After placement, with the repair buffers, the utilization is
+54.0 % (run r06). The outline is fixed in the flow settings. It was first
+frozen at the RTL freeze, at 2,213.76 by 1,383.48 um, and frozen again when
+the span queue of review cases R16 and R18 added 7,694 cells (section RTL
+freeze).
 
 Placement
 ~~~~~~~~~
@@ -579,19 +634,19 @@ the data flow:
      - Placed
    * - New-edge buffer
      - R0
-     - 4.80, 1,268.48
+     - 4.80, 1,389.44
      - North-west corner
    * - Active edge list A
      - R0
-     - 849.28, 1,268.48
+     - 849.28, 1,389.44
      - North edge, 60 um east of the new-edge buffer
    * - Active edge list B
      - MX
-     - 849.28, 949.70
-     - Under list A, with 200 um of rows for the stepper between them
+     - 849.28, 970.66
+     - Under list A, with 300 um of rows for the stepper between them
    * - Fill table
      - R0
-     - 4.80, 576.74
+     - 4.80, 637.22
      - West edge, top at the core's middle
    * - Image FIFO
      - MX
@@ -599,22 +654,28 @@ the data flow:
      - South-west corner
    * - Line buffer 1
      - MX
-     - 1,434.08, 3.78
+     - 1,627.52, 3.78
      - South-east corner
    * - Line buffer 0
      - R0
-     - 1,434.08, 495.12
-     - East edge, 300 um of rows for the line writer above line buffer 1
+     - 1,627.52, 435.12
+     - East edge, 240 um of rows for the line writer above line buffer 1
 
-The positions are those of the floorplan of run p08. Macros are at least
+The positions are those of the floorplan of run r06. Macros are at least
 40 um apart, and every macro carries a halo of 10 um east and west and 4 um
 north and south. The 60 um channel between the new-edge buffer and list A
 carries a soft blockage, which keeps logic out of it and leaves it to routes
 and buffers. Line buffer 0 first sat one channel under list B, and the global
-route then overflowed by 1,073 tracks in that channel. It now sits a fixed
+route then overflowed by 1,073 tracks in that channel. It then sat a fixed
 300 um above line buffer 1, which leaves open rows under list B (run p01).
-The drawing shows the floorplan of run p08, to scale in width only, and the
-picture under it the placement of the same run.
+With the larger span queue those 300 um drew logic whose nets rounded line
+buffer 0's west end, and the global route overflowed there by one track (run
+p09). It now sits 240 um above line buffer 1 (run r05). With the 256-place
+queue the stepper, in 200 um of rows between the active lists, spilled under
+list B, whose west end then overflowed the global route by 10 tracks. The
+lists are now 300 um apart (run r06).
+The drawing shows the floorplan, to scale in width only, and the picture
+under it the placement of run r06.
 
 ::
 
@@ -643,7 +704,7 @@ picture under it the placement of the same run.
                                        south: clk (c), reset and test pins
 
 .. image:: layout.png
-   :alt: Placement of run p08
+   :alt: Placement of run r06
 
 The stepper sits between the two active edge lists, whose pins face it from
 above and below, with the new-edge buffer beside them. The line writer sits
@@ -658,7 +719,7 @@ Pins
 Pins lie only where no macro is flush with the edge. Each bus keeps its bits
 in index order, and the pins of each group are at least 3 um apart, so that
 each bus spreads over a few hundred microns of its edge for the neighbors'
-wiring. The stretches below are those of the floorplan of run p08, in um
+wiring. The stretches below are those of the routed layout of run r06, in um
 from the die's south-west corner.
 
 .. list-table::
@@ -673,28 +734,28 @@ from the die's south-west corner.
      - ``edge_*``
      - 68
      - Metal3
-     - y 700.56 to 925.68
+     - y 952.56 to 1,177.68
    * - West, between the image FIFO and the fill table
      - ``img_*``
      - 67
      - Metal3
-     - y 129.36 to 351.12
+     - y 129.36 to 347.76, and ``img_tlast`` at 619.92
    * - East, between the line buffers
      - ``pix_*``
      - 68
      - Metal3
-     - y 243.60 to 468.72
+     - y 203.28 to 428.40
    * - North, east of list A
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - 98
      - Metal4
-     - x 1,644.96 to 1,970.88
+     - x 1,742.40 to 2,068.32
    * - South, middle
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]``
      - 22
      - Metal4
-     - x 993.12 to 1,228.32, with ``clk`` at x 1,111.68
+     - x 1,090.56 to 1,325.76, with ``clk`` at x 1,208.64
    * - Total
      -
      - 323
@@ -702,8 +763,8 @@ from the die's south-west corner.
      -
 
 ``clk`` is placed at the middle of the south edge. The other pins are placed
-by wire length within their stretch, so their positions can move with the
-netlist until RTL freeze.
+by wire length within their stretch, so a pin can move within it when the
+netlist changes.
 
 Power grid
 ~~~~~~~~~~
@@ -918,51 +979,58 @@ extra capacitance of the kit update hits both.
 Measured timing
 ~~~~~~~~~~~~~~~
 
-The figures below are of the netlist of commit 3917327. Run p08 is its
-placement, timed with ideal clocks and wires estimated from placement. Run
-r03 is its first routed trial, with the sign-off timing check on extracted
-wires in both modes at every corner.
+The figures below are of two netlists. Run p08 is the placement of commit
+3917327, timed with ideal clocks and wires estimated from placement, and run
+r03 its first routed trial, with the sign-off timing check on extracted wires
+in both modes at every corner. Run r06 is the same for commit ab542ce, whose
+span queue holds 256 layer places, in the outline frozen for it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 24 22 18
+   :widths: 30 20 25 25
 
    * - Item
      - Target
-     - Measured
-     - Run
+     - Commit 3917327
+     - Commit ab542ce
    * - Setup WNS, placed
      - -0.42 ns or better
-     - 0.750 ns
-     - p08
+     - 0.750 ns (p08)
+     - 0.345 ns (r06)
    * - Insertion window loop, slack
      - Positive
-     - 2.222 ns
-     - p08
+     - 2.222 ns (p08)
+     - 2.003 ns (r06)
    * - Winding counter loop, slack
      - Positive
-     - 2.898 ns
-     - p08
+     - 2.898 ns (p08)
+     - 3.168 ns (r06)
    * - SRAM read, slack
      - Positive
-     - 0.750 ns
-     - p08
+     - 0.750 ns (p08)
+     - 0.771 ns (r06)
    * - Setup WNS, routed, sign-off check
      - Positive
-     - 0.745 ns
-     - r03
+     - 0.745 ns (r03)
+     - 0.667 ns (r06)
    * - Hold WNS, routed, sign-off check
      - Positive
-     - 0.062 ns
-     - r03
+     - 0.062 ns (r03)
+     - 0.061 ns (r06)
    * - Insertion delay, ``clk``, slow corner
      - 2.7 ns at most
-     - 1.764 ns
-     - r03
+     - 1.764 ns (r03)
+     - 1.745 ns (r06)
    * - Skew, ``clk``, slow corner
      - 0.6 ns at most
-     - 0.429 ns
-     - r03
+     - 0.429 ns (r03)
+     - 0.263 ns (r06)
+
+The loop and SRAM read slacks of r06 are those of its placement, with ideal
+clocks, and its placed WNS is the core reset's recovery into the status
+counters, which the tree's repair mends. The insertion delay and skew of r06
+come from ``make check-clocks`` on the routed layout, those of r03 from
+sign-off.
 
 The worst setup path of p08 is the core reset's recovery into the register
 counters, through the reset's buffer tree. In r03 the worst setup path is the
@@ -1010,6 +1078,21 @@ from synthesis with the slow Liberty.
      - 8.0 ns
      - 38,838
      - 9,013
+   * - 9a5a570, the first RTL freeze with commit 462aec1
+     - 128
+     - 8.0 ns
+     - 38,896
+     - 9,013
+   * - 912f64e, 128-place span queue (runs p09 and r05)
+     - 128
+     - 8.0 ns
+     - 41,316
+     - 10,174
+   * - ab542ce, 256-place span queue (run r06)
+     - 128
+     - 8.0 ns
+     - 46,590
+     - 12,865
 
 Run p01 gives the first count as 43,863 cells, which includes the macros.
 Run p07 was built from commit dcbe973, which carries the RTL of 2901c53.
@@ -1191,8 +1274,9 @@ and each finding of the design review names the run that covers it, in
    * - Run
      - Content
    * - ``workload``
-     - Sustained traffic over two bands at the worst line, with the
-       throughput figure below
+     - Sustained traffic over two bands at the worst line, then lines of
+       one-pixel spans after wide background with edges beyond the column,
+       with the throughput figure below
    * - ``images``
      - Images by position, hidden and overlapping images, transparent layers
        over images, full-width opaque images
@@ -1219,6 +1303,17 @@ and each finding of the design review names the run that covers it, in
    * - ``stalls``
      - Stream cases with random gaps on both input streams and random
        back-pressure on ``pix_tready``, chosen by the seed
+   * - ``next_band``
+     - A band without FILL or IMAGE commands whose records and BAND command
+       enter while the band before renders
+   * - ``edge_range``
+     - Edges whose x leaves the range of the record's x0 field
+   * - ``late_records``
+     - The edge stream held back before a record that starts on the line
+       being stepped
+   * - ``reset_sweep``
+     - Short core reset pulses and ring resets swept in 1 ns steps over a
+       register write's handshake
 
 One run is a sustained workload. It prints ``FIGURE line_cycles N``, the
 longest interval in cycles between the last words of consecutive lines on
@@ -1280,9 +1375,18 @@ Not done yet: the ECO for the kit update and its sign-off configuration.
 RTL freeze
 ----------
 
-RTL freeze is declared at commit 687bc8c. ``FILL_LEVELS`` is 128, and the
-core is frozen at 2,213.76 by 1,383.48 um (``CORE_SIZE`` in the flow
+RTL freeze was first declared at commit 687bc8c. ``FILL_LEVELS`` is 128, and
+the core was frozen at 2,213.76 by 1,383.48 um (``CORE_SIZE`` in the flow
 settings), which the netlist of that commit gives at 53.1 % starting
-utilization and 1.6:1. The die is 2,223.36 by 1,391.04 um, 3.093 mm2. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and coverage is checked on every landing.
+utilization and 1.6:1. From then on an RTL change needs a reason from a
+report, a review or a failing test, and coverage is checked on every landing.
+
+Three changes followed. Commit 462aec1 resets the compositor's layer
+entries, for a failing four-state run. Commit 912f64e replaces the 32-span
+queue with 128 layer places, for review case R16, and commit ab542ce doubles
+them to 256 for R18. Together they add 7,694 cells (46,590 against 38,896).
+The first outline would then start near 63 %, so the outline was derived
+again by the same rule and frozen with the flow settings of commit aa083a4: a
+core of 2,407.20 by 1,504.44 um at 53.0 % and 1.6:1, and a die of 2,416.80 by
+1,512.00 um, 3.654 mm2. The ECO starts from the database of that RTL and
+outline.

@@ -5,9 +5,10 @@ The top ``kangaroo_bre`` only wires the units below together, with the reset
 synchronizers. Every unit is in the ``clk`` domain except the ring node. Every
 unit takes ``clk``, ``rst_n`` (the synchronized core reset, active low) and
 ``scan_en`` (for its clock gates). Signals named ``*_valid``/``*_ready`` follow
-the AXI4-Stream rule. A ``*_stall`` signal is registered and tells the sender
-to stop issuing from the next cycle on. The receiver still takes everything the
-sender issued up to then.
+the AXI4-Stream rule. A ``*_stall`` signal is registered by the receiver and again
+by the sender, so the sender stops issuing from the second cycle after the
+receiver's decision. The receiver keeps room for everything the sender issues
+up to then.
 
 SRAM wrappers
 -------------
@@ -86,19 +87,22 @@ Units and their ports
 
 ``kb_span_gen`` with ``kb_level_table`` and ``kb_level_priority``
    Holds the winding counters, the level flags, the priority pipeline and the
-   span queue (32 entries).
+   span queue (256 places, one per layer).
 
    * Token input as above; ``token_stall`` rises while the queue could not
      take the tokens already in flight.
    * Level flag writes from the intake.
-   * Span output to the compositor: ``span_valid``, ``span_ready``,
-     ``span_start[10:0]``, ``span_stop[10:0]`` (exclusive, start < stop, both
-     within 0 to 1024), ``span_layers[2:0]`` (0 to 4), ``span_level0..3[8:0]``
-     (top first), ``span_image[3:0]`` (the level's image flag), and
+   * Span output to the compositor, one layer at a time, bottom layer first:
+     ``span_valid``, ``span_ready`` (takes the layer shown), ``span_start[10:0]``,
+     ``span_stop[10:0]`` (exclusive, start < stop, both within 0 to 1024),
+     ``span_empty`` (a span without layers, shown once), ``span_final`` (the
+     span's top layer, or its only place), ``span_level[8:0]`` and
+     ``span_image`` (the level's image flag) of the layer shown, and
      ``span_eol`` (the line's last span, whose stop is 1024) with
-     ``span_last`` (the band's last line) and ``span_mark``. Spans of a line
+     ``span_last`` (the band's last line) and ``span_mark``. Start, stop and
+     the line flags are the same on every layer of a span. Spans of a line
      come in increasing x and cover 0 to 1024 exactly, background spans
-     (``span_layers`` 0) included, so every line has at least one span.
+     included, so every line has at least one span.
 
 ``kb_compositor``
    Holds the fill table and the eight IMAGE rectangles.

@@ -14,3 +14,6 @@ r04,276f510 FILL_LEVELS 128,detailed route and GDS,0.666,0.000,0.075,6,0,950927,
 f01,276f510 FILL_LEVELS 128,whole sign-off (stopped in DRC),0.718,0.000,0.084,3,0,948938,55.3,0.08,f01_first_full_signoff.rst
 f02,462aec1 FILL_LEVELS 128,whole sign-off,0.614,0.000,0.034,0,0,951713,55.4,0.07,f02_full_signoff.rst
 f03,462aec1 FILL_LEVELS 128,whole sign-off with --record (SIGNOFF PASS),0.614,0.000,0.034,0,0,951713,55.4,0.07,f02_full_signoff.rst
+p09,912f64e FILL_LEVELS 128,detailed placement (global route after repair overflowed by 1 track),0.722,0.000,0.106,17,not routed,,54.0,1.53,r05_span_queue_outline.rst
+r05,912f64e FILL_LEVELS 128,detailed route and extraction,0.545,0.000,0.074,0,0,1055157,55.7,0.78,r05_span_queue_outline.rst
+r06,ab542ce FILL_LEVELS 128,detailed route and extraction,0.667,0.000,0.061,0,0,1272462,55.7,0.98,r06_queue_256.rst
