@@ -173,7 +173,7 @@ def case_workload_narrow():
     return stream, 0x01020304
 
 
-def right_after_background(spans, side, levels, single):
+def right_after_background(spans, side, levels, single, right_start=1030):
     """256 edges: one-pixel spans at the right end of column 0, the rest outside it.
 
     With single, each span starts at one crossing (shapes and gaps alternate);
@@ -195,8 +195,55 @@ def right_after_background(spans, side, levels, single):
     for j in range(left):
         edges.append((-300 + j, 0, 0, 1, 2 + (j // 2) % 8, 1 if j % 2 == 0 else 0))
     for j in range(rest - left):
-        edges.append((1030 + Fraction(j, 4), 0, 0, 1, 40 + j % 8, 1 if j % 2 == 0 else 0))
+        edges.append((right_start + Fraction(j, 4), 0, 0, 1, 40 + j % 8, 1 if j % 2 == 0 else 0))
     return edges
+
+
+def case_workload_next():
+    """Lines after a line whose one-pixel spans at the right end fill the span queue.
+
+    Every band opens with a line of 256 edges right of the column. The case
+    starts on an idle renderer, where the records of a first line arrive while
+    it is stepped, and a filling line there would delay the next one for that
+    reason alone.
+    """
+    stream = Stream()
+    fills = [opaque(level) for level in (10, 11, 12, 13)]
+    fills += [opaque(level) for level in range(2, 10)]
+    fills += [opaque(level) for level in range(40, 48)]
+    fills.append((30, KIND_IMAGE, NONZERO, 0, color(30)))
+    image_rects = rects((0, 1, 30, 0, 1024, 0, 4))
+    right_levels = [30, 12, 30, 10, 30, 13, 30, 11]
+    lead_in = right_of_column(0)
+
+    # Step the same edges out of the column on the next line. The edges right
+    # of it start beyond x 1,151, where the narrow ones land, so that no edge
+    # passes another.
+    for index, (spans, side) in enumerate(((128, "right"), (128, "left"), (127, "right"))):
+        pattern = right_after_background(spans, side, right_levels, single=True, right_start=1160)
+        edges = lead_in + leave_column(pattern, 1)
+        if index == 0:
+            stream.band(0, 3, fills=fills, rects=image_rects, edges=edges)
+        else:
+            stream.band(0, 3, edges=edges)
+
+    # End the band on the filling line, and open a band without FILL on edges outside the column
+    pattern = right_after_background(128, "right", right_levels, single=True)
+    edges = lead_in + [(x, dx, 1, n, level, up) for x, dx, _, n, level, up in pattern]
+    stream.band(0, 2, edges=edges)
+    stream.band(0, 1, edges=right_of_column(0))
+    return stream, 0x01020304
+
+
+def leave_column(edges, line):
+    """The edges from the given line on for two lines, those inside the column stepping past its right end."""
+    step = Fraction(131071, 1024)
+    return [(x, step if 0 <= x < 1024 else 0, line, 2, level, up) for x, _, _, _, level, up in edges]
+
+
+def right_of_column(line):
+    """256 edges of one line right of column 0, paired on levels 2 to 9."""
+    return [(1100 + j, 0, line, 1, 2 + (j // 2) % 8, 1 if j % 2 == 0 else 0) for j in range(256)]
 
 
 def case_images():
@@ -647,6 +694,7 @@ def cases():
     stream, bg = case_workload()
     found["workload"] = (stream, bg, 0)
     found["workload_narrow"] = (*case_workload_narrow(), 0)
+    found["workload_next"] = (*case_workload_next(), 0)
     stream, bg = case_images()
     found["images"] = (stream, bg, 0)
     stream, bg = case_rules()
