@@ -1119,8 +1119,9 @@ module kb_tb;
     foreach (names[i]) run_case(names[i]);
   endtask
 
-  // The narrow-span lines follow in a case of their own, so that the stalls
-  // run can take the workload's first case alone
+  // The narrow-span lines and the lines after a full span queue follow in
+  // cases of their own, so that the stalls run can take the workload's first
+  // case alone
   task automatic test_workload();
     int unsigned longest;
     power_on();
@@ -1133,6 +1134,12 @@ module kb_tb;
     check_counters();
     load_case("workload_narrow");
     start_case("workload_narrow");
+    finish_case();
+    if (line_interval_max > longest)
+      longest = line_interval_max;
+    check_counters();
+    load_case("workload_next");
+    start_case("workload_next");
     finish_case();
     if (line_interval_max > longest)
       longest = line_interval_max;
