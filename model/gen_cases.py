@@ -144,7 +144,7 @@ def case_workload():
 def case_workload_narrow():
     """Narrow spans at the right end after wide background, the rest of 256 edges outside the column.
 
-    The first line only leads in, so that the interval of every later line is measured.
+    The first line only opens the case, so that the interval of every later line is measured.
     """
     stream = Stream()
     fills = [opaque(level) for level in (10, 11, 12, 13)]
@@ -214,14 +214,14 @@ def case_workload_next():
     fills.append((30, KIND_IMAGE, NONZERO, 0, color(30)))
     image_rects = rects((0, 1, 30, 0, 1024, 0, 4))
     right_levels = [30, 12, 30, 10, 30, 13, 30, 11]
-    lead_in = right_of_column(0)
+    opening_line = right_of_column(0)
 
     # Step the same edges out of the column on the next line. The edges right
     # of it start beyond x 1,151, where the narrow ones land, so that no edge
     # passes another.
     for index, (spans, side) in enumerate(((128, "right"), (128, "left"), (127, "right"))):
         pattern = right_after_background(spans, side, right_levels, single=True, right_start=1160)
-        edges = lead_in + leave_column(pattern, 1)
+        edges = opening_line + leave_column(pattern, 1)
         if index == 0:
             stream.band(0, 3, fills=fills, rects=image_rects, edges=edges)
         else:
@@ -229,7 +229,7 @@ def case_workload_next():
 
     # End the band on the filling line, and open a band without FILL on edges outside the column
     pattern = right_after_background(128, "right", right_levels, single=True)
-    edges = lead_in + [(x, dx, 1, n, level, up) for x, dx, _, n, level, up in pattern]
+    edges = opening_line + [(x, dx, 1, n, level, up) for x, dx, _, n, level, up in pattern]
     stream.band(0, 2, edges=edges)
     stream.band(0, 1, edges=right_of_column(0))
     return stream, 0x01020304
