@@ -278,11 +278,14 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad
 .PHONY: signoff
+# Pass --record to write the figures of a passing run to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) gds
 	@failed=""; \
 	echo "== sign-off command"; \
-	signoff run signoff/kangaroo_bre.toml || failed="$$failed signoff"; \
+	signoff run signoff/kangaroo_bre.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	echo "== feed points of the drop analysis"; \
 	{ $(MAKE) power-sources && git diff --exit-code --stat signoff/kangaroo_bre_power.toml; } || failed="$$failed power-sources"; \
 	for check in $(OWN_CHECKS); do \
