@@ -133,8 +133,8 @@ extracted wires, to every flop and SRAM clock pin.
      - 0.165
      - 0.201 to 0.206
 
-Sign-off gives a mean arrival of 1.548 ns on ``clk`` at the slow corner and a
-skew of 0.433 ns over its registers (run f02). These delays are well under the
+Sign-off gives a mean arrival of 1.696 ns on ``clk`` at the slow corner and a
+skew of 0.371 ns over its registers (run f05). These delays are well under the
 2.3 ns that the plan assumed. Each database's Liberty model will carry its own
 delay, and that model is not produced yet.
 Balance the chip tree to the delay in the Liberty model, not to the cap.
@@ -241,8 +241,8 @@ TopMetal1 strap every 75.6 um along its length, from 20 um above the die's
 south edge, which stands for chip TopMetal2 straps of each net at a pitch of
 75.6 um. Sign-off's drop analysis uses the same points, which
 ``make power-sources`` writes from the routed layout to
-``signoff/kangaroo_bre_power.toml`` (551 on VDD, 572 on VSS). With the
-workload's activity it reads 0.86 mV on VDD, 0.07 % (run f02). A sparser chip
+``signoff/kangaroo_bre_power.toml`` (640 on VDD, 642 on VSS). With the
+workload's activity it reads 0.78 mV, 0.06 % (run f05). A sparser chip
 grid leaves a larger drop inside the block than these figures show.
 
 The block's limit is a static IR drop of 3 % per rail, measured from its
@@ -257,20 +257,17 @@ fit in what the chip keeps for itself.
    * - Figure, typical corner, input activity 0.15
      - Estimate
      - Run
-   * - Power, placed, before the clock tree
-     - 102 mW
-     - p08
    * - Static drop, VDD
-     - 16.9 mV (1.41 %)
-     - p08
+     - 11.8 mV (0.98 %)
+     - r06
    * - Static drop, VSS
-     - 16.2 mV (1.35 %)
-     - p08
+     - 8.6 mV (0.72 %)
+     - r06
 
 These are estimates of the router's static analysis on the placed layout, and
-the SRAMs' share comes from their Liberty models alone. Power and drop with the
-workload's activity, on a routed layout with its clock tree, and the sign-off
-drop analysis have not been run.
+the SRAMs' share comes from their Liberty models alone. With the workload's
+activity on the routed layout, sign-off gives 56.6 mW and a drop of 0.78 mV
+(0.06 %) (run f05), because the clock gates hold most registers still.
 
 Scan
 ----
@@ -293,10 +290,10 @@ Scan
 Scan is full and no chain crosses a clock domain. Shift runs with both clocks
 at 25 MHz, ``scan_en`` and ``test_mode`` at 1, and both reset pins high. The
 chains are stitched in the layout, so the RTL ties ``scan_out`` low, and only
-the netlists of the layout carry the chains. In run p08 chains 0 to 7 hold
-1,114 flops each (chain 4 holds 1,115) and chain 8 holds 100, 9,013 flops in
-all. The chain lengths move with the netlist until RTL freeze. No scan shift
-simulation through the chains has been run yet.
+the netlists of the layout carry the chains. In run r06 chains 0 to 7 hold
+1,595 or 1,596 flops each and chain 8 holds 100, 12,865 flops in all. The
+chain lengths move with the netlist. ``make check-scan`` shifts a pattern
+through all nine chains of the routed netlist (run f05).
 
 Hand-off views
 --------------

@@ -1340,30 +1340,30 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of the frozen design's routed layout
-     - Every check passed but ``record``, which had no recorded figures
-       yet; setup slack 0.614 ns, hold slack 0.034 ns, DRC and LVS clean,
-       static drop 0.07 %
-     - Run f02
-   * - Testbench, all twelve runs, in sign-off's bench check
-     - Pass, ``bench_line_cycles`` 639
-     - Run f02
-   * - The same twelve runs in the simulator's four-state mode
-     - Pass
+   * - Whole sign-off of the routed layout, built by ``make signoff`` from a
+       clean clone
+     - SIGNOFF PASS; setup slack 0.667 ns, hold slack 0.061 ns, DRC and LVS
+       clean, static drop 0.06 %
+     - Run f05
+   * - Testbench, all twelve entries, in sign-off's bench check
+     - Pass, ``bench_line_cycles`` 638
+     - Run f05
+   * - The first twelve runs in the simulator's four-state mode
+     - Pass (not repeated since)
      - Commit 462aec1
    * - Coverage
      - 99.8 % of lines, 99.8 % of branches
-     - Run f02
+     - Run f05
    * - Mutants
      - 27 of 30 caught over all modules, 18 of 20 in control logic
-     - Run f02
+     - Run f05
    * - Layout check, clock check, scan shift through all nine chains,
        four-state run of the RTL and the routed netlist
      - Pass, each seen to fail on its bad input
-     - Run f02
+     - Run f05
    * - Equivalence of the placed netlist with the RTL, from reset
-     - Proved
-     - Commit 126c9dc
+     - Proved in CI
+     - See the CI log of the landing
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered. The difference

@@ -17,3 +17,5 @@ f03,462aec1 FILL_LEVELS 128,whole sign-off with --record (SIGNOFF PASS),0.614,0.
 p09,912f64e FILL_LEVELS 128,detailed placement (global route after repair overflowed by 1 track),0.722,0.000,0.106,17,not routed,,54.0,1.53,r05_span_queue_outline.rst
 r05,912f64e FILL_LEVELS 128,detailed route and extraction,0.545,0.000,0.074,0,0,1055157,55.7,0.78,r05_span_queue_outline.rst
 r06,ab542ce FILL_LEVELS 128,detailed route and extraction,0.667,0.000,0.061,0,0,1272462,55.7,0.98,r06_queue_256.rst
+f04,ab542ce FILL_LEVELS 128,whole sign-off (make signoff),0.667,0.000,0.061,0,0,1272462,55.7,0.07,f04_f05_signoff.rst
+f05,ab542ce FILL_LEVELS 128,whole sign-off with --record (SIGNOFF PASS),0.667,0.000,0.061,0,0,1272462,55.7,0.06,f04_f05_signoff.rst
