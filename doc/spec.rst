@@ -1118,8 +1118,9 @@ same answer from the first count:
 
 which lies below the accepted range. ``FILL_LEVELS`` is therefore set to 128,
 the lowest accepted value and the nearest to 31,000 cells (commit 2901c53).
-The fill table keeps the 256x48 macro. At 128 levels the block has 38,838
-cells, about 25 % more than the requirements plan. The locked limits state
+The fill table keeps the 256x48 macro. At 128 levels the block had 38,838
+cells, about 25 % more than the requirements plan, and with the span queue of
+256 places (commit ab542ce) it has 46,590, about 50 % more. The locked limits state
 62,000 cells as the planned size, and this difference is listed as an open
 item of sign-off.
 
@@ -1184,8 +1185,9 @@ installed kit at build time, so neither is typed in by hand. The ECO keeps
 the outline, the pins and the SRAM placement, and leaves the ECO database with
 no banned instance. It may add, remove or resize at most 8 % of the
 standard-cell instances, which keeps the frozen floorplan's review valid. That
-is about 3,100 changes at the 38,838 cells of commit 3917327, against 2,480 at
-the planned 31,000.
+is about 4,700 changes at the 59,241 cells of the routed layout of run f05
+(about 3,700 at the 46,590 cells of its synthesis), against 2,480 at the
+planned 31,000.
 
 Each banned instance in a layout is priced by the changes that replace it at
 the slow corner:
@@ -1362,8 +1364,8 @@ Results
      - Pass, each seen to fail on its bad input
      - Run f05
    * - Equivalence of the placed netlist with the RTL, from reset
-     - Proved in CI
-     - See the CI log of the landing
+     - Proved, and its planted difference caught
+     - ``bash .ci/run`` at commit 168fecb
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered. The difference
