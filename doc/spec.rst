@@ -1350,9 +1350,10 @@ Results
    * - Testbench, all twelve entries, in sign-off's bench check
      - Pass, ``bench_line_cycles`` 638
      - Run f05
-   * - The first twelve runs in the simulator's four-state mode
-     - Pass (not repeated since)
-     - Commit 462aec1
+   * - The twelve bench entries in the simulator's four-state mode, with
+       the kit's cell and SRAM models and no cell timing
+     - Pass
+     - Commit 47e5340 (RTL of commit ab542ce)
    * - Coverage
      - 99.8 % of lines, 99.8 % of branches
      - Run f05
