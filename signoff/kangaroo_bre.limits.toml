@@ -88,3 +88,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 640
+
+# outline frozen at RTL freeze: die 2,416.80 x 1,512.00 um (core 2,407.20 x
+# 1,504.44 um at 1.6:1 and 53 % starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 3654000
+max = 3654400
