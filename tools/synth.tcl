@@ -33,6 +33,13 @@ foreach folder $::env(SYNTHESIS_INCLUDES) {
 }
 read_rtl {*}$rtl_options $::env(SYNTHESIS_RTL)
 
+# Keep the module borders for counts by unit
+# Under -across the logic is still optimized over the borders, so only the
+# buffers differ from the flat netlist.
+if {[info exists ::env(SYNTHESIS_HIERARCHY)] && $::env(SYNTHESIS_HIERARCHY)} {
+  set_keep_hierarchy -all -across
+}
+
 # Aim at 8.0 ns with more weight on speed
 # At the 8.333 ns period the mapper packed off-critical selects into
 # sg13g2_a221oi_1, which the kit update bans: 566 of them, priced 1,698

@@ -32,9 +32,10 @@ SYNTHESIS_DIR ?= build/synth
 SYNTHESIS_PARAMETERS ?=
 SYNTHESIS_DONT_USE ?= $(DONT_USE_CELLS)
 SYNTHESIS_SDC ?= constraints/kangaroo_bre_func.sdc
+SYNTHESIS_HIERARCHY ?= 0
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).v
 
-.PHONY: tools synthesis equivalence equivalence-bad
+.PHONY: tools synthesis size-units equivalence equivalence-bad
 
 synthesis: $(SYNTHESIS_NETLIST)
 
@@ -49,6 +50,7 @@ $(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.
 	SYNTHESIS_THREADS='$(TOOL_THREADS)' \
 	SYNTHESIS_DONT_USE='$(SYNTHESIS_DONT_USE)' \
 	SYNTHESIS_PARAMETERS='$(SYNTHESIS_PARAMETERS)' \
+	SYNTHESIS_HIERARCHY='$(SYNTHESIS_HIERARCHY)' \
 	SYNTHESIS_INCLUDES='$(SYNTHESIS_INCLUDES)' \
 	SYNTHESIS_RTL='$(SYNTHESIS_RTL)' \
 	SYNTHESIS_SDC='$(SYNTHESIS_SDC)' \
@@ -57,6 +59,15 @@ $(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.
 	  tools/synth.tcl > $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log 2>&1 \
 	  || { tail -n 40 $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log; exit 1; }
 	@cat $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).counts.txt
+
+# Cells by unit, from a second synthesis that keeps the module borders
+SIZE_UNITS_DIR ?= build/size_units
+
+size-units: $(SYNTHESIS_NETLIST)
+	@$(MAKE) --no-print-directory synthesis SYNTHESIS_DIR=$(SIZE_UNITS_DIR) SYNTHESIS_HIERARCHY=1
+	python3 scripts/size_units.py --netlist $(SIZE_UNITS_DIR)/$(SYNTHESIS_TOP).v --flat $(SYNTHESIS_NETLIST) \
+	  --top $(SYNTHESIS_TOP) $(foreach library,$(SYNTHESIS_CELL_LIB) $(SYNTHESIS_SRAM_LIBS),--liberty $(library)) \
+	  --output $(SIZE_UNITS_DIR)/$(SYNTHESIS_TOP).units.txt
 
 # Equivalence of the flow's last netlist with the RTL
 # EQUIVALENCE_NETLIST is the placed netlist with its scan chains stitched.
