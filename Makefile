@@ -42,12 +42,14 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT_OUT)/wire_rc.tcl $(SDC_FIL
   check-layout check-layout-bad ci-place ci-place-bad clean-flow
 
 # Kit views derived at build time
+KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 kit: $(KIT_OUT)/banned_cells.txt $(KIT_OUT)/wire_rc.tcl $(KIT_OUT)/wire_rc_eco.tcl
 
 $(KIT_OUT)/banned_cells.txt: scripts/banned_cells.py scripts/liberty.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/banned_cells.py \
-	  --liberty $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --output $@
+	  $(foreach corner,$(KIT_CORNERS),--liberty $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+	  --output $@
 
 $(KIT_OUT)/wire_rc.tcl: scripts/wire_rc.py
 	@mkdir -p $(@D)
