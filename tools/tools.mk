@@ -99,3 +99,29 @@ equivalence-bad: $(SYNTHESIS_NETLIST)
 	  bash tools/equivalence.sh $(EQUIVALENCE_DIR)_bad/$(SYNTHESIS_TOP).v || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equivalence-bad: the job found the planted difference, as it must"; \
 	else echo "equivalence-bad: the job ended with $$status on a netlist that differs"; exit 1; fi
+
+# Banned cells against synthesis: with the kit's Liberty the case maps to the
+# banned AND-OR-INVERT cell, so a netlist from the ECO's Liberty without it
+# shows that synthesis honors dont_use
+KIT_SYNTHESIS_CASE := tests/cases/kit_aoi.v
+KIT_SYNTHESIS_DIR ?= build/kit_eco/synthesis
+KIT_ECO_LIB ?=
+KIT_ECO_BANNED ?=
+
+.PHONY: kit-synthesis-check
+kit-synthesis-check: $(KIT_SYNTHESIS_CASE)
+	@test -f '$(KIT_ECO_LIB)' && test -s '$(KIT_ECO_BANNED)' \
+	  || { echo 'kit-synthesis-check: KIT_ECO_LIB or KIT_ECO_BANNED is missing'; exit 1; }
+	@mkdir -p $(KIT_SYNTHESIS_DIR)
+	@for view in kit eco; do \
+	  lib=$(SYNTHESIS_CELL_LIB); [ $$view = eco ] && lib=$(KIT_ECO_LIB); \
+	  $(SYNTHESIS_TOOL) --top kit_aoi --lib $$lib --threads 1 -o $(KIT_SYNTHESIS_DIR)/$$view.v $(KIT_SYNTHESIS_CASE) \
+	    > $(KIT_SYNTHESIS_DIR)/$$view.log 2>&1 \
+	    || { echo "kit-synthesis-check: synthesis failed with the $$view Liberty"; exit 1; }; \
+	  echo "kit-synthesis-check: $$view Liberty gives $$(grep -o 'sg13g2_[a-z0-9_]*' $(KIT_SYNTHESIS_DIR)/$$view.v | sort | uniq -c | xargs)"; \
+	done
+	@grep -q -w -F -f $(KIT_ECO_BANNED) $(KIT_SYNTHESIS_DIR)/kit.v \
+	  || { echo 'kit-synthesis-check: the kit Liberty gave no banned cell, so the case proves nothing'; exit 1; }
+	@if grep -w -F -f $(KIT_ECO_BANNED) $(KIT_SYNTHESIS_DIR)/eco.v; then \
+	  echo 'kit-synthesis-check: FAIL synthesis placed a banned cell from the ECO Liberty'; exit 1; fi
+	@echo 'kit-synthesis-check: synthesis left every banned cell out with the ECO Liberty'
