@@ -43,7 +43,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT_OUT)/wire_rc.tcl $(SDC_FIL
 
 # Kit views derived at build time
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-kit: $(KIT_OUT)/banned_cells.txt $(KIT_OUT)/wire_rc.tcl $(KIT_OUT)/wire_rc_eco.tcl
+kit: $(KIT_OUT)/banned_cells.txt $(KIT_OUT)/wire_rc.tcl
 
 $(KIT_OUT)/banned_cells.txt: scripts/banned_cells.py scripts/liberty.py
 	@mkdir -p $(@D)
@@ -55,10 +55,63 @@ $(KIT_OUT)/wire_rc.tcl: scripts/wire_rc.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/wire_rc.py --kit-config $(KIT_DIR)/libs.tech/librelane/config.tcl --output $@
 
-$(KIT_OUT)/wire_rc_eco.tcl: scripts/wire_rc.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/wire_rc.py --kit-config $(KIT_DIR)/libs.tech/librelane/config.tcl \
-	  --scale 1.12 --output $@
+# Kit update views for the ECO: banned cells marked dont_use in every corner's
+# Liberty, and Metal1 to Metal5 capacitance raised in the technology LEF, the
+# layer RC and the extraction rules that sign-off reads at every corner
+KIT_ECO_OUT := build/kit_eco
+KIT_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_ECO_VIEWS := $(KIT_ECO_OUT)/banned_cells.txt \
+  $(foreach corner,$(KIT_CORNERS),$(KIT_ECO_OUT)/sg13g2_stdcell_$(corner).lib) \
+  $(KIT_ECO_OUT)/sg13g2_tech.lef $(KIT_ECO_OUT)/wire_rc.tcl $(KIT_ECO_OUT)/$(notdir $(KIT_RULES))
+KIT_UPDATE = $(PYTHON) scripts/kit_update.py --kit $(KIT_DIR) --rules $(KIT_RULES)
+
+.PHONY: kit-eco kit-check-bad
+kit-eco: $(KIT_ECO_VIEWS) $(KIT_ECO_OUT)/views.log
+
+$(KIT_ECO_VIEWS) &: scripts/kit_update.py scripts/banned_cells.py scripts/liberty.py scripts/wire_rc.py
+	@$(KIT_UPDATE) --output $(KIT_ECO_OUT)
+
+# Read the views in the tools that use them
+kit_views = KIT_ECO_DIR=$(abspath $(2)) KIT_VIEWS_TOOL=$(1) $(3) -exit -no_splash -threads $(FLOW_THREADS) \
+  scripts/kit_views.tcl 2>&1 | tee -a $(4) | awk '/^kit_views|^Error/'
+
+$(KIT_ECO_OUT)/views.log: $(KIT_ECO_VIEWS) scripts/kit_views.tcl $(KIT_SYNTHESIS_CASE)
+	@rm -f $@.part
+	@$(call kit_views,openroad,$(KIT_ECO_OUT),$(OPENROAD),$@.part)
+	@$(call kit_views,layout,$(KIT_ECO_OUT),$(PLACE_ROUTE_TOOL),$@.part)
+	@for corner in $(KIT_CORNERS); do \
+	  yosys -q -p "read_liberty -lib $(KIT_ECO_OUT)/sg13g2_stdcell_$$corner.lib" >> $@.part 2>&1 \
+	    && echo "kit-eco: yosys read_liberty -lib $$corner" \
+	    || { echo "kit-eco: yosys failed on $$corner"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory kit-synthesis-check KIT_ECO_LIB=$(KIT_ECO_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  KIT_ECO_BANNED=$(KIT_ECO_OUT)/banned_cells.txt 2>&1 | tee -a $@.part
+	@mv $@.part $@
+
+# The check must fail on a damaged copy of the views, naming each fault
+KIT_BAD_OUT := build/kit_eco_bad
+KIT_BAD_FAULTS := \
+  "FAIL sg13g2_stdcell_fast_1p32V_m40C.lib: sg13g2_a221oi_1 is not dont_use" \
+  "FAIL sg13g2_tech.lef: TopMetal1 CPERSQDIST" \
+  "FAIL wire_rc.tcl: no value for Metal5" \
+  "Metal2 OVER fringe" \
+  "FAIL layout fast_1p32V_m40C: sg13g2_a221oi_1 is usable"
+
+kit-check-bad: $(KIT_ECO_VIEWS)
+	@rm -rf $(KIT_BAD_OUT) && cp -r $(KIT_ECO_OUT) $(KIT_BAD_OUT)
+	@sed -i '/cell (sg13g2_a221oi_1)/,/}/{/dont_use : true;/d}' $(KIT_BAD_OUT)/sg13g2_stdcell_fast_1p32V_m40C.lib
+	@sed -i '/^LAYER TopMetal1/,/^END TopMetal1/s/CPERSQDIST *[^ ]*/CPERSQDIST 9.99E-06/' $(KIT_BAD_OUT)/sg13g2_tech.lef
+	@sed -i '/-layer Metal5 /d' $(KIT_BAD_OUT)/wire_rc.tcl
+	@sed -i '/^Metal 2 OVER 1$$/,/^END DIST/{/^[0-9]/s/^\([^ ]* [^ ]*\) [^ ]*/\1 0.001/}' $(KIT_BAD_OUT)/$(notdir $(KIT_RULES))
+	@if $(KIT_UPDATE) --check-only --output $(KIT_BAD_OUT) > $(KIT_BAD_OUT)/check.log 2>&1; then \
+	  echo "kit-check-bad: the check passed damaged views"; exit 1; fi
+	@if $(call kit_views,layout,$(KIT_BAD_OUT),$(PLACE_ROUTE_TOOL),$(KIT_BAD_OUT)/check.log) > /dev/null; then \
+	  echo "kit-check-bad: the layout tool read a usable banned cell without failing"; exit 1; fi
+	@grep 'FAIL' $(KIT_BAD_OUT)/check.log | cut -c1-150
+	@for fault in $(KIT_BAD_FAULTS); do \
+	  grep -q -F "$$fault" $(KIT_BAD_OUT)/check.log || { echo "kit-check-bad: no fault '$$fault'"; exit 1; }; \
+	done
+	@echo "kit-check-bad: the check failed the damaged views and named every fault, as it must"
 
 # Layout stages, each from the database of the one before
 # $(1) database, $(2) script, $(3) inputs
