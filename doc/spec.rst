@@ -1214,6 +1214,105 @@ block allows more changes. The ECO has its own sign-off configuration with the
 same limits, a table of what stays frozen, and its own targets. It is not
 written yet.
 
+Kit update
+~~~~~~~~~~
+
+``make kit-eco`` runs ``scripts/kit_update.py``, which derives the views of
+the kit update from the installed kit at build time and writes them to
+``build/kit_eco/``. No kit file or copy of one is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - View
+     - File in ``build/kit_eco/``
+     - Change against the kit
+   * - Banned list
+     - ``banned_cells.txt``
+     - Derived from the Liberty
+   * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - ``sg13g2_stdcell_CORNER.lib``
+     - ``dont_use : true`` in the group of each banned cell
+   * - Technology LEF
+     - ``sg13g2_tech.lef``
+     - ``CPERSQDIST`` and ``EDGECAPACITANCE`` of Metal1 to Metal5
+   * - Layer RC of the flow's estimates
+     - ``wire_rc.tcl``
+     - Capacitance of Metal1 to Metal5
+   * - Extraction rules of sign-off, for every corner
+     - ``IHP_rcx_patterns.rules``
+     - Coupling and fringe capacitance of Metal1 to Metal5 wires
+
+Every capacitance change is a factor of exactly 1.12, and TopMetal1 and
+TopMetal2 keep the kit's values. The ECO's flow reads these files in place
+of the kit's, and its sign-off configuration names the Liberty and the rules
+file in each corner's entry and the LEF copy first in its platform LEF list.
+
+A delay cell is a cell with one input whose output function is that input,
+and whose delay at the smallest slew and load is more than twice that of the
+fastest such cell. An AND-OR-INVERT cell is one whose function is the
+inverse of a sum of products, at least one of them of two or more inputs,
+with every input used once. It is banned at drive 1 (the kit's ``_1``
+suffix) with five or more inputs. The script derives the list at all three
+corners and stops when they disagree. On the installed kit it bans exactly
+the four cells named above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Reason, at the slow corner
+   * - ``sg13g2_dlygate4sd1_1``
+     - Buffer function, 2.56 times the delay of ``sg13g2_buf_1`` (0.0763 ns)
+   * - ``sg13g2_dlygate4sd2_1``
+     - Buffer function, 3.61 times
+   * - ``sg13g2_dlygate4sd3_1``
+     - Buffer function, 7.26 times
+   * - ``sg13g2_a221oi_1``
+     - ``!((A1*A2)+(B1*B2)+C1)``, five inputs, drive 1
+
+The real buffers stay between 1.00 and 1.31 times, and the smallest margin of
+a delay cell is that of ``sg13g2_dlygate4sd1_1`` at the fast corner (2.32
+times). ``sg13g2_a22oi_1`` (four inputs) and ``sg13g2_a21oi_1`` and ``_2``
+(three inputs) stay usable.
+
+Sign-off extracts the parasitics once, with the kit's
+``IHP_rcx_patterns.rules`` for every corner, and makes the maximum and
+minimum corners by scaling all capacitance by 1.12 and 0.88. One scaled rules
+file therefore serves all three corners, and the ECO's slow corner sees 1.12
+times 1.12 the kit's nominal wire capacitance. In the rules, each wire layer
+has tables over, under, between and diagonal to other layers, and each row
+holds a spacing, the coupling capacitance to the neighbor wire, the fringe
+capacitance to the other layer and a resistance per micron. The script
+scales the coupling and fringe columns in every table of a Metal1 to Metal5
+wire, its coupling to TopMetal1 and TopMetal2 wires included. It keeps the
+spacing and resistance columns, the resistance-only tables and every table of
+a TopMetal1 or TopMetal2 wire, its rows over Metal1 to Metal5 included,
+because a table gives the capacitance of its own layer's wire. TopMetal1
+holds only the supply grid in this block, so that split moves no signal net.
+Extracted with the kit's rules and the scaled ones, the sign-off database of
+run f06 kept every resistance, and each of its 59,854 nets came out at 1.1200
+times the capacitance (within 1e-5). A sign-off run of the parasitics alone
+with the ECO's corners read the scaled file and still applied 1.12 and 0.88.
+
+The script then reads every file back and compares it with the kit. It fails
+unless each banned cell is ``dont_use`` at every corner, each Metal1 to
+Metal5 value has changed by 1.12 (within 1e-7) in the LEF, the layer RC and
+the rules, and every other value and line is the kit's. ``make kit-eco`` also
+reads the views in OpenROAD and in the layout tool, which list the banned
+cells under ``get_lib_cells -filter dont_use==1`` at every corner, reads each
+Liberty with Yosys ``read_liberty -lib``, and synthesizes a five-input
+AND-OR-INVERT case (``tests/cases/kit_aoi.v``). With the kit's Liberty that
+case maps to ``sg13g2_a221oi_1``, and with the ECO's to ``sg13g2_a22oi_1``
+and ``sg13g2_nor2b_1``. ``make kit-check-bad`` damages one value in each view
+of a copy and must fail, naming each fault. Both run in CI.
+
+Note that the kit's layer RC sets Metal1 to 1e-10 pF/um and gives no value
+for TopMetal1 and TopMetal2, so the flow's estimates leave Metal1 capacitance
+out before and after the update, and take the top layers from the LEF.
+
 Synthesis aim
 ~~~~~~~~~~~~~
 
