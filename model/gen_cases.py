@@ -30,6 +30,13 @@ INFO_FIELDS = ["edge_words", "image_words", "lines", "bad_words", "out_of_order"
 NO_WORD = 0xFFFFFFFF
 NEXT_BAND_A_LINES = 16
 EDGE_RANGE_LINES = 44
+FULL_BAND_LINES = 128
+# B's first six records enter as the stepper reads four of A's last records
+# ahead and the intake's input stage takes two. The late line is far below
+# 127, because on lines with few edges the stepper runs many lines ahead of
+# the pixel stream.
+FULL_BAND_LATE_RECORD = 7
+FULL_BAND_LATE_LINE = 96
 
 
 def color(level, salt=0):
@@ -607,6 +614,86 @@ def case_next_band(a_lines):
     return stream, 0x00B0B0B0, timing
 
 
+def full_height(x, dx, lines, level, up):
+    """Records of an edge over every line of a band: the line count stops at 127, so a second record carries it on."""
+    last = lines - 1
+    return [(x, dx, 0, last, level, up), (x + last * dx, dx, last, 1, level, up)]
+
+
+def case_full_band():
+    """Band A of 128 lines, whose last line starts 256 records, and band B with 256 records on its first line.
+
+    A's records for its last line fill the new-edge buffer, so that B's BAND
+    word and first six records enter only as the stepper reads ahead into that
+    line, and the others during its pass.
+    """
+    stream = Stream()
+    lines = FULL_BAND_LINES
+    column_b = 1024
+    # Opaque layers only, so that every line is held to 640 cycles
+    fills = [opaque(level) for level in (20, 21, 22, 23, 25, 26, 27)]
+    fills += [(24, KIND_IMAGE, NONZERO, 0, color(24)), (28, KIND_COLOR, EVEN_ODD, 0, color(28))]
+    image_rects = rects((0, 1, 24, 880, 24, 0, 128), (1, 1, 24, column_b + 600, 30, 0, 4))
+
+    # Shapes over the whole band, each edge sent as two records
+    edges = full_height(40, 1, lines, 20, 1) + full_height(300, Fraction(1, 2), lines, 20, 0)
+    edges += full_height(500, -1, lines, 22, 1) + full_height(700, Fraction(3, 4), lines, 22, 0)
+    edges += full_height(870, 0, lines, 24, 1) + full_height(960, 0, lines, 24, 0)
+    edges += full_height(-200, 8, lines, 21, 1) + full_height(-10, 8, lines, 21, 0)
+
+    # Edges of line 0 alone, of lines 0 to 126, and of lines 64 to 73
+    edges += span_edges(10, 20, 0, 1, 25)
+    edges += span_edges(320, 360, 0, lines - 1, 23, dx_left=Fraction(1, 4), dx_right=-Fraction(1, 4))
+    edges += span_edges(600, 640, 64, 10, 25, dx_left=-2, dx_right=2)
+
+    # Line 126 starts eight edges, so that with line 127's records they fill
+    # the buffer and the four-entry read-ahead until line 126's pass
+    last = lines - 1
+    for k in range(4):
+        edges += span_edges(100 + 200 * k, 140 + 200 * k, last - 1, 1, 25)
+
+    # Line 127 starts the rest of its 256 edges, two of them with line counts past the band's end
+    starting = 256 - sum(1 for edge in edges if edge[2] == last)
+    edges += [(1000, 0, last, 127, 26, 1), (1010, 0, last, 127, 26, 0)]
+    for k in range(starting - 2):
+        edges.append((4 + 3 * k, 0, last, 1, 27 if k % 4 < 2 else 28, 1 if k % 2 == 0 else 0))
+    stream.band(0, lines, fills=fills, rects=image_rects, edges=edges)
+
+    # Band B in another column, without FILL or IMAGE commands
+    band_word = len(stream.words)
+    edges = []
+    for k in range(256):
+        count = 4 if k < 64 else 1
+        edges.append((column_b + 2 + 4 * k, 0, 0, count, (20, 21, 24, 23)[(k // 2) % 4], 1 if k % 2 == 0 else 0))
+    edges += span_edges(column_b + 100, column_b + 900, 2, 2, 25, dx_left=5, dx_right=-5)
+    stream.band(column_b, 4, edges=edges)
+    timing = {"early_first": band_word, "early_last": len(stream.words) - 1, "early_line": last,
+              "late_word": band_word + FULL_BAND_LATE_RECORD, "late_line": FULL_BAND_LATE_LINE}
+    return stream, 0x00F0F0F0, timing
+
+
+def case_startup(first, second):
+    """A band on an idle renderer whose lines 0 and 1 each start 256 records, and lines 2 and 3 on the edges of line 1."""
+    stream = Stream()
+    fills = [opaque(level) for level in range(2, 10)]
+    fills += [opaque(level) for level in (10, 11, 12, 13)]
+    edges = [(x, dx, 0, 1, level, up) for x, dx, _, _, level, up in first]
+    edges += [(x, dx, 1, 3, level, up) for x, dx, _, _, level, up in second]
+    stream.band(0, 4, fills=fills, rects=no_rects(), edges=edges)
+    return stream, 0x01020304
+
+
+def spread(levels):
+    """256 edges 4 pixels apart over the whole line, so that the compositor keeps pace with their crossings."""
+    return [(2 + 4 * j, 0, 0, 1, levels[(j // 2) % len(levels)], 1 if j % 2 == 0 else 0) for j in range(256)]
+
+
+def converging_left(levels):
+    """256 edges within two pixels of the left end, one slice per pair."""
+    return [(Fraction(1, 2) + Fraction(j, 128), 0, 0, 1, levels[(j // 2) % len(levels)], 1 if j % 2 == 0 else 0)
+            for j in range(256)]
+
+
 def case_edge_range(lines):
     """Edges whose exact x leaves the 14-bit range of x0, in columns 4 and 0.
 
@@ -726,6 +813,15 @@ def cases():
     found["late_line"] = (stream, bg, 0, None, timing)
     stream, bg, timing = case_late_band()
     found["late_band"] = (stream, bg, 0, None, timing)
+    stream, bg, timing = case_full_band()
+    found["full_band"] = (stream, bg, 0, None, timing)
+    left_levels = [10, 11, 12, 13]
+    found["startup_narrow"] = (*case_startup(narrow_spans(1, 0, left_levels), narrow_spans(1, 0, left_levels)), 0)
+    found["startup_converge"] = (*case_startup(converging_left(list(range(2, 10))),
+                                                 converging_left(list(range(2, 10)))), 0)
+    found["startup_right_left"] = (*case_startup(narrow_spans(768, 0, left_levels),
+                                                 narrow_spans(1, 0, left_levels)), 0)
+    found["startup_spread"] = (*case_startup(spread(left_levels), converging_left(list(range(2, 10)))), 0)
     found["sweep_zero"] = (empty_band(1), 0x00000000, 0)
     found["sweep_5a"] = (empty_band(1), 0x5A5A5A5A, 0)
     found["sweep_a5"] = (empty_band(1), 0xA5A5A5A5, 0)
