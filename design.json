@@ -34,12 +34,12 @@
   "more_resets": [
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 12,
+  "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands",
                          "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
-                         "+test=stalls +seed=2", "+test=next_band", "+test=edge_range", "+test=late_records",
-                         "+test=reset_sweep"]},
+                         "+test=stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
+                         "+test=late_records,startup", "+test=reset_sweep"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",
   "macros": [

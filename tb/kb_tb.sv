@@ -12,6 +12,10 @@ module kb_tb;
   localparam int STALL_LIMIT = 10000;
   localparam int RING_TIMEOUT = 400;
   localparam string CASE_ROOT = "tests/cases/";
+  localparam int LINE_CYCLES_MAX = 640;
+  localparam int STARTUP_LINES = 2;
+  // Two port cycles per record, the pairs after the last crossing, and the pipeline
+  localparam int STARTUP_BOUND = 2 * 256 + 513 + 23;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_RING_STATUS = 8'h01;
@@ -29,6 +33,7 @@ module kb_tb;
   int edge_gap;
   int image_gap;
   int pix_ready;
+  int startup_bound;
 
   // Ports
   logic clk;
@@ -770,8 +775,9 @@ module kb_tb;
       end
     end
     if (case_late_word >= 0) begin
-      $display("  edge word %0d taken at cycle %0d; line %0d started leaving at cycle %0d",
-               case_late_word, edge_taken_at[case_late_word], case_late_line, line_first_at[case_late_line]);
+      $display("  edge word %0d taken at cycle %0d, with %0d lines out; line %0d started leaving at cycle %0d",
+               case_late_word, edge_taken_at[case_late_word], lines_out_by(edge_taken_at[case_late_word]),
+               case_late_line, line_first_at[case_late_line]);
       if (edge_taken_at[case_late_word] <= line_first_at[case_late_line])
         fail($sformatf("case %s: edge word %0d was taken at cycle %0d, before line %0d started leaving (cycle %0d)",
                        case_name, case_late_word, edge_taken_at[case_late_word], case_late_line,
@@ -1145,6 +1151,71 @@ module kb_tb;
       longest = line_interval_max;
     $display("FIGURE line_cycles %0d", longest);
     check_counters();
+  endtask
+
+  // A band of 128 lines and the band after it, every line within 640 cycles
+  task automatic test_full_band();
+    power_on();
+    check_id();
+    load_case("full_band");
+    write_bg(case_bg);
+    start_case("full_band");
+    finish_case();
+    $display("  longest line of case full_band: %0d cycles after the line before", line_interval_max);
+    if (line_interval_max > LINE_CYCLES_MAX)
+      fail($sformatf("case full_band: a line took %0d cycles, more than %0d", line_interval_max, LINE_CYCLES_MAX));
+    check_counters();
+  endtask
+
+  // Bands on an idle renderer whose first two lines each start 256 records.
+  // Line 0 is counted from its first record to its first pixel word, because
+  // the line writer sends a line only once it is complete. Later lines are
+  // counted between last words, as everywhere, and held to 640 cycles.
+  task automatic test_startup();
+    string names[4];
+    int unsigned worst = 0;
+    int unsigned cycles;
+    int first_record;
+    names = '{"startup_narrow", "startup_converge", "startup_right_left", "startup_spread"};
+    power_on();
+    check_id();
+    $display("start-up lines held to %0d cycles, other lines to %0d", startup_bound, LINE_CYCLES_MAX);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      if (case_bg !== current_bg)
+        write_bg(case_bg);
+
+      // Find the band's first record
+      first_record = -1;
+      for (int word = edge_total - 1; word >= 0; word--)
+        if (!edge_mem[word][64])
+          first_record = word;
+      if (first_record < 0)
+        fail($sformatf("case %s has no edge record", case_name));
+      start_case(names[i]);
+      finish_case();
+
+      // Hold the start-up lines to their bound and the others to 640 cycles
+      for (int line = 0; line < case_lines; line++) begin
+        if (line == 0)
+          cycles = line_first_at[0] - edge_taken_at[first_record];
+        else
+          cycles = line_last_at[line] - line_last_at[line - 1];
+        $display("  case %s line %0d takes %0d cycles", case_name, line, cycles);
+        if (line < STARTUP_LINES) begin
+          if (cycles > worst)
+            worst = cycles;
+          if (cycles > startup_bound)
+            fail($sformatf("case %s: start-up line %0d took %0d cycles, more than %0d",
+                           case_name, line, cycles, startup_bound));
+        end else if (cycles > LINE_CYCLES_MAX) begin
+          fail($sformatf("case %s: line %0d took %0d cycles, more than %0d", case_name, line, cycles,
+                         LINE_CYCLES_MAX));
+        end
+      end
+      check_counters();
+    end
+    $display("FIGURE startup_line_cycles %0d", worst);
   endtask
 
   task automatic test_registers();
@@ -1558,6 +1629,7 @@ module kb_tb;
     if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 0;
     if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 0;
     if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 100;
+    if (!$value$plusargs("startup_bound=%d", startup_bound)) startup_bound = STARTUP_BOUND;
     if (test_name == "stalls") begin
       if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 20;
       if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 20;
@@ -1585,6 +1657,8 @@ module kb_tb;
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "reset_sweep": test_reset_sweep();
+        "full_band": test_full_band();
+        "startup": test_startup();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
