@@ -402,6 +402,58 @@ single FILL word. L follows from the RTL and is not yet known. FILL entries
 stay in force across bands, so you need to send them only when they change,
 for example once before the five passes over a band.
 
+Start-up lines
+~~~~~~~~~~~~~~
+
+When a band reaches an idle renderer, the stepper takes it as soon as its
+BAND command is in and starts the pass of line 0 with the new-edge buffer
+empty. The records of the band's first lines then enter the buffer while
+those lines are stepped, and these lines are the band's start-up lines. Each
+of their records uses the buffer's single port twice, once for the intake's
+write and once for the stepper's read, because the read wins the port. A
+record is one 64-bit word of the edge stream (its two 32-bit words side by
+side), so the DMA engine can offer one record per cycle, but the port passes
+records that are written and read in the same pass at one per two cycles. A
+pass with A edges of the current list and R records that enter during it
+therefore takes up to A + 2R cycles, or 512 for 256 starting records, against
+256 when the records already wait in the buffer.
+
+The span queue does not hide this, because the compositor can paint the pairs
+up to a crossing only once that crossing has arrived. When a line's last
+crossing arrives, at most the line's 512 pairs and one fetch are left, which
+is the case when every crossing lies at the left end. With up to 256 active
+edges on opaque layers, a start-up line therefore takes at most
+
+.. math::
+
+   A + 2R + 513 + L \le 2 \cdot 256 + 513 + L = 1025 + L
+
+cycles, where L is the pipeline latency. In the RTL L is 23 cycles. The pass
+ends 9 cycles after the line's last record is taken, because the first record
+of the next line must pass the port as well. The stepper then takes 3 cycles
+and the span generator 7 to bring the line's end to the compositor, and the
+line writer sends the first word 4 cycles after the line is complete. A
+start-up line thus takes at most 1,048 cycles, and the bound of 640 cycles
+stays for every other line. Line 0 of a band is counted from the cycle in
+which its first record is taken to the cycle in which its first pixel word
+leaves, because the line writer sends a line only once it is complete. Every
+later line is counted from the last word of the line before, as for the bound
+of 640 cycles. Each transparent layer adds a cycle per pair here too, and the
+bound assumes that the DMA engine keeps the edge stream full.
+
+The line after the last start-up line carries only edges of the current list,
+so its pass takes at most 256 cycles. If the compositor has run dry before
+that pass, the same count allows it 256 + 513 + L = 792 cycles, so for this
+line the bound of 640 cycles rests on the compositor's lead and is not shown
+in general. From the next line on the compositor has gained at least
+512 - 256 cycles on the stepper, and the count stays within 640.
+
+The ``startup`` run of the testbench (commit 0eb1b23) holds lines 0 and 1 of
+four bands to 1,048 cycles and lines 2 and 3 to 640. Line 0 of the band whose
+first two lines each start 256 edges within two pixels of the left end took
+1,044 cycles, the worst figure, and line 1 of a band whose line 0 spreads its
+edges over the whole line took 1,019. Lines 2 and 3 took 512 to 638.
+
 Clocks, resets and modes
 ------------------------
 
