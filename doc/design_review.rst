@@ -170,7 +170,12 @@ queue through cases and simulated them.
        shape, which the requirements fix.
      - ``workload`` (two bands, the boundary inside ``line_cycles``) and
        ``bands`` (records that enter while the previous band renders, and a
-       fill change). Passed.
+       fill change). Passed. ``full_band``: a band of 128 lines whose 256
+       records of line 127 fill the new-edge buffer, so that the next band's
+       256 records of its first line enter behind them, all but six during
+       the last line's pass. Every line, the boundary included, left 512 cycles after
+       the line before, within the 640 that the run requires. Passed at
+       commit 0eb1b23.
    * - R13
      - high
      - Band A has 128 lines and its last record starts on line 10. Band B has
@@ -186,6 +191,10 @@ queue through cases and simulated them.
      - ``next_band``: B's BAND word and a record are taken before A's last
        line leaves, B starts records on lines 0, 5 and 11 and uses A's
        rectangles. Passed at commit 711c3ac and after R16's change.
+       ``full_band``: A has exactly 128 lines, with edges that start on
+       lines 0 and 127 and edges over the whole band, and B (another column,
+       no FILL or IMAGE) has 256 records on line 0 that wait behind A's last
+       records. Every pixel matches the model. Passed at commit 0eb1b23.
    * - R14
      - high
      - The record fields add up to 64 bits only with 14 integer bits of x0.
@@ -267,12 +276,20 @@ queue through cases and simulated them.
        single-ported new-edge buffer, line 0's pass takes about twice as long,
        and line 1 follows it after 754 cycles. When line 1 also starts 256
        records of its own, a probe of the same kind took 924 cycles.
-     - Still open. The buffer's macro and its one port are fixed by the
-       requirements, so the line can only wait for its records. The bound of
-       640 cycles holds once the records of a line are in the buffer before
-       its pass, as at a band boundary where the next band's records enter
-       during the last line of the band before.
-     - Listed. No run of the testbench holds this case to 640 cycles.
+     - Still open for the bound of 640 cycles. The buffer's macro and its
+       one port are fixed by the requirements, so the line can only wait for
+       its records. The specification derives the bound of such start-up
+       lines from the port's two accesses per record: 2 x 256 + 513 + 23 =
+       1,048 cycles (section Start-up lines). The bound of 640 cycles holds
+       once the records of a line are in the buffer before its pass, as at a
+       band boundary where the next band's records enter during the last
+       line of the band before. The line after the last start-up line may
+       pass 640 cycles when the compositor has run dry, which no run shows.
+     - ``startup``: four bands on an idle renderer whose lines 0 and 1 each
+       start 256 records, held to 1,048 cycles, with lines 2 and 3 held to
+       640. The worst start-up line took 1,044 cycles (``FIGURE
+       startup_line_cycles``), lines 2 and 3 took 512 to 638. Passed at
+       commit 0eb1b23. No run holds start-up lines to 640 cycles.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of
