@@ -349,3 +349,6 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Paths that set the slack, and the one-cycle loops
+include flow/closure.mk
