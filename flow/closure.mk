@@ -1,11 +1,11 @@
-# Paths that set the slack
+# Paths that set the slack, and the one-cycle loops on the routed layout
 
 CLOSURE_DIR := build/closure
 # Timing folder of a sign-off run, where make signoff leaves it
 SIGNOFF_TIMING ?= build/signoff/kangaroo_bre/timing
 CLOSURE_PATHS = $(PYTHON) scripts/closure_paths.py --settings flow/settings.tcl
 
-.PHONY: closure-paths closure-paths-bad
+.PHONY: closure-paths closure-paths-bad loops
 
 closure-paths: scripts/closure_paths.py
 	@mkdir -p $(CLOSURE_DIR)
@@ -35,3 +35,23 @@ closure-paths-bad: scripts/closure_paths.py
 	  || { echo "closure-paths-bad: the script failed without naming the empty report"; exit 1; }
 	@grep -h FAIL $(CLOSURE_BAD_DIR)/cut.log $(CLOSURE_BAD_DIR)/empty.log
 	@echo "closure-paths-bad: the script failed the cut and the empty report, as it must"
+
+# Time the loops at the slow corner on the routed layout, extracted with the
+# kit's rules, or with the slow corner SPEF that LOOP_SPEF names
+# The database is not a prerequisite, so that the target reads the frozen
+# layout as it stands and never rebuilds it.
+LOOP_DATABASE ?= $(FLOW_DIR)/final.odb
+LOOP_RCX_RULES ?= $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Sign-off's slow corner takes the rules' capacitance times 1.12
+LOOP_CAPACITANCE_SCALE ?= 1.12
+LOOP_SPEF ?=
+
+loops: flow/report_loops.tcl flow/settings.tcl
+	@test -f $(LOOP_DATABASE) || { echo "loops: no routed database $(LOOP_DATABASE)"; exit 1; }
+	@mkdir -p $(CLOSURE_DIR) && rm -f $(CLOSURE_DIR)/loops.txt
+	LOOP_DIR=$(abspath $(CLOSURE_DIR)) LOOP_DATABASE=$(abspath $(LOOP_DATABASE)) \
+	LOOP_RCX_RULES=$(LOOP_RCX_RULES) LOOP_CAPACITANCE_SCALE=$(LOOP_CAPACITANCE_SCALE) \
+	LOOP_SPEF=$(if $(LOOP_SPEF),$(abspath $(LOOP_SPEF))) \
+	$(FLOW_RUN) flow/report_loops.tcl 2>&1 | tee $(CLOSURE_DIR)/loops.log | awk '/^report_loops|^Error/'
+	@test "$$(grep -c '^loop_' $(CLOSURE_DIR)/loops.txt)" = 2 \
+	  || { echo "loops: the session ended without both loops, see $(CLOSURE_DIR)/loops.log"; exit 1; }
