@@ -51,3 +51,7 @@ TopMetal1 pin shape (f01).
 ``signoff.csv`` holds the main figures of run f03, written by the sign-off
 command (``signoff run signoff/kangaroo_bre.toml --record``). Its ``record``
 check compares later runs with it.
+
+``f06_closure.rst`` takes the paths that set the slack from the timing
+reports of whole sign-off run f06 (``make closure-paths``), and times the two
+one-cycle loops on its routed layout (``make loops``).
