@@ -1,5 +1,5 @@
 # Kangaroo-BRE sign-off
-include = ["signoff/kangaroo_bre.limits.toml", "signoff/kangaroo_bre_power.toml"]
+include = ["signoff/kangaroo_bre.limits.toml", "signoff/kangaroo_bre_power.toml", "signoff/kangaroo_bre_common.toml"]
 design = "design.json"
 
 [files]
@@ -7,132 +7,11 @@ synth = "build/synth/kangaroo_bre.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# Modes, the functional one first
-[[mode]]
-name = "func"
-sdc = ["constraints/kangaroo_bre_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kangaroo_bre_shift.sdc"]
-
-# Port budgets beyond the specification's
-# The functional ports keep their functional budgets while the chains shift,
-# and the tester gets a quarter of the 40 ns shift period at the scan ports.
-[[timing.port]]
-name = ["edge_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["img_*", "pix_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["ring_in_*"]
-modes = ["shift"]
-input_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = ["ring_out_*"]
-modes = ["shift"]
-output_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-# In the functional mode the last register of each chain still drives its
-# scan_out, which is timed like the other outputs of its clock.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 4.2]
-
-# SRAM shapes
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains after the first global placement; the RTL ties scan_out low"
-
-# Crossings from ring_clk into clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.ring_request*", "u_ring_reset.second_stage*", "u_sync_core_ready.q*"]
-reason = "the ring's request, its released reset and its copy of core_ready are levels, each taken by a two-flop kb_sync on clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.request_write*", "u_ring.request_addr*", "u_ring.request_data*"]
-reason = "the request words are held from before the request rises until the acknowledge is seen, and the core reads them only while its synchronized request is high"
-
-# Crossings from clk into ring_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_acknowledge*", "u_regs.core_ready*"]
-reason = "the core's acknowledge and ready are levels, each taken by a two-flop kb_sync on ring_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.answer_data*", "u_regs.answer_error*"]
-reason = "the answer words are held from before the acknowledge rises until the next request, and the ring node reads them only after its synchronized acknowledge is high"
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin asserts its domain asynchronously and is released through that domain's kb_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives every register's reset straight from the pins"
-
-# SRAM input latches
-[[allow]]
-what = "latch"
-names = ["*.u_latch*"]
-reason = "each SRAM wrapper launches the macro's inputs from sg13g2_dllrq_1 latches open while clk is low, so the macro's input hold is met without delay cells"
-
-# Unread image stream flag
-[[allow]]
-what = "unread_input"
-names = ["img_tlast"]
-reason = "the interface leaves img_tlast unused, because image words are counted by the rectangles of the band command"
-
 # Kit views
 # The flow reads the kit's own technology LEF, whose via rules
 # (viaTop1Array) the layout's DEF names, so sign-off reads the same LEF.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "kb_level_table"
-text = ["if (l < FILL_LEVELS) begin"]
-reason = "the padding arm is live only when FILL_LEVELS is not a power of two; at 128 levels the table has exactly 128 entries, every index l is below FILL_LEVELS, and no input leads to it"
 
 # Outline frozen again with the 256-place span queue (commit ab542ce)
 [[goal]]
@@ -144,10 +23,3 @@ max = 2407.21
 figure = "core_height_um"
 min = 1504.43
 max = 1504.45
-
-# DRC without the kit's extra rules, as sign-off's release bar does for a
-# block of over 10,000 cells. On the first full pass the extra decks 1, 2, 4
-# and 5 found nothing, and decks 0 and 3 had not ended after 35 minutes on
-# one core each.
-[decks]
-extra_rules = false
