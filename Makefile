@@ -332,6 +332,8 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad
+ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
+  check-scan-eco check-xprop-eco
 .PHONY: signoff
 # Pass --record to write the figures of a passing run to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -347,8 +349,20 @@ signoff:
 	  echo "== $$check"; \
 	  $(MAKE) $$check CLOCK_STAGE=final || failed="$$failed $$check"; \
 	done; \
+	echo "== kit update and ECO"; \
+	$(MAKE) eco || failed="$$failed eco"; \
+	{ $(MAKE) eco-except && git diff --exit-code --stat signoff/kangaroo_bre_eco_removed.toml; } || failed="$$failed eco-except"; \
+	echo "== sign-off command, ECO"; \
+	signoff run signoff/kangaroo_bre_eco.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Kit-update ECO
+include flow/eco.mk
 
 # Paths that set the slack, and the one-cycle loops
 include flow/closure.mk

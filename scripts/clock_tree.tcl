@@ -9,9 +9,12 @@ set early_limit $::env(CLOCK_SRAM_EARLY_LIMIT)
 set failures {}
 
 # Load one corner alone, so that every arrival is that corner's
+# CLOCK_LIB_DIR and CLOCK_RULES give the kit update's views for the ECO database.
+set lib_dir [expr {[info exists ::env(CLOCK_LIB_DIR)] ? $::env(CLOCK_LIB_DIR) : "$::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib"}]
+set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"}]
 define_corners $corner
 set suffix [dict get $::env(CORNER_SUFFIX_$corner) stdcell]
-read_liberty $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+read_liberty $lib_dir/sg13g2_stdcell_$suffix.lib
 set suffix [dict get $::env(CORNER_SUFFIX_$corner) sram]
 foreach master $::env(MACRO_MASTERS) {
   read_liberty $::env(SRAM_DIR)/lib/${master}_$suffix.lib
@@ -33,7 +36,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set spef $::env(REPORTS_DIR)/${stage}_clocks_$corner.spef
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
   set source "extracted wires"
