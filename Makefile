@@ -382,5 +382,8 @@ signoff:
 # Kit-update ECO
 include flow/eco.mk
 
+# Hand-off views of the frozen and the ECO database
+include flow/handoff.mk
+
 # Paths that set the slack, and the one-cycle loops
 include flow/closure.mk

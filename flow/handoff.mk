@@ -1,0 +1,157 @@
+# Hand-off views
+
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func := constraints/kangaroo_bre_func.sdc
+HANDOFF_SDC_shift := constraints/kangaroo_bre_shift.sdc
+HANDOFF_RUN = $(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Sign-off extracts once with the nominal rules and times the slow and fast
+# corners at 1.12 and 0.88 times that capacitance, so each corner's rules are
+# scaled alike.
+HANDOFF_RC_SCALE_slow := 1.12
+HANDOFF_RC_SCALE_typ := 1.0
+HANDOFF_RC_SCALE_fast := 0.88
+
+# Liberty of the SRAMs at one corner of theirs
+sram_liberty = $(foreach shape,$(SRAM_SHAPES),$(KIT_DIR)/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(shape)_c2_bm_bist_$(1).lib)
+
+# Frozen database, with the kit's views
+FROZEN_DATABASE := $(FLOW_DIR)/final.odb
+FROZEN_GDS := $(FLOW_DIR)/final.gds
+FROZEN_DEF := $(FLOW_DIR)/final.def
+FROZEN_LIBERTY_slow := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(call sram_liberty,slow_1p08V_125C)
+FROZEN_LIBERTY_typ := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(call sram_liberty,typ_1p20V_25C)
+FROZEN_LIBERTY_fast := $(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(call sram_liberty,fast_1p32V_m55C)
+FROZEN_RULES := $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ECO database, with the kit update's views: Liberty with the banned cells
+# marked, and rules with 1.12 times the capacitance on Metal1 to Metal5. The
+# ECO stage sets these folders, and the defaults are its own.
+ECO_DIR ?= build/eco
+ECO_LIB_DIR ?= build/kit_eco
+ECO_RCX_RULES ?= build/kit_eco/IHP_rcx_patterns.rules
+ECO_DATABASE = $(ECO_DIR)/final.odb
+ECO_GDS = $(ECO_DIR)/final.gds
+ECO_DEF = $(ECO_DIR)/final.def
+ECO_LIBERTY_slow = $(ECO_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_liberty,slow_1p08V_125C)
+ECO_LIBERTY_typ = $(ECO_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_liberty,typ_1p20V_25C)
+ECO_LIBERTY_fast = $(ECO_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_liberty,fast_1p32V_m55C)
+
+# Run one hand-off session: $(1) views folder, $(2) script, $(3) log name
+handoff_session = @mkdir -p $(1)/logs && $(HANDOFF_RUN) flow/$(2).tcl 2>&1 | tee $(1)/logs/$(3).log \
+	| awk '/^handoff_|^Error|ERROR/' || { tail -n 20 $(1)/logs/$(3).log; exit 1; }
+
+# Views of one corner: $(1) set, $(2) database, $(3) Liberty set, $(4) rules, $(5) corner
+define handoff_corner
+HANDOFF_TARGETS_$(1)_$(5) := $(addprefix $(HANDOFF_DIR)/$(1)/kangaroo_bre_,$(5).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(mode)_$(5).sdc $(mode)_$(5).lib))
+$$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_VIEWS = $(abspath $(HANDOFF_DIR)/$(1))
+$$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_DATABASE = $(abspath $(2))
+$$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_CORNER = $(5)
+$$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_LIBERTY = $(abspath $($(3)_$(5)))
+
+$(HANDOFF_DIR)/$(1)/rc/$(5).rules: $(4) scripts/rc_rules.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/rc_rules.py --rules $(4) --scale $(HANDOFF_RC_SCALE_$(5)) --output $$@
+
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef: export HANDOFF_RULES = $(abspath $(HANDOFF_DIR)/$(1)/rc/$(5).rules)
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef: $(2) $(HANDOFF_DIR)/$(1)/rc/$(5).rules \
+  flow/handoff_parasitics.tcl flow/handoff_setup.tcl
+	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_parasitics,parasitics_$(5))
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_MODE = $(mode)
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_SDC = $(abspath $(HANDOFF_SDC_$(mode)))
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: $(2) $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef \
+  $(HANDOFF_SDC_$(mode)) $($(3)_$(5)) flow/handoff_sdc.tcl flow/handoff_setup.tcl
+	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_sdc,sdc_$(mode)_$(5))
+
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).lib: export HANDOFF_MODE = $(mode)
+$(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).lib: $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc \
+  flow/handoff_model.tcl
+	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_model,model_$(mode)_$(5))
+)
+endef
+
+# Read back the views of one set: $(1) set, $(2) DEF
+handoff_check = $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR)/$(1) --def $(2) \
+  --settings flow/settings.tcl --modes $(HANDOFF_MODES) $(HANDOFF_CHECK_OPTIONS_$(1))
+
+# Views of one database: $(1) set, $(2) database, $(3) GDS, $(4) DEF, $(5) Liberty set, $(6) rules
+define handoff_set
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,kangaroo_bre.gds kangaroo_bre.lef kangaroo_bre.v \
+  kangaroo_bre_power.v pin_order.rst $(foreach corner,$(HANDOFF_CORNERS),kangaroo_bre_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),kangaroo_bre_$(mode)_$(corner).sdc kangaroo_bre_$(mode)_$(corner).lib)))
+
+$(HANDOFF_DIR)/$(1)/kangaroo_bre.gds: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/kangaroo_bre.lef $(HANDOFF_DIR)/$(1)/kangaroo_bre.v $(HANDOFF_DIR)/$(1)/kangaroo_bre_power.v: \
+  export HANDOFF_VIEWS = $(abspath $(HANDOFF_DIR)/$(1))
+$(HANDOFF_DIR)/$(1)/kangaroo_bre.lef $(HANDOFF_DIR)/$(1)/kangaroo_bre.v $(HANDOFF_DIR)/$(1)/kangaroo_bre_power.v: \
+  export HANDOFF_DATABASE = $(abspath $(2))
+$(HANDOFF_DIR)/$(1)/kangaroo_bre.lef $(HANDOFF_DIR)/$(1)/kangaroo_bre.v $(HANDOFF_DIR)/$(1)/kangaroo_bre_power.v &: \
+  $(2) flow/handoff_abstract.tcl
+	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_abstract,abstract)
+
+$(HANDOFF_DIR)/$(1)/pin_order.rst: $(4) scripts/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_order.py --def $(4) --command "make handoff-$(1)" --output $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$(5),$(6),$(corner))))
+
+.PHONY: handoff-$(1) handoff-check-$(1)
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+	$$(call handoff_check,$(1),$(4))
+
+handoff-check-$(1):
+	$$(call handoff_check,$(1),$(4))
+endef
+
+# The committed pin order table must match the frozen layout's
+HANDOFF_CHECK_OPTIONS_frozen := --committed-table doc/pin_order.rst
+
+$(eval $(call handoff_set,frozen,$(FROZEN_DATABASE),$(FROZEN_GDS),$(FROZEN_DEF),FROZEN_LIBERTY,$(FROZEN_RULES)))
+$(eval $(call handoff_set,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_DEF),ECO_LIBERTY,$(ECO_RCX_RULES)))
+
+.PHONY: handoff handoff-check handoff-check-bad pin-order
+handoff: handoff-frozen handoff-eco
+
+handoff-check: handoff-check-frozen handoff-check-eco
+
+# Pin order table of the frozen layout, committed as doc/pin_order.rst
+pin-order: $(FROZEN_DEF) scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(FROZEN_DEF) --command "make pin-order" --output doc/pin_order.rst
+
+# The check must fail on a copy of the frozen views with a pin renamed in the
+# abstract, the slow model standing in for the fast one, a model cut short,
+# a SPEF missing and a reference pin left in the constraints
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+handoff-check-bad:
+	@for view in $(HANDOFF_FILES_frozen); do test -s $$view \
+	  || { echo "handoff-check-bad: no $$view, build the frozen views first"; exit 1; }; done
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for view in $(HANDOFF_FILES_frozen); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD)/; done
+	@rm $(HANDOFF_BAD)/kangaroo_bre.lef $(HANDOFF_BAD)/kangaroo_bre_func_fast.lib \
+	  $(HANDOFF_BAD)/kangaroo_bre_shift_typ.lib $(HANDOFF_BAD)/kangaroo_bre_typ.spef $(HANDOFF_BAD)/kangaroo_bre_func_slow.sdc
+	@sed 's/^\( *\(PIN\|END\)\) pix_tvalid$$/\1 pix_tvalid_renamed/' $(HANDOFF_DIR)/frozen/kangaroo_bre.lef \
+	  > $(HANDOFF_BAD)/kangaroo_bre.lef
+	@cp $(HANDOFF_DIR)/frozen/kangaroo_bre_func_slow.lib $(HANDOFF_BAD)/kangaroo_bre_func_fast.lib
+	@head -c 200000 $(HANDOFF_DIR)/frozen/kangaroo_bre_shift_typ.lib > $(HANDOFF_BAD)/kangaroo_bre_shift_typ.lib
+	@sed '0,/^\(set_input_delay .*\) \(\[get_ports {edge_tvalid}\]\)$$/s//\1 -reference_pin [get_pins {u_regs\/CLK}] \2/' \
+	  $(HANDOFF_DIR)/frozen/kangaroo_bre_func_slow.sdc > $(HANDOFF_BAD)/kangaroo_bre_func_slow.sdc
+	@if $(call handoff_check,bad,$(FROZEN_DEF)) > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check passed damaged views"; exit 1; fi
+	@grep '^FAIL\|^check_handoff: FAIL' $(HANDOFF_BAD)/check.log
+	@missed=""; for pattern in 'kangaroo_bre.lef: lacks 1 of the netlist.s pins' \
+	    'kangaroo_bre_func_fast.lib: nominal voltage 1.08 V' 'func: clock-to-output does not fall' \
+	    'kangaroo_bre_shift_typ.lib: unparsed' 'kangaroo_bre_typ.spef: missing' \
+	    'kangaroo_bre_func_slow.sdc: still holds -reference_pin'; do \
+	  grep -q "^FAIL .*$$pattern" $(HANDOFF_BAD)/check.log || missed="$$missed '$$pattern'"; done; \
+	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report$$missed"; exit 1; fi
+	@echo "handoff-check-bad: the check failed each of the five damaged views, as it must"
