@@ -1252,7 +1252,8 @@ The two netlists hold the same number of every cell type but one. Keeping the
 borders adds 837 buffers (``sg13g2_buf_4``), 4,317 against the flat
 netlist's 3,480, so the second synthesis counts 47,427 cells. The table takes
 the units from the second synthesis and the buffers from the flat one, and so
-adds up to the flat count. The top level has no logic in the RTL. Its 970
+adds up to the flat count. Sorted by their instance names, the flat netlist's
+registers give the same count for every unit. The top level has no logic in the RTL. Its 970
 cells are logic that synthesis moved out of the modules while it optimized
 across their borders, and they belong to no single unit.
 
