@@ -81,13 +81,24 @@ layout of run r06, in um from the die's south-west corner.
 
 ``clk`` sits at x 1,208.64 um, the middle of the south edge. The other pins are
 placed by wire length within their stretch, and a netlist change can move a
-pin within it. The pin order file, which will give the exact position of
-every pin, is not produced yet. Until it is, the routed DEF is the only record
-of the positions.
+pin within it.
 
 Signals and pins use Metal1 to Metal5 only. The block's supply straps use
 TopMetal1, and TopMetal2 over the block is left to the chip's power grid. Do
 not route chip signals over the block.
+
+Pin order
+~~~~~~~~~
+
+The table below gives every signal pin of the frozen database (run f06) in
+order along its edge. West and east pins are counted from the south, and
+north and south pins from the west. Positions are the centers of the pin
+shapes, in um from the die's south-west corner. ``make pin-order`` writes the
+table from the routed DEF, and ``make handoff`` puts the table of each
+database into its set of views, where you find the ECO database's. The supply
+pins are the TopMetal1 straps given under Power.
+
+.. include:: pin_order.rst
 
 Clocks
 ------
@@ -135,8 +146,8 @@ extracted wires, to every flop and SRAM clock pin.
 
 Sign-off gives a mean arrival of 1.696 ns on ``clk`` at the slow corner and a
 skew of 0.371 ns over its registers (run f05). These delays are well under the
-2.3 ns that the plan assumed. Each database's Liberty model will carry its own
-delay, and that model is not produced yet.
+2.3 ns that the plan assumed. Each database's Liberty model carries its own
+delay, given under Hand-off views.
 Balance the chip tree to the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
@@ -298,36 +309,204 @@ through all nine chains of the routed netlist (run f05).
 Hand-off views
 --------------
 
-Both the frozen database and the ECO database are to be handed over, each
-with the views below and the pin order file. The ECO database keeps the frozen
-one's outline, pins and SRAM placement, so the two are interchangeable on the
-chip.
+``make handoff`` builds the views of both databases, the frozen one into
+``build/handoff/frozen`` and the ECO one into ``build/handoff/eco``, and reads
+each set back. ``make handoff-frozen`` and ``make handoff-eco`` build one set.
+The ECO database keeps the frozen one's outline, pins and SRAM placement, so
+the two sets are interchangeable on the chip. The ECO database is the one to
+tape out, because only it is free of the cells that the kit update bans.
+The figures in this section are those of the frozen database of run f06. The
+ECO database was still being worked on when its views were first built and
+checked, so its figures are left out, and its SDC files give its arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``kangaroo_bre.gds``
+     - Merged layout with the kit's cells and SRAMs
+   * - ``kangaroo_bre.lef``
+     - Abstract: outline, signal and supply pins, and the block's own wiring
+       as merged obstructions on Metal1 to TopMetal1
+   * - ``kangaroo_bre.v``
+     - Netlist without supply pins, for timing and simulation
+   * - ``kangaroo_bre_power.v``
+     - Netlist with the ``VDD`` and ``VSS`` ports and every cell's supply
+       pins, for LVS and power checks
+   * - ``kangaroo_bre_MODE_CORNER.lib``
+     - Timing model of mode ``func`` or ``shift`` at corner ``slow``,
+       ``typ`` or ``fast``
+   * - ``kangaroo_bre_CORNER.spef``
+     - Parasitics of every routed net
+   * - ``kangaroo_bre_MODE_CORNER.sdc``
+     - Constraints of the mode, with the port budgets resolved at the corner
+   * - ``pin_order.rst``
+     - Pin order table
+
+Both netlists leave out the fill cells, which hold no devices. The corners
+take the kit's Liberty ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``). The ECO set takes the kit
+update's cell Liberty, in which the banned cells are marked, and the kit's
+SRAM Liberty.
+
+Each timing model and each SDC is written in a session of its own, which
+loads only its corner's Liberty and reads only its corner's SPEF. With
+several corners loaded, the fast model would carry the slow corner's
+clock-to-output and hide hold misses at the chip level.
+
+Parasitics
+~~~~~~~~~~
+
+The kit holds two sets of extraction rules: ``IHP_rcx_patterns.rules``, which
+its own flow uses, and minimum, nominal and maximum rules generated with open
+tools. Sign-off extracts with ``IHP_rcx_patterns.rules`` and times the slow
+and fast corners at 1.12 and 0.88 times the extracted capacitance. The
+hand-off does the same, with a copy of the rules whose capacitance
+``scripts/rc_rules.py`` scales by the corner's factor, so each corner's SPEF
+comes from an extraction of its own. For the ECO set the kit update's rules,
+with 1.12 times the capacitance on Metal1 to Metal5, are scaled alike. The
+open-tool rules gave about three times the wire capacitance of the kit flow's
+rules on this layout (0.31 against 0.10 pF on one 560 um net of run f06), and
+are not used.
+
+The router's extraction gives 3 % more capacitance in total than sign-off's
+on the same rules (run f06, typical corner). The 13 nets that reach only an
+unused SRAM output have no wires and no parasitics.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints place each port budget at the mean clock arrival
+at the registers through a helper of the sign-off command, which picks the
+register nearest that mean as a reference pin. The hand-off constraints carry
+the budgets as plain numbers instead, so that you can read them without that
+helper. Each is written from a session with the routed database, its
+corner's Liberty and SPEF, and propagated clocks. The mean arrival of the
+clock is added to every input delay and taken off every output delay, whose
+outside register is clocked that much later. For example, ``pix_tvalid`` in
+the ``func`` constraints at the slow corner has an output delay of 2.5927 ns
+(4.2 less 1.6073) and a minimum of -1.6073 ns. Each file names its arrivals
+in its first lines.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-     - State
-   * - GDS
-     - Full layout with the SRAM macros merged
-     - Built by ``make gds`` (run r03)
-   * - Netlist
-     - Verilog netlist with the scan chains, without fill cells
-     - Built by ``make gds``
-   * - SPEF
-     - Extracted parasitics of the block, from the kit's nominal rules
-     - Built by ``make gds``
-   * - LEF
-     - Outline, pins and obstructions
-     - No make target yet
-   * - Liberty
-     - Timing model at the slow, typical and fast corners
-     - No make target yet
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-     - Kept with the design, no hand-off target yet
+   * - Mean arrival, frozen database (run f06)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.607 ns
+     - 1.025 ns
+     - 0.683 ns
+   * - ``ring_clk``
+     - 0.468 ns
+     - 0.294 ns
+     - 0.195 ns
 
-Neither database is signed off yet, and the ECO has not been written. The ECO
-database is the one to tape out, because only it is free of the cells that
-the kit update bans.
+The arrivals are the same in both modes. Sign-off sees the reference pin's
+arrival through the 5 % derates, while the resolved numbers leave them out,
+so the worst port paths read slightly different slack under the two. The
+table gives the hand-off constraints' worst slack less that of the committed
+ones, both timed in the ``func`` mode with the hand-off netlist and SPEF of
+run f06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst port path
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - From the inputs
+     - +0.105 ns
+     - +0.034 ns
+     - +0.049 ns
+     - +0.015 ns
+   * - To the outputs
+     - -0.105 ns
+     - -0.058 ns
+     - -0.049 ns
+     - -0.020 ns
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one cell, ``kangaroo_bre``, with every port of the netlist. Its
+clock-to-output arcs and clock tree paths include the block's clock tree,
+and each arc has an early and a late timing group (the early one carries an
+``sdf_cond``). The models are written from the hand-off constraints without
+their ``set_driving_cell`` lines, so that no input driver is counted into an
+arc, and your own drivers take its place. The setup, hold and period checks
+include the block's 5 % derates, and the clock-to-output arcs and clock tree
+paths do not, so you derate them as you derate other cells. In ``func``
+models, ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and have no
+arcs, so take the ``shift`` models for scan shift. Exceptions given with
+``-to`` or ``-through`` are left out of the models, which can make them
+tighter than the block's own timing. Here these are the bounds between
+``clk`` and ``ring_clk``.
+
+The figures below are those of the frozen database (run f06), with the late
+clock-to-output at a 20 fF load and every check at zero slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func`` model
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` clock tree path, early to late
+     - 1.364 to 1.690
+     - 0.869 to 1.097
+     - 0.580 to 0.752
+   * - ``clk`` minimum period
+     - 7.693
+     - 4.704
+     - 3.123
+   * - ``clk`` to ``pix_tvalid``
+     - 2.894
+     - 1.793
+     - 1.172
+   * - ``clk`` to ``edge_tready``
+     - 2.298
+     - 1.440
+     - 0.948
+   * - ``ring_clk`` to ``ring_out_valid``
+     - 0.866
+     - 0.544
+     - 0.367
+   * - ``edge_tvalid`` setup, hold
+     - 1.519, 0.590
+     - 0.918, 0.391
+     - 0.568, 0.282
+   * - ``pix_tready`` setup, hold
+     - 0.888, 0.815
+     - 0.494, 0.559
+     - 0.294, 0.404
+   * - ``ring_in_valid`` setup, hold
+     - 3.500, -0.177
+     - 2.144, -0.102
+     - 1.379, -0.054
+
+The hold times at the ``clk`` inputs are positive because the clock reaches
+the registers later than the data does. The input budgets' minimum of 0 ns
+after the mean arrival covers them at every corner.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``scripts/check_handoff.py`` on each set. It
+compares the pins and directions of the abstract, of every model and of the
+pin order table with the netlist's ports and the layout's pins, and the
+abstract's size with the die. It parses every model, requires each one's
+nominal voltage to be its corner's and the clock-to-output to fall from slow
+to fast. Each SPEF must hold every netlist net that joins two pins or more,
+and no other net. It reads the
+GDS's top cell and outline, and refuses an SDC that still sources a file or
+names a reference pin. For the frozen set it also requires the committed pin
+order table to equal the built one. ``make handoff-check-bad`` damages a copy
+of the frozen views, and the check must fail on each damage.
