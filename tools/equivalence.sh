@@ -42,12 +42,13 @@ echo "equivalence: writing the reference"
 ${SYNTHESIS_TOOL:-gatesyn} ref "${reference_options[@]}" $EQUIVALENCE_RTL > "$work/ref.log" 2>&1 \
   || { cat "$work/ref.log"; echo "equivalence: the reference could not be written" >&2; exit 4; }
 
-# Let an x of the reference take any value where the RTL leaves one
-# An array read past its end is x in the RTL and any value in the netlist.
-golden_x=free
+# Keep an x of the reference a value of its own
+# The reference's x defaults sit only on select arms that the hold arm
+# covers, so the proof needs no freedom there; EQUIVALENCE_GOLDEN_X=dont_care
+# lets each x take any value, as sign-off's own equivalence check does.
+golden_x=${EQUIVALENCE_GOLDEN_X:-free}
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-  golden_x=dont_care
-  echo "equivalence: the reference holds x, so golden_x is dont_care:"
+  echo "equivalence: the reference holds x, compared with golden_x $golden_x:"
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
 fi
 
