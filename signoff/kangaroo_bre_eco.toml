@@ -62,3 +62,14 @@ max = 4739
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The clock tree under the raised capacitance: sign-off's mean arrival and
+# skew over every register and SRAM clock pin, held to the specification's
+# insertion delay and skew
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.7
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.6
