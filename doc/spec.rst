@@ -1305,8 +1305,8 @@ layout from the first one. The layout check fails when the priced total passes
 1,500. The plan set that limit to leave about 1,000 changes for the repair
 that the extra capacitance needs, and it stays at 1,500 although the larger
 block allows more changes. The ECO has its own sign-off configuration with the
-same limits, a table of what stays frozen, and its own targets. It is not
-written yet.
+same limits, a table of what stays frozen, and its own targets
+(``signoff/kangaroo_bre_eco.toml``).
 
 Kit update
 ~~~~~~~~~~
@@ -1406,6 +1406,61 @@ of a copy and must fail, naming each fault. Both run in CI.
 Note that the kit's layer RC sets Metal1 to 1e-10 pF/um and gives no value
 for TopMetal1 and TopMetal2, so the flow's estimates leave Metal1 capacitance
 out before and after the update, and take the top layers from the LEF.
+
+ECO
+~~~
+
+``make eco`` runs ``flow/eco.tcl`` on the frozen routed database that
+``make`` builds from the frozen RTL and scripts, which stay as they are, and
+writes ``build/eco/``. It reads the kit update's Liberty, layer RC and
+extraction rules, and keeps the kit's exclusions and the banned cells out of
+every repair. The steps are:
+
+#. Extract with the raised capacitance and time the frozen layout in both
+   modes, which gives the starting point.
+#. Take the fill out and open the global routes for incremental changes.
+#. Replace each ``sg13g2_a221oi_1`` by an ``sg13g2_a22oi_1`` and an
+   ``sg13g2_nor2b_1``, placed at the removed cell's origin. The AND-OR part
+   goes to the ``a22oi_1``, and the ``nor2b_1`` takes ``C1`` on ``A`` and the
+   ``a22oi_1``'s output on its inverted input ``B_N``, so that
+   ``Y = !C1 & !((A1 & A2) | (B1 & B2))``. The kit has no larger drive of the
+   five-input cell, so no one-cell swap exists.
+#. Swap each delay cell for ``sg13g2_buf_1``, which has the same pins and
+   fits in its place. Hold repair then makes up the delay that the path lost.
+#. Repair slew, capacitance and fanout, then setup, then hold to a margin of
+   0.03 ns in both modes at every corner, with pin swaps, gate cloning and
+   buffer removal left out, so that the logic keeps its form.
+#. Lock every unchanged cell and legalize only the new and resized ones, so
+   no start cell moves.
+#. Drop the wires of every net whose pins changed, and route those nets
+   again, globally and in detail.
+#. Check antennas (up to three repair rounds), extract, and repeat the timing
+   repair if setup or hold is negative (up to two rounds).
+#. Fill, join the supplies, check the rules, extract and write the database,
+   the DEF, the netlist without fill, and the GDS.
+
+The change budget is 8 % of the frozen layout's 59,241 standard-cell
+instances, fill left out, so 4,739 instances may be added, removed or
+resized. Each ``sg13g2_a221oi_1`` costs three changes, and the frozen layout
+of run f06 holds 391 of them and one ``sg13g2_dlygate4sd1_1``.
+``scripts/check_eco.py`` (``make check-eco``) compares the frozen and the
+ECO's DEF and netlist. It fails when the changes pass the budget, when a
+cell that kept its master moved, when an SRAM, a pin or the die changed, or
+when the netlist holds a banned instance. ``make check-eco-bad`` gives it the
+frozen layout in place of the ECO's and must fail on its banned instances.
+
+The ECO's sign-off configuration includes the same locked limits and the
+entries that both databases share (``signoff/kangaroo_bre_common.toml``),
+names the updated Liberty and rules in each corner and the updated LEF first.
+Its frozen table starts from the frozen routed DEF and keeps the ports, the
+clock tree, every cell's place, the pins, their order and the outline. The
+removed ``sg13g2_a221oi_1`` instances are its only exceptions, listed from the
+frozen layout by ``scripts/eco_except.py`` (``make eco-except``) in
+``signoff/kangaroo_bre_eco_removed.toml``. The goals hold ``cells_added``,
+``cells_removed`` and ``cells_resized`` each to the budget (the check above
+holds their sum), ``cells_moved`` to 0, and the mean clock arrival and skew to
+2.7 and 0.6 ns. Sign-off also proves the ECO netlist equal to the RTL and runs
+the testbench on it.
 
 Synthesis aim
 ~~~~~~~~~~~~~

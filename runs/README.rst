@@ -55,3 +55,9 @@ check compares later runs with it.
 ``f06_closure.rst`` takes the paths that set the slack from the timing
 reports of whole sign-off run f06 (``make closure-paths``), and times the two
 one-cycle loops on its routed layout (``make loops``).
+
+Row e01 is the kit-update ECO (``make eco``) on the frozen layout of f06.
+Its setup WNS and hold are sign-off's with the kit update's views (1.12 times
+the capacitance of Metal1 to Metal5 and the updated Liberty). The ECO routes
+only the changed nets, so it has no overflow figure of its own. Its record
+gives the frozen layout's figures under the updated kit as well.
