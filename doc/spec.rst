@@ -7,7 +7,7 @@ turns the display list of one band into contone CMYK lines of 1,024 pixels at
 tile column, so you send each band five times to cover an A4 page at 600 dpi
 (4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz with seven
 SRAM macros. The requirements plan about 31,000 standard cells, and the block
-synthesizes to 38,838 at its smallest accepted size (see Size).
+synthesizes to 46,590 at its smallest accepted size (see Size).
 
 The renderer works one scanline at a time, as in "Scanline-based rendering of
 2D vector graphics" (section 3). Every path that crosses a line is resolved
@@ -1078,6 +1078,10 @@ span queue holds 256 layer places, in the outline frozen for it.
      - 0.429 ns (r03)
      - 0.263 ns (r06)
 
+On the routed and extracted layout of run f06 (the same netlist and
+outline), the insertion-window loop keeps 1.701 ns and the winding-counter
+loop 2.275 ns at the slow corner (``make loops``, "f06 closure" in
+``runs/``), and the read of line buffer 0 sets the sign-off slack of 0.667 ns.
 The loop and SRAM read slacks of r06 are those of its placement, with ideal
 clocks, and its placed WNS is the core reset's recovery into the status
 counters, which the tree's repair mends. The insertion delay and skew of r06
