@@ -379,6 +379,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Release: the whole sign-off of both databases at the release bars, then
+# the hand-off views of both and their check
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
+	$(MAKE) handoff
+
 # Kit-update ECO
 include flow/eco.mk
 
