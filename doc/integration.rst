@@ -4,9 +4,13 @@ Kangaroo-BRE integration notes
 Kangaroo-BRE is delivered as one hard block, ``kangaroo_bre``, implemented
 flat. It takes the edge and image streams from the DMA engine on its west
 edge, sends pixels to the halftone engine on its east edge, and joins the
-register ring on its north edge. Its outline, pins and SRAM placement are fixed
-at RTL freeze and stay the same through the ECO for the kit update, so you can
-place the block once and take either database.
+register ring on its north edge.
+
+Two databases of the block are handed over. The frozen database (run f06) is
+built with the kit as installed. The ECO database (run e01) takes the kit
+update by ECO on the frozen one and holds no banned cell. Both have the same
+outline, pins, pin order and SRAM placement, so you can place the block once
+and take either database. The ECO database is the one to tape out.
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
@@ -91,12 +95,14 @@ Pin order
 ~~~~~~~~~
 
 The table below gives every signal pin of the frozen database (run f06) in
-order along its edge. West and east pins are counted from the south, and
-north and south pins from the west. Positions are the centers of the pin
-shapes, in um from the die's south-west corner. ``make pin-order`` writes the
-table from the routed DEF, and ``make handoff`` puts the table of each
-database into its set of views, where you find the ECO database's. The supply
-pins are the TopMetal1 straps given under Power.
+order along its edge. West and east pins are counted from the south, and north
+and south pins from the west. Positions are the centers of the pin shapes, in
+um from the die's south-west corner. ``make pin-order`` writes the table from
+the routed DEF, and ``make handoff`` puts the table of each database into its
+set of views. The ECO set's table (run e01) is the same as this one except for
+its first line, which names the command that wrote it. The hand-off check does
+not compare the ECO set's table with this one, so compare them again after a
+new ECO. The supply pins are the TopMetal1 straps given under Power.
 
 .. include:: pin_order.rst
 
@@ -120,35 +126,58 @@ Clocks
      - At most 2.7 ns
 
 The insertion delay is capped so that the chip's clock tree can balance the
-block with its neighbors. The routed layout of run r06
-measured the delays below with ``make check-clocks CLOCK_STAGE=final``, on
-extracted wires, to every flop and SRAM clock pin.
+block with its neighbors. The delays below were measured on extracted wires
+to every flop and SRAM clock pin, on the frozen layout of run r06 with
+``make check-clocks CLOCK_STAGE=final`` and on the ECO layout of run e01 with
+``make check-clocks-eco``.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - Database (run)
      - ``clk`` insertion delay (ns)
      - ``clk`` skew (ns)
      - ``ring_clk`` insertion delay (ns)
    * - Slow
+     - Frozen (r06)
      - 1.483 to 1.745
      - 0.263
      - 0.465 to 0.475
+   * -
+     - ECO (e01)
+     - 1.536 to 1.831
+     - 0.295
+     - 0.473 to 0.483
    * - Typical
+     - Frozen (r06)
      - 0.979 to 1.181
      - 0.202
      - 0.298 to 0.305
+   * -
+     - ECO (e01)
+     - 1.015 to 1.239
+     - 0.223
+     - 0.303 to 0.310
    * - Fast
+     - Frozen (r06)
      - 0.678 to 0.843
      - 0.165
      - 0.201 to 0.206
+   * -
+     - ECO (e01)
+     - 0.702 to 0.886
+     - 0.185
+     - 0.204 to 0.209
 
-Sign-off gives a mean arrival of 1.696 ns on ``clk`` at the slow corner and a
-skew of 0.371 ns over its registers (run f05). These delays are well under the
-2.3 ns that the plan assumed. Each database's Liberty model carries its own
-delay, given under Hand-off views.
-Balance the chip tree to the delay in the Liberty model, not to the cap.
+The ECO keeps the frozen clock tree. Its delays are longer because the kit
+update raises the wire capacitance, which adds up to 0.086 ns at the slow
+corner. Sign-off gives a mean arrival of 1.696 ns on ``clk`` at the slow
+corner and a skew of 0.371 ns over its registers on the frozen database (run
+f05), and 1.763 ns and 0.410 ns on the ECO database (run e01). These delays
+are well under the 2.3 ns that the plan assumed. Each database's Liberty model
+carries its own delay, given under Hand-off views. Balance the chip tree to
+the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
 
@@ -314,10 +343,32 @@ Hand-off views
 each set back. ``make handoff-frozen`` and ``make handoff-eco`` build one set.
 The ECO database keeps the frozen one's outline, pins and SRAM placement, so
 the two sets are interchangeable on the chip. The ECO database is the one to
-tape out, because only it is free of the cells that the kit update bans.
-The figures in this section are those of the frozen database of run f06. The
-ECO database was still being worked on when its views were first built and
-checked, so its figures are left out, and its SDC files give its arrivals.
+tape out, because only it is free of the cells that the kit update bans. The
+sets differ in their database and in the kit views that time and extract it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 24 24 20
+
+   * - Set
+     - Database
+     - Cell Liberty
+     - Extraction rules
+     - Views
+   * - Frozen
+     - Run f06, kit as installed
+     - The kit's
+     - The kit's ``IHP_rcx_patterns.rules``
+     - f06 views
+   * - ECO
+     - Run e01, kit update taken by ECO
+     - The kit update's, with every banned cell marked ``dont_use``
+     - The kit update's, with 1.12 times the capacitance on Metal1 to Metal5
+     - e01 views, built at commit 3627cee
+
+Both sets take the kit's SRAM Liberty. Run e01 ran sign-off on the ECO
+database in part, and left its DRC, LVS, routing, drop and the testbench on
+its netlist to the whole sign-off of both databases.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +396,11 @@ checked, so its figures are left out, and its SDC files give its arrivals.
    * - ``pin_order.rst``
      - Pin order table
 
-Both netlists leave out the fill cells, which hold no devices. The corners
-take the kit's Liberty ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``). The ECO set takes the kit
-update's cell Liberty, in which the banned cells are marked, and the kit's
-SRAM Liberty.
+Both netlists leave out the fill cells, which hold no devices. In both sets
+the corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``). The two abstracts have the
+same size and pin shapes. They differ in the obstructions and in the antenna
+figures of ``edge_tdata[4]`` and ``test_mode``, whose nets the ECO changed.
 
 Each timing model and each SDC is written in a session of its own, which
 loads only its corner's Liberty and reads only its corner's SPEF. With
@@ -366,14 +417,17 @@ and fast corners at 1.12 and 0.88 times the extracted capacitance. The
 hand-off does the same, with a copy of the rules whose capacitance
 ``scripts/rc_rules.py`` scales by the corner's factor, so each corner's SPEF
 comes from an extraction of its own. For the ECO set the kit update's rules,
-with 1.12 times the capacitance on Metal1 to Metal5, are scaled alike. The
+with 1.12 times the capacitance on Metal1 to Metal5, are scaled alike, so its
+slow SPEF carries 1.12 times 1.12 the kit's nominal capacitance on those
+layers. The
 open-tool rules gave about three times the wire capacitance of the kit flow's
 rules on this layout (0.31 against 0.10 pF on one 560 um net of run f06), and
 are not used.
 
 The router's extraction gives 3 % more capacitance in total than sign-off's
-on the same rules (run f06, typical corner). The 13 nets that reach only an
-unused SRAM output have no wires and no parasitics.
+on the same rules (run f06, typical corner, not measured on the ECO set). In
+both sets the 13 nets that reach only an unused SRAM output have no wires and
+no parasitics.
 
 Constraints
 ~~~~~~~~~~~
@@ -386,50 +440,78 @@ helper. Each is written from a session with the routed database, its
 corner's Liberty and SPEF, and propagated clocks. The mean arrival of the
 clock is added to every input delay and taken off every output delay, whose
 outside register is clocked that much later. For example, ``pix_tvalid`` in
-the ``func`` constraints at the slow corner has an output delay of 2.5927 ns
-(4.2 less 1.6073) and a minimum of -1.6073 ns. Each file names its arrivals
-in its first lines.
+the frozen set's ``func`` constraints at the slow corner has an output delay
+of 2.5927 ns (4.2 less 1.6073) and a minimum of -1.6073 ns, and 2.5308 ns and
+-1.6692 ns in the ECO set's. Each file names its arrivals in its first lines.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival, frozen database (run f06)
+   * - Mean arrival (ns)
+     - Set (run)
      - Slow
      - Typical
      - Fast
    * - ``clk``
-     - 1.607 ns
-     - 1.025 ns
-     - 0.683 ns
+     - Frozen (f06)
+     - 1.6073
+     - 1.0251
+     - 0.6832
+   * -
+     - ECO (e01)
+     - 1.6692
+     - 1.0625
+     - 0.7075
    * - ``ring_clk``
-     - 0.468 ns
-     - 0.294 ns
-     - 0.195 ns
+     - Frozen (f06)
+     - 0.4677
+     - 0.2935
+     - 0.1948
+   * -
+     - ECO (e01)
+     - 0.4770
+     - 0.2990
+     - 0.1977
 
 The arrivals are the same in both modes. Sign-off sees the reference pin's
 arrival through the 5 % derates, while the resolved numbers leave them out,
 so the worst port paths read slightly different slack under the two. The
 table gives the hand-off constraints' worst slack less that of the committed
-ones, both timed in the ``func`` mode with the hand-off netlist and SPEF of
-run f06.
+ones, both timed in the ``func`` mode with each set's own hand-off netlist,
+Liberty and SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Worst port path
+     - Set (run)
      - Setup, slow
      - Hold, slow
      - Setup, fast
      - Hold, fast
    * - From the inputs
+     - Frozen (f06)
      - +0.105 ns
      - +0.034 ns
      - +0.049 ns
      - +0.015 ns
+   * -
+     - ECO (e01)
+     - +0.110 ns
+     - +0.034 ns
+     - +0.052 ns
+     - +0.015 ns
    * - To the outputs
+     - Frozen (f06)
      - -0.105 ns
      - -0.058 ns
      - -0.049 ns
+     - -0.020 ns
+   * -
+     - ECO (e01)
+     - -0.110 ns
+     - -0.061 ns
+     - -0.052 ns
      - -0.020 ns
 
 Timing models
@@ -449,52 +531,105 @@ arcs, so take the ``shift`` models for scan shift. Exceptions given with
 tighter than the block's own timing. Here these are the bounds between
 ``clk`` and ``ring_clk``.
 
-The figures below are those of the frozen database (run f06), with the late
-clock-to-output at a 20 fF load and every check at zero slew.
+The figures below are read from the ``func`` models of both sets, with the
+late clock-to-output at a 20 fF load and every check at zero slew.
 
 .. list-table::
    :header-rows: 1
 
    * - ``func`` model
+     - Set (run)
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` clock tree path, early to late
+     - Frozen (f06)
      - 1.364 to 1.690
      - 0.869 to 1.097
      - 0.580 to 0.752
+   * -
+     - ECO (e01)
+     - 1.417 to 1.779
+     - 0.900 to 1.151
+     - 0.599 to 0.788
    * - ``clk`` minimum period
+     - Frozen (f06)
      - 7.693
      - 4.704
      - 3.123
+   * -
+     - ECO (e01)
+     - 7.703
+     - 4.777
+     - 3.191
    * - ``clk`` to ``pix_tvalid``
+     - Frozen (f06)
      - 2.894
      - 1.793
      - 1.172
+   * -
+     - ECO (e01)
+     - 3.029
+     - 1.872
+     - 1.221
    * - ``clk`` to ``edge_tready``
+     - Frozen (f06)
      - 2.298
      - 1.440
      - 0.948
+   * -
+     - ECO (e01)
+     - 2.380
+     - 1.488
+     - 0.978
    * - ``ring_clk`` to ``ring_out_valid``
+     - Frozen (f06)
      - 0.866
      - 0.544
      - 0.367
+   * -
+     - ECO (e01)
+     - 0.872
+     - 0.548
+     - 0.369
    * - ``edge_tvalid`` setup, hold
+     - Frozen (f06)
      - 1.519, 0.590
      - 0.918, 0.391
      - 0.568, 0.282
+   * -
+     - ECO (e01)
+     - 1.549, 0.619
+     - 0.930, 0.410
+     - 0.573, 0.295
    * - ``pix_tready`` setup, hold
+     - Frozen (f06)
      - 0.888, 0.815
      - 0.494, 0.559
      - 0.294, 0.404
+   * -
+     - ECO (e01)
+     - 0.939, 0.839
+     - 0.511, 0.575
+     - 0.294, 0.418
    * - ``ring_in_valid`` setup, hold
+     - Frozen (f06)
      - 3.500, -0.177
      - 2.144, -0.102
      - 1.379, -0.054
+   * -
+     - ECO (e01)
+     - 3.658, -0.184
+     - 2.247, -0.105
+     - 1.433, -0.056
+
+At the slow corner the ECO set's arcs and checks are up to 0.158 ns longer
+than the frozen set's (``ring_in_valid`` setup), so time the chip with the
+set of the database that you place.
 
 The hold times at the ``clk`` inputs are positive because the clock reaches
 the registers later than the data does. The input budgets' minimum of 0 ns
-after the mean arrival covers them at every corner.
+after the mean arrival covers them at every corner in both sets.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -509,4 +644,6 @@ and no other net. It reads the
 GDS's top cell and outline, and refuses an SDC that still sources a file or
 names a reference pin. For the frozen set it also requires the committed pin
 order table to equal the built one. ``make handoff-check-bad`` damages a copy
-of the frozen views, and the check must fail on each damage.
+of the frozen views, and the check must fail on each damage. The check passed
+on the views of runs f06 and e01 (``make handoff-check-frozen`` and ``make
+handoff-check-eco``).
