@@ -114,7 +114,9 @@ queue through cases and simulated them.
        design's routed layout, after hold repair, prices 1,082 with twelve
        delay cells (run f02). The SRAM inputs kept about 3.8 ns of hold slack
        at the fast corner in r01, and sign-off's hold check passed in f02
-       and f03.
+       and f03. The ECO (runs e01 and f07) replaced the 391
+       ``sg13g2_a221oi_1`` and the one delay cell of the frozen layout with
+       1,229 changes in all, hold repair included.
    * - R8
      - high
      - A shallow edge with dx of -20 pixels crosses a run of edges 2 pixels

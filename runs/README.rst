@@ -48,9 +48,9 @@ is the sign-off command's, with the workload's activity, fed where the chip's
 TopMetal2 straps would cross the block's TopMetal1 straps (f02), or over every
 TopMetal1 pin shape (f01).
 
-``signoff.csv`` holds the main figures of run f03, written by the sign-off
-command (``signoff run signoff/kangaroo_bre.toml --record``). Its ``record``
-check compares later runs with it.
+``signoff.csv`` is written by the sign-off command's ``--record`` option
+(``make signoff SIGNOFF_ARGS=--record``), and its ``record`` check compares
+later runs with it. Runs f03 and f05 wrote it before f07.
 
 ``f06_closure.rst`` takes the paths that set the slack from the timing
 reports of whole sign-off run f06 (``make closure-paths``), and times the two
@@ -61,3 +61,8 @@ Its setup WNS and hold are sign-off's with the kit update's views (1.12 times
 the capacitance of Metal1 to Metal5 and the updated Liberty). The ECO routes
 only the changed nets, so it has no overflow figure of its own. Its record
 gives the frozen layout's figures under the updated kit as well.
+
+Row f07 is the whole sign-off of both databases. Where a column holds two
+figures, the first is the frozen database's and the second the ECO's.
+``signoff.csv`` holds the main figures of f07 for both configurations,
+``kangaroo_bre`` and ``kangaroo_bre_eco``.

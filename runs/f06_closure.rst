@@ -7,8 +7,10 @@ routed database is byte for byte the ``final.odb`` in ``build/flow``. Its
 timing check gave the figures of f05: setup slack 0.667 ns (func, slow corner)
 and hold slack 0.061 ns (shift, fast corner). This record reads that check's
 reports, one folder for each mode and corner, and times the two one-cycle
-loops on the same routed database. Only the timing reports of f06 were read.
-Its other checks and its verdict are not part of this record.
+loops on the same routed database. Only the timing reports of f06 were read
+for the tables. The whole run gave SIGNOFF PASS (29 passed; N/A lock, frozen,
+rebuilt, levels and faults), and every own check passed and failed on its bad
+input.
 
 Worst path
 ----------

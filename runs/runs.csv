@@ -21,3 +21,4 @@ f04,ab542ce FILL_LEVELS 128,whole sign-off (make signoff),0.667,0.000,0.061,0,0,
 f05,ab542ce FILL_LEVELS 128,whole sign-off with --record (SIGNOFF PASS),0.667,0.000,0.061,0,0,1272462,55.7,0.06,f04_f05_signoff.rst
 f06,ab542ce FILL_LEVELS 128,whole sign-off with the outline goal (SIGNOFF PASS),0.667,0.000,0.061,0,0,1272462,55.7,0.06,f06_closure.rst
 e01,ab542ce FILL_LEVELS 128,kit-update ECO on the f06 layout (partial sign-off),0.603,0.000,0.043,,0,1275057,55.7,,e01_kit_update_eco.rst
+f07,ab542ce FILL_LEVELS 128,whole sign-off of both databases with --record (SIGNOFF PASS twice),0.667 / 0.603,0.000,0.061 / 0.043,0,0,1272462 / 1275057,55.7,0.06 / 0.07,f07_both_signoff.rst
