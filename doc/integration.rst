@@ -6,9 +6,10 @@ flat. It takes the edge and image streams from the DMA engine on its west
 edge, sends pixels to the halftone engine on its east edge, and joins the
 register ring on its north edge.
 
-Two databases of the block are handed over. The frozen database (run f06) is
-built with the kit as installed. The ECO database (run e01) takes the kit
-update by ECO on the frozen one and holds no banned cell. Both have the same
+Two databases of the block are handed over. The frozen database is built
+with the kit as installed (run f06, rebuilt byte for byte in run f07). The
+ECO database takes the kit update by ECO on the frozen one and holds no
+banned cell (run e01, rebuilt alike in f07). Run f07 signed off both. Both have the same
 outline, pins, pin order and SRAM placement, so you can place the block once
 and take either database. The ECO database is the one to tape out.
 
@@ -359,16 +360,17 @@ sets differ in their database and in the kit views that time and extract it.
      - Run f06, kit as installed
      - The kit's
      - The kit's ``IHP_rcx_patterns.rules``
-     - f06 views
+     - Built from f06's database, and again in f07
    * - ECO
      - Run e01, kit update taken by ECO
      - The kit update's, with every banned cell marked ``dont_use``
      - The kit update's, with 1.12 times the capacitance on Metal1 to Metal5
-     - e01 views, built at commit 3627cee
+     - Built from e01's database, and again in f07
 
-Both sets take the kit's SRAM Liberty. Run e01 ran sign-off on the ECO
-database in part, and left its DRC, LVS, routing, drop and the testbench on
-its netlist to the whole sign-off of both databases.
+Both sets take the kit's SRAM Liberty. ``make handoff`` in run f07's build
+gave the same views as the builds from the databases of f06 and e01, byte for
+byte but for the GDS files' time stamps, so the figures named by f06 and e01
+below hold for f07's views. Run f07 signed off both databases in full.
 
 .. list-table::
    :header-rows: 1
@@ -645,5 +647,4 @@ GDS's top cell and outline, and refuses an SDC that still sources a file or
 names a reference pin. For the frozen set it also requires the committed pin
 order table to equal the built one. ``make handoff-check-bad`` damages a copy
 of the frozen views, and the check must fail on each damage. The check passed
-on the views of runs f06 and e01 (``make handoff-check-frozen`` and ``make
-handoff-check-eco``).
+on both sets of views in run f07's build (``make handoff``).
