@@ -1283,7 +1283,7 @@ installed kit at build time, so neither is typed in by hand. The ECO keeps
 the outline, the pins and the SRAM placement, and leaves the ECO database with
 no banned instance. It may add, remove or resize at most 8 % of the
 standard-cell instances, which keeps the frozen floorplan's review valid. That
-is about 4,700 changes at the 59,241 cells of the routed layout of run f05
+is 4,739 changes at the 59,241 cells of the routed layout of runs f05 to f07
 (about 3,700 at the 46,590 cells of its synthesis), against 2,480 at the
 planned 31,000.
 
@@ -1594,38 +1594,43 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of the routed layout, built by ``make signoff`` from a
+   * - Whole sign-off of both databases, built by ``make signoff`` from a
        clean clone
-     - SIGNOFF PASS; setup slack 0.667 ns, hold slack 0.061 ns, DRC and LVS
-       clean, static drop 0.06 %
-     - Run f05
+     - SIGNOFF PASS for each. Frozen: setup slack 0.667 ns, hold slack
+       0.061 ns, static drop 0.06 %. ECO: setup slack 0.603 ns, hold slack
+       0.043 ns, static drop 0.07 %. DRC and LVS clean on both
+     - Run f07
+   * - ECO changes and banned cells
+     - 836 added, 391 removed, 2 resized (1,229 of the 4,739 allowed), none
+       moved, no banned instance
+     - Run f07
    * - Testbench, all twelve entries, in sign-off's bench check
-     - Pass, ``bench_line_cycles`` 638
-     - Run f05
+     - Pass, ``bench_line_cycles`` 638, ``bench_startup_line_cycles`` 1,044
+     - Run f07
    * - The twelve bench entries in the simulator's four-state mode, with
        the kit's cell and SRAM models and no cell timing
-     - Pass
-     - Commit 47e5340 (RTL of commit ab542ce)
+     - Pass (the two entries changed since, ``next_band,full_band`` and
+       ``late_records,startup``, were run again alone)
+     - Commit 47e5340 (RTL of commit ab542ce), commit 3524b17
    * - Coverage
      - 99.8 % of lines, 99.8 % of branches
-     - Run f05
+     - Run f07
    * - Mutants
      - 27 of 30 caught over all modules, 18 of 20 in control logic
-     - Run f05
+     - Run f07
    * - Layout check, clock check, scan shift through all nine chains,
-       four-state run of the RTL and the routed netlist
+       four-state run of the RTL and the routed netlist, on both databases;
+       the ECO's change check and the kit views' check
      - Pass, each seen to fail on its bad input
-     - Run f05
-   * - Equivalence of the placed netlist with the RTL, from reset
+     - Run f07
+   * - Equivalence of the placed netlist with the RTL, from reset, with the
+       RTL's x kept a value of its own
      - Proved, and its planted difference caught
-     - ``bash .ci/run`` at commit 168fecb
+     - ``bash .ci/run`` at commit 1c5d0bf
 
 The surviving mutants and the cases that no run covers are listed in
-"Top-level testbench", sections Results and Not covered. The difference
-between the locked cell count and the planned 31,000 stays listed as an open
-item of sign-off.
-
-Not done yet: the ECO for the kit update and its sign-off configuration.
+"Top-level testbench", sections Results and Not covered. The start-up lines
+of review case R19 stay over 640 cycles (section Start-up lines).
 
 RTL freeze
 ----------
