@@ -67,6 +67,8 @@ module kangaroo_bre #(
   logic [7:0]  band_lines;
 
   logic [8:0]  neb_count;
+  logic        neb_room;
+  logic        neb_pass;
   logic        neb_band_closed;
   logic [8:0]  neb_band_records;
   logic        neb_pop;
@@ -226,6 +228,8 @@ module kangaroo_bre #(
     .neb_band_closed  (neb_band_closed),
     .neb_band_records (neb_band_records),
     .neb_pop          (neb_pop),
+    .neb_room         (neb_room),
+    .neb_pass         (neb_pass),
     .neb_rdata        (neb_rdata),
     .neb_rvalid       (neb_rvalid),
     .neb_band_next    (neb_band_next),
@@ -262,6 +266,8 @@ module kangaroo_bre #(
     .neb_band_closed    (neb_band_closed),
     .neb_band_records   (neb_band_records),
     .neb_pop            (neb_pop),
+    .neb_room           (neb_room),
+    .neb_pass           (neb_pass),
     .neb_rdata          (neb_rdata),
     .neb_rvalid         (neb_rvalid),
     .neb_band_next      (neb_band_next),

@@ -244,6 +244,10 @@ module kb_compositor #(
   end
 
   // Follow reads to their data
+  // A span without layers completes as late as a fetched one. With a shorter
+  // path the pairs behind the first fetched span after such spans slip by a
+  // cycle, and a line of fetched spans after one of background spans then
+  // takes 641 cycles.
   logic       arrive1_valid;
   logic       arrive1_last;
   logic [3:0] arrive1_index;
@@ -269,7 +273,7 @@ module kb_compositor #(
       arrive1_index <= layer_tail;
       arrive1_slot <= span_tail;
       arrive2_valid <= arrive1_valid;
-      arrive2_last <= arrive1_valid && arrive1_last;
+      arrive2_last <= arrive1_last;
       arrive2_index <= arrive1_index;
       arrive2_slot <= arrive1_slot;
     end
@@ -597,7 +601,7 @@ module kb_compositor #(
       layer_used <= layer_used + {3'b000, fetch_issue} - retire_layers;
       for (int e = 0; e < SPAN_DEPTH; e++) begin
         if (fetch_alloc && span_tail == 3'(e)) begin
-          span_complete[e] <= fetch_empty;
+          span_complete[e] <= 1'b0;
         end else if (arrive2_last && arrive2_slot == 3'(e)) begin
           span_complete[e] <= 1'b1;
         end

@@ -26,6 +26,8 @@ module kb_edge_intake #(
   output logic        neb_band_closed,
   output logic [8:0]  neb_band_records,
   input  logic        neb_pop,
+  input  logic        neb_room,
+  output logic        neb_pass,
   output logic [63:0] neb_rdata,
   output logic        neb_rvalid,
   input  logic        neb_band_next,
@@ -107,6 +109,11 @@ module kb_edge_intake #(
   logic [7:0]  read_pointer;
   logic        neb_full;
   logic        pop_sent;
+  logic        pass_sent;
+  logic        pass_back;
+  logic [63:0] pass_word_sent;
+  logic [63:0] pass_word_back;
+  logic [63:0] buffer_rdata;
 
   assign arriving = {edge_tlast, edge_tuser, edge_tdata};
   assign accept = edge_tvalid && edge_tready;
@@ -132,10 +139,15 @@ module kb_edge_intake #(
   // A stepper read takes the buffer port first, so a record waits for it.
   assign neb_full = neb_count[8];
   assign record_go = is_record && !record_fault && !neb_pop && !neb_full;
+
+  // Pass a record of the band being stepped straight to the stepper while the
+  // buffer holds none of that band, so that it costs no buffer write or read
+  assign neb_pass = stage_full[0] && is_record && !record_fault && neb_room && (neb_band_records == 9'd0)
+                    && (open_slot == head_slot);
   assign band_go = is_command && is_band && !band_open && (waiting_count != 2'd2) && !column_full && (column_guard == 2'b00);
   assign table_go = is_command && (is_fill || is_image) && !command_fault && (bands_outstanding <= 3'd1);
-  assign consume = stage_full[0] && (word_fault || record_go || band_go || table_go);
-  assign record_write = stage_full[0] && record_go;
+  assign consume = stage_full[0] && (word_fault || record_go || neb_pass || band_go || table_go);
+  assign record_write = stage_full[0] && record_go && !neb_pass;
   assign closing = consume && word_last && band_open;
 
   // Hold the input stage
@@ -188,7 +200,7 @@ module kb_edge_intake #(
         record_seen <= 1'b1;
       end
 
-      if (record_go) begin
+      if (record_go || neb_pass) begin
         previous_start <= start;
       end
     end
@@ -373,6 +385,8 @@ module kb_edge_intake #(
       read_pointer <= 8'd0;
       neb_count <= 9'd0;
       pop_sent <= 1'b0;
+      pass_sent <= 1'b0;
+      pass_back <= 1'b0;
       neb_rvalid <= 1'b0;
     end else begin
       if (record_write) begin
@@ -390,9 +404,24 @@ module kb_edge_intake #(
       end
 
       pop_sent <= neb_pop;
-      neb_rvalid <= pop_sent;
+      pass_sent <= neb_pass;
+      pass_back <= pass_sent;
+      neb_rvalid <= pop_sent || pass_sent;
     end
   end
+
+  // Delay a passed record as a buffer read would be
+  always_ff @(posedge clk) begin
+    if (neb_pass) begin
+      pass_word_sent <= word;
+    end
+
+    if (pass_sent) begin
+      pass_word_back <= pass_word_sent;
+    end
+  end
+
+  assign neb_rdata = pass_back ? pass_word_back : buffer_rdata;
 
   kb_sram_256x64 u_neb (
     .clk   (clk),
@@ -400,7 +429,7 @@ module kb_edge_intake #(
     .write (!neb_pop),
     .addr  (neb_pop ? read_pointer : write_pointer),
     .wdata (word),
-    .rdata (neb_rdata)
+    .rdata (buffer_rdata)
   );
 
 endmodule

@@ -14,6 +14,8 @@ module kb_edge_stepper (
   input  logic        neb_band_closed,
   input  logic [8:0]  neb_band_records,
   output logic        neb_pop,
+  output logic        neb_room,
+  input  logic        neb_pass,
   input  logic [63:0] neb_rdata,
   input  logic        neb_rvalid,
   output logic        neb_band_next,
@@ -175,13 +177,17 @@ module kb_edge_stepper (
   );
 
   // Read ahead from the new-edge buffer
-  assign neb_pop = (state != STEP_IDLE) && (neb_band_records != 9'd0) && ({1'b0, neb_fifo_count} + {2'b00, neb_inflight} < 4'd4);
+  // The intake passes a record straight to the queue, without the buffer,
+  // only while the buffer holds none of this band, so neb_pass and neb_pop
+  // never come together and both return two cycles later in stream order.
+  assign neb_room = (state != STEP_IDLE) && ({1'b0, neb_fifo_count} + {2'b00, neb_inflight} < 4'd4);
+  assign neb_pop = neb_room && (neb_band_records != 9'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       neb_inflight <= 2'd0;
     end else begin
-      neb_inflight <= neb_inflight + 2'(neb_pop) - 2'(neb_rvalid);
+      neb_inflight <= neb_inflight + 2'(neb_pop || neb_pass) - 2'(neb_rvalid);
     end
   end
 
