@@ -125,7 +125,7 @@ $(FLOW_DIR)/$(1).odb: flow/$(2).tcl $(3) $(FLOW_COMMON)
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(PLACE_NETLIST)))
+$(eval $(call stage,1_floorplan,floorplan,$(PLACE_NETLIST) doc/pin_order.rst))
 $(eval $(call stage,2_scan_swap,scan_swap,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage,3_pdn,pdn,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call stage,4_global_place,global_place,$(FLOW_DIR)/3_pdn.odb))

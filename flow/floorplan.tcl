@@ -274,4 +274,26 @@ place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $middle_x 0] 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -min_distance $::env(IO_MIN_DISTANCE) {*}$excludes
 
+# Move every pin to its place in the released pin table
+# The pin placer follows the netlist, so a changed RTL would move pins that
+# chip integration has already wired.
+if {$::env(PIN_TABLE) ne ""} {
+  set table [open $::env(PIN_TABLE)]
+  set moved {}
+  while {[gets $table row] >= 0} {
+    if {![regexp {^\s*"``([^`]+)``", "\w+", "(\w+)", \d+, "(\w+)", ([\d.]+), ([\d.]+)\s*$} $row -> name edge layer pin_x pin_y]} {
+      continue
+    }
+    set size [expr {$edge in {west east} ? $::env(PIN_SIZE_H) : $::env(PIN_SIZE_V)}]
+    place_pin -pin_name $name -layer $layer -location [list $pin_x $pin_y] -pin_size $size
+    lappend moved $name
+  }
+  close $table
+  set missing [lmap name $ports {expr {$name in $moved ? [continue] : $name}}]
+  if {$missing ne {} || [llength $moved] != [llength $ports]} {
+    error "floorplan: pin table $::env(PIN_TABLE) places [llength $moved] of [llength $ports] ports, missing $missing"
+  }
+  puts "floorplan: [llength $moved] pins placed from $::env(PIN_TABLE)"
+}
+
 write_stage 1_floorplan -def

@@ -57,6 +57,10 @@ set ::env(LINE_WRITER_HEIGHT) 240
 set ::env(MACRO_PLACE_HALO) {10 4}
 
 # Floorplan: pins
+# Release 1.0's pin table holds every pin's place, and the floorplan keeps it.
+set ::env(PIN_TABLE) doc/pin_order.rst
+set ::env(PIN_SIZE_H) {0.72 0.2}
+set ::env(PIN_SIZE_V) {0.2 0.72}
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal4
 set ::env(IO_SOUTH_MIDDLE_SPAN) 240
