@@ -672,15 +672,62 @@ def case_full_band():
     return stream, 0x00F0F0F0, timing
 
 
+def startup_fills():
+    return [opaque(level) for level in range(2, 14)]
+
+
+def on_line(pattern, line, count=1):
+    """A line pattern's edges as records starting on the given line."""
+    return [(x, dx, line, count, level, up) for x, dx, _, _, level, up in pattern]
+
+
 def case_startup(first, second):
     """A band on an idle renderer whose lines 0 and 1 each start 256 records, and lines 2 and 3 on the edges of line 1."""
     stream = Stream()
-    fills = [opaque(level) for level in range(2, 10)]
-    fills += [opaque(level) for level in (10, 11, 12, 13)]
-    edges = [(x, dx, 0, 1, level, up) for x, dx, _, _, level, up in first]
-    edges += [(x, dx, 1, 3, level, up) for x, dx, _, _, level, up in second]
-    stream.band(0, 4, fills=fills, rects=no_rects(), edges=edges)
+    edges = on_line(first, 0) + on_line(second, 1, 3)
+    stream.band(0, 4, fills=startup_fills(), rects=no_rects(), edges=edges)
     return stream, 0x01020304
+
+
+def case_startup_chain(patterns):
+    """A band on an idle renderer whose first lines each start 256 records, and one more line on the edges of the last of them."""
+    stream = Stream()
+    last = len(patterns) - 1
+    edges = []
+    for line, pattern in enumerate(patterns):
+        edges += on_line(pattern, line, 2 if line == last else 1)
+    stream.band(0, len(patterns) + 1, fills=startup_fills(), rects=no_rects(), edges=edges)
+    return stream, 0x01020304
+
+
+def case_startup_boundary(opening, last, following):
+    """Band A of three lines, whose last line starts 256 records, and band B of one line with 256 records.
+
+    A's line 0 starts the edges of lines 0 and 1, and the records of line 2
+    enter during line 1 and fill the new-edge buffer, so that B's words enter
+    only as the stepper reads A's last line. B has no FILL or IMAGE command.
+    """
+    stream = Stream()
+    edges = on_line(opening, 0, 2) + on_line(last, 2)
+    stream.band(0, 3, fills=startup_fills(), rects=no_rects(), edges=edges)
+    stream.band(0, 1, edges=on_line(following, 0))
+    return stream, 0x01020304
+
+
+def case_startup_follow(first, following, hold=0):
+    """Two bands of one line with 256 records each, the first on an idle renderer.
+
+    A's records enter during its only pass, so B's words enter only as that
+    pass ends, and B's line 0 follows A's with no record waiting. With hold,
+    the bench also withholds B's words for that many cycles after A's last
+    word. B has no FILL or IMAGE command.
+    """
+    stream = Stream()
+    stream.band(0, 1, fills=startup_fills(), rects=no_rects(), edges=on_line(first, 0))
+    band_word = len(stream.words)
+    stream.band(0, 1, edges=on_line(following, 0))
+    timing = {"hold_word": band_word, "hold_cycles": hold} if hold else {}
+    return stream, 0x01020304, timing
 
 
 def spread(levels):
@@ -691,6 +738,12 @@ def spread(levels):
 def converging_left(levels):
     """256 edges within two pixels of the left end, one slice per pair."""
     return [(Fraction(1, 2) + Fraction(j, 128), 0, 0, 1, levels[(j // 2) % len(levels)], 1 if j % 2 == 0 else 0)
+            for j in range(256)]
+
+
+def converging_right(levels):
+    """256 edges within two pixels of the right end, one slice per pair."""
+    return [(Fraction(2043, 2) + Fraction(j, 128), 0, 0, 1, levels[(j // 2) % len(levels)], 1 if j % 2 == 0 else 0)
             for j in range(256)]
 
 
@@ -721,6 +774,8 @@ def case_edge_range(lines):
 
 
 HOLD_CYCLES = 2000
+# The specification counts 9 cycles from a start-up line's last record taken to the end of its pass
+STARTUP_HOLD_CYCLES = 9
 
 
 def case_late_line():
@@ -822,6 +877,20 @@ def cases():
     found["startup_right_left"] = (*case_startup(narrow_spans(768, 0, left_levels),
                                                  narrow_spans(1, 0, left_levels)), 0)
     found["startup_spread"] = (*case_startup(spread(left_levels), converging_left(list(range(2, 10)))), 0)
+    narrow_left = narrow_spans(1, 0, left_levels)
+    narrow_right = narrow_spans(768, 0, left_levels)
+    converge_left = converging_left(list(range(2, 10)))
+    found["startup_chain_left"] = (*case_startup_chain([narrow_left] * 4), 0)
+    found["startup_chain_right"] = (*case_startup_chain([narrow_right] * 4), 0)
+    found["startup_chain_spread"] = (*case_startup_chain([spread(left_levels)] * 3 + [converge_left]), 0)
+    converge_right = converging_right(list(range(2, 10)))
+    found["startup_boundary_left"] = (*case_startup_boundary(spread(left_levels), converge_right, converge_left), 0)
+    found["startup_boundary_right"] = (*case_startup_boundary(spread(left_levels), converge_right, narrow_right), 0)
+    for side, following in (("left", converge_left), ("right", narrow_right)):
+        stream, bg, timing = case_startup_follow(spread(left_levels), following)
+        found["startup_follow_" + side] = (stream, bg, 0, None, timing)
+        stream, bg, timing = case_startup_follow(spread(left_levels), following, STARTUP_HOLD_CYCLES)
+        found["startup_withheld_" + side] = (stream, bg, 0, None, timing)
     found["sweep_zero"] = (empty_band(1), 0x00000000, 0)
     found["sweep_5a"] = (empty_band(1), 0x5A5A5A5A, 0)
     found["sweep_a5"] = (empty_band(1), 0xA5A5A5A5, 0)
