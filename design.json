@@ -38,7 +38,7 @@
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands",
                          "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
-                         "+test=stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
+                         "+test=stalls,startup_stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
                          "+test=late_records,startup", "+test=reset_sweep"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",

@@ -13,9 +13,12 @@ module kb_tb;
   localparam int RING_TIMEOUT = 400;
   localparam string CASE_ROOT = "tests/cases/";
   localparam int LINE_CYCLES_MAX = 640;
-  localparam int STARTUP_LINES = 2;
-  // Two port cycles per record, the pairs after the last crossing, and the pipeline
-  localparam int STARTUP_BOUND = 2 * 256 + 513 + 23;
+  // Line 0 of a band on an idle renderer: two port cycles per record, the
+  // pairs after the last crossing, and the pipeline
+  localparam int FIRST_LINE_CYCLES_MAX = 2 * 256 + 513 + 23;
+  localparam int STALL_EDGE_GAP = 20;
+  localparam int STALL_IMAGE_GAP = 20;
+  localparam int STALL_PIX_READY = 70;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_RING_STATUS = 8'h01;
@@ -33,7 +36,13 @@ module kb_tb;
   int edge_gap;
   int image_gap;
   int pix_ready;
-  int startup_bound;
+  int plain_edge_gap;
+  int plain_image_gap;
+  int plain_pix_ready;
+  int stall_edge_gap;
+  int stall_image_gap;
+  int stall_pix_ready;
+  int first_line_bound;
 
   // Ports
   logic clk;
@@ -1167,25 +1176,46 @@ module kb_tb;
     check_counters();
   endtask
 
-  // Bands on an idle renderer whose first two lines each start 256 records.
-  // Line 0 is counted from its first record to its first pixel word, because
-  // the line writer sends a line only once it is complete. Later lines are
-  // counted between last words, as everywhere, and held to 640 cycles.
+  // Start-up cases: bands on an idle renderer whose first lines start 256
+  // records each, and bands whose first line follows the last line of the band
+  // before while its records still enter the new-edge buffer. Line 0 of a case
+  // reaches an idle renderer and is counted from its first record to its
+  // first pixel word, because the line writer sends a line only once it is
+  // complete. Every later line, across band boundaries too, is counted between
+  // last words and held to 640 cycles. Lines over their bound are all listed
+  // before the run fails. Under gaps or back-pressure four of the cases run
+  // and no line is held.
   task automatic test_startup();
-    string names[4];
+    string names[$];
     int unsigned worst = 0;
+    int unsigned worst_first = 0;
     int unsigned cycles;
     int first_record;
-    names = '{"startup_narrow", "startup_converge", "startup_right_left", "startup_spread"};
+    int band_last;
+    int seventh;
+    int over = 0;
+    bit held;
+    held = edge_gap == 0 && image_gap == 0 && pix_ready == 100;
+    if (held)
+      names = '{"startup_narrow", "startup_converge", "startup_right_left", "startup_spread",
+                "startup_chain_left", "startup_chain_right", "startup_chain_spread",
+                "startup_boundary_left", "startup_boundary_right", "startup_follow_left",
+                "startup_follow_right", "startup_withheld_left", "startup_withheld_right"};
+    else
+      names = '{"startup_chain_spread", "startup_chain_right", "startup_boundary_left", "startup_withheld_left"};
     power_on();
     check_id();
-    $display("start-up lines held to %0d cycles, other lines to %0d", startup_bound, LINE_CYCLES_MAX);
+    if (held)
+      $display("line 0 of each case held to %0d cycles, every later line to %0d", first_line_bound, LINE_CYCLES_MAX);
+    else
+      $display("lines not held to their bounds: edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%",
+               edge_gap, image_gap, pix_ready);
     foreach (names[i]) begin
       load_case(names[i]);
       if (case_bg !== current_bg)
         write_bg(case_bg);
 
-      // Find the band's first record
+      // Find the case's first record
       first_record = -1;
       for (int word = edge_total - 1; word >= 0; word--)
         if (!edge_mem[word][64])
@@ -1195,27 +1225,59 @@ module kb_tb;
       start_case(names[i]);
       finish_case();
 
-      // Hold the start-up lines to their bound and the others to 640 cycles
+      // Show when each later band's words entered against the lines out
+      for (int word = 1; word < edge_total; word++) begin
+        if (!edge_mem[word][64] || edge_mem[word][63:60] != 4'd1)
+          continue;
+        band_last = word;
+        while (!edge_mem[band_last][65] && band_last + 1 < edge_total)
+          band_last = band_last + 1;
+        seventh = word + 7 < band_last ? word + 7 : band_last;
+        $display("  case %s: BAND word %0d taken at cycle %0d, word %0d at %0d, the band's last word at %0d, with %0d, %0d and %0d lines out",
+                 case_name, word, edge_taken_at[word], seventh, edge_taken_at[seventh], edge_taken_at[band_last],
+                 lines_out_by(edge_taken_at[word]), lines_out_by(edge_taken_at[seventh]),
+                 lines_out_by(edge_taken_at[band_last]));
+      end
+
+      // Hold line 0 to the first line's bound and every later line to 640 cycles
       for (int line = 0; line < case_lines; line++) begin
         if (line == 0)
           cycles = line_first_at[0] - edge_taken_at[first_record];
         else
           cycles = line_last_at[line] - line_last_at[line - 1];
-        $display("  case %s line %0d takes %0d cycles", case_name, line, cycles);
-        if (line < STARTUP_LINES) begin
-          if (cycles > worst)
-            worst = cycles;
-          if (cycles > startup_bound)
-            fail($sformatf("case %s: start-up line %0d took %0d cycles, more than %0d",
-                           case_name, line, cycles, startup_bound));
-        end else if (cycles > LINE_CYCLES_MAX) begin
-          fail($sformatf("case %s: line %0d took %0d cycles, more than %0d", case_name, line, cycles,
-                         LINE_CYCLES_MAX));
+        if (line == 0)
+          $display("  case %s line 0 takes %0d cycles from its first record (cycle %0d) to its first word%s",
+                   case_name, cycles, edge_taken_at[first_record], held ? "" : ", not held");
+        else
+          $display("  case %s line %0d takes %0d cycles after the line before, to its last word at cycle %0d%s",
+                   case_name, line, cycles, line_last_at[line], held ? "" : ", not held");
+        if (!held)
+          continue;
+        if (line == 0 && cycles > worst_first)
+          worst_first = cycles;
+        if (line > 0 && cycles > worst)
+          worst = cycles;
+        if (line == 0 && cycles > first_line_bound) begin
+          $display("BENCH FAIL case %s: line 0 took %0d cycles, more than the first line's %0d",
+                   case_name, cycles, first_line_bound);
+          over = over + 1;
+        end
+        if (line > 0 && cycles > LINE_CYCLES_MAX) begin
+          $display("BENCH FAIL case %s: line %0d took %0d cycles after the line before, more than %0d",
+                   case_name, line, cycles, LINE_CYCLES_MAX);
+          over = over + 1;
         end
       end
       check_counters();
     end
+    if (!held) begin
+      $display("start-up lines under stalls: every pixel checked, no line held to a bound");
+      return;
+    end
+    $display("FIGURE startup_first_line_cycles %0d", worst_first);
     $display("FIGURE startup_line_cycles %0d", worst);
+    if (over > 0)
+      fail($sformatf("%0d start-up lines over their bounds", over));
   endtask
 
   task automatic test_registers();
@@ -1626,20 +1688,17 @@ module kb_tb;
     int start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 0;
-    if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 0;
-    if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 100;
-    if (!$value$plusargs("startup_bound=%d", startup_bound)) startup_bound = STARTUP_BOUND;
-    if (test_name == "stalls") begin
-      if (!$value$plusargs("edge_gap=%d", edge_gap)) edge_gap = 20;
-      if (!$value$plusargs("image_gap=%d", image_gap)) image_gap = 20;
-      if (!$value$plusargs("pix_ready=%d", pix_ready)) pix_ready = 70;
-    end
+    if (!$value$plusargs("edge_gap=%d", plain_edge_gap)) plain_edge_gap = 0;
+    if (!$value$plusargs("image_gap=%d", plain_image_gap)) plain_image_gap = 0;
+    if (!$value$plusargs("pix_ready=%d", plain_pix_ready)) plain_pix_ready = 100;
+    if (!$value$plusargs("edge_gap=%d", stall_edge_gap)) stall_edge_gap = STALL_EDGE_GAP;
+    if (!$value$plusargs("image_gap=%d", stall_image_gap)) stall_image_gap = STALL_IMAGE_GAP;
+    if (!$value$plusargs("pix_ready=%d", stall_pix_ready)) stall_pix_ready = STALL_PIX_READY;
+    if (!$value$plusargs("first_line_bound=%d", first_line_bound)) first_line_bound = FIRST_LINE_CYCLES_MAX;
     edge_random = 32'h9E37_79B9 ^ seed;
     image_random = 32'h85EB_CA6B ^ (seed << 8);
     pixel_random = 32'hC2B2_AE35 ^ (seed << 16);
-    $display("test %s, seed %0d, clk period %0.3f ns, edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%",
-             test_name, seed, period_ns, edge_gap, image_gap, pix_ready);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // Run each test of a comma-separated list, each from its own power-on reset
     start = 0;
@@ -1650,7 +1709,17 @@ module kb_tb;
       end
     end
     foreach (tests[t]) begin
-      $display("test %s", tests[t]);
+      // Stall the streams in the runs that are for it
+      if (tests[t] inside {"stalls", "startup_stalls"}) begin
+        edge_gap = stall_edge_gap;
+        image_gap = stall_image_gap;
+        pix_ready = stall_pix_ready;
+      end else begin
+        edge_gap = plain_edge_gap;
+        image_gap = plain_image_gap;
+        pix_ready = plain_pix_ready;
+      end
+      $display("test %s, edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%", tests[t], edge_gap, image_gap, pix_ready);
       case (tests[t])
         "workload": test_workload();
         "registers": test_registers();
@@ -1659,6 +1728,7 @@ module kb_tb;
         "reset_sweep": test_reset_sweep();
         "full_band": test_full_band();
         "startup": test_startup();
+        "startup_stalls": test_startup();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
