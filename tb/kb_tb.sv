@@ -1195,7 +1195,11 @@ module kb_tb;
     int seventh;
     int over = 0;
     bit held;
+    string note;
     held = edge_gap == 0 && image_gap == 0 && pix_ready == 100;
+    note = "";
+    if (!held)
+      note = ", not held";
     if (held)
       names = '{"startup_narrow", "startup_converge", "startup_right_left", "startup_spread",
                 "startup_chain_left", "startup_chain_right", "startup_chain_spread",
@@ -1247,10 +1251,10 @@ module kb_tb;
           cycles = line_last_at[line] - line_last_at[line - 1];
         if (line == 0)
           $display("  case %s line 0 takes %0d cycles from its first record (cycle %0d) to its first word%s",
-                   case_name, cycles, edge_taken_at[first_record], held ? "" : ", not held");
+                   case_name, cycles, edge_taken_at[first_record], note);
         else
           $display("  case %s line %0d takes %0d cycles after the line before, to its last word at cycle %0d%s",
-                   case_name, line, cycles, line_last_at[line], held ? "" : ", not held");
+                   case_name, line, cycles, line_last_at[line], note);
         if (!held)
           continue;
         if (line == 0 && cycles > worst_first)
