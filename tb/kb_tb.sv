@@ -13,9 +13,9 @@ module kb_tb;
   localparam int RING_TIMEOUT = 400;
   localparam string CASE_ROOT = "tests/cases/";
   localparam int LINE_CYCLES_MAX = 640;
-  // Line 0 of a band on an idle renderer: two port cycles per record, the
-  // pairs after the last crossing, and the pipeline
-  localparam int FIRST_LINE_CYCLES_MAX = 2 * 256 + 513 + 23;
+  // Line 0 of a band on an idle renderer: one cycle per record, the pairs
+  // after the last crossing, and the pipeline
+  localparam int FIRST_LINE_CYCLES_MAX = 256 + 535;
   localparam int STALL_EDGE_GAP = 20;
   localparam int STALL_IMAGE_GAP = 20;
   localparam int STALL_PIX_READY = 70;
