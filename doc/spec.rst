@@ -111,7 +111,10 @@ rule for a cycle in which both want it. The outcome seen at the ports is in
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - Circular FIFO of records, sorted by start line and then x
      - Intake write, stepper read
-     - The read wins and the intake holds the record in its input stage
+     - While the buffer holds no record of the band being stepped, a record of
+       that band passes it through a two-word delay line and the macro is
+       idle. Otherwise the read wins and the intake holds the record in its
+       input stage.
    * - Image FIFO
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - Circular FIFO of image words
@@ -227,6 +230,14 @@ Starting edges
    but never changes it, and the pass for line N ends only under the same
    condition.
 
+   A record of the band being stepped passes the new-edge buffer while the
+   buffer holds none of that band's records and the stepper's read-ahead
+   queue has room. It is delayed two cycles, as a read would be, so the
+   queue receives the records in stream order. Records of a later band, and
+   every record that arrives while the buffer holds some of its band, are
+   written and read as before, and once the stepper has read the last of
+   them the records pass again.
+
 Spans
    The span generator reads the counter of the crossing's level through a
    multiplexer of ``FILL_LEVELS`` ways, adds the direction and writes it back
@@ -262,7 +273,12 @@ Span queue
 Compositor
    The compositor fetches one fill entry per cycle, one for an opaque span and
    one per layer for a transparent one, and writes one pixel pair per cycle. A
-   pair shared by two spans is assembled and written once.
+   pair shared by two spans is assembled and written once. A background span
+   takes an input cycle but no fetch, and it completes through the same
+   two-cycle stage as a fetched span, so every pair is written a fixed five
+   cycles after its last span is taken. With a shorter path for background
+   spans, a line of fetched spans after a line that ends in background spans
+   took 641 cycles (case ``startup_right_left``, line 1).
 
 Line writer
    The line writer drains a line buffer in 512 cycles while the compositor
@@ -385,74 +401,111 @@ Cost of a fill change
 ~~~~~~~~~~~~~~~~~~~~~
 
 A FILL or IMAGE command waits until the band before has left the compositor,
-and nothing behind it enters meanwhile. After it, the records of the band's
-first line enter at one per cycle, and the stepper reads each of them through
-the same single port. With n FILL and IMAGE words, up to 256 starting records
-and a latency of L cycles from a buffer read to the compositor's first fetch,
-the time from the previous band's last line leaving the compositor to the new
-band's first line leaving it is at most
+and nothing behind it enters meanwhile. The band's records then reach a
+renderer that has nothing else in flight, so its line 0 is paced like the
+first line on an idle renderer (section Start-up lines). With n FILL and
+IMAGE words and R records starting on line 0, the first pixel word of line 0
+leaves at most
 
 .. math::
 
-   n + 256 + 256 + L + 640 = n + L + 1152
+   n + R + 535 \le n + 791
 
-cycles. This bound takes the edge pass and the painting one after the other,
-so the real gap is shorter. The design review put it near 1,190 cycles for a
-single FILL word. L follows from the RTL and is not yet known. FILL entries
-stay in force across bands, so you need to send them only when they change,
-for example once before the five passes over a band.
+cycles after the band before has left the compositor. The design review put
+the gap near 1,190 cycles for a single FILL word, when each record still
+crossed the new-edge buffer twice. FILL entries stay in force across bands,
+so you need to send them only when they change, for example once before the
+five passes over a band. This is the one case in which a line that follows
+another line is not held to 640 cycles.
 
 Start-up lines
 ~~~~~~~~~~~~~~
 
 When a band reaches an idle renderer, the stepper takes it as soon as its
 BAND command is in and starts the pass of line 0 with the new-edge buffer
-empty. The records of the band's first lines then enter the buffer while
-those lines are stepped, and these lines are the band's start-up lines. Each
-of their records uses the buffer's single port twice, once for the intake's
-write and once for the stepper's read, because the read wins the port. A
-record is one 64-bit word of the edge stream (its two 32-bit words side by
-side), so the DMA engine can offer one record per cycle, but the port passes
-records that are written and read in the same pass at one per two cycles. A
-pass with A edges of the current list and R records that enter during it
-therefore takes up to A + 2R cycles, or 512 for 256 starting records, against
-256 when the records already wait in the buffer.
+empty. The records of the band's first lines then enter while those lines are
+stepped, and these lines are the band's start-up lines. Each such record
+passes the new-edge buffer (section Starting edges), so the stepper takes the
+records at one per cycle, the rate at which the DMA engine offers them (a
+record is one 64-bit word of the edge stream). A pass with A edges of the
+current list and R records that arrive during it therefore takes at most
+A + R cycles of merging, and it ends 5 cycles after its last edge is taken,
+because the first record of the next line must reach the head of the
+read-ahead queue.
 
-The span queue does not hide this, because the compositor can paint the pairs
-up to a crossing only once that crossing has arrived. When a line's last
-crossing arrives, at most the line's 512 pairs and one fetch are left, which
-is the case when every crossing lies at the left end. With up to 256 active
-edges on opaque layers, a start-up line therefore takes at most
+Line 0 of a band that reaches an idle renderer has no line before it, so its
+time is a latency. It is counted from the cycle in which its first record is
+taken to the cycle in which its first pixel word leaves, because the line
+writer sends a line only once it is complete. The counts below were read from
+the RTL and traced in the ``startup`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Last record of line 0 taken after the first
+     - R - 1
+   * - Pass end after the last record is taken
+     - 5
+   * - Line end at the compositor's input (3 in the stepper, 7 in the span
+       generator)
+     - 10
+   * - First pair written after its span is taken
+     - 5
+   * - Pairs left when the last crossing lies at the left end, with one more
+       fetch for a pair in which two spans start
+     - 512
+   * - First pixel word after the line is complete
+     - 4
+
+Line 0 therefore takes at most
 
 .. math::
 
-   A + 2R + 513 + L \le 2 \cdot 256 + 513 + L = 1025 + L
+   (R - 1) + 5 + 10 + 5 + 512 + 4 = R + 535 \le 791
 
-cycles, where L is the pipeline latency. In the RTL L is 23 cycles. The pass
-ends 9 cycles after the line's last record is taken, because the first record
-of the next line must pass the port as well. The stepper then takes 3 cycles
-and the span generator 7 to bring the line's end to the compositor, and the
-line writer sends the first word 4 cycles after the line is complete. A
-start-up line thus takes at most 1,048 cycles, and the bound of 640 cycles
-stays for every other line. Line 0 of a band is counted from the cycle in
-which its first record is taken to the cycle in which its first pixel word
-leaves, because the line writer sends a line only once it is complete. Every
-later line is counted from the last word of the line before, as for the bound
-of 640 cycles. Each transparent layer adds a cycle per pair here too, and the
-bound assumes that the DMA engine keeps the edge stream full.
+cycles for R of up to 256 records on opaque layers. Each transparent layer
+adds a cycle per pair here too.
 
-The line after the last start-up line carries only edges of the current list,
-so its pass takes at most 256 cycles. If the compositor has run dry before
-that pass, the same count allows it 256 + 513 + L = 792 cycles, so for this
-line the bound of 640 cycles rests on the compositor's lead and is not shown
-in general. From the next line on the compositor has gained at least
-512 - 256 cycles on the stepper, and the count stays within 640.
+Every later line follows another line and is held to 640 cycles, counted from
+the last pixel word of the line before, as in the workload. The compositor
+sets that pace as long as each crossing reaches it before it is needed, and
+the records' rate gives that margin. Let P(N) be the cycle in which the pass
+of line N ends. The stepper begins the next pass within 3 cycles, takes at
+most 256 edges at one per cycle and ends the pass at most 8 cycles after its
+last edge, so P(N + 1) is at most P(N) + 267. The first crossing of line N
+reaches the compositor at least 14 cycles after P(N - 1), and the compositor
+then paints line N for at least 512 cycles. It therefore completes line N no
+earlier than
 
-The ``startup`` run of the testbench (commit 0eb1b23) holds lines 0 and 1 of
-four bands to 1,048 cycles and lines 2 and 3 to 640. Line 0 of the band whose
-first two lines each start 256 edges within two pixels of the left end took
-1,044 cycles, the worst figure, and line 1 of a band whose line 0 spreads its
-edges over the whole line took 1,019. Lines 2 and 3 took 512 to 638.
+.. math::
+
+   P(N - 1) + 14 + 512 \ge P(N) - 267 + 526 = P(N) + 259
+
+The last crossing of line N + 1 reaches the compositor 10 cycles after
+P(N + 1), by P(N) + 277. When the compositor takes up line N + 1 at the
+completion of line N, at most 18 cycles of crossings are still to come, and
+after the last of them at most 5 + 513 cycles of work remain. The line thus
+takes the compositor's own count of at most 640 cycles (section Worst opaque
+line), with at least 100 cycles to spare on the records.
+The same holds at a band boundary. When the records of the next band begin to
+arrive only as the last pass of the band before ends, the stepper takes the
+next band 3 cycles after that pass, and the band before still holds its
+last line's 512 cycles of painting. When the stepper is held by a full span
+queue instead, the compositor has at least 229 queued places of work and
+the margin is larger (section Edge pass against a wide span).
+
+Two exceptions remain. Line 0 after an idle renderer has no line before it
+and takes R + 535 cycles as above, and the first line of a band with FILL or
+IMAGE commands waits for the band before (section Cost of a fill change).
+When the DMA engine leaves gaps in the edge stream or the line writer is held
+on ``pix_*``, the streams set the pace and no line time is promised.
+
+The ``startup`` run of the testbench holds every line that follows another
+line to 640 cycles and line 0 of each band on an idle renderer to 791. Its
+figures are in "Kangaroo-BRE testbench", section Start-up cases.
 
 Clocks, resets and modes
 ------------------------
