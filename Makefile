@@ -349,7 +349,7 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # Whole sign-off: every stage from the RTL to GDS, the sign-off command and
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
-  check-scan check-scan-bad check-xprop check-xprop-bad
+  check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
   check-scan-eco check-xprop-eco
 .PHONY: signoff
@@ -385,6 +385,31 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
+
+# Compare the frozen layout's pin table with release 1.0's, ignoring the
+# generator's line
+RELEASE_1_0 := d3fc02d
+PIN_COMPARE_DIR := build/pin_order
+.PHONY: pin-order-compare pin-order-compare-bad
+pin-order-compare: $(FLOW_DIR)/final.def scripts/pin_order.py
+	@mkdir -p $(PIN_COMPARE_DIR)
+	$(PYTHON) scripts/pin_order.py --def $(FLOW_DIR)/final.def --command "make pin-order-compare" \
+	  --output $(PIN_COMPARE_DIR)/built.rst
+	git show $(RELEASE_1_0):doc/pin_order.rst > $(PIN_COMPARE_DIR)/release_1_0.rst
+	@rows=$$(tail -n +2 $(PIN_COMPARE_DIR)/built.rst | grep -c '^   "'); \
+	if [ "$$rows" -lt 300 ]; then echo "pin-order-compare: only $$rows pin rows in the built table"; exit 1; fi; \
+	if diff <(tail -n +2 $(PIN_COMPARE_DIR)/release_1_0.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/built.rst) \
+	  > $(PIN_COMPARE_DIR)/diff.txt; then \
+	  echo "pin-order-compare: all $$rows pins match release 1.0 (commit $(RELEASE_1_0)) in edge, order, layer and place"; \
+	else head -n 20 $(PIN_COMPARE_DIR)/diff.txt; echo "pin-order-compare: the pin table differs from release 1.0's"; exit 1; fi
+
+# The comparison must fail on a table with two neighbouring pins swapped
+pin-order-compare-bad: pin-order-compare
+	@awk '/^   "``edge_tdata\[0\]``"/ {held = $$0; next} {print} held != "" {print held; held = ""}' \
+	  $(PIN_COMPARE_DIR)/built.rst > $(PIN_COMPARE_DIR)/bad.rst
+	@if diff -q <(tail -n +2 $(PIN_COMPARE_DIR)/release_1_0.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/bad.rst) > /dev/null; then \
+	  echo "pin-order-compare-bad: a table with two pins swapped compared equal"; exit 1; fi
+	@echo "pin-order-compare-bad: the comparison failed a table with edge_tdata[0] moved one row down, as it must"
 
 # Kit-update ECO
 include flow/eco.mk

@@ -127,3 +127,14 @@ reason = "the padding arm is live only when FILL_LEVELS is not a power of two; a
 # one core each.
 [decks]
 extra_rules = false
+
+# Start-up lines: every line that follows another line within 640 cycles, and
+# line 0 on an idle renderer within R + 535 = 791 cycles for 256 records
+# (specification, section Start-up lines)
+[[goal]]
+figure = "bench_startup_line_cycles"
+max = 640
+
+[[goal]]
+figure = "bench_startup_first_line_cycles"
+max = 791
