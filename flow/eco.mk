@@ -5,7 +5,8 @@ ECO_LIB_DIR := $(KIT_ECO_OUT)
 ECO_RCX_RULES := $(KIT_ECO_OUT)/$(notdir $(KIT_RULES))
 ECO_WIRE_RC_FILE := $(KIT_ECO_OUT)/wire_rc.tcl
 ECO_BANNED := $(KIT_ECO_OUT)/banned_cells.txt
-# Hold is repaired to this margin, as in detailed routing
+# Hold is repaired to this margin, as in detailed routing, at the ends that
+# miss it; build/eco/hold_repair.txt lists them with their slack
 ECO_HOLD_MARGIN ?= 0.03
 # The ECO removes each banned cell of this kind and adds two cells in its place
 ECO_REMOVED_CELLS := sg13g2_a221oi_1
@@ -16,7 +17,7 @@ eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/figures.tcl flow/settings.tcl \
     $(KIT_ECO_VIEWS) $(SDC_FILE) $(SHIFT_SDC_FILE)
-	@mkdir -p $(ECO_DIR)
+	@mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/hold_repair.txt
 	@echo "== eco"
 	@start=$$(date +%s); \
 	FROZEN_DB=$(abspath $(FLOW_DIR)/final.odb) ECO_DIR=$(abspath $(ECO_DIR)) ECO_LIB_DIR=$(abspath $(ECO_LIB_DIR)) \
@@ -24,6 +25,7 @@ $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/figures.tcl flow/s
 	BANNED_CELLS_FILE=$(abspath $(ECO_BANNED)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(ROUTE_THREADS) \
 	$(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log \
 	  | awk '/^eco: |^stage |^Error/' || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }; \
+	test -s $(ECO_DIR)/hold_repair.txt || { echo "eco: no hold repair table in $(ECO_DIR)"; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 
 # Merge the kit's cell and SRAM layouts into the ECO's DEF

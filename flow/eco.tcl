@@ -176,10 +176,99 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair the slew, capacitance, setup and hold that the change and the raised capacitance broke
+# Hold ends under the margin, by mode and corner
+set hold_scenes [dict create]
+foreach corner $::env(CORNERS) {
+  dict set hold_scenes [list func $corner] $corner
+  dict set hold_scenes [list shift $corner] shift_$corner
+}
+proc hold_slack {scene pin} {
+  set paths [find_timing_paths -path_delay min -scenes $scene -to [get_pins $pin] -endpoint_path_count 1]
+  if {$paths eq {}} {
+    error "eco: $pin has no hold path in scene $scene"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Repair hold to the margin, and name each end that it repairs
+# Left to itself the repair also pads ends that already meet the margin (47
+# buffers for one end in run e01), so it is held to the ends that miss. Each
+# end is given with the new cells on its paths, and a new cell that reaches
+# no such end is reported.
+set hold_repairs {}
+set hold_rounds {}
+proc repair_hold {round} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set ends {}
+  dict for {label scene} $::hold_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [list {*}$label [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_pin_swap -skip_gate_cloning
+
+  # Find the ends that each new cell delays
+  set new_cells {}
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $names $name]} {
+      lappend new_cells $name
+    } elseif {[dict get $names $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set on_path [dict create]
+  set reached [dict create]
+  foreach name $new_cells {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach end $ends {
+      lassign $end mode corner pin
+      set scene [dict get $::hold_scenes [list $mode $corner]]
+      if {[find_timing_paths -path_delay min -scenes $scene -through $outputs -to [get_pins $pin]] ne {}} {
+        dict lappend on_path [list $mode $corner $pin] $name
+        dict set reached $name 1
+      }
+    }
+  }
+
+  # Report each end under the margin
+  puts [format "eco: hold round %s, %d ends under the %.3f ns margin, %d new cells, %d resized" \
+    $round [llength $ends] $margin [llength $new_cells] $resized]
+  foreach end $ends {
+    lassign $end mode corner pin before
+    set after [hold_slack [dict get $::hold_scenes [list $mode $corner]] $pin]
+    set cells {}
+    if {[dict exists $on_path [list $mode $corner $pin]]} {
+      foreach name [dict get $on_path [list $mode $corner $pin]] {
+        lappend cells $name:[[[[ord::get_db_block] findInst $name] getMaster] getName]
+      }
+    }
+    puts [format "eco: hold end round=%s mode=%s corner=%s pin=%s slack=%.4f deficit=%.4f after=%.4f added=%.4f cells=%s" \
+      $round $mode $corner $pin $before [expr {$margin - $before}] $after [expr {$after - $before}] \
+      [expr {$cells eq {} ? "none" : [join $cells ,]}]]
+    lappend ::hold_repairs [list $round $mode $corner $pin $before $after [llength $cells]]
+  }
+  set stray {}
+  foreach name $new_cells {
+    if {![dict exists $reached $name]} {
+      lappend stray $name
+    }
+  }
+  puts "eco: hold round $round, [llength $stray] new cells on no end under the margin[expr {$stray eq {} ? {} : " ([join $stray ,])"}]"
+  lappend ::hold_rounds [list $round [llength $ends] [llength $new_cells] $resized [llength $stray]]
+}
+
+# Repair the slew, capacitance and setup that the change and the raised capacitance broke, then hold
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+repair_hold placed
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so it keeps its place and its routes.
@@ -276,11 +365,13 @@ for {set round 1} {$round <= 3} {incr round} {
 read_extracted_eco routed
 slack_figures eco "routed"
 for {set round 1} {$round <= 2} {incr round} {
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0.0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $::env(ECO_HOLD_MARGIN)
+      && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
     break
   }
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  repair_hold routed$round
   set changed [changed_instances $start_states]
   set locked {}
   foreach inst [$block getInsts] {
@@ -329,6 +420,29 @@ puts "eco: $antennas antenna violations"
 # Time the result and count the changes
 read_extracted_eco final
 set figures [slack_figures eco "final"]
+
+# Write the repaired ends with their final slack
+set handle [open $eco_dir/hold_repair.txt w]
+puts $handle "Hold repair of the ECO against a margin of $::env(ECO_HOLD_MARGIN) ns, written by flow/eco.tcl (make eco)"
+puts $handle "Slacks in ns: before the repair, after it on the placed cells, and final on the routed wires"
+puts $handle ""
+puts $handle [format "%-9s %-5s %-6s %7s %7s %7s %7s %7s %5s  %s" round mode corner before deficit after added final cells endpoint]
+foreach repair $hold_repairs {
+  lassign $repair round mode corner pin before after cells
+  set final [hold_slack [dict get $hold_scenes [list $mode $corner]] $pin]
+  puts [format "eco: hold end final round=%s mode=%s corner=%s pin=%s final=%.4f" $round $mode $corner $pin $final]
+  puts $handle [format "%-9s %-5s %-6s %7.4f %7.4f %7.4f %7.4f %7.4f %5d  %s" $round $mode $corner $before \
+    [expr {$::env(ECO_HOLD_MARGIN) - $before}] $after [expr {$after - $before}] $final $cells $pin]
+}
+if {$hold_repairs eq {}} {
+  puts $handle "(no end under the margin)"
+}
+puts $handle ""
+puts $handle [format "%-9s %5s %9s %7s %12s" round ends new_cells resized off_the_ends]
+foreach summary $hold_rounds {
+  puts $handle [format "%-9s %5d %9d %7d %12d" {*}$summary]
+}
+close $handle
 report_loops "final"
 report_electrical "final"
 dict set figures drc $final_count
