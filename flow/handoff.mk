@@ -49,7 +49,8 @@ handoff_session = @mkdir -p $(1)/logs && $(HANDOFF_RUN) flow/$(2).tcl 2>&1 | tee
 # Views of one corner: $(1) set, $(2) database, $(3) Liberty set, $(4) rules, $(5) corner
 define handoff_corner
 HANDOFF_TARGETS_$(1)_$(5) := $(addprefix $(HANDOFF_DIR)/$(1)/kangaroo_bre_,$(5).spef \
-  $(foreach mode,$(HANDOFF_MODES),$(mode)_$(5).sdc $(mode)_$(5).lib))
+  $(foreach mode,$(HANDOFF_MODES),$(mode)_$(5).sdc $(mode)_$(5).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/ports/$(mode)_$(5)_handoff.txt)
 $$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_VIEWS = $(abspath $(HANDOFF_DIR)/$(1))
 $$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_DATABASE = $(abspath $(2))
 $$(HANDOFF_TARGETS_$(1)_$(5)): export HANDOFF_CORNER = $(5)
@@ -69,6 +70,13 @@ $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_SDC = $(abspat
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: $(2) $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef \
   $(HANDOFF_SDC_$(mode)) $($(3)_$(5)) flow/handoff_sdc.tcl flow/handoff_setup.tcl
 	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_sdc,sdc_$(mode)_$(5))
+
+$(HANDOFF_DIR)/$(1)/ports/$(mode)_$(5)_signoff.txt: $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc ;
+
+$(HANDOFF_DIR)/$(1)/ports/$(mode)_$(5)_handoff.txt: export HANDOFF_MODE = $(mode)
+$(HANDOFF_DIR)/$(1)/ports/$(mode)_$(5)_handoff.txt: $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc \
+  flow/handoff_ports.tcl
+	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_ports,ports_$(mode)_$(5))
 
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).lib: export HANDOFF_MODE = $(mode)
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).lib: $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc \
@@ -103,10 +111,14 @@ $(HANDOFF_DIR)/$(1)/pin_order.rst: $(4) scripts/pin_order.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/pin_order.py --def $(4) --command "make handoff-$(1)" --output $$@
 
+# Port slack under the signed-off and the hand-off constraints, for the check
+HANDOFF_PORTS_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_signoff.txt $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_handoff.txt))
+
 $(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$(5),$(6),$(corner))))
 
 .PHONY: handoff-$(1) handoff-check-$(1)
-handoff-$(1): $$(HANDOFF_FILES_$(1))
+handoff-$(1): $$(HANDOFF_FILES_$(1)) $$(HANDOFF_PORTS_$(1))
 	$$(call handoff_check,$(1),$(4))
 
 handoff-check-$(1):
@@ -130,28 +142,42 @@ pin-order: $(FROZEN_DEF) scripts/pin_order.py
 
 # The check must fail on a copy of the frozen views with a pin renamed in the
 # abstract, the slow model standing in for the fast one, a model cut short,
-# a SPEF missing and a reference pin left in the constraints
+# a SPEF missing, a reference pin left in the constraints, and an input budget
+# that reads looser than signed off, which is timed again
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
+handoff-check-bad: export HANDOFF_VIEWS = $(abspath $(HANDOFF_BAD))
+handoff-check-bad: export HANDOFF_DATABASE = $(abspath $(FROZEN_DATABASE))
+handoff-check-bad: export HANDOFF_CORNER = fast
+handoff-check-bad: export HANDOFF_LIBERTY = $(abspath $(FROZEN_LIBERTY_fast))
+handoff-check-bad: export HANDOFF_MODE = func
 handoff-check-bad:
-	@for view in $(HANDOFF_FILES_frozen); do test -s $$view \
+	@for view in $(HANDOFF_FILES_frozen) $(HANDOFF_PORTS_frozen); do test -s $$view \
 	  || { echo "handoff-check-bad: no $$view, build the frozen views first"; exit 1; }; done
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/ports
 	@for view in $(HANDOFF_FILES_frozen); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD)/; done
+	@for view in $(HANDOFF_PORTS_frozen); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD)/ports/; done
 	@rm $(HANDOFF_BAD)/kangaroo_bre.lef $(HANDOFF_BAD)/kangaroo_bre_func_fast.lib \
-	  $(HANDOFF_BAD)/kangaroo_bre_shift_typ.lib $(HANDOFF_BAD)/kangaroo_bre_typ.spef $(HANDOFF_BAD)/kangaroo_bre_func_slow.sdc
+	  $(HANDOFF_BAD)/kangaroo_bre_shift_typ.lib $(HANDOFF_BAD)/kangaroo_bre_typ.spef $(HANDOFF_BAD)/kangaroo_bre_func_slow.sdc \
+	  $(HANDOFF_BAD)/kangaroo_bre_func_fast.sdc $(HANDOFF_BAD)/ports/func_fast_handoff.txt
 	@sed 's/^\( *\(PIN\|END\)\) pix_tvalid$$/\1 pix_tvalid_renamed/' $(HANDOFF_DIR)/frozen/kangaroo_bre.lef \
 	  > $(HANDOFF_BAD)/kangaroo_bre.lef
 	@cp $(HANDOFF_DIR)/frozen/kangaroo_bre_func_slow.lib $(HANDOFF_BAD)/kangaroo_bre_func_fast.lib
 	@head -c 200000 $(HANDOFF_DIR)/frozen/kangaroo_bre_shift_typ.lib > $(HANDOFF_BAD)/kangaroo_bre_shift_typ.lib
 	@sed '0,/^\(set_input_delay .*\) \(\[get_ports {edge_tvalid}\]\)$$/s//\1 -reference_pin [get_pins {u_regs\/CLK}] \2/' \
 	  $(HANDOFF_DIR)/frozen/kangaroo_bre_func_slow.sdc > $(HANDOFF_BAD)/kangaroo_bre_func_slow.sdc
+	@sed 's/^set_input_delay [-0-9.]* \(-clock .* -max .*\[get_ports {edge_tvalid}\]\)$$/set_input_delay 0.0000 \1/' \
+	  $(HANDOFF_DIR)/frozen/kangaroo_bre_func_fast.sdc > $(HANDOFF_BAD)/kangaroo_bre_func_fast.sdc
+	@! cmp -s $(HANDOFF_DIR)/frozen/kangaroo_bre_func_fast.sdc $(HANDOFF_BAD)/kangaroo_bre_func_fast.sdc \
+	  || { echo "handoff-check-bad: no -max input delay of edge_tvalid to damage"; exit 1; }
+	$(call handoff_session,$(HANDOFF_BAD),handoff_ports,ports_func_fast)
 	@if $(call handoff_check,bad,$(FROZEN_DEF)) > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check passed damaged views"; exit 1; fi
 	@grep '^FAIL\|^check_handoff: FAIL' $(HANDOFF_BAD)/check.log
 	@missed=""; for pattern in 'kangaroo_bre.lef: lacks 1 of the netlist.s pins' \
 	    'kangaroo_bre_func_fast.lib: nominal voltage 1.08 V' 'func: clock-to-output does not fall' \
 	    'kangaroo_bre_shift_typ.lib: unparsed' 'kangaroo_bre_typ.spef: missing' \
-	    'kangaroo_bre_func_slow.sdc: still holds -reference_pin'; do \
+	    'kangaroo_bre_func_slow.sdc: still holds -reference_pin' \
+	    'kangaroo_bre_func_fast.sdc: edge_tvalid setup slack [0-9.]* ns is looser than the signed-off'; do \
 	  grep -q "^FAIL .*$$pattern" $(HANDOFF_BAD)/check.log || missed="$$missed '$$pattern'"; done; \
 	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report$$missed"; exit 1; fi
-	@echo "handoff-check-bad: the check failed each of the five damaged views, as it must"
+	@echo "handoff-check-bad: the check failed each of the six damaged views, as it must"

@@ -16,6 +16,9 @@ import pin_order
 SUPPLY_PINS = {"VDD", "VSS"}
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)\s*;")
 VOLTAGE = re.compile(r"_(\d+)p(\d+)V_")
+ARRIVAL = re.compile(r"^#\s+(\w+) early ([-\d.]+) late ([-\d.]+) ns at (\S+)$", re.M)
+# The slack files carry six decimals, so a smaller difference is rounding
+SLACK_TOLERANCE_NS = 1e-6
 
 
 class Failures(list):
@@ -135,6 +138,58 @@ def read_pin_table(path):
             elif line.startswith("   \""):
                 raise ValueError(f"{path}: unparsed row '{line.strip()}'")
     return rows
+
+
+def read_port_slack(path):
+    """Ports with their direction, and the slack of each path by port, check and other end."""
+    ports = {}
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) == 3 and words[2] == "none" and words[1] in ("input", "output"):
+                ports[words[0]] = words[1]
+                continue
+            if len(words) != 5 or words[1] not in ("input", "output") or words[2] not in ("setup", "hold"):
+                raise ValueError(f"{path}: unparsed line '{line.strip()}'")
+            name, direction, check, other, slack = words
+            ports[name] = direction
+            key = (name, check, other)
+            slacks[key] = min(float(slack), slacks.get(key, float("inf")))
+    if not ports:
+        raise ValueError(f"{path}: no port")
+    return ports, slacks
+
+
+def compare_port_slack(failures, label, signed_off, handed_off):
+    """Hand-off less signed-off slack of every port path, which must never be above zero.
+
+    Returns, by direction and check, the number of paths and the largest and smallest difference with its port."""
+    (ports, before), (ports_after, after) = signed_off, handed_off
+    failures.check(ports == ports_after, f"{label}: ports differ between the constraint sets, "
+                                         f"e.g. {sorted(set(ports.items()) ^ set(ports_after.items()))[:3]}")
+    only = sorted(set(before) ^ set(after))
+    failures.check(not only, f"{label}: {len(only)} port paths timed under one constraint set only, e.g. {only[:3]}")
+    summary = {}
+    looser = {}
+    for key in sorted(set(before) & set(after)):
+        name, check, other = key
+        difference = after[key] - before[key]
+        if difference > SLACK_TOLERANCE_NS:
+            looser.setdefault((name, check), []).append((difference, other))
+        entry = summary.setdefault((ports[name], check), [0, (difference, name), (difference, name)])
+        entry[0] += 1
+        entry[1] = max(entry[1], (difference, name))
+        entry[2] = min(entry[2], (difference, name))
+    for (name, check), paths in sorted(looser.items()):
+        difference, other = max(paths)
+        key = (name, check, other)
+        failures.check(False, f"{label}: {name} {check} slack {after[key]:.4f} ns is looser than the signed-off "
+                              f"{before[key]:.4f} ns by {difference:.4f} ns (path with {other}, "
+                              f"{len(paths)} paths of the port looser)")
+    return summary
 
 
 def compare_pins(failures, label, pins, reference, reference_label):
@@ -281,7 +336,7 @@ def main():
                            f"{path}: still sources a file, so it does not stand alone")
             for word in ("-reference_pin", "at_mean_arrival", "mean_clock_arrival"):
                 failures.check(word not in commands, f"{path}: still holds {word}, so it does not stand alone")
-            arrivals = dict(re.findall(r"^#\s+(\w+) ([\d.]+) ns$", text, re.M))
+            arrivals = {clock: (early, late) for clock, early, late, _ in ARRIVAL.findall(text)}
             clocks = re.findall(r"^create_clock -name (\S+)", text, re.M)
             failures.check(clocks and set(clocks) == set(arrivals),
                            f"{path}: clocks {clocks} against arrivals {sorted(arrivals)}")
@@ -289,7 +344,36 @@ def main():
             unknown = sorted(named - set(ports))
             failures.check(not unknown, f"{path}: {len(unknown)} ports that the netlist lacks, e.g. {unknown[:3]}")
             print(f"check_handoff: {mode} {corner} SDC, arrivals "
-                  f"{', '.join(f'{name} {value} ns' for name, value in sorted(arrivals.items()))}")
+                  f"{', '.join(f'{name} {early} to {late} ns' for name, (early, late) in sorted(arrivals.items()))}")
+
+    # Port paths under the hand-off and the signed-off constraints
+    rows = []
+    for mode in arguments.modes:
+        for corner in corners:
+            sdc = os.path.join(views, f"{design}_{mode}_{corner}.sdc")
+            paths = [view(os.path.join("ports", f"{mode}_{corner}_{kind}.txt")) for kind in ("signoff", "handoff")]
+            if None in paths:
+                continue
+            try:
+                signed_off, handed_off = (read_port_slack(path) for path in paths)
+            except ValueError as error:
+                failures.check(False, str(error))
+                continue
+            summary = compare_port_slack(failures, sdc, signed_off, handed_off)
+            for (direction, check), (count, largest, smallest) in sorted(summary.items()):
+                rows.append((mode, corner, direction, check, count, largest, smallest))
+                print(f"check_handoff: {mode} {corner} {direction} {check}, {count} port paths, hand-off less "
+                      f"signed-off slack {smallest[0]:+.4f} ns ({smallest[1]}) to {largest[0]:+.4f} ns ({largest[1]})")
+    if rows:
+        table = os.path.join(views, "ports", "comparison.txt")
+        with open(table, "w") as handle:
+            handle.write(f"# Hand-off less signed-off slack of the port paths of {views}, in ns,\n"
+                         f"# written by scripts/check_handoff.py\n"
+                         f"# mode corner direction check paths smallest port largest port\n")
+            for mode, corner, direction, check, count, largest, smallest in rows:
+                handle.write(f"{mode} {corner} {direction} {check} {count} "
+                             f"{smallest[0]:+.4f} {smallest[1]} {largest[0]:+.4f} {largest[1]}\n")
+        print(f"check_handoff: wrote {table}")
 
     # Pin order table
     table_path = view("pin_order.rst")
