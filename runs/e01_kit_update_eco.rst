@@ -136,6 +136,90 @@ cells plus the repairs. The own checks on the ECO database (layout, clocks,
 scan shift through all nine chains, four-state run on the netlist, and the
 change check and its bad input) passed.
 
+Hold repair
+-----------
+
+The 47 hold buffers above served one end. The ECO script now names each end
+that hold repair takes on, with its mode, corner, slack before the repair,
+deficit against the margin, slack after it and the new cells on its paths,
+and it writes the same as a table to ``build/eco/hold_repair.txt``. Read that
+way, the one end under the 0.03 ns margin was the scan input of a span
+register in shift mode at the fast corner, whose path from ``scan_in[4]``
+lost its delay cell to the swap above:
+
+.. code-block:: text
+
+   round     mode  corner  before deficit   after   added   final cells  endpoint
+   placed    shift fast    0.0061  0.0239  0.0427  0.0366  0.0397     1  u_span.g_bank[3].g_place[43].place[14]$_DFF_P_/SCD
+
+   round      ends new_cells resized off_the_ends
+   placed        1         1       0            0
+
+Left to itself, the repair first mends the ends that miss the margin and then
+goes on padding ends that already meet it, up to about 0.08 ns. A trial of
+the same report on the old call, outside the flow, put three of the 47
+buffers on the end's paths, which took it to 0.114 ns (0.108 ns added for a
+deficit of 0.024 ns), and 44 on paths that met the margin. Neither the other
+corners and modes, nor the margin, nor the slew repair, nor a clash with
+setup caused them. The repair now runs with ``-hold_missed_only``, so it
+stops once every end meets the margin, and one buffer (0.037 ns) covers the
+deficit. The rounds after routing take the same repair and now also run when
+hold is under the margin rather than under 0. This run's routed hold read
+0.031 ns, so no such round ran.
+
+The rerun is ``make eco`` at commit f01b4f0 in a clone, on the frozen database
+of run f06 (the same DEF as in f07's build) with four threads. It took 58 s,
+the ECO stage 46 s. Its own checks (``check-eco``, ``check-eco-bad``,
+``check-layout-eco``, ``check-clocks-eco``) passed. Sign-off ran with
+``--only frozen,slack,electrical,corners,clocks`` on the result, and every
+check passed (SIGNOFF PARTIAL, 752 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e01
+     - Rerun at f01b4f0
+   * - Hold buffers, and those on the end's paths
+     - 47, 3
+     - 1, 1
+   * - End's hold slack, placed (ns)
+     - 0.0061 to 0.1140
+     - 0.0061 to 0.0427
+   * - Cells added, removed, resized, moved
+     - 836, 391, 2, 0
+     - 790, 391, 2, 0
+   * - Changes against the budget of 4,739
+     - 1,229
+     - 1,183
+   * - Standard cells, fill left out
+     - 59,686
+     - 59,640
+   * - ECO's own timer, final setup and hold WNS (ns)
+     - 0.644, 0.083
+     - 0.644, 0.031
+   * - Setup slack, func, slow (ns)
+     - 0.603
+     - 0.605
+   * - Hold slack, func and shift, fast (ns)
+     - 0.043, 0.043
+     - 0.036, 0.028
+   * - Nets routed again
+     - 2,492
+     - 2,389
+   * - ``clk`` insertion delay and skew, slow (ns)
+     - 1.536 to 1.831, 0.295
+     - 1.536 to 1.831, 0.295
+
+The setup and hold slacks and the nets routed again are sign-off's figures,
+and the insertion delay is the project's clock check. Hold at the fast
+corner now stands near where the frozen layout stood under the updated kit
+(0.025 ns in shift mode), since the ECO no longer adds hold that no end
+needs. Sign-off reads 0.028 ns in shift mode, under the ECO's margin of
+0.03 ns, because its extraction is not the ECO's own. Not run on the rerun:
+the whole sign-off (DRC, LVS, equivalence, testbench on the netlist),
+``check-scan-eco``, ``check-xprop-eco`` and ``make eco-except``.
+
 What failed on the way
 ----------------------
 
