@@ -434,87 +434,143 @@ no parasitics.
 Constraints
 ~~~~~~~~~~~
 
-The committed constraints place each port budget at the mean clock arrival
-at the registers through a helper of the sign-off command, which picks the
-register nearest that mean as a reference pin. The hand-off constraints carry
-the budgets as plain numbers instead, so that you can read them without that
-helper. Each is written from a session with the routed database, its
-corner's Liberty and SPEF, and propagated clocks. The mean arrival of the
-clock is added to every input delay and taken off every output delay, whose
-outside register is clocked that much later. For example, ``pix_tvalid`` in
-the frozen set's ``func`` constraints at the slow corner has an output delay
-of 2.5927 ns (4.2 less 1.6073) and a minimum of -1.6073 ns, and 2.5308 ns and
--1.6692 ns in the ECO set's. Each file names its arrivals in its first lines.
+The committed constraints place each port budget at the clock arrival of one
+register through a helper of the sign-off command, which picks the register
+nearest the mean arrival at every corner as a reference pin. The hand-off
+constraints carry the budgets as plain numbers instead, so that you can read
+them without that helper. Each is written from a session with the routed
+database, its corner's Liberty and SPEF, and propagated clocks. Every delay
+takes the reference register's arrival as the signed-off timing does, through
+the 5 % derates, and is rounded to 0.1 ps on the tighter side.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival (ns)
-     - Set (run)
+   * - Delay
+     - Arrival of the reference register
+     - Resolved delay
+   * - Input, ``-max`` (setup)
+     - Late
+     - Budget plus the arrival
+   * - Input, ``-min`` (hold)
+     - Early
+     - Budget plus the arrival
+   * - Output, ``-max`` (setup)
+     - Early
+     - Budget less the arrival
+   * - Output, ``-min`` (hold)
+     - Late
+     - Budget less the arrival
+
+The figures in this section come from ``make handoff`` at commit 7c32279, on
+the frozen database of run f06 and on the ECO database that ``make eco``
+rebuilt at commit f01b4f0 (see run record e01). For example, ``pix_tvalid``
+in the frozen set's ``func`` constraints at the slow corner has an output
+delay of 2.6984 ns (4.2 less 1.5017) and a minimum of -1.7129 ns, and 2.6422
+ns and -1.7808 ns in the ECO set's. Each file names its reference registers
+and their arrivals in its first lines. The arrivals are the same in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival, early to late (ns)
+     - Set
      - Slow
      - Typical
      - Fast
    * - ``clk``
-     - Frozen (f06)
-     - 1.6073
-     - 1.0251
-     - 0.6832
+     - Frozen
+     - 1.5017 to 1.7128
+     - 0.9531 to 1.0970
+     - 0.6335 to 0.7329
    * -
-     - ECO (e01)
-     - 1.6692
-     - 1.0625
-     - 0.7075
+     - ECO
+     - 1.5578 to 1.7807
+     - 0.9897 to 1.1354
+     - 0.6556 to 0.7594
    * - ``ring_clk``
-     - Frozen (f06)
-     - 0.4677
-     - 0.2935
-     - 0.1948
+     - Frozen
+     - 0.4338 to 0.4987
+     - 0.2713 to 0.3143
+     - 0.1798 to 0.2095
    * -
-     - ECO (e01)
-     - 0.4770
-     - 0.2990
-     - 0.1977
+     - ECO
+     - 0.4429 to 0.5087
+     - 0.2766 to 0.3201
+     - 0.1825 to 0.2125
 
-The arrivals are the same in both modes. Sign-off sees the reference pin's
-arrival through the 5 % derates, while the resolved numbers leave them out,
-so the worst port paths read slightly different slack under the two. The
-table gives the hand-off constraints' worst slack less that of the committed
-ones, both timed in the ``func`` mode with each set's own hand-off netlist,
-Liberty and SPEF.
+A maximum delay that ignores clock latency also ignores the reference pin,
+but not an arrival that a resolved output delay holds. Each path of such a
+bound into an output therefore gets a ``set_max_delay`` of its own, less
+that arrival. Here this is the path from ``rst_n`` into ``img_tready``
+through a register's reset in scan shift, bounded at 6.8313 ns in the frozen
+set's slow constraints (8.333 less 1.5017).
+
+``make handoff`` times every port path under both constraint sets, and its
+check fails if a hand-off slack is looser than the signed-off one (see Check
+of the views). The table gives the hand-off slack less the signed-off slack,
+smallest to largest over the paths of both modes, as the check writes it to
+``build/handoff/SET/ports/comparison.txt``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst port path
-     - Set (run)
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - From the inputs
-     - Frozen (f06)
-     - +0.105 ns
-     - +0.034 ns
-     - +0.049 ns
-     - +0.015 ns
+   * - Port paths
+     - Set
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - Inputs, setup
+     - Frozen
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
    * -
-     - ECO (e01)
-     - +0.110 ns
-     - +0.034 ns
-     - +0.052 ns
-     - +0.015 ns
-   * - To the outputs
-     - Frozen (f06)
-     - -0.105 ns
-     - -0.058 ns
-     - -0.049 ns
-     - -0.020 ns
+     - ECO
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
+   * - Inputs, hold
+     - Frozen
+     - -0.0001 to 0.0000
+     - -0.0001 to -0.0001
+     - -0.0001 to 0.0000
    * -
-     - ECO (e01)
-     - -0.110 ns
-     - -0.061 ns
-     - -0.052 ns
-     - -0.020 ns
+     - ECO
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
+     - -0.0001 to 0.0000
+   * - Outputs, setup
+     - Frozen
+     - -0.1299 to -0.0001
+     - -0.0790 to -0.0001
+     - -0.0426 to -0.0001
+   * -
+     - ECO
+     - -0.0974 to -0.0001
+     - -0.0628 to -0.0001
+     - -0.0583 to -0.0001
+   * - Outputs, hold
+     - Frozen
+     - -0.1299 to -0.0346
+     - -0.0790 to -0.0231
+     - -0.0426 to -0.0156
+   * -
+     - ECO
+     - -0.0975 to -0.0353
+     - -0.0628 to -0.0236
+     - -0.0583 to -0.0158
+
+Inputs read the signed-off slack to within the rounding. The paths from
+``rst_n`` and ``ring_rst_n``, which have no input delay, read it exactly.
+Outputs read tighter, because the signed-off timing credits the clock path
+that the launching register shares with the reference register (clock
+reconvergence pessimism), which a plain number cannot carry. Only the reset
+path into ``img_tready``, which has no launching register, comes within
+0.0001 ns. The hand-off constraints before this rule, which took the mean
+arrival without the derates, read up to 0.105 ns looser on the inputs at the
+slow corner (run f06).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -631,7 +687,8 @@ set of the database that you place.
 
 The hold times at the ``clk`` inputs are positive because the clock reaches
 the registers later than the data does. The input budgets' minimum of 0 ns
-after the mean arrival covers them at every corner in both sets.
+after the reference register's early arrival covers them at every corner in
+both sets.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -644,7 +701,15 @@ nominal voltage to be its corner's and the clock-to-output to fall from slow
 to fast. Each SPEF must hold every netlist net that joins two pins or more,
 and no other net. It reads the
 GDS's top cell and outline, and refuses an SDC that still sources a file or
-names a reference pin. For the frozen set it also requires the committed pin
-order table to equal the built one. ``make handoff-check-bad`` damages a copy
-of the frozen views, and the check must fail on each damage. The check passed
-on both sets of views in run f07's build (``make handoff``).
+names a reference pin. It compares the setup and hold slack of every port
+path, by port and other end, under the hand-off constraints with that under
+the signed-off ones, and fails on any that is looser by more than 0.000001 ns,
+the rounding of the slack files. The signed-off slack is written by the
+session that writes the hand-off SDC, and the hand-off slack by a session of
+its own that reads the written file (``build/handoff/SET/ports``). For the
+frozen set it also requires the committed pin order table to equal the built
+one. ``make handoff-check-bad`` damages a copy of the frozen views, among them
+the ``func`` fast constraints with the ``-max`` input delay of
+``edge_tvalid`` set to 0, which it times again, and the check must fail on
+each damage. The check passed on both sets of views in the build of commit
+7c32279 (``make handoff``), and failed on each damage.
