@@ -143,9 +143,10 @@ The 47 hold buffers above served one end. The ECO script now names each end
 that hold repair takes on, with its mode, corner, slack before the repair,
 deficit against the margin, slack after it and the new cells on its paths,
 and it writes the same as a table to ``build/eco/hold_repair.txt``. Read that
-way, the one end under the 0.03 ns margin was the scan input of a span
-register in shift mode at the fast corner, whose path from ``scan_in[4]``
-lost its delay cell to the swap above:
+way, the one end under the 0.03 ns margin lies in shift mode at the fast
+corner alone, not in both modes at the three corners as said above. It is the
+scan input of a span register, whose path from ``scan_in[4]`` lost its delay
+cell to the swap above:
 
 .. code-block:: text
 
