@@ -7,7 +7,7 @@ turns the display list of one band into contone CMYK lines of 1,024 pixels at
 tile column, so you send each band five times to cover an A4 page at 600 dpi
 (4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz with seven
 SRAM macros. The requirements plan about 31,000 standard cells, and the block
-synthesizes to 46,590 at its smallest accepted size (see Size).
+synthesizes to 47,239 at its smallest accepted size (see Size).
 
 The renderer works one scanline at a time, as in "Scanline-based rendering of
 2D vector graphics" (section 3). Every path that crosses a line is resolved
@@ -505,7 +505,8 @@ on ``pix_*``, the streams set the pace and no line time is promised.
 
 The ``startup`` run of the testbench holds every line that follows another
 line to 640 cycles and line 0 of each band on an idle renderer to 791. Its
-figures are in "Kangaroo-BRE testbench", section Start-up cases.
+figures are in "Top-level testbench", sections Start-up lines and With the
+record pass.
 
 Clocks, resets and modes
 ------------------------
@@ -1160,8 +1161,8 @@ macro above 256 levels. Cell counts below are standard cells (the seven macros
 left out) from synthesis with the slow Liberty.
 
 The design stays off the estimate with ``FILL_LEVELS`` at 128, the bottom of
-its accepted range, so the planned size is the measured one: 46,590 standard
-cells and 12,865 registers in the synthesis of record (RTL of commit ab542ce),
+its accepted range, so the planned size is the measured one: 47,239 standard
+cells and 12,995 registers in the synthesis of record (RTL of commit adc214a),
 with nothing cut or padded to meet the estimate. Section Cells by unit gives
 the planned size of each unit. The ceiling on the planned size is 62,000
 cells, twice the estimate, because synthesis settings alone can move a count
@@ -1212,6 +1213,11 @@ states the specification's ceiling and not a second planned size.
      - 8.0 ns
      - 46,590
      - 12,865
+   * - adc214a, records that pass the new-edge buffer (release 1.1)
+     - 128
+     - 8.0 ns
+     - 47,239
+     - 12,995
 
 Run p01 gives the first count as 43,863 cells, which includes the macros.
 Run p07 was built from commit dcbe973, which carries the RTL of 2901c53.
@@ -1239,13 +1245,14 @@ which lies below the accepted range. ``FILL_LEVELS`` is therefore set to 128,
 the lowest accepted value and the nearest to 31,000 cells (commit 2901c53).
 The fill table keeps the 256x48 macro. At 128 levels the block had 38,838
 cells, about 25 % more than the requirements plan, and with the span queue of
-256 places (commit ab542ce) it has 46,590, about 50 % more.
+256 places (commit ab542ce) it has 46,590, about 50 % more. The record pass
+of the new-edge buffer (commit adc214a) brings it to 47,239.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
 The planned size of each unit is its count in the synthesis of record (RTL of
-commit ab542ce, 128 levels). The flat netlist keeps instance names only for
+commit adc214a, 128 levels). The flat netlist keeps instance names only for
 its registers, latches and clock gates, so the units were counted in a second
 synthesis of the same RTL, with the same script and constraints, that keeps
 every module border but still optimizes across them (``make size-units``). A
@@ -1263,30 +1270,30 @@ latches and clock gates of its SRAM wrappers.
    * - Edge stepper and sorter
      - ``kb_edge_stepper``, ``kb_insert_window``, ``kb_side_buffer``,
        ``kb_prefetch_fifo``, wrappers of active lists A and B
-     - 10,369
+     - 10,509
      - 1,985
    * - Span queue
      - ``kb_span_gen`` without the level table
-     - 11,236
+     - 11,305
      - 5,470
    * - Level table
      - ``kb_level_table``, ``kb_level_priority``, ``kb_top_bits``
-     - 5,260
+     - 5,238
      - 2,046
    * - Compositor
      - ``kb_compositor``, ``kb_image_rects``, ``kb_blend_pixel``, wrapper of
        the fill table
-     - 8,284
+     - 8,379
      - 1,632
    * - Edge and image intake
      - ``kb_edge_intake``, ``kb_image_fifo``, wrappers of the new-edge buffer
        and the image FIFO
-     - 3,683
-     - 956
+     - 4,043
+     - 1,086
    * - Line writer and ring node
      - ``kb_line_writer``, ``kb_ring_node``, ``kb_regs``, wrappers of the
        line buffers
-     - 3,293
+     - 3,307
      - 762
    * - Synchronizers
      - ``kb_sync``, ``kb_reset_sync``
@@ -1294,25 +1301,28 @@ latches and clock gates of its SRAM wrappers.
      - 14
    * - Top level
      - ``kangaroo_bre``
-     - 970
+     - 1,011
      - 0
    * - Synthesis buffers
      - every module
-     - 3,480
+     - 3,433
      - 0
    * - Total
      -
-     - 46,590
-     - 12,865
+     - 47,239
+     - 12,995
 
-The two netlists hold the same number of every cell type but one. Keeping the
-borders adds 837 buffers (``sg13g2_buf_4``), 4,317 against the flat
-netlist's 3,480, so the second synthesis counts 47,427 cells. The table takes
-the units from the second synthesis and the buffers from the flat one, and so
-adds up to the flat count. Sorted by their instance names, the flat netlist's
-registers give the same count for every unit. The top level has no logic in the RTL. Its 970
-cells are logic that synthesis moved out of the modules while it optimized
-across their borders, and they belong to no single unit.
+The two netlists hold the same number of every cell type but two. Keeping
+the borders adds 841 buffers (``sg13g2_buf_4``), 4,274 against the flat
+netlist's 3,433, and one inverter (``sg13g2_inv_1``), so the second synthesis
+counts 48,081 cells. The table takes the units from the second synthesis and
+the buffers from the flat one, and so adds up to the flat count within that
+one inverter, which the script reports. The top level has no logic in the
+RTL. Its 1,011 cells are logic that synthesis moved out of the modules while
+it optimized across their borders, and they belong to no single unit. The
+record pass added 360 cells and 130 registers to the intake (two 64-bit
+stages of the delay line, and their select), and the stepper and compositor
+grew by 140 and 95 cells.
 
 The span queue is the largest unit, and most of its 5,470 registers hold its
 256 layer places. The first plan, at 256 levels and without the span queue,
@@ -1336,9 +1346,10 @@ installed kit at build time, so neither is typed in by hand. The ECO keeps
 the outline, the pins and the SRAM placement, and leaves the ECO database with
 no banned instance. It may add, remove or resize at most 8 % of the
 standard-cell instances, which keeps the frozen floorplan's review valid. That
-is 4,739 changes at the 59,241 cells of the routed layout of runs f05 to f07
-(about 3,700 at the 46,590 cells of its synthesis), against 2,480 at the
-planned 31,000.
+is 4,826 changes at the 60,333 standard cells of the frozen layout rebuilt
+for release 1.1 (about 3,780 at the 47,239 cells of its synthesis), against
+2,480 at the planned 31,000. Release 1.0's layout had 59,241 cells and a
+budget of 4,739.
 
 Each banned instance in a layout is priced by the changes that replace it at
 the slow corner:
@@ -1701,5 +1712,15 @@ them to 256 for R18. Together they add 7,694 cells (46,590 against 38,896).
 The first outline would then start near 63 %, so the outline was derived
 again by the same rule and frozen with the flow settings of commit aa083a4: a
 core of 2,407.20 by 1,504.44 um at 53.0 % and 1.6:1, and a die of 2,416.80 by
-1,512.00 um, 3.654 mm2. The ECO starts from the database of that RTL and
-outline.
+1,512.00 um, 3.654 mm2. Release 1.0 (commit d3fc02d) was built from that
+RTL and outline.
+
+Release 1.1 takes one more change, for review case R19 and the failing
+``startup`` run of commit 0b0a7db. Commit adc214a lets a record pass the
+new-edge buffer while the buffer holds none of its band, and gives the
+compositor's background spans the latency of fetched ones. It adds 649 cells
+(47,239). The outline, the pins and their order, the clock pin and the
+macros' places stay as released: the floorplan places every pin from the
+released pin table (``doc/pin_order.rst``), and ``make pin-order-compare``
+compares the rebuilt layout's table with that of commit d3fc02d. The ECO of
+release 1.1 starts from the frozen database rebuilt from this RTL.
