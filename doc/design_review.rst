@@ -16,7 +16,8 @@ covered by the layout check, whose figures come from the layout runs in
 ``runs/``. R13 to R17 come from a second review of the plan, by reading only,
 and their runs were made on the RTL as it stood and again after the fix of
 R16. R18 and R19 come from the review of that fix, which worked the new span
-queue through cases and simulated them.
+queue through cases and simulated them. R20 and later come from the change
+for R19 (release 1.1) and the review round of that change.
 
 .. list-table::
    :header-rows: 1
@@ -277,21 +278,37 @@ queue through cases and simulated them.
        line 0 is stepped, so each costs a write and a read of the
        single-ported new-edge buffer, line 0's pass takes about twice as long,
        and line 1 follows it after 754 cycles. When line 1 also starts 256
-       records of its own, a probe of the same kind took 924 cycles.
-     - Still open for the bound of 640 cycles. The buffer's macro and its
-       one port are fixed by the requirements, so the line can only wait for
-       its records. The specification derives the bound of such start-up
-       lines from the port's two accesses per record: 2 x 256 + 513 + 23 =
-       1,048 cycles (section Start-up lines). The bound of 640 cycles holds
-       once the records of a line are in the buffer before its pass, as at a
-       band boundary where the next band's records enter during the last
-       line of the band before. The line after the last start-up line may
-       pass 640 cycles when the compositor has run dry, which no run shows.
-     - ``startup``: four bands on an idle renderer whose lines 0 and 1 each
-       start 256 records, held to 1,048 cycles, with lines 2 and 3 held to
-       640. The worst start-up line took 1,044 cycles (``FIGURE
-       startup_line_cycles``), lines 2 and 3 took 512 to 638. Passed at
-       commit 0eb1b23. No run holds start-up lines to 640 cycles.
+       records of its own, a probe of the same kind took 924 cycles. On the
+       RTL of release 1.0 the ``startup`` run of commit 0b0a7db holds every
+       line that follows another line to 640 cycles and fails on seven lines
+       of 641 to 1,026 cycles ("Top-level testbench", section Start-up
+       lines).
+     - Fixed at commit adc214a. While the buffer holds no record of the band
+       being stepped, a record of that band passes it through a two-word
+       delay line to the stepper's read-ahead queue, so records enter at the
+       edge stream's one per cycle. Line 0 on an idle renderer has no line
+       before it and is bounded by R + 535 = 791 cycles, and every later line
+       by 640 (specification, section Start-up lines).
+     - ``startup``: 13 cases of start-up lines, chains of four, band
+       boundaries with a full buffer, bands whose records begin to enter as
+       the pass before ends, with the stream held or not. Every later line
+       took at most 640 cycles and line 0 at most 789 (``FIGURE
+       startup_line_cycles``, ``FIGURE startup_first_line_cycles``, held by
+       sign-off goals). Passed at commit 49188ae.
+   * - R20
+     - medium
+     - Found by the ``startup`` run on the record pass. A line of one-pixel
+       spans at the left end after a line of one-pixel spans at the right
+       end (case ``startup_right_left``, line 1) took 641 cycles. The
+       compositor completed a background span one cycle after taking it and
+       a fetched span three cycles after, so the pairs of a line whose pairs
+       end in fetched spans slipped a cycle behind a line whose pairs end in
+       background spans.
+     - Fixed at commit adc214a. A background span completes through the
+       same two-cycle stage as a fetched span, so every pair is written five
+       cycles after its last span is taken.
+     - ``startup`` (case ``startup_right_left``, line 1: 640 cycles) and
+       ``workload`` (``line_cycles`` 638). Passed at commit 49188ae.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of
