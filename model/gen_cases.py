@@ -11,7 +11,7 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import kb_model  # noqa: E402
-from kb_words import Stream, record  # noqa: E402
+from kb_words import Stream, band, record  # noqa: E402
 
 FILL_LEVELS = 128
 BAD_LEVEL = 511
@@ -776,6 +776,191 @@ def empty_band(lines):
     return stream
 
 
+# Record pass cases
+PASS_FILLS = [opaque(level) for level in range(2, 10)]
+PASS_FILLS += [(10, KIND_COLOR_ALPHA, NONZERO, 120, color(10)), (11, KIND_IMAGE, NONZERO, 0, color(11)),
+               (12, KIND_IMAGE_ALPHA, EVEN_ODD, 80, color(12))]
+PASS_HOLD_CYCLES = 1200
+
+
+def append_records(stream, edges):
+    """Append records in stream order and return the index of the first one."""
+    first = len(stream.words)
+    for edge in sorted(edges, key=lambda e: (e[2], Fraction(e[0]))):
+        stream.record(record(*edge))
+    return first
+
+
+def alternating(xs, start, count, levels):
+    """Edges at the given x, one level per pair of edges, rising then falling."""
+    return [(x, 0, start, count, levels[(k // 2) % len(levels)], 1 if k % 2 == 0 else 0) for k, x in enumerate(xs)]
+
+
+def case_pass_last_line():
+    """The band's last record, which carries tlast, held while the stepper waits on the last line with an empty queue."""
+    stream = Stream()
+    stream.band(0, 3, fills=PASS_FILLS, rects=rects((0, 1, 11, 300, 200, 0, 3), (1, 1, 12, 500, 64, 1, 2)),
+                last=False)
+    edges = span_edges(100, 500, 0, 3, 2) + span_edges(200, 250, 1, 2, 11) + span_edges(300, 350, 2, 1, 3)
+    edges += span_edges(480, 700, 1, 2, 12) + span_edges(320, 900, 0, 3, 10)
+    append_records(stream, edges)
+    stream.record(record(400, 0, 2, 1, 4, 1))
+    held = len(stream.words)
+    stream.record(record(420, 0, 2, 1, 4, 0), last=True)
+    timing = {"hold_word": held, "hold_cycles": PASS_HOLD_CYCLES, "late_word": held, "late_line": 0}
+    return stream, 0x00112233, timing
+
+
+def case_pass_one_line():
+    """One-line bands: the last records of the first held while it is stepped, then more one-line bands and an empty one."""
+    stream = Stream()
+    stream.band(0, 2, fills=PASS_FILLS, rects=no_rects(), edges=span_edges(10, 900, 0, 2, 2))
+    stream.band(1024, 1, last=False)
+    append_records(stream, span_edges(1100, 1200, 0, 1, 3) + span_edges(1150, 1500, 0, 1, 10))
+    held = len(stream.words)
+    stream.record(record(1600, 0, 0, 1, 4, 1))
+    stream.record(record(1610, 0, 0, 1, 4, 0), last=True)
+    stream.band(0, 1, edges=span_edges(5, 15, 0, 1, 5))
+    stream.band(2048, 1)
+    stream.band(0, 1, edges=span_edges(50, 60, 0, 1, 10) + span_edges(40, 80, 0, 1, 6))
+    timing = {"hold_word": held, "hold_cycles": PASS_HOLD_CYCLES, "late_word": held, "late_line": 1}
+    return stream, 0x00112233, timing
+
+
+def case_pass_buffered():
+    """Band B's first 20 records of line 0 enter the buffer while band A is stepped, and its last 20 pass.
+
+    The stream is held before B's 21st record until A's last line leaves, so
+    that the stepper has read the buffered ones and merges the passed ones
+    with them by x on the same line.
+    """
+    stream = Stream()
+    column = 1024
+    a_edges = alternating([10 + 16 * k for k in range(60)], 0, 4, list(range(2, 10)))
+    stream.band(0, 4, fills=PASS_FILLS, rects=no_rects(), edges=a_edges)
+    band_word = len(stream.words)
+    stream.command(band(column, 2))
+    b_edges = alternating([column + 5 + 24 * k for k in range(38)], 0, 1, list(range(2, 10)))
+    b_edges += span_edges(column + 917, column + 941, 0, 2, 5)
+    b_edges += span_edges(column + 100, column + 700, 1, 1, 10)
+    first = append_records(stream, b_edges)
+    held = first + 20
+    timing = {"hold_word": held, "hold_cycles": 4000, "late_word": held, "late_line": 3,
+              "early_first": band_word, "early_last": held - 1, "early_line": 3}
+    stream.close()
+    return stream, 0x00445566, timing
+
+
+def case_pass_refill():
+    """Records of a later line fill the read-ahead queue and wait in the buffer, then pass again once it has drained."""
+    stream = Stream()
+    stream.band(0, 6, fills=PASS_FILLS, rects=no_rects(), last=False)
+    edges = span_edges(20, 1000, 0, 6, 2)
+    edges += alternating([30 + 10 * k for k in range(20)], 0, 5, [3, 4, 5, 6])
+    edges += alternating([35 + 7 * k for k in range(30)], 3, 3, [5, 6, 7])
+    append_records(stream, edges)
+    held = append_records(stream, alternating([33 + 9 * k for k in range(30)], 5, 1, [8, 9]))
+    stream.close()
+    timing = {"hold_word": held, "hold_cycles": 2000, "late_word": held, "late_line": 2}
+    return stream, 0x00778899, timing
+
+
+def case_pass_full():
+    """Records of lines 1 to 3 fill the new-edge buffer while line 0, under four transparent layers, stalls the stepper.
+
+    Line 0 has 248 crossings of an opaque level below four transparent levels
+    that cover the line, so its spans of four layers fill the span queue and
+    the compositor takes four cycles a pair. The first records of line 1 pass
+    into the read-ahead queue, the next 256 fill the buffer, and edge_tready
+    then waits for the stepper's reads.
+    """
+    stream = Stream()
+    fills = [opaque(level) for level in range(2, 10)]
+    fills += [(level, KIND_COLOR_ALPHA, NONZERO, 40 + 50 * (level - 20), color(level)) for level in range(20, 24)]
+    edges = []
+    for level in range(20, 24):
+        edges += span_edges(-2, 1030, 0, 1, level)
+    edges += [(1 + k, 0, 0, 1, 2, 1 if k % 2 == 0 else 0) for k in range(248)]
+    edges += alternating([3 + 4 * k for k in range(256)], 1, 1, [3, 4, 5, 6])
+    edges += alternating([4 + 5 * k for k in range(200)], 2, 2, [5, 6, 7])
+    edges += alternating([6 + 9 * k for k in range(56)], 3, 1, [8, 9])
+    stream.band(0, 4, fills=fills, rects=no_rects(), edges=edges)
+    return stream, 0x00000000
+
+
+def case_pass_faults():
+    """Every record check on words that would otherwise pass, and a band closed by a dropped word."""
+    stream = Stream()
+    bad = 0
+    stream.band(0, 5, fills=PASS_FILLS, rects=no_rects(), last=False)
+    stream.record(record(100, 0, 0, 5, 2, 1))
+
+    # Drop a zero count, a level out of range and a start past the band
+    stream.record(record(100, 0, 0, 0, 3, 1))
+    stream.record(record(110, 0, 0, 5, BAD_LEVEL, 1))
+    stream.record(record(120, 0, 5, 1, 3, 1))
+    bad += 3
+    stream.record(record(600, 0, 0, 5, 2, 0))
+    stream.record(record(200, 0, 2, 2, 3, 1))
+
+    # Drop two starts that go back
+    stream.record(record(210, 0, 1, 2, 3, 1))
+    stream.record(record(50, 0, 0, 1, 4, 1))
+    bad += 2
+    stream.record(record(300, 0, 2, 2, 3, 0))
+    stream.record(record(310, 0, 3, 2, 4, 1))
+    stream.record(record(320, 0, 3, 2, 4, 0))
+
+    # Close the band on a dropped word, then send a record outside any band
+    stream.record(record(0, 0, 0, 1, 4, 1), last=True)
+    stream.record(record(10, 0, 0, 1, 4, 1))
+    bad += 2
+    stream.band(0, 2, edges=span_edges(10, 20, 0, 2, 5))
+    return stream, 0x00102030, bad
+
+
+def case_pass_three():
+    """Three bands in the buffer, the fourth's BAND waiting, and the fourth's records buffered and then passed."""
+    stream = Stream()
+    stream.band(0, 2, fills=PASS_FILLS, rects=no_rects(),
+                edges=alternating([10 + 16 * k for k in range(60)], 0, 2, list(range(2, 10))))
+    stream.band(1024, 1, edges=alternating([1027 + 40 * k for k in range(20)], 0, 1, [3, 4, 5]))
+    stream.band(2048, 1, edges=alternating([2055 + 45 * k for k in range(20)], 0, 1, [4, 5, 6]))
+    stream.command(band(0, 3))
+    edges = [(11 + 30 * k, 0, k % 3, 3 - k % 3, 5 + (k // 2) % 3, 1 if k % 2 == 0 else 0) for k in range(30)]
+    held = append_records(stream, edges) + 10
+    stream.close()
+    timing = {"hold_word": held, "hold_cycles": 1500, "late_word": held, "late_line": 1}
+    return stream, 0x00334455, timing
+
+
+def case_pass_slip():
+    """Lines of one-pixel spans at the right end and at the left end in turn, after an opening line."""
+    stream = Stream()
+    stream.band(0, 1, fills=PASS_FILLS, rects=no_rects(), edges=right_of_column(0))
+    left = narrow_spans(1, 0, list(range(2, 10)))
+    right = narrow_spans(768, 0, list(range(2, 10)))
+    edges = []
+    for line, pattern in enumerate((right, left, right, left)):
+        edges += [(x, dx, line, count, level, up) for x, dx, _, count, level, up in pattern]
+    stream.band(0, 4, edges=edges)
+    return stream, 0x01020304
+
+
+def case_pass_startup():
+    """A band on an idle renderer whose line 0 starts 256 records, then 256 spread edges from line 1.
+
+    Two more edges on line 2 bring the next list past its cap, so two edges
+    are dropped and line 3 is marked.
+    """
+    stream = Stream()
+    edges = [(x, dx, 0, 1, level, up) for x, dx, _, _, level, up in converging_left(list(range(2, 10)))]
+    edges += [(x, dx, 1, 3, level, up) for x, dx, _, _, level, up in spread([2, 3, 4, 5])]
+    edges += span_edges(600, 700, 2, 2, 10)
+    stream.band(0, 4, fills=PASS_FILLS, rects=no_rects(), edges=edges)
+    return stream
+
+
 def cases():
     found = {}
     stream, bg = case_workload()
@@ -825,6 +1010,16 @@ def cases():
     found["sweep_zero"] = (empty_band(1), 0x00000000, 0)
     found["sweep_5a"] = (empty_band(1), 0x5A5A5A5A, 0)
     found["sweep_a5"] = (empty_band(1), 0xA5A5A5A5, 0)
+    for name, build in (("pass_last_line", case_pass_last_line), ("pass_one_line", case_pass_one_line),
+                        ("pass_buffered", case_pass_buffered), ("pass_refill", case_pass_refill),
+                        ("pass_three", case_pass_three)):
+        stream, bg, timing = build()
+        found[name] = (stream, bg, 0, None, timing)
+    found["pass_full"] = (*case_pass_full(), 0)
+    found["pass_faults"] = case_pass_faults()
+    found["pass_slip"] = (*case_pass_slip(), 0)
+    found["pass_reset"] = (case_pass_startup(), 0x01020304, 0)
+    found["pass_background"] = (case_pass_startup(), 0x01020304, 0, 0x0A0B0C0D)
     return found
 
 
