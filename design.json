@@ -36,7 +36,7 @@
   ],
   "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
             "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands",
+            "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands,record_pass",
                          "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
                          "+test=stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
                          "+test=late_records,startup", "+test=reset_sweep"]},

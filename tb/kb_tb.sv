@@ -1390,6 +1390,69 @@ module kb_tb;
     check_id();
   endtask
 
+  // Records that pass the new-edge buffer: the band's last record held on its
+  // last line, one-line bands, a band whose line 0 is partly buffered and
+  // partly passed, a refill after the buffer drains, a full buffer, every
+  // record check, three bands queued, and the compositor's pace after lines
+  // that end in background spans. Then a core reset and a BG_COLOR write
+  // while records pass, and two of the cases again under stalls.
+  task automatic test_record_pass();
+    string names[$];
+    int gaps[3];
+    power_on();
+    check_id();
+    names = '{"pass_last_line", "pass_one_line", "pass_buffered", "pass_refill", "pass_three", "pass_faults"};
+    foreach (names[i]) run_case(names[i]);
+
+    // Hold every line of the slip case to the bound
+    load_case("pass_slip");
+    write_bg(case_bg);
+    start_case("pass_slip");
+    finish_case();
+    $display("  longest line of case pass_slip: %0d cycles after the line before", line_interval_max);
+    if (line_interval_max > LINE_CYCLES_MAX)
+      fail($sformatf("case pass_slip: a line took %0d cycles, more than %0d", line_interval_max, LINE_CYCLES_MAX));
+    check_counters();
+
+    // Reset the core while line 0's records pass
+    load_case("pass_reset");
+    write_bg(case_bg);
+    start_case("pass_reset");
+    wait (edge_sent >= 150);
+    core_reset_pending(1'b1, ADDR_BG_COLOR, 32'hDEAD_0002, "pass_full");
+    finish_case();
+    check_counters();
+
+    // Change the background while line 0's records pass
+    load_case("pass_background");
+    write_bg(case_bg);
+    start_case("pass_background");
+    wait (edge_sent >= 40);
+    ring_request(1'b1, ADDR_BG_COLOR, case_bg_next, 1'b0, ACCESS, '0, "");
+    if (ring_error)
+      fail("write of BG_COLOR while records pass answered with error");
+    switch_due = pixel_lines + 3;
+    current_bg = case_bg_next;
+    $display("  BG_COLOR write answered at edge word %0d during line %0d, the new background due by line %0d",
+             edge_sent, pixel_lines, switch_due);
+    finish_case();
+    if (switch_line < 0)
+      fail("no line of case pass_background rendered on the new background");
+    check_counters();
+
+    // Repeat with gaps on both input streams and pix_tready at 60%
+    gaps = '{edge_gap, image_gap, pix_ready};
+    edge_gap = 30;
+    image_gap = 30;
+    pix_ready = 60;
+    $display("record pass cases again with edge gaps %0d%%, image gaps %0d%%, pix_tready %0d%%", edge_gap, image_gap, pix_ready);
+    names = '{"pass_buffered", "pass_faults"};
+    foreach (names[i]) run_case(names[i]);
+    edge_gap = gaps[0];
+    image_gap = gaps[1];
+    pix_ready = gaps[2];
+  endtask
+
   // Check the answer to a BG_COLOR write that a reset may have cut short
   task automatic check_cut_answer(input frame_t frame, input int unsigned stamp, input logic [31:0] value,
                                   input string what);
@@ -1656,6 +1719,7 @@ module kb_tb;
         "registers": test_registers();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
+        "record_pass": test_record_pass();
         "reset_sweep": test_reset_sweep();
         "full_band": test_full_band();
         "startup": test_startup();
