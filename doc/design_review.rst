@@ -307,8 +307,34 @@ for R19 (release 1.1) and the review round of that change.
      - Fixed at commit adc214a. A background span completes through the
        same two-cycle stage as a fetched span, so every pair is written five
        cycles after its last span is taken.
-     - ``startup`` (case ``startup_right_left``, line 1: 640 cycles) and
-       ``workload`` (``line_cycles`` 638). Passed at commit 49188ae.
+     - ``startup`` (case ``startup_right_left``, line 1: 640 cycles),
+       ``record_pass`` (case ``pass_slip``, held to 640 cycles, which fails
+       with 641 on the RTL of release 1.0) and ``workload`` (``line_cycles``
+       638). Passed at commit 14f836c.
+
+The change for R19 and R20 (commit adc214a) had one review round of its
+own, by an engineer who had not written it, hunting faults at limits, errors
+and mode changes. It found no failing case, so it adds no row. Its directed
+cases are the run ``record_pass`` (cases ``pass_*``): a held last record on
+the band's last line, one-line and empty bands, a line whose records are
+partly written to the buffer and partly passed, a refill after the buffer
+drains, a full buffer behind a stalled stepper, every record fault while a
+pass would take the word, three queued bands with a fourth BAND waiting, a
+core reset and a ``BG_COLOR`` write while records pass, a drop at 256 active
+edges, and the same under gaps on ``edge_*`` and ``img_*`` and back-pressure
+on ``pix_*``. Every pixel and counter matched the model, and ``record_pass``
+passes at commit 14f836c. Outside the committed run the round also checked
+280 random multi-band cases under four stall settings, 160 random start-up
+bands (line 0 at most R + 534 cycles, every later line at most 640) and 98
+pairs of line patterns in the compositor. Of eleven hand mutants of the
+change the runs caught ten. The one left removes the idle term from the
+stepper's ``neb_room``, which only lets records of the next band be read or
+passed before the stepper takes that band, so it changes the timing of
+``edge_tready`` and nothing that the interface specifies. No run can show it,
+and it is listed in "Top-level testbench", section Surviving mutants. The
+round did not check the gate-level runs, a ring reset while records pass
+beyond the ``ring_reset`` run, an out-of-order write (the model refuses a
+side buffer overflow) or ``FILL_LEVELS`` other than 128.
 
 The review also recomputed these parts of the plan and found them sound: the
 macro area of 743,777 um2 and a core near 2,051 by 1,282 um at 53 %, the fit of

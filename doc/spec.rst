@@ -236,7 +236,11 @@ Starting edges
    queue receives the records in stream order. Records of a later band, and
    every record that arrives while the buffer holds some of its band, are
    written and read as before, and once the stepper has read the last of
-   them the records pass again.
+   them the records pass again. While the read-ahead queue holds records of a
+   later line, the records behind them are written to the buffer and read
+   back, because reads win the port, so the stepper still takes one edge per
+   cycle and only the intake waits. In the ``startup_right_left`` case 156
+   of the 512 records went through the buffer this way.
 
 Spans
    The span generator reads the counter of the crossing's level through a
