@@ -5,9 +5,13 @@ ECO_LIB_DIR := $(KIT_ECO_OUT)
 ECO_RCX_RULES := $(KIT_ECO_OUT)/$(notdir $(KIT_RULES))
 ECO_WIRE_RC_FILE := $(KIT_ECO_OUT)/wire_rc.tcl
 ECO_BANNED := $(KIT_ECO_OUT)/banned_cells.txt
-# Hold is repaired to this margin, as in detailed routing, at the ends that
-# miss it; build/eco/hold_repair.txt lists them with their slack
-ECO_HOLD_MARGIN ?= 0.03
+# Hold is repaired to this margin at the ends that miss it, and
+# build/eco/hold_repair.txt lists them with their slack. It is the 0.03 ns of
+# detailed routing plus 0.04 ns, because the ECO's timer reads hold at the
+# fast corner 0.032 to 0.036 ns looser than sign-off on the ECO database
+# (fill_data[39] into the fill table's latch 0.076 against 0.044 ns, scan_in[6]
+# into a line buffer's capture register 0.039 against 0.003 ns, commit 14f836c).
+ECO_HOLD_MARGIN ?= 0.07
 # The ECO removes each banned cell of this kind and adds two cells in its place
 ECO_REMOVED_CELLS := sg13g2_a221oi_1
 
@@ -15,7 +19,7 @@ ECO_REMOVED_CELLS := sg13g2_a221oi_1
 
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/figures.tcl flow/settings.tcl \
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/eco.mk flow/figures.tcl flow/settings.tcl \
     $(KIT_ECO_VIEWS) $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/hold_repair.txt
 	@echo "== eco"
@@ -26,7 +30,7 @@ $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/figures.tcl flow/s
 	$(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log \
 	  | awk '/^eco: |^stage |^Error/' || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }; \
 	test -s $(ECO_DIR)/hold_repair.txt || { echo "eco: no hold repair table in $(ECO_DIR)"; exit 1; }; \
-	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+	echo "eco $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 
 # Merge the kit's cell and SRAM layouts into the ECO's DEF
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py

@@ -108,6 +108,13 @@ proc report_electrical {label} {
 
 # Time the frozen layout under the updated kit
 read_extracted_eco before
+
+# Read the constraints again on the extracted tree
+# The port budgets count from the register at the mean clock arrival, which
+# the SDC picks when it is read. Picked before extraction, it hid part of the
+# input hold that sign-off sees at the fast corner.
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 slack_figures eco "frozen layout, updated kit"
 report_loops "frozen layout, updated kit"
 report_electrical "frozen layout, updated kit"
