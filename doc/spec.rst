@@ -1489,7 +1489,9 @@ extraction rules, and keeps the kit's exclusions and the banned cells out of
 every repair. The steps are:
 
 #. Extract with the raised capacitance and time the frozen layout in both
-   modes, which gives the starting point.
+   modes, which gives the starting point. Read the constraints again, so
+   that the register which sets the port budgets is picked on the extracted
+   clock tree.
 #. Take the fill out and open the global routes for incremental changes.
 #. Replace each ``sg13g2_a221oi_1`` by an ``sg13g2_a22oi_1`` and an
    ``sg13g2_nor2b_1``, placed at the removed cell's origin. The AND-OR part
@@ -1500,8 +1502,13 @@ every repair. The steps are:
 #. Swap each delay cell for ``sg13g2_buf_1``, which has the same pins and
    fits in its place. Hold repair then makes up the delay that the path lost.
 #. Repair slew, capacitance and fanout, then setup, then hold to a margin of
-   0.03 ns in both modes at every corner, with pin swaps, gate cloning and
-   buffer removal left out, so that the logic keeps its form.
+   0.07 ns in both modes at every corner, at the ends that miss it only,
+   with pin swaps, gate cloning and buffer removal left out, so that the
+   logic keeps its form. The margin is the 0.03 ns of detailed routing and
+   the 0.04 ns by which the ECO's timer reads hold at the fast corner looser
+   than sign-off (run f09). Each repaired end is written with its deficit,
+   the delay added and the new cells on its paths to
+   ``build/eco/hold_repair.txt``.
 #. Lock every unchanged cell and legalize only the new and resized ones, so
    no start cell moves.
 #. Drop the wires of every net whose pins changed, and route those nets
@@ -1511,10 +1518,12 @@ every repair. The steps are:
 #. Fill, join the supplies, check the rules, extract and write the database,
    the DEF, the netlist without fill, and the GDS.
 
-The change budget is 8 % of the frozen layout's 59,241 standard-cell
-instances, fill left out, so 4,739 instances may be added, removed or
+The change budget is 8 % of the frozen layout's 60,333 standard-cell
+instances, fill left out, so 4,826 instances may be added, removed or
 resized. Each ``sg13g2_a221oi_1`` costs three changes, and the frozen layout
-of run f06 holds 391 of them and one ``sg13g2_dlygate4sd1_1``.
+of run f09 holds 355 of them and two ``sg13g2_dlygate4sd1_1``. Release 1.0's
+frozen layout (run f06) had 59,241 cells, a budget of 4,739, 391
+``sg13g2_a221oi_1`` and one delay cell.
 ``scripts/check_eco.py`` (``make check-eco``) compares the frozen and the
 ECO's DEF and netlist. It fails when the changes pass the budget, when a
 cell that kept its master moved, when an SRAM, a pin or the die changed, or
@@ -1662,43 +1671,49 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of both databases, built by ``make signoff`` from a
-       clean clone
-     - SIGNOFF PASS for each. Frozen: setup slack 0.667 ns, hold slack
-       0.061 ns, static drop 0.06 %. ECO: setup slack 0.603 ns, hold slack
-       0.043 ns, static drop 0.07 %. DRC and LVS clean on both
-     - Run f07
+   * - Whole sign-off of both databases of release 1.1, built in the
+       project's folder
+     - Every check passed but ``record``, whose figures the change moved and
+       which was then renewed. Frozen: setup slack 0.799 ns, hold slack
+       0.040 ns, static drop 0.07 %. ECO: setup slack 0.549 ns, hold slack
+       0.040 ns after the ECO's hold margin was raised (``--only slack``),
+       static drop 0.07 %. DRC and LVS clean on both
+     - Run f09
    * - ECO changes and banned cells
-     - 836 added, 391 removed, 2 resized (1,229 of the 4,739 allowed), none
+     - 718 added, 355 removed, 6 resized (1,079 of the 4,826 allowed), none
        moved, no banned instance
-     - Run f07
+     - Run f09
    * - Testbench, all twelve entries, in sign-off's bench check
-     - Pass, ``bench_line_cycles`` 638, ``bench_startup_line_cycles`` 1,044
-     - Run f07
-   * - The twelve bench entries in the simulator's four-state mode, with
-       the kit's cell and SRAM models and no cell timing
-     - Pass (the two entries changed since, ``next_band,full_band`` and
-       ``late_records,startup``, were run again alone)
-     - Commit 47e5340 (RTL of commit ab542ce), commit 3524b17
+     - Pass, ``bench_line_cycles`` 638, ``bench_startup_line_cycles`` 640,
+       ``bench_startup_first_line_cycles`` 789
+     - Run f09
+   * - The bench entries in the simulator's four-state mode, with the kit's
+       cell and SRAM models and no cell timing
+     - Pass on the RTL of release 1.0 (the entries changed since were run
+       again alone). On the RTL of release 1.1 only ``record_pass`` was run
+       so, and passed
+     - Commit 47e5340 (RTL of commit ab542ce), commits 3524b17 and 0b0a7db,
+       and the review round of commit adc214a
    * - Coverage
-     - 99.8 % of lines, 99.8 % of branches
-     - Run f07
+     - 99.8 % of lines, 99.8 % of branches, every line and branch of the
+       record pass covered
+     - Run f09
    * - Mutants
      - 27 of 30 caught over all modules, 18 of 20 in control logic
-     - Run f07
+     - Run f09
    * - Layout check, clock check, scan shift through all nine chains,
        four-state run of the RTL and the routed netlist, on both databases;
        the ECO's change check and the kit views' check
      - Pass, each seen to fail on its bad input
-     - Run f07
+     - Run f08 for release 1.0; the release run of release 1.1 (see the
+       README)
    * - Equivalence of the placed netlist with the RTL, from reset, with the
        RTL's x kept a value of its own
      - Proved, and its planted difference caught
-     - ``bash .ci/run`` at commit 1c5d0bf
+     - ``bash .ci/run`` at commit c2eb5c5
 
 The surviving mutants and the cases that no run covers are listed in
-"Top-level testbench", sections Results and Not covered. The start-up lines
-of review case R19 stay over 640 cycles (section Start-up lines).
+"Top-level testbench", sections Results and Not covered.
 
 RTL freeze
 ----------
