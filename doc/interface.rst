@@ -408,6 +408,11 @@ Shared resources
      - Requests that can meet
      - Outcome
    * - New-edge buffer
+     - A record of the band being stepped while the buffer holds none of that
+       band
+     - The record passes the buffer to the stepper, delayed as a read would
+       be, and the memory is idle.
+   * - New-edge buffer
      - Intake write and stepper read in one cycle
      - The read goes first; the intake keeps the record in its input stage, and
        ``edge_tready`` falls once that stage is full.

@@ -54,8 +54,12 @@ Units and their ports
      records in the buffer; records of the next band are never read before the
      current one closes), ``neb_band_records[8:0]`` (records of the head band
      still in the buffer), ``neb_pop`` (read the head record; only while
-     ``neb_band_records`` is nonzero), ``neb_rdata[63:0]`` and ``neb_rvalid``
-     (two cycles after the pop), ``neb_band_next`` (pulse: the stepper has
+     ``neb_band_records`` is nonzero), ``neb_room`` (the stepper is in a band
+     and its read-ahead queue has room), ``neb_pass`` (the intake passes the
+     record at its input stage straight to the stepper; only while
+     ``neb_room`` is 1, ``neb_band_records`` is zero and the record belongs to
+     the head band), ``neb_rdata[63:0]`` and ``neb_rvalid`` (two cycles after
+     the pop or the pass), ``neb_band_next`` (pulse: the stepper has
      finished the head band, which then leaves the band queue). The intake
      holds a BAND command while its band queue (two entries) is full.
    * To the level table: ``flag_write``, ``flag_level[8:0]``, ``flag_rule``,
