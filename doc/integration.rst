@@ -7,22 +7,116 @@ edge, sends pixels to the halftone engine on its east edge, and joins the
 register ring on its north edge.
 
 Two databases of the block are handed over. The frozen database is built
-with the kit as installed (run f06, rebuilt byte for byte in run f07). The
-ECO database takes the kit update by ECO on the frozen one and holds no
-banned cell (run e01, rebuilt alike in f07). Run f07 signed off both. Both have the same
-outline, pins, pin order and SRAM placement, so you can place the block once
-and take either database. The ECO database is the one to tape out.
+with the kit as installed. The ECO database takes the kit update by ECO on the
+frozen one and holds no banned cell. Both have the same outline, pins, pin
+order and SRAM placement, so you can place the block once and take either
+database. The ECO database is the one to tape out.
+
+These notes describe release 1.1. Its figures come from run f09, which built
+the frozen database from the RTL of commit adc214a with the flow of commit
+1b792c2, took the kit update on it with the ECO of commit 80cf140, and built
+the views of both with ``make handoff`` at commit 02b615f. A figure from
+another run names that run. Run f09 is not a sign-off. Its whole sign-off
+runs of the two databases passed every check but the comparison with the
+recorded figures, which the RTL change moved. The whole run of the ECO
+database was made before the ECO's last two hold buffers, and after them only
+the timing check was run again, which passed (run record f09).
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
-settings of commit aa083a4, run r06). It replaces the outline of the first
-RTL freeze (2,223.36 by 1,391.04 um), which that change outgrew. The
-derivation is in "Kangaroo-BRE specification", section Floorplan and
-clocking.
+settings of commit aa083a4, run r06) and kept in run f09. It replaces the
+outline of the first RTL freeze (2,223.36 by 1,391.04 um), which that change
+outgrew. The derivation is in "Kangaroo-BRE specification", section
+Floorplan and clocking.
 
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
 power and time the block on the chip.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is commit d3fc02d. You can place release 1.1 where you placed
+release 1.0 and keep its wiring. The outline, the 323 signal pins with their
+order, layers and shapes, the clock pin, the supply straps and the places and
+orientations of the seven SRAMs are those of release 1.0. Since commit
+1b792c2 the floorplan places every pin from release 1.0's pin order table
+(see Pin order), so a change of the netlist no longer moves a pin. ``make
+pin-order-compare`` compares the pin table of the rebuilt frozen layout with
+that of commit d3fc02d, and in run f09 all 323 pins matched in edge, order,
+layer and place. The pin shapes of both abstracts, supply straps included,
+are those of release 1.0's abstracts (run f08).
+
+The function changed at commit adc214a. A record now passes the new-edge
+buffer while the buffer holds none of its band, and the compositor completes
+a background span as late as a fetched one. The start-up lines of a band now
+take at most 640 cycles like the lines after them, and line 0 of a band on an
+idle renderer at most R + 535 cycles for R records. "Kangaroo-BRE
+specification", section Start-up lines, gives these bounds and their
+exceptions. In release 1.0 the worst start-up line took 1,044 cycles (run
+f08). The ports, formats
+and registers are unchanged. "Kangaroo-BRE interface", section Shared
+resources, gives the outcome of the record pass at the new-edge buffer.
+
+The netlist grew with the change, so the views differ from release 1.0's in
+the following figures. The sections below give the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run f08)
+     - Release 1.1 (run f09)
+   * - Standard cells at synthesis
+     - 46,590
+     - 47,239
+   * - Standard cells in the layout, frozen and ECO
+     - 59,241 and 59,686
+     - 60,333 and 60,696
+   * - Scan flops
+     - 12,865
+     - 12,995
+   * - ECO changes against a budget of 8 %
+     - 1,229 of 4,739 (836 added, 391 removed, 2 resized)
+     - 1,079 of 4,826 (718 added, 355 removed, 6 resized)
+   * - Nets in each SPEF, frozen and ECO
+     - 59,855 and 60,300
+     - 60,936 and 61,299
+   * - ``clk`` insertion delay, slow corner, frozen
+     - 1.483 to 1.745 ns
+     - 1.382 to 1.574 ns
+   * - ``clk`` insertion delay, slow corner, ECO
+     - 1.536 to 1.831 ns
+     - 1.432 to 1.633 ns
+   * - Median clock-to-output of the ``func`` models, slow corner, frozen
+       and ECO
+     - 2.010 and 2.072 ns
+     - 2.004 and 2.066 ns
+   * - ``clk`` minimum period of the ``func`` models, slow corner, frozen
+       and ECO
+     - 7.693 and 7.703 ns
+     - 7.676 and 7.893 ns
+   * - Power with the workload's activity, frozen and ECO
+     - 56.65 and 57.61 mW
+     - 52.93 and 53.77 mW
+
+The clock tree is shorter, so balance the chip's tree to the new Liberty
+models. The kit-update ECO now repairs hold only at the ends under its margin
+of 0.07 ns, and reads the constraints again after extraction (commit
+80cf140). In run f09 this repair added two hold buffers. The ECO power of
+release 1.1 was taken before those two buffers.
+
+The hand-off constraints are tighter. Release 1.0's took the mean clock
+arrival at the registers without the derates, and read up to 0.105 ns looser
+than the signed-off constraints on the inputs at the slow corner (run f06).
+Since commit 7c32279 every budget is resolved from the derated arrival of the
+signed-off constraints' reference register, and the hand-off check fails if
+any port path reads a looser slack than signed off (see Constraints).
+
+The abstracts differ from release 1.0's in their obstructions and in the
+antenna figures of 120 signal pins in the frozen set and 121 in the ECO set,
+so run the chip's antenna check with the new abstract. Each SPEF has one more
+net without parasitics (see Parasitics).
 
 Pins
 ----
@@ -32,7 +126,8 @@ and east edges and on Metal4 on the north and south edges. Groups follow the
 interface's port groups. Each bus keeps its bits in index order, with bit 0 at
 the south end of a west or east bus and at the west end of a north bus, and
 pins are at least 3 um apart. The stretches below are those of the routed
-layout of run r06, in um from the die's south-west corner.
+layout of run r06, which run f09 keeps, in um from the die's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +179,10 @@ layout of run r06, in um from the die's south-west corner.
      -
      -
 
-``clk`` sits at x 1,208.64 um, the middle of the south edge. The other pins are
-placed by wire length within their stretch, and a netlist change can move a
-pin within it.
+``clk`` sits at x 1,208.64 um, the middle of the south edge. In run r06 the
+other pins were placed by wire length within their stretch. The floorplan now
+places every pin at its place in the pin order table below, so a netlist
+change leaves the pins where they are.
 
 Signals and pins use Metal1 to Metal5 only. The block's supply straps use
 TopMetal1, and TopMetal2 over the block is left to the chip's power grid. Do
@@ -95,15 +191,17 @@ not route chip signals over the block.
 Pin order
 ~~~~~~~~~
 
-The table below gives every signal pin of the frozen database (run f06) in
-order along its edge. West and east pins are counted from the south, and north
-and south pins from the west. Positions are the centers of the pin shapes, in
-um from the die's south-west corner. ``make pin-order`` writes the table from
-the routed DEF, and ``make handoff`` puts the table of each database into its
-set of views. The ECO set's table (run e01) is the same as this one except for
-its first line, which names the command that wrote it. The hand-off check does
-not compare the ECO set's table with this one, so compare them again after a
-new ECO. The supply pins are the TopMetal1 straps given under Power.
+The table below gives every signal pin of the frozen database in order along
+its edge. West and east pins are counted from the south, and north and south
+pins from the west. Positions are the centers of the pin shapes, in um from
+the die's south-west corner. ``make pin-order`` wrote the table from the
+routed DEF of release 1.0 (run f06). The floorplan reads it and places every
+pin there, and ``make handoff`` puts the table of each database into its set
+of views. In run f09 the table of each set is the same as this one except for
+its first line, which names the command that wrote it. The hand-off check
+compares the frozen set's table with this one but not the ECO set's, so
+compare that one again after a new ECO. The supply pins are the TopMetal1
+straps given under Power.
 
 .. include:: pin_order.rst
 
@@ -128,57 +226,57 @@ Clocks
 
 The insertion delay is capped so that the chip's clock tree can balance the
 block with its neighbors. The delays below were measured on extracted wires
-to every flop and SRAM clock pin, on the frozen layout of run r06 with
-``make check-clocks CLOCK_STAGE=final`` and on the ECO layout of run e01 with
-``make check-clocks-eco``.
+to every flop and SRAM clock pin, on the layouts of run f09, with ``make
+check-clocks CLOCK_STAGE=final`` on the frozen one and ``make
+check-clocks-eco`` on the ECO one.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Database (run)
+     - Database
      - ``clk`` insertion delay (ns)
      - ``clk`` skew (ns)
      - ``ring_clk`` insertion delay (ns)
    * - Slow
-     - Frozen (r06)
-     - 1.483 to 1.745
-     - 0.263
-     - 0.465 to 0.475
+     - Frozen
+     - 1.382 to 1.574
+     - 0.191
+     - 0.450 to 0.456
    * -
-     - ECO (e01)
-     - 1.536 to 1.831
-     - 0.295
-     - 0.473 to 0.483
+     - ECO
+     - 1.432 to 1.633
+     - 0.200
+     - 0.457 to 0.464
    * - Typical
-     - Frozen (r06)
-     - 0.979 to 1.181
-     - 0.202
-     - 0.298 to 0.305
+     - Frozen
+     - 0.903 to 1.035
+     - 0.132
+     - 0.287 to 0.291
    * -
-     - ECO (e01)
-     - 1.015 to 1.239
-     - 0.223
-     - 0.303 to 0.310
+     - ECO
+     - 0.936 to 1.075
+     - 0.139
+     - 0.292 to 0.295
    * - Fast
-     - Frozen (r06)
-     - 0.678 to 0.843
-     - 0.165
-     - 0.201 to 0.206
+     - Frozen
+     - 0.619 to 0.716
+     - 0.097
+     - 0.194 to 0.197
    * -
-     - ECO (e01)
-     - 0.702 to 0.886
-     - 0.185
-     - 0.204 to 0.209
+     - ECO
+     - 0.640 to 0.745
+     - 0.104
+     - 0.197 to 0.200
 
 The ECO keeps the frozen clock tree. Its delays are longer because the kit
-update raises the wire capacitance, which adds up to 0.086 ns at the slow
-corner. Sign-off gives a mean arrival of 1.696 ns on ``clk`` at the slow
-corner and a skew of 0.371 ns over its registers on the frozen database (run
-f05), and 1.763 ns and 0.410 ns on the ECO database (run e01). These delays
-are well under the 2.3 ns that the plan assumed. Each database's Liberty model
-carries its own delay, given under Hand-off views. Balance the chip tree to
-the delay in the Liberty model, not to the cap.
+update raises the wire capacitance, which adds up to 0.059 ns at the slow
+corner. Sign-off gives a mean arrival of 1.573 ns on ``clk`` at the slow
+corner and a skew of 0.207 ns over its registers on the frozen database, and
+1.628 ns and 0.218 ns on the ECO database before its last two hold buffers
+(run f09). These delays are well under the 2.3 ns that the plan assumed. Each
+database's Liberty model carries its own delay, given under Hand-off views.
+Balance the chip tree to the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
 
@@ -250,8 +348,8 @@ The time left inside is the period less the budget and the 0.25 ns setup
 uncertainty. The minimum delay on every port is 0 ns against the same
 arrival. ``edge_tready``, ``img_tready``, ``pix_*`` and ``ring_out_*`` come
 straight from registers, and every port that switches has one buffer next to
-its pin. In the routed trial r03 the sign-off timing check passed in both
-modes at every corner, on extracted wires and with these budgets in the
+its pin. In run f09 the sign-off timing check passed on both databases in
+both modes at every corner, on extracted wires and with these budgets in the
 constraints.
 
 The budgets assume that every input is driven by an ``sg13g2_buf_2`` and that
@@ -269,12 +367,12 @@ Power
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
 run the full height of the core. VDD has 32 straps with centers at
 x = 56.2 + 75.6 k um (k = 0 to 31), and VSS has 32 at x = 18.4 + 75.6 k um
-(k = 0 to 31), in die coordinates (run r06). One further VSS
-piece of TopMetal1, 130 um long at x 820.2 um, lies in the channel between
-the new-edge buffer and active list A and comes from the SRAM grid. The SRAMs'
-array supply joins the core supply inside the block. The block uses Metal1
-rails, and Metal5 straps over the SRAMs only, below the TopMetal1 straps, and
-leaves TopMetal2 free.
+(k = 0 to 31), in die coordinates (run r06, the same in run f09). One further
+VSS piece of TopMetal1, 130 um long at x 820.2 um, lies in the channel
+between the new-edge buffer and active list A and comes from the SRAM grid.
+The SRAMs' array supply joins the core supply inside the block. The block
+uses Metal1 rails, and Metal5 straps over the SRAMs only, below the TopMetal1
+straps, and leaves TopMetal2 free.
 
 Feed the block where the chip's TopMetal2 straps cross its TopMetal1 straps,
 with a via stack at every crossing. The block's drop estimate feeds each
@@ -282,9 +380,8 @@ TopMetal1 strap every 75.6 um along its length, from 20 um above the die's
 south edge, which stands for chip TopMetal2 straps of each net at a pitch of
 75.6 um. Sign-off's drop analysis uses the same points, which
 ``make power-sources`` writes from the routed layout to
-``signoff/kangaroo_bre_power.toml`` (640 on VDD, 642 on VSS). With the
-workload's activity it reads 0.78 mV, 0.06 % (run f05). A sparser chip
-grid leaves a larger drop inside the block than these figures show.
+``signoff/kangaroo_bre_power.toml`` (640 on VDD, 642 on VSS). A sparser
+chip grid leaves a larger drop inside the block than the figures below show.
 
 The block's limit is a static IR drop of 3 % per rail, measured from its
 TopMetal1 pins at the typical corner. In a hierarchy the drops of the levels
@@ -306,9 +403,27 @@ fit in what the chip keeps for itself.
      - r06
 
 These are estimates of the router's static analysis on the placed layout, and
-the SRAMs' share comes from their Liberty models alone. With the workload's
-activity on the routed layout, sign-off gives 56.6 mW and a drop of 0.78 mV
-(0.06 %) (run f05), because the clock gates hold most registers still.
+the SRAMs' share comes from their Liberty models alone. The estimate was not
+made again on the layout of run f09. With the workload's activity on the
+routed layouts, sign-off gives the figures below, which are far lower because
+the clock gates hold most registers still. The power is at the typical
+corner. The ECO figures were taken before the ECO's last two hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, workload activity (run f09)
+     - Frozen
+     - ECO
+   * - Power
+     - 52.93 mW
+     - 53.77 mW
+   * - Static drop, VDD
+     - 0.747 mV (0.062 %)
+     - 0.755 mV (0.063 %)
+   * - Static drop, VSS
+     - 0.796 mV (0.066 %)
+     - 0.808 mV (0.067 %)
 
 Scan
 ----
@@ -331,10 +446,11 @@ Scan
 Scan is full and no chain crosses a clock domain. Shift runs with both clocks
 at 25 MHz, ``scan_en`` and ``test_mode`` at 1, and both reset pins high. The
 chains are stitched in the layout, so the RTL ties ``scan_out`` low, and only
-the netlists of the layout carry the chains. In run r06 chains 0 to 7 hold
-1,595 or 1,596 flops each and chain 8 holds 100, 12,865 flops in all. The
+the netlists of the layout carry the chains. In run f09 chains 0 to 7 hold
+1,611 or 1,612 flops each and chain 8 holds 100, 12,995 flops in all. The
 chain lengths move with the netlist. ``make check-scan`` shifts a pattern
-through all nine chains of the routed netlist (run f05).
+through all nine chains of the routed netlist. It passed on release 1.0's
+netlist (run f08) and was not run on the netlists of run f09.
 
 Hand-off views
 --------------
@@ -357,20 +473,19 @@ sets differ in their database and in the kit views that time and extract it.
      - Extraction rules
      - Views
    * - Frozen
-     - Run f06, kit as installed
+     - Run f09, kit as installed
      - The kit's
      - The kit's ``IHP_rcx_patterns.rules``
-     - Built from f06's database, and again in f07
+     - Built at commit 02b615f
    * - ECO
-     - Run e01, kit update taken by ECO
+     - Run f09, kit update taken by ECO
      - The kit update's, with every banned cell marked ``dont_use``
      - The kit update's, with 1.12 times the capacitance on Metal1 to Metal5
-     - Built from e01's database, and again in f07
+     - Built at commit 02b615f
 
-Both sets take the kit's SRAM Liberty. ``make handoff`` in run f07's build
-gave the same views as the builds from the databases of f06 and e01, byte for
-byte but for the GDS files' time stamps, so the figures named by f06 and e01
-below hold for f07's views. Run f07 signed off both databases in full.
+Both sets take the kit's SRAM Liberty. The figures below are read from the
+views that ``make handoff`` built at commit 02b615f from the databases of run
+f09, unless they name another run.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +517,7 @@ Both netlists leave out the fill cells, which hold no devices. In both sets
 the corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``). The two abstracts have the
 same size and pin shapes. They differ in the obstructions and in the antenna
-figures of ``edge_tdata[4]`` and ``test_mode``, whose nets the ECO changed.
+figures of ``test_mode``, whose net the ECO changed.
 
 Each timing model and each SDC is written in a session of its own, which
 loads only its corner's Liberty and reads only its corner's SPEF. With
@@ -427,9 +542,11 @@ rules on this layout (0.31 against 0.10 pF on one 560 um net of run f06), and
 are not used.
 
 The router's extraction gives 3 % more capacitance in total than sign-off's
-on the same rules (run f06, typical corner, not measured on the ECO set). In
-both sets the 13 nets that reach only an unused SRAM output have no wires and
-no parasitics.
+on the same rules at the typical corner, 537.0 against 520.7 pF on the frozen
+database and 603.0 against 584.7 pF on the ECO database (run f09). In both
+sets 14 nets have no wires and no parasitics. Thirteen reach only an unused
+SRAM output, and ``net623`` is the output of a buffer (``rebuffer623``) that
+drives nothing.
 
 Constraints
 ~~~~~~~~~~~
@@ -462,14 +579,12 @@ the 5 % derates, and is rounded to 0.1 ps on the tighter side.
      - Late
      - Budget less the arrival
 
-The figures in this section come from ``make handoff`` at commit 7c32279, on
-the frozen database of run f06 and on the ECO database that ``make eco``
-rebuilt at commit f01b4f0 (see run record e01). For example, ``pix_tvalid``
-in the frozen set's ``func`` constraints at the slow corner has an output
-delay of 2.6984 ns (4.2 less 1.5017) and a minimum of -1.7129 ns, and 2.6422
-ns and -1.7808 ns in the ECO set's. Each file names its reference registers
-and their arrivals in its first lines. The arrivals are the same in both
-modes.
+The figures in this section come from ``make handoff`` at commit 02b615f, on
+the databases of run f09. For example, ``pix_tvalid`` in the frozen set's
+``func`` constraints at the slow corner has an output delay of 2.7905 ns (4.2
+less 1.4096) and a minimum of -1.6138 ns, and 2.7415 ns and -1.6687 ns in the
+ECO set's. Each file names its reference registers and their arrivals in its
+first lines. The arrivals are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -481,37 +596,38 @@ modes.
      - Fast
    * - ``clk``
      - Frozen
-     - 1.5017 to 1.7128
-     - 0.9531 to 1.0970
-     - 0.6335 to 0.7329
+     - 1.4096 to 1.6137
+     - 0.8933 to 1.0216
+     - 0.5901 to 0.6850
    * -
      - ECO
-     - 1.5578 to 1.7807
-     - 0.9897 to 1.1354
-     - 0.6556 to 0.7594
+     - 1.4586 to 1.6687
+     - 0.9188 to 1.0597
+     - 0.6078 to 0.7063
    * - ``ring_clk``
      - Frozen
-     - 0.4338 to 0.4987
-     - 0.2713 to 0.3143
-     - 0.1798 to 0.2095
+     - 0.4201 to 0.4827
+     - 0.2622 to 0.3033
+     - 0.1739 to 0.2023
    * -
      - ECO
-     - 0.4429 to 0.5087
-     - 0.2766 to 0.3201
-     - 0.1825 to 0.2125
+     - 0.4282 to 0.4916
+     - 0.2668 to 0.3084
+     - 0.1765 to 0.2050
 
 A maximum delay that ignores clock latency also ignores the reference pin,
 but not an arrival that a resolved output delay holds. Each path of such a
 bound into an output therefore gets a ``set_max_delay`` of its own, less
 that arrival. Here this is the path from ``rst_n`` into ``img_tready``
-through a register's reset in scan shift, bounded at 6.8313 ns in the frozen
-set's slow constraints (8.333 less 1.5017).
+through a register's reset in scan shift, bounded at 6.9234 ns in the frozen
+set's slow constraints (8.333 less 1.4096) and at 6.8744 ns in the ECO set's.
 
 ``make handoff`` times every port path under both constraint sets, and its
 check fails if a hand-off slack is looser than the signed-off one (see Check
 of the views). The table gives the hand-off slack less the signed-off slack,
 smallest to largest over the paths of both modes, as the check writes it to
-``build/handoff/SET/ports/comparison.txt``.
+``build/handoff/SET/ports/comparison.txt``. A difference of -0.0000 ns is
+tighter by less than 0.00005 ns.
 
 .. list-table::
    :header-rows: 1
@@ -533,44 +649,42 @@ smallest to largest over the paths of both modes, as the check writes it to
      - -0.0001 to 0.0000
    * - Inputs, hold
      - Frozen
-     - -0.0001 to 0.0000
      - -0.0001 to -0.0001
-     - -0.0001 to 0.0000
+     - -0.0001 to -0.0000
+     - -0.0000 to -0.0000
    * -
      - ECO
-     - -0.0001 to 0.0000
-     - -0.0001 to 0.0000
-     - -0.0001 to 0.0000
+     - -0.0001 to -0.0001
+     - -0.0001 to -0.0000
+     - -0.0001 to -0.0000
    * - Outputs, setup
      - Frozen
-     - -0.1299 to -0.0001
-     - -0.0790 to -0.0001
-     - -0.0426 to -0.0001
+     - -0.0860 to -0.0001
+     - -0.0736 to -0.0001
+     - -0.0471 to -0.0001
    * -
      - ECO
-     - -0.0974 to -0.0001
-     - -0.0628 to -0.0001
-     - -0.0583 to -0.0001
+     - -0.0886 to -0.0001
+     - -0.0589 to -0.0001
+     - -0.0416 to -0.0001
    * - Outputs, hold
      - Frozen
-     - -0.1299 to -0.0346
-     - -0.0790 to -0.0231
-     - -0.0426 to -0.0156
+     - -0.0860 to -0.0336
+     - -0.0736 to -0.0223
+     - -0.0472 to -0.0151
    * -
      - ECO
-     - -0.0975 to -0.0353
-     - -0.0628 to -0.0236
-     - -0.0583 to -0.0158
+     - -0.0885 to -0.0337
+     - -0.0589 to -0.0225
+     - -0.0416 to -0.0153
 
 Inputs read the signed-off slack to within the rounding. The paths from
-``rst_n`` and ``ring_rst_n``, which have no input delay, read it exactly.
-Outputs read tighter, because the signed-off timing credits the clock path
-that the launching register shares with the reference register (clock
-reconvergence pessimism), which a plain number cannot carry. Only the reset
-path into ``img_tready``, which has no launching register, comes within
-0.0001 ns. The hand-off constraints before this rule, which took the mean
-arrival without the derates, read up to 0.105 ns looser on the inputs at the
-slow corner (run f06).
+``rst_n`` and ``ring_rst_n`` into registers, which have no input delay, read
+it exactly. Outputs read tighter, because the signed-off timing credits the
+clock path that the launching register shares with the reference register
+(clock reconvergence pessimism), which a plain number cannot carry. Only the
+reset path into ``img_tready``, which has no launching register, comes within
+0.0001 ns.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -589,101 +703,103 @@ arcs, so take the ``shift`` models for scan shift. Exceptions given with
 tighter than the block's own timing. Here these are the bounds between
 ``clk`` and ``ring_clk``.
 
-The figures below are read from the ``func`` models of both sets, with the
-late clock-to-output at a 20 fF load and every check at zero slew.
+The figures below are read from the ``func`` models of both sets (run f09)
+at zero input slew, each the larger of its rise and fall values, with the
+late clock-to-output at a 20 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - ``func`` model
-     - Set (run)
+     - Set
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` clock tree path, early to late
-     - Frozen (f06)
-     - 1.364 to 1.690
-     - 0.869 to 1.097
-     - 0.580 to 0.752
+     - Frozen
+     - 1.300 to 1.525
+     - 0.815 to 0.969
+     - 0.538 to 0.649
    * -
-     - ECO (e01)
-     - 1.417 to 1.779
-     - 0.900 to 1.151
-     - 0.599 to 0.788
+     - ECO
+     - 1.352 to 1.586
+     - 0.849 to 1.007
+     - 0.557 to 0.673
    * - ``clk`` minimum period
-     - Frozen (f06)
-     - 7.693
-     - 4.704
-     - 3.123
+     - Frozen
+     - 7.676
+     - 4.850
+     - 3.217
    * -
-     - ECO (e01)
-     - 7.703
-     - 4.777
-     - 3.191
+     - ECO
+     - 7.893
+     - 4.963
+     - 3.280
    * - ``clk`` to ``pix_tvalid``
-     - Frozen (f06)
-     - 2.894
-     - 1.793
-     - 1.172
+     - Frozen
+     - 2.423
+     - 1.511
+     - 0.994
    * -
-     - ECO (e01)
-     - 3.029
-     - 1.872
-     - 1.221
+     - ECO
+     - 2.509
+     - 1.564
+     - 1.025
    * - ``clk`` to ``edge_tready``
-     - Frozen (f06)
-     - 2.298
-     - 1.440
-     - 0.948
+     - Frozen
+     - 2.210
+     - 1.375
+     - 0.905
    * -
-     - ECO (e01)
-     - 2.380
-     - 1.488
-     - 0.978
+     - ECO
+     - 2.285
+     - 1.419
+     - 0.931
    * - ``ring_clk`` to ``ring_out_valid``
-     - Frozen (f06)
-     - 0.866
-     - 0.544
-     - 0.367
+     - Frozen
+     - 0.887
+     - 0.554
+     - 0.371
    * -
-     - ECO (e01)
-     - 0.872
-     - 0.548
-     - 0.369
+     - ECO
+     - 0.897
+     - 0.560
+     - 0.374
    * - ``edge_tvalid`` setup, hold
-     - Frozen (f06)
-     - 1.519, 0.590
-     - 0.918, 0.391
-     - 0.568, 0.282
+     - Frozen
+     - 1.012, 0.840
+     - 0.608, 0.533
+     - 0.382, 0.366
    * -
-     - ECO (e01)
-     - 1.549, 0.619
-     - 0.930, 0.410
-     - 0.573, 0.295
+     - ECO
+     - 1.022, 0.882
+     - 0.611, 0.559
+     - 0.382, 0.382
    * - ``pix_tready`` setup, hold
-     - Frozen (f06)
-     - 0.888, 0.815
-     - 0.494, 0.559
-     - 0.294, 0.404
+     - Frozen
+     - 1.070, 0.876
+     - 0.617, 0.585
+     - 0.366, 0.406
    * -
-     - ECO (e01)
-     - 0.939, 0.839
-     - 0.511, 0.575
-     - 0.294, 0.418
+     - ECO
+     - 1.095, 0.901
+     - 0.626, 0.602
+     - 0.369, 0.419
    * - ``ring_in_valid`` setup, hold
-     - Frozen (f06)
-     - 3.500, -0.177
-     - 2.144, -0.102
-     - 1.379, -0.054
+     - Frozen
+     - 2.811, -0.225
+     - 1.689, -0.127
+     - 1.050, -0.070
    * -
-     - ECO (e01)
-     - 3.658, -0.184
-     - 2.247, -0.105
-     - 1.433, -0.056
+     - ECO
+     - 2.975, -0.236
+     - 1.786, -0.132
+     - 1.109, -0.073
 
-At the slow corner the ECO set's arcs and checks are up to 0.158 ns longer
-than the frozen set's (``ring_in_valid`` setup), so time the chip with the
-set of the database that you place.
+At the slow corner the ECO set's arcs and checks at the ports are up to
+0.164 ns longer than the frozen set's (``ring_in_valid`` setup), and its
+``clk`` minimum period is 0.217 ns longer, so time the chip with the set of
+the database that you place.
 
 The hold times at the ``clk`` inputs are positive because the clock reaches
 the registers later than the data does. The input budgets' minimum of 0 ns
@@ -711,5 +827,6 @@ frozen set it also requires the committed pin order table to equal the built
 one. ``make handoff-check-bad`` damages a copy of the frozen views, among them
 the ``func`` fast constraints with the ``-max`` input delay of
 ``edge_tvalid`` set to 0, which it times again, and the check must fail on
-each damage. The check passed on both sets of views in the build of commit
-7c32279 (``make handoff``), and failed on each damage.
+each damage. In run f09 the check passed on both sets of views built at
+commit 02b615f (``make handoff``), and ``make handoff-check-bad`` failed on
+each of its six damaged views.
