@@ -104,4 +104,10 @@ release run of both databases followed from a clean clone.
 
 Not checked here: the gate-level runs were part of both whole runs and
 passed, but the four-state simulator runs (``make check-xprop``) and the scan
-shift run were left to the release run.
+shift run were left to the release run. Reading the hand-off netlists showed
+one buffer that drives nothing (``rebuffer623`` on ``net623``, in both
+databases), left by the placer's repair. It costs one cell and no check
+fails on it, and it was left in place.
+
+The paths that set the slack and the loops of both databases are in
+``runs/f09_closure.rst``.
