@@ -98,9 +98,11 @@ margin of detailed routing plus that offset. It adds two buffers, on
 ``u_image_fifo.output_word[0][51]`` (deficit 0.002 ns, 0.036 ns added), and
 sign-off's hold on the ECO database reads 0.040 ns (``--only slack``).
 
-Figures were then recorded with ``--record`` for the checks that moved them
-(bench, power, constrained, exceptions, and slack for the ECO), and the
-release run of both databases followed from a clean clone.
+Every figure of ``runs/signoff.csv`` was then recorded again with
+``--record``, in partial runs of the checks that give them (bench, power,
+constrained and exceptions, then size, placement and routing, and slack, for
+each configuration), and the release run of both databases followed from a
+clean clone.
 
 Not checked here: the gate-level runs were part of both whole runs and
 passed, but the four-state simulator runs (``make check-xprop``) and the scan
