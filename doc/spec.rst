@@ -1705,8 +1705,7 @@ Results
        four-state run of the RTL and the routed netlist, on both databases;
        the ECO's change check and the kit views' check
      - Pass, each seen to fail on its bad input
-     - Run f08 for release 1.0; the release run of release 1.1 (see the
-       README)
+     - Run f10 (release 1.1), run f08 (release 1.0)
    * - Equivalence of the placed netlist with the RTL, from reset, with the
        RTL's x kept a value of its own
      - Proved, and its planted difference caught
