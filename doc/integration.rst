@@ -20,7 +20,11 @@ another run names that run. Run f09 is not a sign-off. Its whole sign-off
 runs of the two databases passed every check but the comparison with the
 recorded figures, which the RTL change moved. The whole run of the ECO
 database was made before the ECO's last two hold buffers, and after them only
-the timing check was run again, which passed (run record f09).
+the timing check was run again, which passed (run record f09). Run f10, the
+release run of commit 521d9b2 from a clean clone, then rebuilt both databases
+with final DEFs and a frozen hand-off netlist byte for byte those of run
+f09, gave SIGNOFF PASS at the release bars for both, and built and checked
+both sets of views (run record f10).
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
