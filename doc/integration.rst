@@ -556,10 +556,10 @@ Constraints
 ~~~~~~~~~~~
 
 The committed constraints place each port budget at the clock arrival of one
-register through a helper of the sign-off command, which picks the register
+register through a procedure of the sign-off command, which picks the register
 nearest the mean arrival at every corner as a reference pin. The hand-off
 constraints carry the budgets as plain numbers instead, so that you can read
-them without that helper. Each is written from a session with the routed
+them without that procedure. Each is written from a session with the routed
 database, its corner's Liberty and SPEF, and propagated clocks. Every delay
 takes the reference register's arrival as the signed-off timing does, through
 the 5 % derates, and is rounded to 0.1 ps on the tighter side.
