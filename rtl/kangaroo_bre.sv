@@ -363,6 +363,7 @@ module kangaroo_bre #(
   kb_image_fifo u_image_fifo (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .img_tvalid  (img_tvalid),
     .img_tready  (img_tready),
     .img_tdata   (img_tdata),

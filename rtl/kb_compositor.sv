@@ -221,6 +221,7 @@ module kb_compositor #(
   if (FILL_LEVELS <= 256) begin : g_fill_small
     kb_sram_256x48 u_fill_table (
       .clk   (clk),
+      .scan_en (scan_en),
       .req   (fill_req),
       .write (fill_write),
       .addr  (fill_addr[7:0]),
@@ -232,6 +233,7 @@ module kb_compositor #(
 
     kb_sram_512x64 u_fill_table (
       .clk   (clk),
+      .scan_en (scan_en),
       .req   (fill_req),
       .write (fill_write),
       .addr  (fill_addr),

@@ -425,6 +425,7 @@ module kb_edge_intake #(
 
   kb_sram_256x64 u_neb (
     .clk   (clk),
+    .scan_en (scan_en),
     .req   (neb_pop || record_write),
     .write (!neb_pop),
     .addr  (neb_pop ? read_pointer : write_pointer),

@@ -374,6 +374,7 @@ module kb_edge_stepper (
   // Active lists, swapped at every line
   kb_sram_256x64 u_list_a (
     .clk   (clk),
+    .scan_en (scan_en),
     .req   (current_is_b ? list_write : list_read),
     .write (current_is_b),
     .addr  (current_is_b ? next_length[7:0] : read_address),
@@ -383,6 +384,7 @@ module kb_edge_stepper (
 
   kb_sram_256x64 u_list_b (
     .clk   (clk),
+    .scan_en (scan_en),
     .req   (current_is_b ? list_read : list_write),
     .write (!current_is_b),
     .addr  (current_is_b ? read_address : next_length[7:0]),

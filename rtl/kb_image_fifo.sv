@@ -3,6 +3,7 @@
 module kb_image_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        img_tvalid,
   output logic        img_tready,
@@ -123,6 +124,7 @@ module kb_image_fifo (
 
   kb_sram_256x64 u_memory (
     .clk   (clk),
+    .scan_en (scan_en),
     .req   (memory_read | memory_write),
     .write (memory_write),
     .addr  (memory_read ? memory_read_pointer : memory_write_pointer),

@@ -149,6 +149,7 @@ module kb_line_writer (
 
     kb_sram_512x64 u_buffer (
       .clk   (clk),
+      .scan_en (scan_en),
       .req   (buffer_req[b]),
       .write (buffer_write[b]),
       .addr  (buffer_addr[b]),

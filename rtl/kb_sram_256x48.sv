@@ -2,6 +2,7 @@
 
 module kb_sram_256x48 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -18,6 +19,7 @@ module kb_sram_256x48 (
   logic [47:0] macro_din;
   logic [47:0] macro_dout;
   logic        read_pending;
+  logic        capture_clk;
 
   assign write_enable = req & write;
   assign read_enable = req & ~write;
@@ -92,10 +94,17 @@ module kb_sram_256x48 (
     read_pending <= read_enable;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+  // The capture registers take their clock only after a read, so the word
+  // comes straight from the macro's pins with no hold multiplexer in front.
+  kb_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_dout;
   end
 
 endmodule
