@@ -15,6 +15,14 @@ set_thread_count $::env(SYNTHESIS_THREADS)
 if {[llength $::env(SYNTHESIS_DONT_USE)]} {
   set_dont_use $::env(SYNTHESIS_DONT_USE)
 }
+# The kit update's banned cells, for the grade built on the update's views
+if {$::env(SYNTHESIS_BANNED_FILE) ne ""} {
+  set handle [open $::env(SYNTHESIS_BANNED_FILE)]
+  set banned [lsearch -all -inline -not -regexp [split [string trim [read $handle]] "\n"] {^\s*(#|$)}]
+  close $handle
+  puts "synthesis: dont_use [llength $banned] banned cells"
+  set_dont_use $banned
+}
 
 # Keep every register of the text under its name and polarity
 # The sign-off RTL check pairs registers by name, and would lose those that
@@ -40,11 +48,13 @@ if {[info exists ::env(SYNTHESIS_HIERARCHY)] && $::env(SYNTHESIS_HIERARCHY)} {
   set_keep_hierarchy -all -across
 }
 
-# Aim at 8.0 ns with more weight on speed
+# Aim below the period with more weight on speed
 # At the 8.333 ns period the mapper packed off-critical selects into
 # sg13g2_a221oi_1, which the kit update bans: 566 of them, priced 1,698
 # changes against the plan's 1,500. Aimed at 8.0 ns it maps about 260.
-set_free_period -least 8.0
+# The 133 MHz grade has them withheld and aims below its 7.5 ns period to
+# leave room for what placement loses.
+set_free_period -least $::env(SYNTHESIS_AIM_NS)
 link_design $top
 
 # Keep the instantiated clock gates and SRAM input latches

@@ -16,9 +16,9 @@ tools:
 # Kit views for synthesis
 PDK_ROOT ?= /opt/pdk
 SYNTHESIS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SYNTHESIS_CELL_LIB := $(SYNTHESIS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTHESIS_CELL_LIB ?= $(SYNTHESIS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTHESIS_SRAM_LIBS := $(foreach shape,256x64 256x48 512x64,$(SYNTHESIS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(shape)_c2_bm_bist_slow_1p08V_125C.lib)
-SYNTHESIS_TECH_LEF := $(SYNTHESIS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SYNTHESIS_TECH_LEF ?= $(SYNTHESIS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # Design sources from design.json
 design_list = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))'))
@@ -33,13 +33,18 @@ SYNTHESIS_PARAMETERS ?=
 SYNTHESIS_DONT_USE ?= $(DONT_USE_CELLS)
 SYNTHESIS_SDC ?= constraints/kangaroo_bre_func.sdc
 SYNTHESIS_HIERARCHY ?= 0
+# The least period that the mapper aims at, and a file of cells it must not use
+SYNTHESIS_AIM_NS ?= 8.0
+SYNTHESIS_BANNED_FILE ?=
+SYNTHESIS_VIEWS ?=
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).v
 
 .PHONY: tools synthesis size-units equivalence equivalence-bad
 
 synthesis: $(SYNTHESIS_NETLIST)
 
-$(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) constraints/kangaroo_bre_grade.sdc tools/synth.tcl tools/tools.mk \
+    $(SYNTHESIS_VIEWS)
 	@mkdir -p $(SYNTHESIS_DIR)
 	@rm -rf $(SYNTHESIS_NETLIST) $(SYNTHESIS_DIR)/stages
 	@echo "synthesis: $(SYNTHESIS_TOP) $(SYNTHESIS_PARAMETERS) into $(SYNTHESIS_NETLIST), log in $(SYNTHESIS_DIR)/$(SYNTHESIS_TOP).log"
@@ -49,6 +54,8 @@ $(SYNTHESIS_NETLIST): design.json $(SYNTHESIS_RTL) $(SYNTHESIS_SDC) tools/synth.
 	SYNTHESIS_TECH_LEF='$(SYNTHESIS_TECH_LEF)' \
 	SYNTHESIS_THREADS='$(TOOL_THREADS)' \
 	SYNTHESIS_DONT_USE='$(SYNTHESIS_DONT_USE)' \
+	SYNTHESIS_BANNED_FILE='$(SYNTHESIS_BANNED_FILE)' \
+	SYNTHESIS_AIM_NS='$(SYNTHESIS_AIM_NS)' \
 	SYNTHESIS_PARAMETERS='$(SYNTHESIS_PARAMETERS)' \
 	SYNTHESIS_HIERARCHY='$(SYNTHESIS_HIERARCHY)' \
 	SYNTHESIS_INCLUDES='$(SYNTHESIS_INCLUDES)' \
