@@ -3,9 +3,10 @@
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
+source [file join [file dirname [info script]] kangaroo_bre_grade.sdc]
 
 # Clocks
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -38,23 +39,23 @@ set ring_clock [at_mean_arrival ring_clk]
 
 # Edge stream, west
 set edge_inputs [get_ports {edge_tvalid edge_tdata* edge_tuser edge_tlast}]
-set_input_delay {*}$core_clock -max 3.3 $edge_inputs
+set_input_delay {*}$core_clock -max $edge_input_max $edge_inputs
 set_input_delay {*}$core_clock -min 0.0 $edge_inputs
-set_output_delay {*}$core_clock -max 4.2 [get_ports edge_tready]
+set_output_delay {*}$core_clock -max $clk_output_max [get_ports edge_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports edge_tready]
 
 # Image stream, west
 set image_inputs [get_ports {img_tvalid img_tdata* img_tlast}]
-set_input_delay {*}$core_clock -max 3.7 $image_inputs
+set_input_delay {*}$core_clock -max $image_input_max $image_inputs
 set_input_delay {*}$core_clock -min 0.0 $image_inputs
-set_output_delay {*}$core_clock -max 4.2 [get_ports img_tready]
+set_output_delay {*}$core_clock -max $clk_output_max [get_ports img_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports img_tready]
 
 # Pixel stream, east
 set pixel_outputs [get_ports {pix_tvalid pix_tdata* pix_tuser pix_tlast}]
-set_output_delay {*}$core_clock -max 4.2 $pixel_outputs
+set_output_delay {*}$core_clock -max $clk_output_max $pixel_outputs
 set_output_delay {*}$core_clock -min 0.0 $pixel_outputs
-set_input_delay {*}$core_clock -max 3.7 [get_ports pix_tready]
+set_input_delay {*}$core_clock -max $image_input_max [get_ports pix_tready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports pix_tready]
 
 # Register ring, north
@@ -69,7 +70,7 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 # The last register of each chain drives its scan_out in this mode as well,
 # so time it like the other outputs of its clock.
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core_clock -max 4.2 $core_scan_outputs
+set_output_delay {*}$core_clock -max $clk_output_max $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_output_delay {*}$ring_clock -max 18.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
@@ -77,18 +78,18 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Bound every path from ring_clk to clk to one
 # core period, so that a held word settles before its synchronized request.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound every path from clk to ring_clk to one core period, so that the held
 # answer settles before its synchronized acknowledge.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through a reset
 # synchronizer. Bound the pin-to-register delay to one core period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The reset pins have no clock, so a hold check on them means nothing.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -3,6 +3,7 @@
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
+source [file join [file dirname [info script]] kangaroo_bre_grade.sdc]
 
 # Clocks
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -37,23 +38,23 @@ set ring_clock [at_mean_arrival ring_clk]
 # Edge stream, west
 # The functional ports keep their functional budgets in this mode.
 set edge_inputs [get_ports {edge_tvalid edge_tdata* edge_tuser edge_tlast}]
-set_input_delay {*}$core_clock -max 3.3 $edge_inputs
+set_input_delay {*}$core_clock -max $edge_input_max $edge_inputs
 set_input_delay {*}$core_clock -min 0.0 $edge_inputs
-set_output_delay {*}$core_clock -max 4.2 [get_ports edge_tready]
+set_output_delay {*}$core_clock -max $clk_output_max [get_ports edge_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports edge_tready]
 
 # Image stream, west
 set image_inputs [get_ports {img_tvalid img_tdata* img_tlast}]
-set_input_delay {*}$core_clock -max 3.7 $image_inputs
+set_input_delay {*}$core_clock -max $image_input_max $image_inputs
 set_input_delay {*}$core_clock -min 0.0 $image_inputs
-set_output_delay {*}$core_clock -max 4.2 [get_ports img_tready]
+set_output_delay {*}$core_clock -max $clk_output_max [get_ports img_tready]
 set_output_delay {*}$core_clock -min 0.0 [get_ports img_tready]
 
 # Pixel stream, east
 set pixel_outputs [get_ports {pix_tvalid pix_tdata* pix_tuser pix_tlast}]
-set_output_delay {*}$core_clock -max 4.2 $pixel_outputs
+set_output_delay {*}$core_clock -max $clk_output_max $pixel_outputs
 set_output_delay {*}$core_clock -min 0.0 $pixel_outputs
-set_input_delay {*}$core_clock -max 3.7 [get_ports pix_tready]
+set_input_delay {*}$core_clock -max $image_input_max [get_ports pix_tready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports pix_tready]
 
 # Register ring, north
@@ -80,21 +81,21 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Bound every path from ring_clk to clk to the
-# functional core period (8.333 ns), as in the functional mode, so that a held
+# functional core period, as in the functional mode, so that a held
 # word settles before its synchronized request.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Bound every path from clk to ring_clk to 8.333 ns as well, so that the held
+# Bound every path from clk to ring_clk to the functional period as well, so that the held
 # answer settles before its synchronized acknowledge.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through a reset
 # synchronizer, or go straight to the registers under test_mode. Bound the
-# pin-to-register delay to 8.333 ns, as in the functional mode.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# pin-to-register delay to the functional period, as in the functional mode.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The reset pins have no clock, so a hold check on them means nothing.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

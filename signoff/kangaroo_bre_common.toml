@@ -1,29 +1,10 @@
 # Kangaroo-BRE sign-off entries of both databases
 
-# Modes, the functional one first
-[[mode]]
-name = "func"
-sdc = ["constraints/kangaroo_bre_func.sdc"]
+# Modes and the port budgets that follow the speed grade are in
+# kangaroo_bre_grade_120.toml and kangaroo_bre_grade_133.toml.
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/kangaroo_bre_shift.sdc"]
-
-# Port budgets beyond the specification's
-# The functional ports keep their functional budgets while the chains shift,
-# and the tester gets a quarter of the 40 ns shift period at the scan ports.
-[[timing.port]]
-name = ["edge_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["img_*", "pix_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 4.2]
-
+# The tester gets a quarter of the 40 ns shift period at the scan ports, and
+# the ring keeps its budgets while the chains shift.
 [[timing.port]]
 name = ["ring_in_*"]
 modes = ["shift"]
@@ -43,13 +24,6 @@ input_ns = [0.0, 10.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-
-# In the functional mode the last register of each chain still drives its
-# scan_out, which is timed like the other outputs of its clock.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 4.2]
 
 # SRAM shapes
 [[macro]]
