@@ -6,7 +6,21 @@ SHELL := /bin/bash
 
 PDK_ROOT ?= /opt/pdk
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
+
+# Speed grade: 120 builds the frozen database on the kit's views; 133 builds
+# the 133 MHz grade on the kit update's views from synthesis on, in folders
+# of its own. The constraints take the grade's period and budgets from
+# KB_GRADE.
+GRADE ?= 120
+export KB_GRADE := $(GRADE)
+ifeq ($(GRADE),120)
 FLOW_DIR := build/flow
+else ifeq ($(GRADE),133)
+FLOW_DIR := build/flow_133
+SYNTHESIS_DIR ?= build/synth_133
+else
+$(error no speed grade $(GRADE): 120 or 133)
+endif
 KIT_OUT := $(FLOW_DIR)/kit
 LOG_DIR := $(FLOW_DIR)/logs
 REPORT_DIR := $(FLOW_DIR)/reports
@@ -22,6 +36,16 @@ DONT_USE_CELLS := $(shell grep -v '^\#' $(KIT_DIR)/libs.tech/librelane/sg13g2_st
 # The placed netlist, with its chains stitched, is the one proved against the RTL
 EQUIVALENCE_NETLIST := $(FLOW_DIR)/6_place.v
 
+# The 133 MHz grade synthesizes on the update's views with the banned cells
+# withheld, aimed below its period
+ifeq ($(GRADE),133)
+SYNTHESIS_CELL_LIB := build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTHESIS_TECH_LEF := build/kit_eco/sg13g2_tech.lef
+SYNTHESIS_BANNED_FILE := build/kit_eco/banned_cells.txt
+SYNTHESIS_VIEWS := $(SYNTHESIS_CELL_LIB) $(SYNTHESIS_TECH_LEF) $(SYNTHESIS_BANNED_FILE)
+SYNTHESIS_AIM_NS ?= 7.2
+endif
+
 include tools/tools.mk
 
 PLACE_NETLIST ?= $(SYNTHESIS_NETLIST)
@@ -32,11 +56,25 @@ export RESULTS_DIR := $(abspath $(FLOW_DIR))
 export REPORTS_DIR := $(abspath $(REPORT_DIR))
 export SYNTH_NETLIST = $(abspath $(PLACE_NETLIST))
 export SDC_FILE := $(abspath $(SDC_FILE))
-export WIRE_RC_FILE := $(abspath $(KIT_OUT)/wire_rc.tcl)
 export BANNED_CELLS_FILE := $(abspath $(KIT_OUT)/banned_cells.txt)
 export NUM_CORES := $(FLOW_THREADS)
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT_OUT)/wire_rc.tcl $(SDC_FILE)
+# The kit's views, or for the 133 MHz grade the update's: standard-cell
+# Liberty with the banned cells dont_use, and the technology LEF, layer RC and
+# extraction rules with 1.12 times the capacitance of Metal1 to Metal5
+ifeq ($(GRADE),133)
+GRADE_VIEWS = $(KIT_ECO_VIEWS)
+export STDCELL_LIB_DIR := $(abspath build/kit_eco)
+export KIT_TECH_LEF := $(abspath build/kit_eco/sg13g2_tech.lef)
+export WIRE_RC_FILE := $(abspath build/kit_eco/wire_rc.tcl)
+export RCX_RULES := $(abspath build/kit_eco/IHP_rcx_patterns.rules)
+export GRADE_BANNED_FILE := $(abspath build/kit_eco/banned_cells.txt)
+else
+GRADE_VIEWS = $(KIT_OUT)/wire_rc.tcl
+export WIRE_RC_FILE := $(abspath $(KIT_OUT)/wire_rc.tcl)
+endif
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl constraints/kangaroo_bre_grade.sdc $(GRADE_VIEWS) $(SDC_FILE)
 
 .PHONY: kit floorplan scan_swap pdn global_place scan_stitch place report image image-routed \
   check-layout check-layout-bad ci-place ci-place-bad clean-flow
@@ -161,6 +199,24 @@ check-layout-bad: $(KIT_OUT)/banned_cells.txt
 	    --placed-def tests/cases/layout_bad.def; then \
 	  echo "check-layout-bad: the check passed a bad layout"; exit 1; \
 	else echo "check-layout-bad: the check failed the bad layout, as it must"; fi
+
+# The routed layout against the same targets; with the 133 MHz grade's limit
+# of no banned cell, hold must have been repaired by buffers alone
+check-layout-routed: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan_swap.def $(KIT_OUT)/banned_cells.txt
+	$(LAYOUT_CHECK) --floorplan-def $(FLOW_DIR)/2_scan_swap.def --placed-def $(FLOW_DIR)/final.def
+
+# The check must fail on a copy of the routed layout with one buffer made a
+# delay cell
+check-layout-routed-bad: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan_swap.def $(KIT_OUT)/banned_cells.txt
+	@sed '0,/ sg13g2_buf_1 + /s// sg13g2_dlygate4sd1_1 + /' $(FLOW_DIR)/final.def > $(FLOW_DIR)/final_bad.def
+	@! cmp -s $(FLOW_DIR)/final.def $(FLOW_DIR)/final_bad.def \
+	  || { echo "check-layout-routed-bad: no buffer found to change"; exit 1; }
+	@if $(LAYOUT_CHECK) --floorplan-def $(FLOW_DIR)/2_scan_swap.def --placed-def $(FLOW_DIR)/final_bad.def \
+	    > $(FLOW_DIR)/final_bad.log 2>&1; then \
+	  echo "check-layout-routed-bad: the check passed a layout with a delay cell"; exit 1; fi
+	@grep 'FAIL.*priced banned cells' $(FLOW_DIR)/final_bad.log \
+	  || { echo "check-layout-routed-bad: the check failed without naming the banned cell"; exit 1; }
+	@echo "check-layout-routed-bad: the check failed the layout with a delay cell, as it must"
 
 # Placement gate for continuous integration
 ci-place: $(FLOW_DIR)/6_place.odb
@@ -350,6 +406,8 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad
+GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
+  pin-order-compare pin-order-compare-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
   check-scan-eco check-xprop-eco
 .PHONY: signoff
@@ -376,8 +434,25 @@ signoff:
 	  echo "== $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	echo "== 133 MHz grade"; \
+	{ $(MAKE) grade-design && git diff --exit-code --stat design_133.json; } || failed="$$failed grade-design"; \
+	$(MAKE) gds GRADE=133 || failed="$$failed gds-133"; \
+	echo "== sign-off command, 133 MHz grade"; \
+	signoff run signoff/kangaroo_bre_133.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-133"; \
+	{ $(MAKE) power-sources GRADE=133 && git diff --exit-code --stat signoff/kangaroo_bre_power.toml; } \
+	  || failed="$$failed power-sources-133"; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  echo "== $$check, 133 MHz grade"; \
+	  $(MAKE) $$check GRADE=133 CLOCK_STAGE=final || failed="$$failed $$check-133"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# The 133 MHz grade's design description, written from design.json; the
+# output is committed
+.PHONY: grade-design
+grade-design: design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 7.5 --output design_133.json
 
 # Release: the whole sign-off of both databases at the release bars, then
 # the hand-off views of both and their check
@@ -386,28 +461,38 @@ release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
 	$(MAKE) handoff
 
-# Compare the frozen layout's pin table with release 1.0's, ignoring the
-# generator's line
+# Compare the layout's pin table with a release's, ignoring the generator's
+# line: the 120 MHz database with release 1.0's, the 133 MHz grade with
+# release 1.1's (whose table equals release 1.0's)
 RELEASE_1_0 := d3fc02d
+RELEASE_1_1 := 521d9b2
+ifeq ($(GRADE),133)
+PIN_REFERENCE := $(RELEASE_1_1)
+PIN_REFERENCE_NAME := release 1.1
+PIN_COMPARE_DIR := build/pin_order_133
+else
+PIN_REFERENCE := $(RELEASE_1_0)
+PIN_REFERENCE_NAME := release 1.0
 PIN_COMPARE_DIR := build/pin_order
+endif
 .PHONY: pin-order-compare pin-order-compare-bad
 pin-order-compare: $(FLOW_DIR)/final.def scripts/pin_order.py
 	@mkdir -p $(PIN_COMPARE_DIR)
 	$(PYTHON) scripts/pin_order.py --def $(FLOW_DIR)/final.def --command "make pin-order-compare" \
 	  --output $(PIN_COMPARE_DIR)/built.rst
-	git show $(RELEASE_1_0):doc/pin_order.rst > $(PIN_COMPARE_DIR)/release_1_0.rst
+	git show $(PIN_REFERENCE):doc/pin_order.rst > $(PIN_COMPARE_DIR)/reference.rst
 	@rows=$$(tail -n +2 $(PIN_COMPARE_DIR)/built.rst | grep -c '^   "'); \
 	if [ "$$rows" -lt 300 ]; then echo "pin-order-compare: only $$rows pin rows in the built table"; exit 1; fi; \
-	if diff <(tail -n +2 $(PIN_COMPARE_DIR)/release_1_0.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/built.rst) \
+	if diff <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/built.rst) \
 	  > $(PIN_COMPARE_DIR)/diff.txt; then \
-	  echo "pin-order-compare: all $$rows pins match release 1.0 (commit $(RELEASE_1_0)) in edge, order, layer and place"; \
-	else head -n 20 $(PIN_COMPARE_DIR)/diff.txt; echo "pin-order-compare: the pin table differs from release 1.0's"; exit 1; fi
+	  echo "pin-order-compare: all $$rows pins match $(PIN_REFERENCE_NAME) (commit $(PIN_REFERENCE)) in edge, order, layer and place"; \
+	else head -n 20 $(PIN_COMPARE_DIR)/diff.txt; echo "pin-order-compare: the pin table differs from $(PIN_REFERENCE_NAME)'s"; exit 1; fi
 
 # The comparison must fail on a table with two neighbouring pins swapped
 pin-order-compare-bad: pin-order-compare
 	@awk '/^   "``edge_tdata\[0\]``"/ {held = $$0; next} {print} held != "" {print held; held = ""}' \
 	  $(PIN_COMPARE_DIR)/built.rst > $(PIN_COMPARE_DIR)/bad.rst
-	@if diff -q <(tail -n +2 $(PIN_COMPARE_DIR)/release_1_0.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/bad.rst) > /dev/null; then \
+	@if diff -q <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/bad.rst) > /dev/null; then \
 	  echo "pin-order-compare-bad: a table with two pins swapped compared equal"; exit 1; fi
 	@echo "pin-order-compare-bad: the comparison failed a table with edge_tdata[0] moved one row down, as it must"
 

@@ -41,7 +41,7 @@ closure-paths-bad: scripts/closure_paths.py
 # The database is not a prerequisite, so that the target reads the frozen
 # layout as it stands and never rebuilds it.
 LOOP_DATABASE ?= $(FLOW_DIR)/final.odb
-LOOP_RCX_RULES ?= $(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LOOP_RCX_RULES ?= $(if $(RCX_RULES),$(RCX_RULES),$(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules)
 # Sign-off's slow corner takes the rules' capacitance times 1.12
 LOOP_CAPACITANCE_SCALE ?= 1.12
 LOOP_SPEF ?=

@@ -4,6 +4,44 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 5_scan_stitch
 set block [ord::get_db_block]
 
+# Put each SRAM's capture registers at its data output pins
+# Global placement pulls them toward the logic that reads them, which left
+# the fill table's 59.5 fF on one output pin and its capture registers up to
+# 388 um away (run g01). Each register goes just outside the macro edge
+# under its pin, and legalization spreads them along that edge; the word then
+# has a full cycle from the register to its readers.
+set unit [$block getDbUnitsPerMicron]
+set captured 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$macro getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $macro || ![string match {sg13g2_sdfrbpq*} [[$flop getMaster] getName]]} {
+        continue
+      }
+      set height [[$flop getMaster] getHeight]
+      if {[$pin yMin] < $middle} {
+        set y [expr {[$box yMin] - 6 * $unit - $height}]
+      } else {
+        set y [expr {[$box yMax] + 6 * $unit}]
+      }
+      $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+      incr captured
+    }
+  }
+}
+puts "detail_place: $captured capture registers moved to their SRAM pins"
+
 # Buffer long and high-fanout nets, scan_en among them
 estimate_parasitics -placement
 repair_design

@@ -48,7 +48,7 @@ slack_figures detail_route "routed, functional mode"
 # hold of the scan inputs.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 foreach corner $::env(CORNERS) {
-  set libraries [list $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::env(CORNER_SUFFIX_$corner) stdcell].lib]
+  set libraries [list $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_[dict get $::env(CORNER_SUFFIX_$corner) stdcell].lib]
   foreach master $::env(MACRO_MASTERS) {
     lappend libraries $::env(SRAM_DIR)/lib/${master}_[dict get $::env(CORNER_SUFFIX_$corner) sram].lib
   }

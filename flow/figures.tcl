@@ -60,7 +60,7 @@ proc area_figures {} {
 # Extract the routed wires and give them to the timer
 proc read_extracted {name} {
   set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
 }

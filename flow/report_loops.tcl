@@ -7,7 +7,7 @@ file delete $report
 
 # Read the slow corner's Liberty and the routed database
 set suffix [dict get $::env(CORNER_SUFFIX_slow) stdcell]
-read_liberty $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+read_liberty $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_$suffix.lib
 set suffix [dict get $::env(CORNER_SUFFIX_slow) sram]
 foreach master $::env(MACRO_MASTERS) {
   read_liberty $::env(SRAM_DIR)/lib/${master}_$suffix.lib

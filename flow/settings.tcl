@@ -6,7 +6,19 @@ set ::env(KIT_DIR) $::env(PDK_ROOT)/ihp-sg13g2
 set ::env(NUM_CORES) [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 # Setup: kit views
-set ::env(TECH_LEF) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The 133 MHz grade reads the kit update's standard-cell Liberty and
+# technology LEF, which the build names in STDCELL_LIB_DIR and KIT_TECH_LEF.
+if {![info exists ::env(STDCELL_LIB_DIR)]} {
+  set ::env(STDCELL_LIB_DIR) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib
+}
+if {[info exists ::env(KIT_TECH_LEF)]} {
+  set ::env(TECH_LEF) $::env(KIT_TECH_LEF)
+} else {
+  set ::env(TECH_LEF) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+}
+if {![info exists ::env(RCX_RULES)]} {
+  set ::env(RCX_RULES) $::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+}
 set ::env(SC_LEF) $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set ::env(SRAM_DIR) $::env(KIT_DIR)/libs.ref/sg13g2_sram
 set ::env(MACRO_MASTERS) {
@@ -131,6 +143,11 @@ set ::env(BANNED_PRICES) {
   sg13g2_dlygate4sd3_1 6
   sg13g2_a221oi_1      3
 }
-set ::env(BANNED_PRICE_LIMIT) 1500
+# The 133 MHz grade is built with the banned cells withheld, so it may hold none.
+if {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) == 133} {
+  set ::env(BANNED_PRICE_LIMIT) 0
+} else {
+  set ::env(BANNED_PRICE_LIMIT) 1500
+}
 set ::env(POWER_INPUT_ACTIVITY) 0.15
 set ::env(POWER_SUPPLY_VOLTS) 1.2

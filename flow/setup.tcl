@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   set suffix [dict get $::env(CORNER_SUFFIX_$corner) stdcell]
-  read_liberty -corner $corner $::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty -corner $corner $::env(STDCELL_LIB_DIR)/sg13g2_stdcell_$suffix.lib
   set suffix [dict get $::env(CORNER_SUFFIX_$corner) sram]
   foreach master $::env(MACRO_MASTERS) {
     read_liberty -corner $corner $::env(SRAM_DIR)/lib/${master}_$suffix.lib
@@ -24,6 +24,17 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+# The 133 MHz grade withholds the kit update's banned cells from every repair
+if {[info exists ::env(GRADE_BANNED_FILE)]} {
+  set handle [open $::env(GRADE_BANNED_FILE)]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match "#*" $name]} {
+      lappend dont_use $name
+    }
+  }
+  close $handle
+}
 set_dont_use $dont_use
 
 proc set_wire_values {} {

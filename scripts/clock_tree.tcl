@@ -9,9 +9,10 @@ set early_limit $::env(CLOCK_SRAM_EARLY_LIMIT)
 set failures {}
 
 # Load one corner alone, so that every arrival is that corner's
-# CLOCK_LIB_DIR and CLOCK_RULES give the kit update's views for the ECO database.
-set lib_dir [expr {[info exists ::env(CLOCK_LIB_DIR)] ? $::env(CLOCK_LIB_DIR) : "$::env(KIT_DIR)/libs.ref/sg13g2_stdcell/lib"}]
-set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : "$::env(KIT_DIR)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"}]
+# CLOCK_LIB_DIR and CLOCK_RULES give the kit update's views for the ECO
+# database; the 133 MHz grade's come with the flow settings.
+set lib_dir [expr {[info exists ::env(CLOCK_LIB_DIR)] ? $::env(CLOCK_LIB_DIR) : $::env(STDCELL_LIB_DIR)}]
+set rules [expr {[info exists ::env(CLOCK_RULES)] ? $::env(CLOCK_RULES) : $::env(RCX_RULES)}]
 define_corners $corner
 set suffix [dict get $::env(CORNER_SUFFIX_$corner) stdcell]
 read_liberty $lib_dir/sg13g2_stdcell_$suffix.lib
@@ -80,23 +81,37 @@ foreach kind {-early -late} {
   set_timing_derate $kind -net_delay 1.0
 }
 
-# Collect the arrival at every flop and SRAM clock pin
+# Collect the arrival at every flop, latch and SRAM clock pin
+# The latches are the SRAM wrappers' input latches, open while clk is low;
+# their arrival is that of the clock's rising edge at the pin, as for the
+# flops. They count with the flops.
 set report [open $::env(REPORTS_DIR)/${stage}_clocks_$corner.txt w]
 puts $report "# clock pin, clock, kind, arrival (ns), $stage at $corner, $source"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set flops {}
   set srams {}
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+  set latches 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     set pin_name [get_full_name $pin]
     if {![string is double -strict $arrival] || $arrival > 1e6} {
       lappend failures "$name: $pin_name has no arrival ($arrival)"
       continue
     }
-    set kind [expr {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
-    lappend [expr {$kind eq "sram" ? "srams" : "flops"}] $arrival
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13* $master]} {
+      set kind sram
+      lappend srams $arrival
+    } else {
+      set kind [expr {[string match sg13g2_dl* $master] ? "latch" : "flop"}]
+      if {$kind eq "latch"} {
+        incr latches
+      }
+      lappend flops $arrival
+    }
     puts $report "$pin_name $name $kind [format %.4f $arrival]"
+    set arrivals($pin_name) $arrival
   }
   if {$flops eq {}} {
     lappend failures "$name: no flop clock pin found"
@@ -110,9 +125,9 @@ foreach clock [all_clocks] {
   set skew [expr {$latest - $earliest}]
   set flop_earliest [tcl::mathfunc::min {*}$flops]
   set flop_latest [tcl::mathfunc::max {*}$flops]
-  puts [format "clock_tree: %s %s insertion delay %.3f to %.3f ns, skew %.3f ns over %d flops and %d SRAM pins" \
-    $corner $name $earliest $latest $skew [llength $flops] [llength $srams]]
-  puts [format "clock_tree: %s %s flops %.3f to %.3f ns" $corner $name $flop_earliest $flop_latest]
+  puts [format "clock_tree: %s %s insertion delay %.3f to %.3f ns, skew %.3f ns over %d flops, %d latches and %d SRAM pins" \
+    $corner $name $earliest $latest $skew [expr {[llength $flops] - $latches}] $latches [llength $srams]]
+  puts [format "clock_tree: %s %s flops and latches %.3f to %.3f ns" $corner $name $flop_earliest $flop_latest]
   if {$latest > $latency_limit} {
     lappend failures [format "%s: insertion delay %.3f ns is over %.3f ns" $name $latest $latency_limit]
   }
@@ -125,6 +140,22 @@ foreach clock [all_clocks] {
     set early [expr {$flop_earliest - $sram_earliest}]
     puts [format "clock_tree: %s %s SRAM pins %.3f to %.3f ns, %.3f ns ahead of the earliest flop" \
       $corner $name $sram_earliest $sram_latest $early]
+    # Each SRAM's lead on its capture registers, the wrapper's rdata flops
+    foreach pin_name [lsort [array names arrivals *u_macro/A_CLK]] {
+      set wrapper [string range $pin_name 0 end-[string length ".u_macro/A_CLK"]]
+      set capture {}
+      set pattern "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $wrapper].rdata*"
+      foreach other [array names arrivals $pattern] {
+        lappend capture $arrivals($other)
+      }
+      if {$capture eq {}} {
+        lappend failures "$name: no capture register found for $pin_name"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$capture] / [llength $capture]}]
+      puts [format "clock_tree: %s %s SRAM %s at %.3f ns, %d capture registers at %.3f ns mean, lead %.3f ns" \
+        $corner $name $wrapper $arrivals($pin_name) [llength $capture] $mean [expr {$mean - $arrivals($pin_name)}]]
+    }
     if {$early > $early_limit} {
       lappend failures [format "%s: an SRAM clock comes %.3f ns before the flops, over %.3f ns" $name $early $early_limit]
     }
