@@ -16,8 +16,9 @@ covered by the layout check, whose figures come from the layout runs in
 ``runs/``. R13 to R17 come from a second review of the plan, by reading only,
 and their runs were made on the RTL as it stood and again after the fix of
 R16. R18 and R19 come from the review of that fix, which worked the new span
-queue through cases and simulated them. R20 and later come from the change
-for R19 (release 1.1) and the review round of that change.
+queue through cases and simulated them. R20 comes from the change for R19
+(release 1.1) and the review round of that change. R21 and R22 come from the
+review of the 133 MHz speed grade, described below the table.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +312,45 @@ for R19 (release 1.1) and the review round of that change.
        ``record_pass`` (case ``pass_slip``, held to 640 cycles, which fails
        with 641 on the RTL of release 1.0) and ``workload`` (``line_cycles``
        638). Passed at commit 14f836c.
+   * - R21
+     - high
+     - Speed grade. Line buffer 0's read (``A_DOUT[61]`` to ``rdata[61]``)
+       keeps 0.799 ns at 8.333 ns in the release 1.1 frozen database (run
+       f09), so it has -0.39 ns at 140 MHz (7.142 ns), the grade first
+       planned. The plan's sum of 7.25 ns for the read left out the capture
+       register's hold multiplexer (0.17 ns with its wire) and the derate on
+       the clock branches that the macro and its registers do not share. The
+       read needs about 7.57 ns, and so a lead of about 0.4 ns on the macro's
+       clock, most of the 0.6 ns skew limit, for about 10 ps of slack.
+     - The grade is 133 MHz (7.5 ns). Every wrapper's capture registers are
+       clock-gated by ``read_pending`` in place of the multiplexer (commit
+       b6abde3) and are placed at the macro's pins. The early SRAM clock, up
+       to 0.4 ns, stays as margin. The specification derives the read of each
+       macro shape from the kit's Liberty (7.42 ns for a line buffer, 7.59 ns
+       with the multiplexer) in section 133 MHz speed grade.
+     - The grade's sign-off at 7.5 ns, the SRAM-read class in its worst-path
+       record with the clock lead of each macro, and the skew of the clock
+       check. Open, runs to follow.
+   * - R22
+     - high
+     - Speed grade. Under the kit update the fill table's read keeps 0.690 ns
+       at 8.333 ns, with 59.5 fF on ``A_DOUT[33]`` because its capture
+       registers are not at its pins, and the compositor's blend registers,
+       the span generator's read pointer into ``span_image`` and
+       ``span_empty``, and the compositor's ``span_head`` into its background
+       clock gate and ``pending`` keep 0.549 to 0.685 ns (release 1.1 ECO
+       database, run f09). Each fails at 7.5 ns, which takes 0.833 ns off
+       every full-cycle path. The plan took its figures from the frozen
+       database, said that the 256-word macros leave room, and missed the
+       read pointer (0.594 ns) and ``span_head`` (0.634 ns).
+     - The failing paths are taken from the ECO database, which is timed
+       under the update. The fill table's capture registers are placed at its
+       pins as the line buffers' are. Each listed path is fixed at its cause,
+       by placement, capture and clock arrival first and by the RTL where a
+       report shows that the layout cannot close it, keeping the function,
+       both one-cycle loops and every line-time bound.
+     - The grade's worst-path record, with each listed path's slack at 7.5 ns
+       and the change that closed it. Open, runs to follow.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors
@@ -344,3 +384,20 @@ the SRAM clock-to-output (5.15 to 5.6 ns for 256 words and 6.4 to 6.7 ns for
 ns derated, against 8.08 ns), the 9-bit counters, the port budgets with
 registered ports, an insertion delay near 2.1 to 2.3 ns, and the banned-cell
 list.
+
+The plan of the 133 MHz speed grade was first written for 140 MHz
+(7.142 ns). It was reviewed, with the requirements and the release 1.1
+records, by an engineer who had not written it, hunting faults in ordinary
+operation, at limits and mode changes, and against the budgets. The review
+read the records, the RTL and the kit's Liberty files and ran no flow. Its
+two findings, R21 and R22, were checked against the records and the RTL, and
+the plan now carries their fixes, the lower grade among them. The review
+also recomputed these parts of the grade's plan and found them sound: the
+slack that a full-cycle path needs at 8.333 ns to pass at 7.5 ns, both
+one-cycle loops, the scaled port budgets against the ECO database's port
+slacks, the SRAM input latches with their setup checked at the falling edge,
+fast-corner hold with an early SRAM clock, hold repair without delay cells
+(two ``sg13g2_buf_1`` in the release 1.1 ECO), the insertion delay under the
+raised capacitance, utilization of 56 % after routing, IR drop at the higher
+power, the cell count, the bound of the ring crossing, scan shift, and that
+150 MHz is below the derated clock-to-output of a 512x64 read.

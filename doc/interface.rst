@@ -21,7 +21,8 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 120 MHz (8.333 ns)
+     - Core clock, 120 MHz (8.333 ns), or 133 MHz (7.5 ns) in the 133 MHz
+       speed grade
    * - ``rst_n``
      - in
      - async

@@ -6,7 +6,8 @@ turns the display list of one band into contone CMYK lines of 1,024 pixels at
 32 bits per pixel, and sends them to the halftone engine. One pass covers one
 tile column, so you send each band five times to cover an A4 page at 600 dpi
 (4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz with seven
-SRAM macros. The requirements plan about 31,000 standard cells, and the block
+SRAM macros, and in a second speed grade at 133 MHz (section 133 MHz speed
+grade). The requirements plan about 31,000 standard cells, and the block
 synthesizes to 47,239 at its smallest accepted size (see Size).
 
 The renderer works one scanline at a time, as in "Scanline-based rendering of
@@ -635,9 +636,14 @@ a multiplexer out of the counter's one-cycle loop.
    * - Line writer output datapath
      - 1
      - A word is on its way to ``pix_*``
+   * - Capture registers of each SRAM wrapper
+     - 7
+     - The cycle after a read (``read_pending``)
 
 At 128 levels this gives 319 gates, which is the count of the synthesis of
-commit 3917327, and 575 at 256 levels.
+commit 3917327, and 575 at 256 levels. The seven gates of the SRAM wrappers
+came later (commit b6abde3), in place of a hold multiplexer on every bit of
+each read word, and these counts leave them out.
 
 Floorplan and clocking
 ----------------------
@@ -1153,6 +1159,275 @@ latch of the fill table's wrapper. The insertion delay of r03 leaves
 2.7 - 1.12 x 1.764 = 0.724 ns for the kit update, more than planned. DRC, LVS,
 the antenna and routing checks of sign-off, and power and drop were not run on
 r03.
+
+133 MHz speed grade
+-------------------
+
+A second speed grade runs ``clk`` at 133 MHz (7.5 ns) for faster printers.
+It is built from the same RTL as the 120 MHz grade and keeps release 1.1's
+outline, pins, pin order, clock pin and macro places, so the chip can place
+either grade in the same spot. The grade is a new implementation made after
+the kit update, so it takes the update's views from the start (section Kit
+update). Synthesis and every repair of the flow leave out the banned cells,
+and the flow's wire estimates and sign-off's extraction carry 1.12 times the
+capacitance of Metal1 to Metal5. No ECO follows, and the grade's database must
+hold no banned instance. Synthesis aims at 7.2 ns.
+
+You build the grade with ``make GRADE=133``, which writes ``build/synth_133``
+and ``build/flow_133``. The constraints of both modes take the period of
+``clk`` and the budgets of its ports from
+``constraints/kangaroo_bre_grade.sdc``, which holds one entry per grade and
+takes the grade named by ``KB_GRADE`` (120 when it is not set). Sign-off reads
+``signoff/kangaroo_bre_133.toml``, which includes the grade's locked limits and
+names ``design_133.json``, the design description with ``clk`` at 7.5 ns that
+``make grade-design`` writes from ``design.json``. ``make signoff`` and
+``make release`` sign off the grade after the two databases of the 120 MHz
+grade.
+
+Budgets
+~~~~~~~
+
+Clocks, modes, resets and scan are those of section Clocks, resets and modes,
+with ``clk`` at 7.5 ns in ``func``. Every figure is for the slow corner with
+5 % derate early and late, and hold is checked at the fast corner too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Target
+   * - ``clk`` period
+     - 7.5 ns, setup uncertainty 0.25 ns, hold uncertainty 0.05 ns
+   * - ``ring_clk`` period
+     - 40 ns in ``func``, both clocks 40 ns in ``shift``, as in the 120 MHz
+       grade
+   * - Edge stream inputs
+     - 2.97 ns
+   * - Image stream inputs, ``pix_tready``
+     - 3.33 ns
+   * - Every ``clk`` output (``edge_tready``, ``img_tready``, ``pix_*``, and
+       ``scan_out[7:0]`` in ``func``)
+     - 3.78 ns
+   * - Ring inputs and outputs
+     - 18 ns each way against ``ring_clk``
+   * - Scan ports in ``shift``
+     - 10 ns each way. The stream ports keep the budgets above.
+   * - Crossings between ``clk`` and ``ring_clk``, reset pins
+     - One ``clk`` period (7.5 ns), without clock latency
+   * - Insertion delay
+     - At most 2.7 ns to every flop, latch and SRAM clock pin
+   * - Skew
+     - 0.6 ns over every flop, latch and SRAM clock pin, of which up to
+       0.4 ns may launch an SRAM clock ahead of its capture registers
+   * - Kit
+     - The update's views: the banned cells ``dont_use`` in synthesis and in
+       every repair, 1.12 times the capacitance of Metal1 to Metal5 in the
+       flow's wire estimates and in sign-off's extraction, and no banned
+       instance
+   * - Outline, pins, macros
+     - Release 1.1's outline (die 2,416.80 by 1,512.00 um), pins, pin order,
+       clock pin and macro places
+   * - Line time
+     - 640 cycles (4.8 us), for the workload and the start-up lines
+   * - Static IR drop
+     - 3 % per rail
+   * - Size
+     - At most 62,000 standard cells
+
+The port budgets keep the 120 MHz grade's share of the cycle, so the
+neighbours' own budgets shrink with the clock: 3.3, 3.7 and 4.2 ns of
+8.333 ns are 39.6, 44.4 and 50.4 %, which is 2.97, 3.33 and 3.78 ns of
+7.5 ns. Drive and load at every port and the count from the mean clock
+arrival are those of section Timing budgets. The grade's power and static
+drop are in the grade's record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Derivation
+     - Time left
+   * - Register to register
+     - 7.5 - 0.25
+     - 7.25 ns
+   * - Edge input to register
+     - 7.5 - 2.97 - 0.25
+     - 4.28 ns
+   * - Image input or ``pix_tready`` to register
+     - 7.5 - 3.33 - 0.25
+     - 3.92 ns
+   * - Register to ``clk`` output
+     - 7.5 - 3.78 - 0.25
+     - 3.47 ns
+   * - SRAM input hold, through the latch
+     - 7.5 / 2 - 0.6 - 1.05 - 0.05
+     - 2.05 ns
+
+SRAM reads
+~~~~~~~~~~
+
+The SRAM reads set the grade. Each wrapper's capture registers are clocked
+through a ``kb_clock_gate`` that ``read_pending`` enables in the cycle after a
+read, so the word goes from ``A_DOUT`` straight to the registers' ``D`` pins.
+Until commit b6abde3 the registers took it through a hold multiplexer
+(``if (read_pending) rdata <= macro_dout``), and the function is the same.
+The layout places each capture register just outside the macro under its
+output pin.
+
+The read of each macro shape is derived below from the kit's slow-corner
+Liberty files (1.08 V, 125 C). It is an estimate until the grade's layout
+gives the figures. ``A_CLK`` to ``A_DOUT`` is read at the table point of
+0.0616 ns clock slew and 10 fF load, near what line buffer 0 saw in run f09
+(0.051 ns and 8.7 fF). The rising output is the slower one in every shape.
+Interpolated at run f09's slew and load, the 512x64 table gives 6.454 ns,
+which is 6.776 ns derated, the macro delay in that run's report. The setup of
+the capture register (``sg13g2_sdfrbpq_1``) is read at the macro's output
+slew (0.082 ns) and a clock slew of 0.065 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Term (ns)
+     - 512x64, line buffers
+     - 256x64, edge lists, new-edge buffer, image FIFO
+     - 256x48, fill table
+   * - ``A_CLK`` to ``A_DOUT``, rising, Liberty
+     - 6.461
+     - 5.204
+     - 5.312
+   * - The same with 5 % late derate
+     - 6.784
+     - 5.464
+     - 5.577
+   * - Wire to a register under the pin, estimated
+     - 0.01
+     - 0.01
+     - 0.01
+   * - Setup of ``sg13g2_sdfrbpq_1``
+     - 0.331
+     - 0.331
+     - 0.331
+   * - Setup uncertainty
+     - 0.25
+     - 0.25
+     - 0.25
+   * - Derate on the clock branches that the macro and its registers do not
+       share
+     - 0.05
+     - 0.05
+     - 0.05
+   * - Read, registers clock-gated
+     - 7.42
+     - 6.10
+     - 6.22
+   * - Read through the hold multiplexer
+     - 7.59
+     - 6.27
+     - 6.38
+   * - Slack at 7.5 ns with no clock lead, clock-gated
+     - 0.08
+     - 1.40
+     - 1.28
+
+The hold multiplexer (``sg13g2_mux2_1``, ``A1`` to ``X`` rising at 0.082 ns
+input slew and 4 fF) adds 0.167 ns, 0.176 ns derated. Its faster output slew
+lowers the register's setup to 0.320 ns, so the read through it is 0.165 ns
+longer. These sums differ a little from the architecture plan's 7.57 and
+7.45 ns for a line buffer. The plan took 0.17 ns for the multiplexer and its
+wire together, which is what run f09 measured from ``A_DOUT[61]`` to the
+register's ``D`` pin (0.166 ns), and kept about 0.05 ns of wire without the
+multiplexer. The Liberty gives the multiplexer alone 0.176 ns, and a register
+under the pin keeps about 0.01 ns of wire.
+
+The derate term assumes about 0.5 ns of clock branch on each side that the
+macro and its capture registers do not share, as on line buffer 0 in run f09.
+The capture gate sits on the registers' branch only, so it can lengthen that
+part, and every further 0.1 ns of unshared branch costs 0.01 ns.
+
+If the macro's clock arrives a time L ahead of its capture registers' clock,
+the read gets L more. By the Liberty figures the line buffers close at 7.5 ns
+with no lead, so the early SRAM clock, up to the 0.4 ns of the skew budget,
+stays as margin for wire and clock branches longer than estimated. The clock
+check (``make check-clocks``) gives each macro's lead on its capture
+registers. The leads and the read slacks of the grade's layout are in the
+grade's record in ``runs/``.
+
+A lead is not free on the input side. The SRAM input latches are open while
+``clk`` is low and pass address, data, mask and enables to the macro, which
+takes them at the next rising edge. The paths from the latches into the
+macro are therefore checked from the falling edge, over half a cycle (3.75 ns
+at this grade). A lead L comes off that half cycle, because it moves the
+macro's rising edge earlier and leaves the latches' falling edge where it is.
+The latch's ``GATE_N`` to ``Q`` (0.394 ns at
+10 fF, 0.413 ns derated), the macro's largest input setup (``A_MEN``,
+0.470 ns) and the uncertainty take 1.13 ns of it. Logic that reaches a latch
+after the falling edge borrows from the same half cycle.
+
+Choice of 133 MHz
+~~~~~~~~~~~~~~~~~
+
+At 140 MHz (7.142 ns) a line buffer's read needs a lead of 0.28 ns with the
+registers clock-gated, and 0.45 ns through the hold multiplexer, which is
+more than the 0.4 ns the budget allows. With the registers clock-gated a
+lead of 0.3 ns leaves about 0.02 ns of slack. The design review put the need
+at 0.3 to 0.4 ns of lead for about 10 ps ("Kangaroo-BRE design review", case
+R21). Added to the 0.19 to 0.20 ns of skew that the release 1.1 trees have
+without a lead (run f10), a lead of 0.3 to 0.4 ns spends 0.5 to 0.6 ns of the
+0.6 ns skew limit. At 133 MHz the
+read closes with the capture change alone and keeps the lead as margin.
+
+At 150 MHz (6.667 ns) the 512x64 macro's derated clock-to-output alone,
+6.784 ns at the read point above and 6.737 ns at the table's smallest slew
+and load, is longer than the cycle. Even a 0.4 ns lead leaves the read
+0.36 ns short. The read would need two cycles, but the line writer reads its
+line buffer in every cycle while it sends a line, so the macro's output
+changes after every edge and cannot be given two.
+
+Paths that the shorter cycle breaks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 ECO database is the one timed under the kit update, so it
+shows what 7.5 ns costs. Every full-cycle path with less than 0.833 ns of
+slack at 8.333 ns fails at 7.5 ns. In run f09 these are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Path
+     - Slack at 8.333 ns
+     - Database
+   * - Compositor's blend registers (one register drives 99.9 fF at 0.635 ns
+       slew through a fanout of four)
+     - 0.549 ns
+     - ECO
+   * - Span generator's read pointer into ``span_image`` and ``span_empty``
+     - 0.594 and 0.685 ns
+     - ECO
+   * - Compositor's ``span_head`` into its background clock gate and
+       ``pending``
+     - 0.634 ns
+     - ECO
+   * - Fill table read (59.5 fF on one ``A_DOUT`` pin, capture registers
+       away from the pins)
+     - 0.690 ns
+     - ECO
+   * - Line buffer reads
+     - 0.799 ns
+     - Frozen
+
+At their pins the 256-word reads keep over 1.2 ns at 7.5 ns (table above), so
+the fill table's read loses its time between the macro and its capture
+registers, and it is closed as the line buffers' are. Each path is fixed at
+its cause: placement, capture and clock arrival first, and then the RTL where
+a report shows that the layout cannot close it. An RTL change keeps the
+function, both one-cycle loops and every line-time bound, and the testbench
+and its cases stay as they are. Each path's slack at 7.5 ns and the change
+that closed it are in the grade's record in ``runs/`` ("Kangaroo-BRE design
+review", case R22).
 
 Size
 ----

@@ -17,13 +17,20 @@ SRAM wrappers
 ``wmask``) share one interface. The wrapper passes its inputs to the macro
 through ``sg13g2_dllrq_1`` latches open while ``clk`` is low, so the macro
 samples in the next rising edge what the logic presented in this cycle, and
-captures ``A_DOUT`` in a register at the macro's pins.
+captures ``A_DOUT`` in registers at the macro's pins. The capture registers
+are clocked through a ``kb_clock_gate`` enabled by ``read_pending`` (a read in
+the cycle before), so the word reaches them with no hold multiplexer. The
+wrappers have no reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Use
+   * - ``clk``
+     - Core clock
+   * - ``scan_en``
+     - Test enable of the capture registers' clock gate
    * - ``req``
      - Access in this cycle
    * - ``write``
@@ -130,6 +137,7 @@ Units and their ports
    Holds the image FIFO macro. ``img_tvalid``, ``img_tready`` (registered),
    ``img_tdata`` in; ``image_valid``, ``image_ready``, ``image_data`` out, in
    order, with the fall-through stage while the macro holds nothing.
+   ``scan_en`` goes to the wrapper's capture gate.
 
 ``kb_line_writer``
    Holds line buffers 0 and 1. Takes the compositor's writes into the free
