@@ -293,6 +293,23 @@ def main():
           ["Class", "Endpoints", "Slack (ns)", "Check", "Start point", "End point"], rows)
     progress(f"classed {len(func.slacks['max'])} setup paths to {len(ranked)} endpoints of func at the slow corner")
 
+    # Take the worst setup path into each listed group of endpoints: every
+    # SRAM's read, and the paths that the 133 MHz grade's review listed
+    settings = read_settings(arguments.settings)
+    words = tcl_list(settings.get("RECORD_ENDPOINTS", ""))
+    if not words or len(words) % 2:
+        fail(f"{arguments.settings} sets no list of RECORD_ENDPOINTS pairs")
+    rows = []
+    for name, pattern in zip(words[0::2], words[1::2]):
+        found = [row for row in func.slacks["max"] if fnmatch.fnmatchcase(row[2], pattern)]
+        if not found:
+            fail(f"no timed path into {pattern} ({name})")
+        slack, check, end, start = min(found)
+        count = len({row[2] for row in found})
+        rows.append([name, str(count), f"{slack:.3f}", check, literal(start), literal(end)])
+    table("Worst setup path into each listed group of endpoints, func, slow corner",
+          ["Group", "Endpoints", "Slack (ns)", "Check", "Start point", "End point"], rows)
+
     # Take the worst hold path of each mode at the fast corner
     rows = []
     for mode in MODES:
