@@ -230,10 +230,13 @@ ci-place-bad: $(FLOW_DIR)/6_place.odb
 	cp $(SDC_FILE) $(FLOW_DIR)/damaged.sdc
 	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(FLOW_DIR)/damaged.sdc
 	echo 'unset_output_delay -clock clk [get_ports pix_tlast]' >> $(FLOW_DIR)/damaged.sdc
+	echo 'create_clock -name clk -period 3.0 [get_ports clk]' >> $(FLOW_DIR)/damaged.sdc
 	@if CHECK_STAGE=6_damaged SDC_FILE=$(abspath $(FLOW_DIR)/damaged.sdc) $(FLOW_RUN) flow/check_place.tcl 2>&1 \
 	    | tee $(LOG_DIR)/check_place_bad.log | awk '/^check_place|^FAIL/'; then \
-	  echo "ci-place-bad: the gate passed a damaged layout"; exit 1; \
-	else echo "ci-place-bad: the gate failed the damaged layout, as it must"; fi
+	  echo "ci-place-bad: the gate passed a damaged layout"; exit 1; fi
+	@grep -q '^FAIL slack: placed setup WNS' $(LOG_DIR)/check_place_bad.log \
+	  || { echo "ci-place-bad: the gate failed without naming the placed slack under a 3 ns clock"; exit 1; }
+	@echo "ci-place-bad: the gate failed the damaged layout, as it must"
 
 # Pictures of the placed and the routed layout, committed as doc/layout.png
 # RUN names the row of runs/runs.csv that the picture shows. The viewer draws
@@ -279,7 +282,7 @@ export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 # The router stages take more threads, but not the stages they depend on
 route_stage = $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(call stage,$(1),$(2),$(3)))
 
-$(eval $(call stage,7_cts,cts,$(FLOW_DIR)/6_place.odb flow/figures.tcl $(KIT_OUT)/banned_cells.txt))
+$(eval $(call stage,7_cts,cts,$(FLOW_DIR)/6_place.odb flow/figures.tcl flow/sram_lead.tcl $(KIT_OUT)/banned_cells.txt))
 $(eval $(call route_stage,8_global_route,global_route,$(FLOW_DIR)/7_cts.odb flow/figures.tcl))
 $(eval $(call route_stage,9_route,detail_route,$(FLOW_DIR)/8_global_route.odb flow/figures.tcl $(SHIFT_SDC_FILE)))
 $(eval $(call route_stage,final,finish,$(FLOW_DIR)/9_route.odb flow/figures.tcl))

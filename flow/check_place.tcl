@@ -31,6 +31,18 @@ foreach line $setup_lines {
 }
 puts "check_place: check_setup printed [llength $setup_lines] lines"
 
+# Hold the placed timing to the floor before the clock tree: ideal clocks,
+# scan flops, clock gates, derates and uncertainty, the slow corner among
+# the others
+set period [get_property [get_clocks clk] period]
+set floor [expr {-$::env(PLACE_SLACK_FLOOR_PCT) / 100.0 * $period}]
+set placed_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$placed_wns < $floor} {
+  lappend failures [format "slack: placed setup WNS %.3f ns is below the floor of %.3f ns" $placed_wns $floor]
+}
+puts [format "check_place: placed setup WNS %.3f ns, floor %.3f ns (%s %% of %.3f ns)" \
+  $placed_wns $floor $::env(PLACE_SLACK_FLOOR_PCT) $period]
+
 # Check the input delays, but for the inputs that the SDC bounds otherwise
 sta::with_output_to_variable input_log {
   check_setup -verbose -no_input_delay

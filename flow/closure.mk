@@ -1,8 +1,13 @@
 # Paths that set the slack, and the one-cycle loops on the routed layout
 
-CLOSURE_DIR := build/closure
 # Timing folder of a sign-off run, where make signoff leaves it
+ifeq ($(GRADE),133)
+CLOSURE_DIR := build/closure_133
+SIGNOFF_TIMING ?= build/signoff/kangaroo_bre_133/timing
+else
+CLOSURE_DIR := build/closure
 SIGNOFF_TIMING ?= build/signoff/kangaroo_bre/timing
+endif
 CLOSURE_PATHS = $(PYTHON) scripts/closure_paths.py --settings flow/settings.tcl
 
 .PHONY: closure-paths closure-paths-bad loops

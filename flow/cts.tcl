@@ -30,6 +30,11 @@ report_clock_latency -digits 3
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Plan the SRAM clocks' lead
+source [file join [file dirname [info script]] sram_lead.tcl]
+plan_sram_leads
+
 slack_figures cts "before repair"
 
 # Repair setup, then hold with a margin for extraction

@@ -24,11 +24,28 @@ foreach macro [$block getInsts] {
     }
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    foreach load [[$iterm getNet] getITerms] {
-      set flop [$load getInst]
-      if {$flop eq $macro || ![string match {sg13g2_sdfrbpq*} [[$flop getMaster] getName]]} {
-        continue
+    # Synthesis may have put a buffer between the pin and its register: the
+    # buffer goes to the pin too.
+    set cells {}
+    set nets [list [$iterm getNet]]
+    while {$nets ne {}} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {$cell eq $macro || ![$load isInputSignal]} {
+          continue
+        }
+        if {[string match {sg13g2_buf_*} $master]} {
+          lappend cells $cell
+          lappend nets [[$cell findITerm X] getNet]
+        } elseif {[string match {sg13g2_sdfrbpq*} $master]} {
+          lappend cells $cell
+        }
       }
+    }
+    foreach flop $cells {
       set height [[$flop getMaster] getHeight]
       if {[$pin yMin] < $middle} {
         set y [expr {[$box yMin] - 6 * $unit - $height}]
@@ -40,7 +57,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
-puts "detail_place: $captured capture registers moved to their SRAM pins"
+puts "detail_place: $captured capture registers and their buffers moved to their SRAM pins"
 
 # Buffer long and high-fanout nets, scan_en among them
 estimate_parasitics -placement

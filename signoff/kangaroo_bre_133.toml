@@ -5,10 +5,14 @@ include = ["signoff/kangaroo_bre_133.limits.toml", "signoff/kangaroo_bre_power.t
            "signoff/kangaroo_bre_grade_133.toml"]
 design = "design_133.json"
 
+# The layout that is judged; a trial's copy can be named with -D layout=DIR
+[vars]
+layout = "build/flow_133"
+
 [files]
 synth = "build/synth_133/kangaroo_bre.v"
-def = "build/flow_133/final.def"
-gds = "build/flow_133/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Kit update views, written by make kit-eco
 # The technology LEF carries 1.12 times the capacitance of Metal1 to Metal5.
