@@ -72,6 +72,9 @@ export GRADE_BANNED_FILE := $(abspath build/kit_eco/banned_cells.txt)
 else
 GRADE_VIEWS = $(KIT_OUT)/wire_rc.tcl
 export WIRE_RC_FILE := $(abspath $(KIT_OUT)/wire_rc.tcl)
+# A make of this grade called from one of the 133 MHz grade must not pass on
+# that grade's views
+unexport STDCELL_LIB_DIR KIT_TECH_LEF RCX_RULES GRADE_BANNED_FILE
 endif
 
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl constraints/kangaroo_bre_grade.sdc $(GRADE_VIEWS) $(SDC_FILE)

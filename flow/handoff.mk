@@ -68,7 +68,7 @@ $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_MODE = $(mode)
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_SDC = $(abspath $(HANDOFF_SDC_$(mode)))
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: $(2) $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef \
-  $(HANDOFF_SDC_$(mode)) $($(3)_$(5)) flow/handoff_sdc.tcl flow/handoff_setup.tcl
+  $(HANDOFF_SDC_$(mode)) constraints/kangaroo_bre_grade.sdc $($(3)_$(5)) flow/handoff_sdc.tcl flow/handoff_setup.tcl
 	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_sdc,sdc_$(mode)_$(5))
 
 $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(5)_signoff.txt: $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc ;
@@ -87,13 +87,19 @@ endef
 
 # Read back the views of one set: $(1) set, $(2) DEF
 handoff_check = $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR)/$(1) --def $(2) \
-  --settings flow/settings.tcl --modes $(HANDOFF_MODES) $(HANDOFF_CHECK_OPTIONS_$(1))
+  --settings flow/settings.tcl --modes $(HANDOFF_MODES) --grade-table constraints/kangaroo_bre_grade.sdc \
+  $(HANDOFF_CHECK_OPTIONS_$(1))
+
+# Files of one set, and its port slack files for the check: $(1) set
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,kangaroo_bre.gds kangaroo_bre.lef kangaroo_bre.v \
+  kangaroo_bre_power.v pin_order.rst $(foreach corner,$(HANDOFF_CORNERS),kangaroo_bre_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),kangaroo_bre_$(mode)_$(corner).sdc kangaroo_bre_$(mode)_$(corner).lib)))
+handoff_ports = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_signoff.txt $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_handoff.txt))
 
 # Views of one database: $(1) set, $(2) database, $(3) GDS, $(4) DEF, $(5) Liberty set, $(6) rules
 define handoff_set
-HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,kangaroo_bre.gds kangaroo_bre.lef kangaroo_bre.v \
-  kangaroo_bre_power.v pin_order.rst $(foreach corner,$(HANDOFF_CORNERS),kangaroo_bre_$(corner).spef \
-  $(foreach mode,$(HANDOFF_MODES),kangaroo_bre_$(mode)_$(corner).sdc kangaroo_bre_$(mode)_$(corner).lib)))
+HANDOFF_FILES_$(1) := $$(call handoff_files,$(1))
 
 $(HANDOFF_DIR)/$(1)/kangaroo_bre.gds: $(3)
 	@mkdir -p $$(@D)
@@ -112,8 +118,7 @@ $(HANDOFF_DIR)/$(1)/pin_order.rst: $(4) scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def $(4) --command "make handoff-$(1)" --output $$@
 
 # Port slack under the signed-off and the hand-off constraints, for the check
-HANDOFF_PORTS_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
-  $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_signoff.txt $(HANDOFF_DIR)/$(1)/ports/$(mode)_$(corner)_handoff.txt))
+HANDOFF_PORTS_$(1) := $$(call handoff_ports,$(1))
 
 $(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_corner,$(1),$(2),$(5),$(6),$(corner))))
 
@@ -125,16 +130,42 @@ handoff-check-$(1):
 	$$(call handoff_check,$(1),$(4))
 endef
 
-# The committed pin order table must match the frozen layout's
-HANDOFF_CHECK_OPTIONS_frozen := --committed-table doc/pin_order.rst
+# 133 MHz grade, laid out on the kit update's views from synthesis on. Its
+# views take the update's standard-cell Liberty, which the grade's flow reads,
+# and the update's extraction rules. A make of that grade builds its database
+# and views, so that every stage before them takes the grade's settings.
+GRADE_SET := kangaroo_bre_133
+GRADE_DATABASE := build/flow_133/final.odb
+GRADE_GDS := build/flow_133/final.gds
+GRADE_DEF := build/flow_133/final.def
+GRADE_RULES := $(KIT_ECO_OUT)/$(notdir $(KIT_RULES))
+GRADE_LIBERTY_slow = $(KIT_ECO_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sram_liberty,slow_1p08V_125C)
+GRADE_LIBERTY_typ = $(KIT_ECO_OUT)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_liberty,typ_1p20V_25C)
+GRADE_LIBERTY_fast = $(KIT_ECO_OUT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_liberty,fast_1p32V_m55C)
 
+# Each set's constraints must carry its grade's period and budgets. The
+# frozen layout and the grade keep the committed pin order table.
+HANDOFF_CHECK_OPTIONS_frozen := --grade 120 --committed-table doc/pin_order.rst
+HANDOFF_CHECK_OPTIONS_eco := --grade 120
+HANDOFF_CHECK_OPTIONS_$(GRADE_SET) := --grade 133 --committed-table doc/pin_order.rst
+
+.PHONY: handoff handoff-check handoff-check-bad pin-order handoff-$(GRADE_SET) handoff-check-$(GRADE_SET)
+ifeq ($(GRADE),133)
+$(eval $(call handoff_set,$(GRADE_SET),$(GRADE_DATABASE),$(GRADE_GDS),$(GRADE_DEF),GRADE_LIBERTY,$(GRADE_RULES)))
+
+# Take the frozen and ECO sets from the 120 MHz databases whatever the grade
+handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco:
+	@$(MAKE) --no-print-directory $@ GRADE=120
+else
 $(eval $(call handoff_set,frozen,$(FROZEN_DATABASE),$(FROZEN_GDS),$(FROZEN_DEF),FROZEN_LIBERTY,$(FROZEN_RULES)))
 $(eval $(call handoff_set,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_DEF),ECO_LIBERTY,$(ECO_RCX_RULES)))
 
-.PHONY: handoff handoff-check handoff-check-bad pin-order
-handoff: handoff-frozen handoff-eco
+handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
+	@$(MAKE) --no-print-directory $@ GRADE=133
 
-handoff-check: handoff-check-frozen handoff-check-eco
+handoff: handoff-frozen handoff-eco handoff-$(GRADE_SET)
+
+handoff-check: handoff-check-frozen handoff-check-eco handoff-check-$(GRADE_SET)
 
 # Pin order table of the frozen layout, committed as doc/pin_order.rst
 pin-order: $(FROZEN_DEF) scripts/pin_order.py
@@ -143,8 +174,13 @@ pin-order: $(FROZEN_DEF) scripts/pin_order.py
 # The check must fail on a copy of the frozen views with a pin renamed in the
 # abstract, the slow model standing in for the fast one, a model cut short,
 # a SPEF missing, a reference pin left in the constraints, and an input budget
-# that reads looser than signed off, which is timed again
+# that reads looser than signed off, which is timed again. It must also fail
+# on a copy of the grade's views that holds the frozen set's func slow
+# constraints, written at 120 MHz, in place of its own.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_GRADE := $(HANDOFF_DIR)/bad_133
+HANDOFF_CHECK_OPTIONS_bad := $(HANDOFF_CHECK_OPTIONS_eco)
+HANDOFF_CHECK_OPTIONS_bad_133 := $(HANDOFF_CHECK_OPTIONS_$(GRADE_SET))
 handoff-check-bad: export HANDOFF_VIEWS = $(abspath $(HANDOFF_BAD))
 handoff-check-bad: export HANDOFF_DATABASE = $(abspath $(FROZEN_DATABASE))
 handoff-check-bad: export HANDOFF_CORNER = fast
@@ -180,4 +216,26 @@ handoff-check-bad:
 	    'kangaroo_bre_func_fast.sdc: edge_tvalid setup slack [0-9.]* ns is looser than the signed-off'; do \
 	  grep -q "^FAIL .*$$pattern" $(HANDOFF_BAD)/check.log || missed="$$missed '$$pattern'"; done; \
 	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report$$missed"; exit 1; fi
-	@echo "handoff-check-bad: the check failed each of the six damaged views, as it must"
+	@echo "handoff-check-bad: the check failed each of the six damaged frozen views, as it must"
+	@for view in $(call handoff_files,$(GRADE_SET)) $(call handoff_ports,$(GRADE_SET)); do test -s $$view \
+	  || { echo "handoff-check-bad: no $$view, build the grade's views first"; exit 1; }; done
+	@rm -rf $(HANDOFF_BAD_GRADE) && mkdir -p $(HANDOFF_BAD_GRADE)/ports
+	@for view in $(call handoff_files,$(GRADE_SET)); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_GRADE)/; done
+	@for view in $(call handoff_ports,$(GRADE_SET)); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_GRADE)/ports/; done
+	@rm $(HANDOFF_BAD_GRADE)/kangaroo_bre_func_slow.sdc
+	@cp $(HANDOFF_DIR)/frozen/kangaroo_bre_func_slow.sdc $(HANDOFF_BAD_GRADE)/
+	@if $(call handoff_check,bad_133,$(GRADE_DEF)) > $(HANDOFF_BAD_GRADE)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD_GRADE)/check.log; echo "handoff-check-bad: the check passed the grade's damaged views"; exit 1; fi
+	@grep '^FAIL\|^check_handoff: FAIL' $(HANDOFF_BAD_GRADE)/check.log | cut -c1-200
+	@missed=""; for pattern in 'clk period 8.333 ns is not the 133 MHz grade.s 7.5 ns' \
+	    'ports read edge_input_max as \[3.3[0-9]*\] ns against clk, not the 133 MHz grade.s 2.97 ns' \
+	    'ports read image_input_max as \[3.7[0-9]*\] ns against clk, not the 133 MHz grade.s 3.33 ns' \
+	    'ports read clk_output_max as \[4.2[0-9]*\] ns against clk, not the 133 MHz grade.s 3.78 ns' \
+	    'ignored-latency bounds are not at the 133 MHz grade.s period 7.5 ns'; do \
+	  grep -q "^FAIL .*/kangaroo_bre_func_slow.sdc: .*$$pattern" $(HANDOFF_BAD_GRADE)/check.log \
+	    || missed="$$missed '$$pattern'"; done; \
+	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report$$missed"; exit 1; fi
+	@if grep '^FAIL' $(HANDOFF_BAD_GRADE)/check.log | grep -v '/kangaroo_bre_func_slow.sdc: '; then \
+	  echo "handoff-check-bad: the check failed the grade's views on more than the damaged constraints"; exit 1; fi
+	@echo "handoff-check-bad: the check failed the grade's views with 120 MHz constraints, as it must"
+endif

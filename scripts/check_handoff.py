@@ -19,6 +19,17 @@ VOLTAGE = re.compile(r"_(\d+)p(\d+)V_")
 ARRIVAL = re.compile(r"^#\s+(\w+) early ([-\d.]+) late ([-\d.]+) ns at (\S+)$", re.M)
 # The slack files carry six decimals, so a smaller difference is rounding
 SLACK_TOLERANCE_NS = 1e-6
+# A resolved delay and its arrival are each rounded to 0.1 ps
+BUDGET_TOLERANCE_NS = 2e-4
+GRADE_ROW = re.compile(r"^\s*(\d+)\s+\{([-\d.\s]+)\}\s*$")
+GRADE_NAMES = re.compile(r"^lassign \[dict get \$kb_grades \$kb_grade\] (.+)$", re.M)
+# Ports whose -max delay against clk is the grade's budget of that name
+GRADE_BUDGET_PORTS = (
+    ("edge_input_max", "INPUT", re.compile(r"^edge_")),
+    ("image_input_max", "INPUT", re.compile(r"^(img_|pix_tready$)")),
+    ("clk_output_max", "OUTPUT", re.compile(r"^(edge_|img_|pix_)")),
+)
+PORT_DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{([^}]+)\}\]$")
 
 
 class Failures(list):
@@ -202,6 +213,100 @@ def compare_pins(failures, label, pins, reference, reference_label):
                                f"({len(turned)}), e.g. {[(name, pins[name], reference[name]) for name in turned[:3]]}")
 
 
+def read_grade(path, grade):
+    """The grade's row of the speed grade table, by the constraints' variable names."""
+    with open(path) as handle:
+        text = handle.read()
+    table = re.search(r"^set kb_grades \{\n(.*?)^\}", text, re.M | re.S)
+    names = GRADE_NAMES.search(text)
+    if not table or not names:
+        raise ValueError(f"{path}: no speed grade table")
+    names = names.group(1).split()
+    rows = {}
+    for line in table.group(1).splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = GRADE_ROW.match(line)
+        if not match or len(match.group(2).split()) != len(names):
+            raise ValueError(f"{path}: unparsed grade row '{line.strip()}'")
+        rows[match.group(1)] = dict(zip(names, (float(value) for value in match.group(2).split())))
+    if grade not in rows:
+        raise ValueError(f"{path}: no speed grade {grade}, only {sorted(rows)}")
+    missing = [name for name in ["clk_period"] + [name for name, _, _ in GRADE_BUDGET_PORTS] if name not in rows[grade]]
+    if missing:
+        raise ValueError(f"{path}: the grade table has no {missing}")
+    return rows[grade]
+
+
+def check_grade(failures, path, text, label, grade, values, arrivals, ports):
+    """The period and clk port budgets that the constraints carry, against the grade's."""
+    mode = label.split()[0]
+    period = values["clk_period"]
+    before = len(failures)
+    commands = [line for line in text.splitlines() if not line.lstrip().startswith("#")]
+
+    # Period of clk in the functional mode
+    if mode == "func":
+        clocks = re.findall(r"^create_clock -name clk -period (\S+) ", text, re.M)
+        if failures.check(len(clocks) == 1, f"{path}: {len(clocks)} definitions of clk"):
+            failures.check(abs(float(clocks[0]) - period) < 1e-4,
+                           f"{path}: clk period {float(clocks[0]):g} ns is not the {grade} MHz grade's {period:g} ns")
+
+    # Budgets of the clk ports, from the resolved -max delays and the arrival
+    if not failures.check("clk" in arrivals, f"{path}: no clk arrival, so no budget can be read"):
+        return
+    early, late = (float(value) for value in arrivals["clk"])
+    budgets = {}
+    output_clocks = {}
+    for line in commands:
+        match = PORT_DELAY.match(line)
+        if not match:
+            if line.startswith(("set_input_delay", "set_output_delay")):
+                failures.check(False, f"{path}: unparsed port delay '{line[:120]}'")
+            continue
+        direction, delay, clock, options, names = match.groups()
+        if "-max" not in options.split():
+            continue
+        for name in names.split():
+            if direction == "output":
+                output_clocks[name] = clock
+            if clock == "clk":
+                budget = float(delay) - late if direction == "input" else float(delay) + early
+                budgets[name] = budget
+    for name, direction, pattern in GRADE_BUDGET_PORTS:
+        group = sorted(port for port in budgets if ports.get(port) == direction and pattern.match(port))
+        if not failures.check(group, f"{path}: no {direction.lower()} port with a {name} budget against clk"):
+            continue
+        wrong = [port for port in group if abs(budgets[port] - values[name]) > BUDGET_TOLERANCE_NS]
+        failures.check(not wrong, f"{path}: {len(wrong)} of {len(group)} ports read {name} as "
+                                  f"{sorted({round(budgets[port], 4) for port in wrong})[:3]} ns against clk, "
+                                  f"not the {grade} MHz grade's {values[name]:g} ns, e.g. {wrong[:3]}")
+
+    # Ignored-latency bounds at the period, or at the period less the arrival
+    # that an output's resolved delay holds
+    wrong = []
+    count = 0
+    for line in commands:
+        if not line.startswith("set_max_delay ") or "-ignore_clock_latency" not in line:
+            continue
+        count += 1
+        bound = float(line.split()[-1])
+        target = re.search(r"-to \[get_ports \{([^}]+)\}\]", line)
+        expected = period
+        if target and target.group(1) in output_clocks:
+            clock = output_clocks[target.group(1)]
+            expected = period - float(arrivals[clock][0]) if clock in arrivals else None
+        if expected is None or abs(bound - expected) > BUDGET_TOLERANCE_NS:
+            wrong.append(line[:120])
+    failures.check(count > 0, f"{path}: no ignored-latency bound")
+    failures.check(not wrong, f"{path}: {len(wrong)} of {count} ignored-latency bounds are not at the {grade} MHz "
+                              f"grade's period {period:g} ns, e.g. {wrong[:2]}")
+    if len(failures) == before:
+        print(f"check_handoff: {label} SDC carries the {grade} MHz grade's period {period:g} ns and budgets "
+              f"({', '.join(f'{name} {values[name]:g}' for name, _, _ in GRADE_BUDGET_PORTS)} ns) "
+              f"on {len(budgets)} clk ports and {count} ignored-latency bounds")
+
+
 def check_gds(failures, path, design, die):
     layout = klayout.db.Layout()
     layout.read(path)
@@ -223,6 +328,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings, for the design name and corners")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--committed-table", help="a committed pin order table that must match the built one")
+    parser.add_argument("--grade-table", required=True, help="the constraints' speed grade table")
+    parser.add_argument("--grade", required=True, help="the speed grade whose period and budgets the views carry")
     arguments = parser.parse_args()
 
     settings = layout_files.read_settings(arguments.settings)
@@ -230,6 +337,7 @@ def main():
     corners = layout_files.tcl_list(settings["CORNERS"])
     views = arguments.views
     failures = Failures()
+    grade = read_grade(arguments.grade_table, arguments.grade)
 
     def view(name):
         path = os.path.join(views, name)
@@ -345,6 +453,7 @@ def main():
             failures.check(not unknown, f"{path}: {len(unknown)} ports that the netlist lacks, e.g. {unknown[:3]}")
             print(f"check_handoff: {mode} {corner} SDC, arrivals "
                   f"{', '.join(f'{name} {early} to {late} ns' for name, (early, late) in sorted(arrivals.items()))}")
+            check_grade(failures, path, text, f"{mode} {corner}", arguments.grade, grade, arrivals, ports)
 
     # Port paths under the hand-off and the signed-off constraints
     rows = []
