@@ -10,7 +10,9 @@ Two databases of the block are handed over. The frozen database is built
 with the kit as installed. The ECO database takes the kit update by ECO on the
 frozen one and holds no banned cell. Both have the same outline, pins, pin
 order and SRAM placement, so you can place the block once and take either
-database. The ECO database is the one to tape out.
+database. The ECO database is the one to tape out. A third database, the
+133 MHz grade for a faster printer, is built from the same RTL in the same
+outline and is handed over beside them (see 133 MHz grade).
 
 These notes describe release 1.1. Its figures come from run f09, which built
 the frozen database from the RTL of commit adc214a with the flow of commit
@@ -462,6 +464,8 @@ Hand-off views
 ``make handoff`` builds the views of both databases, the frozen one into
 ``build/handoff/frozen`` and the ECO one into ``build/handoff/eco``, and reads
 each set back. ``make handoff-frozen`` and ``make handoff-eco`` build one set.
+The same target builds the views of the 133 MHz grade, which are described
+under 133 MHz grade.
 The ECO database keeps the frozen one's outline, pins and SRAM placement, so
 the two sets are interchangeable on the chip. The ECO database is the one to
 tape out, because only it is free of the cells that the kit update bans. The
@@ -834,3 +838,129 @@ the ``func`` fast constraints with the ``-max`` input delay of
 each damage. In run f09 the check passed on both sets of views built at
 commit 02b615f (``make handoff``), and ``make handoff-check-bad`` failed on
 each of its six damaged views.
+
+The check also requires every SDC to carry the values of its set's speed
+grade from ``constraints/kangaroo_bre_grade.sdc``. In the ``func`` mode the
+``clk`` period must be the grade's. In both modes the budget of every
+``edge_*``, ``img_*`` and ``pix_*`` port, read back as its resolved ``-max``
+delay less the arrival in the file's first lines, must be the grade's to
+within 0.2 ps, and every ignored-latency bound must be the grade's period, or
+the period less the arrival for a bound into an output. The port comparison
+alone cannot catch constraints written at the wrong grade, because the
+signed-off slack is timed in the same session from the same committed
+constraints. ``make handoff-check-bad`` therefore also puts the frozen set's
+``func`` slow constraints, written at 120 MHz, into a copy of the 133 MHz
+grade's views, and the check must fail on that file alone. Run f09 was made
+before these checks.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade is a database of its own, built from the RTL of release
+1.1 and signed off with ``clk`` at 7.5 ns under the configuration
+``kangaroo_bre_133``. It is laid out on the kit update's views from
+synthesis on, so it holds no banned cell and takes no ECO. It keeps release
+1.1's outline, pins, pin order, clock pin and SRAM places, so you can place
+it in the spot of the 120 MHz databases and keep the wiring. The
+insertion-delay limits, the resets, the power feeds and the scan chains are
+as described above for the 120 MHz databases.
+
+Budgets
+~~~~~~~
+
+The port budgets keep the 120 MHz grade's share of the cycle (39.6 %, 44.4 %
+and 50.4 %). They count from the clock arrival at the block's registers at
+the slow corner, as described under Port budgets, with the same minimum of
+0 ns, input drivers and output loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 22 20
+
+   * - Ports
+     - Input
+     - Output
+     - Against
+     - Left inside
+   * - ``edge_*``
+     - 2.97 ns
+     - 3.78 ns (``edge_tready``)
+     - ``clk``
+     - 4.28 ns in, 3.47 ns out
+   * - ``img_*``
+     - 3.33 ns
+     - 3.78 ns (``img_tready``)
+     - ``clk``
+     - 3.92 ns in, 3.47 ns out
+   * - ``pix_*``
+     - 3.33 ns (``pix_tready``)
+     - 3.78 ns
+     - ``clk``
+     - 3.92 ns in, 3.47 ns out
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18 ns
+     - 18 ns
+     - ``ring_clk``
+     - 21.75 ns each way
+   * - ``scan_in``, ``scan_out``, in scan shift
+     - 10 ns
+     - 10 ns
+     - ``clk`` for chains 0 to 7, ``ring_clk`` for chain 8
+     - 29.75 ns each way
+
+``ring_clk`` and both clocks in scan shift stay at 40 ns. The path from each
+reset pin to its registers, and every path between ``clk`` and ``ring_clk``,
+is held to 7.5 ns instead of 8.333 ns.
+
+Views
+~~~~~
+
+``make handoff`` builds the grade's views into
+``build/handoff/kangaroo_bre_133`` after the frozen and ECO sets, and ``make
+handoff-kangaroo_bre_133`` builds that set alone. Either runs a make of the
+grade (``GRADE=133``), which first brings the grade's routed database in
+``build/flow_133`` and its GDS up to date. The set holds the files listed
+under Hand-off views, written in the same way, with each timing model and
+SDC from a session of its own corner, and the check reads it back as it
+reads the other sets. The table gives what differs between the sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Frozen and ECO sets
+     - 133 MHz grade
+   * - Database
+     - ``build/flow/final.odb``, and the kit update taken on it by ECO in
+       ``build/eco/final.odb``
+     - ``build/flow_133/final.odb``, laid out on the kit update's views
+   * - Cell Liberty
+     - The kit's, and the kit update's for the ECO set
+     - The kit update's in ``build/kit_eco``, which the grade's flow reads
+   * - Extraction rules
+     - The kit's, and the kit update's for the ECO set
+     - The kit update's, with 1.12 times the capacitance on Metal1 to Metal5,
+       scaled for each corner as in the ECO set
+   * - ``clk`` period in the SDC and the models
+     - 8.333 ns
+     - 7.5 ns
+   * - ``clk`` port budgets
+     - 3.3, 3.7 and 4.2 ns
+     - 2.97, 3.33 and 3.78 ns
+   * - Outline, pins, pin order, clock pin, SRAM places
+     - Release 1.1's
+     - Release 1.1's
+
+The check compares the grade's pin order table with the committed one, as it
+does the frozen set's, and requires its SDC files to carry the grade's
+period and budgets (see Check of the views). ``make pin-order-compare
+GRADE=133`` compares the pin table of the grade's routed layout with release
+1.1's.
+
+The grade has its own clock tree, netlist and parasitics, so its arrivals,
+clock tree paths, clock-to-output times and power differ from the figures
+given above for the 120 MHz databases. These notes give none of the grade's
+figures. Each of its SDC files names its reference registers and their
+arrivals in its first lines, and each model carries the grade's clock tree
+paths, so balance the chip's tree to the model of the grade that you place.
