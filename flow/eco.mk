@@ -2,16 +2,16 @@
 
 ECO_DIR := build/eco
 ECO_LIB_DIR := $(KIT_ECO_OUT)
+ECO_TECH_LEF := $(KIT_ECO_OUT)/sg13g2_tech.lef
 ECO_RCX_RULES := $(KIT_ECO_OUT)/$(notdir $(KIT_RULES))
 ECO_WIRE_RC_FILE := $(KIT_ECO_OUT)/wire_rc.tcl
 ECO_BANNED := $(KIT_ECO_OUT)/banned_cells.txt
 # Hold is repaired to this margin at the ends that miss it, and
 # build/eco/hold_repair.txt lists them with their slack. It is the 0.03 ns of
-# detailed routing plus 0.04 ns, because the ECO's timer reads hold at the
-# fast corner 0.032 to 0.036 ns looser than sign-off on the ECO database
-# (fill_data[39] into the fill table's latch 0.076 against 0.044 ns, scan_in[6]
-# into a line buffer's capture register 0.039 against 0.003 ns, commit 14f836c).
-ECO_HOLD_MARGIN ?= 0.07
+# detailed routing plus 0.01 ns, because the ECO's timer still reads hold at
+# the fast corner up to 0.008 ns looser than sign-off's parasitics give on the
+# ends under 0.06 ns, and 0.0035 ns looser on average (run e02).
+ECO_HOLD_MARGIN ?= 0.04
 # The ECO removes each banned cell of this kind and adds two cells in its place
 ECO_REMOVED_CELLS := sg13g2_a221oi_1
 
@@ -26,6 +26,7 @@ $(ECO_DIR)/final.odb: $(FLOW_DIR)/final.odb flow/eco.tcl flow/eco.mk flow/figure
 	@start=$$(date +%s); \
 	FROZEN_DB=$(abspath $(FLOW_DIR)/final.odb) ECO_DIR=$(abspath $(ECO_DIR)) ECO_LIB_DIR=$(abspath $(ECO_LIB_DIR)) \
 	ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_WIRE_RC_FILE=$(abspath $(ECO_WIRE_RC_FILE)) \
+	ECO_TECH_LEF=$(abspath $(ECO_TECH_LEF)) \
 	BANNED_CELLS_FILE=$(abspath $(ECO_BANNED)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(ROUTE_THREADS) \
 	$(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log \
 	  | awk '/^eco: |^stage |^Error/' || { tail -n 30 $(ECO_DIR)/eco.log; exit 1; }; \

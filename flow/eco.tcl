@@ -55,12 +55,65 @@ foreach corner $::env(CORNERS) {
   define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
 }
 
-# Extract with the raised capacitance
+# Read the via resistance of the updated technology LEF
+set cut_resistance [dict create]
+set handle [open $::env(ECO_TECH_LEF)]
+set layer ""
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set cut_resistance $layer $ohms
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  }
+}
+close $handle
+foreach via {Via1 Via2 Via3 Via4} {
+  if {![dict exists $cut_resistance $via]} {
+    error "eco: no resistance for $via in $::env(ECO_TECH_LEF)"
+  }
+}
+puts "eco: via resistance for extraction from the technology LEF: $cut_resistance"
+
+# Extract with the raised capacitance, for each corner
+# The flow's wire values leave a tenth of the LEF's resistance on each via in
+# the database, so the extraction takes the LEF's values and the flow's are
+# put back after it. Sign-off times slow with 1.12 and fast with 0.88 times
+# the rules' capacitance. read_spef -corner reaches only the scene of that
+# name, so each shift scene reads its corner's copy too.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc read_extracted_eco {name} {
+  set technology [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$technology findLayer $layer] setResistance $ohms
+  }
   set spef $::eco_dir/$name.spef
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  source $::env(ECO_WIRE_RC_FILE)
+
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::capacitance_scale $corner]
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "eco: $spef has no capacitance unit of 1 PF"
+    }
+    set corner_spef $::eco_dir/${name}_$corner.spef
+    set handle [open $corner_spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $corner_spef
+    read_spef -corner shift_$corner $corner_spef
+    file delete $corner_spef
+    puts "eco: $name parasitics at $corner, capacitance x $scale"
+  }
 }
 
 # Count the changes against the frozen database
