@@ -66,3 +66,8 @@ Row f07 is the whole sign-off of both databases. Where a column holds two
 figures, the first is the frozen database's and the second the ECO's.
 ``signoff.csv`` holds the main figures of f07 for both configurations,
 ``kangaroo_bre`` and ``kangaroo_bre_eco``.
+
+Row e02 is ``make eco`` on the frozen layout of a rebuild of release 1.1,
+after the ECO's timer was given sign-off's via resistance and corner
+capacitance. Only sign-off's slack check ran on it. Its setup WNS and hold
+are sign-off's, and its cell area and utilization are the ECO's own.

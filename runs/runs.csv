@@ -25,3 +25,4 @@ f07,ab542ce FILL_LEVELS 128,whole sign-off of both databases with --record (SIGN
 f08,ab542ce FILL_LEVELS 128,release run of both databases (make release; SIGNOFF PASS twice at the release bars),0.667 / 0.603,0.000,0.061 / 0.043,0,0,1272462 / 1275057,55.7,0.06 / 0.07,f08_release.rst
 f09,adc214a FILL_LEVELS 128,rebuild of both databases for release 1.1 in the frozen outline (whole sign-off in the project folder; record renewed),0.799 / 0.549,0.000,0.040 / 0.040,0,0,1288211 / 1290220,56.1 / 56.2,0.07 / 0.07,f09_release_1_1_rebuild.rst
 f10,adc214a FILL_LEVELS 128,release run of both databases for release 1.1 (make release; SIGNOFF PASS twice at the release bars),0.799 / 0.549,0.000,0.040 / 0.040,0,0,1288211 / 1290220,56.1 / 56.2,0.07 / 0.07,f10_release_1_1.rst
+e02,adc214a FILL_LEVELS 128,kit-update ECO with its timer's parasitics mended (sign-off slack check only),0.551,0.000,0.043,,0,1290265,56.2,,e02_eco_hold_offset.rst
