@@ -1766,7 +1766,12 @@ every repair. The steps are:
 #. Extract with the raised capacitance and time the frozen layout in both
    modes, which gives the starting point. Read the constraints again, so
    that the register which sets the port budgets is picked on the extracted
-   clock tree.
+   clock tree. The extraction takes each via's resistance from the updated
+   technology LEF, as sign-off does, and not the tenth of it that the flow's
+   wire values leave in the database. Each corner and its shift scene read
+   their own copy of it, with 1.12 times the capacitance at the slow corner
+   and 0.88 times at the fast one, which are sign-off's maximum and minimum
+   wire capacitance.
 #. Take the fill out and open the global routes for incremental changes.
 #. Replace each ``sg13g2_a221oi_1`` by an ``sg13g2_a22oi_1`` and an
    ``sg13g2_nor2b_1``, placed at the removed cell's origin. The AND-OR part
@@ -1777,11 +1782,11 @@ every repair. The steps are:
 #. Swap each delay cell for ``sg13g2_buf_1``, which has the same pins and
    fits in its place. Hold repair then makes up the delay that the path lost.
 #. Repair slew, capacitance and fanout, then setup, then hold to a margin of
-   0.07 ns in both modes at every corner, at the ends that miss it only,
+   0.04 ns in both modes at every corner, at the ends that miss it only,
    with pin swaps, gate cloning and buffer removal left out, so that the
    logic keeps its form. The margin is the 0.03 ns of detailed routing and
-   the 0.04 ns by which the ECO's timer reads hold at the fast corner looser
-   than sign-off (run f09). Each repaired end is written with its deficit,
+   0.01 ns for the ECO's timer, which reads hold at the fast corner up to
+   0.008 ns looser than sign-off's parasitics give (run e02). Each repaired end is written with its deficit,
    the delay added and the new cells on its paths to
    ``build/eco/hold_repair.txt``.
 #. Lock every unchanged cell and legalize only the new and resized ones, so
