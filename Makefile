@@ -77,7 +77,7 @@ export WIRE_RC_FILE := $(abspath $(KIT_OUT)/wire_rc.tcl)
 unexport STDCELL_LIB_DIR KIT_TECH_LEF RCX_RULES GRADE_BANNED_FILE
 endif
 
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl constraints/kangaroo_bre_grade.sdc $(GRADE_VIEWS) $(SDC_FILE)
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/extraction.tcl constraints/kangaroo_bre_grade.sdc $(GRADE_VIEWS) $(SDC_FILE)
 
 .PHONY: kit floorplan scan_swap pdn global_place scan_stitch place report image image-routed \
   check-layout check-layout-bad ci-place ci-place-bad clean-flow

@@ -58,6 +58,7 @@ foreach corner $::env(CORNERS) {
   }
   define_scene shift_$corner -mode shift -liberty $libraries
 }
+read_extracted_scenes shift_
 slack_figures detail_route "routed, both modes"
 
 # Repair hold in both modes, and route the repairs
@@ -77,7 +78,7 @@ for {set round 1} {$round <= 3} {incr round} {
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $violations \
     -verbose 1
-  read_extracted 9_route
+  read_extracted 9_route shift_
   slack_figures detail_route "after hold repair round $round, both modes"
 }
 

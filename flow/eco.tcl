@@ -86,7 +86,7 @@ puts "eco: via resistance for extraction from the technology LEF: $cut_resistanc
 # put back after it. Sign-off times slow with 1.12 and fast with 0.88 times
 # the rules' capacitance. read_spef -corner reaches only the scene of that
 # name, so each shift scene reads its corner's copy too.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set capacitance_scale $::env(RCX_CORNER_SCALE)
 proc read_extracted_eco {name} {
   set technology [ord::get_db_tech]
   dict for {layer ohms} $::cut_resistance {

@@ -58,11 +58,27 @@ proc area_figures {} {
 }
 
 # Extract the routed wires and give them to the timer
-proc read_extracted {name} {
+# The extraction takes the LEF's via resistance and gives each corner its
+# scaled copy, as sign-off does; the flow's wire values come back after it
+# for the estimates. Scenes named with a prefix and the corner (the shift
+# mode's) read the corner's copy too, now and in read_extracted_scenes.
+source [file join [file dirname [info script]] extraction.tcl]
+proc read_extracted {name {prefixes {}}} {
   set spef $::env(RESULTS_DIR)/$name.spef
+  set_lef_via_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  set_wire_values
+  set ::extracted_spefs [corner_spefs $spef]
+  read_extracted_scenes [concat {""} $prefixes]
+}
+
+proc read_extracted_scenes {prefixes} {
+  dict for {corner copy} $::extracted_spefs {
+    foreach prefix $prefixes {
+      read_spef -corner $prefix$corner $copy
+    }
+  }
 }
 
 # Write the figures of a stage for the run table

@@ -62,7 +62,7 @@ $(HANDOFF_DIR)/$(1)/rc/$(5).rules: $(4) scripts/rc_rules.py
 
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef: export HANDOFF_RULES = $(abspath $(HANDOFF_DIR)/$(1)/rc/$(5).rules)
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(5).spef: $(2) $(HANDOFF_DIR)/$(1)/rc/$(5).rules \
-  flow/handoff_parasitics.tcl flow/handoff_setup.tcl
+  flow/handoff_parasitics.tcl flow/handoff_setup.tcl flow/extraction.tcl
 	$$(call handoff_session,$(HANDOFF_DIR)/$(1),handoff_parasitics,parasitics_$(5))
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/kangaroo_bre_$(mode)_$(5).sdc: export HANDOFF_MODE = $(mode)

@@ -21,6 +21,8 @@ read_db $::env(LOOP_DATABASE)
 if {$::env(LOOP_SPEF) eq ""} {
   set nominal $::env(LOOP_DIR)/final_nominal.spef
   set spef $::env(LOOP_DIR)/final_slow.spef
+  source [file join [file dirname [info script]] extraction.tcl]
+  set_lef_via_resistance
   extract_parasitics -ext_model_file $::env(LOOP_RCX_RULES)
   write_spef $nominal
   set input [open $nominal]

@@ -35,6 +35,8 @@ set ::env(CORNERS) {slow typ fast}
 set ::env(CORNER_SUFFIX_slow) {stdcell slow_1p08V_125C sram slow_1p08V_125C}
 set ::env(CORNER_SUFFIX_typ) {stdcell typ_1p20V_25C sram typ_1p20V_25C}
 set ::env(CORNER_SUFFIX_fast) {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+# Sign-off's capacitance factor on the extraction rules at each corner
+set ::env(RCX_CORNER_SCALE) {slow 1.12 typ 1.0 fast 0.88}
 set ::env(SIGNAL_WIRE_RC_LAYERS) {Metal2 Metal3}
 set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
 

@@ -35,13 +35,27 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extraction takes the technology LEF's via resistance and the corner's
+# capacitance factor, as sign-off's does (flow/extraction.tcl).
 if {$routed} {
+  source [file join [file dirname [info script]] .. flow extraction.tcl]
   set spef $::env(REPORTS_DIR)/${stage}_clocks_$corner.spef
+  set_lef_via_resistance
   extract_parasitics -ext_model_file $rules
   write_spef $spef
+  set scale [dict get $::env(RCX_CORNER_SCALE) $corner]
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+    error "clock_tree: $spef has no capacitance unit of 1 PF"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
   read_spef $spef
   set source "extracted wires"
-  puts "clock_tree: $stage at $corner, extracted wires"
+  puts "clock_tree: $stage at $corner, extracted wires, capacitance x $scale"
 
   # Fail where a driven net has no parasitics, since its arrivals would be too early
   sta::with_output_to_variable annotation {
