@@ -6,3 +6,8 @@ SIMULATOR_THREADS ?= 4
 # $(1) file lists, $(2) top module, $(3) log
 simulate = $(SIMULATOR_TOOL) sim $(foreach list,$(1),-f $(list)) --top $(2) -nospecify \
   --threads $(SIMULATOR_THREADS) 2>&1 | tee $(3)
+
+# The same with the run's plusargs, its output only in the log
+# $(1) file lists, $(2) top module, $(3) log, $(4) plusargs
+simulate_quiet = $(SIMULATOR_TOOL) sim $(foreach list,$(1),-f $(list)) --top $(2) -nospecify \
+  --threads $(SIMULATOR_THREADS) $(4) > $(3) 2>&1
