@@ -245,7 +245,11 @@ ci-place-bad: $(FLOW_DIR)/6_place.odb
 # RUN names the row of runs/runs.csv that the picture shows. The viewer draws
 # labels only with its window open, so it runs with -gui off screen.
 RUN ?= unnamed
+ifeq ($(GRADE),133)
+IMAGE_FILE := doc/layout_133.png
+else
 IMAGE_FILE := doc/layout.png
+endif
 IMAGE_LOG_DIR ?= $(LOG_DIR)
 
 # $(1) target, $(2) DEF, $(3) layers left out, $(4) caption
@@ -266,7 +270,7 @@ image: $(FLOW_DIR)/6_place.def flow/image.tcl
 ROUTED_DEF ?= $(FLOW_DIR)/final.def
 image-routed: flow/image.tcl
 	@test -f $(ROUTED_DEF) || { echo "image-routed: no $(ROUTED_DEF), build it with make finish"; exit 1; }
-	@$(call draw_image,image-routed,$(ROUTED_DEF),Metal1,Routed layout of run $(RUN))
+	@$(call draw_image,image-routed,$(ROUTED_DEF),Metal1,Routed layout of run $(RUN)$(if $(filter 133,$(GRADE)), (133 MHz grade)))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)

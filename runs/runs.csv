@@ -26,3 +26,11 @@ f08,ab542ce FILL_LEVELS 128,release run of both databases (make release; SIGNOFF
 f09,adc214a FILL_LEVELS 128,rebuild of both databases for release 1.1 in the frozen outline (whole sign-off in the project folder; record renewed),0.799 / 0.549,0.000,0.040 / 0.040,0,0,1288211 / 1290220,56.1 / 56.2,0.07 / 0.07,f09_release_1_1_rebuild.rst
 f10,adc214a FILL_LEVELS 128,release run of both databases for release 1.1 (make release; SIGNOFF PASS twice at the release bars),0.799 / 0.549,0.000,0.040 / 0.040,0,0,1288211 / 1290220,56.1 / 56.2,0.07 / 0.07,f10_release_1_1.rst
 e02,adc214a FILL_LEVELS 128,kit-update ECO with its timer's parasitics mended (sign-off slack check only),0.551,0.000,0.043,,0,1290265,56.2,,e02_eco_hold_offset.rst
+g01,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route (placed WNS -0.192 ns),-0.019,-0.090,-0.141,3,,1282373,55.9,1.23,g01_g09_speed_grade_trials.rst
+g02,b6abde3 FILL_LEVELS 128 (133 MHz grade),routed with 1 track of overflow (sign-off slack check: 0.043 / 0.051 ns),0.068,0.000,0.084,1,0,1290436,56.2,,g01_g09_speed_grade_trials.rst
+g03,b6abde3 FILL_LEVELS 128 (133 MHz grade),routed with 1 track of overflow (sign-off slack check: 0.205 / 0.046 ns),0.225,0.000,0.086,1,0,1288104,56.1,,g01_g09_speed_grade_trials.rst
+g04,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route (taken back),-0.101,-0.150,-0.063,10,,1287065,56.1,,g01_g09_speed_grade_trials.rst
+g05,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route (taken back),0.188,0.000,-0.131,1,,1283367,56.0,,g01_g09_speed_grade_trials.rst
+g06,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route (taken back),0.155,0.000,-0.172,13,,1288242,56.1,,g01_g09_speed_grade_trials.rst
+g07,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route (taken back),0.185,0.000,-0.116,1,,1284298,56.0,,g01_g09_speed_grade_trials.rst
+g08,b6abde3 FILL_LEVELS 128 (133 MHz grade),routed with 1 track of overflow (the layout of g03),0.225,0.000,0.086,1,0,1288104,56.1,,g01_g09_speed_grade_trials.rst
