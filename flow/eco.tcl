@@ -176,7 +176,11 @@ set start_states [instance_states]
 
 # Take the fill out and open the routes for incremental changes
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+if {$::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  lappend layers -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+set_routing_layers {*}$layers
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -8,7 +8,12 @@ read_stage 7_cts
 # Route on Metal2 to Metal5, with the cells' pins reached on Metal1
 # The routes carry no timing weights, because with them the overflow at the
 # macro corners was higher on both netlists tried (run r03).
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets between tree cells take CLOCK_ROUTING_LAYERS where it is set
+set layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+if {$::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  lappend layers -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+set_routing_layers {*}$layers
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -133,6 +133,19 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 # Metal2 carries the cells' pin access, so it gets the largest reduction.
 set ::env(GRT_LAYER_ADJUSTMENTS) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::env(GRT_SKIP_FANOUT) 100
+# Layers of the clock nets between tree cells, which the tree was balanced
+# on (CLOCK_WIRE_RC_LAYERS). Left to any layer, the 120 MHz frozen layout's
+# trunk to the line writer ran on thinner metal, its registers came 0.27 ns
+# later than the tree's estimate, and the skew was 0.573 ns frozen and
+# 0.635 ns after the ECO against the 0.6 ns limit; on Metal4 and Metal5 it
+# was 0.494 and 0.553 ns (runs f11 and e03). On the 133 MHz grade the same
+# rule left the global route 3 tracks over (run g10), and that grade's skew
+# was 0.406 ns with the router's choice (run g09), so it keeps the choice.
+if {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) == 133} {
+  set ::env(CLOCK_ROUTING_LAYERS) ""
+} else {
+  set ::env(CLOCK_ROUTING_LAYERS) [join $::env(CLOCK_WIRE_RC_LAYERS) -]
+}
 # Global-route overflow from which detailed routing may start
 # The 133 MHz grade's global route leaves one track over on one gcell edge
 # in the level table, beside the via stacks of a TopMetal1 strap, in every
