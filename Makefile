@@ -388,6 +388,49 @@ check-xprop:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-xprop: failed on$$failed"; exit 1; fi
 
+# The locked bench's reset runs at the 133 MHz grade's period, with the core
+# reset's edges moved 1 ps off the clock's edges in a copy built here
+# At 7.5 ns every second falling edge of clk falls on a whole nanosecond,
+# where the bench drops rst_n, and its checks at that edge then sample
+# edge_tready in the same instant in which the reset falls, before the reset
+# has acted (a race of the simulation, which 8.333 ns never meets). The copy
+# keeps every check; the locked bench stays sign-off's, and its miss is listed.
+RESET_RACE_DIR := build/reset_race
+RESET_RACE_TESTS := core_reset,ring_reset reset_sweep
+RESET_RACE_PERIOD_NS := 7.5
+# $(1) folder, $(2) RTL files
+reset_race_run = rm -rf $(1) && mkdir -p $(1) \
+	&& sed "s/\([^_a-z]\)rst_n = 1'b\([01]\);/\1\#0.001 rst_n = 1'b\2;/" tb/kb_tb.sv > $(1)/kb_tb.sv \
+	&& test "$$(grep -c '\#0.001 rst_n = ' $(1)/kb_tb.sv)" -ge 6 \
+	&& printf '%s\n' $(1)/kb_tb.sv $(2) $(SRAM_MODELS) $(CELL_MODELS) > $(1)/files.f \
+	&& for test in $(RESET_RACE_TESTS); do \
+	  $(call simulate_quiet,$(1)/files.f,kb_tb,$(1)/$$test.log,+test=$$test +period_ns=$(RESET_RACE_PERIOD_NS)) \
+	    && grep -q '^BENCH PASS' $(1)/$$test.log \
+	    && echo "bench-reset-race: test=$$test passes at $(RESET_RACE_PERIOD_NS) ns" \
+	    || { grep -m1 'BENCH FAIL' $(1)/$$test.log; echo "bench-reset-race: test=$$test fails, see $(1)/$$test.log"; exit 1; }; \
+	done
+
+.PHONY: bench-reset-race bench-reset-race-bad
+bench-reset-race: $(SYNTHESIS_NETLIST) $(FLOW_DIR)/final.v
+	@echo "bench-reset-race: RTL"
+	@$(call reset_race_run,$(RESET_RACE_DIR)/rtl,$(DESIGN_RTL))
+	@echo "bench-reset-race: $(SYNTHESIS_NETLIST)"
+	@$(call reset_race_run,$(RESET_RACE_DIR)/synth,$(SYNTHESIS_NETLIST))
+	@echo "bench-reset-race: $(FLOW_DIR)/final.v"
+	@$(call reset_race_run,$(RESET_RACE_DIR)/final,$(FLOW_DIR)/final.v)
+
+# The runs must fail on RTL whose edge_tready keeps its value in the reset
+bench-reset-race-bad:
+	@rm -rf $(RESET_RACE_DIR)_bad && mkdir -p $(RESET_RACE_DIR)_bad/rtl && cp $(DESIGN_RTL) $(RESET_RACE_DIR)_bad/rtl/
+	@sed -i '0,/^ *edge_tready <= 1.b0;$$/{//d}' $(RESET_RACE_DIR)_bad/rtl/kb_edge_intake.sv
+	@! cmp -s rtl/kb_edge_intake.sv $(RESET_RACE_DIR)_bad/rtl/kb_edge_intake.sv \
+	  || { echo "bench-reset-race-bad: the reset of edge_tready was not found"; exit 1; }
+	@if ( $(call reset_race_run,$(RESET_RACE_DIR)_bad/run,$(patsubst rtl/%,$(RESET_RACE_DIR)_bad/rtl/%,$(DESIGN_RTL))) ); then \
+	  echo "bench-reset-race-bad: the runs passed RTL without the reset of edge_tready"; exit 1; fi
+	@grep -q 'BENCH FAIL edge_tready is not 0 during the core reset' $(RESET_RACE_DIR)_bad/run/*.log \
+	  || { echo "bench-reset-race-bad: the runs failed without naming edge_tready"; exit 1; }
+	@echo "bench-reset-race-bad: the runs failed RTL without the reset of edge_tready, as they must"
+
 # The check must fail on RTL whose pix_tlast register has lost its reset
 XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
 
