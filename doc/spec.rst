@@ -8,7 +8,7 @@ tile column, so you send each band five times to cover an A4 page at 600 dpi
 (4,961 pixels wide). The block is built for IHP SG13G2 at 120 MHz with seven
 SRAM macros, and in a second speed grade at 133 MHz (section 133 MHz speed
 grade). The requirements plan about 31,000 standard cells, and the block
-synthesizes to 47,239 at its smallest accepted size (see Size).
+synthesizes to 44,960 at its smallest accepted size (see Size).
 
 The renderer works one scanline at a time, as in "Scanline-based rendering of
 2D vector graphics" (section 3). Every path that crosses a line is resolved
@@ -640,10 +640,14 @@ a multiplexer out of the counter's one-cycle loop.
      - 7
      - The cycle after a read (``read_pending``)
 
-At 128 levels this gives 319 gates, which is the count of the synthesis of
-commit 3917327, and 575 at 256 levels. The seven gates of the SRAM wrappers
-came later (commit b6abde3), in place of a hold multiplexer on every bit of
-each read word, and these counts leave them out.
+At 128 levels this gives 550 gates, which is the count of the synthesis of
+commit 4ccafae (RTL of commit b6abde3), and it would give 806 at 256 levels.
+The seven gates of the SRAM wrappers came with commit b6abde3, which gives
+each wrapper one gate for its capture registers in place of a hold
+multiplexer on every captured bit. This takes the multiplexer off every SRAM
+read path, which the 133 MHz grade needs (section SRAM reads), and the logic
+of 419 multiplexers out of the netlist (section Cells by unit). The synthesis
+of commit adc214a held 543 gates, all but these seven.
 
 Floorplan and clocking
 ----------------------
@@ -1440,14 +1444,15 @@ macro above 256 levels. Cell counts below are standard cells (the seven macros
 left out) from synthesis with the slow Liberty.
 
 The design stays off the estimate with ``FILL_LEVELS`` at 128, the bottom of
-its accepted range, so the planned size is the measured one: 47,239 standard
-cells and 12,995 registers in the synthesis of record (RTL of commit adc214a),
-with nothing cut or padded to meet the estimate. Section Cells by unit gives
-the planned size of each unit. The ceiling on the planned size is 62,000
-cells, twice the estimate, because synthesis settings alone can move a count
-by half. This ceiling is the ``cells`` figure of the locked limits, and the
-size check of sign-off fails above 1.5 times it (93,000 cells), so that figure
-states the specification's ceiling and not a second planned size.
+its accepted range, so the planned size is the measured one: 44,960 standard
+cells and 12,995 registers in the synthesis of record (commit 4ccafae, whose
+RTL is that of commit b6abde3), with nothing cut or padded to meet the
+estimate. Section Cells by unit gives the planned size of each unit. The
+ceiling on the planned size is 62,000 cells, twice the estimate, because
+synthesis settings alone can move a count by half. This ceiling is the
+``cells`` figure of the locked limits, and the size check of sign-off fails
+above 1.5 times it (93,000 cells), so that figure states the specification's
+ceiling and not a second planned size.
 
 .. list-table::
    :header-rows: 1
@@ -1492,14 +1497,29 @@ states the specification's ceiling and not a second planned size.
      - 8.0 ns
      - 46,590
      - 12,865
-   * - adc214a, records that pass the new-edge buffer (release 1.1)
+   * - adc214a, records that pass the new-edge buffer (release 1.1, runs f09
+       and f10)
      - 128
      - 8.0 ns
      - 47,239
      - 12,995
+   * - b6abde3, capture registers clock-gated (synthesized at commit 4ccafae)
+     - 128
+     - 8.0 ns
+     - 44,960
+     - 12,995
+   * - b6abde3, 133 MHz grade on the kit update's views (synthesized at
+       commit 4ccafae)
+     - 128
+     - 7.2 ns
+     - 46,541
+     - 12,995
 
 Run p01 gives the first count as 43,863 cells, which includes the macros.
-Run p07 was built from commit dcbe973, which carries the RTL of 2901c53.
+Run p07 was built from commit dcbe973, which carries the RTL of 2901c53. The
+133 MHz grade synthesizes from the same RTL as the 120 MHz one. Its shorter
+aim and the withheld banned cells together cost 1,581 cells, 1,972 more
+buffers (3,331 against 1,359) and 391 fewer other cells.
 
 Choice of FILL_LEVELS
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1525,83 +1545,107 @@ the lowest accepted value and the nearest to 31,000 cells (commit 2901c53).
 The fill table keeps the 256x48 macro. At 128 levels the block had 38,838
 cells, about 25 % more than the requirements plan, and with the span queue of
 256 places (commit ab542ce) it has 46,590, about 50 % more. The record pass
-of the new-edge buffer (commit adc214a) brings it to 47,239.
+of the new-edge buffer (commit adc214a) brought it to 47,239, and the
+clock-gated capture registers (commit b6abde3) to 44,960, about 45 % more.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
-The planned size of each unit is its count in the synthesis of record (RTL of
-commit adc214a, 128 levels). The flat netlist keeps instance names only for
-its registers, latches and clock gates, so the units were counted in a second
-synthesis of the same RTL, with the same script and constraints, that keeps
-every module border but still optimizes across them (``make size-units``). A
-unit's row holds every cell of its modules but the buffers, including the
-latches and clock gates of its SRAM wrappers.
+The planned size of each unit is its count in the synthesis of record (commit
+4ccafae, RTL of commit b6abde3, 128 levels). The flat netlist keeps instance
+names only for its registers, latches and clock gates, so the units were
+counted in a second synthesis of the same RTL, with the same script and
+constraints, that keeps every module border but still optimizes across them
+(``make size-units``). A unit's row holds every cell of its modules but the
+buffers, including the latches and clock gates of its SRAM wrappers. The last
+column is the change from commit adc214a, whose RTL synthesized with the
+scripts of commit 4ccafae gives the 47,239 cells and the unit counts of
+release 1.1 again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 18 18
+   :widths: 20 40 14 13 13
 
    * - Unit
      - Modules
      - Standard cells
      - Registers
+     - Change from adc214a
    * - Edge stepper and sorter
      - ``kb_edge_stepper``, ``kb_insert_window``, ``kb_side_buffer``,
        ``kb_prefetch_fifo``, wrappers of active lists A and B
-     - 10,509
+     - 10,551
      - 1,985
+     - +42
    * - Span queue
      - ``kb_span_gen`` without the level table
-     - 11,305
+     - 11,577
      - 5,470
+     - +272
    * - Level table
      - ``kb_level_table``, ``kb_level_priority``, ``kb_top_bits``
-     - 5,238
+     - 5,375
      - 2,046
+     - +137
    * - Compositor
      - ``kb_compositor``, ``kb_image_rects``, ``kb_blend_pixel``, wrapper of
        the fill table
-     - 8,379
+     - 8,204
      - 1,632
+     - -175
    * - Edge and image intake
      - ``kb_edge_intake``, ``kb_image_fifo``, wrappers of the new-edge buffer
        and the image FIFO
-     - 4,043
+     - 3,876
      - 1,086
+     - -167
    * - Line writer and ring node
      - ``kb_line_writer``, ``kb_ring_node``, ``kb_regs``, wrappers of the
        line buffers
-     - 3,307
+     - 2,904
      - 762
+     - -403
    * - Synchronizers
      - ``kb_sync``, ``kb_reset_sync``
      - 15
      - 14
+     - 0
    * - Top level
      - ``kangaroo_bre``
-     - 1,011
+     - 1,099
      - 0
+     - +88
    * - Synthesis buffers
      - every module
-     - 3,433
+     - 1,359
      - 0
+     - -2,074
    * - Total
      -
-     - 47,239
+     - 44,960
      - 12,995
+     - -2,279
 
-The two netlists hold the same number of every cell type but two. Keeping
-the borders adds 841 buffers (``sg13g2_buf_4``), 4,274 against the flat
-netlist's 3,433, and one inverter (``sg13g2_inv_1``), so the second synthesis
-counts 48,081 cells. The table takes the units from the second synthesis and
-the buffers from the flat one, and so adds up to the flat count within that
-one inverter, which the script reports. The top level has no logic in the
-RTL. Its 1,011 cells are logic that synthesis moved out of the modules while
-it optimized across their borders, and they belong to no single unit. The
-record pass added 360 cells and 130 registers to the intake (two 64-bit
-stages of the delay line, and their select), and the stepper and compositor
-grew by 140 and 95 cells.
+The two netlists hold the same number of every cell type but one. Keeping the
+borders adds 834 buffers (``sg13g2_buf_4``), 2,193 against the flat netlist's
+1,359, so the second synthesis counts 45,794 cells. The table takes the units
+from the second synthesis and the buffers from the flat one, so it adds up to
+the flat count, as the script reports. The top level has no logic in the RTL.
+Its 1,099 cells are logic that synthesis moved out of the modules while it
+optimized across their borders, and they belong to no single unit.
+
+Commit b6abde3 removed the hold multiplexers in front of the 419 capture bits
+of the seven wrappers and put the seven clock gates of section Clock gating in
+their place. Each wrapper captures 64 bits, but synthesis keeps only the 61
+that the stepper reads from each active list and the 41 that the compositor
+reads from the fill table. In the second synthesis the wrappers fell from
+2,222 to 1,257 cells other than buffers, about 2.3 cells for each captured
+bit, and from 354 to 214 buffers. Most of the drop is buffering outside the
+wrappers. The flat netlist holds 2,074 fewer buffers and 1,026 more inverters,
+and the second synthesis has fewer buffers in every unit. The span queue and
+the level table, whose RTL did not change, grew by 409 cells because synthesis
+mapped them differently. At commit adc214a the units counted one inverter more
+than the flat netlist, so the changes add up to -2,280.
 
 The span queue is the largest unit, and most of its 5,470 registers hold its
 256 layer places. The first plan, at 256 levels and without the span queue,
@@ -2022,3 +2066,10 @@ macros' places stay as released: the floorplan places every pin from the
 released pin table (``doc/pin_order.rst``), and ``make pin-order-compare``
 compares the rebuilt layout's table with that of commit d3fc02d. The ECO of
 release 1.1 starts from the frozen database rebuilt from this RTL.
+
+The 133 MHz grade brings one more change, for review case R21. Commit b6abde3
+clock-gates the capture registers of every SRAM wrapper by ``read_pending``
+in place of their hold multiplexers, and keeps the function. It removes 2,279
+cells (44,960, section Cells by unit). Both grades are built from this RTL, so
+the 120 MHz frozen database is rebuilt from it in the same outline, and the
+kit-update ECO runs again on that database.
