@@ -328,9 +328,14 @@ review of the 133 MHz speed grade, described below the table.
        to 0.4 ns, stays as margin. The specification derives the read of each
        macro shape from the kit's Liberty (7.42 ns for a line buffer, 7.59 ns
        with the multiplexer) in section 133 MHz speed grade.
-     - The grade's sign-off at 7.5 ns, the SRAM-read class in its worst-path
-       record with the clock lead of each macro, and the skew of the clock
-       check. Open, runs to follow.
+     - The grade's sign-off at 7.5 ns (run f11): setup slack 0.205 ns, set
+       by line buffer 1's read, and every other read above it. The SRAM-read
+       class in the worst-path record ``runs/g09_closure.rst`` gives each
+       macro's read and lead: the line buffers lead their capture registers
+       by 0.193 and 0.189 ns routed, which the clock-tree stage planned from
+       their reads; without a lead they kept 0.043 and 0.056 ns (run g02).
+       The clock check's skew is 0.406 ns over every flop, latch and SRAM
+       clock pin. Closed.
    * - R22
      - high
      - Speed grade. Under the kit update the fill table's read keeps 0.690 ns
@@ -349,8 +354,13 @@ review of the 133 MHz speed grade, described below the table.
        by placement, capture and clock arrival first and by the RTL where a
        report shows that the layout cannot close it, keeping the function,
        both one-cycle loops and every line-time bound.
-     - The grade's worst-path record, with each listed path's slack at 7.5 ns
-       and the change that closed it. Open, runs to follow.
+     - The grade's worst-path record ``runs/g09_closure.rst`` (run f11 at
+       7.5 ns): fill table read 1.082 ns (7.4 fF on ``A_DOUT[33]``, capture
+       registers under its pins), blend results 0.690 ns (the spread comes
+       from the line buffers' write bytes; the register drives one buffer
+       beside it), ``read_pointer`` into ``span_image`` and ``span_empty``
+       0.702 ns, ``span_head`` into the background gate 1.068 ns and into
+       ``pending`` 0.629 ns. No RTL change beyond R21's. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors

@@ -1433,6 +1433,62 @@ and its cases stay as they are. Each path's slack at 7.5 ns and the change
 that closed it are in the grade's record in ``runs/`` ("Kangaroo-BRE design
 review", case R22).
 
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Run f11 signed off the grade's routed layout (run g09) with
+``signoff/kangaroo_bre_133.toml``. Every check of the layout, the netlists,
+the constraints, equivalence and power passed; the locked bench's two reset
+runs miss at 7.5 ns (below), so the verdict is SIGNOFF OPEN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run f11 (layout of run g09)
+   * - Setup slack, slow corner, ``func``
+     - 0.205 ns, set by line buffer 1's read; line buffer 0 0.218 ns, every
+       other SRAM read over 1.0 ns
+   * - Hold slack, fast corner
+     - 0.084 ns, repaired by buffers alone
+   * - One-cycle loops, routed, slow corner
+     - insertion window +1.544 ns, winding counter +1.799 ns
+   * - Insertion delay and skew, every flop, latch and SRAM clock pin, slow
+       corner (``make check-clocks GRADE=133``)
+     - 1.591 to 1.997 ns, skew 0.406 ns
+   * - SRAM clock lead, routed, slow corner
+     - line buffers 0.193 and 0.189 ns (planned 0.241 and 0.276 ns on top of
+       the tree's 0.053 and 0.025 ns); fill table -0.134 ns; the others 0.079
+       to 0.129 ns, none planned
+   * - Power, workload activity
+     - 58.2 mW at 133 MHz
+   * - Static IR drop
+     - 0.09 % (1.03 mV)
+   * - Standard cells
+     - 46,541 at synthesis, 60,056 placed
+   * - Banned instances
+     - none
+   * - Outline, pins, macros
+     - release 1.1's (``make pin-order-compare GRADE=133``)
+
+The read of each macro reads as derived above. Without a lead the line
+buffers kept 0.043 and 0.056 ns (run g02), within 0.04 ns of the
+derivation's +0.08 ns, and the planned lead raised them to 0.205 and
+0.218 ns, as margin.
+
+The locked bench drops ``rst_n`` on whole nanoseconds. At 7.5 ns every second
+falling edge of ``clk`` also falls on one, and where the two meet, its reset
+checks at that edge sample ``edge_tready`` in the same instant as the reset
+falls, before the reset has acted. ``test=core_reset,ring_reset`` and
+``test=reset_sweep`` stop there on the RTL and on both netlists; the other
+ten runs pass. With ``rst_n``'s edges 1 ps later, in a copy of the bench that
+``make bench-reset-race GRADE=133`` builds, both runs pass on the RTL, the
+synthesized and the routed netlist. Sign-off's bench, gate-level, coverage
+and mutant checks of the grade stay open in ``tb/pending``; coverage and
+mutants were not measured at 7.5 ns, because their runs stop at the first
+miss.
+
 Size
 ----
 
