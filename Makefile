@@ -39,10 +39,12 @@ EQUIVALENCE_NETLIST := $(FLOW_DIR)/6_place.v
 # The 133 MHz grade synthesizes on the update's views with the banned cells
 # withheld, aimed below its period
 ifeq ($(GRADE),133)
-SYNTHESIS_CELL_LIB := build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib
-SYNTHESIS_TECH_LEF := build/kit_eco/sg13g2_tech.lef
-SYNTHESIS_BANNED_FILE := build/kit_eco/banned_cells.txt
-SYNTHESIS_VIEWS := $(SYNTHESIS_CELL_LIB) $(SYNTHESIS_TECH_LEF) $(SYNTHESIS_BANNED_FILE)
+SYNTHESIS_VIEWS := build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib build/kit_eco/sg13g2_tech.lef \
+  build/kit_eco/banned_cells.txt
+# The equivalence job reads the Liberty from a folder of its own
+SYNTHESIS_CELL_LIB := $(abspath build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib)
+SYNTHESIS_TECH_LEF := $(abspath build/kit_eco/sg13g2_tech.lef)
+SYNTHESIS_BANNED_FILE := $(abspath build/kit_eco/banned_cells.txt)
 SYNTHESIS_AIM_NS ?= 7.2
 endif
 
@@ -231,6 +233,7 @@ ci-place: $(FLOW_DIR)/6_place.odb
 ci-place-bad: $(FLOW_DIR)/6_place.odb
 	$(FLOW_RUN) flow/damage_place.tcl 2>&1 | tee $(LOG_DIR)/damage_place.log | awk '/^damage_place|^Error/'
 	cp $(SDC_FILE) $(FLOW_DIR)/damaged.sdc
+	cp constraints/kangaroo_bre_grade.sdc $(FLOW_DIR)/
 	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(FLOW_DIR)/damaged.sdc
 	echo 'unset_output_delay -clock clk [get_ports pix_tlast]' >> $(FLOW_DIR)/damaged.sdc
 	echo 'create_clock -name clk -period 3.0 [get_ports clk]' >> $(FLOW_DIR)/damaged.sdc
