@@ -463,7 +463,7 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad
 GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
-  pin-order-compare pin-order-compare-bad
+  pin-order-compare pin-order-compare-bad bench-reset-race bench-reset-race-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
   check-scan-eco check-xprop-eco
 .PHONY: signoff
@@ -510,12 +510,19 @@ signoff:
 grade-design: design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 7.5 --output design_133.json
 
-# Release: the whole sign-off of both databases at the release bars, then
-# the hand-off views of both and their check
+# Release: the whole sign-off of the three databases at the release bars,
+# then the hand-off views of all three and their check, each run even when
+# one before it fails
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_ARGS=--release
-	$(MAKE) handoff
+	@failed=""; \
+	$(MAKE) signoff SIGNOFF_ARGS=--release || failed="$$failed signoff"; \
+	echo "== hand-off views"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	echo "== hand-off check on damaged views"; \
+	$(MAKE) handoff-check-bad || failed="$$failed handoff-check-bad"; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
+	echo "release: every step passed"
 
 # Compare the layout's pin table with a release's, ignoring the generator's
 # line: the 120 MHz database with release 1.0's, the 133 MHz grade with
