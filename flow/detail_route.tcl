@@ -61,6 +61,33 @@ foreach corner $::env(CORNERS) {
 read_extracted_scenes shift_
 slack_figures detail_route "routed, both modes"
 
+# Repair slew, capacitance and fanout on the extracted wires
+# The estimates before routing can miss a long wire: in run f11 the buffer
+# that drove the fill table's A_DIN[4] stood across the macro from its pin,
+# and sign-off read 0.78 ns of slew against the pin's limit of 0.595 ns. A
+# round of repair and routing follows only where the extracted wires miss a
+# limit.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+set misses [electrical_misses]
+puts "detail_route: $misses slew, capacitance and fanout misses on the extracted wires"
+if {$misses > 0} {
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $violations \
+    -verbose 1
+  read_extracted 9_route shift_
+  puts "detail_route: [electrical_misses] misses after their repair"
+  slack_figures detail_route "after the electrical repair, both modes"
+}
+
 # Repair hold in both modes, and route the repairs
 # The new wires move hold again, so the repair goes on for up to three
 # rounds until the extracted wires meet the margin.
