@@ -1725,10 +1725,10 @@ installed kit at build time, so neither is typed in by hand. The ECO keeps
 the outline, the pins and the SRAM placement, and leaves the ECO database with
 no banned instance. It may add, remove or resize at most 8 % of the
 standard-cell instances, which keeps the frozen floorplan's review valid. That
-is 4,826 changes at the 60,333 standard cells of the frozen layout rebuilt
-for release 1.1 (about 3,780 at the 47,239 cells of its synthesis), against
-2,480 at the planned 31,000. Release 1.0's layout had 59,241 cells and a
-budget of 4,739.
+is 4,688 changes at the 58,603 standard cells of the frozen layout rebuilt
+for release 1.2 (run f11; about 3,600 at the 44,960 cells of its synthesis),
+against 2,480 at the planned 31,000. Release 1.1's layout had 60,333 cells
+and a budget of 4,826, release 1.0's 59,241 cells and 4,739.
 
 Each banned instance in a layout is priced by the changes that replace it at
 the slow corner:
@@ -1898,12 +1898,13 @@ every repair. The steps are:
 #. Fill, join the supplies, check the rules, extract and write the database,
    the DEF, the netlist without fill, and the GDS.
 
-The change budget is 8 % of the frozen layout's 60,333 standard-cell
-instances, fill left out, so 4,826 instances may be added, removed or
+The change budget is 8 % of the frozen layout's 58,603 standard-cell
+instances, fill left out, so 4,688 instances may be added, removed or
 resized. Each ``sg13g2_a221oi_1`` costs three changes, and the frozen layout
-of run f09 holds 355 of them and two ``sg13g2_dlygate4sd1_1``. Release 1.0's
-frozen layout (run f06) had 59,241 cells, a budget of 4,739, 391
-``sg13g2_a221oi_1`` and one delay cell.
+of run f11 holds 498 of them and 62 delay cells from hold repair (6, 15 and
+41 of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``). Release 1.1's frozen
+layout (run f09) had 60,333 cells, 355 ``sg13g2_a221oi_1`` and two delay
+cells; release 1.0's (run f06) 59,241 cells, 391 and one.
 ``scripts/check_eco.py`` (``make check-eco``) compares the frozen and the
 ECO's DEF and netlist. It fails when the changes pass the budget, when a
 cell that kept its master moved, when an SRAM, a pin or the die changed, or
@@ -2051,45 +2052,49 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of both databases of release 1.1, built in the
+   * - Whole sign-off of the three databases of release 1.2, built in the
        project's folder
-     - Every check passed but ``record``, whose figures the change moved and
-       which was then renewed. Frozen: setup slack 0.799 ns, hold slack
-       0.040 ns, static drop 0.07 %. ECO: setup slack 0.549 ns, hold slack
-       0.040 ns after the ECO's hold margin was raised (``--only slack``),
-       static drop 0.07 %. DRC and LVS clean on both
-     - Run f09
+     - Frozen: setup slack 0.726 ns, hold slack 0.104 ns, static drop
+       0.08 %. ECO: setup slack 0.444 ns, hold slack 0.043 ns, static
+       drop 0.09 %. 133 MHz grade: setup slack 0.205 ns at 7.5 ns, hold
+       slack 0.084 ns, static drop 0.09 %. DRC and LVS clean on all three.
+       The grade is SIGNOFF OPEN on the locked bench's two reset runs (section
+       Results of the grade)
+     - Run f11
    * - ECO changes and banned cells
-     - 718 added, 355 removed, 6 resized (1,079 of the 4,826 allowed), none
+     - 1,108 added, 498 removed, 63 resized (1,669 of the 4,688 allowed), none
        moved, no banned instance
-     - Run f09
+     - Run f11
    * - Testbench, all twelve entries, in sign-off's bench check
-     - Pass, ``bench_line_cycles`` 638, ``bench_startup_line_cycles`` 640,
-       ``bench_startup_first_line_cycles`` 789
-     - Run f09
+     - Pass at 8.333 ns, ``bench_line_cycles`` 638,
+       ``bench_startup_line_cycles`` 640, ``bench_startup_first_line_cycles``
+       789. At 7.5 ns ten pass and the two reset runs stop on a race of the
+       bench; with the reset's edges 1 ps later both pass on the RTL and both
+       netlists (``make bench-reset-race GRADE=133``)
+     - Run f11
    * - The bench entries in the simulator's four-state mode, with the kit's
        cell and SRAM models and no cell timing
      - Pass on the RTL of release 1.0 (the entries changed since were run
        again alone). On the RTL of release 1.1 only ``record_pass`` was run
-       so, and passed
+       so, and passed; on the RTL of release 1.2 the two reset runs at 7.5 ns
      - Commit 47e5340 (RTL of commit ab542ce), commits 3524b17 and 0b0a7db,
-       and the review round of commit adc214a
+       the review round of commit adc214a, ``make bench-reset-race GRADE=133``
    * - Coverage
-     - 99.8 % of lines, 99.8 % of branches, every line and branch of the
-       record pass covered
-     - Run f09
+     - 99.8 % of lines, 99.8 % of branches at 8.333 ns (not measured at 7.5 ns)
+     - Run f11
    * - Mutants
-     - 27 of 30 caught over all modules, 18 of 20 in control logic
-     - Run f09
+     - 27 of 30 caught over all modules, 18 of 20 in control logic, with the survivors of release 1.1 (at 8.333 ns; not measured at 7.5 ns)
+     - Run f11
    * - Layout check, clock check, scan shift through all nine chains,
-       four-state run of the RTL and the routed netlist, on both databases;
-       the ECO's change check and the kit views' check
+       four-state run of the RTL and the routed netlist, on the three
+       databases; the ECO's change check and the kit views' check; the
+       grade's routed layout check and pin comparison with release 1.1
      - Pass, each seen to fail on its bad input
-     - Run f10 (release 1.1), run f08 (release 1.0)
+     - Run f11 (own checks run by hand on its databases), and the release run
    * - Equivalence of the placed netlist with the RTL, from reset, with the
        RTL's x kept a value of its own
-     - Proved, and its planted difference caught
-     - ``bash .ci/run`` at commit c2eb5c5
+     - Proved for both grades, and its planted difference caught
+     - ``bash .ci/run`` at commit 572a1f2
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered.

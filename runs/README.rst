@@ -71,3 +71,19 @@ Row e02 is ``make eco`` on the frozen layout of a rebuild of release 1.1,
 after the ECO's timer was given sign-off's via resistance and corner
 capacitance. Only sign-off's slack check ran on it. Its setup WNS and hold
 are sign-off's, and its cell area and utilization are the ECO's own.
+
+Rows g01 to g10 are trials of the 133 MHz grade (``make GRADE=133``), built
+on the kit update's views. Their setup WNS, TNS and hold are the flow's own
+timer's at the stage reached (the global route's estimate, or the flow's
+extraction after routing), and the stage column gives sign-off's slack check
+where one ran. Static drop is the placement estimate of g01 and sign-off's
+for g09. ``g01_g09_speed_grade_trials.rst`` tells what each trial decided,
+and ``g09_closure.rst`` holds the grade's worst paths, loops and SRAM leads
+from run f11's sign-off. g10 is described in the f11 record.
+
+Row f11 is the rebuild of the 120 MHz databases from the RTL of commit
+b6abde3 and the whole sign-off of all three configurations with
+``--record`` in the project's folder. Where a column holds three figures they
+are the frozen database's, the ECO's and the 133 MHz grade's, and all three
+are sign-off's. ``signoff.csv`` holds the main figures of f11 for
+``kangaroo_bre``, ``kangaroo_bre_eco`` and ``kangaroo_bre_133``.

@@ -150,7 +150,7 @@ Loops
      - +1.793 ns
    * - Winding counter, over 1,152 registers
      - +1.799 ns
-     - +2.260 ns
+     - +2.258 ns
 
 Both loops stay one cycle at 7.5 ns, timed on the routed and extracted
 layout at the slow corner with 1.12 times the rules' capacitance.
