@@ -6,123 +6,127 @@ flat. It takes the edge and image streams from the DMA engine on its west
 edge, sends pixels to the halftone engine on its east edge, and joins the
 register ring on its north edge.
 
-Two databases of the block are handed over. The frozen database is built
-with the kit as installed. The ECO database takes the kit update by ECO on the
-frozen one and holds no banned cell. Both have the same outline, pins, pin
-order and SRAM placement, so you can place the block once and take either
-database. The ECO database is the one to tape out. A third database, the
-133 MHz grade for a faster printer, is built from the same RTL in the same
-outline and is handed over beside them (see 133 MHz grade).
+Three databases of the block are handed over. The frozen database is built
+at 120 MHz with the kit as installed. The ECO database takes the kit update by
+ECO on the frozen one and holds no banned cell. The 133 MHz grade, for a
+faster printer, is built from the same RTL on the kit update's views from
+synthesis on (see 133 MHz grade). All three have the same outline, pins, pin
+order, clock pin and SRAM placement, so you can place the block once and take
+any of them. At 120 MHz the ECO database is the one to tape out.
 
-These notes describe release 1.1. Its figures come from run f09, which built
-the frozen database from the RTL of commit adc214a with the flow of commit
-1b792c2, took the kit update on it with the ECO of commit 80cf140, and built
-the views of both with ``make handoff`` at commit 02b615f. A figure from
-another run names that run. Run f09 is not a sign-off. Its whole sign-off
-runs of the two databases passed every check but the comparison with the
-recorded figures, which the RTL change moved. The whole run of the ECO
-database was made before the ECO's last two hold buffers, and after them only
-the timing check was run again, which passed (run record f09). Run f10, the
-release run of commit 521d9b2 from a clean clone, then rebuilt both databases
-with final DEFs and a frozen hand-off netlist byte for byte those of run
-f09, gave SIGNOFF PASS at the release bars for both, and built and checked
-both sets of views (run record f10).
+These notes describe release 1.2. Its figures come from run f11, which built
+the frozen database from the RTL of commit b6abde3 with the scripts of commit
+d2d542c, took the kit update on it with the ECO, signed off all three
+databases with the sign-off command's record option, and built and checked
+the views of all three with ``make handoff``. The grade's database is the
+routed layout of run g09, which commit d2d542c rebuilds figure for figure. A
+figure from another run names that run. Run f11 signed off without the
+release bars. It gave SIGNOFF PASS for the frozen and the ECO database, and
+SIGNOFF OPEN for the 133 MHz grade (see 133 MHz grade).
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
-settings of commit aa083a4, run r06) and kept in run f09. It replaces the
-outline of the first RTL freeze (2,223.36 by 1,391.04 um), which that change
-outgrew. The derivation is in "Kangaroo-BRE specification", section
-Floorplan and clocking.
+settings of commit aa083a4, run r06) and kept in every database since. It
+replaces the outline of the first RTL freeze (2,223.36 by 1,391.04 um), which
+that change outgrew. The derivation is in "Kangaroo-BRE specification",
+section Floorplan and clocking.
 
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
 power and time the block on the chip.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.0 is commit d3fc02d. You can place release 1.1 where you placed
-release 1.0 and keep its wiring. The outline, the 323 signal pins with their
+Release 1.1 is commit 521d9b2. You can place release 1.2 where you placed
+release 1.1 and keep its wiring. The outline, the 323 signal pins with their
 order, layers and shapes, the clock pin, the supply straps and the places and
-orientations of the seven SRAMs are those of release 1.0. Since commit
-1b792c2 the floorplan places every pin from release 1.0's pin order table
-(see Pin order), so a change of the netlist no longer moves a pin. ``make
-pin-order-compare`` compares the pin table of the rebuilt frozen layout with
-that of commit d3fc02d, and in run f09 all 323 pins matched in edge, order,
-layer and place. The pin shapes of both abstracts, supply straps included,
-are those of release 1.0's abstracts (run f08).
+orientations of the seven SRAMs are those of release 1.1, which kept release
+1.0's. In run f11 ``make pin-order-compare`` found all 323 pins of the
+rebuilt frozen layout equal to release 1.0's in edge, order, layer and place,
+and the pin shapes of all three abstracts, supply straps included, are those
+of release 1.1's abstracts (run f10).
 
-The function changed at commit adc214a. A record now passes the new-edge
-buffer while the buffer holds none of its band, and the compositor completes
-a background span as late as a fetched one. The start-up lines of a band now
-take at most 640 cycles like the lines after them, and line 0 of a band on an
-idle renderer at most R + 535 cycles for R records. "Kangaroo-BRE
-specification", section Start-up lines, gives these bounds and their
-exceptions. In release 1.0 the worst start-up line took 1,044 cycles (run
-f08). The ports, formats
-and registers are unchanged. "Kangaroo-BRE interface", section Shared
-resources, gives the outcome of the record pass at the new-edge buffer.
+The function is unchanged. Each SRAM wrapper now clocks its capture registers
+through a clock gate enabled by ``read_pending`` instead of holding them with a
+multiplexer (commit b6abde3), which takes about 0.17 ns off every SRAM read
+and lets the 133 MHz grade close. The ports, formats, registers and line
+times are those of release 1.1.
 
-The netlist grew with the change, so the views differ from release 1.0's in
+The netlist shrank with the change, so the views differ from release 1.1's in
 the following figures. The sections below give the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (run f08)
      - Release 1.1 (run f09)
+     - Release 1.2 (run f11)
    * - Standard cells at synthesis
-     - 46,590
      - 47,239
+     - 44,960
    * - Standard cells in the layout, frozen and ECO
-     - 59,241 and 59,686
      - 60,333 and 60,696
+     - 58,588 and 59,212
    * - Scan flops
-     - 12,865
+     - 12,995
      - 12,995
    * - ECO changes against a budget of 8 %
-     - 1,229 of 4,739 (836 added, 391 removed, 2 resized)
      - 1,079 of 4,826 (718 added, 355 removed, 6 resized)
+     - 1,688 of 4,687 (1,122 added, 498 removed, 68 resized)
    * - Nets in each SPEF, frozen and ECO
-     - 59,855 and 60,300
      - 60,936 and 61,299
+     - 59,203 and 59,827
    * - ``clk`` insertion delay, slow corner, frozen
-     - 1.483 to 1.745 ns
-     - 1.382 to 1.574 ns
+     - 1.382 to 1.574 ns, with 2 ohm vias
+     - 1.635 to 2.129 ns
    * - ``clk`` insertion delay, slow corner, ECO
-     - 1.536 to 1.831 ns
-     - 1.432 to 1.633 ns
+     - 1.432 to 1.633 ns, with 2 ohm vias
+     - 1.692 to 2.245 ns
    * - Median clock-to-output of the ``func`` models, slow corner, frozen
        and ECO
-     - 2.010 and 2.072 ns
      - 2.004 and 2.066 ns
+     - 2.287 and 2.370 ns
    * - ``clk`` minimum period of the ``func`` models, slow corner, frozen
        and ECO
-     - 7.693 and 7.703 ns
      - 7.676 and 7.893 ns
+     - 7.710 and 7.974 ns
    * - Power with the workload's activity, frozen and ECO
-     - 56.65 and 57.61 mW
      - 52.93 and 53.77 mW
+     - 51.65 and 52.51 mW
 
-The clock tree is shorter, so balance the chip's tree to the new Liberty
-models. The kit-update ECO now repairs hold only at the ends under its margin
-of 0.07 ns, and reads the constraints again after extraction (commit
-80cf140). In run f09 this repair added two hold buffers. The ECO power of
-release 1.1 was taken before those two buffers.
+The clock tree is longer, so balance the chip's tree to the new Liberty
+models. The 120 MHz databases now route the clock nets between tree cells on
+Metal4 and Metal5, the layers that the tree is balanced on, and every
+extraction of a routed database takes the technology LEF's via resistance of
+20 ohm a cut. Release 1.1's clock figures came from an extraction with 2 ohm
+vias, so the difference between the two columns is not the change of the
+tree alone. The kit-update ECO now extracts as sign-off does and repairs hold
+to a margin of 0.04 ns (run e02).
 
-The hand-off constraints are tighter. Release 1.0's took the mean clock
-arrival at the registers without the derates, and read up to 0.105 ns looser
-than the signed-off constraints on the inputs at the slow corner (run f06).
-Since commit 7c32279 every budget is resolved from the derated arrival of the
-signed-off constraints' reference register, and the hand-off check fails if
-any port path reads a looser slack than signed off (see Constraints).
+The abstracts differ from release 1.1's in their obstructions and in the
+antenna figures of 113 signal pins in each 120 MHz set, so run the chip's
+antenna check with the new abstract. Each SPEF of the 120 MHz sets has one
+net without parasitics fewer (see Parasitics).
 
-The abstracts differ from release 1.0's in their obstructions and in the
-antenna figures of 120 signal pins in the frozen set and 121 in the ECO set,
-so run the chip's antenna check with the new abstract. Each SPEF has one more
-net without parasitics (see Parasitics).
+Release 1.1 changed the function from release 1.0 (commit d3fc02d) at commit
+adc214a. A record passes the new-edge buffer while the buffer holds none of
+its band, and the compositor completes a background span as late as a fetched
+one. The start-up lines of a band take at most 640 cycles like the lines
+after them, and line 0 of a band on an idle renderer at most R + 535 cycles
+for R records. "Kangaroo-BRE specification", section Start-up lines, gives
+these bounds and their exceptions, and "Kangaroo-BRE interface", section
+Shared resources, gives the outcome of the record pass at the new-edge
+buffer. In release 1.0 the worst start-up line took 1,044 cycles (run f08).
+
+Since commit 1b792c2 the floorplan places every pin from release 1.0's pin
+order table (see Pin order), so a change of the netlist no longer moves a
+pin. Since commit 7c32279 every hand-off budget is resolved from the derated
+arrival of the signed-off constraints' reference register, and the hand-off
+check fails if any port path reads a looser slack than signed off (see
+Constraints). Release 1.0's constraints took the mean arrival without the
+derates and read up to 0.105 ns looser than the signed-off ones on the inputs
+at the slow corner (run f06).
 
 Pins
 ----
@@ -132,8 +136,8 @@ and east edges and on Metal4 on the north and south edges. Groups follow the
 interface's port groups. Each bus keeps its bits in index order, with bit 0 at
 the south end of a west or east bus and at the west end of a north bus, and
 pins are at least 3 um apart. The stretches below are those of the routed
-layout of run r06, which run f09 keeps, in um from the die's south-west
-corner.
+layout of run r06, which every database of run f11 keeps, in um from the
+die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +207,11 @@ pins from the west. Positions are the centers of the pin shapes, in um from
 the die's south-west corner. ``make pin-order`` wrote the table from the
 routed DEF of release 1.0 (run f06). The floorplan reads it and places every
 pin there, and ``make handoff`` puts the table of each database into its set
-of views. In run f09 the table of each set is the same as this one except for
-its first line, which names the command that wrote it. The hand-off check
-compares the frozen set's table with this one but not the ECO set's, so
-compare that one again after a new ECO. The supply pins are the TopMetal1
-straps given under Power.
+of views. In run f11 the table of each of the three sets is the same as this
+one except for its first line, which names the command that wrote it. The
+hand-off check compares the tables of the frozen set and the 133 MHz grade
+with this one but not the ECO set's, so compare that one again after a new
+ECO. The supply pins are the TopMetal1 straps given under Power.
 
 .. include:: pin_order.rst
 
@@ -223,18 +227,20 @@ Clocks
      - Insertion delay limit inside the block
    * - ``clk``
      - South, middle
-     - 120 MHz (8.333 ns)
-     - At most 2.7 ns to every flop and SRAM clock pin, with 0.6 ns skew
+     - 120 MHz (8.333 ns), or 133 MHz (7.5 ns) in the 133 MHz grade
+     - At most 2.7 ns to every flop, latch and SRAM clock pin, with 0.6 ns
+       skew
    * - ``ring_clk``
      - North
      - 25 MHz (40 ns), asynchronous to ``clk``
      - At most 2.7 ns
 
 The insertion delay is capped so that the chip's clock tree can balance the
-block with its neighbors. The delays below were measured on extracted wires
-to every flop and SRAM clock pin, on the layouts of run f09, with ``make
-check-clocks CLOCK_STAGE=final`` on the frozen one and ``make
-check-clocks-eco`` on the ECO one.
+block with its neighbors. The delays below were measured on extracted wires,
+with the technology LEF's via resistance, to every flop, latch and SRAM clock
+pin, on the layouts of run f11, with ``make check-clocks CLOCK_STAGE=final``
+on the frozen one and ``make check-clocks-eco`` on the ECO one. The 133 MHz
+grade's are given under 133 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -246,43 +252,44 @@ check-clocks-eco`` on the ECO one.
      - ``ring_clk`` insertion delay (ns)
    * - Slow
      - Frozen
-     - 1.382 to 1.574
-     - 0.191
-     - 0.450 to 0.456
+     - 1.635 to 2.129
+     - 0.494
+     - 0.477 to 0.485
    * -
      - ECO
-     - 1.432 to 1.633
-     - 0.200
-     - 0.457 to 0.464
+     - 1.692 to 2.245
+     - 0.554
+     - 0.487 to 0.496
    * - Typical
      - Frozen
-     - 0.903 to 1.035
-     - 0.132
-     - 0.287 to 0.291
+     - 1.052 to 1.411
+     - 0.360
+     - 0.303 to 0.308
    * -
      - ECO
-     - 0.936 to 1.075
-     - 0.139
-     - 0.292 to 0.295
+     - 1.090 to 1.487
+     - 0.397
+     - 0.309 to 0.315
    * - Fast
      - Frozen
-     - 0.619 to 0.716
-     - 0.097
-     - 0.194 to 0.197
+     - 0.719 to 0.998
+     - 0.279
+     - 0.202 to 0.208
    * -
      - ECO
-     - 0.640 to 0.745
-     - 0.104
-     - 0.197 to 0.200
+     - 0.743 to 1.050
+     - 0.307
+     - 0.206 to 0.212
 
 The ECO keeps the frozen clock tree. Its delays are longer because the kit
-update raises the wire capacitance, which adds up to 0.059 ns at the slow
-corner. Sign-off gives a mean arrival of 1.573 ns on ``clk`` at the slow
-corner and a skew of 0.207 ns over its registers on the frozen database, and
-1.628 ns and 0.218 ns on the ECO database before its last two hold buffers
-(run f09). These delays are well under the 2.3 ns that the plan assumed. Each
-database's Liberty model carries its own delay, given under Hand-off views.
-Balance the chip tree to the delay in the Liberty model, not to the cap.
+update raises the wire capacitance, which adds up to 0.116 ns at the slow
+corner. Sign-off gives a mean arrival of 1.731 ns on ``clk`` at the slow
+corner and a skew of 0.486 ns over its registers on the frozen database, and
+1.796 ns and 0.544 ns on the ECO database. The latest arrival, 2.245 ns
+after the ECO, stays 0.455 ns under the cap, and the ECO database's skew of
+0.554 ns in the table comes within 0.046 ns of its limit. Each database's
+Liberty model carries its own delay, given under Hand-off views. Balance the
+chip tree to the delay in the Liberty model, not to the cap.
 
 In scan shift both clocks run at 25 MHz.
 
@@ -354,9 +361,10 @@ The time left inside is the period less the budget and the 0.25 ns setup
 uncertainty. The minimum delay on every port is 0 ns against the same
 arrival. ``edge_tready``, ``img_tready``, ``pix_*`` and ``ring_out_*`` come
 straight from registers, and every port that switches has one buffer next to
-its pin. In run f09 the sign-off timing check passed on both databases in
-both modes at every corner, on extracted wires and with these budgets in the
-constraints.
+its pin. In run f11 sign-off's timing check passed on both 120 MHz databases
+in both modes at every corner, on extracted wires and with these budgets in
+the constraints. The setup slack was 0.726 ns on the frozen database and
+0.444 ns on the ECO database, and the hold slack 0.104 and 0.043 ns.
 
 The budgets assume that every input is driven by an ``sg13g2_buf_2`` and that
 every output carries 20 fF, which stand for the neighbors' drivers and
@@ -373,12 +381,12 @@ Power
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide, which
 run the full height of the core. VDD has 32 straps with centers at
 x = 56.2 + 75.6 k um (k = 0 to 31), and VSS has 32 at x = 18.4 + 75.6 k um
-(k = 0 to 31), in die coordinates (run r06, the same in run f09). One further
-VSS piece of TopMetal1, 130 um long at x 820.2 um, lies in the channel
-between the new-edge buffer and active list A and comes from the SRAM grid.
-The SRAMs' array supply joins the core supply inside the block. The block
-uses Metal1 rails, and Metal5 straps over the SRAMs only, below the TopMetal1
-straps, and leaves TopMetal2 free.
+(k = 0 to 31), in die coordinates (run r06, the same in every abstract of
+run f11). One further VSS piece of TopMetal1, 130 um long at x 820.2 um,
+lies in the channel between the new-edge buffer and active list A and comes
+from the SRAM grid. The SRAMs' array supply joins the core supply inside the
+block. The block uses Metal1 rails, and Metal5 straps over the SRAMs only,
+below the TopMetal1 straps, and leaves TopMetal2 free.
 
 Feed the block where the chip's TopMetal2 straps cross its TopMetal1 straps,
 with a via stack at every crossing. The block's drop estimate feeds each
@@ -410,26 +418,27 @@ fit in what the chip keeps for itself.
 
 These are estimates of the router's static analysis on the placed layout, and
 the SRAMs' share comes from their Liberty models alone. The estimate was not
-made again on the layout of run f09. With the workload's activity on the
+made again on the layouts of run f11. With the workload's activity on the
 routed layouts, sign-off gives the figures below, which are far lower because
 the clock gates hold most registers still. The power is at the typical
-corner. The ECO figures were taken before the ECO's last two hold buffers.
+corner and 120 MHz. The 133 MHz grade's figures are given under 133 MHz
+grade.
 
 .. list-table::
    :header-rows: 1
 
-   * - Sign-off, workload activity (run f09)
+   * - Sign-off, workload activity (run f11)
      - Frozen
      - ECO
    * - Power
-     - 52.93 mW
-     - 53.77 mW
+     - 51.65 mW
+     - 52.51 mW
    * - Static drop, VDD
-     - 0.747 mV (0.062 %)
-     - 0.755 mV (0.063 %)
+     - 0.841 mV (0.070 %)
+     - 0.873 mV (0.073 %)
    * - Static drop, VSS
-     - 0.796 mV (0.066 %)
-     - 0.808 mV (0.067 %)
+     - 0.999 mV (0.083 %)
+     - 1.043 mV (0.087 %)
 
 Scan
 ----
@@ -452,24 +461,25 @@ Scan
 Scan is full and no chain crosses a clock domain. Shift runs with both clocks
 at 25 MHz, ``scan_en`` and ``test_mode`` at 1, and both reset pins high. The
 chains are stitched in the layout, so the RTL ties ``scan_out`` low, and only
-the netlists of the layout carry the chains. In run f09 chains 0 to 7 hold
-1,611 or 1,612 flops each and chain 8 holds 100, 12,995 flops in all. The
-chain lengths move with the netlist. ``make check-scan`` shifts a pattern
-through all nine chains of the routed netlist. It passed on release 1.0's
-netlist (run f08) and was not run on the netlists of run f09.
+the netlists of the layout carry the chains. Chains 0 to 7 hold 1,611 or
+1,612 flops each and chain 8 holds 100, 12,995 flops in all, in the 133 MHz
+grade (run g09) as in release 1.1 (run f09). The chain lengths move with the
+netlist. ``make check-scan`` shifts a pattern through all nine chains of the
+routed netlist. It passed on the grade's routed netlist (run g09), and run
+f11 records no shift of the 120 MHz netlists.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both databases, the frozen one into
-``build/handoff/frozen`` and the ECO one into ``build/handoff/eco``, and reads
-each set back. ``make handoff-frozen`` and ``make handoff-eco`` build one set.
-The same target builds the views of the 133 MHz grade, which are described
-under 133 MHz grade.
-The ECO database keeps the frozen one's outline, pins and SRAM placement, so
-the two sets are interchangeable on the chip. The ECO database is the one to
-tape out, because only it is free of the cells that the kit update bans. The
-sets differ in their database and in the kit views that time and extract it.
+``make handoff`` builds the views of the 120 MHz databases, the frozen one
+into ``build/handoff/frozen`` and the ECO one into ``build/handoff/eco``, and
+reads each set back. ``make handoff-frozen`` and ``make handoff-eco`` build
+one set. The same target builds the views of the 133 MHz grade, which are
+described under 133 MHz grade. The ECO database keeps the frozen one's
+outline, pins and SRAM placement, so the two sets are interchangeable on the
+chip. At 120 MHz the ECO database is the one to tape out, because only it is
+free of the cells that the kit update bans. The sets differ in their
+database and in the kit views that time and extract it.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +491,19 @@ sets differ in their database and in the kit views that time and extract it.
      - Extraction rules
      - Views
    * - Frozen
-     - Run f09, kit as installed
+     - Run f11, kit as installed
      - The kit's
      - The kit's ``IHP_rcx_patterns.rules``
-     - Built at commit 02b615f
+     - Built in run f11
    * - ECO
-     - Run f09, kit update taken by ECO
+     - Run f11, kit update taken by ECO
      - The kit update's, with every banned cell marked ``dont_use``
      - The kit update's, with 1.12 times the capacitance on Metal1 to Metal5
-     - Built at commit 02b615f
+     - Built in run f11
 
 Both sets take the kit's SRAM Liberty. The figures below are read from the
-views that ``make handoff`` built at commit 02b615f from the databases of run
-f09, unless they name another run.
+views that ``make handoff`` built from the databases of run f11, unless they
+name another run.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +535,7 @@ Both netlists leave out the fill cells, which hold no devices. In both sets
 the corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C`` (SRAMs ``fast_1p32V_m55C``). The two abstracts have the
 same size and pin shapes. They differ in the obstructions and in the antenna
-figures of ``test_mode``, whose net the ECO changed.
+figures of ``pix_tready`` and ``test_mode``, whose nets the ECO changed.
 
 Each timing model and each SDC is written in a session of its own, which
 loads only its corner's Liberty and reads only its corner's SPEF. With
@@ -544,17 +554,18 @@ hand-off does the same, with a copy of the rules whose capacitance
 comes from an extraction of its own. For the ECO set the kit update's rules,
 with 1.12 times the capacitance on Metal1 to Metal5, are scaled alike, so its
 slow SPEF carries 1.12 times 1.12 the kit's nominal capacitance on those
-layers. The
-open-tool rules gave about three times the wire capacitance of the kit flow's
-rules on this layout (0.31 against 0.10 pF on one 560 um net of run f06), and
-are not used.
+layers. The open-tool rules gave about three times the wire capacitance of
+the kit flow's rules on this layout (0.31 against 0.10 pF on one 560 um net
+of run f06), and are not used.
 
-The router's extraction gives 3 % more capacitance in total than sign-off's
-on the same rules at the typical corner, 537.0 against 520.7 pF on the frozen
-database and 603.0 against 584.7 pF on the ECO database (run f09). In both
-sets 14 nets have no wires and no parasitics. Thirteen reach only an unused
-SRAM output, and ``net623`` is the output of a buffer (``rebuffer623``) that
-drives nothing.
+Sign-off's extraction gives 558.1 pF of wire capacitance at the typical
+corner on the frozen database and 627.1 pF on the ECO database (run
+f11). The router's extraction gave
+3 % more capacitance in total than sign-off's on the same rules at the
+typical corner on the databases of release 1.1 (537.0 against 520.7 pF
+frozen, run f09), and this was not measured again in run f11. In the frozen
+and ECO sets 13 nets have no wires and no parasitics, and each reaches only
+an unused SRAM output.
 
 Constraints
 ~~~~~~~~~~~
@@ -587,12 +598,12 @@ the 5 % derates, and is rounded to 0.1 ps on the tighter side.
      - Late
      - Budget less the arrival
 
-The figures in this section come from ``make handoff`` at commit 02b615f, on
-the databases of run f09. For example, ``pix_tvalid`` in the frozen set's
-``func`` constraints at the slow corner has an output delay of 2.7905 ns (4.2
-less 1.4096) and a minimum of -1.6138 ns, and 2.7415 ns and -1.6687 ns in the
-ECO set's. Each file names its reference registers and their arrivals in its
-first lines. The arrivals are the same in both modes.
+The figures in this section come from ``make handoff`` on the databases of run
+f11. For example, ``pix_tvalid`` in the frozen set's ``func`` constraints at
+the slow corner has an output delay of 2.5834 ns (4.2 less 1.6167) and a
+minimum of -1.8490 ns, and 2.5191 ns and -1.9146 ns in the ECO set's. Each
+file names its reference registers and their arrivals in its first lines. The
+arrivals are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -604,31 +615,31 @@ first lines. The arrivals are the same in both modes.
      - Fast
    * - ``clk``
      - Frozen
-     - 1.4096 to 1.6137
-     - 0.8933 to 1.0216
-     - 0.5901 to 0.6850
+     - 1.6167 to 1.8490
+     - 1.0440 to 1.1991
+     - 0.7128 to 0.8262
    * -
      - ECO
-     - 1.4586 to 1.6687
-     - 0.9188 to 1.0597
-     - 0.6078 to 0.7063
+     - 1.6810 to 1.9145
+     - 1.0860 to 1.2418
+     - 0.7429 to 0.8511
    * - ``ring_clk``
      - Frozen
-     - 0.4201 to 0.4827
-     - 0.2622 to 0.3033
-     - 0.1739 to 0.2023
+     - 0.4399 to 0.5045
+     - 0.2775 to 0.3210
+     - 0.1860 to 0.2164
    * -
      - ECO
-     - 0.4282 to 0.4916
-     - 0.2668 to 0.3084
-     - 0.1765 to 0.2050
+     - 0.4497 to 0.5153
+     - 0.2833 to 0.3275
+     - 0.1891 to 0.2201
 
 A maximum delay that ignores clock latency also ignores the reference pin,
 but not an arrival that a resolved output delay holds. Each path of such a
 bound into an output therefore gets a ``set_max_delay`` of its own, less
 that arrival. Here this is the path from ``rst_n`` into ``img_tready``
-through a register's reset in scan shift, bounded at 6.9234 ns in the frozen
-set's slow constraints (8.333 less 1.4096) and at 6.8744 ns in the ECO set's.
+through a register's reset in scan shift, bounded at 6.7163 ns in the frozen
+set's slow constraints (8.333 less 1.6167) and at 6.6520 ns in the ECO set's.
 
 ``make handoff`` times every port path under both constraint sets, and its
 check fails if a hand-off slack is looser than the signed-off one (see Check
@@ -657,34 +668,34 @@ tighter by less than 0.00005 ns.
      - -0.0001 to 0.0000
    * - Inputs, hold
      - Frozen
-     - -0.0001 to -0.0001
      - -0.0001 to -0.0000
-     - -0.0000 to -0.0000
+     - -0.0001 to -0.0000
+     - -0.0001 to -0.0001
    * -
      - ECO
-     - -0.0001 to -0.0001
+     - -0.0001 to -0.0000
      - -0.0001 to -0.0000
      - -0.0001 to -0.0000
    * - Outputs, setup
      - Frozen
-     - -0.0860 to -0.0001
-     - -0.0736 to -0.0001
-     - -0.0471 to -0.0001
+     - -0.0885 to -0.0001
+     - -0.0436 to -0.0001
+     - -0.0305 to -0.0001
    * -
      - ECO
-     - -0.0886 to -0.0001
-     - -0.0589 to -0.0001
-     - -0.0416 to -0.0001
+     - -0.0657 to -0.0001
+     - -0.0634 to -0.0001
+     - -0.0439 to -0.0001
    * - Outputs, hold
      - Frozen
-     - -0.0860 to -0.0336
-     - -0.0736 to -0.0223
-     - -0.0472 to -0.0151
+     - -0.0884 to -0.0332
+     - -0.0436 to -0.0220
+     - -0.0305 to -0.0147
    * -
      - ECO
-     - -0.0885 to -0.0337
-     - -0.0589 to -0.0225
-     - -0.0416 to -0.0153
+     - -0.0657 to -0.0339
+     - -0.0635 to -0.0224
+     - -0.0439 to -0.0150
 
 Inputs read the signed-off slack to within the rounding. The paths from
 ``rst_n`` and ``ring_rst_n`` into registers, which have no input delay, read
@@ -711,7 +722,7 @@ arcs, so take the ``shift`` models for scan shift. Exceptions given with
 tighter than the block's own timing. Here these are the bounds between
 ``clk`` and ``ring_clk``.
 
-The figures below are read from the ``func`` models of both sets (run f09)
+The figures below are read from the ``func`` models of both sets (run f11)
 at zero input slew, each the larger of its rise and fall values, with the
 late clock-to-output at a 20 fF load.
 
@@ -725,94 +736,94 @@ late clock-to-output at a 20 fF load.
      - Fast (ns)
    * - ``clk`` clock tree path, early to late
      - Frozen
-     - 1.300 to 1.525
-     - 0.815 to 0.969
-     - 0.538 to 0.649
+     - 1.474 to 2.004
+     - 0.948 to 1.339
+     - 0.652 to 0.954
    * -
      - ECO
-     - 1.352 to 1.586
-     - 0.849 to 1.007
-     - 0.557 to 0.673
+     - 1.527 to 2.115
+     - 0.982 to 1.409
+     - 0.674 to 1.005
    * - ``clk`` minimum period
      - Frozen
-     - 7.676
-     - 4.850
-     - 3.217
+     - 7.710
+     - 4.911
+     - 3.331
    * -
      - ECO
-     - 7.893
-     - 4.963
-     - 3.280
+     - 7.974
+     - 5.059
+     - 3.412
    * - ``clk`` to ``pix_tvalid``
      - Frozen
-     - 2.423
-     - 1.511
-     - 0.994
+     - 2.972
+     - 1.933
+     - 1.331
    * -
      - ECO
-     - 2.509
-     - 1.564
-     - 1.025
+     - 3.106
+     - 2.018
+     - 1.388
    * - ``clk`` to ``edge_tready``
      - Frozen
-     - 2.210
-     - 1.375
-     - 0.905
+     - 2.481
+     - 1.579
+     - 1.072
    * -
      - ECO
-     - 2.285
-     - 1.419
-     - 0.931
+     - 2.565
+     - 1.632
+     - 1.104
    * - ``ring_clk`` to ``ring_out_valid``
      - Frozen
-     - 0.887
-     - 0.554
-     - 0.371
+     - 0.888
+     - 0.560
+     - 0.380
    * -
      - ECO
-     - 0.897
-     - 0.560
-     - 0.374
+     - 0.898
+     - 0.566
+     - 0.383
    * - ``edge_tvalid`` setup, hold
      - Frozen
-     - 1.012, 0.840
-     - 0.608, 0.533
-     - 0.382, 0.366
+     - 0.915, 1.000
+     - 0.530, 0.671
+     - 0.312, 0.487
    * -
      - ECO
-     - 1.022, 0.882
-     - 0.611, 0.559
-     - 0.382, 0.382
+     - 0.930, 1.051
+     - 0.536, 0.705
+     - 0.312, 0.510
    * - ``pix_tready`` setup, hold
      - Frozen
-     - 1.070, 0.876
-     - 0.617, 0.585
-     - 0.366, 0.406
+     - 0.775, 0.733
+     - 0.387, 0.575
+     - 0.182, 0.468
    * -
      - ECO
-     - 1.095, 0.901
-     - 0.626, 0.602
-     - 0.369, 0.419
+     - 0.547, 0.990
+     - 0.234, 0.742
+     - 0.070, 0.587
    * - ``ring_in_valid`` setup, hold
      - Frozen
-     - 2.811, -0.225
-     - 1.689, -0.127
-     - 1.050, -0.070
+     - 3.032, -0.154
+     - 1.825, -0.083
+     - 1.137, -0.038
    * -
      - ECO
-     - 2.975, -0.236
-     - 1.786, -0.132
-     - 1.109, -0.073
+     - 3.095, -0.160
+     - 1.868, -0.086
+     - 1.165, -0.040
 
-At the slow corner the ECO set's arcs and checks at the ports are up to
-0.164 ns longer than the frozen set's (``ring_in_valid`` setup), and its
-``clk`` minimum period is 0.217 ns longer, so time the chip with the set of
-the database that you place.
+At the slow corner the ECO set's arcs and checks at the ports differ from the
+frozen set's by up to 0.257 ns (``pix_tready`` hold, while its setup is
+0.228 ns shorter), and its ``clk`` minimum period is 0.264 ns longer, so time
+the chip with the set of the database that you place.
 
 The hold times at the ``clk`` inputs are positive because the clock reaches
 the registers later than the data does. The input budgets' minimum of 0 ns
 after the reference register's early arrival covers them at every corner in
-both sets.
+every set.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -823,21 +834,21 @@ pin order table with the netlist's ports and the layout's pins, and the
 abstract's size with the die. It parses every model, requires each one's
 nominal voltage to be its corner's and the clock-to-output to fall from slow
 to fast. Each SPEF must hold every netlist net that joins two pins or more,
-and no other net. It reads the
-GDS's top cell and outline, and refuses an SDC that still sources a file or
-names a reference pin. It compares the setup and hold slack of every port
-path, by port and other end, under the hand-off constraints with that under
-the signed-off ones, and fails on any that is looser by more than 0.000001 ns,
-the rounding of the slack files. The signed-off slack is written by the
-session that writes the hand-off SDC, and the hand-off slack by a session of
-its own that reads the written file (``build/handoff/SET/ports``). For the
-frozen set it also requires the committed pin order table to equal the built
-one. ``make handoff-check-bad`` damages a copy of the frozen views, among them
-the ``func`` fast constraints with the ``-max`` input delay of
-``edge_tvalid`` set to 0, which it times again, and the check must fail on
-each damage. In run f09 the check passed on both sets of views built at
-commit 02b615f (``make handoff``), and ``make handoff-check-bad`` failed on
-each of its six damaged views.
+and no other net. It reads the GDS's top cell and outline, and refuses an SDC
+that still sources a file or names a reference pin. It compares the setup and
+hold slack of every port path, by port and other end, under the hand-off
+constraints with that under the signed-off ones, and fails on any that is
+looser by more than 0.000001 ns, the rounding of the slack files. The
+signed-off slack is written by the session that writes the hand-off SDC, and
+the hand-off slack by a session of its own that reads the written file
+(``build/handoff/SET/ports``). For the frozen set and the 133 MHz grade it
+also requires the committed pin order table to equal the built one. ``make
+handoff-check-bad`` damages a copy of the frozen views, among them the
+``func`` fast constraints with the ``-max`` input delay of ``edge_tvalid`` set
+to 0, which it times again, and the check must fail on each damage. In run f11
+the check passed on all three sets of views. ``make handoff-check-bad`` was
+not run on them. It last failed on each of its six damaged views in run f10,
+on the views of release 1.1.
 
 The check also requires every SDC to carry the values of its set's speed
 grade from ``constraints/kangaroo_bre_grade.sdc``. In the ``func`` mode the
@@ -850,20 +861,21 @@ alone cannot catch constraints written at the wrong grade, because the
 signed-off slack is timed in the same session from the same committed
 constraints. ``make handoff-check-bad`` therefore also puts the frozen set's
 ``func`` slow constraints, written at 120 MHz, into a copy of the 133 MHz
-grade's views, and the check must fail on that file alone. Run f09 was made
-before these checks.
+grade's views, and the check must fail on that file alone. In run f11 every
+SDC of the three sets carried its grade's period, budgets and bounds. This
+damaged copy of the grade's views was not checked in a recorded run.
 
 133 MHz grade
 -------------
 
-The 133 MHz grade is a database of its own, built from the RTL of release
-1.1 and signed off with ``clk`` at 7.5 ns under the configuration
-``kangaroo_bre_133``. It is laid out on the kit update's views from
-synthesis on, so it holds no banned cell and takes no ECO. It keeps release
-1.1's outline, pins, pin order, clock pin and SRAM places, so you can place
-it in the spot of the 120 MHz databases and keep the wiring. The
-insertion-delay limits, the resets, the power feeds and the scan chains are
-as described above for the 120 MHz databases.
+The 133 MHz grade is a database of its own, built from the same RTL as the 120
+MHz databases of release 1.2 and signed off with ``clk`` at 7.5 ns under the
+configuration ``kangaroo_bre_133``. It is laid out on the kit update's views
+from synthesis on, so it holds no banned cell and takes no ECO. It keeps
+release 1.1's outline, pins, pin order, clock pin and SRAM places, so you can
+place it in the spot of the 120 MHz databases and keep the wiring. The
+insertion-delay limits, the resets, the power feeds and the scan chains are as
+described above for the 120 MHz databases.
 
 Budgets
 ~~~~~~~
@@ -912,6 +924,94 @@ the slow corner, as described under Port budgets, with the same minimum of
 reset pin to its registers, and every path between ``clk`` and ``ring_clk``,
 is held to 7.5 ns instead of 8.333 ns.
 
+Sign-off
+~~~~~~~~
+
+Run f11 signed off the grade's routed layout (run g09). The setup slack is
+0.205 ns in ``func`` at the slow corner, set by the read of line buffer 1
+(line buffer 0 keeps 0.218 ns), and the hold slack is 0.084 ns at the fast
+corner. Every check of the layout, the netlists, the constraints,
+equivalence, power and IR drop passed.
+
+The verdict is SIGNOFF OPEN, not PASS, because two runs of the locked
+testbench, ``test=core_reset,ring_reset`` and ``test=reset_sweep``, miss at
+7.5 ns through a race of the simulation. The testbench drops ``rst_n`` on
+whole nanoseconds, and at 7.5 ns every second falling edge of ``clk`` falls
+on one too. Where the two meet, the testbench's reset check samples
+``edge_tready`` in the same instant as the reset falls, before the reset has
+acted. With the edges
+of ``rst_n`` 1 ps later (``make bench-reset-race GRADE=133``) both runs pass
+on the RTL and on the synthesized and routed netlists. The two misses keep
+sign-off's testbench, gate-level, coverage and mutant checks of the grade
+open. They are listed in ``tb/pending`` and in the README, section What is
+closed and open. They come from the testbench's stimulus and do not bear on
+the layout or its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (run f11)
+     - 133 MHz grade
+   * - Setup slack, slow corner, hold slack, fast corner
+     - 0.205 ns, 0.084 ns
+   * - Standard cells at synthesis, and in the layout without fill
+     - 46,541 and 60,056
+   * - Nets in each SPEF
+     - 60,669
+   * - Power with the workload's activity, typical corner, 133 MHz
+     - 58.22 mW
+   * - Static drop, VDD, workload activity
+     - 1.03 mV (0.086 %)
+   * - Static drop, VSS, workload activity
+     - 1.02 mV (0.085 %)
+   * - Wire capacitance, sign-off's extraction, typical corner
+     - 601.2 pF
+   * - Median clock-to-output of the ``func`` models, slow corner
+     - 2.217 ns
+   * - ``clk`` minimum period of the ``func`` models, slow corner
+     - 7.294 ns
+
+The drop is fed at the same points as the 120 MHz databases' (see Power).
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade has a clock tree of its own. In run f11 ``make check-clocks
+GRADE=133 CLOCK_STAGE=final`` measured it on the routed layout of run g09,
+with the technology LEF's via resistance, to every flop, latch and SRAM clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion delay (ns)
+     - ``clk`` skew (ns)
+     - ``ring_clk`` insertion delay (ns)
+   * - Slow
+     - 1.591 to 1.997
+     - 0.406
+     - 0.491 to 0.496
+   * - Typical
+     - 1.027 to 1.327
+     - 0.301
+     - 0.311 to 0.315
+   * - Fast
+     - 0.705 to 0.933
+     - 0.228
+     - 0.208 to 0.212
+
+The tree clocks the two line buffers early, so that their reads keep margin
+at 7.5 ns ("Kangaroo-BRE specification", section 133 MHz speed grade). At the
+slow corner their clock pins lead their capture registers by 0.193 and
+0.189 ns on the routed layout, and the other SRAMs by -0.134 ns (fill table)
+to 0.129 ns, all within the 0.4 ns that the timing budget allows. Every SRAM
+clock pin arrives within the range above (1.621 to 1.892 ns at the slow
+corner), so the early clocks need nothing from the chip's tree. Sign-off
+gives a mean arrival of 1.697 ns on ``clk`` at the slow corner and a skew of
+0.332 ns over its registers.
+
 Views
 ~~~~~
 
@@ -948,19 +1048,124 @@ reads the other sets. The table gives what differs between the sets.
    * - ``clk`` port budgets
      - 3.3, 3.7 and 4.2 ns
      - 2.97, 3.33 and 3.78 ns
+   * - Clock nets between tree cells
+     - Metal4 and Metal5
+     - Any signal layer, as the router chose
+   * - Nets without parasitics in the SPEF
+     - 13, each reaching only an unused SRAM output
+     - 15, the 13 that reach only an unused SRAM output and the outputs of
+       ``clkbuf_leaf_545_clk`` and ``clkbuf_leaf_551_clk``, two clock
+       buffers that drive nothing
    * - Outline, pins, pin order, clock pin, SRAM places
      - Release 1.1's
      - Release 1.1's
 
-The check compares the grade's pin order table with the committed one, as it
-does the frozen set's, and requires its SDC files to carry the grade's
-period and budgets (see Check of the views). ``make pin-order-compare
-GRADE=133`` compares the pin table of the grade's routed layout with release
-1.1's.
+The abstract has the pin shapes of the 120 MHz abstracts, supply straps
+included, and its own obstructions and antenna figures. The check compares
+the grade's pin order table with the committed one, as it does the frozen
+set's, and requires its SDC files to carry the grade's period and budgets
+(see Check of the views). In run f11 it passed on the grade's set. ``make
+pin-order-compare GRADE=133`` compares the pin table of the grade's routed
+layout with release 1.1's, and found every pin equal in run g08, whose pins
+run g09 keeps.
+
+Constraints and models of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade has its own clock tree, netlist and parasitics, so its arrivals,
-clock tree paths, clock-to-output times and power differ from the figures
-given above for the 120 MHz databases. These notes give none of the grade's
-figures. Each of its SDC files names its reference registers and their
-arrivals in its first lines, and each model carries the grade's clock tree
-paths, so balance the chip's tree to the model of the grade that you place.
+clock tree paths, clock-to-output times and checks differ from the 120 MHz
+sets'. Its hand-off constraints resolve the budgets from these arrivals of
+the reference registers, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival, early to late (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.5848 to 1.8093
+     - 1.0302 to 1.1876
+     - 0.7089 to 0.8234
+   * - ``ring_clk``
+     - 0.4521 to 0.5184
+     - 0.2847 to 0.3291
+     - 0.1899 to 0.2209
+
+For example, ``pix_tvalid`` in the ``func`` constraints at the slow corner
+has an output delay of 2.1952 ns (3.78 less 1.5848) and a minimum of
+-1.8094 ns. The path from ``rst_n`` into ``img_tready`` in scan shift is
+bounded at 5.9151 ns (7.5 less 1.5848).
+
+Timed under both constraint sets in run f11, every input path reads the
+signed-off slack to within 0.0001 ns, and outputs read tighter, up to
+0.0937 ns on ``pix_tdata`` at the slow corner, and never looser. The table
+gives the hand-off slack less the signed-off slack over both modes, as under
+Constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - Outputs, setup
+     - -0.0937 to -0.0001
+     - -0.0880 to -0.0001
+     - -0.0481 to -0.0001
+   * - Outputs, hold
+     - -0.0937 to -0.0343
+     - -0.0879 to -0.0227
+     - -0.0482 to -0.0151
+
+The figures below are read from the grade's ``func`` models as under Timing
+models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func`` model
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` clock tree path, early to late
+     - 1.432 to 1.867
+     - 0.924 to 1.250
+     - 0.639 to 0.888
+   * - ``clk`` minimum period
+     - 7.294
+     - 4.476
+     - 2.992
+   * - ``clk`` to ``pix_tvalid``
+     - 2.963
+     - 1.897
+     - 1.282
+   * - ``clk`` to ``edge_tready``
+     - 2.276
+     - 1.468
+     - 1.010
+   * - ``ring_clk`` to ``ring_out_valid``
+     - 0.873
+     - 0.551
+     - 0.375
+   * - ``edge_tvalid`` setup, hold
+     - 1.613, 0.761
+     - 0.959, 0.555
+     - 0.572, 0.446
+   * - ``pix_tready`` setup, hold
+     - 1.200, 0.559
+     - 0.642, 0.463
+     - 0.341, 0.397
+   * - ``ring_in_valid`` setup, hold
+     - 3.341, -0.143
+     - 2.070, -0.079
+     - 1.347, -0.037
+
+At the slow corner the grade's setup times at ``edge_tvalid`` and
+``pix_tready`` are 0.4 to 0.7 ns longer than the frozen set's, and its clock
+tree paths up to 0.137 ns shorter. Time the chip with the models and SDC
+files of the grade that you place, and balance the chip's tree to its
+models. Each SDC file names its reference registers and their arrivals in
+its first lines.
