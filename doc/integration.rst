@@ -67,13 +67,13 @@ the following figures. The sections below give the rest.
      - 44,960
    * - Standard cells in the layout, frozen and ECO
      - 60,333 and 60,696
-     - 58,588 and 59,212
+     - 58,603 and 59,213
    * - Scan flops
      - 12,995
      - 12,995
    * - ECO changes against a budget of 8 %
      - 1,079 of 4,826 (718 added, 355 removed, 6 resized)
-     - 1,688 of 4,687 (1,122 added, 498 removed, 68 resized)
+     - 1,669 of 4,688 (1,108 added, 498 removed, 63 resized)
    * - Nets in each SPEF, frozen and ECO
      - 60,936 and 61,299
      - 59,203 and 59,827
@@ -258,7 +258,7 @@ grade's are given under 133 MHz grade.
    * -
      - ECO
      - 1.692 to 2.245
-     - 0.554
+     - 0.553
      - 0.487 to 0.496
    * - Typical
      - Frozen
@@ -287,7 +287,7 @@ corner. Sign-off gives a mean arrival of 1.731 ns on ``clk`` at the slow
 corner and a skew of 0.486 ns over its registers on the frozen database, and
 1.796 ns and 0.544 ns on the ECO database. The latest arrival, 2.245 ns
 after the ECO, stays 0.455 ns under the cap, and the ECO database's skew of
-0.554 ns in the table comes within 0.046 ns of its limit. Each database's
+0.553 ns in the table comes within 0.047 ns of its limit. Each database's
 Liberty model carries its own delay, given under Hand-off views. Balance the
 chip tree to the delay in the Liberty model, not to the cap.
 
