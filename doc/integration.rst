@@ -22,7 +22,11 @@ the views of all three with ``make handoff``. The grade's database is the
 routed layout of run g09, which commit d2d542c rebuilds figure for figure. A
 figure from another run names that run. Run f11 signed off without the
 release bars. It gave SIGNOFF PASS for the frozen and the ECO database, and
-SIGNOFF OPEN for the 133 MHz grade (see 133 MHz grade).
+SIGNOFF OPEN for the 133 MHz grade (see 133 MHz grade). Run f12, the release
+run from a clean clone of commit 7a795ff, rebuilt the three databases byte
+for byte, gave SIGNOFF PASS at the release bars for the frozen and the ECO
+database and SIGNOFF FAIL for the grade on the locked testbench's reset runs
+alone, and built and checked the views of all three.
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
@@ -846,9 +850,9 @@ also requires the committed pin order table to equal the built one. ``make
 handoff-check-bad`` damages a copy of the frozen views, among them the
 ``func`` fast constraints with the ``-max`` input delay of ``edge_tvalid`` set
 to 0, which it times again, and the check must fail on each damage. In run f11
-the check passed on all three sets of views. ``make handoff-check-bad`` was
-not run on them. It last failed on each of its six damaged views in run f10,
-on the views of release 1.1.
+the check passed on all three sets of views. In run f12, the release run,
+the views were built again and the check passed on all three sets, and
+``make handoff-check-bad`` failed on each of its six damaged frozen views.
 
 The check also requires every SDC to carry the values of its set's speed
 grade from ``constraints/kangaroo_bre_grade.sdc``. In the ``func`` mode the
@@ -862,8 +866,8 @@ signed-off slack is timed in the same session from the same committed
 constraints. ``make handoff-check-bad`` therefore also puts the frozen set's
 ``func`` slow constraints, written at 120 MHz, into a copy of the 133 MHz
 grade's views, and the check must fail on that file alone. In run f11 every
-SDC of the three sets carried its grade's period, budgets and bounds. This
-damaged copy of the grade's views was not checked in a recorded run.
+SDC of the three sets carried its grade's period, budgets and bounds. In run
+f12 the check failed on the damaged copy of the grade's views, as it must.
 
 133 MHz grade
 -------------

@@ -87,3 +87,6 @@ b6abde3 and the whole sign-off of all three configurations with
 are the frozen database's, the ECO's and the 133 MHz grade's, and all three
 are sign-off's. ``signoff.csv`` holds the main figures of f11 for
 ``kangaroo_bre``, ``kangaroo_bre_eco`` and ``kangaroo_bre_133``.
+
+Row f12 is the release run of release 1.2, ``make release`` in a clean clone
+of commit 7a795ff; its layouts are f11's, byte for byte.
