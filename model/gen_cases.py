@@ -1016,6 +1016,28 @@ def case_pass_startup():
     return stream
 
 
+def eight_spans(line, count=1):
+    """Eight spans of 128 pixels on levels 2 to 9, the last of them closing at the line end."""
+    edges = []
+    for k in range(8):
+        edges += span_edges(128 * k + 1, 128 * k + 127 if k < 7 else 1030, line, count, 2 + k)
+    return edges
+
+
+def case_fill_change(fills):
+    """Band A of one line, then band B with FILL words, whose line 0 starts 256 records within two pixels of the left end.
+
+    B's FILL words wait until A has left the compositor. They give new colors
+    to levels that A paints up to its right end, so a FILL applied early shows
+    in A's last pairs, and B's line 1 paints the same levels across the line.
+    """
+    stream = Stream()
+    stream.band(0, 1, fills=startup_fills(), rects=no_rects(), edges=eight_spans(0))
+    edges = converging_left(list(range(2, 10))) + eight_spans(1)
+    stream.band(0, 2, fills=fills, edges=edges)
+    return stream, 0x01020304
+
+
 def cases():
     found = {}
     stream, bg = case_workload()
@@ -1089,6 +1111,8 @@ def cases():
     found["pass_slip"] = (*case_pass_slip(), 0)
     found["pass_reset"] = (case_pass_startup(), 0x01020304, 0)
     found["pass_background"] = (case_pass_startup(), 0x01020304, 0, 0x0A0B0C0D)
+    found["fill_change_one"] = (*case_fill_change([opaque(9, 1)]), 0)
+    found["fill_change_table"] = (*case_fill_change([opaque(level, 1) for level in range(FILL_LEVELS)]), 0)
     return found
 
 
