@@ -1739,6 +1739,107 @@ module kb_tb;
     check_counters();
   endtask
 
+  // Fill change. Band B carries FILL words and follows band A, so they wait
+  // in the intake until A has left the compositor, and B's line 0 is held to
+  // n + R + 535 cycles from then to its first pixel word (n FILL and IMAGE
+  // words, R records starting on line 0). The count starts 4 cycles before
+  // A's last line starts leaving, because the line writer sends a line once
+  // it is complete and, with pix_tready at 1 and nothing ahead of it, its
+  // first word leaves 4 cycles after the last pair is written. A line that
+  // waits behind the one before leaves instead one cycle after that line's
+  // last word, and the start would then be late and could hide a miss. The
+  // run therefore fails unless A's last line is the case's first line or
+  // leaves at least two cycles after the line before it.
+  task automatic test_fill_change();
+    string names[2];
+    string figures[2];
+    string misses;
+    int base;
+    int lines;
+    int band;
+    int band_first_line[$];
+    int band_commands[$];
+    int band_records[$];
+    int line;
+    int previous;
+    int bound;
+    int unsigned left_at;
+    int unsigned cycles;
+    names = '{"fill_change_one", "fill_change_table"};
+    figures = '{"fill_change_one_cycles", "fill_change_table_cycles"};
+    if (!$value$plusargs("fill_change_base=%d", base))
+      base = 535;
+    if (edge_gap != 0 || image_gap != 0 || pix_ready != 100)
+      fail($sformatf("fill_change counts exactly only with full streams and pix_tready at 1, not %0d%%, %0d%% and %0d%%",
+                     edge_gap, image_gap, pix_ready));
+    misses = "";
+    power_on();
+    check_id();
+    $display("line 0 of a band with FILL words held to n + R + %0d cycles after the band before left the compositor", base);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      if (case_bg !== current_bg)
+        write_bg(case_bg);
+
+      // Count each band's lines, FILL and IMAGE words, and records starting on its line 0
+      band_first_line.delete();
+      band_commands.delete();
+      band_records.delete();
+      lines = 0;
+      for (int w = 0; w < edge_total; w++) begin
+        if (edge_mem[w][64] && edge_mem[w][63:60] == 4'd1) begin
+          band_first_line.push_back(lines);
+          band_commands.push_back(0);
+          band_records.push_back(0);
+          lines = lines + int'(edge_mem[w][22:16]) + 1;
+        end else if (band_first_line.size() == 0) begin
+          continue;
+        end else if (edge_mem[w][64] && edge_mem[w][63:60] inside {4'd2, 4'd3}) begin
+          band_commands[$] = band_commands[$] + 1;
+        end else if (!edge_mem[w][64] && edge_mem[w][23:17] == 7'd0) begin
+          band_records[$] = band_records[$] + 1;
+        end
+      end
+
+      // Measure the last band with FILL or IMAGE words that follows another band
+      band = -1;
+      foreach (band_commands[b])
+        if (b > 0 && band_commands[b] > 0)
+          band = b;
+      if (band < 0)
+        fail($sformatf("case %s has no band with FILL or IMAGE words after another band", case_name));
+      if (lines != case_lines)
+        fail($sformatf("case %s: its BAND words give %0d lines, its pixel file %0d", case_name, lines, case_lines));
+      line = band_first_line[band];
+      previous = line - 1;
+      bound = band_commands[band] + band_records[band] + base;
+
+      start_case(names[i]);
+      finish_case();
+
+      // Place the instant at which the band before left the compositor
+      if (previous > 0 && line_first_at[previous] - line_last_at[previous - 1] < 2)
+        fail($sformatf("case %s: line %0d started leaving %0d cycle after the line before, so the line writer may have held it and its completion is unknown",
+                       case_name, previous, line_first_at[previous] - line_last_at[previous - 1]));
+      left_at = line_first_at[previous] - 4;
+      cycles = line_first_at[line] - left_at;
+      $display("  case %s: band %0d with %0d FILL and IMAGE words and %0d records on line 0; the band before left the compositor at cycle %0d, 4 cycles before its last line (line %0d) started leaving",
+               case_name, band, band_commands[band], band_records[band], left_at, previous);
+      $display("  case %s: line %0d, the band's line 0, started leaving at cycle %0d, %0d cycles later, bound %0d",
+               case_name, line, line_first_at[line], cycles, bound);
+      $display("FIGURE %s %0d", figures[i], cycles);
+      if (cycles > bound) begin
+        $display("  case %s: %s %0d is over the bound of %0d + %0d + %0d = %0d",
+                 case_name, figures[i], cycles, band_commands[band], band_records[band], base, bound);
+        misses = {misses, $sformatf("%scase %s: %s %0d, more than the bound %0d", misses == "" ? "" : "; ",
+                                    case_name, figures[i], cycles, bound)};
+      end
+      check_counters();
+    end
+    if (misses != "")
+      fail(misses);
+  endtask
+
   task automatic test_reset_sweep();
     power_on();
     check_id();
@@ -1797,6 +1898,7 @@ module kb_tb;
         "full_band": test_full_band();
         "startup": test_startup();
         "startup_stalls": test_startup();
+        "fill_change": test_fill_change();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
