@@ -434,6 +434,36 @@ bench-reset-race-bad:
 	  || { echo "bench-reset-race-bad: the runs failed without naming edge_tready"; exit 1; }
 	@echo "bench-reset-race-bad: the runs failed RTL without the reset of edge_tready, as they must"
 
+# The fill change run on the RTL at the grades' periods and one between them
+FILL_CHANGE_DIR := build/fill_change
+FILL_CHANGE_PERIODS_NS := 8.333 7.5 8.0
+# Five cycles off the constant of the bound, more than the runs' margin
+FILL_CHANGE_BAD_BASE := 530
+
+.PHONY: bench-fill-change bench-fill-change-bad
+bench-fill-change:
+	@mkdir -p $(FILL_CHANGE_DIR)
+	@printf '%s\n' tb/kb_tb.sv $(DESIGN_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(FILL_CHANGE_DIR)/files.f
+	@for period in $(FILL_CHANGE_PERIODS_NS); do \
+	  log=$(FILL_CHANGE_DIR)/fill_change_$$period.log; start=$$SECONDS; \
+	  $(call simulate_quiet,$(FILL_CHANGE_DIR)/files.f,kb_tb,$$log,+test=fill_change +period_ns=$$period) \
+	    && grep -q '^BENCH PASS' $$log \
+	    || { grep -m1 'BENCH FAIL' $$log; echo "bench-fill-change: fails at $$period ns, see $$log"; exit 1; }; \
+	  echo "bench-fill-change: passes at $$period ns, $$(grep '^FIGURE' $$log | tr '\n' ' ')$$(( SECONDS - start )) s"; \
+	done
+
+# The run must fail when the bound's constant is lowered below the figures
+bench-fill-change-bad:
+	@mkdir -p $(FILL_CHANGE_DIR)
+	@printf '%s\n' tb/kb_tb.sv $(DESIGN_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(FILL_CHANGE_DIR)/files.f
+	@log=$(FILL_CHANGE_DIR)/fill_change_bad.log; \
+	if $(call simulate_quiet,$(FILL_CHANGE_DIR)/files.f,kb_tb,$$log,+test=fill_change +fill_change_base=$(FILL_CHANGE_BAD_BASE)) \
+	  && grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-fill-change-bad: the run passed with the bound's constant at $(FILL_CHANGE_BAD_BASE)"; exit 1; fi; \
+	grep -m1 'BENCH FAIL case fill_change_[a-z]*: fill_change_[a-z]*_cycles [0-9]*, more than the bound' $$log \
+	  || { echo "bench-fill-change-bad: the run failed without naming a case over its bound, see $$log"; exit 1; }; \
+	echo "bench-fill-change-bad: the run failed with the bound's constant at $(FILL_CHANGE_BAD_BASE), as it must"
+
 # The check must fail on RTL whose pix_tlast register has lost its reset
 XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
 
