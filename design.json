@@ -39,7 +39,7 @@
             "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands,record_pass",
                          "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
                          "+test=stalls,startup_stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
-                         "+test=late_records,startup", "+test=reset_sweep"]},
+                         "+test=late_records,startup,fill_change", "+test=reset_sweep"]},
   "spec": "doc/spec.rst",
   "model": "model/kb_model.py",
   "macros": [
