@@ -112,3 +112,14 @@ max = 640
 [[goal]]
 figure = "bench_startup_first_line_cycles"
 max = 791
+
+# Line 0 of a band with n FILL words after the band before has left the
+# compositor, within n + R + 535 cycles for 256 records: one FILL word, and
+# one for each of the 128 levels (specification, section Cost of a fill change)
+[[goal]]
+figure = "bench_fill_change_one_cycles"
+max = 792
+
+[[goal]]
+figure = "bench_fill_change_table_cycles"
+max = 919
