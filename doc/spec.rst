@@ -423,6 +423,14 @@ so you need to send them only when they change, for example once before the
 five passes over a band. This is the one case in which a line that follows
 another line is not held to 640 cycles.
 
+The ``fill_change`` run of the testbench measures the bound at the ports for
+R = 256 with one FILL word (n = 1, bound 792 cycles) and with a FILL word for
+each of the 128 levels (n = 128, bound 919 cycles). It gave 790 and 917 cycles
+(sign-off's bench check at commit 38ab837). How the bench places the instant
+at which the band before left the compositor is given in "Top-level
+testbench", section Fill change. IMAGE words and transparent layers on line 0
+are not measured.
+
 Start-up lines
 ~~~~~~~~~~~~~~
 
