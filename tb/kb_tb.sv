@@ -32,7 +32,7 @@ module kb_tb;
   // Run options
   string test_name;
   int seed;
-  real period_ns;
+  real period_ns = clock_period();
   int edge_gap;
   int image_gap;
   int pix_ready;
@@ -45,7 +45,7 @@ module kb_tb;
   int first_line_bound;
 
   // Ports
-  logic clk;
+  logic clk = 1'b0;
   logic rst_n;
   logic edge_tvalid;
   wire edge_tready;
@@ -61,7 +61,7 @@ module kb_tb;
   wire [63:0] pix_tdata;
   wire pix_tuser;
   wire pix_tlast;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   logic ring_rst_n;
   logic ring_in_valid;
   logic ring_in_write;
@@ -82,9 +82,46 @@ module kb_tb;
   logic [8:0] scan_in;
   wire [8:0] scan_out;
 
+  // Inputs that the sequence drives
+
+  // The sequence drives these at any instant, on a clock edge too. Each
+  // reaches the design through a nonblocking assignment in this process, so
+  // that a change acts after every register clocked in the same time step,
+  // whatever order the simulator runs the processes in. Verilator runs a
+  // nonblocking assignment in an initial block or its tasks as a blocking
+  // one, so the sequence itself cannot give that order.
+  logic rst_n_pin;
+  logic ring_rst_n_pin;
+  logic ring_in_valid_pin;
+  logic ring_in_write_pin;
+  logic ring_in_ack_pin;
+  logic ring_in_error_pin;
+  logic [3:0] ring_in_node_pin;
+  logic [7:0] ring_in_addr_pin;
+  logic [31:0] ring_in_data_pin;
+  logic scan_en_pin;
+  logic test_mode_pin;
+  logic [8:0] scan_in_pin;
+
+  always @(rst_n, ring_rst_n, ring_in_valid, ring_in_write, ring_in_ack, ring_in_error, ring_in_node,
+           ring_in_addr, ring_in_data, scan_en, test_mode, scan_in) begin
+    rst_n_pin <= rst_n;
+    ring_rst_n_pin <= ring_rst_n;
+    ring_in_valid_pin <= ring_in_valid;
+    ring_in_write_pin <= ring_in_write;
+    ring_in_ack_pin <= ring_in_ack;
+    ring_in_error_pin <= ring_in_error;
+    ring_in_node_pin <= ring_in_node;
+    ring_in_addr_pin <= ring_in_addr;
+    ring_in_data_pin <= ring_in_data;
+    scan_en_pin <= scan_en;
+    test_mode_pin <= test_mode;
+    scan_in_pin <= scan_in;
+  end
+
   kangaroo_bre dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_pin),
     .edge_tvalid(edge_tvalid),
     .edge_tready(edge_tready),
     .edge_tdata(edge_tdata),
@@ -100,14 +137,14 @@ module kb_tb;
     .pix_tuser(pix_tuser),
     .pix_tlast(pix_tlast),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_write(ring_in_write),
-    .ring_in_ack(ring_in_ack),
-    .ring_in_error(ring_in_error),
-    .ring_in_node(ring_in_node),
-    .ring_in_addr(ring_in_addr),
-    .ring_in_data(ring_in_data),
+    .ring_rst_n(ring_rst_n_pin),
+    .ring_in_valid(ring_in_valid_pin),
+    .ring_in_write(ring_in_write_pin),
+    .ring_in_ack(ring_in_ack_pin),
+    .ring_in_error(ring_in_error_pin),
+    .ring_in_node(ring_in_node_pin),
+    .ring_in_addr(ring_in_addr_pin),
+    .ring_in_data(ring_in_data_pin),
     .ring_out_valid(ring_out_valid),
     .ring_out_write(ring_out_write),
     .ring_out_ack(ring_out_ack),
@@ -115,9 +152,9 @@ module kb_tb;
     .ring_out_node(ring_out_node),
     .ring_out_addr(ring_out_addr),
     .ring_out_data(ring_out_data),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
+    .scan_en(scan_en_pin),
+    .test_mode(test_mode_pin),
+    .scan_in(scan_in_pin),
     .scan_out(scan_out)
   );
 
@@ -142,21 +179,20 @@ module kb_tb;
   int unsigned ring_cycle = 0;
   logic rst_at_edge = 1'b0;
 
+  // Read the period before any process starts, so that every one sees it
+  function automatic real clock_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 8.333;
+    return period;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
-    clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
-    ring_clk = 1'b0;
     #3;
     forever #20 ring_clk = ~ring_clk;
-  end
-
-  always @(posedge clk) begin
-    clk_cycle <= clk_cycle + 1;
-    rst_at_edge <= rst_n;
   end
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
@@ -203,14 +239,98 @@ module kb_tb;
   bit checks_armed = 1'b0;
   bit ring_reset_check = 1'b0;
 
+  // Stream progress, written only by the drivers and the monitor
+  int edge_sent = 0;
+  int image_sent = 0;
+  int pixel_received = 0;
+  int pixel_lines = 0;
+
+  // Background change in mid-band, for cases with a second pixel file
+  int switch_line = -1;
+  int switch_due = 1 << 30;
+  bit line_old_fits = 1'b0;
+  bit line_next_fits = 1'b0;
+
+  // Sampling
+
+  // Every process that runs on a clock edge reads the ports, the resets and
+  // the state that other processes write through these blocks, as they were
+  // before the edge's time step. A reset or a drive in the same time step
+  // (the sequence, or the design's asynchronous reset that it sets off) is
+  // seen on the next edge, whatever order the simulator runs the processes in.
+  clocking fall_cb @(negedge clk);
+    default input #1step;
+    input rst_n, edge_tready, img_tready, pix_tvalid, pix_tdata, pix_tuser, pix_tlast;
+    input checks_armed, load_id, streams_run, switch_due, edge_gap, image_gap, pix_ready;
+    input edge_sent, image_sent, pixel_received, pixel_lines;
+  endclocking
+
+  // A word moves where the design samples it, on the rising edge
+  clocking rise_cb @(posedge clk);
+    default input #1step;
+    input rst_n, edge_tvalid, edge_tready, img_tvalid, img_tready;
+    input pix_tvalid, pix_tready, pix_tdata, pix_tuser, pix_tlast;
+  endclocking
+
+  clocking ring_cb @(negedge ring_clk);
+    default input #1step;
+    input ring_rst_n, ring_out_valid, ring_out_write, ring_out_ack, ring_out_error;
+    input ring_out_node, ring_out_addr, ring_out_data;
+    input checks_armed, ring_reset_check, pixel_lines, edge_sent;
+  endclocking
+
+  // Wait for the first edge after the current time step. A process that
+  // resumes from a delay or from the other clock at the instant of an edge
+  // would otherwise take that edge or the next by the simulator's order.
+  task automatic wait_clk_fall();
+    realtime start;
+    start = $realtime;
+    do @(fall_cb); while ($realtime == start);
+  endtask
+
+  task automatic wait_clk_rise();
+    realtime start;
+    start = $realtime;
+    do @(rise_cb); while ($realtime == start);
+  endtask
+
+  task automatic wait_ring_fall();
+    realtime start;
+    start = $realtime;
+    do @(ring_cb); while ($realtime == start);
+  endtask
+
+  task automatic wait_ring_rise();
+    realtime start;
+    start = $realtime;
+    do @(posedge ring_clk); while ($realtime == start);
+  endtask
+
+  // Handshakes at the rising edge
+
+  // The drivers and the monitor commit each move on the next falling edge,
+  // where they also drive the inputs for the next rising edge.
+  bit edge_move = 1'b0;
+  bit image_move = 1'b0;
+  bit pixel_move = 1'b0;
+  logic [65:0] pixel_word = '0;
+
+  always @(rise_cb) begin
+    clk_cycle <= clk_cycle + 1;
+    rst_at_edge <= rise_cb.rst_n;
+    edge_move <= rise_cb.edge_tvalid === 1'b1 && rise_cb.edge_tready === 1'b1 && rise_cb.rst_n === 1'b1;
+    image_move <= rise_cb.img_tvalid === 1'b1 && rise_cb.img_tready === 1'b1 && rise_cb.rst_n === 1'b1;
+    pixel_move <= rise_cb.pix_tvalid === 1'b1 && rise_cb.pix_tready === 1'b1 && rise_cb.rst_n === 1'b1;
+    pixel_word <= {rise_cb.pix_tlast, rise_cb.pix_tuser, rise_cb.pix_tdata};
+  end
+
   // Edge stream driver
 
-  // Every stream and ring port is registered on the rising edge, so the bench
-  // drives and samples on the falling edge. A word moves on the next rising
-  // edge when valid and ready are both 1 here and the core is not in reset then.
+  // Every stream and ring port is registered on the rising edge, so the
+  // drivers set the stream inputs on the falling edge, where no register of
+  // the design samples them.
 
-  int edge_sent = 0;
-  bit edge_move = 1'b0;
+  bit edge_offered = 1'b0;
   int edge_load = 0;
   logic [31:0] edge_random = 32'h1;
   bit edge_held = 1'b0;
@@ -223,24 +343,22 @@ module kb_tb;
     edge_tuser = 1'b0;
     edge_tlast = 1'b0;
     forever begin
-      @(negedge clk);
-      if (edge_load != load_id) begin
-        edge_load = load_id;
+      @(fall_cb);
+      if (edge_load != fall_cb.load_id) begin
+        edge_load = fall_cb.load_id;
         edge_sent = 0;
-        edge_move = 1'b0;
-        edge_tvalid = 1'b0;
+        edge_offered = 1'b0;
         edge_held = 1'b0;
         edge_hold_left = 0;
-      end
-      if (edge_move && rst_at_edge) begin
+      end else if (edge_move) begin
         edge_taken_at[edge_sent] = clk_cycle;
         edge_sent = edge_sent + 1;
-        edge_tvalid = 1'b0;
+        edge_offered = 1'b0;
       end
       edge_random = xorshift(edge_random);
-      if (!streams_run) begin
-        edge_tvalid = 1'b0;
-      end else if (!edge_tvalid && edge_sent < edge_total) begin
+      if (!fall_cb.streams_run) begin
+        edge_offered = 1'b0;
+      end else if (!edge_offered && edge_sent < edge_total) begin
         // Pause once before the case's held word
         if (edge_sent == case_hold_word && !edge_held) begin
           edge_held = 1'b1;
@@ -249,19 +367,18 @@ module kb_tb;
         end
         if (edge_hold_left > 0) begin
           edge_hold_left = edge_hold_left - 1;
-        end else if ((edge_random % 100) >= edge_gap) begin
+        end else if ((edge_random % 100) >= fall_cb.edge_gap) begin
           {edge_tlast, edge_tuser, edge_tdata} = edge_mem[edge_sent];
-          edge_tvalid = 1'b1;
+          edge_offered = 1'b1;
         end
       end
-      edge_move = edge_tvalid && edge_tready === 1'b1;
+      edge_tvalid = edge_offered;
     end
   end
 
   // Image stream driver
 
-  int image_sent = 0;
-  bit image_move = 1'b0;
+  bit image_offered = 1'b0;
   int image_load = 0;
   logic [31:0] image_random = 32'h2;
 
@@ -270,36 +387,31 @@ module kb_tb;
     img_tdata = '0;
     img_tlast = 1'b0;
     forever begin
-      @(negedge clk);
-      if (image_load != load_id) begin
-        image_load = load_id;
+      @(fall_cb);
+      if (image_load != fall_cb.load_id) begin
+        image_load = fall_cb.load_id;
         image_sent = 0;
-        image_move = 1'b0;
-        img_tvalid = 1'b0;
-      end
-      if (image_move && rst_at_edge) begin
+        image_offered = 1'b0;
+      end else if (image_move) begin
         image_sent = image_sent + 1;
-        img_tvalid = 1'b0;
+        image_offered = 1'b0;
       end
       image_random = xorshift(image_random);
-      if (!streams_run) begin
-        img_tvalid = 1'b0;
-      end else if (!img_tvalid && image_sent < image_total && (image_random % 100) >= image_gap) begin
+      if (!fall_cb.streams_run) begin
+        image_offered = 1'b0;
+      end else if (!image_offered && image_sent < image_total && (image_random % 100) >= fall_cb.image_gap) begin
         img_tdata = image_mem[image_sent];
         img_tlast = image_random[20];
-        img_tvalid = 1'b1;
+        image_offered = 1'b1;
       end
-      image_move = img_tvalid && img_tready === 1'b1;
+      img_tvalid = image_offered;
     end
   end
 
   // Pixel stream monitor
 
-  int pixel_received = 0;
-  int pixel_lines = 0;
   int pixel_load = 0;
-  bit pixel_move = 1'b0;
-  logic [65:0] pixel_word = '0;
+  bit pixel_ready = 1'b0;
   bit pixel_waiting = 1'b0;
   logic [65:0] pixel_held = '0;
   logic [31:0] pixel_random = 32'h3;
@@ -307,12 +419,6 @@ module kb_tb;
   int unsigned line_interval_max = 0;
   int unsigned line_first_at [LINES_MAX];
   int unsigned line_last_at [LINES_MAX];
-
-  // Background change in mid-band, for cases with a second pixel file
-  int switch_line = -1;
-  int switch_due = 1 << 30;
-  bit line_old_fits = 1'b0;
-  bit line_next_fits = 1'b0;
 
   task automatic check_pixel(input logic [65:0] word);
     logic [64:0] expected;
@@ -330,7 +436,7 @@ module kb_tb;
     end else begin
       // Hold each line wholly to one background, and never go back to the old one
       if (pair == 0) begin
-        line_old_fits = switch_line < 0 && line < switch_due;
+        line_old_fits = switch_line < 0 && line < fall_cb.switch_due;
         line_next_fits = 1'b1;
       end
       line_old_fits = line_old_fits && word[63:0] === expected[63:0];
@@ -338,7 +444,7 @@ module kb_tb;
       if (!line_old_fits && !line_next_fits)
         fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h on the old background or %016h on the new one (first line on the new one %0d, due by %0d)",
                        case_name, line, pair, word[63:0], expected[63:0], pixel_next_mem[pixel_received][63:0],
-                       switch_line, switch_due));
+                       switch_line, fall_cb.switch_due));
       if (pair == LINE_PAIRS - 1 && !line_old_fits && switch_line < 0) begin
         switch_line = line;
         $display("  line %0d of case %s is the first on the new background", line, case_name);
@@ -354,21 +460,18 @@ module kb_tb;
   initial begin
     pix_tready = 1'b0;
     forever begin
-      @(negedge clk);
-      if (pixel_load != load_id) begin
-        pixel_load = load_id;
+      @(fall_cb);
+      if (pixel_load != fall_cb.load_id) begin
+        pixel_load = fall_cb.load_id;
         pixel_received = 0;
         pixel_lines = 0;
-        pixel_move = 1'b0;
         pixel_waiting = 1'b0;
         line_end_cycle = 0;
         line_interval_max = 0;
         switch_line = -1;
         switch_due = 1 << 30;
-      end
-
-      // Commit the word that moved on the last rising edge
-      if (pixel_move && rst_at_edge) begin
+      end else if (pixel_move) begin
+        // Commit the word that moved on the last rising edge
         check_pixel(pixel_word);
         if (pixel_received % LINE_PAIRS == 0)
           line_first_at[pixel_lines] = clk_cycle;
@@ -387,34 +490,39 @@ module kb_tb;
       end
 
       // Hold a refused word stable until it moves
-      if (pixel_waiting && rst_at_edge && rst_n === 1'b1) begin
-        if (pix_tvalid !== 1'b1)
+      if (pixel_waiting && rst_at_edge && fall_cb.rst_n === 1'b1) begin
+        if (fall_cb.pix_tvalid !== 1'b1)
           fail("pix_tvalid fell before its word moved");
-        if ({pix_tlast, pix_tuser, pix_tdata} !== pixel_held)
+        if ({fall_cb.pix_tlast, fall_cb.pix_tuser, fall_cb.pix_tdata} !== pixel_held)
           fail("pixel word changed before it moved");
       end
 
-      if (checks_armed && rst_n === 1'b0 && pix_tvalid !== 1'b0)
+      if (fall_cb.checks_armed && fall_cb.rst_n === 1'b0 && fall_cb.pix_tvalid !== 1'b0)
         fail("pix_tvalid is not 0 during the core reset");
-      if (checks_armed && rst_n === 1'b1 && $isunknown({pix_tvalid, edge_tready, img_tready}))
-        fail("a stream handshake output is unknown after reset");
+      if (fall_cb.checks_armed && fall_cb.rst_n === 1'b1) begin
+        if ($isunknown(fall_cb.pix_tvalid))
+          fail("pix_tvalid is unknown after reset");
+        if ($isunknown(fall_cb.edge_tready))
+          fail("edge_tready is unknown after reset");
+        if ($isunknown(fall_cb.img_tready))
+          fail("img_tready is unknown after reset");
+      end
 
       pixel_random = xorshift(pixel_random);
-      pix_tready = (pixel_random % 100) < pix_ready;
-      pixel_word = {pix_tlast, pix_tuser, pix_tdata};
-      pixel_move = pix_tvalid === 1'b1 && pix_tready;
-      pixel_waiting = pix_tvalid === 1'b1 && !pix_tready;
-      pixel_held = pixel_word;
+      pixel_ready = (pixel_random % 100) < fall_cb.pix_ready;
+      pix_tready = pixel_ready;
+      pixel_held = {fall_cb.pix_tlast, fall_cb.pix_tuser, fall_cb.pix_tdata};
+      pixel_waiting = fall_cb.pix_tvalid === 1'b1 && !pixel_ready;
     end
   end
 
   // Ports refuse transfers during the core reset
 
-  always @(negedge clk) begin
-    if (checks_armed && rst_n === 1'b0) begin
-      if (edge_tready !== 1'b0)
+  always @(fall_cb) begin
+    if (fall_cb.checks_armed && fall_cb.rst_n === 1'b0) begin
+      if (fall_cb.edge_tready !== 1'b0)
         fail("edge_tready is not 0 during the core reset");
-      if (img_tready !== 1'b0)
+      if (fall_cb.img_tready !== 1'b0)
         fail("img_tready is not 0 during the core reset");
     end
   end
@@ -429,27 +537,35 @@ module kb_tb;
     logic [7:0] addr;
     logic [31:0] data;
     int unsigned stamp;
+    int lines;
+    int edge_words;
   } frame_t;
 
   frame_t ring_received[$];
+  int unsigned ring_frames_seen = 0;
 
+  // Each frame also keeps the pixel lines out and the edge words taken when it
+  // arrived, for checks that count from an answer.
   initial begin
     frame_t frame;
     forever begin
-      @(negedge ring_clk);
-      if (checks_armed && ring_rst_n === 1'b1 && $isunknown(ring_out_valid))
+      @(ring_cb);
+      if (ring_cb.checks_armed && ring_cb.ring_rst_n === 1'b1 && $isunknown(ring_cb.ring_out_valid))
         fail("ring_out_valid is unknown after reset");
-      if (ring_reset_check && ring_rst_n === 1'b0 && ring_out_valid !== 1'b0)
+      if (ring_cb.ring_reset_check && ring_cb.ring_rst_n === 1'b0 && ring_cb.ring_out_valid !== 1'b0)
         fail("ring_out_valid is not 0 during the ring reset");
-      if (ring_out_valid === 1'b1) begin
-        frame.write = ring_out_write;
-        frame.ack = ring_out_ack;
-        frame.error = ring_out_error;
-        frame.node = ring_out_node;
-        frame.addr = ring_out_addr;
-        frame.data = ring_out_data;
+      if (ring_cb.ring_out_valid === 1'b1) begin
+        frame.write = ring_cb.ring_out_write;
+        frame.ack = ring_cb.ring_out_ack;
+        frame.error = ring_cb.ring_out_error;
+        frame.node = ring_cb.ring_out_node;
+        frame.addr = ring_cb.ring_out_addr;
+        frame.data = ring_cb.ring_out_data;
         frame.stamp = ring_cycle;
+        frame.lines = ring_cb.pixel_lines;
+        frame.edge_words = ring_cb.edge_sent;
         ring_received.push_back(frame);
+        ring_frames_seen = ring_frames_seen + 1;
       end
     end
   end
@@ -472,7 +588,7 @@ module kb_tb;
   // Present one frame from the next falling edge; stamp is the cycle of the edge that samples it
   task automatic ring_present(input logic write, input logic ack, input logic [3:0] node,
                               input logic [7:0] addr, input logic [31:0] data, output int unsigned stamp);
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b1;
     ring_in_write = write;
     ring_in_ack = ack;
@@ -484,7 +600,7 @@ module kb_tb;
   endtask
 
   task automatic ring_idle();
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b0;
     ring_in_data = '0;
   endtask
@@ -495,19 +611,25 @@ module kb_tb;
     ring_idle();
   endtask
 
+  // Wait on the monitor's count rather than on the falling edge, because the
+  // monitor takes a frame on that same edge
   task automatic ring_take(output frame_t frame, input string what);
-    int waited = 0;
+    int unsigned deadline;
+    int unsigned seen;
+    deadline = ring_cycle + RING_TIMEOUT;
     while (ring_received.size() == 0) begin
-      @(negedge ring_clk);
-      waited = waited + 1;
-      if (waited > RING_TIMEOUT)
+      seen = ring_frames_seen;
+      wait (ring_frames_seen != seen || ring_cycle > deadline);
+      if (ring_received.size() == 0 && ring_cycle > deadline)
         fail($sformatf("no ring frame came back for %s", what));
     end
     frame = ring_received.pop_front();
   endtask
 
+  // Look after the last falling edge's frame has been taken
   task automatic ring_quiet(input int cycles, input string what);
-    repeat (cycles) @(negedge ring_clk);
+    repeat (cycles) wait_ring_fall();
+    wait_ring_rise();
     if (ring_received.size() != 0)
       fail($sformatf("unexpected ring frame (node %0d addr %02h ack %b) %s",
                      ring_received[0].node, ring_received[0].addr, ring_received[0].ack, what));
@@ -532,6 +654,8 @@ module kb_tb;
   int ring_served = 0;
   logic [31:0] ring_value = '0;
   logic ring_error = 1'b0;
+  int ring_lines = 0;
+  int ring_edge_words = 0;
 
   initial begin
     request_t request;
@@ -555,7 +679,7 @@ module kb_tb;
           resends = resends + 1;
           if (resends > 20)
             fail($sformatf("%s stays unserved", what));
-          repeat (3) @(negedge ring_clk);
+          repeat (3) wait_ring_fall();
         end else begin
           if (!frame.ack || frame.node != NODE || frame.addr != request.addr || frame.write != request.write)
             fail($sformatf("unexpected frame (node %0d addr %02h ack %b write %b) while waiting for %s",
@@ -588,6 +712,8 @@ module kb_tb;
         core_transfers = core_transfers + 1;
       ring_value = frame.data;
       ring_error = frame.error;
+      ring_lines = frame.lines;
+      ring_edge_words = frame.edge_words;
       ring_served = ring_served + 1;
     end
   end
@@ -664,10 +790,11 @@ module kb_tb;
     forever begin
       wait (case_posted != case_served);
 
-      // Load the case files and hand the new totals to the drivers
+      // Load the case files and hand the new totals to the drivers, on a rising
+      // edge, where no driver reads them
       if (case_command == CASE_LOAD || case_command == CASE_START) begin
         streams_run = 1'b0;
-        @(negedge clk);
+        wait_clk_rise();
         folder = {CASE_ROOT, case_argument, "/"};
         $readmemh({folder, "edge.hex"}, edge_mem);
         $readmemh({folder, "image.hex"}, image_mem);
@@ -720,11 +847,12 @@ module kb_tb;
       if (case_command == CASE_WAIT || case_command == CASE_FINISH) begin
         wanted = case_command == CASE_WAIT ? case_wanted_lines : case_lines;
         idle = 0;
-        seen = pixel_received;
-        while (pixel_lines < wanted) begin
-          @(negedge clk);
-          if (pixel_received != seen) begin
-            seen = pixel_received;
+        wait_clk_fall();
+        seen = fall_cb.pixel_received;
+        while (fall_cb.pixel_lines < wanted) begin
+          wait_clk_fall();
+          if (fall_cb.pixel_received != seen) begin
+            seen = fall_cb.pixel_received;
             idle = 0;
           end else begin
             idle = idle + 1;
@@ -738,13 +866,13 @@ module kb_tb;
 
       // Check that every input word was taken and no output word follows
       if (case_command == CASE_FINISH) begin
-        repeat (200) @(negedge clk);
-        if (edge_sent != edge_total)
-          fail($sformatf("case %s: %0d of %0d edge words taken", case_name, edge_sent, edge_total));
-        if (image_sent != image_total)
-          fail($sformatf("case %s: %0d of %0d image words taken", case_name, image_sent, image_total));
-        if (pixel_received != pixel_total)
-          fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, pixel_received, pixel_total));
+        repeat (200) wait_clk_fall();
+        if (fall_cb.edge_sent != edge_total)
+          fail($sformatf("case %s: %0d of %0d edge words taken", case_name, fall_cb.edge_sent, edge_total));
+        if (fall_cb.image_sent != image_total)
+          fail($sformatf("case %s: %0d of %0d image words taken", case_name, fall_cb.image_sent, image_total));
+        if (fall_cb.pixel_received != pixel_total)
+          fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, fall_cb.pixel_received, pixel_total));
         check_word_order();
         streams_run = 1'b0;
         expected_bad = expected_bad + case_bad;
@@ -836,9 +964,6 @@ module kb_tb;
   // Resets
 
   task automatic power_on();
-    // Leave the falling edge of clk to the port checks of a run already under way
-    if (checks_armed)
-      #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -851,11 +976,11 @@ module kb_tb;
     ring_in_node = '0;
     ring_in_addr = '0;
     ring_in_data = '0;
-    repeat (4) @(negedge ring_clk);
+    repeat (4) wait_ring_fall();
     #1 ring_rst_n = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (4) wait_clk_fall();
     #1 rst_n = 1'b1;
-    repeat (4) @(negedge ring_clk);
+    repeat (4) wait_ring_fall();
     checks_armed = 1'b1;
     ring_reset_check = 1'b1;
     current_bg = '0;
@@ -873,9 +998,9 @@ module kb_tb;
     logic [2:0] edge_ready;
     logic [2:0] image_ready;
     for (int i = 0; i < 3; i++) begin
-      @(negedge clk);
-      edge_ready[i] = edge_tready;
-      image_ready[i] = img_tready;
+      wait_clk_fall();
+      edge_ready[i] = fall_cb.edge_tready;
+      image_ready[i] = fall_cb.img_tready;
     end
     if (edge_ready !== 3'b100)
       fail($sformatf("edge_tready after the first three edges out of reset is %b, expected 100 (third edge first)",
@@ -906,7 +1031,7 @@ module kb_tb;
              pixel_lines, case_name, core_transfers, access_name(write), addr);
     // Assert the reset 2 ns after the sampling edge, before the request can cross to the core
     ring_present(write, 1'b0, NODE, addr, data, stamp);
-    @(posedge ring_clk);
+    wait_ring_rise();
     #2 rst_n = 1'b0;
     streams_run = 1'b0;
     ring_idle();
@@ -926,7 +1051,7 @@ module kb_tb;
     // Offer the next case from the first cycle after the reset
     load_case(next_case);
     streams_run = 1'b1;
-    repeat (6) @(negedge clk);
+    repeat (6) wait_clk_fall();
     #1 rst_n = 1'b1;
     check_ready_rise();
     expected_bad = 0;
@@ -959,21 +1084,21 @@ module kb_tb;
     // Frames during the reset are lost
     ring_send(1'b0, 1'b0, NODE, ADDR_ID, '0, ignored);
     ring_send(1'b0, 1'b0, 4'd2, ADDR_ID, '0, ignored);
-    @(negedge ring_clk);
+    wait_ring_fall();
     #1 ring_rst_n = 1'b1;
 
     // The frame sampled on the second edge is lost, the one on the third is served
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b1;
     ring_in_write = 1'b0;
     ring_in_ack = 1'b0;
     ring_in_node = NODE;
     ring_in_addr = ADDR_RING_STATUS;
     ring_in_data = '0;
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_addr = ADDR_BG_COLOR;
     first_stamp = ring_cycle + 1;
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b0;
     core_transfers = 0;
 
@@ -1001,11 +1126,11 @@ module kb_tb;
     int unsigned stamp;
     $display("core reset for two cycles, %0d core transfers, write of %02h pending", core_transfers, ADDR_BG_COLOR);
     ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'h5A5A_5A5A, stamp);
-    @(posedge ring_clk);
+    wait_ring_rise();
     #2 rst_n = 1'b0;
     fork
       begin
-        repeat (2) @(negedge clk);
+        repeat (2) wait_clk_fall();
         #1 rst_n = 1'b1;
         check_ready_rise();
       end
@@ -1039,17 +1164,17 @@ module kb_tb;
              pixel_lines, case_name, test, core_transfers, ADDR_BG_COLOR);
     test_mode = test;
     ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, 32'hB0B0_0001, stamp);
-    @(posedge ring_clk);
+    wait_ring_rise();
     #2 rst_n = 1'b0;
     ring_rst_n = 1'b0;
     streams_run = 1'b0;
     ring_idle();
 
     // Open the clock gates through their test enable while both domains are held
-    repeat (2) @(negedge clk);
+    repeat (2) wait_clk_fall();
     scan_en = 1'b1;
     scan_in = '1;
-    repeat (4) @(negedge clk);
+    repeat (4) wait_clk_fall();
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -1059,19 +1184,19 @@ module kb_tb;
     fork
       begin
         if (test) begin
-          // Release just after a rising edge, because in test mode img_tready
-          // follows the pin at once and the drivers sample it on the falling edge.
-          @(posedge clk);
+          // Release just after a rising edge. In test mode img_tready follows
+          // the pin at once, and edge_tready must rise on the next edge.
+          wait_clk_rise();
           #1 rst_n = 1'b1;
-          @(negedge clk);
-          if (edge_tready !== 1'b0)
+          wait_clk_fall();
+          if (fall_cb.edge_tready !== 1'b0)
             fail("in test mode edge_tready rose before the first edge out of reset");
-          @(negedge clk);
-          if (edge_tready !== 1'b1 || img_tready !== 1'b1)
+          wait_clk_fall();
+          if (fall_cb.edge_tready !== 1'b1 || fall_cb.img_tready !== 1'b1)
             fail($sformatf("in test mode edge_tready %b and img_tready %b after the first edge out of reset",
-                           edge_tready, img_tready));
+                           fall_cb.edge_tready, fall_cb.img_tready));
         end else begin
-          @(negedge clk);
+          wait_clk_fall();
           #1 rst_n = 1'b1;
           check_ready_rise();
         end
@@ -1079,7 +1204,7 @@ module kb_tb;
       begin
         // Present frames from the edge on which the pin rises; only the first
         // one after the ring logic leaves reset may be answered.
-        @(negedge ring_clk);
+        wait_ring_fall();
         #1 ring_rst_n = 1'b1;
         ring_in_valid = 1'b1;
         ring_in_write = 1'b0;
@@ -1088,11 +1213,11 @@ module kb_tb;
         ring_in_data = '0;
         ring_in_addr = test ? ADDR_ID : ADDR_RING_STATUS;
         if (!test) begin
-          repeat (2) @(negedge ring_clk);
+          repeat (2) wait_ring_fall();
           ring_in_addr = ADDR_ID;
         end
         first_stamp = ring_cycle + 1;
-        @(negedge ring_clk);
+        wait_ring_fall();
         ring_in_valid = 1'b0;
       end
     join
@@ -1369,9 +1494,9 @@ module kb_tb;
       fail("write of BG_COLOR in mid-band answered with error");
     // The compositor may already have started the line after the two that the
     // line buffers hold, so the third line after the one leaving must change.
-    switch_due = pixel_lines + 3;
+    switch_due = ring_lines + 3;
     current_bg = case_bg_next;
-    $display("  BG_COLOR write answered during line %0d, the new background due by line %0d", pixel_lines, switch_due);
+    $display("  BG_COLOR write answered during line %0d, the new background due by line %0d", ring_lines, switch_due);
     finish_case();
     if (switch_line < 0)
       fail("no line of the case rendered on the new background");
@@ -1497,10 +1622,10 @@ module kb_tb;
     ring_request(1'b1, ADDR_BG_COLOR, case_bg_next, 1'b0, ACCESS, '0, "");
     if (ring_error)
       fail("write of BG_COLOR while records pass answered with error");
-    switch_due = pixel_lines + 3;
+    switch_due = ring_lines + 3;
     current_bg = case_bg_next;
     $display("  BG_COLOR write answered at edge word %0d during line %0d, the new background due by line %0d",
-             edge_sent, pixel_lines, switch_due);
+             ring_edge_words, ring_lines, switch_due);
     finish_case();
     if (switch_line < 0)
       fail("no line of case pass_background rendered on the new background");
@@ -1519,7 +1644,10 @@ module kb_tb;
     pix_ready = gaps[2];
   endtask
 
-  // Check the answer to a BG_COLOR write that a reset may have cut short
+  // Check the answer to a BG_COLOR write that a reset may have cut short. A
+  // core reset pulse can fall on the rising edge of clk on which the core
+  // acknowledges the write, which hardware resolves either way, and the
+  // interface allows either answer: error, or the written data.
   task automatic check_cut_answer(input frame_t frame, input int unsigned stamp, input logic [31:0] value,
                                   input string what);
     if (!frame.ack || frame.node != NODE || frame.addr != ADDR_BG_COLOR || !frame.write)
@@ -1580,7 +1708,7 @@ module kb_tb;
       value = 32'hC0DE_0000 | offset;
       what = $sformatf("the write of %08h with a core reset pulse %0d ns after its slot", value, offset);
       ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, value, stamp);
-      @(posedge ring_clk);
+      wait_ring_rise();
       fork
         begin
           #(offset);
@@ -1627,7 +1755,7 @@ module kb_tb;
     what = $sformatf("the write of %08h over %08h with ring_rst_n falling %0d ns after its slot",
                      new_value, old_value, offset);
     ring_present(1'b1, 1'b0, NODE, ADDR_BG_COLOR, new_value, stamp);
-    @(posedge ring_clk);
+    wait_ring_rise();
     fork
       begin
         #(offset);
@@ -1635,7 +1763,7 @@ module kb_tb;
       end
       ring_idle();
     join
-    @(negedge ring_clk);
+    wait_ring_fall();
     #1 ring_rst_n = 1'b1;
 
     // Take the answer if it left before the reset
@@ -1650,7 +1778,7 @@ module kb_tb;
     end
 
     // Read from the first cycle in which the ring node takes frames again
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_send(1'b0, 1'b0, NODE, ADDR_BG_COLOR, '0, read_stamp);
     ring_take(frame, $sformatf("the read of BG_COLOR after %s", what));
     if (!frame.ack || frame.error || frame.node != NODE || frame.addr != ADDR_BG_COLOR || frame.write)
@@ -1706,11 +1834,11 @@ module kb_tb;
     current_bg = 32'hA5A5_A5A5;
     $display("ring resets from %0t: a BG_COLOR write takes %0d ring cycles from its slot to its answer", $time, span);
 
-    // Leave out the instants of ring_clk edges, where the order of the reset
-    // and the edge is a race of the simulation
+    // Offsets on a rising edge of ring_clk let the reset meet the node's
+    // registers in one time step, which hardware resolves either way. The
+    // interface allows the write to be applied once or not at all there, as at
+    // every offset, and ring_reset_write accepts both.
     for (int offset = 1; offset < 40 * (span + 1); offset++) begin
-      if (offset % 20 == 0)
-        continue;
       ring_reset_write(offset, was_applied);
       if (offset > 1 && was_applied != last_applied) begin
         $display("  ring_rst_n %0d ns after the slot: the write is %s, %s at %0d ns",
@@ -1727,7 +1855,7 @@ module kb_tb;
 
     if (turns.size() != 0) begin
       for (int offset = turns[0] - 1; offset <= turns[$] + 1; offset++) begin
-        if (offset < 1 || offset >= 40 * (span + 1) || offset % 20 == 0)
+        if (offset < 1 || offset >= 40 * (span + 1))
           continue;
         ring_reset_write(offset, was_applied);
         $display("  ring_rst_n %0d ns after the slot: the write is %s", offset, outcome(was_applied));
@@ -1814,7 +1942,7 @@ module kb_tb;
         end
       endcase
       // Wait longer than a line for a late extra word
-      repeat (700) @(negedge clk);
+      repeat (700) wait_clk_fall();
     end
     $display("BENCH PASS");
     $finish;
