@@ -391,48 +391,80 @@ check-xprop:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-xprop: failed on$$failed"; exit 1; fi
 
-# The locked bench's reset runs at the 133 MHz grade's period, with the core
-# reset's edges moved 1 ps off the clock's edges in a copy built here
-# At 7.5 ns every second falling edge of clk falls on a whole nanosecond,
-# where the bench drops rst_n, and its checks at that edge then sample
-# edge_tready in the same instant in which the reset falls, before the reset
-# has acted (a race of the simulation, which 8.333 ns never meets). The copy
-# keeps every check; the locked bench stays sign-off's, and its miss is listed.
-RESET_RACE_DIR := build/reset_race
-RESET_RACE_TESTS := core_reset,ring_reset reset_sweep
-RESET_RACE_PERIOD_NS := 7.5
-# $(1) folder, $(2) RTL files
-reset_race_run = rm -rf $(1) && mkdir -p $(1) \
-	&& sed "s/\([^_a-z]\)rst_n = 1'b\([01]\);/\1\#0.001 rst_n = 1'b\2;/" tb/kb_tb.sv > $(1)/kb_tb.sv \
-	&& test "$$(grep -c '\#0.001 rst_n = ' $(1)/kb_tb.sv)" -ge 6 \
-	&& printf '%s\n' $(1)/kb_tb.sv $(2) $(SRAM_MODELS) $(CELL_MODELS) > $(1)/files.f \
-	&& for test in $(RESET_RACE_TESTS); do \
-	  $(call simulate_quiet,$(1)/files.f,kb_tb,$(1)/$$test.log,+test=$$test +period_ns=$(RESET_RACE_PERIOD_NS)) \
-	    && grep -q '^BENCH PASS' $(1)/$$test.log \
-	    && echo "bench-reset-race: test=$$test passes at $(RESET_RACE_PERIOD_NS) ns" \
-	    || { grep -m1 'BENCH FAIL' $(1)/$$test.log; echo "bench-reset-race: test=$$test fails, see $(1)/$$test.log"; exit 1; }; \
-	done
+# Testbench runs at several clock periods in the simulator: both grades'
+# periods and 8.0 ns, on which every edge of clk falls on a whole nanosecond
+BENCH_PERIODS ?= 8.333 7.5 8.0
+BENCH_JOBS ?= 3
+BENCH_THREADS ?= 4
+BENCH_PERIODS_DIR := build/bench_periods
+# Entries of design.json, with the spaces inside an entry written as %
+BENCH_ENTRIES := $(shell $(PYTHON) -c 'import json; print(" ".join(e.replace(" ", "%") for e in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-reset-race bench-reset-race-bad
-bench-reset-race: $(SYNTHESIS_NETLIST) $(FLOW_DIR)/final.v
-	@echo "bench-reset-race: RTL"
-	@$(call reset_race_run,$(RESET_RACE_DIR)/rtl,$(DESIGN_RTL))
-	@echo "bench-reset-race: $(SYNTHESIS_NETLIST)"
-	@$(call reset_race_run,$(RESET_RACE_DIR)/synth,$(SYNTHESIS_NETLIST))
-	@echo "bench-reset-race: $(FLOW_DIR)/final.v"
-	@$(call reset_race_run,$(RESET_RACE_DIR)/final,$(FLOW_DIR)/final.v)
+# Run every entry at every period, BENCH_JOBS at a time, and print a line for
+# each run and a summary. With no pattern every run must end in BENCH PASS;
+# with one every run must fail and print it.
+# $(1) folder, $(2) RTL files, $(3) entries, $(4) periods, $(5) name, $(6) pattern
+bench_runs = rm -rf $(1) && mkdir -p $(1) \
+	&& printf '%s\n' tb/kb_tb.sv $(2) $(SRAM_MODELS) $(CELL_MODELS) > $(1)/files.f \
+	&& start=$$SECONDS; \
+	run_one() { \
+	  local log=$$1 label=$$2 begin=$$SECONDS; shift 2; \
+	  $(call simulate_quiet,$(1)/files.f,kb_tb,$$log,$$*); \
+	  local status=$$?; \
+	  if [ -z '$(6)' ]; then \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "$(5): $$label passed, $$(( SECONDS - begin )) s"; \
+	    else \
+	      echo "$(5): $$label FAILED, $$(( SECONDS - begin )) s: $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	      touch $$log.miss; \
+	    fi; \
+	  elif [ $$status -ne 0 ] && grep -q '$(6)' $$log; then \
+	    echo "$(5): $$label failed as it must, $$(( SECONDS - begin )) s: $$(grep -m1 '$(6)' $$log)"; \
+	  else \
+	    echo "$(5): $$label did not fail with '$(6)': $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	    touch $$log.miss; \
+	  fi; \
+	}; \
+	for period in $(4); do \
+	  mkdir -p $(1)/$$period; \
+	  for entry in $(3); do \
+	    args="$${entry//%/ }"; \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    while [ $$(jobs -rp | wc -l) -ge $(BENCH_JOBS) ]; do sleep 1; done; \
+	    echo "$(5): starting $$name at $$period ns"; \
+	    run_one $(1)/$$period/$$name.log "$$name at $$period ns" $$args +period_ns=$$period & \
+	  done; \
+	done; \
+	wait; \
+	runs=$$(ls $(1)/*/*.log | wc -l); misses=$$(ls $(1)/*/*.miss 2>/dev/null | wc -l); \
+	echo "$(5): $$runs runs, $$misses missed, $$(( SECONDS - start )) s, logs in $(1)"; \
+	test $$runs -eq $$(( $(words $(3)) * $(words $(4)) )) && test $$misses -eq 0
 
-# The runs must fail on RTL whose edge_tready keeps its value in the reset
-bench-reset-race-bad:
-	@rm -rf $(RESET_RACE_DIR)_bad && mkdir -p $(RESET_RACE_DIR)_bad/rtl && cp $(DESIGN_RTL) $(RESET_RACE_DIR)_bad/rtl/
-	@sed -i '0,/^ *edge_tready <= 1.b0;$$/{//d}' $(RESET_RACE_DIR)_bad/rtl/kb_edge_intake.sv
-	@! cmp -s rtl/kb_edge_intake.sv $(RESET_RACE_DIR)_bad/rtl/kb_edge_intake.sv \
-	  || { echo "bench-reset-race-bad: the reset of edge_tready was not found"; exit 1; }
-	@if ( $(call reset_race_run,$(RESET_RACE_DIR)_bad/run,$(patsubst rtl/%,$(RESET_RACE_DIR)_bad/rtl/%,$(DESIGN_RTL))) ); then \
-	  echo "bench-reset-race-bad: the runs passed RTL without the reset of edge_tready"; exit 1; fi
-	@grep -q 'BENCH FAIL edge_tready is not 0 during the core reset' $(RESET_RACE_DIR)_bad/run/*.log \
-	  || { echo "bench-reset-race-bad: the runs failed without naming edge_tready"; exit 1; }
-	@echo "bench-reset-race-bad: the runs failed RTL without the reset of edge_tready, as they must"
+.PHONY: bench-periods bench-periods-bad
+bench-periods: SIMULATOR_THREADS = $(BENCH_THREADS)
+bench-periods:
+	@$(call bench_runs,$(BENCH_PERIODS_DIR),$(DESIGN_RTL),$(BENCH_ENTRIES),$(BENCH_PERIODS),bench-periods,)
+
+# The bench must fail at every period on RTL that keeps edge_tready or
+# pix_tvalid in the core reset, naming the signal. Only the runs with core
+# resets are made, and the pixel stream runs only in mid-band resets.
+BENCH_BAD_DIR := build/bench_periods_bad
+BENCH_BAD_EDGE_ENTRIES := +test=core_reset,ring_reset +test=reset_sweep
+BENCH_BAD_PIXEL_ENTRIES := +test=core_reset,ring_reset
+# $(1) copy, $(2) file, $(3) register
+bench_bad_copy = mkdir -p $(BENCH_BAD_DIR)/$(1)/rtl && cp $(DESIGN_RTL) $(BENCH_BAD_DIR)/$(1)/rtl/ \
+	&& sed -i '0,/^ *$(3) <= 1.b0;$$/{//d}' $(BENCH_BAD_DIR)/$(1)/rtl/$(2) \
+	&& { ! cmp -s rtl/$(2) $(BENCH_BAD_DIR)/$(1)/rtl/$(2) \
+	  || { echo "bench-periods-bad: the reset of $(3) was not found in $(2)"; exit 1; }; }
+
+bench-periods-bad: SIMULATOR_THREADS = $(BENCH_THREADS)
+bench-periods-bad:
+	@rm -rf $(BENCH_BAD_DIR)
+	@$(call bench_bad_copy,edge,kb_edge_intake.sv,edge_tready)
+	@$(call bench_bad_copy,pixel,kb_line_writer.sv,pix_tvalid)
+	@$(call bench_runs,$(BENCH_BAD_DIR)/edge/runs,$(patsubst rtl/%,$(BENCH_BAD_DIR)/edge/rtl/%,$(DESIGN_RTL)),$(BENCH_BAD_EDGE_ENTRIES),$(BENCH_PERIODS),bench-periods-bad,BENCH FAIL edge_tready)
+	@$(call bench_runs,$(BENCH_BAD_DIR)/pixel/runs,$(patsubst rtl/%,$(BENCH_BAD_DIR)/pixel/rtl/%,$(DESIGN_RTL)),$(BENCH_BAD_PIXEL_ENTRIES),$(BENCH_PERIODS),bench-periods-bad,BENCH FAIL pix_tvalid)
+	@echo "bench-periods-bad: every run failed on RTL without the reset of edge_tready or pix_tvalid, naming it, as it must"
 
 # The check must fail on RTL whose pix_tlast register has lost its reset
 XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
@@ -461,9 +493,10 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # Whole sign-off: every stage from the RTL to GDS, the sign-off command and
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
-  check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad
+  check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad \
+  bench-periods bench-periods-bad
 GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
-  pin-order-compare pin-order-compare-bad bench-reset-race bench-reset-race-bad
+  pin-order-compare pin-order-compare-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
   check-scan-eco check-xprop-eco
 .PHONY: signoff

@@ -937,19 +937,20 @@ Run f11 signed off the grade's routed layout (run g09). The setup slack is
 corner. Every check of the layout, the netlists, the constraints,
 equivalence, power and IR drop passed.
 
-The verdict is SIGNOFF OPEN, not PASS, because two runs of the locked
-testbench, ``test=core_reset,ring_reset`` and ``test=reset_sweep``, miss at
-7.5 ns through a race of the simulation. The testbench drops ``rst_n`` on
-whole nanoseconds, and at 7.5 ns every second falling edge of ``clk`` falls
-on one too. Where the two meet, the testbench's reset check samples
-``edge_tready`` in the same instant as the reset falls, before the reset has
-acted. With the edges
-of ``rst_n`` 1 ps later (``make bench-reset-race GRADE=133``) both runs pass
-on the RTL and on the synthesized and routed netlists. The two misses keep
-sign-off's testbench, gate-level, coverage and mutant checks of the grade
-open. They are listed in ``tb/pending`` and in the README, section What is
-closed and open. They come from the testbench's stimulus and do not bear on
-the layout or its views.
+The verdict of run f11 was SIGNOFF OPEN, not PASS, because two runs of the
+testbench of release 1.2, ``test=core_reset,ring_reset`` and
+``test=reset_sweep``, missed at 7.5 ns through a race of the simulation. The
+testbench dropped ``rst_n`` on whole nanoseconds, and at 7.5 ns every second
+falling edge of ``clk`` falls on one too. Where the two met, its reset check
+sampled ``edge_tready`` in the same time step as the reset fell, before the
+reset had acted. With the edges of ``rst_n`` 1 ps later, in a copy of the
+testbench that has since been retired, both runs passed on the RTL and on the
+synthesized and routed netlists. The misses kept sign-off's testbench,
+gate-level, coverage and mutant checks of the grade open, listed in
+``tb/pending``. They came from the testbench's stimulus and do not bear on
+the layout or its views. Since commit d693ba5 the testbench samples through
+clocking blocks (``runs/b01_bench_race.rst``), and all twelve runs pass on
+the RTL at 7.5 ns. The gate-level runs were not made again.
 
 .. list-table::
    :header-rows: 1

@@ -1477,17 +1477,18 @@ buffers kept 0.043 and 0.056 ns (run g02), within 0.04 ns of the
 derivation's +0.08 ns, and the planned lead raised them to 0.205 and
 0.218 ns, as margin.
 
-The locked bench drops ``rst_n`` on whole nanoseconds. At 7.5 ns every second
-falling edge of ``clk`` also falls on one, and where the two meet, its reset
-checks at that edge sample ``edge_tready`` in the same instant as the reset
-falls, before the reset has acted. ``test=core_reset,ring_reset`` and
-``test=reset_sweep`` stop there on the RTL and on both netlists; the other
-ten runs pass. With ``rst_n``'s edges 1 ps later, in a copy of the bench that
-``make bench-reset-race GRADE=133`` builds, both runs pass on the RTL, the
-synthesized and the routed netlist. Sign-off's bench, gate-level, coverage
-and mutant checks of the grade stay open in ``tb/pending``; coverage and
-mutants were not measured at 7.5 ns, because their runs stop at the first
-miss.
+In run f11 the testbench of release 1.2 dropped ``rst_n`` on whole
+nanoseconds. At 7.5 ns every second falling edge of ``clk`` also falls on
+one, and where the two met, its reset checks at that edge sampled
+``edge_tready`` in the same time step as the reset fell, before the reset had
+acted. ``test=core_reset,ring_reset`` and ``test=reset_sweep`` stopped there
+on the RTL and on both netlists, and the other ten runs passed. With
+``rst_n``'s edges 1 ps later, in a copy of the bench that has since been
+retired, both runs passed on the RTL and both netlists. Since commit d693ba5
+the testbench reads the ports and resets through clocking blocks and drives
+the resets after the clock's registers (``runs/b01_bench_race.rst``), and
+all twelve runs pass on the RTL at 7.5 ns in sign-off's bench check. The
+grade's gate-level runs were not made again.
 
 Size
 ----
@@ -2068,17 +2069,21 @@ Results
    * - Testbench, all twelve entries, in sign-off's bench check
      - Pass at 8.333 ns, ``bench_line_cycles`` 638,
        ``bench_startup_line_cycles`` 640, ``bench_startup_first_line_cycles``
-       789. At 7.5 ns ten pass and the two reset runs stop on a race of the
-       bench; with the reset's edges 1 ps later both pass on the RTL and both
-       netlists (``make bench-reset-race GRADE=133``)
-     - Run f11
+       789. At 7.5 ns ten passed and the two reset runs stopped on a race of
+       the bench; with the reset's edges 1 ps later both passed on the RTL
+       and both netlists. Since commit d693ba5 all twelve pass on the RTL at
+       8.333, 7.5 and 8.0 ns, with the same figures
+     - Run f11; run b01
    * - The bench entries in the simulator's four-state mode, with the kit's
        cell and SRAM models and no cell timing
      - Pass on the RTL of release 1.0 (the entries changed since were run
        again alone). On the RTL of release 1.1 only ``record_pass`` was run
-       so, and passed; on the RTL of release 1.2 the two reset runs at 7.5 ns
+       so, and passed; on the RTL of release 1.2 the two reset runs at 7.5 ns.
+       With the testbench of commit d693ba5 all twelve pass on the RTL at
+       8.333, 7.5 and 8.0 ns
      - Commit 47e5340 (RTL of commit ab542ce), commits 3524b17 and 0b0a7db,
-       the review round of commit adc214a, ``make bench-reset-race GRADE=133``
+       the review round of commit adc214a, run f11, run b01
+       (``make bench-periods``)
    * - Coverage
      - 99.8 % of lines, 99.8 % of branches at 8.333 ns (not measured at 7.5 ns)
      - Run f11
