@@ -524,7 +524,7 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad \
-  bench-periods bench-periods-bad
+  bench-periods bench-periods-bad bench-fill-change-bad
 GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
   pin-order-compare pin-order-compare-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
