@@ -254,30 +254,12 @@ module kb_tb;
   // Sampling
 
   // Every process that runs on a clock edge reads the ports, the resets and
-  // the state that other processes write through these blocks, as they were
-  // before the edge's time step. A reset or a drive in the same time step
-  // (the sequence, or the design's asynchronous reset that it sets off) is
-  // seen on the next edge, whatever order the simulator runs the processes in.
-  clocking fall_cb @(negedge clk);
-    default input #1step;
-    input rst_n, edge_tready, img_tready, pix_tvalid, pix_tdata, pix_tuser, pix_tlast;
-    input checks_armed, load_id, streams_run, switch_due, edge_gap, image_gap, pix_ready;
-    input edge_sent, image_sent, pixel_received, pixel_lines;
-  endclocking
-
-  // A word moves where the design samples it, on the rising edge
-  clocking rise_cb @(posedge clk);
-    default input #1step;
-    input rst_n, edge_tvalid, edge_tready, img_tvalid, img_tready;
-    input pix_tvalid, pix_tready, pix_tdata, pix_tuser, pix_tlast;
-  endclocking
-
-  clocking ring_cb @(negedge ring_clk);
-    default input #1step;
-    input ring_rst_n, ring_out_valid, ring_out_write, ring_out_ack, ring_out_error;
-    input ring_out_node, ring_out_addr, ring_out_data;
-    input checks_armed, ring_reset_check, pixel_lines, edge_sent;
-  endclocking
+  // the variables that other processes write as $sampled values, as they were
+  // before the edge's time step (what a clocking block with an input skew of
+  // #1step gives, without moving the process to the observed region). A reset
+  // or a drive in the same time step, by the sequence or by the design's
+  // asynchronous reset that it sets off, is seen on the next edge, whatever
+  // order the simulator runs the processes in.
 
   // Wait for the first edge after the current time step. A process that
   // resumes from a delay or from the other clock at the instant of an edge
@@ -285,19 +267,19 @@ module kb_tb;
   task automatic wait_clk_fall();
     realtime start;
     start = $realtime;
-    do @(fall_cb); while ($realtime == start);
+    do @(negedge clk); while ($realtime == start);
   endtask
 
   task automatic wait_clk_rise();
     realtime start;
     start = $realtime;
-    do @(rise_cb); while ($realtime == start);
+    do @(posedge clk); while ($realtime == start);
   endtask
 
   task automatic wait_ring_fall();
     realtime start;
     start = $realtime;
-    do @(ring_cb); while ($realtime == start);
+    do @(negedge ring_clk); while ($realtime == start);
   endtask
 
   task automatic wait_ring_rise();
@@ -315,13 +297,13 @@ module kb_tb;
   bit pixel_move = 1'b0;
   logic [65:0] pixel_word = '0;
 
-  always @(rise_cb) begin
+  always @(posedge clk) begin
     clk_cycle <= clk_cycle + 1;
-    rst_at_edge <= rise_cb.rst_n;
-    edge_move <= rise_cb.edge_tvalid === 1'b1 && rise_cb.edge_tready === 1'b1 && rise_cb.rst_n === 1'b1;
-    image_move <= rise_cb.img_tvalid === 1'b1 && rise_cb.img_tready === 1'b1 && rise_cb.rst_n === 1'b1;
-    pixel_move <= rise_cb.pix_tvalid === 1'b1 && rise_cb.pix_tready === 1'b1 && rise_cb.rst_n === 1'b1;
-    pixel_word <= {rise_cb.pix_tlast, rise_cb.pix_tuser, rise_cb.pix_tdata};
+    rst_at_edge <= $sampled(rst_n);
+    edge_move <= $sampled(edge_tvalid) === 1'b1 && $sampled(edge_tready) === 1'b1 && $sampled(rst_n) === 1'b1;
+    image_move <= $sampled(img_tvalid) === 1'b1 && $sampled(img_tready) === 1'b1 && $sampled(rst_n) === 1'b1;
+    pixel_move <= $sampled(pix_tvalid) === 1'b1 && $sampled(pix_tready) === 1'b1 && $sampled(rst_n) === 1'b1;
+    pixel_word <= {$sampled(pix_tlast), $sampled(pix_tuser), $sampled(pix_tdata)};
   end
 
   // Edge stream driver
@@ -343,9 +325,9 @@ module kb_tb;
     edge_tuser = 1'b0;
     edge_tlast = 1'b0;
     forever begin
-      @(fall_cb);
-      if (edge_load != fall_cb.load_id) begin
-        edge_load = fall_cb.load_id;
+      @(negedge clk);
+      if (edge_load != $sampled(load_id)) begin
+        edge_load = $sampled(load_id);
         edge_sent = 0;
         edge_offered = 1'b0;
         edge_held = 1'b0;
@@ -356,7 +338,7 @@ module kb_tb;
         edge_offered = 1'b0;
       end
       edge_random = xorshift(edge_random);
-      if (!fall_cb.streams_run) begin
+      if (!$sampled(streams_run)) begin
         edge_offered = 1'b0;
       end else if (!edge_offered && edge_sent < edge_total) begin
         // Pause once before the case's held word
@@ -367,7 +349,7 @@ module kb_tb;
         end
         if (edge_hold_left > 0) begin
           edge_hold_left = edge_hold_left - 1;
-        end else if ((edge_random % 100) >= fall_cb.edge_gap) begin
+        end else if ((edge_random % 100) >= $sampled(edge_gap)) begin
           {edge_tlast, edge_tuser, edge_tdata} = edge_mem[edge_sent];
           edge_offered = 1'b1;
         end
@@ -387,9 +369,9 @@ module kb_tb;
     img_tdata = '0;
     img_tlast = 1'b0;
     forever begin
-      @(fall_cb);
-      if (image_load != fall_cb.load_id) begin
-        image_load = fall_cb.load_id;
+      @(negedge clk);
+      if (image_load != $sampled(load_id)) begin
+        image_load = $sampled(load_id);
         image_sent = 0;
         image_offered = 1'b0;
       end else if (image_move) begin
@@ -397,9 +379,9 @@ module kb_tb;
         image_offered = 1'b0;
       end
       image_random = xorshift(image_random);
-      if (!fall_cb.streams_run) begin
+      if (!$sampled(streams_run)) begin
         image_offered = 1'b0;
-      end else if (!image_offered && image_sent < image_total && (image_random % 100) >= fall_cb.image_gap) begin
+      end else if (!image_offered && image_sent < image_total && (image_random % 100) >= $sampled(image_gap)) begin
         img_tdata = image_mem[image_sent];
         img_tlast = image_random[20];
         image_offered = 1'b1;
@@ -436,7 +418,7 @@ module kb_tb;
     end else begin
       // Hold each line wholly to one background, and never go back to the old one
       if (pair == 0) begin
-        line_old_fits = switch_line < 0 && line < fall_cb.switch_due;
+        line_old_fits = switch_line < 0 && line < $sampled(switch_due);
         line_next_fits = 1'b1;
       end
       line_old_fits = line_old_fits && word[63:0] === expected[63:0];
@@ -444,7 +426,7 @@ module kb_tb;
       if (!line_old_fits && !line_next_fits)
         fail($sformatf("case %s line %0d pair %0d: pix_tdata %016h, expected %016h on the old background or %016h on the new one (first line on the new one %0d, due by %0d)",
                        case_name, line, pair, word[63:0], expected[63:0], pixel_next_mem[pixel_received][63:0],
-                       switch_line, fall_cb.switch_due));
+                       switch_line, $sampled(switch_due)));
       if (pair == LINE_PAIRS - 1 && !line_old_fits && switch_line < 0) begin
         switch_line = line;
         $display("  line %0d of case %s is the first on the new background", line, case_name);
@@ -460,9 +442,9 @@ module kb_tb;
   initial begin
     pix_tready = 1'b0;
     forever begin
-      @(fall_cb);
-      if (pixel_load != fall_cb.load_id) begin
-        pixel_load = fall_cb.load_id;
+      @(negedge clk);
+      if (pixel_load != $sampled(load_id)) begin
+        pixel_load = $sampled(load_id);
         pixel_received = 0;
         pixel_lines = 0;
         pixel_waiting = 1'b0;
@@ -490,39 +472,39 @@ module kb_tb;
       end
 
       // Hold a refused word stable until it moves
-      if (pixel_waiting && rst_at_edge && fall_cb.rst_n === 1'b1) begin
-        if (fall_cb.pix_tvalid !== 1'b1)
+      if (pixel_waiting && rst_at_edge && $sampled(rst_n) === 1'b1) begin
+        if ($sampled(pix_tvalid) !== 1'b1)
           fail("pix_tvalid fell before its word moved");
-        if ({fall_cb.pix_tlast, fall_cb.pix_tuser, fall_cb.pix_tdata} !== pixel_held)
+        if ({$sampled(pix_tlast), $sampled(pix_tuser), $sampled(pix_tdata)} !== pixel_held)
           fail("pixel word changed before it moved");
       end
 
-      if (fall_cb.checks_armed && fall_cb.rst_n === 1'b0 && fall_cb.pix_tvalid !== 1'b0)
+      if ($sampled(checks_armed) && $sampled(rst_n) === 1'b0 && $sampled(pix_tvalid) !== 1'b0)
         fail("pix_tvalid is not 0 during the core reset");
-      if (fall_cb.checks_armed && fall_cb.rst_n === 1'b1) begin
-        if ($isunknown(fall_cb.pix_tvalid))
+      if ($sampled(checks_armed) && $sampled(rst_n) === 1'b1) begin
+        if ($isunknown($sampled(pix_tvalid)))
           fail("pix_tvalid is unknown after reset");
-        if ($isunknown(fall_cb.edge_tready))
+        if ($isunknown($sampled(edge_tready)))
           fail("edge_tready is unknown after reset");
-        if ($isunknown(fall_cb.img_tready))
+        if ($isunknown($sampled(img_tready)))
           fail("img_tready is unknown after reset");
       end
 
       pixel_random = xorshift(pixel_random);
-      pixel_ready = (pixel_random % 100) < fall_cb.pix_ready;
+      pixel_ready = (pixel_random % 100) < $sampled(pix_ready);
       pix_tready = pixel_ready;
-      pixel_held = {fall_cb.pix_tlast, fall_cb.pix_tuser, fall_cb.pix_tdata};
-      pixel_waiting = fall_cb.pix_tvalid === 1'b1 && !pixel_ready;
+      pixel_held = {$sampled(pix_tlast), $sampled(pix_tuser), $sampled(pix_tdata)};
+      pixel_waiting = $sampled(pix_tvalid) === 1'b1 && !pixel_ready;
     end
   end
 
   // Ports refuse transfers during the core reset
 
-  always @(fall_cb) begin
-    if (fall_cb.checks_armed && fall_cb.rst_n === 1'b0) begin
-      if (fall_cb.edge_tready !== 1'b0)
+  always @(negedge clk) begin
+    if ($sampled(checks_armed) && $sampled(rst_n) === 1'b0) begin
+      if ($sampled(edge_tready) !== 1'b0)
         fail("edge_tready is not 0 during the core reset");
-      if (fall_cb.img_tready !== 1'b0)
+      if ($sampled(img_tready) !== 1'b0)
         fail("img_tready is not 0 during the core reset");
     end
   end
@@ -549,21 +531,21 @@ module kb_tb;
   initial begin
     frame_t frame;
     forever begin
-      @(ring_cb);
-      if (ring_cb.checks_armed && ring_cb.ring_rst_n === 1'b1 && $isunknown(ring_cb.ring_out_valid))
+      @(negedge ring_clk);
+      if ($sampled(checks_armed) && $sampled(ring_rst_n) === 1'b1 && $isunknown($sampled(ring_out_valid)))
         fail("ring_out_valid is unknown after reset");
-      if (ring_cb.ring_reset_check && ring_cb.ring_rst_n === 1'b0 && ring_cb.ring_out_valid !== 1'b0)
+      if ($sampled(ring_reset_check) && $sampled(ring_rst_n) === 1'b0 && $sampled(ring_out_valid) !== 1'b0)
         fail("ring_out_valid is not 0 during the ring reset");
-      if (ring_cb.ring_out_valid === 1'b1) begin
-        frame.write = ring_cb.ring_out_write;
-        frame.ack = ring_cb.ring_out_ack;
-        frame.error = ring_cb.ring_out_error;
-        frame.node = ring_cb.ring_out_node;
-        frame.addr = ring_cb.ring_out_addr;
-        frame.data = ring_cb.ring_out_data;
+      if ($sampled(ring_out_valid) === 1'b1) begin
+        frame.write = $sampled(ring_out_write);
+        frame.ack = $sampled(ring_out_ack);
+        frame.error = $sampled(ring_out_error);
+        frame.node = $sampled(ring_out_node);
+        frame.addr = $sampled(ring_out_addr);
+        frame.data = $sampled(ring_out_data);
         frame.stamp = ring_cycle;
-        frame.lines = ring_cb.pixel_lines;
-        frame.edge_words = ring_cb.edge_sent;
+        frame.lines = $sampled(pixel_lines);
+        frame.edge_words = $sampled(edge_sent);
         ring_received.push_back(frame);
         ring_frames_seen = ring_frames_seen + 1;
       end
@@ -848,11 +830,11 @@ module kb_tb;
         wanted = case_command == CASE_WAIT ? case_wanted_lines : case_lines;
         idle = 0;
         wait_clk_fall();
-        seen = fall_cb.pixel_received;
-        while (fall_cb.pixel_lines < wanted) begin
+        seen = $sampled(pixel_received);
+        while ($sampled(pixel_lines) < wanted) begin
           wait_clk_fall();
-          if (fall_cb.pixel_received != seen) begin
-            seen = fall_cb.pixel_received;
+          if ($sampled(pixel_received) != seen) begin
+            seen = $sampled(pixel_received);
             idle = 0;
           end else begin
             idle = idle + 1;
@@ -867,12 +849,12 @@ module kb_tb;
       // Check that every input word was taken and no output word follows
       if (case_command == CASE_FINISH) begin
         repeat (200) wait_clk_fall();
-        if (fall_cb.edge_sent != edge_total)
-          fail($sformatf("case %s: %0d of %0d edge words taken", case_name, fall_cb.edge_sent, edge_total));
-        if (fall_cb.image_sent != image_total)
-          fail($sformatf("case %s: %0d of %0d image words taken", case_name, fall_cb.image_sent, image_total));
-        if (fall_cb.pixel_received != pixel_total)
-          fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, fall_cb.pixel_received, pixel_total));
+        if ($sampled(edge_sent) != edge_total)
+          fail($sformatf("case %s: %0d of %0d edge words taken", case_name, $sampled(edge_sent), edge_total));
+        if ($sampled(image_sent) != image_total)
+          fail($sformatf("case %s: %0d of %0d image words taken", case_name, $sampled(image_sent), image_total));
+        if ($sampled(pixel_received) != pixel_total)
+          fail($sformatf("case %s: %0d of %0d pixel words seen", case_name, $sampled(pixel_received), pixel_total));
         check_word_order();
         streams_run = 1'b0;
         expected_bad = expected_bad + case_bad;
@@ -999,8 +981,8 @@ module kb_tb;
     logic [2:0] image_ready;
     for (int i = 0; i < 3; i++) begin
       wait_clk_fall();
-      edge_ready[i] = fall_cb.edge_tready;
-      image_ready[i] = fall_cb.img_tready;
+      edge_ready[i] = $sampled(edge_tready);
+      image_ready[i] = $sampled(img_tready);
     end
     if (edge_ready !== 3'b100)
       fail($sformatf("edge_tready after the first three edges out of reset is %b, expected 100 (third edge first)",
@@ -1189,12 +1171,12 @@ module kb_tb;
           wait_clk_rise();
           #1 rst_n = 1'b1;
           wait_clk_fall();
-          if (fall_cb.edge_tready !== 1'b0)
+          if ($sampled(edge_tready) !== 1'b0)
             fail("in test mode edge_tready rose before the first edge out of reset");
           wait_clk_fall();
-          if (fall_cb.edge_tready !== 1'b1 || fall_cb.img_tready !== 1'b1)
+          if ($sampled(edge_tready) !== 1'b1 || $sampled(img_tready) !== 1'b1)
             fail($sformatf("in test mode edge_tready %b and img_tready %b after the first edge out of reset",
-                           fall_cb.edge_tready, fall_cb.img_tready));
+                           $sampled(edge_tready), $sampled(img_tready)));
         end else begin
           wait_clk_fall();
           #1 rst_n = 1'b1;
