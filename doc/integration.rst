@@ -948,9 +948,10 @@ testbench that has since been retired, both runs passed on the RTL and on the
 synthesized and routed netlists. The misses kept sign-off's testbench,
 gate-level, coverage and mutant checks of the grade open, listed in
 ``tb/pending``. They came from the testbench's stimulus and do not bear on
-the layout or its views. Since commit d693ba5 the testbench samples through
-clocking blocks (``runs/b01_bench_race.rst``), and all twelve runs pass on
-the RTL at 7.5 ns. The gate-level runs were not made again.
+the layout or its views. Since commit d693ba5 the testbench reads the ports
+as they were before each clock edge (``runs/b01_bench_race.rst``), and all
+twelve runs pass on the RTL at 7.5 ns. The gate-level runs were not made
+again.
 
 .. list-table::
    :header-rows: 1

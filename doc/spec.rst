@@ -1485,8 +1485,9 @@ acted. ``test=core_reset,ring_reset`` and ``test=reset_sweep`` stopped there
 on the RTL and on both netlists, and the other ten runs passed. With
 ``rst_n``'s edges 1 ps later, in a copy of the bench that has since been
 retired, both runs passed on the RTL and both netlists. Since commit d693ba5
-the testbench reads the ports and resets through clocking blocks and drives
-the resets after the clock's registers (``runs/b01_bench_race.rst``), and
+the testbench reads the ports and resets as they were before each clock edge
+and drives the resets after the clock's registers
+(``runs/b01_bench_race.rst``), and
 all twelve runs pass on the RTL at 7.5 ns in sign-off's bench check. The
 grade's gate-level runs were not made again.
 
@@ -2085,11 +2086,14 @@ Results
        the review round of commit adc214a, run f11, run b01
        (``make bench-periods``)
    * - Coverage
-     - 99.8 % of lines, 99.8 % of branches at 8.333 ns (not measured at 7.5 ns)
-     - Run f11
+     - 99.8 % of lines, 99.8 % of branches at 8.333 ns; at 7.5 ns, with the
+       testbench of commit d693ba5, 99.82 % and 99.77 %
+     - Run f11; run b01
    * - Mutants
-     - 27 of 30 caught over all modules, 18 of 20 in control logic, with the survivors of release 1.1 (at 8.333 ns; not measured at 7.5 ns)
-     - Run f11
+     - 27 of 30 caught over all modules, 18 of 20 in control logic, with the
+       survivors of release 1.1 (at 8.333 ns); at 7.5 ns, with the testbench
+       of commit d693ba5, the same figures and survivors
+     - Run f11; run b01
    * - Layout check, clock check, scan shift through all nine chains,
        four-state run of the RTL and the routed netlist, on the three
        databases; the ECO's change check and the kit views' check; the

@@ -6,8 +6,8 @@ coverage and mutant checks (run f12), all on two runs of the testbench that
 stopped at 7.5 ns. This run shows that the stop was a race of the
 testbench, lists every place in it where a check or a drive read a signal in
 the time step in which the bench, or logic that its drive sets off, could
-change that signal, and records the testbench that replaces it (commit
-d693ba5).
+change that signal, and records the testbench that replaces it (commits
+d693ba5 and f9425fd).
 
 Release 1.2's testbench
 -----------------------
@@ -128,26 +128,26 @@ edge by design. "After" is the testbench of commit d693ba5.
      - ``rst_n`` from the sequence, the ports from the design's asynchronous
        reset that it sets off
      - 7.5, 8.0 (misfired)
-     - read from ``fall_cb`` (``#1step``), so a reset on the edge is checked
+     - read as ``$sampled`` values, so a reset on the edge is checked
        on the next falling edge
    * - 390 to 400, pixel monitor: hold check, ``pix_tvalid`` in reset,
        unknown outputs
      - ``rst_n``, ``pix_tvalid``, ``pix_t*``, ``edge_tready``, ``img_tready``
      - the same
      - 7.5 (misfired once), 8.0 (passed by order)
-     - from ``fall_cb``; the unknown check now names the port
+     - sampled; the unknown check now names the port
    * - 159, ``always @(posedge clk)``: ``rst_at_edge <= rst_n``
      - ``rst_n``
      - ``rst_n`` on a rising edge
      - 8.0 (no words in flight, so no effect)
-     - from ``rise_cb``
+     - sampled on the rising edge
    * - 226 to 259, 273 to 294, stream drivers: a word moves
      - ``edge_tready``, ``img_tready`` on the falling edge, taken as the
        value at the next rising edge
      - the ports from an asynchronous reset, and ``img_tready`` at any time
        in test mode, where it follows the pin
      - the test-mode release was put 1 ns after a rising edge to avoid it
-     - valid, ready and ``rst_n`` taken from ``rise_cb``, where the design
+     - valid, ready and ``rst_n`` sampled on the rising edge, where the design
        samples them
    * - 226, 273, 357, drivers and monitor: ``load_id``, ``streams_run``,
        gap settings
@@ -156,26 +156,26 @@ edge by design. "After" is the testbench of commit d693ba5.
        falling edge (every load and start), or on a reset instant
        (``core_reset_pending`` at 7.5 ns)
      - every period
-     - from ``fall_cb``; the server loads a case on a rising edge, where no
+     - sampled; the server loads a case on a rising edge, where no
        driver reads the case memories
    * - 333, ``check_pixel``: ``switch_due``
      - bench variable
      - the sequence, after a ring answer, whose edge can share a time step
        with a falling edge of ``clk`` (8.333 ns: every 83.34 us)
      - not met in these runs
-     - from ``fall_cb``
+     - sampled
    * - 1372, 1500, mid-band ``BG_COLOR`` checks: ``switch_due = pixel_lines + 3``
      - ``pixel_lines``
      - the monitor, on a falling edge of ``clk`` that shares the answer's
        time step
      - not met in these runs
-     - the answer frame keeps ``pixel_lines`` from ``ring_cb``
+     - the answer frame keeps ``pixel_lines`` as sampled on its edge
    * - 665 to 760, case server: waits for lines, idle count, totals of words
        taken
      - ``pixel_lines``, ``pixel_received``, ``edge_sent``, ``image_sent``
      - the monitor and the drivers, on the same falling edge
      - every period
-     - from ``fall_cb``
+     - sampled
    * - 437 to 455, ring monitor: ``ring_out_valid`` in the ring reset,
        unknown after reset
      - ``ring_rst_n``, ``ring_out_valid``, ``checks_armed``,
@@ -184,7 +184,7 @@ edge by design. "After" is the testbench of commit d693ba5.
        ``power_on`` sets on a falling edge of ``ring_clk``
      - flags at every period; the sweep left out the reset instants on
        ``ring_clk`` edges to avoid the rest
-     - from ``ring_cb``; the sweep now takes every offset
+     - sampled; the sweep now takes every offset
    * - 498, 509, ``ring_take``, ``ring_quiet``
      - the frame queue
      - the ring monitor, on the same falling edge of ``ring_clk``
@@ -222,25 +222,28 @@ Fix
 ---
 
 Commit d693ba5 reads the ports, the resets and every variable that another
-process writes through three clocking blocks with ``default input
-#1step``: ``fall_cb`` on the falling edge of ``clk``, ``rise_cb`` on the
-rising edge and ``ring_cb`` on the falling edge of ``ring_clk``. A process
-on an edge sees the values from before the edge's time step, so whatever
-changes in that step is seen on the next edge. A word moves when valid,
-ready and ``rst_n`` are 1 in ``rise_cb``, which is what the design's
-registers sample. The resets, ``test_mode``, ``scan_en``, ``scan_in`` and
-``ring_in_*`` reach the design through nonblocking assignments in an
-``always`` block, because Verilator runs a nonblocking assignment of an
-initial block or its tasks as a blocking one; a reset in the time step of a
-clock edge then acts after the edge's registers, in either simulator. Where
-the design still meets a reset and an edge in one time step, the bench
-accepts both outcomes only where the interface allows them: a core reset
-pulse on the rising edge that acknowledges a ``BG_COLOR`` write (an error
-answer or the written data), and ``ring_rst_n`` on a rising edge of
-``ring_clk`` (the write applied once or not at all). ``power_on`` no longer
-moves ``rst_n`` 1 ns off the falling edge, and the ring reset sweep takes
-the 11 offsets on ``ring_clk`` edges that it left out, 239 resets in all. No
-check was removed or narrowed.
+process writes as they were before the edge's time step, first through three
+clocking blocks with ``default input #1step`` (``fall_cb``, ``rise_cb`` and
+``ring_cb``), and from commit f9425fd as ``$sampled`` values in processes on
+the plain edges, which give the same values: all 36 logs of the simulator are
+byte for byte the same, and Verilator prints the same lines. The clocking
+blocks' events resume their processes after the design's updates and cost
+Verilator about a quarter of its speed. A process on an edge sees every value
+from before the edge's time step, so whatever changes in that step is seen on
+the next edge. A word moves when valid, ready and ``rst_n`` are 1 as sampled
+on the rising edge, which is what the design's registers sample. The resets,
+``test_mode``, ``scan_en``, ``scan_in`` and ``ring_in_*`` reach the design
+through nonblocking assignments in an ``always`` block, because Verilator runs
+a nonblocking assignment of an initial block or its tasks as a blocking one; a
+reset in the time step of a clock edge then acts after the edge's registers,
+in either simulator. Where the design still meets a reset and an edge in one
+time step, the bench accepts both outcomes only where the interface allows
+them: a core reset pulse on the rising edge that acknowledges a ``BG_COLOR``
+write (an error answer or the written data), and ``ring_rst_n`` on a rising
+edge of ``ring_clk`` (the write applied once or not at all). ``power_on`` no
+longer moves ``rst_n`` 1 ns off the falling edge, and the ring reset sweep
+takes the 11 offsets on ``ring_clk`` edges that it left out, 239 resets in
+all. No check was removed or narrowed.
 
 The same count on the new testbench, in the simulator, met the resets on
 edges of ``clk`` as often as before, and more: at 7.5 ns ``rst_n`` fell on a
@@ -255,7 +258,7 @@ Every run passed.
 
    * - Runs on the RTL
      - Release 1.2 (commit 062866a)
-     - Commit d693ba5
+     - Commits d693ba5 and f9425fd
    * - Simulator, 8.333 ns
      - 12 of 12 pass
      - 12 of 12 pass
@@ -267,18 +270,31 @@ Every run passed.
      - 12 of 12 pass
    * - Sign-off's bench check, 8.333 ns (Verilator)
      - PASS, 16 of 16 items, runs 86 s in all
-     - PASS, 16 of 16 items, runs 98 s in all
+     - PASS, 16 of 16 items, runs 98 s in all (d693ba5) and 80 s (f9425fd)
    * - Sign-off's bench check of the grade, 7.5 ns (Verilator)
      - 10 of 12 runs pass (run f11)
-     - 12 of 12 runs pass; FAIL only on the grade's ``tb/pending`` row,
-       under which nothing failed any more (row removed in commit 84a2654)
-   * - Verilator, 8.0 ns, sign-off's binary run by hand
+     - PASS, 16 of 16 items, runs 86 s in all (f9425fd, with the grade's
+       bench, coverage and mutant rows taken out of ``tb/pending``)
+   * - Verilator, 8.0 ns, by hand
      - 11 of 12 pass
      - 12 of 12 pass
    * - Figures
      - ``line_cycles`` 638, ``startup_first_line_cycles`` 789,
        ``startup_line_cycles`` 640
      - the same at all three periods
+   * - Coverage, 8.333 ns
+     - 99.82 % of lines, 99.77 % of branches (run f11)
+     - PASS, the same (1,120 of 1,122 lines, 438 of 439 branches; f9425fd)
+   * - Coverage, 7.5 ns
+     - not measured (the runs stopped at the race)
+     - PASS, the same (d693ba5 and f9425fd)
+   * - Mutants, 8.333 ns
+     - 27 of 30, 18 of 20 (run f11)
+     - PASS, 27 of 30 and 18 of 20, the five survivors listed in
+       ``tb/README.rst`` (f9425fd)
+   * - Mutants, 7.5 ns
+     - not measured
+     - PASS, the same (d693ba5 and f9425fd)
    * - Core reset sweep, 8.333 ns
      - 114 pulses, 38 writes answered with error
      - the same
@@ -290,28 +306,35 @@ The ring sweep's outcome turns with the phase of ``clk`` at each reset, and
 the added resets move every later one in time, so the turning offsets moved.
 Cycle numbers printed by the order checks moved by one or two cycles,
 because the sequence now loads a case on a rising edge; every interval is
-the same. ``make bench-periods`` (commit 84a2654) ran the 36 runs, three at a
-time with four threads each, in 81 s, and ``make bench-periods-bad`` failed
+the same. ``make bench-periods`` ran the 36 runs, three at a time with four
+threads each, in 81 s (commits 84a2654 and f9425fd), and ``make
+bench-periods-bad`` failed
 every run on RTL without the reset of ``edge_tready`` ("edge_tready is not 0
 during the core reset", at all three periods, both runs) and without the
 reset of ``pix_tvalid`` ("pix_tvalid is unknown after reset": in four states
 that register never leaves X, so the unknown check fires before any core
-reset).
+reset). The ``pix_tvalid`` reset check itself was seen to fail on that copy in
+Verilator, whose registers start at random values: with
+``+verilator+seed+3`` ``test=core_reset,ring_reset`` stopped on "pix_tvalid is
+not 0 during the core reset" at 131,627, 119,633 and 126,752 ns at 8.333, 7.5
+and 8.0 ns. Seeds 1 and 2 start the register at 1, and the run stops at
+200 ns on an extra pixel word instead.
 
 Not checked, and weaknesses
 ---------------------------
 
 * The gate-level runs of either grade were not made with the new testbench.
-* Verilator runs the new testbench more slowly: sign-off's runs took 98 s in
-  all against 86 s, and ``test=next_band,full_band`` took about 19 s against
-  15 s with three runs side by side. The clocking blocks' events and the
-  extra scheduling rounds per edge cost the time; the cause was not pinned
-  further.
+* Run by the clocking blocks' events (commit d693ba5), Verilator took about
+  a quarter longer, because those events resume the bench after the
+  design's updates and so add a round of evaluation per edge. Commit f9425fd
+  reads the same values with ``$sampled`` on the plain edges, and its runs
+  are as fast as release 1.2's (80 s against 86 s in sign-off's bench check).
 * The count above covers only the edges of ``rst_n`` and ``ring_rst_n``. The
   other sites were found by reading the code, and their "seen" column is
   reasoned from the instants, not counted.
-* The ``pix_tvalid`` reset check was not seen to fail on a bad input in four
-  states, because the unknown check fires first on that copy.
+* The ``pix_tvalid`` reset check fails on its bad copy only in Verilator,
+  and only where the register starts at 0. ``make bench-periods-bad`` runs in
+  four states and sees the unknown check fail instead.
 * The testbench still cannot show metastability or setup at the crossings,
   and the design's own recovery and removal at a shared instant is resolved
   one way in a simulation without delays.
