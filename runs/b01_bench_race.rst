@@ -320,6 +320,25 @@ not 0 during the core reset" at 131,627, 119,633 and 126,752 ns at 8.333, 7.5
 and 8.0 ns. Seeds 1 and 2 start the register at 1, and the run stops at
 200 ns on an extra pixel word instead.
 
+The scan and four-state benches
+-------------------------------
+
+The locked benches in ``tb/scan`` were read for the same class of race, not
+run with a probe. ``kb_scan_tb.sv`` has none. ``kb_xprop_tb.sv`` has three,
+all between its own processes:
+
+* Line 276 sets ``core_checked`` at 258.354 ns, a falling edge of ``clk`` on
+  which the checks of line 124 also run.
+* Line 282 sets ``ring_checked`` at 323.1 ns, a falling edge of
+  ``ring_clk``, against the checks of line 138.
+* The wait loop of lines 302 and 303 reads ``lines_out`` on the falling edge
+  on which line 162 increments it.
+
+The simulator's order decides whether the first sample after each arming is
+taken and on which edge the loop ends. The design's outputs do not change on
+falling edges, so no verdict was found to depend on it. The file is locked,
+so the races stay, listed in ``tb/pending`` as ``kb_xprop_tb:races``.
+
 Not checked, and weaknesses
 ---------------------------
 
