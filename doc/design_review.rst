@@ -18,7 +18,8 @@ and their runs were made on the RTL as it stood and again after the fix of
 R16. R18 and R19 come from the review of that fix, which worked the new span
 queue through cases and simulated them. R20 comes from the change for R19
 (release 1.1) and the review round of that change. R21 and R22 come from the
-review of the 133 MHz speed grade, described below the table.
+review of the 133 MHz speed grade, described below the table. R23 is a fault
+of the top-level testbench that the grade's sign-off at release 1.2 showed.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +362,35 @@ review of the 133 MHz speed grade, described below the table.
        beside it), ``read_pointer`` into ``span_image`` and ``span_empty``
        0.702 ns, ``span_head`` into the background gate 1.068 ns and into
        ``pending`` 0.629 ns. No RTL change beyond R21's. Closed.
+   * - R23
+     - high
+     - Testbench. The bench moved ``rst_n`` on whole nanoseconds and read
+       the ports on the falling edge of ``clk`` as they were in that time
+       step. At 7.5 ns every second falling edge is on a whole nanosecond, so
+       the reset check read ``edge_tready`` before the design's asynchronous
+       reset had cleared it. ``test=core_reset,ring_reset`` and
+       ``test=reset_sweep`` stopped at 55,785 and 3,870 ns (``reset_sweep``
+       at 744 ns at 8.0 ns) in both simulators, and the grade failed its
+       bench, gate-level, coverage and mutant checks at release 1.2 (run
+       f12). Twelve other places read a signal in a time step in which the
+       bench or the design could change it, and passed only by the
+       simulator's order.
+     - Every process on a clock edge reads the ports, the resets and the
+       variables that other processes write as ``$sampled`` values from
+       before the edge's time step. The resets and the other inputs that the
+       sequence drives reach the design through nonblocking assignments in
+       an always block of their own, and the sequence's edge waits take the
+       first edge after the current time step. A word's move is judged on the
+       rising edge, where the design samples it. Both outcomes of a reset
+       that meets an edge are accepted only where the interface allows both.
+       No check was removed or narrowed, and the ring reset sweep now takes
+       every nanosecond offset.
+     - Run b01 (``runs/b01_bench_race.rst``): ``make bench-periods`` passes
+       the twelve runs at 8.333, 7.5 and 8.0 ns on the RTL, ``make
+       bench-periods-bad`` fails every run on RTL without the reset of
+       ``edge_tready`` or of ``pix_tvalid``, and sign-off's bench, coverage
+       and mutant checks pass at 8.333 and 7.5 ns. The gate-level runs of
+       both grades are in the release run. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors
