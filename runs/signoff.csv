@@ -1,4 +1,6 @@
 name,figure,value
+kangaroo_bre,bench_fill_change_one_cycles,790
+kangaroo_bre,bench_fill_change_table_cycles,917
 kangaroo_bre,bench_line_cycles,638
 kangaroo_bre,bench_startup_first_line_cycles,789
 kangaroo_bre,bench_startup_line_cycles,640
@@ -15,6 +17,8 @@ kangaroo_bre,setup_slack_ns,0.726376
 kangaroo_bre,synth_cells,44960
 kangaroo_bre,timed_endpoints,62639
 kangaroo_bre,wire_length_um,3.93989e+06
+kangaroo_bre_133,bench_fill_change_one_cycles,790
+kangaroo_bre_133,bench_fill_change_table_cycles,917
 kangaroo_bre_133,bench_line_cycles,638
 kangaroo_bre_133,bench_startup_first_line_cycles,789
 kangaroo_bre_133,bench_startup_line_cycles,640
@@ -31,6 +35,8 @@ kangaroo_bre_133,setup_slack_ns,0.205331
 kangaroo_bre_133,synth_cells,46541
 kangaroo_bre_133,timed_endpoints,62639
 kangaroo_bre_133,wire_length_um,3.89855e+06
+kangaroo_bre_eco,bench_fill_change_one_cycles,790
+kangaroo_bre_eco,bench_fill_change_table_cycles,917
 kangaroo_bre_eco,bench_line_cycles,638
 kangaroo_bre_eco,bench_startup_first_line_cycles,789
 kangaroo_bre_eco,bench_startup_line_cycles,640
