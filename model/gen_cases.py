@@ -1038,6 +1038,22 @@ def case_fill_change(fills):
     return stream, 0x01020304
 
 
+# Eight loads of the bulk case and one of the rest bring BAD_WORDS to 65,535,
+# the last count before the carry into the upper half. The bulk case fills the
+# testbench's 8,192 edge words with its empty band of nine words.
+COUNTER_CARRY_BAD = 8183
+COUNTER_CARRY_REST = 65535 - 8 * COUNTER_CARRY_BAD
+
+
+def case_counter_carry(bad):
+    """Records while no band is open, each dropped and counted in BAD_WORDS, then an empty band of one line."""
+    stream = Stream()
+    for k in range(bad):
+        stream.record(record(k % 1024, 0, 0, 1, 3, k % 2))
+    stream.band(0, 1, rects=no_rects())
+    return stream
+
+
 def cases():
     found = {}
     stream, bg = case_workload()
@@ -1113,6 +1129,9 @@ def cases():
     found["pass_background"] = (case_pass_startup(), 0x01020304, 0, 0x0A0B0C0D)
     found["fill_change_one"] = (*case_fill_change([opaque(9, 1)]), 0)
     found["fill_change_table"] = (*case_fill_change([opaque(level, 1) for level in range(FILL_LEVELS)]), 0)
+    found["counter_carry"] = (case_counter_carry(COUNTER_CARRY_BAD), 0x00000000, COUNTER_CARRY_BAD)
+    found["counter_carry_rest"] = (case_counter_carry(COUNTER_CARRY_REST), 0x00000000, COUNTER_CARRY_REST)
+    found["counter_carry_one"] = (case_counter_carry(1), 0x00000000, 1)
     return found
 
 
