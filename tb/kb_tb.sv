@@ -1950,6 +1950,34 @@ module kb_tb;
       fail(misses);
   endtask
 
+  // BAD_WORDS through the carry into its upper half. Every word of the cases
+  // but their empty band is dropped, and the counter is read at 65,535, where
+  // the low half is full and the upper one still 0, then at 65,536 and 65,537.
+  task automatic test_counter_carry();
+    int loads;
+    power_on();
+    check_id();
+
+    // Load the bulk case while it fits below 65,535
+    load_case("counter_carry");
+    loads = 65535 / case_bad;
+    for (int load = 0; load < loads; load++) begin
+      if (load > 0)
+        load_case("counter_carry");
+      start_case("counter_carry");
+      finish_case();
+      $display("  load %0d of %0d: %0d edge words taken in %0d cycles, BAD_WORDS due at %0d", load + 1, loads,
+               edge_total, edge_taken_at[edge_total - 1] - edge_taken_at[0] + 1, expected_bad);
+    end
+
+    // Fill the low half, then cross into the upper half and count once more
+    run_case("counter_carry_rest");
+    if (expected_bad != 65535)
+      fail($sformatf("BAD_WORDS was read at %0d, not at 65535 with the low half full", expected_bad));
+    run_case("counter_carry_one");
+    run_case("counter_carry_one");
+  endtask
+
   task automatic test_reset_sweep();
     power_on();
     check_id();
@@ -2009,6 +2037,7 @@ module kb_tb;
         "startup": test_startup();
         "startup_stalls": test_startup();
         "fill_change": test_fill_change();
+        "counter_carry": test_counter_carry();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
