@@ -496,6 +496,30 @@ bench-fill-change-bad:
 	  || { echo "bench-fill-change-bad: the run failed without naming a case over its bound, see $$log"; exit 1; }; \
 	echo "bench-fill-change-bad: the run failed with the bound's constant at $(FILL_CHANGE_BAD_BASE), as it must"
 
+# The counter_carry run must fail on RTL whose carry into the upper half of
+# BAD_WORDS takes the count event inverted, at the read of 65,535
+COUNTER_CARRY_BAD_DIR := build/counter_carry_bad
+COUNTER_CARRY_BAD_RTL := $(patsubst rtl/%,$(COUNTER_CARRY_BAD_DIR)/rtl/%,$(DESIGN_RTL))
+
+.PHONY: bench-counter-carry-bad
+bench-counter-carry-bad: SIMULATOR_THREADS = $(BENCH_THREADS)
+bench-counter-carry-bad:
+	@rm -rf $(COUNTER_CARRY_BAD_DIR) && mkdir -p $(COUNTER_CARRY_BAD_DIR)/rtl
+	@cp $(DESIGN_RTL) $(COUNTER_CARRY_BAD_DIR)/rtl/
+	@sed -i 's/^\( *count_carry\[i\] <= \)count_event\[i\] &/\1(count_event[i] ^ (i == 0)) \&/' \
+	  $(COUNTER_CARRY_BAD_DIR)/rtl/kb_regs.sv
+	@! cmp -s rtl/kb_regs.sv $(COUNTER_CARRY_BAD_DIR)/rtl/kb_regs.sv \
+	  || { echo "bench-counter-carry-bad: the carry of the counters was not found in kb_regs.sv"; exit 1; }
+	@printf '%s\n' tb/kb_tb.sv $(COUNTER_CARRY_BAD_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(COUNTER_CARRY_BAD_DIR)/files.f
+	@log=$(COUNTER_CARRY_BAD_DIR)/run.log; start=$$SECONDS; \
+	echo "bench-counter-carry-bad: running counter_carry with the carry of BAD_WORDS on the inverted event"; \
+	if $(call simulate_quiet,$(COUNTER_CARRY_BAD_DIR)/files.f,kb_tb,$$log,+test=counter_carry) \
+	  && grep -q '^BENCH PASS' $$log; then \
+	  echo "bench-counter-carry-bad: the run passed the inverted carry event"; exit 1; fi; \
+	grep -m1 'BENCH FAIL BAD_WORDS reads [0-9a-f]*, expected 0000ffff' $$log \
+	  || { echo "bench-counter-carry-bad: the run did not fail at the read of 65,535, see $$log"; exit 1; }; \
+	echo "bench-counter-carry-bad: the run failed on the inverted carry event, as it must, $$(( SECONDS - start )) s"
+
 # The check must fail on RTL whose pix_tlast register has lost its reset
 XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
 
@@ -524,7 +548,7 @@ power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 # the project's own checks, each run even when one before it fails
 OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   check-scan check-scan-bad check-xprop check-xprop-bad pin-order-compare pin-order-compare-bad \
-  bench-periods bench-periods-bad bench-fill-change-bad
+  bench-periods bench-periods-bad bench-fill-change-bad bench-counter-carry-bad
 GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
   pin-order-compare pin-order-compare-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
