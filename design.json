@@ -37,7 +37,7 @@
   "bench": {"top": "kb_tb", "files": ["tb/kb_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
             "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=images,column", "+test=rules,sorting", "+test=records,bands,record_pass",
-                         "+test=registers", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
+                         "+test=registers,counter_carry", "+test=core_reset,ring_reset", "+test=stalls +seed=1",
                          "+test=stalls,startup_stalls +seed=2", "+test=next_band,full_band", "+test=edge_range",
                          "+test=late_records,startup,fill_change", "+test=reset_sweep"]},
   "spec": "doc/spec.rst",
