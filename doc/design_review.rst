@@ -389,8 +389,9 @@ of the top-level testbench that the grade's sign-off at release 1.2 showed.
        the twelve runs at 8.333, 7.5 and 8.0 ns on the RTL, ``make
        bench-periods-bad`` fails every run on RTL without the reset of
        ``edge_tready`` or of ``pix_tvalid``, and sign-off's bench, coverage
-       and mutant checks pass at 8.333 and 7.5 ns. The gate-level runs of
-       both grades are in the release run. Closed.
+       and mutant checks pass at 8.333 and 7.5 ns. In the release run f13
+       every run passed on the RTL and on both netlists of each database at
+       its own period, and the grade was signed off. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors

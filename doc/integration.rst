@@ -14,19 +14,18 @@ synthesis on (see 133 MHz grade). All three have the same outline, pins, pin
 order, clock pin and SRAM placement, so you can place the block once and take
 any of them. At 120 MHz the ECO database is the one to tape out.
 
-These notes describe release 1.2. Its figures come from run f11, which built
-the frozen database from the RTL of commit b6abde3 with the scripts of commit
-d2d542c, took the kit update on it with the ECO, signed off all three
-databases with the sign-off command's record option, and built and checked
-the views of all three with ``make handoff``. The grade's database is the
-routed layout of run g09, which commit d2d542c rebuilds figure for figure. A
-figure from another run names that run. Run f11 signed off without the
-release bars. It gave SIGNOFF PASS for the frozen and the ECO database, and
-SIGNOFF OPEN for the 133 MHz grade (see 133 MHz grade). Run f12, the release
-run from a clean clone of commit 7a795ff, rebuilt the three databases byte
-for byte, gave SIGNOFF PASS at the release bars for the frozen and the ECO
-database and SIGNOFF FAIL for the grade on the locked testbench's reset runs
-alone, and built and checked the views of all three.
+These notes describe release 1.2.1, whose databases and views are release
+1.2's. Its figures come from run f11, which built the frozen database from
+the RTL of commit b6abde3 with the scripts of commit d2d542c, took the kit
+update on it with the ECO, signed off all three databases with the sign-off
+command's record option, and built and checked the views of all three with
+``make handoff``. The grade's database is the routed layout of run g09,
+which commit d2d542c rebuilds figure for figure. A figure from another run
+names that run. Run f13, the release run of release 1.2.1 from a clean clone
+of commit 6fb1919, rebuilt the three databases byte for byte as runs f11
+and f12 had, gave SIGNOFF PASS at the release bars for all three, and built
+and checked the views of all three. Release 1.2.1 changes only the testbench
+and its checks, so the views are those of release 1.2.
 
 The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
 at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
@@ -937,21 +936,15 @@ Run f11 signed off the grade's routed layout (run g09). The setup slack is
 corner. Every check of the layout, the netlists, the constraints,
 equivalence, power and IR drop passed.
 
-The verdict of run f11 was SIGNOFF OPEN, not PASS, because two runs of the
-testbench of release 1.2, ``test=core_reset,ring_reset`` and
-``test=reset_sweep``, missed at 7.5 ns through a race of the simulation. The
-testbench dropped ``rst_n`` on whole nanoseconds, and at 7.5 ns every second
-falling edge of ``clk`` falls on one too. Where the two met, its reset check
-sampled ``edge_tready`` in the same time step as the reset fell, before the
-reset had acted. With the edges of ``rst_n`` 1 ps later, in a copy of the
-testbench that has since been retired, both runs passed on the RTL and on the
-synthesized and routed netlists. The misses kept sign-off's testbench,
-gate-level, coverage and mutant checks of the grade open, listed in
-``tb/pending``. They came from the testbench's stimulus and do not bear on
-the layout or its views. Since commit d693ba5 the testbench reads the ports
-as they were before each clock edge (``runs/b01_bench_race.rst``), and all
-twelve runs pass on the RTL at 7.5 ns. The gate-level runs were not made
-again.
+At release 1.2 the verdict of the grade was SIGNOFF OPEN (run f11) and, at
+the release bars, FAIL (run f12), because two runs of the testbench,
+``test=core_reset,ring_reset`` and ``test=reset_sweep``, missed at 7.5 ns
+through a race of the simulation: the testbench read ``edge_tready`` in the
+same time step as its reset fell, before the reset had acted. The misses came
+from the testbench and do not bear on the layout or its views. Release 1.2.1
+mends the testbench (review case R23, ``runs/b01_bench_race.rst``), and run
+f13 signed off the same layout at the release bars with SIGNOFF PASS, every
+run of the testbench passing on the RTL and both netlists at 7.5 ns.
 
 .. list-table::
    :header-rows: 1

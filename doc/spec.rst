@@ -1444,17 +1444,18 @@ review", case R22).
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Run f11 signed off the grade's routed layout (run g09) with
-``signoff/kangaroo_bre_133.toml``. Every check of the layout, the netlists,
-the constraints, equivalence and power passed; the locked bench's two reset
-runs miss at 7.5 ns (below), so the verdict is SIGNOFF OPEN.
+Run f13, the release run of release 1.2.1, signed off the grade's routed
+layout (the layout of runs g09 and f11, rebuilt byte for byte) with
+``signoff/kangaroo_bre_133.toml`` at the release bars: SIGNOFF PASS, 30
+checks passed. At release 1.2 (runs f11 and f12) the testbench's two reset
+runs missed at 7.5 ns (below), and every other check passed.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Run f11 (layout of run g09)
+     - Run f13 (layout of run g09)
    * - Setup slack, slow corner, ``func``
      - 0.205 ns, set by line buffer 1's read; line buffer 0 0.218 ns, every
        other SRAM read over 1.0 ns
@@ -1485,19 +1486,17 @@ buffers kept 0.043 and 0.056 ns (run g02), within 0.04 ns of the
 derivation's +0.08 ns, and the planned lead raised them to 0.205 and
 0.218 ns, as margin.
 
-In run f11 the testbench of release 1.2 dropped ``rst_n`` on whole
+In runs f11 and f12 the testbench of release 1.2 dropped ``rst_n`` on whole
 nanoseconds. At 7.5 ns every second falling edge of ``clk`` also falls on
 one, and where the two met, its reset checks at that edge sampled
 ``edge_tready`` in the same time step as the reset fell, before the reset had
 acted. ``test=core_reset,ring_reset`` and ``test=reset_sweep`` stopped there
-on the RTL and on both netlists, and the other ten runs passed. With
-``rst_n``'s edges 1 ps later, in a copy of the bench that has since been
-retired, both runs passed on the RTL and both netlists. Since commit d693ba5
-the testbench reads the ports and resets as they were before each clock edge
-and drives the resets after the clock's registers
-(``runs/b01_bench_race.rst``), and
-all twelve runs pass on the RTL at 7.5 ns in sign-off's bench check. The
-grade's gate-level runs were not made again.
+on the RTL and on both netlists, and the other ten runs passed. Since
+release 1.2.1 the testbench reads the ports and resets as they were before
+each clock edge and drives the resets after the clock's registers (review
+case R23, ``runs/b01_bench_race.rst``). In run f13 all twelve runs passed at
+7.5 ns on the RTL and on both netlists, with coverage of 100 % of lines and
+branches and 27 of 30 and 19 of 20 mutants caught.
 
 Size
 ----
@@ -2062,56 +2061,52 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of the three databases of release 1.2, built in the
-       project's folder
-     - Frozen: setup slack 0.726 ns, hold slack 0.104 ns, static drop
-       0.08 %. ECO: setup slack 0.444 ns, hold slack 0.043 ns, static
-       drop 0.09 %. 133 MHz grade: setup slack 0.205 ns at 7.5 ns, hold
-       slack 0.084 ns, static drop 0.09 %. DRC and LVS clean on all three.
-       The grade is SIGNOFF OPEN on the locked bench's two reset runs (section
-       Results of the grade)
-     - Run f11
+   * - Whole sign-off of the three databases of release 1.2.1 at the
+       release bars, built from a clean clone
+     - SIGNOFF PASS for all three. Frozen: setup slack 0.726 ns, hold slack
+       0.104 ns, static drop 0.08 %. ECO: setup slack 0.444 ns, hold slack
+       0.043 ns, static drop 0.09 %. 133 MHz grade: setup slack 0.205 ns at
+       7.5 ns, hold slack 0.084 ns, static drop 0.09 %. DRC and LVS clean on
+       all three. The layouts are byte for byte those of release 1.2
+     - Run f13
    * - ECO changes and banned cells
      - 1,108 added, 498 removed, 63 resized (1,669 of the 4,688 allowed), none
        moved, no banned instance
-     - Run f11
-   * - Testbench, all twelve entries, in sign-off's bench check
-     - Pass at 8.333 ns, ``bench_line_cycles`` 638,
-       ``bench_startup_line_cycles`` 640, ``bench_startup_first_line_cycles``
-       789. At 7.5 ns ten passed and the two reset runs stopped on a race of
-       the bench; with the reset's edges 1 ps later both passed on the RTL
-       and both netlists. Since commit d693ba5 all twelve pass on the RTL at
-       8.333, 7.5 and 8.0 ns, with the same figures
-     - Run f11; run b01
+     - Run f13
+   * - Testbench, all twelve entries, in sign-off's bench check, on the RTL
+       and, from four start states, on the synthesized and routed netlists
+     - Pass at 8.333 ns for both 120 MHz databases and at 7.5 ns for the
+       grade. ``bench_line_cycles`` 638, ``bench_startup_line_cycles`` 640,
+       ``bench_startup_first_line_cycles`` 789,
+       ``bench_fill_change_one_cycles`` 790 and
+       ``bench_fill_change_table_cycles`` 917 at both periods. At release 1.2
+       the grade's two reset runs stopped at 7.5 ns on a race of the
+       testbench (review case R23)
+     - Run f13; run f12 for release 1.2
    * - The bench entries in the simulator's four-state mode, with the kit's
        cell and SRAM models and no cell timing
-     - Pass on the RTL of release 1.0 (the entries changed since were run
-       again alone). On the RTL of release 1.1 only ``record_pass`` was run
-       so, and passed; on the RTL of release 1.2 the two reset runs at 7.5 ns.
-       With the testbench of commit d693ba5 all twelve pass on the RTL at
-       8.333, 7.5 and 8.0 ns
-     - Commit 47e5340 (RTL of commit ab542ce), commits 3524b17 and 0b0a7db,
-       the review round of commit adc214a, run f11, run b01
-       (``make bench-periods``)
+     - All twelve pass on the RTL at 8.333, 7.5 and 8.0 ns (``make
+       bench-periods``), and fail on RTL without the reset of
+       ``edge_tready`` or of ``pix_tvalid`` (``make bench-periods-bad``)
+     - Run f13
    * - Coverage
-     - 99.8 % of lines, 99.8 % of branches at 8.333 ns; at 7.5 ns, with the
-       testbench of commit d693ba5, 99.82 % and 99.77 %
-     - Run f11; run b01
+     - 100 % of lines (1,122) and of branches (439), at 8.333 and 7.5 ns
+     - Run f13
    * - Mutants
-     - 27 of 30 caught over all modules, 18 of 20 in control logic, with the
-       survivors of release 1.1 (at 8.333 ns); at 7.5 ns, with the testbench
-       of commit d693ba5, the same figures and survivors
-     - Run f11; run b01
+     - 27 of 30 caught over all modules, 19 of 20 in control logic, at
+       8.333 and 7.5 ns; the carry of ``BAD_WORDS``, which survived until
+       release 1.2, is caught by ``counter_carry``
+     - Run f13
    * - Layout check, clock check, scan shift through all nine chains,
        four-state run of the RTL and the routed netlist, on the three
        databases; the ECO's change check and the kit views' check; the
        grade's routed layout check and pin comparison with release 1.1
      - Pass, each seen to fail on its bad input
-     - Run f11 (own checks run by hand on its databases), and the release run
+     - Run f13
    * - Equivalence of the placed netlist with the RTL, from reset, with the
        RTL's x kept a value of its own
      - Proved for both grades, and its planted difference caught
-     - ``bash .ci/run`` at commit 572a1f2
+     - ``bash .ci/run`` at commit 6fb1919
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered.
