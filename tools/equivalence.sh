@@ -35,6 +35,9 @@ done
 for parameter in ${EQUIVALENCE_PARAMETERS:-}; do
   reference_options+=(-G "$parameter")
 done
+for define in ${EQUIVALENCE_DEFINES:-}; do
+  reference_options+=(-D "$define")
+done
 for folder in ${EQUIVALENCE_INCLUDES:-}; do
   reference_options+=(-I "$folder")
 done

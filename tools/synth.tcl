@@ -36,6 +36,9 @@ set rtl_options [list -top $top]
 foreach parameter $::env(SYNTHESIS_PARAMETERS) {
   lappend rtl_options -parameter $parameter
 }
+foreach define $::env(SYNTHESIS_DEFINES) {
+  lappend rtl_options -define $define
+}
 foreach folder $::env(SYNTHESIS_INCLUDES) {
   lappend rtl_options -include $folder
 }
@@ -110,6 +113,9 @@ set logic_cells [expr {$standard_cells - [dict get $counts buffers] - [dict get 
 # Write the count report
 set report [open $out_dir/$top.counts.txt w]
 puts $report "parameters      $::env(SYNTHESIS_PARAMETERS)"
+if {$::env(SYNTHESIS_DEFINES) ne ""} {
+  puts $report "defines         $::env(SYNTHESIS_DEFINES)"
+}
 puts $report "all_cells       [dict get $counts all]"
 puts $report "macros          [dict get $counts macros]"
 puts $report "standard_cells  $standard_cells"
