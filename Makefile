@@ -9,8 +9,9 @@ KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
 
 # Speed grade: 120 builds the frozen database on the kit's views; 133 builds
 # the 133 MHz grade on the kit update's views from synthesis on, in folders
-# of its own. The constraints take the grade's period and budgets from
-# KB_GRADE.
+# of its own; 320 builds the 320-level derivative at the 120 MHz grade's
+# period and budgets on the update's views. The constraints take the grade's
+# period and budgets from KB_GRADE.
 GRADE ?= 120
 export KB_GRADE := $(GRADE)
 ifeq ($(GRADE),120)
@@ -18,9 +19,16 @@ FLOW_DIR := build/flow
 else ifeq ($(GRADE),133)
 FLOW_DIR := build/flow_133
 SYNTHESIS_DIR ?= build/synth_133
+else ifeq ($(GRADE),320)
+FLOW_DIR := build/flow_320
+SYNTHESIS_DIR ?= build/synth_320
+SYNTHESIS_DEFINES ?= KB_FILL_LEVELS=320
+SIMULATOR_DEFINES ?= KB_FILL_LEVELS=320 KB_CASE_ROOT="tests/cases_320/"
 else
-$(error no speed grade $(GRADE): 120 or 133)
+$(error no speed grade $(GRADE): 120, 133 or 320)
 endif
+# Grades built on the kit update's views from synthesis on
+UPDATE_VIEWS_GRADE := $(filter 133 320,$(GRADE))
 KIT_OUT := $(FLOW_DIR)/kit
 LOG_DIR := $(FLOW_DIR)/logs
 REPORT_DIR := $(FLOW_DIR)/reports
@@ -36,15 +44,17 @@ DONT_USE_CELLS := $(shell grep -v '^\#' $(KIT_DIR)/libs.tech/librelane/sg13g2_st
 # The placed netlist, with its chains stitched, is the one proved against the RTL
 EQUIVALENCE_NETLIST := $(FLOW_DIR)/6_place.v
 
-# The 133 MHz grade synthesizes on the update's views with the banned cells
-# withheld, aimed below its period
-ifeq ($(GRADE),133)
+# The 133 MHz grade and the derivative synthesize on the update's views with
+# the banned cells withheld, aimed below their period
+ifneq ($(UPDATE_VIEWS_GRADE),)
 SYNTHESIS_VIEWS := build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib build/kit_eco/sg13g2_tech.lef \
   build/kit_eco/banned_cells.txt
 # The equivalence job reads the Liberty from a folder of its own
 SYNTHESIS_CELL_LIB := $(abspath build/kit_eco/sg13g2_stdcell_slow_1p08V_125C.lib)
 SYNTHESIS_TECH_LEF := $(abspath build/kit_eco/sg13g2_tech.lef)
 SYNTHESIS_BANNED_FILE := $(abspath build/kit_eco/banned_cells.txt)
+endif
+ifeq ($(GRADE),133)
 SYNTHESIS_AIM_NS ?= 7.2
 endif
 
@@ -64,7 +74,7 @@ export NUM_CORES := $(FLOW_THREADS)
 # The kit's views, or for the 133 MHz grade the update's: standard-cell
 # Liberty with the banned cells dont_use, and the technology LEF, layer RC and
 # extraction rules with 1.12 times the capacitance of Metal1 to Metal5
-ifeq ($(GRADE),133)
+ifneq ($(UPDATE_VIEWS_GRADE),)
 GRADE_VIEWS = $(KIT_ECO_VIEWS)
 export STDCELL_LIB_DIR := $(abspath build/kit_eco)
 export KIT_TECH_LEF := $(abspath build/kit_eco/sg13g2_tech.lef)
@@ -339,7 +349,7 @@ check-clocks-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb scripts/clock_tree.tcl
 # Scan shift and four-state checks
 include tools/sim.mk
 
-CHECK_DIR := build/scan
+CHECK_DIR := $(if $(filter 320,$(GRADE)),build/scan_320,build/scan)
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(REPORT_DIR)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
@@ -591,11 +601,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The 133 MHz grade's design description, written from design.json; the
-# output is committed
+# The design descriptions of the 133 MHz grade and of the 320-level
+# derivative, written from design.json; the outputs are committed
 .PHONY: grade-design
 grade-design: design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 7.5 --output design_133.json
+	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 --define KB_FILL_LEVELS=320 \
+	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --output design_320.json
 
 # Release: the whole sign-off of the three databases at the release bars,
 # then the hand-off views of all three and their check, each run even when

@@ -1,7 +1,13 @@
 // Kangaroo-BRE band renderer
 
+// The number of fill levels, 128 to 320 (specification, section Fill levels):
+// 128 unless the design description of a derivative defines KB_FILL_LEVELS
+`ifndef KB_FILL_LEVELS
+`define KB_FILL_LEVELS 128
+`endif
+
 module kangaroo_bre #(
-  parameter int FILL_LEVELS = 128,
+  parameter int FILL_LEVELS = `KB_FILL_LEVELS,
   parameter int RING_NODE = 1
 ) (
   input  logic        clk,

@@ -2,6 +2,7 @@
 # The same RTL, synthesized and laid out on the kit update's views from the
 # start, in release 1.1's outline, pins, pin order, clock pin and macro places
 include = ["signoff/kangaroo_bre_133.limits.toml", "signoff/kangaroo_bre_power.toml", "signoff/kangaroo_bre_common.toml",
+           "signoff/kangaroo_bre_levels_128.toml",
            "signoff/kangaroo_bre_grade_133.toml"]
 design = "design_133.json"
 

@@ -89,12 +89,6 @@ what = "unread_input"
 names = ["img_tlast"]
 reason = "the interface leaves img_tlast unused, because image words are counted by the rectangles of the band command"
 
-# Coverage exclusions
-[[coverage.exclude]]
-module = "kb_level_table"
-text = ["if (l < FILL_LEVELS) begin"]
-reason = "the padding arm is live only when FILL_LEVELS is not a power of two; at 128 levels the table has exactly 128 entries, every index l is below FILL_LEVELS, and no input leads to it"
-
 # DRC without the kit's extra rules, as sign-off's release bar does for a
 # block of over 10,000 cells. On the first full pass the extra decks 1, 2, 4
 # and 5 found nothing, and decks 0 and 3 had not ended after 35 minutes on
@@ -112,14 +106,3 @@ max = 640
 [[goal]]
 figure = "bench_startup_first_line_cycles"
 max = 791
-
-# Line 0 of a band with n FILL words after the band before has left the
-# compositor, within n + R + 535 cycles for 256 records: one FILL word, and
-# one for each of the 128 levels (specification, section Cost of a fill change)
-[[goal]]
-figure = "bench_fill_change_one_cycles"
-max = 792
-
-[[goal]]
-figure = "bench_fill_change_table_cycles"
-max = 919

@@ -1,5 +1,6 @@
 # Kangaroo-BRE after the kit update
 include = ["signoff/kangaroo_bre.limits.toml", "signoff/kangaroo_bre_power.toml", "signoff/kangaroo_bre_common.toml",
+           "signoff/kangaroo_bre_levels_128.toml",
            "signoff/kangaroo_bre_eco_removed.toml", "signoff/kangaroo_bre_grade_120.toml"]
 design = "design.json"
 
