@@ -260,6 +260,8 @@ ci-place-bad: $(FLOW_DIR)/6_place.odb
 RUN ?= unnamed
 ifeq ($(GRADE),133)
 IMAGE_FILE := doc/layout_133.png
+else ifeq ($(GRADE),320)
+IMAGE_FILE := doc/layout_320.png
 else
 IMAGE_FILE := doc/layout.png
 endif
@@ -283,7 +285,7 @@ image: $(FLOW_DIR)/6_place.def flow/image.tcl
 ROUTED_DEF ?= $(FLOW_DIR)/final.def
 image-routed: flow/image.tcl
 	@test -f $(ROUTED_DEF) || { echo "image-routed: no $(ROUTED_DEF), build it with make finish"; exit 1; }
-	@$(call draw_image,image-routed,$(ROUTED_DEF),Metal1,Routed layout of run $(RUN)$(if $(filter 133,$(GRADE)), (133 MHz grade)))
+	@$(call draw_image,image-routed,$(ROUTED_DEF),Metal1,Routed layout of run $(RUN)$(if $(filter 133,$(GRADE)), (133 MHz grade))$(if $(filter 320,$(GRADE)), (320 levels)))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(LOG_DIR) $(REPORT_DIR)
@@ -550,9 +552,10 @@ check-xprop-bad:
 # Feed points of sign-off's drop analysis, where the chip's TopMetal2 straps
 # would cross the block's TopMetal1 straps; the output is committed
 .PHONY: power-sources
+POWER_SOURCES := signoff/kangaroo_bre$(if $(filter 320,$(GRADE)),_320)_power.toml
 power-sources: $(FLOW_DIR)/final.def scripts/power_sources.py flow/settings.tcl
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --settings flow/settings.tcl \
-	  --output signoff/kangaroo_bre_power.toml
+	  --output $(POWER_SOURCES)
 
 # Whole sign-off: every stage from the RTL to GDS, the sign-off command and
 # the project's own checks, each run even when one before it fails
@@ -623,15 +626,60 @@ release:
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
 	echo "release: every step passed"
 
+# The synthesized netlists of the 120 and 133 MHz grades must stay release
+# 1.2.1's byte for byte: synthesize release 1.2.1's sources in a copy of
+# their own, and the current sources here
+RELEASE_1_2_1 := 6fb1919
+RELEASED_NETLISTS_DIR := build/released_netlists
+released_copy = $(RELEASED_NETLISTS_DIR)/release_1_2_1
+# $(1) label, $(2) netlist of the release, $(3) netlist of the sources
+compare_netlist = if cmp -s $(2) $(3); then \
+	  echo "released-netlists: $(1) netlist equals release 1.2.1's byte for byte, sha256 $$(sha256sum < $(3) | cut -c1-16)"; \
+	else echo "released-netlists: FAIL $(1) netlist differs from release 1.2.1's: $(3) against $(2)"; false; fi
+
+.PHONY: released-netlists released-netlists-bad
+released-netlists:
+	@rm -rf $(released_copy) && mkdir -p $(released_copy)
+	@git archive $(RELEASE_1_2_1) | tar -x -C $(released_copy)
+	@echo "released-netlists: synthesizing release 1.2.1 (commit $(RELEASE_1_2_1)) in $(released_copy)"
+	@$(MAKE) --no-print-directory -C $(released_copy) kit-eco > $(RELEASED_NETLISTS_DIR)/release.log 2>&1
+	@for grade in 120 133; do \
+	  $(MAKE) --no-print-directory -C $(released_copy) synthesis GRADE=$$grade SYNTHESIS_DIR=build/synth_$$grade \
+	    >> $(RELEASED_NETLISTS_DIR)/release.log 2>&1 || { tail -n 20 $(RELEASED_NETLISTS_DIR)/release.log; exit 1; }; \
+	  $(MAKE) --no-print-directory synthesis GRADE=$$grade > $(RELEASED_NETLISTS_DIR)/current_$$grade.log 2>&1 \
+	    || { tail -n 20 $(RELEASED_NETLISTS_DIR)/current_$$grade.log; exit 1; }; \
+	done
+	@failed=0; \
+	$(call compare_netlist,120 MHz grade,$(released_copy)/build/synth_120/kangaroo_bre.v,build/synth/kangaroo_bre.v) || failed=1; \
+	$(call compare_netlist,133 MHz grade,$(released_copy)/build/synth_133/kangaroo_bre.v,build/synth_133/kangaroo_bre.v) || failed=1; \
+	exit $$failed
+
+# The comparison must fail on a netlist with one cell changed
+released-netlists-bad: released-netlists
+	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' build/synth/kangaroo_bre.v > $(RELEASED_NETLISTS_DIR)/bad.v
+	@if ( $(call compare_netlist,damaged,$(released_copy)/build/synth_120/kangaroo_bre.v,$(RELEASED_NETLISTS_DIR)/bad.v) ); then \
+	  echo "released-netlists-bad: the comparison passed a netlist with one cell changed"; exit 1; fi
+	@echo "released-netlists-bad: the comparison failed a netlist with one sg13g2_nand2_1 made sg13g2_nand2_2, as it must"
+
 # Compare the layout's pin table with a release's, ignoring the generator's
 # line: the 120 MHz database with release 1.0's, the 133 MHz grade with
-# release 1.1's (whose table equals release 1.0's)
+# release 1.1's (whose table equals release 1.0's). The derivative spreads
+# the pins over its own edges, so only name, direction, edge, order and layer
+# are compared (the first five columns).
 RELEASE_1_0 := d3fc02d
 RELEASE_1_1 := 521d9b2
+PIN_COMPARE_COLUMNS := 1-7
+PIN_COMPARE_WHAT := edge, order, layer and place
 ifeq ($(GRADE),133)
 PIN_REFERENCE := $(RELEASE_1_1)
 PIN_REFERENCE_NAME := release 1.1
 PIN_COMPARE_DIR := build/pin_order_133
+else ifeq ($(GRADE),320)
+PIN_REFERENCE := $(RELEASE_1_0)
+PIN_REFERENCE_NAME := release 1.0
+PIN_COMPARE_DIR := build/pin_order_320
+PIN_COMPARE_COLUMNS := 1-5
+PIN_COMPARE_WHAT := edge, order and layer
 else
 PIN_REFERENCE := $(RELEASE_1_0)
 PIN_REFERENCE_NAME := release 1.0
@@ -645,16 +693,17 @@ pin-order-compare: $(FLOW_DIR)/final.def scripts/pin_order.py
 	git show $(PIN_REFERENCE):doc/pin_order.rst > $(PIN_COMPARE_DIR)/reference.rst
 	@rows=$$(tail -n +2 $(PIN_COMPARE_DIR)/built.rst | grep -c '^   "'); \
 	if [ "$$rows" -lt 300 ]; then echo "pin-order-compare: only $$rows pin rows in the built table"; exit 1; fi; \
-	if diff <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/built.rst) \
-	  > $(PIN_COMPARE_DIR)/diff.txt; then \
-	  echo "pin-order-compare: all $$rows pins match $(PIN_REFERENCE_NAME) (commit $(PIN_REFERENCE)) in edge, order, layer and place"; \
+	if diff <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst | cut -d, -f$(PIN_COMPARE_COLUMNS)) \
+	  <(tail -n +2 $(PIN_COMPARE_DIR)/built.rst | cut -d, -f$(PIN_COMPARE_COLUMNS)) > $(PIN_COMPARE_DIR)/diff.txt; then \
+	  echo "pin-order-compare: all $$rows pins match $(PIN_REFERENCE_NAME) (commit $(PIN_REFERENCE)) in $(PIN_COMPARE_WHAT)"; \
 	else head -n 20 $(PIN_COMPARE_DIR)/diff.txt; echo "pin-order-compare: the pin table differs from $(PIN_REFERENCE_NAME)'s"; exit 1; fi
 
 # The comparison must fail on a table with two neighbouring pins swapped
 pin-order-compare-bad: pin-order-compare
 	@awk '/^   "``edge_tdata\[0\]``"/ {held = $$0; next} {print} held != "" {print held; held = ""}' \
 	  $(PIN_COMPARE_DIR)/built.rst > $(PIN_COMPARE_DIR)/bad.rst
-	@if diff -q <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst) <(tail -n +2 $(PIN_COMPARE_DIR)/bad.rst) > /dev/null; then \
+	@if diff -q <(tail -n +2 $(PIN_COMPARE_DIR)/reference.rst | cut -d, -f$(PIN_COMPARE_COLUMNS)) \
+	  <(tail -n +2 $(PIN_COMPARE_DIR)/bad.rst | cut -d, -f$(PIN_COMPARE_COLUMNS)) > /dev/null; then \
 	  echo "pin-order-compare-bad: a table with two pins swapped compared equal"; exit 1; fi
 	@echo "pin-order-compare-bad: the comparison failed a table with edge_tdata[0] moved one row down, as it must"
 

@@ -4,6 +4,9 @@
 ifeq ($(GRADE),133)
 CLOSURE_DIR := build/closure_133
 SIGNOFF_TIMING ?= build/signoff/kangaroo_bre_133/timing
+else ifeq ($(GRADE),320)
+CLOSURE_DIR := build/closure_320
+SIGNOFF_TIMING ?= build/signoff/kangaroo_bre_320/timing
 else
 CLOSURE_DIR := build/closure
 SIGNOFF_TIMING ?= build/signoff/kangaroo_bre/timing

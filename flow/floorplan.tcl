@@ -116,7 +116,7 @@ set y(active_list_a) [expr {$core_y1 - $height(active_list_a)}]
 set x(active_list_b) $x(active_list_a)
 set y(active_list_b) [expr {$y(active_list_a) - $::env(STEPPER_HEIGHT) - $height(active_list_b)}]
 set x(fill_table) $core_x0
-set y(fill_table) [expr {($core_y0 + $core_y1) / 2.0 - $height(fill_table)}]
+set y(fill_table) [expr {($core_y0 + $core_y1) / 2.0 - (1.0 - $::env(FILL_TABLE_RISE)) * $height(fill_table)}]
 set x(image_fifo) $core_x0
 set y(image_fifo) $core_y0
 set x(line_buffer_1) [expr {$core_x1 - $width(line_buffer_1)}]
@@ -210,8 +210,10 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Close the edge stretches that macros cover to pins
 proc stretch {edge low high limit} {
+  lappend ::closed [list $edge [expr {max($low, 0.0)}] [expr {min($high, $limit)}]]
   return [list -exclude [format "%s:%.2f-%.2f" $edge [expr {max($low, 0.0)}] [expr {min($high, $limit)}]]]
 }
+set closed {}
 set excludes {}
 set reach [expr {$halo_x + 1}]
 foreach role $roles {
@@ -278,6 +280,15 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
 # The pin placer follows the netlist, so a changed RTL would move pins that
 # chip integration has already wired.
 if {$::env(PIN_TABLE) ne ""} {
+  set scale_x 1.0
+  set scale_y 1.0
+  if {$::env(PIN_TABLE_DIE) ne ""} {
+    lassign $::env(PIN_TABLE_DIE) table_die_x table_die_y
+    set scale_x [expr {$die_x1 / $table_die_x}]
+    set scale_y [expr {$die_y1 / $table_die_y}]
+    puts [format "floorplan: pin places scaled by %.5f along the north and south edges and %.5f along the others" \
+      $scale_x $scale_y]
+  }
   set table [open $::env(PIN_TABLE)]
   set moved {}
   while {[gets $table row] >= 0} {
@@ -285,6 +296,29 @@ if {$::env(PIN_TABLE) ne ""} {
       continue
     }
     set size [expr {$edge in {west east} ? $::env(PIN_SIZE_H) : $::env(PIN_SIZE_V)}]
+
+    # Scale the place along the edge onto its track, on the scaled die's edge
+    if {$::env(PIN_TABLE_DIE) ne ""} {
+      if {$edge in {west east}} {
+        set pin_y [expr {round($pin_y * $scale_y / 0.42) * 0.42}]
+        if {$edge eq "east"} {
+          set pin_x [expr {$die_x1 - ($table_die_x - $pin_x)}]
+        }
+      } else {
+        set pin_x [expr {round($pin_x * $scale_x / 0.48) * 0.48}]
+        if {$edge eq "north"} {
+          set pin_y [expr {$die_y1 - ($table_die_y - $pin_y)}]
+        }
+      }
+    }
+    set along [expr {$edge in {west east} ? $pin_y : $pin_x}]
+    set side [dict get {west left east right south bottom north top} $edge]
+    foreach entry $closed {
+      lassign $entry closed_side low high
+      if {$closed_side eq $side && $along > $low && $along < $high} {
+        error [format "floorplan: pin %s at %.2f on the %s edge lies beside a macro (%.2f to %.2f)" $name $along $edge $low $high]
+      }
+    }
     place_pin -pin_name $name -layer $layer -location [list $pin_x $pin_y] -pin_size $size
     lappend moved $name
   }

@@ -90,4 +90,29 @@ foreach {loop pattern} $::env(LOOP_PATTERNS) {
   close $handle
   report_checks -from $registers -to $registers -path_delay max -fields {slew cap fanout} -digits 3 >> $report
 }
+
+# Report each watched path, from any start to its registers
+foreach {name pattern} $::env(WATCHED_PATHS) {
+  set registers [lmap cell [get_cells $pattern] {
+    expr {[dict exists $register_names [get_full_name $cell]] ? $cell : [continue]}
+  }]
+  if {[llength $registers] == 0} {
+    error "report_loops: path $name matches no register"
+  }
+  set paths [find_timing_paths -to $registers -path_delay max -group_path_count 1 -sort_by_slack]
+  if {$paths eq {}} {
+    error "report_loops: path $name has no timed path"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $figures "path_${name}_ns $slack"
+  puts [format "report_loops: path %s into %d registers, slack %.3f ns, %s to %s" \
+    $name [llength $registers] $slack $start $end]
+  set handle [open $report a]
+  puts $handle "Path $name, [llength $registers] registers"
+  close $handle
+  report_checks -to $registers -path_delay max -fields {slew cap fanout} -digits 3 >> $report
+}
 close $figures

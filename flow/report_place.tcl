@@ -50,6 +50,23 @@ foreach {loop pattern} $::env(LOOP_PATTERNS) {
   report_checks -from $registers -to $registers -corner $corner -digits 3 >> $timing
 }
 
+# Report each watched path, from any start to its registers
+foreach {name pattern} $::env(WATCHED_PATHS) {
+  set registers [lmap cell [get_cells $pattern] {
+    expr {[dict exists $register_names [get_full_name $cell]] ? $cell : [continue]}
+  }]
+  if {[llength $registers] == 0} {
+    error "report_place: path $name matches no register"
+  }
+  set slack [worst_slack [all_registers] $registers]
+  if {$slack eq ""} {
+    error "report_place: path $name has no timed path"
+  }
+  dict set metrics path_${name}_ns $slack
+  puts [format "report_place: path %s into %d registers, slack %.3f ns" $name [llength $registers] $slack]
+  report_checks -to $registers -corner $corner -digits 3 >> $timing
+}
+
 # Report the SRAM read and write paths
 set macros [get_cells -filter "is_memory || ref_name =~ RM_IHPSG13*"]
 set read_slack [worst_slack $macros [all_registers]]

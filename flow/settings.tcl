@@ -40,6 +40,9 @@ set ::env(RCX_CORNER_SCALE) {slow 1.12 typ 1.0 fast 0.88}
 set ::env(SIGNAL_WIRE_RC_LAYERS) {Metal2 Metal3}
 set ::env(CLOCK_WIRE_RC_LAYERS) {Metal4 Metal5}
 
+# The 320-level derivative, built at the 120 MHz grade's period
+set kb_derivative [expr {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) == 320}]
+
 # Floorplan: core size
 set ::env(CORE_UTILIZATION) 53
 set ::env(CORE_WIDTH_TO_HEIGHT) 1.6
@@ -48,18 +51,31 @@ set ::env(CORE_MARGIN) {3.78 3.78 4.80 4.80}
 # (commit ab542ce) from the 53 % starting utilization at 1.6:1; empty sizes
 # the core from the netlist.
 set ::env(CORE_SIZE) {2407.20 1504.44}
+# The derivative's core, frozen at its RTL freeze from the 320-level netlist
+# (1,422,687 um2 of cells at scan size and 823,029 um2 of macros)
+if {$kb_derivative} {
+  set ::env(CORE_SIZE) {2606.88 1629.18}
+}
 
 # Floorplan: macros
+# The derivative's fill table faces north (MX), where its compositor logic
+# then sits. Facing south it drew that logic into the level table's pocket,
+# and the nets between them rounded its west end, where the global route
+# overflowed by one track.
+set fill_table_orientation R0
+if {$kb_derivative} {
+  set fill_table_orientation MX
+}
 # Each role: master, instance name pattern, orientation.
-set ::env(MACRO_ROLES) {
+set ::env(MACRO_ROLES) [subst -nocommands -nobackslashes {
   new_edge_buffer RM_IHPSG13_1P_256x64_c2_bm_bist {(u_neb|new_edge_buffer)\.} R0
   active_list_a   RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_a\.}              R0
   active_list_b   RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_b\.}              MX
   image_fifo      RM_IHPSG13_1P_256x64_c2_bm_bist {image}                   MX
-  fill_table      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {u_fill_table\.} R0
+  fill_table      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {u_fill_table\.} $fill_table_orientation
   line_buffer_0   RM_IHPSG13_1P_512x64_c2_bm_bist {buffer(\\?\[0\\?\]|_0)} R0
   line_buffer_1   RM_IHPSG13_1P_512x64_c2_bm_bist {buffer(\\?\[1\\?\]|_1)} MX
-}
+}]
 set ::env(MACRO_CHANNEL) 60
 set ::env(MACRO_CHANNEL_MIN) 40
 # Rows between the active lists. At 200 um the stepper spilled under list B,
@@ -68,11 +84,28 @@ set ::env(STEPPER_HEIGHT) 300
 # Rows between the line buffers. At 300 um the spare rows drew logic whose
 # nets then rounded line buffer 0 (run r05).
 set ::env(LINE_WRITER_HEIGHT) 240
+# The fill table's top sits at the middle of the west edge.
+set ::env(FILL_TABLE_RISE) 0.0
+# The derivative's pins, spread over its longer edges, reach 464 um up the
+# east edge, so line buffer 0 moves up by 40 um to clear them. Its fill
+# table, 73 um taller, is centred on the middle of the west edge, because
+# with its top there it would cover img_tlast.
+if {$kb_derivative} {
+  set ::env(LINE_WRITER_HEIGHT) 280
+  set ::env(FILL_TABLE_RISE) 0.5
+}
 set ::env(MACRO_PLACE_HALO) {10 4}
 
 # Floorplan: pins
 # Release 1.0's pin table holds every pin's place, and the floorplan keeps it.
 set ::env(PIN_TABLE) doc/pin_order.rst
+# The derivative spreads the same pins over its own edges: each place along
+# an edge is scaled by the ratio of its die's edge to this die's, the die of
+# the released table.
+set ::env(PIN_TABLE_DIE) {}
+if {$kb_derivative} {
+  set ::env(PIN_TABLE_DIE) {2416.80 1512.00}
+}
 set ::env(PIN_SIZE_H) {0.72 0.2}
 set ::env(PIN_SIZE_V) {0.2 0.72}
 set ::env(IO_PLACER_H) Metal3
@@ -105,6 +138,15 @@ set ::env(PDN_FEED_OFFSET) 20.0
 set ::env(PDN_SRAM_M5_WIDTH) 1.6
 set ::env(PDN_SRAM_M5_PITCH) 18.0
 set ::env(PDN_SRAM_M5_OFFSET) 4.0
+# A box of the core (um) where the rails join TopMetal1 only on every n-th
+# strap of each net. The derivative keeps the via stacks off half the straps
+# over the level table's densest rows, south and east of the fill table; the
+# 133 MHz grade's one track of global-route overflow sat on such a stack.
+set ::env(PDN_THIN_BOX) {}
+set ::env(PDN_THIN_EVERY) 2
+if {$kb_derivative} {
+  set ::env(PDN_THIN_BOX) {150 150 1200 700}
+}
 
 # Scan
 set ::env(SCAN_ENABLE_PORT) scan_en
@@ -174,6 +216,11 @@ set ::env(WNS_TARGET) -0.42
 set ::env(LOOP_PATTERNS) {
   insertion_window {*u_window.entry*}
   winding_counter  {*u_level_table*.count*}
+}
+# Paths reported beside the loops at every layout: the span generator's read
+# of the queue's head into span_image (review case R27)
+set ::env(WATCHED_PATHS) {
+  span_image {*u_span.span_image*}
 }
 # Endpoint groups of the worst-path record: each SRAM's read, and the paths
 # that the 133 MHz grade's review listed (R22)

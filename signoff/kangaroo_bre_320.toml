@@ -2,7 +2,7 @@
 # The RTL at 320 fill levels with the fill table on the 512x64 macro, at the
 # 120 MHz grade's period and budgets, synthesized and laid out on the kit
 # update's views from the start, in an outline of its own
-include = ["signoff/kangaroo_bre_320.limits.toml", "signoff/kangaroo_bre_common.toml",
+include = ["signoff/kangaroo_bre_320.limits.toml", "signoff/kangaroo_bre_320_power.toml", "signoff/kangaroo_bre_common.toml",
            "signoff/kangaroo_bre_grade_120.toml"]
 design = "design_320.json"
 
