@@ -3,7 +3,6 @@
 
 module kb_xprop_tb;
 
-  localparam real CLK_PERIOD_NS = 8.333;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_OFFSET_NS = 3.1;
   localparam int RESET_RING_CYCLES = 6;
@@ -15,6 +14,15 @@ module kb_xprop_tb;
   localparam int REPORT_LIMIT = 10;
   localparam logic [3:0] NODE = 4'd1;
   localparam logic [7:0] FILL_LEVEL = 8'd3;
+
+  // Read the period before any process starts, so that every one sees it
+  function automatic real clock_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 8.333;
+    return period;
+  endfunction
+
+  real clk_period_ns = clock_period();
 
   // Every input starts unknown and the design holds no reset value
   logic clk = 1'b0;
@@ -94,7 +102,7 @@ module kb_xprop_tb;
     .scan_out(scan_out)
   );
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  always #(clk_period_ns / 2) clk = ~clk;
 
   initial begin
     #(RING_OFFSET_NS);
@@ -120,30 +128,37 @@ module kb_xprop_tb;
     end
   endfunction
 
+  // Every process on an edge reads the outputs, and the flags and counts that
+  // another process writes, as $sampled values from before the edge's time
+  // step. A write in that step is then seen on the next edge, whatever order
+  // the simulator runs the processes in.
+
   // Sample on the falling edges, half a cycle after the outputs change
   always @(negedge clk) begin
-    if (core_checked) begin
+    logic [8:0] scan_seen;
+    scan_seen = $sampled(scan_out);
+    if ($sampled(core_checked)) begin
       core_samples++;
-      if ($isunknown(edge_tready)) note_unknown("edge_tready", 4'(edge_tready));
-      if ($isunknown(img_tready)) note_unknown("img_tready", 4'(img_tready));
-      if ($isunknown(pix_tvalid)) note_unknown("pix_tvalid", 4'(pix_tvalid));
-      if ($isunknown(pix_tlast)) note_unknown("pix_tlast", 4'(pix_tlast));
-      if ($isunknown(pix_tuser)) note_unknown("pix_tuser", 4'(pix_tuser));
+      if ($isunknown($sampled(edge_tready))) note_unknown("edge_tready", 4'($sampled(edge_tready)));
+      if ($isunknown($sampled(img_tready))) note_unknown("img_tready", 4'($sampled(img_tready)));
+      if ($isunknown($sampled(pix_tvalid))) note_unknown("pix_tvalid", 4'($sampled(pix_tvalid)));
+      if ($isunknown($sampled(pix_tlast))) note_unknown("pix_tlast", 4'($sampled(pix_tlast)));
+      if ($isunknown($sampled(pix_tuser))) note_unknown("pix_tuser", 4'($sampled(pix_tuser)));
       for (int chain = 0; chain < 8; chain++) begin
-        if ($isunknown(scan_out[chain])) note_unknown($sformatf("scan_out[%0d]", chain), 4'(scan_out[chain]));
+        if ($isunknown(scan_seen[chain])) note_unknown($sformatf("scan_out[%0d]", chain), 4'(scan_seen[chain]));
       end
     end
   end
 
   always @(negedge ring_clk) begin
-    if (ring_checked) begin
+    if ($sampled(ring_checked)) begin
       ring_samples++;
-      if ($isunknown(ring_out_valid)) note_unknown("ring_out_valid", 4'(ring_out_valid));
-      if ($isunknown(ring_out_ack)) note_unknown("ring_out_ack", 4'(ring_out_ack));
-      if ($isunknown(ring_out_error)) note_unknown("ring_out_error", 4'(ring_out_error));
-      if ($isunknown(ring_out_write)) note_unknown("ring_out_write", 4'(ring_out_write));
-      if ($isunknown(ring_out_node)) note_unknown("ring_out_node", 4'(ring_out_node));
-      if ($isunknown(scan_out[8])) note_unknown("scan_out[8]", 4'(scan_out[8]));
+      if ($isunknown($sampled(ring_out_valid))) note_unknown("ring_out_valid", 4'($sampled(ring_out_valid)));
+      if ($isunknown($sampled(ring_out_ack))) note_unknown("ring_out_ack", 4'($sampled(ring_out_ack)));
+      if ($isunknown($sampled(ring_out_error))) note_unknown("ring_out_error", 4'($sampled(ring_out_error)));
+      if ($isunknown($sampled(ring_out_write))) note_unknown("ring_out_write", 4'($sampled(ring_out_write)));
+      if ($isunknown($sampled(ring_out_node))) note_unknown("ring_out_node", 4'($sampled(ring_out_node)));
+      if ($isunknown($sampled(scan_out[8]))) note_unknown("scan_out[8]", 4'($sampled(scan_out[8])));
     end
   end
 
@@ -153,16 +168,31 @@ module kb_xprop_tb;
   int lines_out = 0;
 
   always @(negedge clk) begin
-    if (core_checked && pix_tvalid === 1'b1 && pix_tready === 1'b1) begin
+    if ($sampled(core_checked) && $sampled(pix_tvalid) === 1'b1 && $sampled(pix_tready) === 1'b1) begin
       pixel_words++;
-      if ($isunknown(pix_tdata)) begin
+      if ($isunknown($sampled(pix_tdata))) begin
         unknown_words++;
       end
-      if (pix_tlast === 1'b1) begin
+      if ($sampled(pix_tlast) === 1'b1) begin
         lines_out++;
       end
     end
   end
+
+  // Wait for the first edge after the current time step. A process that
+  // resumes on an edge of the other clock, or from a delay, at the instant of
+  // an edge would otherwise take that edge or the next by the simulator's order.
+  task automatic wait_clk_fall();
+    realtime start;
+    start = $realtime;
+    do @(negedge clk); while ($realtime == start);
+  endtask
+
+  task automatic wait_ring_fall();
+    realtime start;
+    start = $realtime;
+    do @(negedge ring_clk); while ($realtime == start);
+  endtask
 
   // Offer one edge stream word from a falling edge until it moves
   // The ready seen at a falling edge is the value that the next rising edge
@@ -174,8 +204,8 @@ module kb_xprop_tb;
     edge_tlast = last;
     edge_tvalid = 1'b1;
     do begin
-      ready = (edge_tready === 1'b1);
-      @(negedge clk);
+      ready = ($sampled(edge_tready) === 1'b1);
+      wait_clk_fall();
     end while (!ready);
     edge_tvalid = 1'b0;
     edge_tdata = '0;
@@ -198,7 +228,7 @@ module kb_xprop_tb;
   task automatic ring_read(input logic [7:0] address, input string name);
     int waited;
     bit answered;
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b1;
     ring_in_write = 1'b0;
     ring_in_ack = 1'b0;
@@ -206,27 +236,27 @@ module kb_xprop_tb;
     ring_in_node = NODE;
     ring_in_addr = address;
     ring_in_data = '0;
-    @(negedge ring_clk);
+    wait_ring_fall();
     ring_in_valid = 1'b0;
     ring_in_node = 4'd0;
     ring_in_addr = '0;
     answered = 1'b0;
     for (waited = 0; waited < RING_TIMEOUT && !answered; waited++) begin
-      if (ring_out_valid === 1'b1 && ring_out_ack === 1'b1) begin
+      if ($sampled(ring_out_valid) === 1'b1 && $sampled(ring_out_ack) === 1'b1) begin
         answered = 1'b1;
         $display("kb_xprop_tb: ring read of %s answered after %0d ring cycles, error %b, data %h",
-                 name, waited, ring_out_error, ring_out_data);
-      end else if (ring_out_valid === 1'b1) begin
+                 name, waited, $sampled(ring_out_error), $sampled(ring_out_data));
+      end else if ($sampled(ring_out_valid) === 1'b1) begin
         $display("kb_xprop_tb: ring read of %s came back unserved, sending it again", name);
         ring_in_valid = 1'b1;
         ring_in_node = NODE;
         ring_in_addr = address;
-        @(negedge ring_clk);
+        wait_ring_fall();
         ring_in_valid = 1'b0;
         ring_in_node = 4'd0;
         ring_in_addr = '0;
       end else begin
-        @(negedge ring_clk);
+        wait_ring_fall();
       end
     end
     if (!answered) begin
@@ -238,13 +268,15 @@ module kb_xprop_tb;
 
   initial begin
     int waited;
+    int failed;
     string names [$];
 
     $timeformat(-9, 3, " ns", 0);
-    $display("kb_xprop_tb: all-X start, both resets asserted after %0.3f ns", 2 * CLK_PERIOD_NS);
+    $display("kb_xprop_tb: clk period %0.3f ns, all-X start, both resets asserted after %0.3f ns",
+             clk_period_ns, 2 * clk_period_ns);
 
     // Assert both resets and set the inputs to idle values
-    #(2 * CLK_PERIOD_NS);
+    #(2 * clk_period_ns);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     edge_tvalid = 1'b0;
@@ -265,25 +297,28 @@ module kb_xprop_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    repeat (RESET_RING_CYCLES) @(negedge ring_clk);
+    repeat (RESET_RING_CYCLES) wait_ring_fall();
 
-    // Release each reset at a falling edge of its own clock
+    // Release each reset at a falling edge of its own clock and arm its
+    // checks in the same time step. The checks read the flag as sampled, so
+    // each domain is first checked on the next falling edge of its clock.
     fork
       begin
-        @(negedge clk);
+        wait_clk_fall();
         rst_n = 1'b1;
-        @(negedge clk);
         core_checked = 1'b1;
+        wait_clk_fall();
       end
       begin
-        @(negedge ring_clk);
+        wait_ring_fall();
         ring_rst_n = 1'b1;
-        @(negedge ring_clk);
         ring_checked = 1'b1;
+        wait_ring_fall();
       end
     join
-    $display("kb_xprop_tb: resets released at %t, idle for %0d cycles", $realtime, IDLE_CYCLES);
-    repeat (IDLE_CYCLES) @(negedge clk);
+    $display("kb_xprop_tb: resets released, both domains checked from %t, idle for %0d cycles",
+             $realtime, IDLE_CYCLES);
+    repeat (IDLE_CYCLES) wait_clk_fall();
 
     // Read the identifier and the background color over the ring
     ring_read(8'h00, "ID");
@@ -291,7 +326,7 @@ module kb_xprop_tb;
 
     // Send a band of two lines with one opaque level between two edges
     $display("kb_xprop_tb: sending a band of %0d lines at %t", BAND_LINES, $realtime);
-    @(negedge clk);
+    wait_clk_fall();
     send_word({4'd1, 37'd0, 7'(BAND_LINES - 1), 3'd0, 13'd0}, 1'b1, 1'b0);
     send_word({4'd2, 3'd0, 9'(FILL_LEVEL), 2'd0, 2'd0, 1'b0, 1'b0, 2'd0, 8'hff, 32'h1122_3344}, 1'b1, 1'b0);
     send_word(edge_record(100, 1'b1), 1'b0, 1'b0);
@@ -299,11 +334,19 @@ module kb_xprop_tb;
 
     // Wait for the band's lines
     waited = 0;
-    while (lines_out < BAND_LINES && waited < OUTPUT_TIMEOUT) begin
-      @(negedge clk);
+    while ($sampled(lines_out) < BAND_LINES && waited < OUTPUT_TIMEOUT) begin
+      wait_clk_fall();
       waited++;
     end
-    repeat (IDLE_CYCLES) @(negedge clk);
+    $display("kb_xprop_tb: %0d lines out after %0d cycles, idle for %0d cycles", $sampled(lines_out), waited,
+             IDLE_CYCLES);
+    repeat (IDLE_CYCLES) wait_clk_fall();
+
+    // Disarm the checks and read the counts one edge later, once every check
+    // of the last checked edge has run
+    core_checked = 1'b0;
+    ring_checked = 1'b0;
+    wait_clk_fall();
     $display("kb_xprop_tb: %0d lines and %0d pixel words out, %0d core and %0d ring samples checked",
              lines_out, pixel_words, core_samples, ring_samples);
     $display("kb_xprop_tb: %0d pixel words with unknown bits, reported but not checked", unknown_words);
@@ -313,16 +356,21 @@ module kb_xprop_tb;
       $display("kb_xprop_tb: %s unknown at %0d sampled edges", name, unknown_count[name]);
       names.push_back(name);
     end
+
+    // Judge the band and the unknown samples
+    failed = 0;
     if (lines_out != BAND_LINES || pixel_words != BAND_LINES * LINE_WORDS) begin
       $display("kb_xprop_tb: expected %0d lines of %0d words", BAND_LINES, LINE_WORDS);
-      $display("xprop: 0 passed, 1 failed");
-      $display("XPROP FAIL");
-      $fatal(1, "kb_xprop_tb: the band did not come out");
+      failed++;
     end
     if (unknown_total != 0) begin
+      $display("kb_xprop_tb: %0d unknown samples on %0d outputs", unknown_total, names.size());
+      failed++;
+    end
+    if (failed != 0) begin
       $display("xprop: 0 passed, 1 failed");
       $display("XPROP FAIL");
-      $fatal(1, "kb_xprop_tb: %0d unknown samples on %0d outputs", unknown_total, names.size());
+      $fatal(1, "kb_xprop_tb: %0d of 2 checks failed", failed);
     end
     $display("xprop: 1 passed, 0 failed");
     $display("XPROP PASS");
