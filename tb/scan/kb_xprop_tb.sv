@@ -1,6 +1,10 @@
 // Four-state reset testbench
 `timescale 1ns/1ps
 
+`ifndef KB_FILL_LEVELS
+`define KB_FILL_LEVELS 128
+`endif
+
 module kb_xprop_tb;
 
   localparam real RING_PERIOD_NS = 40.0;
@@ -14,6 +18,8 @@ module kb_xprop_tb;
   localparam int REPORT_LIMIT = 10;
   localparam logic [3:0] NODE = 4'd1;
   localparam logic [7:0] FILL_LEVEL = 8'd3;
+  localparam int FILL_LEVELS = `KB_FILL_LEVELS;
+  localparam logic [31:0] EXPECTED_ID = 32'h4B42_0000 + 32'(FILL_LEVELS);
 
   // Read the period before any process starts, so that every one sees it
   function automatic real clock_period();
@@ -225,9 +231,12 @@ module kb_xprop_tb;
   endfunction
 
   // Read one register over the ring and wait for the answer
-  task automatic ring_read(input logic [7:0] address, input string name);
+  task automatic ring_read(input logic [7:0] address, input string name, output logic error,
+                           output logic [31:0] data);
     int waited;
     bit answered;
+    error = 1'bx;
+    data = 'x;
     wait_ring_fall();
     ring_in_valid = 1'b1;
     ring_in_write = 1'b0;
@@ -244,8 +253,10 @@ module kb_xprop_tb;
     for (waited = 0; waited < RING_TIMEOUT && !answered; waited++) begin
       if ($sampled(ring_out_valid) === 1'b1 && $sampled(ring_out_ack) === 1'b1) begin
         answered = 1'b1;
+        error = $sampled(ring_out_error);
+        data = $sampled(ring_out_data);
         $display("kb_xprop_tb: ring read of %s answered after %0d ring cycles, error %b, data %h",
-                 name, waited, $sampled(ring_out_error), $sampled(ring_out_data));
+                 name, waited, error, data);
       end else if ($sampled(ring_out_valid) === 1'b1) begin
         $display("kb_xprop_tb: ring read of %s came back unserved, sending it again", name);
         ring_in_valid = 1'b1;
@@ -270,10 +281,14 @@ module kb_xprop_tb;
     int waited;
     int failed;
     string names [$];
+    logic id_error;
+    logic [31:0] id;
+    logic bg_error;
+    logic [31:0] bg_color;
 
     $timeformat(-9, 3, " ns", 0);
-    $display("kb_xprop_tb: clk period %0.3f ns, all-X start, both resets asserted after %0.3f ns",
-             clk_period_ns, 2 * clk_period_ns);
+    $display("kb_xprop_tb: clk period %0.3f ns, %0d fill levels, all-X start, both resets asserted after %0.3f ns",
+             clk_period_ns, FILL_LEVELS, 2 * clk_period_ns);
 
     // Assert both resets and set the inputs to idle values
     #(2 * clk_period_ns);
@@ -321,8 +336,8 @@ module kb_xprop_tb;
     repeat (IDLE_CYCLES) wait_clk_fall();
 
     // Read the identifier and the background color over the ring
-    ring_read(8'h00, "ID");
-    ring_read(8'h10, "BG_COLOR");
+    ring_read(8'h00, "ID", id_error, id);
+    ring_read(8'h10, "BG_COLOR", bg_error, bg_color);
 
     // Send a band of two lines with one opaque level between two edges
     $display("kb_xprop_tb: sending a band of %0d lines at %t", BAND_LINES, $realtime);
@@ -357,8 +372,13 @@ module kb_xprop_tb;
       names.push_back(name);
     end
 
-    // Judge the band and the unknown samples
+    // Judge the identifier, the band and the unknown samples
     failed = 0;
+    if (id_error !== 1'b0 || id !== EXPECTED_ID) begin
+      $display("kb_xprop_tb: ID reads %h with error %b, expected %h for %0d fill levels", id, id_error,
+               EXPECTED_ID, FILL_LEVELS);
+      failed++;
+    end
     if (lines_out != BAND_LINES || pixel_words != BAND_LINES * LINE_WORDS) begin
       $display("kb_xprop_tb: expected %0d lines of %0d words", BAND_LINES, LINE_WORDS);
       failed++;
@@ -370,7 +390,7 @@ module kb_xprop_tb;
     if (failed != 0) begin
       $display("xprop: 0 passed, 1 failed");
       $display("XPROP FAIL");
-      $fatal(1, "kb_xprop_tb: %0d of 2 checks failed", failed);
+      $fatal(1, "kb_xprop_tb: %0d of 3 checks failed", failed);
     end
     $display("xprop: 1 passed, 0 failed");
     $display("XPROP PASS");
