@@ -354,6 +354,9 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(REPORT_DIR)/scan_chains.txt
 SCAN_CUT_CHAIN ?= 3
 XPROP_NETLIST ?= $(SCAN_NETLIST)
+# Clock period of the four-state runs in ns, the bench's 8.333 ns when empty
+XPROP_PERIOD_NS ?=
+XPROP_ARGS := $(if $(XPROP_PERIOD_NS),$(CHECK_DIR)/xprop_period.args)
 CELL_MODELS := $(addprefix $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
 SRAM_MODELS := $(foreach shape,$(SRAM_SHAPES),$(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(shape)_c2_bm_bist.v) \
   $(KIT_DIR)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -388,6 +391,7 @@ check-scan-bad:
 check-xprop:
 	@test -f $(XPROP_NETLIST) || { echo "check-xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/xprop_rtl $(CHECK_DIR)/xprop_netlist
+	@$(if $(XPROP_ARGS),echo +period_ns=$(XPROP_PERIOD_NS) > $(XPROP_ARGS))
 	@cp $(XPROP_NETLIST) $(CHECK_DIR)/xprop_netlist/kangaroo_bre.v
 	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(DESIGN_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(CHECK_DIR)/xprop_rtl/files.f
 	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(CHECK_DIR)/xprop_netlist/kangaroo_bre.v $(SRAM_MODELS) $(CELL_MODELS) \
@@ -395,7 +399,7 @@ check-xprop:
 	@failed=""; for run in rtl netlist; do \
 	  echo "check-xprop: $$run"; start=$$SECONDS; \
 	  log=$(CHECK_DIR)/xprop_$$run/run.log; \
-	  $(call simulate,$(CHECK_DIR)/xprop_$$run/files.f,kb_xprop_tb,$$log) && grep -q '^XPROP PASS$$' $$log \
+	  $(call simulate,$(CHECK_DIR)/xprop_$$run/files.f $(XPROP_ARGS),kb_xprop_tb,$$log) && grep -q '^XPROP PASS$$' $$log \
 	    && echo "check-xprop: $$run passed, $$(( SECONDS - start )) s" \
 	    || { echo "check-xprop: $$run FAILED, $$(( SECONDS - start )) s"; failed="$$failed $$run"; }; \
 	done; \
@@ -540,7 +544,8 @@ check-xprop-bad:
 	@! cmp -s rtl/kb_line_writer.sv $(CHECK_DIR)/xprop_bad/rtl/kb_line_writer.sv \
 	  || { echo "check-xprop-bad: the reset of pix_tlast was not found"; exit 1; }
 	@printf '%s\n' tb/scan/kb_xprop_tb.sv $(XPROP_BAD_RTL) $(SRAM_MODELS) $(CELL_MODELS) > $(CHECK_DIR)/xprop_bad/files.f
-	@if $(call simulate,$(CHECK_DIR)/xprop_bad/files.f,kb_xprop_tb,$(CHECK_DIR)/xprop_bad/run.log); then \
+	@$(if $(XPROP_ARGS),echo +period_ns=$(XPROP_PERIOD_NS) > $(XPROP_ARGS))
+	@if $(call simulate,$(CHECK_DIR)/xprop_bad/files.f $(XPROP_ARGS),kb_xprop_tb,$(CHECK_DIR)/xprop_bad/run.log); then \
 	  echo "check-xprop-bad: the check passed RTL without the reset of pix_tlast"; exit 1; fi
 	@grep -q '^kb_xprop_tb: pix_tlast unknown at' $(CHECK_DIR)/xprop_bad/run.log \
 	  && grep -q '^XPROP FAIL$$' $(CHECK_DIR)/xprop_bad/run.log \
