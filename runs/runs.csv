@@ -39,3 +39,4 @@ g10,b6abde3 FILL_LEVELS 128 (133 MHz grade),global route with the clock trunk on
 f11,b6abde3 FILL_LEVELS 128,rebuild of the 120 MHz databases and whole sign-off of all three with --record (SIGNOFF PASS frozen and ECO; OPEN for the 133 MHz grade on the locked bench's reset runs),0.726 / 0.444 / 0.205,0.000,0.104 / 0.043 / 0.084,0 / - / 1,0,1279600 / 1282700 / 1291221,55.9 / 56.0 / 56.2,0.08 / 0.09 / 0.09,f11_release_1_2_rebuild.rst
 f12,b6abde3 FILL_LEVELS 128,release run of the three databases for release 1.2 (make release; SIGNOFF PASS frozen and ECO at the release bars; FAIL for the 133 MHz grade on the locked bench's reset runs alone),0.726 / 0.444 / 0.205,0.000,0.104 / 0.043 / 0.084,0 / - / 1,0,1279627 / 1282694 / 1291221,55.9 / 56.0 / 56.2,0.08 / 0.09 / 0.09,f12_release_1_2.rst
 f13,b6abde3 FILL_LEVELS 128,release run of release 1.2.1 (make release; SIGNOFF PASS at the release bars for the frozen and ECO databases and the 133 MHz grade; layouts byte for byte those of f11 and f12),0.726 / 0.444 / 0.205,0.000,0.104 / 0.043 / 0.084,0 / - / 1,0,1279627 / 1282694 / 1291221,55.9 / 56.0 / 56.2,0.08 / 0.09 / 0.09,f13_release_1_2_1.rst
+b02,8e1a920 FILL_LEVELS 128 and 320,four-state testbench on the RTL and on netlists at 8.333 and 7.5 ns (no layout; check-xprop passes and check-xprop-bad fails as it must),,,,,,,,,b02_xprop_races.rst
