@@ -111,6 +111,10 @@ set ::env(PIN_SIZE_V) {0.2 0.72}
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal4
 set ::env(IO_SOUTH_MIDDLE_SPAN) 240
+# The derivative's pins spread with its edge, and so does the middle stretch
+if {$kb_derivative} {
+  set ::env(IO_SOUTH_MIDDLE_SPAN) 260
+}
 # Spread each bus over a few hundred microns of its edge for the neighbours' wiring
 set ::env(IO_MIN_DISTANCE) 3
 # Each port pattern: side, and the stretch of that side.
@@ -142,10 +146,14 @@ set ::env(PDN_SRAM_M5_OFFSET) 4.0
 # strap of each net. The derivative keeps the via stacks off half the straps
 # over the level table's densest rows, south and east of the fill table; the
 # 133 MHz grade's one track of global-route overflow sat on such a stack.
+# With every second stack gone at a 75.6 um pitch the drop estimate rose from
+# 1.45 to 3.32 %, so the derivative's straps are 56.7 um apart, which leaves
+# 113.4 um between the level table's stacks and gives 1.40 % (run d08).
 set ::env(PDN_THIN_BOX) {}
 set ::env(PDN_THIN_EVERY) 2
 if {$kb_derivative} {
   set ::env(PDN_THIN_BOX) {150 150 1200 700}
+  set ::env(PDN_TM1_PITCH) 56.7
 }
 
 # Scan
@@ -245,8 +253,9 @@ set ::env(BANNED_PRICES) {
   sg13g2_dlygate4sd3_1 6
   sg13g2_a221oi_1      3
 }
-# The 133 MHz grade is built with the banned cells withheld, so it may hold none.
-if {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) == 133} {
+# The 133 MHz grade and the derivative are built with the banned cells
+# withheld, so they may hold none.
+if {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) in {133 320}} {
   set ::env(BANNED_PRICE_LIMIT) 0
 } else {
   set ::env(BANNED_PRICE_LIMIT) 1500
