@@ -631,6 +631,12 @@ release:
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
 	echo "release: every step passed"
 
+# The derivative's pin table, for the integration notes; the output is committed
+.PHONY: pin-order-derivative
+pin-order-derivative: build/flow_320/final.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def build/flow_320/final.def --command "make pin-order-derivative" \
+	  --output doc/pin_order_320.rst
+
 # The synthesized netlists of the 120 and 133 MHz grades must stay release
 # 1.2.1's byte for byte: synthesize release 1.2.1's sources in a copy of
 # their own, and the current sources here

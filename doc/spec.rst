@@ -743,6 +743,24 @@ frozen at the RTL freeze, at 2,213.76 by 1,383.48 um, and frozen again when
 the span queue of review cases R16 and R18 added 7,694 cells (section RTL
 freeze).
 
+The 320-level derivative has an outline of its own, derived by the same rule
+from its scan netlist (RTL of commit 8e1a920 at 320 levels on the kit
+update's views). Its macros take 823,030 um2, because the fill table's 512x64
+macro adds 79,253 um2 to the 743,777 um2 of the table above, and its 54,226
+cells take 1,422,687 um2 with each of the 16,251 flops at the area of its
+scan twin:
+
+.. math::
+
+   A_{core} = \frac{823{,}030 + 1{,}422{,}687}{0.53} = 4{,}237{,}201\ \mu m^2,
+   \qquad H = \sqrt{A_{core} / 1.6} = 1{,}627.34\ \mu m
+
+H rounds to 431 rows, 1,629.18 um, and W = 1.6 H = 2,606.69 um rounds to
+5,431 sites, 2,606.88 um. The core is 2,606.88 by 1,629.18 um
+(4,247,077 um2, 52.9 % starting utilization), and with the same margins the
+die is 2,616.48 by 1,636.74 um, 4,282,497 um2. The outline is fixed in the
+flow settings (``CORE_SIZE`` for ``KB_GRADE`` 320) since commit 3148a13.
+
 Placement
 ~~~~~~~~~
 
@@ -1498,6 +1516,182 @@ case R23, ``runs/b01_bench_race.rst``). In run f13 all twelve runs passed at
 7.5 ns on the RTL and on both netlists, with coverage of 100 % of lines and
 branches and 27 of 30 and 19 of 20 mutants caught.
 
+320-level derivative
+--------------------
+
+A derivative for denser pages resolves 320 fill levels, the top of the
+accepted range. It is built from the same RTL with ``FILL_LEVELS`` at 320,
+so every level index is 9 bits wide and the fill table takes the 512x64
+macro (``g_fill_large`` in ``kb_compositor``), of which 320 words are used
+and bits 63:48 are written as zero. It runs ``clk`` at 8.333 ns with the
+120 MHz grade's port budgets, and like the 133 MHz grade it is a new
+implementation on the kit update's views from synthesis on, holding no
+banned instance. It has an outline of its own, because the level table grows
+2.5 times and the fill table's macro changes. It is not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - 320-level derivative
+   * - ``FILL_LEVELS``
+     - 320, from ``KB_FILL_LEVELS``; the ring ID reads ``32'h4B42_0140``
+   * - Fill table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, words 0 to 319
+   * - Clocks and budgets
+     - those of the 120 MHz grade (section Timing budgets)
+   * - Kit
+     - the update's views (section Kit update), aimed at 8.0 ns
+   * - Outline
+     - die 2,616.48 by 1,636.74 um, core 2,606.88 by 1,629.18 um (section
+       Core size)
+   * - Size
+     - 54,226 standard cells and 16,251 registers at synthesis (section Size)
+   * - Line time
+     - 640 cycles for every line that follows another; a fill change within
+       n + R + 535 cycles, 1,111 for a FILL word on each of the 320 levels
+
+You build the derivative with ``make GRADE=320``, which writes
+``build/synth_320`` and ``build/flow_320``. Synthesis, the simulator and the
+equivalence reference get ``KB_FILL_LEVELS=320``. Sign-off reads
+``signoff/kangaroo_bre_320.toml``, which includes the derivative's locked
+limits and names ``design_320.json``. ``make grade-design`` writes that
+description from ``design.json`` with the define for the RTL and the
+testbench and the derivative's own case folder, ``tests/cases_320``, which
+the model writes at 320 levels (``tb/README.rst``).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the base design's data flow. The fill table is as wide as
+the new-edge buffer and 73 um taller than the 256x48 macro, so the west
+column was planned again: the fill table is centred on the middle of the
+west edge and faces north (MX), where the compositor's logic then sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left corner (um)
+   * - New-edge buffer
+     - R0
+     - 4.80, 1,514.18
+   * - Active edge list A
+     - R0
+     - 849.28, 1,514.18
+   * - Active edge list B
+     - MX
+     - 849.28, 1,095.40
+   * - Fill table
+     - MX
+     - 4.80, 722.70
+   * - Image FIFO
+     - MX
+     - 4.80, 3.78
+   * - Line buffer 1
+     - MX
+     - 1,827.20, 3.78
+   * - Line buffer 0
+     - R0
+     - 1,827.20, 475.12
+
+Line buffer 0 sits 280 um above line buffer 1, 40 um higher than in the base
+design, because the ``pix_*`` pins spread over the longer east edge reach
+464 um up it. The level table is placed by the timing-driven placer, as in
+the base design. It takes the rows between the image FIFO and the fill table
+and east of them to the core's middle (x up to about 1,350 um, y from 150 to
+1,050 um), and no macro channel crosses it. Run d02 held its registers to a
+box in the middle of the core, and the span generator's read of its image
+flags lost 0.66 ns while the box's edges overflowed the global route by 14
+tracks. With the fill table facing south, its compositor logic took the same
+rows, and the nets between the two rounded the fill table's west end, where
+the global route overflowed by one track (run d01). The trials are in
+``runs/d01_derivative_floorplan.rst``.
+
+The pins keep the edges and order of release 1.0's table
+(``doc/pin_order.rst``). The floorplan scales each pin's place along its
+edge by the ratio of the derivative's edge to the released one (1.08262 on
+the north and south edges, 1.08250 on the west and east ones) onto its
+track, and stops if a pin lands beside a macro. ``clk`` stays at the middle
+of the south edge. ``make pin-order-compare GRADE=320`` compares edge, order
+and layer with release 1.0's table, and ``doc/pin_order_320.rst`` lists the
+derivative's places.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's cells draw about the same current per area as the base
+design's, so the drop is again set by the via stacks from the rails to the
+TopMetal1 straps (section Power grid). The 133 MHz grade's one track of
+global-route overflow sat beside such a stack in the level table, so the
+derivative keeps the stacks off half the straps over the level table's
+densest rows (the box from 150 to 1,200 um east and 150 to 700 um north).
+The flow's estimate at an input activity of 0.15 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - TopMetal1 pitch (um)
+     - Stacks in the box
+     - VDD drop
+     - VSS drop
+   * - d04
+     - 75.6
+     - every strap
+     - 1.45 %
+     - 1.21 %
+   * - d06
+     - 75.6
+     - every second strap
+     - 3.32 %
+     - 2.38 %
+   * - d08
+     - 56.7
+     - every second strap
+     - 1.40 %
+     - 1.40 %
+
+With every second stack gone the stacks left carry twice the current, and
+at 75.6 um the estimate passed the 3 % limit. At 56.7 um, three quarters of
+the base pitch, the stacks in the box are 113.4 um apart for each net, and
+the estimate is back at the base design's 1.4 %, half the limit. Feed points
+stay every 75.6 um along each strap.
+
+Paths that grow with the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The winding counter's read, add and write-back goes through a 320-way
+multiplexer, and the span generator's read of the queue's head into
+``span_image`` selects the image flag of a 9-bit level (review case R27).
+The flow reports both loops and this path at placement (``make report
+GRADE=320``) and on the routed layout (``make loops GRADE=320``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Insertion window (ns)
+     - Winding counter (ns)
+     - ``span_image`` (ns)
+   * - Run d09, placed, ideal clocks
+     - +1.904
+     - +2.339
+     - +0.807
+   * - Run d09, routed and extracted, slow corner
+     - LOOPS_ROUTED
+
+None needed a change. ``span_image`` keeps more than at 128 levels under the
+update (0.594 ns), because the level table and the span queue sit beside
+each other.
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RESULTS_320
+
 Size
 ----
 
@@ -1579,12 +1773,27 @@ ceiling and not a second planned size.
      - 7.2 ns
      - 46,541
      - 12,995
+   * - 8e1a920, 320-level derivative on the kit update's views (RTL of
+       commit b6abde3 with ``KB_FILL_LEVELS`` = 320)
+     - 320
+     - 8.0 ns
+     - 54,226
+     - 16,251
 
 Run p01 gives the first count as 43,863 cells, which includes the macros.
 Run p07 was built from commit dcbe973, which carries the RTL of 2901c53. The
 133 MHz grade synthesizes from the same RTL as the 120 MHz one. Its shorter
 aim and the withheld banned cells together cost 1,581 cells, 1,972 more
 buffers (3,331 against 1,359) and 391 fewer other cells.
+
+The 320-level derivative (section 320-level derivative) synthesizes from the
+same RTL with ``KB_FILL_LEVELS`` set to 320, on the update's views and aimed
+at 8.0 ns. Its 54,226 cells and 16,251 registers lie 1.4 % and 1.6 % from
+the plan's estimates of about 55,000 and 16,000, so the planned size is kept.
+Its cell ceiling is 110,000, twice the estimate. The 192 more levels cost
+9,266 cells over the 120 MHz grade, 48.3 cells per level against the 39.5 of
+section Choice of FILL_LEVELS, because every level index grows from 7 to 9
+bits in the span queue and the compositor as well (section Cells by unit).
 
 Choice of FILL_LEVELS
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1716,6 +1925,76 @@ The span queue is the largest unit, and most of its 5,470 registers hold its
 256 layer places. The first plan, at 256 levels and without the span queue,
 gave the stepper 5,000 cells and the compositor 6,500, which they exceed by
 about two times and 1.3 times.
+
+The 320-level derivative was counted the same way (``make size-units
+GRADE=320 SIZE_UNITS_DIR=build/size_units_320``, RTL of commit 8e1a920). Its
+second synthesis counts three inverters more than its flat netlist, so its
+units add up to 54,229 against the flat 54,226.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Standard cells
+     - Registers
+     - Change from 128 levels
+     - Registers added
+   * - Edge stepper and sorter
+     - 10,770
+     - 1,985
+     - +219
+     - 0
+   * - Span queue
+     - 13,033
+     - 5,983
+     - +1,456
+     - +513
+   * - Level table
+     - 12,321
+     - 4,770
+     - +6,946
+     - +2,724
+   * - Compositor
+     - 8,479
+     - 1,648
+     - +275
+     - +16
+   * - Edge and image intake
+     - 3,901
+     - 1,089
+     - +25
+     - +3
+   * - Line writer and ring node
+     - 2,943
+     - 762
+     - +39
+     - 0
+   * - Synchronizers
+     - 15
+     - 14
+     - 0
+     - 0
+   * - Top level
+     - 1,081
+     - 0
+     - -18
+     - 0
+   * - Synthesis buffers
+     - 1,686
+     - 0
+     - +327
+     - 0
+   * - Total
+     - 54,229
+     - 16,251
+     - +9,269
+     - +3,256
+
+The level table grows 2.3 times, with nine counter bits and the flags of each
+of its 320 levels (2,880 of its 4,770 registers are winding counters). The
+span queue grows by two level bits in each of its 256 places, and the intake
+and compositor by the wider level fields of their records and layers.
 
 Kit update and ECO
 ------------------
@@ -2146,3 +2425,15 @@ in place of their hold multiplexers, and keeps the function. It removes 2,279
 cells (44,960, section Cells by unit). Both grades are built from this RTL, so
 the 120 MHz frozen database is rebuilt from it in the same outline, and the
 kit-update ECO runs again on that database.
+
+The 320-level derivative's RTL freeze is commit 8e1a920. Its only RTL change
+lets the top take the default of ``FILL_LEVELS`` from the define
+``KB_FILL_LEVELS`` (128 when it is not defined), so that the derivative's
+design description can set 320 for synthesis, the testbench and every
+sign-off check of the RTL. The 120 and 133 MHz grades' synthesized netlists
+stay byte for byte those of release 1.2.1 (``make released-netlists``, which
+synthesizes commit 6fb1919 beside the current sources and compares), so the
+three released databases need no rebuild. The derivative's outline was
+derived from the netlist of commit 8e1a920 and fixed with the flow settings
+of commit 3148a13 (section Core size). From then on the rules of the RTL
+freeze hold for the derivative as for the base design.

@@ -40,3 +40,12 @@ f11,b6abde3 FILL_LEVELS 128,rebuild of the 120 MHz databases and whole sign-off 
 f12,b6abde3 FILL_LEVELS 128,release run of the three databases for release 1.2 (make release; SIGNOFF PASS frozen and ECO at the release bars; FAIL for the 133 MHz grade on the locked bench's reset runs alone),0.726 / 0.444 / 0.205,0.000,0.104 / 0.043 / 0.084,0 / - / 1,0,1279627 / 1282694 / 1291221,55.9 / 56.0 / 56.2,0.08 / 0.09 / 0.09,f12_release_1_2.rst
 f13,b6abde3 FILL_LEVELS 128,release run of release 1.2.1 (make release; SIGNOFF PASS at the release bars for the frozen and ECO databases and the 133 MHz grade; layouts byte for byte those of f11 and f12),0.726 / 0.444 / 0.205,0.000,0.104 / 0.043 / 0.084,0 / - / 1,0,1279627 / 1282694 / 1291221,55.9 / 56.0 / 56.2,0.08 / 0.09 / 0.09,f13_release_1_2_1.rst
 b02,8e1a920 FILL_LEVELS 128 and 320,four-state testbench on the RTL and on netlists at 8.333 and 7.5 ns (no layout; check-xprop passes and check-xprop-bad fails as it must),,,,,,,,,b02_xprop_races.rst
+d01,8e1a920 FILL_LEVELS 320 (derivative),global route (after repair overflowed by 1 track at the fill table's west end),0.587,0.000,0.098,1,not routed,,54.8,1.29,d01_derivative_floorplan.rst
+d02,8e1a920 FILL_LEVELS 320 (derivative),detailed placement (level table held to a box in the middle),-0.006,-0.006,0.103,14,not routed,,54.8,2.83,d01_derivative_floorplan.rst
+d03,8e1a920 FILL_LEVELS 320 (derivative),scan stitching (stopped: a chain without a flop with a working reset),,,,,not routed,,,,d01_derivative_floorplan.rst
+d04,8e1a920 FILL_LEVELS 320 (derivative),global route (fill table facing north),0.568,0.000,0.098,0,not routed,,54.8,1.45,d01_derivative_floorplan.rst
+d05,8e1a920 FILL_LEVELS 320 (derivative),global route (level table held to the south-west pocket; dropped),-1.236,-7.852,-0.439,544,not routed,,,,d01_derivative_floorplan.rst
+d06,8e1a920 FILL_LEVELS 320 (derivative),detailed route and GDS (sign-off's layout checks passed),0.531,0.000,0.084,0,0,,54.8,3.32,d01_derivative_floorplan.rst
+d07,8e1a920 FILL_LEVELS 320 (derivative),detailed placement (smaller box of thinned stacks),0.595,0.000,0.098,1,not routed,,54.8,3.35,d01_derivative_floorplan.rst
+d08,8e1a920 FILL_LEVELS 320 (derivative),detailed placement (TopMetal1 pitch 56.7 um),0.714,0.000,0.099,0,not routed,,54.8,1.40,d01_derivative_floorplan.rst
+d09,8e1a920 FILL_LEVELS 320 (derivative),detailed route and GDS (settings of commit 7f280fd),0.530,0.000,0.087,0,0,,54.8,1.40,d01_derivative_floorplan.rst
