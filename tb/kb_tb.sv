@@ -11,7 +11,20 @@ module kb_tb;
   localparam logic [3:0] NODE = 4'd1;
   localparam int STALL_LIMIT = 10000;
   localparam int RING_TIMEOUT = 400;
+  // Case folder and level count of the design under test. A derivative
+  // names both in its design description, and the defaults are those of the
+  // 128-level design.
+`ifdef KB_CASE_ROOT
+  localparam string CASE_ROOT = `KB_CASE_ROOT;
+`else
   localparam string CASE_ROOT = "tests/cases/";
+`endif
+`ifdef KB_FILL_LEVELS
+  localparam int FILL_LEVELS = `KB_FILL_LEVELS;
+`else
+  localparam int FILL_LEVELS = 128;
+`endif
+  localparam logic [31:0] ID_VALUE = 32'h4B42_0000 + FILL_LEVELS;
   localparam int LINE_CYCLES_MAX = 640;
   // Line 0 of a band on an idle renderer: one cycle per record, the pairs
   // after the last crossing, and the pipeline
@@ -737,8 +750,8 @@ module kb_tb;
     ring_request(1'b0, ADDR_ID, '0, 1'b1, ACCESS, '0, "");
     id = ring_value;
     $display("  ID %08h (FILL_LEVELS %0d)", id, id[15:0]);
-    if (ring_error || id[31:16] !== 16'h4B42 || id[15:0] < 128 || id[15:0] > 320)
-      fail($sformatf("ID reads %08h", id));
+    if (ring_error || id !== ID_VALUE)
+      fail($sformatf("ID reads %08h, expected %08h for %0d fill levels", id, ID_VALUE, FILL_LEVELS));
   endtask
 
   task automatic check_counters();
@@ -1206,7 +1219,7 @@ module kb_tb;
 
     ring_take(frame, "the first access after both resets");
     if (!frame.ack || frame.error || frame.node != NODE || frame.addr != ADDR_ID || frame.write
-        || frame.data[31:16] !== 16'h4B42 || frame.stamp != first_stamp)
+        || frame.data !== ID_VALUE || frame.stamp != first_stamp)
       fail($sformatf("frame (addr %02h ack %b error %b data %08h, %0d cycles after its slot) after both resets",
                      frame.addr, frame.ack, frame.error, frame.data, frame.stamp - first_stamp));
     ring_quiet(30, "after both resets");
@@ -1849,6 +1862,23 @@ module kb_tb;
     check_counters();
   endtask
 
+  // Check that the commands after a BAND word are FILL words, one for each level
+  task automatic check_fill_levels(input int first);
+    bit written [512];
+    int level;
+    int count = 0;
+    for (int w = first + 1; w < edge_total && edge_mem[w][64]; w++) begin
+      level = int'(edge_mem[w][56:48]);
+      if (edge_mem[w][63:60] != 4'd2 || level >= FILL_LEVELS || written[level])
+        fail($sformatf("case %s: word %0d is not a FILL word of a new level below %0d", case_name, w, FILL_LEVELS));
+      written[level] = 1'b1;
+      count = count + 1;
+    end
+    if (count != FILL_LEVELS)
+      fail($sformatf("case %s writes %0d of the %0d levels", case_name, count, FILL_LEVELS));
+    $display("  case %s: band at word %0d writes a FILL word for each of the %0d levels", case_name, first, FILL_LEVELS);
+  endtask
+
   // Fill change. Band B carries FILL words and follows band A, so they wait
   // in the intake until A has left the compositor, and B's line 0 is held to
   // n + R + 535 cycles from then to its first pixel word (n FILL and IMAGE
@@ -1867,6 +1897,7 @@ module kb_tb;
     int base;
     int lines;
     int band;
+    int band_word[$];
     int band_first_line[$];
     int band_commands[$];
     int band_records[$];
@@ -1892,12 +1923,14 @@ module kb_tb;
         write_bg(case_bg);
 
       // Count each band's lines, FILL and IMAGE words, and records starting on its line 0
+      band_word.delete();
       band_first_line.delete();
       band_commands.delete();
       band_records.delete();
       lines = 0;
       for (int w = 0; w < edge_total; w++) begin
         if (edge_mem[w][64] && edge_mem[w][63:60] == 4'd1) begin
+          band_word.push_back(w);
           band_first_line.push_back(lines);
           band_commands.push_back(0);
           band_records.push_back(0);
@@ -1923,6 +1956,13 @@ module kb_tb;
       line = band_first_line[band];
       previous = line - 1;
       bound = band_commands[band] + band_records[band] + base;
+
+      // Hold the table case to one FILL word for each level of the design
+      if (band_records[band] != 256 || band_commands[band] != (i == 0 ? 1 : FILL_LEVELS))
+        fail($sformatf("case %s has %0d FILL and IMAGE words and %0d records on line 0, not %0d and 256 for %0d levels",
+                       case_name, band_commands[band], band_records[band], i == 0 ? 1 : FILL_LEVELS, FILL_LEVELS));
+      if (i == 1)
+        check_fill_levels(band_word[band]);
 
       start_case(names[i]);
       finish_case();
