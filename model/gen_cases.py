@@ -13,8 +13,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kb_model  # noqa: E402
 from kb_words import Stream, band, record  # noqa: E402
 
+# The level count of the cases, set by --levels; above 128 the cases add
+# levels 128 and up, and the range check takes level FILL_LEVELS too
 FILL_LEVELS = 128
 BAD_LEVEL = 511
+GENERATOR = "model/gen_cases.py"
 
 KIND_COLOR = 0
 KIND_IMAGE = 1
@@ -312,7 +315,38 @@ def case_images():
     staggered = [(index, 1, 127, column + 100 * index + 10, 190, 0, 1) for index in range(8)]
     edges = span_edges(column, column + 1024, 0, 1, 127)
     stream.band(column, 1, fills=[(127, KIND_IMAGE, NONZERO, 0, color(127))], rects=staggered, edges=edges)
+    if FILL_LEVELS > 128:
+        high_images(stream, column)
     return stream, 0x0A0B0C0D
+
+
+def high_images(stream, column):
+    """Image rectangles on levels 128 and up, beside rectangles on the levels that share their low bits.
+
+    Levels 300 and 44, 319 and 63, and 200 and 72 differ only in bit 8 or
+    bit 7. The rectangle on the higher level has the lower index where two
+    of them overlap, so a level compared without its top bit takes the other
+    rectangle's pixel there and changes the order of the image words.
+    """
+    top = FILL_LEVELS - 1
+    fills = [(300, KIND_IMAGE, NONZERO, 0, color(300)), (44, KIND_IMAGE, NONZERO, 0, color(44)),
+             (200, KIND_IMAGE_ALPHA, NONZERO, 120, color(200)), (72, KIND_IMAGE, NONZERO, 0, color(72)),
+             (top, KIND_IMAGE_ALPHA, EVEN_ODD, 90, color(top)), (top - 256, KIND_IMAGE, NONZERO, 0, color(top - 256))]
+    image_rects = rects(
+        (0, 1, 300, column + 100, 300, 0, 2),
+        (1, 1, 44, column + 250, 350, 0, 2),
+        (2, 1, 200, column + 500, 300, 0, 2),
+        (3, 1, 72, column + 450, 450, 0, 2),
+        (4, 1, top, column + 850, 150, 1, 1),
+        (5, 1, top - 256, column, 300, 0, 2),
+    )
+    edges = span_edges(column + 50, column + 700, 0, 2, 44)
+    edges += span_edges(column + 350, column + 450, 0, 2, 300)
+    edges += span_edges(column + 400, column + 950, 0, 2, 72)
+    edges += span_edges(column + 550, column + 750, 0, 2, 200)
+    edges += span_edges(column, column + 200, 0, 2, top - 256)
+    edges += span_edges(column + 150, column + 900, 0, 2, top)
+    stream.band(column, 2, fills=fills, rects=image_rects, edges=edges)
 
 
 def case_rules():
@@ -364,17 +398,24 @@ def case_rules():
 
 
 def case_levels():
-    """Every level below 128, opaque in one band and transparent in the other, under both rules."""
+    """Every level, opaque in one band and transparent in the other, under both rules.
+
+    Each line sweeps 32 levels. Above 128 levels, a second line of deep
+    stacks takes the upper groups of 16 levels, and a last line stacks more
+    than 128 levels at one pixel.
+    """
     stream = Stream()
+    sweep_lines = FILL_LEVELS // 32
+    lines = sweep_lines + 1 if FILL_LEVELS == 128 else sweep_lines + 3
     for flip in (0, 1):
         fills = []
-        for level in range(128):
+        for level in range(FILL_LEVELS):
             opaque_now = (level % 3 == 0) != bool(flip)
             kind = KIND_COLOR if opaque_now else KIND_COLOR_ALPHA
             alpha = 0 if opaque_now else 40 + (level * 37 + flip * 91) % 200
             fills.append((level, kind, (level + flip) % 2, alpha, color(level, salt=flip)))
         edges = []
-        for level in range(128):
+        for level in range(FILL_LEVELS):
             line = level // 32
             x = 32 * (level % 32)
             edges += [(x, 0, line, 1, level, 1), (x + 4, 0, line, 1, level, 1),
@@ -383,15 +424,42 @@ def case_levels():
                 edges += span_edges(x + 2, x + 10, line, 1, level - 1)
             if level >= 2:
                 edges += span_edges(x + 6, x + 14, line, 1, level - 2)
-        edges += deep_stacks(4, [level for level in range(128) if (level % 3 == 0) == bool(flip)])
-        stream.band(0, 5, fills=fills, rects=no_rects() if not flip else (), edges=edges)
+        transparent = [level for level in range(FILL_LEVELS) if (level % 3 == 0) == bool(flip)]
+        edges += deep_stacks(sweep_lines, transparent)
+        if FILL_LEVELS > 128:
+            edges += deep_stacks(sweep_lines + 1, transparent, HIGH_GROUP_SETS)
+            edges += tall_stack(sweep_lines + 2)
+        stream.band(0, lines, fills=fills, rects=no_rects() if not flip else (), edges=edges)
     return stream, 0x20406080
 
 
-def deep_stacks(line, transparent):
+# Groups of 16 levels for the deep stacks above 128 levels, each set with a
+# group of levels 256 and up
+HIGH_GROUP_SETS = [(19, 17, 12, 8), (18, 16, 9, 2), (19, 10, 4, 1)]
+
+
+def tall_stack(line):
+    """More than 128 levels inside at one pixel, then the top ones closed one at a time.
+
+    The stack takes the highest 160 levels that are not a multiple of 3 or are
+    a multiple of 27, so that in the first band the top four are mostly
+    transparent and cut by an opaque level now and then, and in the second
+    the reverse. Each enters with one rising edge, in a scrambled order, and
+    the highest 96 leave in turn from x 330, so that the top four walk down
+    the stack while it still holds more than 128 levels.
+    """
+    stack = [level for level in range(FILL_LEVELS) if level % 3 != 0 or level % 27 == 0][-160:]
+    edges = []
+    for k in range(len(stack)):
+        edges.append((2 + 2 * k, 0, line, 1, stack[(67 * k) % len(stack)], 1))
+    for j, level in enumerate(sorted(stack, reverse=True)[:256 - len(stack)]):
+        edges.append((330 + 7 * j, 0, line, 1, level, 0))
+    return edges
+
+
+def deep_stacks(line, transparent, group_sets=((7, 5, 2, 1), (6, 4, 3, 0), (5, 3, 1, 0))):
     """Four transparent levels spread over groups of 16 levels in every way, over a fifth level."""
     shares = [(4,), (3, 1), (1, 3), (2, 2), (2, 1, 1), (1, 2, 1), (1, 1, 2), (1, 1, 1, 1)]
-    group_sets = [(7, 5, 2, 1), (6, 4, 3, 0), (5, 3, 1, 0)]
     edges = []
     region = 0
     for groups in group_sets:
@@ -516,10 +584,23 @@ def case_records():
     stream.command(0)
     stream.command(4 << 60)
     bad += 4
+
+    # Above 128 levels, drop level FILL_LEVELS itself and draw the level below it
+    top = FILL_LEVELS - 1
+    if FILL_LEVELS > 128:
+        stream.command(fill(FILL_LEVELS, KIND_COLOR, NONZERO, 0, 0x55))
+        stream.command(image(3, 1, FILL_LEVELS, 0, 10, 0, 6))
+        stream.command(fill(top, KIND_COLOR_ALPHA, NONZERO, 170, color(top)))
+        bad += 2
     stream.record(record(100, 1, 0, 6, 3, 1))
     stream.record(record(300, -1, 0, 6, 3, 0))
     stream.record(record(120, 0, 1, 0, 4, 1))
     stream.record(record(130, 0, 1, 3, BAD_LEVEL, 1))
+    if FILL_LEVELS > 128:
+        stream.record(record(140, 0, 1, 3, FILL_LEVELS, 1))
+        stream.record(record(150, 0, 1, 4, top, 1))
+        stream.record(record(280, 0, 1, 4, top, 0))
+        bad += 1
     stream.command(fill(4, KIND_COLOR, NONZERO, 0, 0x0BADF00D))
     stream.command(image(2, 1, 4, 0, 1024, 0, 6))
     stream.command(band(0, 2))
@@ -1137,7 +1218,7 @@ def cases():
 
 def hex_file(path, title, values, digits):
     with open(path, "w") as handle:
-        handle.write("// %s, generated by model/gen_cases.py\n" % title)
+        handle.write("// %s, generated by %s\n" % (title, GENERATOR))
         for value in values:
             handle.write("%0*x\n" % (digits, value))
 
@@ -1206,10 +1287,21 @@ def write_case(root, name, stream, background, bad_expected, background_next=Non
 
 
 def main():
+    global FILL_LEVELS, GENERATOR
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--levels", type=int, choices=(128, 320), default=128,
+                        help="FILL_LEVELS of the design: 128 writes tests/cases, 320 tests/cases_320")
+    parser.add_argument("--out", help="folder for the cases instead")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    FILL_LEVELS = args.levels
+    folder = "cases"
+    if FILL_LEVELS != 128:
+        GENERATOR = "model/gen_cases.py --levels %d" % FILL_LEVELS
+        folder = "cases_%d" % FILL_LEVELS
+    if args.out is None:
+        args.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", folder)
+    print("%d fill levels, cases in %s" % (FILL_LEVELS, os.path.normpath(args.out)))
     for name, entry in cases().items():
         if args.names and name not in args.names:
             continue
