@@ -402,13 +402,23 @@ check-xprop:
 	if [ -n "$$failed" ]; then echo "check-xprop: failed on$$failed"; exit 1; fi
 
 # Testbench runs at several clock periods in the simulator: both grades'
-# periods and 8.0 ns, on which every edge of clk falls on a whole nanosecond
+# periods and 8.0 ns, on which every edge of clk falls on a whole nanosecond.
+# The 320-level derivative runs its own cases at its period and 8.0 ns, with
+# the defines of its grade, in folders of its own.
+ifeq ($(GRADE),320)
+BENCH_PERIODS ?= 8.333 8.0
+BENCH_DESIGN := design_320.json
+BENCH_SUFFIX := _320
+else
 BENCH_PERIODS ?= 8.333 7.5 8.0
+BENCH_DESIGN := design.json
+BENCH_SUFFIX :=
+endif
 BENCH_JOBS ?= 3
 BENCH_THREADS ?= 4
-BENCH_PERIODS_DIR := build/bench_periods
-# Entries of design.json, with the spaces inside an entry written as %
-BENCH_ENTRIES := $(shell $(PYTHON) -c 'import json; print(" ".join(e.replace(" ", "%") for e in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIODS_DIR := build/bench_periods$(BENCH_SUFFIX)
+# Entries of the design description, with the spaces inside an entry written as %
+BENCH_ENTRIES := $(shell $(PYTHON) -c 'import json; print(" ".join(e.replace(" ", "%") for e in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
 
 # Run every entry at every period, BENCH_JOBS at a time, and print a line for
 # each run and a summary. With no pattern every run must end in BENCH PASS;
@@ -458,7 +468,7 @@ bench-periods:
 # The bench must fail at every period on RTL that keeps edge_tready or
 # pix_tvalid in the core reset, naming the signal. Only the runs with core
 # resets are made, and the pixel stream runs only in mid-band resets.
-BENCH_BAD_DIR := build/bench_periods_bad
+BENCH_BAD_DIR := build/bench_periods_bad$(BENCH_SUFFIX)
 BENCH_BAD_EDGE_ENTRIES := +test=core_reset,ring_reset +test=reset_sweep
 BENCH_BAD_PIXEL_ENTRIES := +test=core_reset,ring_reset
 # $(1) copy, $(2) file, $(3) register
@@ -477,7 +487,7 @@ bench-periods-bad:
 	@echo "bench-periods-bad: every run failed on RTL without the reset of edge_tready or pix_tvalid, naming it, as it must"
 
 # The fill change run on the RTL at the grades' periods and one between them
-FILL_CHANGE_DIR := build/fill_change
+FILL_CHANGE_DIR := build/fill_change$(BENCH_SUFFIX)
 FILL_CHANGE_PERIODS_NS := 8.333 7.5 8.0
 # Five cycles off the constant of the bound, more than the runs' margin
 FILL_CHANGE_BAD_BASE := 530
@@ -508,7 +518,7 @@ bench-fill-change-bad:
 
 # The counter_carry run must fail on RTL whose carry into the upper half of
 # BAD_WORDS takes the count event inverted, at the read of 65,535
-COUNTER_CARRY_BAD_DIR := build/counter_carry_bad
+COUNTER_CARRY_BAD_DIR := build/counter_carry_bad$(BENCH_SUFFIX)
 COUNTER_CARRY_BAD_RTL := $(patsubst rtl/%,$(COUNTER_CARRY_BAD_DIR)/rtl/%,$(DESIGN_RTL))
 
 .PHONY: bench-counter-carry-bad
@@ -529,6 +539,48 @@ bench-counter-carry-bad:
 	grep -m1 'BENCH FAIL BAD_WORDS reads [0-9a-f]*, expected 0000ffff' $$log \
 	  || { echo "bench-counter-carry-bad: the run did not fail at the read of 65,535, see $$log"; exit 1; }; \
 	echo "bench-counter-carry-bad: the run failed on the inverted carry event, as it must, $$(( SECONDS - start )) s"
+
+# Bad cases of the 320-level derivative, each on a copy of the RTL with the
+# derivative's defines, whatever the grade. The level bit and the fill table
+# address lose bit 8, so levels 256 to 319 alias 0 to 63, and the runs with
+# levels above 255 must show it in a pixel. The 128-level top, which ignores
+# KB_FILL_LEVELS, must fail every entry on the ID check.
+BENCH_320_BAD_DIR := build/bench_320_bad
+BENCH_320_DEFINES := KB_FILL_LEVELS=320 KB_CASE_ROOT="tests/cases_320/"
+BENCH_320_ENTRIES := $(shell $(PYTHON) -c 'import json; print(" ".join(e.replace(" ", "%") for e in json.load(open("design_320.json"))["bench"]["plusargs"]))')
+BENCH_320_LEVEL_ENTRIES := +test=rules,sorting +test=images,column +test=records,bands,record_pass
+BENCH_320_FILL_ENTRIES := +test=rules,sorting +test=images,column
+BENCH_320_PIXEL_MESSAGE := BENCH FAIL case \(levels\|images\|records\) line [0-9]* pair [0-9]*: pix_tdata
+BENCH_320_ID_MESSAGE := BENCH FAIL ID reads 4b420080, expected 4b420140
+BENCH_320_LEVEL_SED := s/^\( *taken_level <= \)token_level;/\1token_level \& 255;/
+BENCH_320_FILL_SED := s/^\( *\.addr  (\)fill_addr),/\1fill_addr \& 255),/
+BENCH_320_ID_SED := s/^\( *parameter int FILL_LEVELS = \)`KB_FILL_LEVELS,/\1128,/
+
+# Copy the RTL into $(BENCH_320_BAD_DIR)/$(1) and change $(2) with the sed script $(3)
+bench_320_copy = rm -rf $(BENCH_320_BAD_DIR)/$(1) && mkdir -p $(BENCH_320_BAD_DIR)/$(1)/rtl \
+	&& cp $(DESIGN_RTL) $(BENCH_320_BAD_DIR)/$(1)/rtl/ && sed -i '$(3)' $(BENCH_320_BAD_DIR)/$(1)/rtl/$(2) \
+	&& { ! cmp -s rtl/$(2) $(BENCH_320_BAD_DIR)/$(1)/rtl/$(2) \
+	  || { echo "bench-320-$(1)-bad: the line to change was not found in $(2)"; exit 1; }; }
+bench_320_rtl = $(patsubst rtl/%,$(BENCH_320_BAD_DIR)/$(1)/rtl/%,$(DESIGN_RTL))
+
+.PHONY: bench-320-level-bit-bad bench-320-fill-address-bad bench-320-id-bad
+bench-320-level-bit-bad bench-320-fill-address-bad bench-320-id-bad: SIMULATOR_THREADS = $(BENCH_THREADS)
+bench-320-level-bit-bad bench-320-fill-address-bad bench-320-id-bad: SIMULATOR_DEFINES = $(BENCH_320_DEFINES)
+
+bench-320-level-bit-bad:
+	@$(call bench_320_copy,level-bit,kb_span_gen.sv,$(BENCH_320_LEVEL_SED))
+	@$(call bench_runs,$(BENCH_320_BAD_DIR)/level-bit/runs,$(call bench_320_rtl,level-bit),$(BENCH_320_LEVEL_ENTRIES),8.333,bench-320-level-bit-bad,$(BENCH_320_PIXEL_MESSAGE))
+	@echo "bench-320-level-bit-bad: every run failed on a pixel with bit 8 of the span generator's level tied to 0, as it must"
+
+bench-320-fill-address-bad:
+	@$(call bench_320_copy,fill-address,kb_compositor.sv,$(BENCH_320_FILL_SED))
+	@$(call bench_runs,$(BENCH_320_BAD_DIR)/fill-address/runs,$(call bench_320_rtl,fill-address),$(BENCH_320_FILL_ENTRIES),8.333,bench-320-fill-address-bad,$(BENCH_320_PIXEL_MESSAGE))
+	@echo "bench-320-fill-address-bad: every run failed on a pixel with bit 8 of the fill table address tied to 0, as it must"
+
+bench-320-id-bad:
+	@$(call bench_320_copy,id,kangaroo_bre.sv,$(BENCH_320_ID_SED))
+	@$(call bench_runs,$(BENCH_320_BAD_DIR)/id/runs,$(call bench_320_rtl,id),$(BENCH_320_ENTRIES),8.333,bench-320-id-bad,$(BENCH_320_ID_MESSAGE))
+	@echo "bench-320-id-bad: every entry failed on the ID check with the 128-level top under the 320-level bench, as it must"
 
 # The check must fail on RTL whose pix_tlast register has lost its reset
 XPROP_BAD_RTL := $(patsubst rtl/%,$(CHECK_DIR)/xprop_bad/rtl/%,$(DESIGN_RTL))
