@@ -139,6 +139,34 @@ class RenderingTest(unittest.TestCase):
         self.assertEqual((counters["BAD_WORDS"], counters["BANDS_DONE"], len(lines)), (8, 1, 4))
         self.assertEqual([pixel(lines, 2, x) for x in (4, 5, 7, 8)], [0, 0x33, 0x33, 0])
 
+    def test_level_range(self):
+        for levels in (128, 320):
+            top = levels - 1
+            stream = words.Stream()
+            stream.command(words.band(0, 1))
+            stream.command(words.fill(top, 0, 0, 0, 0x77))
+            stream.command(words.fill(levels, 0, 0, 0, 0x88))
+            stream.command(words.image(0, 1, levels, 0, 10, 0, 1))
+            stream.record(words.record(10, 0, 0, 1, top, 1))
+            stream.record(words.record(12, 0, 0, 1, levels, 1))
+            stream.record(words.record(20, 0, 0, 1, top, 0), last=True)
+            lines, images, counters = render(stream, 0xBB, levels)
+            self.assertEqual(counters["BAD_WORDS"], 3)
+            self.assertEqual(images, [])
+            self.assertEqual([pixel(lines, 0, x) for x in (9, 10, 19, 20)], [0xBB, 0x77, 0x77, 0xBB])
+
+    def test_tall_stack(self):
+        # Two transparent levels over 200 opaque ones at 320 levels
+        fills = [(level, 0, 0, 0, level) for level in range(200)]
+        fills += [(level, 2, 0, 255, 0x1000 + level) for level in (260, 319)]
+        edges = [(10 + level, 0, 0, 1, level, 1) for level in range(200)]
+        edges += [(280, 0, 0, 1, 319, 1), (290, 0, 0, 1, 260, 1), (350, 0, 0, 1, 319, 0)]
+        stream = words.Stream()
+        stream.band(0, 1, fills=fills, edges=edges)
+        lines, _, _ = render(stream, 0xBB, 320)
+        self.assertEqual([pixel(lines, 0, x) for x in (9, 10, 209, 285, 300, 360)],
+                         [0xBB, 0, 199, 0x1000 + 319, 0x1000 + 319, 0x1000 + 260])
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
