@@ -457,6 +457,49 @@ def tall_stack(line):
     return edges
 
 
+# Opaque level cuts: regions of 52 pairs, nine to a line
+CUT_REGIONS = 9
+CUT_PITCH = 112
+CUT_WIDTH = 104
+
+
+def case_level_cuts(parity):
+    """Each level of one parity opaque over the three transparent levels below it that have the other parity.
+
+    A level that failed to cut the levels below it would add three layers on
+    52 pairs, or one or two layers on 504 pairs for levels 1 to 4, which
+    changes no pixel, so the bench holds every line to 640 cycles instead. The records of each line start on it, so every line
+    after the first is a start-up line that follows another.
+    """
+    stream = Stream()
+    fills = []
+    for level in range(FILL_LEVELS):
+        if level % 2 == parity:
+            fills.append(opaque(level, salt=2))
+        else:
+            fills.append((level, KIND_COLOR_ALPHA, NONZERO, 60 + level % 150, color(level, salt=2)))
+    # Give a level with fewer than three levels below it a line of its own
+    edges = []
+    line = 0
+    index = 0
+    for level in range(1, FILL_LEVELS):
+        if level % 2 != parity:
+            continue
+        members = [level] + [below for below in (level - 1, level - 3, level - 5) if below >= 0]
+        if len(members) < 4:
+            for member in members:
+                edges += span_edges(8, 1016, line, 1, member)
+            line += 1
+            continue
+        x = 8 + CUT_PITCH * (index % CUT_REGIONS)
+        for member in members:
+            edges += span_edges(x, x + CUT_WIDTH, line + index // CUT_REGIONS, 1, member)
+        index += 1
+    lines = line + (index + CUT_REGIONS - 1) // CUT_REGIONS
+    stream.band(0, lines, fills=fills, rects=no_rects(), edges=edges)
+    return stream, 0x00506070
+
+
 def deep_stacks(line, transparent, group_sets=((7, 5, 2, 1), (6, 4, 3, 0), (5, 3, 1, 0))):
     """Four transparent levels spread over groups of 16 levels in every way, over a fifth level."""
     shares = [(4,), (3, 1), (1, 3), (2, 2), (2, 1, 1), (1, 2, 1), (1, 1, 2), (1, 1, 1, 1)]
@@ -1149,6 +1192,9 @@ def cases():
     found["column"] = (stream, bg, 0)
     stream, bg = case_levels()
     found["levels"] = (stream, bg, 0)
+    if FILL_LEVELS > 128:
+        found["level_cuts_even"] = (*case_level_cuts(0), 0)
+        found["level_cuts_odd"] = (*case_level_cuts(1), 0)
     stream, bg = case_sorting()
     found["sorting"] = (stream, bg, 0)
     stream, bg, bad = case_records()

@@ -1576,6 +1576,29 @@ module kb_tb;
     check_id();
   endtask
 
+  // Rules and every level. Above 128 levels, two cases follow in which each
+  // level is opaque over transparent levels below it, with every line held
+  // to 640 cycles, because a level that fails to cut the levels below it only
+  // adds layers and cycles.
+  task automatic test_rules();
+    string names[2];
+    test_streams('{"rules", "levels"});
+    if (FILL_LEVELS <= 128)
+      return;
+    names = '{"level_cuts_even", "level_cuts_odd"};
+    foreach (names[i]) begin
+      load_case(names[i]);
+      if (case_bg !== current_bg)
+        write_bg(case_bg);
+      start_case(names[i]);
+      finish_case();
+      $display("  longest line of case %s: %0d cycles after the line before", names[i], line_interval_max);
+      if (line_interval_max > LINE_CYCLES_MAX)
+        fail($sformatf("case %s: a line took %0d cycles, more than %0d", names[i], line_interval_max, LINE_CYCLES_MAX));
+      check_counters();
+    end
+  endtask
+
   // Records that pass the new-edge buffer: the band's last record held on its
   // last line, one-line bands, a band whose line 0 is partly buffered and
   // partly passed, a refill after the buffer drains, a full buffer, every
@@ -2078,13 +2101,12 @@ module kb_tb;
         "startup_stalls": test_startup();
         "fill_change": test_fill_change();
         "counter_carry": test_counter_carry();
+        "rules": test_rules();
         default: begin
           if (tests[t] == "stalls" && seed % 2 == 1)
             names = '{"workload", "records"};
           else if (tests[t] == "stalls")
             names = '{"images"};
-          else if (tests[t] == "rules")
-            names = '{"rules", "levels"};
           else if (tests[t] == "late_records")
             names = '{"late_line", "late_band"};
           else if (tests[t] inside {"images", "column", "sorting", "records", "bands", "next_band", "edge_range"})
