@@ -621,6 +621,9 @@ OWN_CHECKS := check-layout check-layout-bad check-clocks check-clocks-bad \
   bench-periods bench-periods-bad bench-fill-change-bad bench-counter-carry-bad
 GRADE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
   pin-order-compare pin-order-compare-bad
+DERIVATIVE_OWN_CHECKS := check-layout check-layout-routed check-layout-routed-bad check-clocks check-scan check-xprop \
+  pin-order-compare pin-order-compare-bad bench-periods bench-fill-change-bad \
+  bench-320-level-bit-bad bench-320-fill-address-bad bench-320-id-bad
 ECO_OWN_CHECKS := kit-check-bad check-eco check-eco-bad check-layout-eco check-clocks-eco \
   check-scan-eco check-xprop-eco
 .PHONY: signoff
@@ -648,7 +651,7 @@ signoff:
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "== 133 MHz grade"; \
-	{ $(MAKE) grade-design && git diff --exit-code --stat design_133.json; } || failed="$$failed grade-design"; \
+	{ $(MAKE) grade-design && git diff --exit-code --stat design_133.json design_320.json; } || failed="$$failed grade-design"; \
 	$(MAKE) gds GRADE=133 || failed="$$failed gds-133"; \
 	echo "== sign-off command, 133 MHz grade"; \
 	signoff run signoff/kangaroo_bre_133.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-133"; \
@@ -657,6 +660,18 @@ signoff:
 	for check in $(GRADE_OWN_CHECKS); do \
 	  echo "== $$check, 133 MHz grade"; \
 	  $(MAKE) $$check GRADE=133 CLOCK_STAGE=final || failed="$$failed $$check-133"; \
+	done; \
+	echo "== released netlists"; \
+	$(MAKE) released-netlists-bad || failed="$$failed released-netlists"; \
+	echo "== 320-level derivative"; \
+	$(MAKE) gds GRADE=320 || failed="$$failed gds-320"; \
+	echo "== sign-off command, 320-level derivative"; \
+	signoff run signoff/kangaroo_bre_320.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-320"; \
+	{ $(MAKE) power-sources GRADE=320 && git diff --exit-code --stat signoff/kangaroo_bre_320_power.toml; } \
+	  || failed="$$failed power-sources-320"; \
+	for check in $(DERIVATIVE_OWN_CHECKS); do \
+	  echo "== $$check, 320-level derivative"; \
+	  $(MAKE) $$check GRADE=320 CLOCK_STAGE=final || failed="$$failed $$check-320"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -667,7 +682,7 @@ signoff:
 grade-design: design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 7.5 --output design_133.json
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 --define KB_FILL_LEVELS=320 \
-	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --output design_320.json
+	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --bench-seconds 40 --output design_320.json
 
 # Release: the whole sign-off of the three databases at the release bars,
 # then the hand-off views of all three and their check, each run even when

@@ -30,6 +30,8 @@ def main():
                         help="NAME=VALUE for the bench alone")
     parser.add_argument("--data", action="append", default=[],
                         help="the bench's data folders, in place of design.json's")
+    parser.add_argument("--bench-seconds", type=int,
+                        help="the longest bench run, in place of design.json's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -50,6 +52,8 @@ def main():
         design["bench"]["defines"] = bench_defines
     if args.data:
         design["bench"]["data"] = args.data
+    if args.bench_seconds:
+        design["bench"]["seconds"] = args.bench_seconds
 
     words = [f"clk at {args.period_ns:g} ns"] + [f"{name}={value}" for name, value in bench_defines.items()]
     design["_generated"] = (f"by scripts/grade_design.py from {args.design} (make grade-design): "
