@@ -20,6 +20,8 @@ queue through cases and simulated them. R20 comes from the change for R19
 (release 1.1) and the review round of that change. R21 and R22 come from the
 review of the 133 MHz speed grade, described below the table. R23 is a fault
 of the top-level testbench that the grade's sign-off at release 1.2 showed.
+R24 to R28 come from the review of the 320-level derivative's plan,
+described below the table.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,67 @@ of the top-level testbench that the grade's sign-off at release 1.2 showed.
        and mutant checks pass at 8.333 and 7.5 ns. In the release run f13
        every run passed on the RTL and on both netlists of each database at
        its own period, and the grade was signed off. Closed.
+   * - R24
+     - high
+     - Every case was generated at 128 levels, with level 511 as the only
+       level out of range, and the bench read one case folder. A 320-level
+       netlist with level bit 8 or fill-table address bit 8 stuck at 0
+       passed all twelve runs.
+     - The bench takes its case folder and level count from
+       ``KB_CASE_ROOT`` and ``KB_FILL_LEVELS``, whose defaults keep the
+       released runs. The model writes the derivative's cases at 320 levels
+       into ``tests/cases_320``: records, FILL words and IMAGE rectangles on
+       levels 128 to 319, fill-table words 256 to 319, a stack of 160 levels
+       at one pixel, and level 320 dropped into ``BAD_WORDS``.
+     - The derivative's twelve runs pass in sign-off's bench check on the
+       RTL and in its gate-level check on the synthesized and routed
+       netlists (run d10). ``make bench-320-level-bit-bad`` and ``make
+       bench-320-fill-address-bad`` fail on RTL with bit 8 of the span
+       generator's level or of the fill-table address tied to 0, naming the
+       first wrong pixel. Closed.
+   * - R25
+     - medium
+     - ``FILL_LEVELS`` defaulted to 128 in ``kangaroo_bre``, and the
+       sign-off bench may not override parameters, so the derivative's RTL
+       checks would have run the 128-level RTL against a 320-level netlist.
+       The bench's ID check took any count from 128 to 320.
+     - The top takes its default from ``KB_FILL_LEVELS`` (128 when it is not
+       defined), which ``design_320.json`` names for the RTL and the bench and
+       synthesis sets. The bench checks the ID exactly.
+     - Sign-off's ``equiv`` and ``rtl`` checks prove the derivative's
+       netlists against the 320-level RTL (runs d06, d09 and d10). ``make
+       bench-320-id-bad`` fails all twelve runs with the 128-level top
+       (``ID reads 4b420080, expected 4b420140``). ``make
+       released-netlists`` finds the 120 and 133 MHz netlists byte for byte
+       release 1.2.1's. Closed.
+   * - R26
+     - medium
+     - The shared sign-off settings held ``bench_fill_change_table_cycles``
+       to 919 cycles, the bound for 128 levels; with a FILL word on each of
+       320 levels the bound is 320 + 256 + 535 = 1,111.
+     - The fill change goals sit in each configuration: 792 and 919 for the
+       128-level databases (``signoff/kangaroo_bre_levels_128.toml``), 792
+       and 1,111 for the derivative.
+     - The derivative's ``fill_change`` run gives 790 and 1,109 cycles,
+       held by its goals (run d10). Closed.
+   * - R27
+     - medium
+     - The plan's risks left out the span generator's read of the queue's
+       head into ``span_image``, which kept 0.594 ns under the update at 128
+       levels and selects from 512 ways at 320.
+     - The path is reported beside the two loops at every layout (``make
+       report`` and ``make loops``), to be fixed at its cause if it misses.
+     - Run d09: +0.807 ns placed and +0.738 ns routed at the slow corner,
+       with the loops at +1.645 and +2.353 ns. No RTL change. Closed.
+   * - R28
+     - low
+     - The derivative's ceiling of 110,000 cells lets sign-off's size check
+       pass up to 165,000, while its estimate of 55,000 lies under the
+       released ceiling of 62,000.
+     - No change. Each product's ceiling is twice its own estimate.
+     - Synthesis at 320 levels gives 54,226 cells and 16,251 registers
+       (specification, section Size), 1.4 % and 1.6 % from the estimates.
+       Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors
@@ -442,3 +505,13 @@ fast-corner hold with an early SRAM clock, hold repair without delay cells
 raised capacitance, utilization of 56 % after routing, IR drop at the higher
 power, the cell count, the bound of the ring crossing, scan shift, and that
 150 MHz is below the derated clock-to-output of a 512x64 read.
+
+The plan of the 320-level derivative was reviewed by one reviewer who read the
+requirements, the plan, the released specification, RTL and testbench and
+worked the derivative through them, and each finding was checked against the
+files it cites. The derivative's runs were then made as the table gives. The
+plan's floorplan gave the level table a region of its own in the middle.
+Holding its registers to a box there cost the ``span_image`` path 0.66 ns and
+overflowed the global route by 14 tracks at the box's edges (run d02), so the
+placer places the level table, and no macro channel crosses the rows it takes
+(``runs/d01_derivative_floorplan.rst``).

@@ -1168,3 +1168,76 @@ tree paths up to 0.137 ns shorter. Time the chip with the models and SDC
 files of the grade that you place, and balance the chip's tree to its
 models. Each SDC file names its reference registers and their arrivals in
 its first lines.
+
+320-level derivative
+--------------------
+
+The 320-level derivative resolves 320 fill levels instead of 128 and is
+signed off under the configuration ``kangaroo_bre_320``. It is not yet
+released, and no hand-off views of it are built. It runs ``clk`` at
+8.333 ns with the 120 MHz port budgets (see Port budgets) and is laid out on
+the kit update's views from synthesis on, so it holds no banned cell and
+takes no ECO. The ring ID reads ``32'h4B42_0140``. The resets, the scan
+chains (nine, eight on ``clk`` and one on ``ring_clk``) and the
+insertion-delay limits are those of the 120 MHz databases.
+
+The derivative does not fit the 120 MHz outline. Its die is 2,616.48 by
+1,636.74 um (4,282,497 um2), around a core of 2,606.88 by 1,629.18 um at
+1.6:1, derived at its RTL freeze (commit 8e1a920) and fixed with the flow
+settings of commit 3148a13 ("Kangaroo-BRE specification", section Core
+size). The fill table is the 512x64 macro, 784.48 by 191.34 um, on the west
+edge.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins are those of the 120 MHz databases on the same edges, layers and
+in the same order, each place along its edge scaled by the ratio of the
+derivative's edge to the 120 MHz die's (1.08262 on the north and south
+edges, 1.08250 on the west and east ones). ``clk`` is at x 1,308.48 um, the
+middle of the south edge. In um from the die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 7 39
+
+   * - Edge
+     - Group
+     - Pins
+     - Stretch (um)
+   * - West
+     - ``edge_*``
+     - 68
+     - y 1,031.10 to 1,274.70
+   * - West
+     - ``img_*``
+     - 67
+     - y 139.86 to 376.32, and ``img_tlast`` at 671.16
+   * - East
+     - ``pix_*``
+     - 68
+     - y 220.08 to 463.68
+   * - North
+     - ``ring_*``
+     - 98
+     - x 1,886.40 to 2,239.20
+   * - South
+     - ``clk``, reset and test pins
+     - 22
+     - x 1,180.80 to 1,435.20
+
+``doc/pin_order_320.rst`` gives every pin's place, written by ``make
+pin-order-derivative`` from the routed DEF of run d09, and ``make
+pin-order-compare GRADE=320`` finds all 323 pins in release 1.0's edge, order
+and layer.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps of 2.2 um, VDD and VSS alternating
+28.35 um apart, so each net has a strap every 56.7 um (75.6 um in the 120
+MHz databases). Over the level table, from 150 to 1,200 um east and 150 to
+700 um north of the core's corner, only every second strap of each net is
+joined to the rails. Feed the straps from TopMetal2 as for the 120 MHz
+databases. Sign-off's drop analysis takes the chip's TopMetal2 straps every
+75.6 um from y = 20 um (``signoff/kangaroo_bre_320_power.toml``).
