@@ -1226,10 +1226,12 @@ middle of the south edge. In um from the die's south-west corner:
      - 22
      - x 1,180.80 to 1,435.20
 
-``doc/pin_order_320.rst`` gives every pin's place, written by ``make
-pin-order-derivative`` from the routed DEF of run d09, and ``make
-pin-order-compare GRADE=320`` finds all 323 pins in release 1.0's edge, order
-and layer.
+The table below gives every pin's place, written to
+``doc/pin_order_320.rst`` by ``make pin-order-derivative`` from the routed
+DEF of run d09, and ``make pin-order-compare GRADE=320`` finds all 323 pins in
+release 1.0's edge, order and layer.
+
+.. include:: pin_order_320.rst
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1681,7 +1681,9 @@ GRADE=320``) and on the routed layout (``make loops GRADE=320``):
      - +2.339
      - +0.807
    * - Run d09, routed and extracted, slow corner
-     - LOOPS_ROUTED
+     - +1.645
+     - +2.353
+     - +0.738
 
 None needed a change. ``span_image`` keeps more than at 128 levels under the
 update (0.594 ns), because the level table and the span queue sit beside
@@ -1690,7 +1692,39 @@ each other.
 Results of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RESULTS_320
+Run d10 signed off the derivative's routed layout (run d09) with
+``signoff/kangaroo_bre_320.toml`` and wrote its figures into
+``runs/signoff.csv``: SIGNOFF PASS, 29 checks passed. Run d11 judged the same
+layout at the release bars (``runs/d10_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Run d10 (layout of run d09)
+   * - Setup slack, slow corner
+     - 0.780 ns in ``func``, set by an input latch of active list B; 0.538 ns
+       in ``shift``
+   * - Hold slack, fast corner
+     - 0.085 ns
+   * - Insertion delay and skew, every flop, latch and SRAM clock pin, slow
+       corner (``make check-clocks GRADE=320``)
+     - 1.743 to 2.036 ns, skew 0.293 ns
+   * - Line time, first line, fill change
+     - 638 and 640 cycles; 789 cycles; 790 and 1,109 cycles
+   * - Power, workload activity
+     - 59.3 mW at 120 MHz
+   * - Static IR drop
+     - 0.09 % (1.05 mV)
+   * - Standard cells
+     - 54,226 at synthesis, 73,602 routed
+   * - Banned instances
+     - none
+   * - DRC, LVS, antennas
+     - 0 markers, LVS clean, 0 antenna and router violations
+   * - Coverage and mutants
+     - 100 % of lines (1,122) and branches (441); 28 of 30 and 20 of 20
 
 Size
 ----

@@ -35,6 +35,24 @@ kangaroo_bre_133,setup_slack_ns,0.205331
 kangaroo_bre_133,synth_cells,46541
 kangaroo_bre_133,timed_endpoints,62639
 kangaroo_bre_133,wire_length_um,3.89855e+06
+kangaroo_bre_320,bench_fill_change_one_cycles,790
+kangaroo_bre_320,bench_fill_change_table_cycles,1109
+kangaroo_bre_320,bench_line_cycles,638
+kangaroo_bre_320,bench_startup_first_line_cycles,789
+kangaroo_bre_320,bench_startup_line_cycles,640
+kangaroo_bre_320,cell_area_um2,1.61025e+06
+kangaroo_bre_320,core_area_um2,4.24708e+06
+kangaroo_bre_320,die_area_um2,4.2825e+06
+kangaroo_bre_320,excepted_endpoints,12978
+kangaroo_bre_320,exceptions,17
+kangaroo_bre_320,hold_slack_ns,0.084853
+kangaroo_bre_320,max_delays_ns,8.333
+kangaroo_bre_320,period_ns,8.333
+kangaroo_bre_320,power_mw,59.3038
+kangaroo_bre_320,setup_slack_ns,0.538317
+kangaroo_bre_320,synth_cells,54226
+kangaroo_bre_320,timed_endpoints,82052
+kangaroo_bre_320,wire_length_um,4.9908e+06
 kangaroo_bre_eco,bench_fill_change_one_cycles,790
 kangaroo_bre_eco,bench_fill_change_table_cycles,917
 kangaroo_bre_eco,bench_line_cycles,638
