@@ -2420,6 +2420,29 @@ Results
        RTL's x kept a value of its own
      - Proved for both grades, and its planted difference caught
      - ``bash .ci/run`` at commit 6fb1919
+   * - Whole sign-off of the 320-level derivative (not released)
+     - SIGNOFF PASS, 29 checks: setup slack 0.538 ns (``shift``) and
+       0.780 ns (``func``), hold slack 0.085 ns, static drop 0.09 %, DRC and
+       LVS clean, no banned instance
+     - Run d10
+   * - The derivative's twelve entries on its RTL and, from four start
+       states, on its synthesized and routed netlists, with the cases of
+       ``tests/cases_320``
+     - Pass at 8.333 ns: ``bench_line_cycles`` 638,
+       ``bench_startup_line_cycles`` 640, ``bench_startup_first_line_cycles``
+       789, ``bench_fill_change_one_cycles`` 790 and
+       ``bench_fill_change_table_cycles`` 1,109. Coverage 100 % of lines
+       (1,122) and branches (441); mutants 28 of 30 and 20 of 20
+     - Run d10
+   * - The derivative's bad cases: bit 8 of the span generator's level or of
+       the fill-table address tied to 0, the 128-level top under the
+       320-level testbench, the fill change bound lowered by five cycles
+     - Each fails as it must, naming the wrong pixel, the ID or the bound
+     - ``make bench-320-level-bit-bad``, ``bench-320-fill-address-bad``,
+       ``bench-320-id-bad``, ``bench-fill-change-bad GRADE=320``
+   * - Netlists of the 120 and 133 MHz grades against release 1.2.1's
+     - Equal byte for byte; a netlist with one cell changed fails
+     - ``make released-netlists-bad``, CI at commit 60fbb3a
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered.
@@ -2467,7 +2490,9 @@ design description can set 320 for synthesis, the testbench and every
 sign-off check of the RTL. The 120 and 133 MHz grades' synthesized netlists
 stay byte for byte those of release 1.2.1 (``make released-netlists``, which
 synthesizes commit 6fb1919 beside the current sources and compares), so the
-three released databases need no rebuild. The derivative's outline was
+three released databases need no rebuild. The flow scripts that the
+derivative changed rebuild the frozen database and the 133 MHz grade byte
+for byte as released (final DEFs of commit 3ec57c7 equal to run f13's). The derivative's outline was
 derived from the netlist of commit 8e1a920 and fixed with the flow settings
 of commit 3148a13 (section Core size). From then on the rules of the RTL
 freeze hold for the derivative as for the base design.
