@@ -1695,7 +1695,8 @@ Results of the derivative
 Run d10 signed off the derivative's routed layout (run d09) with
 ``signoff/kangaroo_bre_320.toml`` and wrote its figures into
 ``runs/signoff.csv``: SIGNOFF PASS, 29 checks passed. Run d11 judged the same
-layout at the release bars (``runs/d10_closure.rst``).
+layout at the release bars, with the outline's goals added: SIGNOFF PASS, 30
+checks passed, every figure equal to the record (``runs/d10_closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -2420,11 +2421,12 @@ Results
        RTL's x kept a value of its own
      - Proved for both grades, and its planted difference caught
      - ``bash .ci/run`` at commit 6fb1919
-   * - Whole sign-off of the 320-level derivative (not released)
-     - SIGNOFF PASS, 29 checks: setup slack 0.538 ns (``shift``) and
+   * - Whole sign-off of the 320-level derivative (not released), and the
+       same at the release bars
+     - SIGNOFF PASS, 29 and 30 checks: setup slack 0.538 ns (``shift``) and
        0.780 ns (``func``), hold slack 0.085 ns, static drop 0.09 %, DRC and
        LVS clean, no banned instance
-     - Run d10
+     - Runs d10 and d11
    * - The derivative's twelve entries on its RTL and, from four start
        states, on its synthesized and routed netlists, with the cases of
        ``tests/cases_320``

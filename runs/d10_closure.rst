@@ -5,7 +5,15 @@ Run d10 is the whole sign-off of the derivative's routed layout, run d09
 (``signoff run signoff/kangaroo_bre_320.toml --record``, commit 2fff9b3 with
 the layout built from the settings of commit 7f280fd). It ran every check
 of the configuration and wrote the figures into ``runs/signoff.csv``. Run
-d11 is the same layout at the release bars (``--release``). The tables at the
+d11 judged the same layout at the release bars (``--release``, commit
+3ec57c7, which adds the goals on the derivative's core width, core height and
+die area): SIGNOFF PASS, 30 passed, the record's 20 figures equal.
+
+.. code-block:: text
+
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS kangaroo_bre_320: 30 passed; not applicable: frozen, rebuilt, levels, faults The tables at the
 end are written by ``make closure-paths GRADE=320`` from d10's timing folder,
 the loops and ``span_image`` are timed on the same layout by ``make loops
 GRADE=320``, and the clock figures come from ``make check-clocks GRADE=320

@@ -49,3 +49,5 @@ d06,8e1a920 FILL_LEVELS 320 (derivative),detailed route and GDS (sign-off's layo
 d07,8e1a920 FILL_LEVELS 320 (derivative),detailed placement (smaller box of thinned stacks),0.595,0.000,0.098,1,not routed,,54.8,3.35,d01_derivative_floorplan.rst
 d08,8e1a920 FILL_LEVELS 320 (derivative),detailed placement (TopMetal1 pitch 56.7 um),0.714,0.000,0.099,0,not routed,,54.8,1.40,d01_derivative_floorplan.rst
 d09,8e1a920 FILL_LEVELS 320 (derivative),detailed route and GDS (settings of commit 7f280fd),0.530,0.000,0.087,0,0,,54.8,1.40,d01_derivative_floorplan.rst
+d10,8e1a920 FILL_LEVELS 320 (derivative),whole sign-off of the d09 layout with --record (SIGNOFF PASS),0.538,0.000,0.085,0,0,1610251,57.3,0.09,d10_closure.rst
+d11,8e1a920 FILL_LEVELS 320 (derivative),whole sign-off of the d09 layout at the release bars with the outline goals (SIGNOFF PASS),0.538,0.000,0.085,0,0,1610251,57.3,0.09,d10_closure.rst
