@@ -2,7 +2,7 @@ d10: sign-off and worst paths of the 320-level derivative
 =========================================================
 
 Run d10 is the whole sign-off of the derivative's routed layout, run d09
-(``signoff run signoff/kangaroo_bre_320.toml --record``, commit 2fff9b3 with
+(``signoff run signoff/kangaroo_bre_320.toml --record``, commit 60fbb3a with
 the layout built from the settings of commit 7f280fd). It ran every check
 of the configuration and wrote the figures into ``runs/signoff.csv``. Run
 d11 judged the same layout at the release bars (``--release``, commit
@@ -13,8 +13,9 @@ die area): SIGNOFF PASS, 30 passed, the record's 20 figures equal.
 
    PASS  goals        12 of 12 items passed, 0 s
    PASS  record       20 of 20 items passed
-   SIGNOFF PASS kangaroo_bre_320: 30 passed; not applicable: frozen, rebuilt, levels, faults The tables at the
-end are written by ``make closure-paths GRADE=320`` from d10's timing folder,
+   SIGNOFF PASS kangaroo_bre_320: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The tables at the end are written by ``make closure-paths GRADE=320`` from d10's timing folder,
 the loops and ``span_image`` are timed on the same layout by ``make loops
 GRADE=320``, and the clock figures come from ``make check-clocks GRADE=320
 CLOCK_STAGE=final``.
