@@ -2444,7 +2444,7 @@ Results
        ``bench-320-id-bad``, ``bench-fill-change-bad GRADE=320``
    * - Netlists of the 120 and 133 MHz grades against release 1.2.1's
      - Equal byte for byte; a netlist with one cell changed fails
-     - ``make released-netlists-bad``, CI at commit 60fbb3a
+     - ``make released-netlists-bad``, CI at commit 84bc3c2
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered.
