@@ -88,7 +88,11 @@ foreach {loop pattern} $::env(LOOP_PATTERNS) {
   set handle [open $report a]
   puts $handle "Loop $loop, [llength $registers] registers"
   close $handle
-  report_checks -from $registers -to $registers -path_delay max -fields {slew cap fanout} -digits 3 >> $report
+
+  # Show each input pin and net, so that every wire's delay stands on a line
+  # of its own apart from the cell's
+  report_checks -from $registers -to $registers -path_delay max -fields {slew cap fanout input_pins nets} \
+    -digits 3 >> $report
 }
 
 # Report each watched path, from any start to its registers
