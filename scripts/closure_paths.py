@@ -23,6 +23,7 @@ DELAY = re.compile(rf"^(set_input_delay|set_output_delay) ({NUMBER}) -clock \[ge
                    rf"(-min|-max) -add_delay(?: -reference_pin \[get_pins \{{[^}}]+\}}\])? \[get_ports \{{([^}}]+)\}}\]$")
 LIMIT_ROW = re.compile(rf"^(\S+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER}) \((MET|VIOLATED)\)$")
 REPORT_SLACK = re.compile(rf"^\s+({NUMBER})\s+slack \((MET|VIOLATED)\)$")
+LOOP_FIGURE = re.compile(rf"^(worst_setup_ns|loop_[a-z_]+_ns|path_[a-z_]+_ns) ({NUMBER})$")
 
 # Classes, tried in this order on each path:
 #   crossing bound   starts at a port that a set_max_delay starts from (the
@@ -196,6 +197,47 @@ def loop_patterns(settings_path):
     return patterns
 
 
+def read_loop_figures(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"no loops file {path}")
+    figures = {}
+    with open(path) as handle:
+        text = handle.read()
+    if not text.endswith("\n"):
+        raise ReportError(f"{path} is empty or ends in the middle of a line")
+    for number, line in enumerate(text.split("\n")[:-1], 1):
+        match = LOOP_FIGURE.match(line)
+        if not match:
+            raise ReportError(f"{path}:{number}: unparsed line '{line[:120]}'")
+        if match.group(1) in figures:
+            raise ReportError(f"{path}:{number}: {match.group(1)} given twice")
+        figures[match.group(1)] = float(match.group(2))
+    for name in LOOP_NAMES:
+        if f"loop_{name}_ns" not in figures:
+            raise ReportError(f"{path} has no loop_{name}_ns")
+    progress(f"read {path}: " + ", ".join(f"{name} {figures[f'loop_{name}_ns']:.3f} ns" for name in LOOP_NAMES))
+    return figures
+
+
+def register_group(pin):
+    name = instance_of(pin) if not is_port(pin) else pin
+    name = name.split("$", 1)[0]
+    return re.sub(r"(\[\d+\])+$", "", name)
+
+
+def loop_endpoints(rows, pattern):
+    return [row for row in rows
+            if row[1] == "setup" and not row[2].endswith("/SCD") and not is_port(row[2])
+            and fnmatch.fnmatchcase(instance_of(row[2]), pattern)]
+
+
+def counted(names):
+    found = {}
+    for name in names:
+        found[name] = found.get(name, 0) + 1
+    return ", ".join(f"{name} ({count})" for name, count in sorted(found.items(), key=lambda item: (-item[1], item[0])))
+
+
 def classify(corner, patterns, end, start):
     start_clock = corner.clock_of.get(instance_of(start))
     end_clock = corner.clock_of.get(instance_of(end))
@@ -239,6 +281,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", help="sign-off timing folder, with one folder per mode and corner")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--loops", required=True,
+                        help="loops.txt that make loops wrote for the same routed layout")
     arguments = parser.parse_args()
 
     # Find the slow and fast corner of each mode
@@ -246,6 +290,7 @@ def main():
         fail(f"no timing folder {arguments.timing}")
     try:
         patterns = loop_patterns(arguments.settings)
+        loop_figures = read_loop_figures(arguments.loops)
         corners = {}
         for mode in MODES:
             for speed in ("slow", "fast"):
@@ -282,16 +327,49 @@ def main():
         endpoints.setdefault(name, set()).add(end)
         if name not in classes:
             classes[name] = (slack, check, end, start)
+
+    # Count the data endpoints of each loop's registers
+    loop_rows = {}
+    for name, pattern in patterns.items():
+        loop_rows[name] = loop_endpoints(func.slacks["max"], pattern)
+        if not loop_rows[name]:
+            fail(f"no setup path into the data pins of {pattern} ({name}) in {func.folder}/sta.tsv")
     rows = []
     for name in ("SRAM read", *LOOP_NAMES.values(), "port", "crossing bound", "clock gate", "other register path"):
+        count = str(len(endpoints.get(name, ())))
+        for loop, label in LOOP_NAMES.items():
+            if name == label:
+                count += f" of {len({row[2] for row in loop_rows[loop]})}"
         if name in classes:
             slack, check, end, start = classes[name]
-            rows.append([name, str(len(endpoints[name])), f"{slack:.3f}", check, literal(start), literal(end)])
+            rows.append([name, count, f"{slack:.3f}", check, literal(start), literal(end)])
         else:
-            rows.append([name, "0", "none", "", "", ""])
+            rows.append([name, count, "none", "", "", ""])
     table("Worst setup path of each class, func, slow corner",
           ["Class", "Endpoints", "Slack (ns)", "Check", "Start point", "End point"], rows)
     progress(f"classed {len(func.slacks['max'])} setup paths to {len(ranked)} endpoints of func at the slow corner")
+
+    # Take the worst paths into each loop's registers, beside the loop's own
+    # figure from make loops
+    # A loop path shows in the report only where it is the worst into its
+    # endpoint. Every loop path ends at one of these endpoints, so the worst
+    # slack into them bounds it from below.
+    print("Sign-off's timing report keeps the worst path into each endpoint. A loop class counts the data\n"
+          "endpoints of the loop's registers (the scan input aside) whose worst path starts at one of the\n"
+          "loop's own registers. Where it counts none, a path from outside the loop is the worst into every\n"
+          "one of them, and each loop path keeps at least the slack given below. The loop to loop figure is\n"
+          f"that of ``make loops`` on the routed layout, read from ``{arguments.loops}``.\n")
+    rows = []
+    for name, label in LOOP_NAMES.items():
+        found = worst_per_endpoint(loop_rows[name])
+        slack, check, end, start = found[0]
+        classes_in = counted(classify(func, patterns, row[2], row[3]) for row in found)
+        starts = counted(literal(register_group(row[3])) for row in found)
+        rows.append([label, str(len(found)), classes_in, starts, f"{slack:.3f}",
+                     literal(start), literal(end), f"{loop_figures[f'loop_{name}_ns']:.3f}"])
+    table("Worst setup path into the data pins of each loop's registers, func, slow corner",
+          ["Loop", "Data endpoints", "Class of their worst paths", "Start of their worst paths",
+           "Slack (ns)", "Start point", "End point", "Loop to loop, make loops (ns)"], rows)
 
     # Take the worst setup path into each listed group of endpoints: every
     # SRAM's read, and the paths that the 133 MHz grade's review listed
