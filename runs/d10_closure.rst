@@ -18,7 +18,10 @@ die area): SIGNOFF PASS, 30 passed, the record's 20 figures equal.
 The tables at the end are written by ``make closure-paths GRADE=320`` from d10's timing folder,
 the loops and ``span_image`` are timed on the same layout by ``make loops
 GRADE=320``, and the clock figures come from ``make check-clocks GRADE=320
-CLOCK_STAGE=final``.
+CLOCK_STAGE=final``. The tables were written again with the loop table from
+the same folder (``build/signoff/kangaroo_bre_320/timing``, whose
+``report.json`` holds d10's verdict, PASS with 29 checks and no release bar),
+and every other row came out as before.
 
 .. code-block:: text
 

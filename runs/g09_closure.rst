@@ -155,6 +155,17 @@ Loops
 Both loops stay one cycle at 7.5 ns, timed on the routed and extracted
 layout at the slow corner with 1.12 times the rules' capacitance.
 
+In the class table at the end, the loops count 0 of 488 and 0 of 1152
+endpoints. This does not mean that they went untimed. Sign-off's report keeps
+the worst path into each endpoint, and in f11's folder the worst path into
+every window entry starts at ``u_stepper.e2_entry`` (1.109 ns at the least)
+and into every counter at ``u_span.taken_level`` (0.929 ns), so every loop
+path keeps at least that slack. The loop table beside it prints the figures of
+``make loops GRADE=133`` above. The tables were written again with that table
+from the same folder (``build/signoff/kangaroo_bre_133/timing``, whose
+``report.json`` holds f11's verdict for the grade, OPEN with 25 passed), and
+every other row came out as before.
+
 Tables of ``make closure-paths GRADE=133``
 ------------------------------------------
 
