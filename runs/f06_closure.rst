@@ -46,6 +46,14 @@ SIGNOFF_TIMING=/var/cache/kangaroo_bre/f06_build/signoff/kangaroo_bre/timing``
 that give them are stated in the script. Setup counts every late check
 (setup, latch setup, output setup and recovery), hold every early one.
 
+A loop row with 0 endpoints does not mean that the loop went untimed. The
+report keeps the worst path into each endpoint, and no window entry or counter
+had a loop path as its worst, so every loop path keeps at least the slack of
+the worst path into those registers (1.277 and 1.416 ns, after the tables).
+The loops' own figures come from ``make loops`` in the section on the
+one-cycle loops below: 1.701 ns for the insertion window and 2.275 ns for the
+winding counter.
+
 .. list-table:: Worst slack of each mode and corner
    :header-rows: 1
 

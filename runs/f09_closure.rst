@@ -72,6 +72,14 @@ kit update's rules.
 Tables, frozen database
 -----------------------
 
+In both class tables below, a loop row with 0 endpoints means that no window
+entry or counter had a loop path as its worst. Sign-off's report keeps only
+the worst path into each endpoint, so the loops were timed, but a path from
+outside them was worse at every one of their endpoints. The loops' own
+figures are in the section Loops above: ``make loops`` on the frozen database
+(2.000 and 2.177 ns) and the ECO's timer on the ECO database (2.029 and
+2.172 ns).
+
 The tables are the output of ``make closure-paths
 SIGNOFF_TIMING=/var/cache/kangaroo_bre/sig_pre/timing``
 (``scripts/closure_paths.py``), copied unchanged.
