@@ -684,13 +684,24 @@ grade-design: design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 --define KB_FILL_LEVELS=320 \
 	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --bench-seconds 40 --output design_320.json
 
-# Release: the whole sign-off of the three databases at the release bars,
-# then the hand-off views of all three and their check, each run even when
-# one before it fails
+# Release: the whole sign-off of the four configurations at the release
+# bars, the bad cases that only CI runs otherwise, the loops and worst-path
+# tables of the frozen layout, the grade and the derivative, then the hand-off
+# views of all four sets and their check, each run even when one before it fails
+CLOSURE_GRADES := 120 133 320
 .PHONY: release
 release:
 	@failed=""; \
 	$(MAKE) signoff SIGNOFF_ARGS=--release || failed="$$failed signoff"; \
+	echo "== bad cases of the placement gate and the equivalence job"; \
+	$(MAKE) ci-place-bad || failed="$$failed ci-place-bad"; \
+	$(MAKE) equivalence-bad || failed="$$failed equivalence-bad"; \
+	for grade in $(CLOSURE_GRADES); do \
+	  echo "== loops and worst-path tables, GRADE=$$grade"; \
+	  $(MAKE) loops GRADE=$$grade || failed="$$failed loops-$$grade"; \
+	  $(MAKE) closure-paths GRADE=$$grade || failed="$$failed closure-paths-$$grade"; \
+	  $(MAKE) closure-paths-bad GRADE=$$grade || failed="$$failed closure-paths-bad-$$grade"; \
+	done; \
 	echo "== hand-off views"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	echo "== hand-off check on damaged views"; \

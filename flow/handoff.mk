@@ -143,19 +143,65 @@ GRADE_LIBERTY_slow = $(KIT_ECO_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib $(call sr
 GRADE_LIBERTY_typ = $(KIT_ECO_OUT)/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_liberty,typ_1p20V_25C)
 GRADE_LIBERTY_fast = $(KIT_ECO_OUT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_liberty,fast_1p32V_m55C)
 
+# 320-level derivative, laid out on the kit update's views like the grade,
+# at the 120 MHz grade's period and budgets
+DERIVATIVE_SET := kangaroo_bre_320
+DERIVATIVE_DATABASE := build/flow_320/final.odb
+DERIVATIVE_GDS := build/flow_320/final.gds
+DERIVATIVE_DEF := build/flow_320/final.def
+
 # Each set's constraints must carry its grade's period and budgets. The
-# frozen layout and the grade keep the committed pin order table.
+# frozen layout and the grade keep the committed pin order table, and the
+# derivative its own.
 HANDOFF_CHECK_OPTIONS_frozen := --grade 120 --committed-table doc/pin_order.rst
 HANDOFF_CHECK_OPTIONS_eco := --grade 120
 HANDOFF_CHECK_OPTIONS_$(GRADE_SET) := --grade 133 --committed-table doc/pin_order.rst
+HANDOFF_CHECK_OPTIONS_$(DERIVATIVE_SET) := --grade 120 --committed-table doc/pin_order_320.rst
 
-.PHONY: handoff handoff-check handoff-check-bad pin-order handoff-$(GRADE_SET) handoff-check-$(GRADE_SET)
+.PHONY: handoff handoff-check handoff-check-bad pin-order handoff-$(GRADE_SET) handoff-check-$(GRADE_SET) \
+  handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET)
 ifeq ($(GRADE),133)
 $(eval $(call handoff_set,$(GRADE_SET),$(GRADE_DATABASE),$(GRADE_GDS),$(GRADE_DEF),GRADE_LIBERTY,$(GRADE_RULES)))
 
 # Take the frozen and ECO sets from the 120 MHz databases whatever the grade
 handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco:
 	@$(MAKE) --no-print-directory $@ GRADE=120
+
+handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET):
+	@$(MAKE) --no-print-directory $@ GRADE=320
+else ifeq ($(GRADE),320)
+$(eval $(call handoff_set,$(DERIVATIVE_SET),$(DERIVATIVE_DATABASE),$(DERIVATIVE_GDS),$(DERIVATIVE_DEF),GRADE_LIBERTY,$(GRADE_RULES)))
+
+handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco:
+	@$(MAKE) --no-print-directory $@ GRADE=120
+
+handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
+	@$(MAKE) --no-print-directory $@ GRADE=133
+
+# The check must fail on a copy of the derivative's views that holds the
+# frozen set's abstract and pin order table, both drawn for the 128-level
+# outline, in place of its own
+HANDOFF_BAD_DERIVATIVE := $(HANDOFF_DIR)/bad_320
+HANDOFF_CHECK_OPTIONS_bad_320 := $(HANDOFF_CHECK_OPTIONS_$(DERIVATIVE_SET))
+handoff-check-bad-$(DERIVATIVE_SET):
+	@for view in $(HANDOFF_FILES_$(DERIVATIVE_SET)) $(HANDOFF_PORTS_$(DERIVATIVE_SET)) \
+	    $(HANDOFF_DIR)/frozen/kangaroo_bre.lef $(HANDOFF_DIR)/frozen/pin_order.rst; do test -s $$view \
+	  || { echo "handoff-check-bad: no $$view, build the derivative's and the frozen views first"; exit 1; }; done
+	@rm -rf $(HANDOFF_BAD_DERIVATIVE) && mkdir -p $(HANDOFF_BAD_DERIVATIVE)/ports
+	@for view in $(HANDOFF_FILES_$(DERIVATIVE_SET)); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_DERIVATIVE)/; done
+	@for view in $(HANDOFF_PORTS_$(DERIVATIVE_SET)); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_DERIVATIVE)/ports/; done
+	@rm $(HANDOFF_BAD_DERIVATIVE)/kangaroo_bre.lef $(HANDOFF_BAD_DERIVATIVE)/pin_order.rst
+	@cp $(HANDOFF_DIR)/frozen/kangaroo_bre.lef $(HANDOFF_DIR)/frozen/pin_order.rst $(HANDOFF_BAD_DERIVATIVE)/
+	@if $(call handoff_check,bad_320,$(DERIVATIVE_DEF)) > $(HANDOFF_BAD_DERIVATIVE)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD_DERIVATIVE)/check.log; echo "handoff-check-bad: the check passed the derivative's damaged views"; exit 1; fi
+	@grep '^FAIL\|^check_handoff: FAIL' $(HANDOFF_BAD_DERIVATIVE)/check.log | cut -c1-200
+	@missed=""; for pattern in 'kangaroo_bre.lef: SIZE [0-9.]* BY [0-9.]* is not the die.s 2616.48 by 1636.74' \
+	    'doc/pin_order_320.rst: differs from .*/pin_order.rst'; do \
+	  grep -q "^FAIL .*$$pattern" $(HANDOFF_BAD_DERIVATIVE)/check.log || missed="$$missed '$$pattern'"; done; \
+	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report$$missed"; exit 1; fi
+	@if grep '^FAIL' $(HANDOFF_BAD_DERIVATIVE)/check.log | grep -v 'kangaroo_bre.lef: SIZE \|doc/pin_order_320.rst: differs'; then \
+	  echo "handoff-check-bad: the check failed the derivative's views on more than the damaged abstract and table"; exit 1; fi
+	@echo "handoff-check-bad: the check failed the derivative's views with the frozen abstract and pin table, as it must"
 else
 $(eval $(call handoff_set,frozen,$(FROZEN_DATABASE),$(FROZEN_GDS),$(FROZEN_DEF),FROZEN_LIBERTY,$(FROZEN_RULES)))
 $(eval $(call handoff_set,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_DEF),ECO_LIBERTY,$(ECO_RCX_RULES)))
@@ -163,9 +209,12 @@ $(eval $(call handoff_set,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_DEF),ECO_LIBERTY,
 handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
 	@$(MAKE) --no-print-directory $@ GRADE=133
 
-handoff: handoff-frozen handoff-eco handoff-$(GRADE_SET)
+handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET):
+	@$(MAKE) --no-print-directory $@ GRADE=320
 
-handoff-check: handoff-check-frozen handoff-check-eco handoff-check-$(GRADE_SET)
+handoff: handoff-frozen handoff-eco handoff-$(GRADE_SET) handoff-$(DERIVATIVE_SET)
+
+handoff-check: handoff-check-frozen handoff-check-eco handoff-check-$(GRADE_SET) handoff-check-$(DERIVATIVE_SET)
 
 # Pin order table of the frozen layout, committed as doc/pin_order.rst
 pin-order: $(FROZEN_DEF) scripts/pin_order.py
@@ -176,7 +225,8 @@ pin-order: $(FROZEN_DEF) scripts/pin_order.py
 # a SPEF missing, a reference pin left in the constraints, and an input budget
 # that reads looser than signed off, which is timed again. It must also fail
 # on a copy of the grade's views that holds the frozen set's func slow
-# constraints, written at 120 MHz, in place of its own.
+# constraints, written at 120 MHz, in place of its own, and on the
+# derivative's damaged copy below.
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 HANDOFF_BAD_GRADE := $(HANDOFF_DIR)/bad_133
 HANDOFF_CHECK_OPTIONS_bad := $(HANDOFF_CHECK_OPTIONS_eco)
@@ -238,4 +288,5 @@ handoff-check-bad:
 	@if grep '^FAIL' $(HANDOFF_BAD_GRADE)/check.log | grep -v '/kangaroo_bre_func_slow.sdc: '; then \
 	  echo "handoff-check-bad: the check failed the grade's views on more than the damaged constraints"; exit 1; fi
 	@echo "handoff-check-bad: the check failed the grade's views with 120 MHz constraints, as it must"
+	@$(MAKE) --no-print-directory handoff-check-bad-$(DERIVATIVE_SET)
 endif

@@ -94,3 +94,11 @@ max = 640
 [[goal]]
 figure = "bench_startup_line_cycles"
 max = 640
+
+# the derivative's outline, fixed at its RTL freeze: a rectangle of 1.6:1 at
+# 53 % starting utilization of the 320-level scan netlist and its macros, die
+# 2,616.48 x 1,636.74 um
+[[goal]]
+figure = "die_area_um2"
+min = 4282300
+max = 4282700

@@ -48,10 +48,10 @@ max = 792
 figure = "bench_fill_change_table_cycles"
 max = 1111
 
-# The derivative's outline, fixed at its RTL freeze (commit 8e1a920, flow
-# settings of commit 3148a13): core 2,606.88 x 1,629.18 um at 1.6:1 and 53 %
-# starting utilization, die 2,616.48 x 1,636.74 um (specification, section
-# Core size)
+# The derivative's core, fixed at its RTL freeze (commit 8e1a920, flow
+# settings of commit 3148a13): 2,606.88 x 1,629.18 um at 1.6:1 and 53 %
+# starting utilization (specification, section Core size). The die area's
+# goal is in the limits.
 [[goal]]
 figure = "core_width_um"
 min = 2606.87
@@ -61,8 +61,3 @@ max = 2606.89
 figure = "core_height_um"
 min = 1629.17
 max = 1629.19
-
-[[goal]]
-figure = "die_area_um2"
-min = 4282300
-max = 4282700
