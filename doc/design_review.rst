@@ -21,7 +21,8 @@ queue through cases and simulated them. R20 comes from the change for R19
 review of the 133 MHz speed grade, described below the table. R23 is a fault
 of the top-level testbench that the grade's sign-off at release 1.2 showed.
 R24 to R28 come from the review of the 320-level derivative's plan,
-described below the table.
+described below the table, and R29 and R30 from the review of its sign-off
+records.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +456,31 @@ described below the table.
      - Synthesis at 320 levels gives 54,226 cells and 16,251 registers
        (specification, section Size), 1.4 % and 1.6 % from the estimates.
        Closed.
+   * - R29
+     - low
+     - Every worst-path record (runs f06, f09, g09, d10) gives the classes
+       "insertion-window loop" and "winding-counter loop" 0 endpoints and no
+       worst path, which reads as if the loops were not timed.
+     - The table counts each loop's data endpoints and gives the class, start
+       and slack of their worst paths beside the ``make loops`` figure of the
+       same layout, read from ``loops.txt``. The generator fails when that
+       file is missing, unparsed or lacks a loop, and on a timing folder with
+       a report deleted.
+     - Tables of runs d10 and g09 written again from their sign-off folders:
+       no loop endpoint's worst path is a loop path, because each endpoint's
+       worst path starts at the loop's select (``u_span.taken_level``) or
+       the stepper's ``e2_entry``. ``make closure-paths-bad`` fails at 120 and
+       133 MHz and at 320 levels. Closed.
+   * - R30
+     - low
+     - The derivative's winding-counter loop keeps +2.353 ns routed (run
+       d09) against +2.258 ns at 128 levels (frozen layout), although its
+       select is 320-way.
+     - No change. The wider select costs 0.817 ns, and the frozen path loses
+       more to a counter that also drives 1,125 um of scan wire, weaker
+       write-back buffers and 0.070 ns more clock skew.
+     - Loop reports with input pins of both layouts, the ends and depth of
+       each worst path in ``runs/d10_closure.rst``. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors
