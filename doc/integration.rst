@@ -6,33 +6,41 @@ flat. It takes the edge and image streams from the DMA engine on its west
 edge, sends pixels to the halftone engine on its east edge, and joins the
 register ring on its north edge.
 
-Three databases of the block are handed over. The frozen database is built
+Four databases of the block are handed over. The frozen database is built
 at 120 MHz with the kit as installed. The ECO database takes the kit update by
 ECO on the frozen one and holds no banned cell. The 133 MHz grade, for a
 faster printer, is built from the same RTL on the kit update's views from
-synthesis on (see 133 MHz grade). All three have the same outline, pins, pin
+synthesis on (see 133 MHz grade). These three have the same outline, pins, pin
 order, clock pin and SRAM placement, so you can place the block once and take
-any of them. At 120 MHz the ECO database is the one to tape out.
+any of them. At 120 MHz the ECO database is the one to tape out. The
+320-level derivative, for a printer that stacks more fill levels, resolves
+320 levels at 120 MHz in an outline of its own (see 320-level derivative).
 
-These notes describe release 1.2.1, whose databases and views are release
-1.2's. Its figures come from run f11, which built the frozen database from
-the RTL of commit b6abde3 with the scripts of commit d2d542c, took the kit
-update on it with the ECO, signed off all three databases with the sign-off
-command's record option, and built and checked the views of all three with
-``make handoff``. The grade's database is the routed layout of run g09,
-which commit d2d542c rebuilds figure for figure. A figure from another run
-names that run. Run f13, the release run of release 1.2.1 from a clean clone
-of commit 6fb1919, rebuilt the three databases byte for byte as runs f11
-and f12 had, gave SIGNOFF PASS at the release bars for all three, and built
-and checked the views of all three. Release 1.2.1 changes only the testbench
-and its checks, so the views are those of release 1.2.
+These notes describe release 1.3. Its three 128-level databases and their
+views are release 1.2's, and release 1.3 adds the 320-level derivative and its
+views. The derivative's figures come from run f14, the release run of release
+1.3 (see 320-level derivative). The other figures come from run f11, which
+built the frozen database from the RTL of commit b6abde3 with the scripts of
+commit d2d542c, took the kit update on it with the ECO, signed off all three
+databases with the sign-off command's record option, and built and checked the
+views of all three with ``make handoff``. The grade's database is the routed
+layout of run g09, which commit d2d542c rebuilds figure for figure. A figure
+from another run names that run. Run f13, the release run of release 1.2.1
+from a clean clone of commit 6fb1919, rebuilt the three databases byte for
+byte as runs f11 and f12 had, gave SIGNOFF PASS at the release bars for all
+three, and built and checked the views of all three. Release 1.2.1 changes
+only the testbench and its checks, so the views are those of release 1.2. Run
+f14, the release run of release 1.3 from a clean clone of commit e6fa86d,
+rebuilt the three databases byte for byte once more and the derivative's as
+run d09 had, gave SIGNOFF PASS at the release bars for all four, and built and
+checked the views of all four.
 
-The die is 2,416.80 by 1,512.00 um, around a core of 2,407.20 by 1,504.44 um
-at 1.6:1, frozen with the 256-place span queue (RTL of commit ab542ce, flow
-settings of commit aa083a4, run r06) and kept in every database since. It
-replaces the outline of the first RTL freeze (2,223.36 by 1,391.04 um), which
-that change outgrew. The derivation is in "Kangaroo-BRE specification",
-section Floorplan and clocking.
+The die of the 128-level databases is 2,416.80 by 1,512.00 um, around a core
+of 2,407.20 by 1,504.44 um at 1.6:1, frozen with the 256-place span queue (RTL
+of commit ab542ce, flow settings of commit aa083a4, run r06) and kept in every
+128-level database since. It replaces the outline of the first RTL freeze (2,223.36 by
+1,391.04 um), which that change outgrew. The derivation is in "Kangaroo-BRE
+specification", section Floorplan and clocking.
 
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
@@ -477,8 +485,8 @@ Hand-off views
 ``make handoff`` builds the views of the 120 MHz databases, the frozen one
 into ``build/handoff/frozen`` and the ECO one into ``build/handoff/eco``, and
 reads each set back. ``make handoff-frozen`` and ``make handoff-eco`` build
-one set. The same target builds the views of the 133 MHz grade, which are
-described under 133 MHz grade. The ECO database keeps the frozen one's
+one set. The same target builds the views of the 133 MHz grade and of the
+320-level derivative, which are described in their own sections. The ECO database keeps the frozen one's
 outline, pins and SRAM placement, so the two sets are interchangeable on the
 chip. At 120 MHz the ECO database is the one to tape out, because only it is
 free of the cells that the kit update bans. The sets differ in their
@@ -867,6 +875,9 @@ constraints. ``make handoff-check-bad`` therefore also puts the frozen set's
 grade's views, and the check must fail on that file alone. In run f11 every
 SDC of the three sets carried its grade's period, budgets and bounds. In run
 f12 the check failed on the damaged copy of the grade's views, as it must.
+In run f14, the release run of release 1.3, the check passed on all four
+sets, the derivative's among them (see Views of the derivative), and failed
+on each damaged copy.
 
 133 MHz grade
 -------------
@@ -1173,8 +1184,9 @@ its first lines.
 --------------------
 
 The 320-level derivative resolves 320 fill levels instead of 128 and is
-signed off under the configuration ``kangaroo_bre_320``. It is not yet
-released, and no hand-off views of it are built. It runs ``clk`` at
+signed off under the configuration ``kangaroo_bre_320``. It is released with
+release 1.3, and its views are described under Views of the derivative. It
+runs ``clk`` at
 8.333 ns with the 120 MHz port budgets (see Port budgets) and is laid out on
 the kit update's views from synthesis on, so it holds no banned cell and
 takes no ECO. The ring ID reads ``32'h4B42_0140``. The resets, the scan
@@ -1187,6 +1199,42 @@ The derivative does not fit the 120 MHz outline. Its die is 2,616.48 by
 settings of commit 3148a13 ("Kangaroo-BRE specification", section Core
 size). The fill table is the 512x64 macro, 784.48 by 191.34 um, on the west
 edge.
+
+The table gives what the chip sees differently from the 120 MHz databases.
+The ports, their formats and the register map are the same, and the ring ID
+is the only register that reads differently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 120 MHz databases
+     - 320-level derivative
+   * - Die
+     - 2,416.80 by 1,512.00 um
+     - 2,616.48 by 1,636.74 um
+   * - Pins
+     - Release 1.0's places
+     - The same edges, order and layers, each place scaled along its edge
+       (see Pins of the derivative)
+   * - ``FILL_LEVELS``, ring ID
+     - 128, ``32'h4B42_0080``
+     - 320, ``32'h4B42_0140``
+   * - Fill table
+     - 256x64 macro
+     - 512x64 macro, centred on the west edge
+   * - Supply straps
+     - TopMetal1, one of each net every 75.6 um
+     - TopMetal1, one of each net every 56.7 um (see Power of the
+       derivative)
+   * - Power at the typical corner (sign-off)
+     - 51.7 mW frozen, 52.5 mW ECO (runs f13 and f14)
+     - 59.3 mW (run f14)
+   * - ``clk`` clock tree path at the slow corner, early to late (``func``
+       models)
+     - 1.474 to 2.004 ns frozen, 1.527 to 2.115 ns ECO (run f11)
+     - 1.571 to 1.902 ns (run f14)
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1243,3 +1291,122 @@ MHz databases). Over the level table, from 150 to 1,200 um east and 150 to
 joined to the rails. Feed the straps from TopMetal2 as for the 120 MHz
 databases. Sign-off's drop analysis takes the chip's TopMetal2 straps every
 75.6 um from y = 20 um (``signoff/kangaroo_bre_320_power.toml``).
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the derivative's views into
+``build/handoff/kangaroo_bre_320`` after the other three sets, and ``make
+handoff-kangaroo_bre_320`` builds that set alone. Either runs a make of the
+derivative (``GRADE=320``), which first brings its routed database in
+``build/flow_320`` and its GDS up to date. The set holds the files listed
+under Hand-off views, each timing model and SDC written from a session of its
+own corner. It takes the kit update's cell Liberty, the kit's SRAM Liberty
+(the 512x64 macro's among them) and the kit update's extraction rules,
+scaled for each corner as in the ECO set, as the 133 MHz grade does.
+
+The check reads the set back as it reads the others. It holds the set's SDC
+files to the 120 MHz grade's period and budgets, since the derivative runs
+at 8.333 ns with the 120 MHz port budgets, and requires the set's pin order
+table to equal ``doc/pin_order_320.rst``. ``make handoff-check-bad`` also
+puts the frozen set's abstract and pin order table, both drawn for the
+128-level outline, into a copy of the derivative's views, and the check must
+fail on those two files alone. In run f14 the check passed on the
+derivative's set, and failed on the damaged copy with the abstract's size
+(2,416.8 by 1,512.0 um against the die's 2,616.48 by 1,636.74 um) and the
+pin table.
+
+The figures below come from the views of run f14. The netlist has 323 ports
+and 74,246 nets. The SPEF files hold 74,215 nets, and the 31 left out have one
+pin each: 29 reach only an unused SRAM output, and two are the outputs of
+``rebuffer289`` and ``rebuffer15802``, two inverters left by timing repair
+that drive nothing. The hand-off constraints resolve the budgets from these
+arrivals of the reference registers, the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival, early to late (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.7030 to 1.9405
+     - 1.1029 to 1.2673
+     - 0.7583 to 0.8701
+   * - ``ring_clk``
+     - 0.4518 to 0.5184
+     - 0.2857 to 0.3305
+     - 0.1919 to 0.2233
+
+For example, ``pix_tvalid`` in the ``func`` constraints at the slow corner
+has an output delay of 2.4971 ns (4.2 less 1.7030, rounded on the tighter
+side) and a minimum of -1.9405 ns. Timed under both
+constraint sets, every input path reads the signed-off slack to within
+0.0001 ns, and outputs read tighter and never looser. The table gives the
+hand-off slack less the signed-off slack over both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port paths
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - Outputs, setup
+     - -0.1559 to -0.0001
+     - -0.0574 to -0.0001
+     - -0.0477 to -0.0001
+   * - Outputs, hold
+     - -0.1558 to -0.0335
+     - -0.0574 to -0.0221
+     - -0.0477 to -0.0146
+
+Outputs read tighter for the reason given under Constraints, the clock
+reconvergence credit that a plain number cannot carry. The largest
+difference, 0.156 ns at the slow corner, is on ``scan_out[5]``. The figures
+below are read from the ``func`` models as under Timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``func`` model
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` clock tree path, early to late
+     - 1.571 to 1.902
+     - 1.015 to 1.255
+     - 0.695 to 0.893
+   * - ``clk`` minimum period
+     - 7.646
+     - 4.788
+     - 3.221
+   * - ``clk`` to ``pix_tvalid``
+     - 2.970
+     - 1.876
+     - 1.254
+   * - ``clk`` to ``edge_tready``
+     - 2.535
+     - 1.619
+     - 1.102
+   * - ``ring_clk`` to ``ring_out_valid``
+     - 0.883
+     - 0.559
+     - 0.381
+   * - ``edge_tvalid`` setup, hold
+     - 1.011, 1.062
+     - 0.578, 0.717
+     - 0.332, 0.525
+   * - ``pix_tready`` setup, hold
+     - 0.871, 1.041
+     - 0.474, 0.716
+     - 0.264, 0.530
+   * - ``ring_in_valid`` setup, hold
+     - 2.924, -0.247
+     - 1.772, -0.131
+     - 1.127, -0.066
+
+Time the chip with the derivative's own models and SDC files, and balance
+the chip's tree to them, since its clock tree, netlist and parasitics are its
+own.

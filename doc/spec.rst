@@ -1527,7 +1527,8 @@ and bits 63:48 are written as zero. It runs ``clk`` at 8.333 ns with the
 120 MHz grade's port budgets, and like the 133 MHz grade it is a new
 implementation on the kit update's views from synthesis on, holding no
 banned instance. It has an outline of its own, because the level table grows
-2.5 times and the fill table's macro changes. It is not yet released.
+2.5 times and the fill table's macro changes. It is released with release
+1.3 (run f14).
 
 .. list-table::
    :header-rows: 1
@@ -2375,14 +2376,16 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of the three databases of release 1.2.1 at the
-       release bars, built from a clean clone
-     - SIGNOFF PASS for all three. Frozen: setup slack 0.726 ns, hold slack
+   * - Whole sign-off of the four databases of release 1.3 at the release
+       bars, built from a clean clone
+     - SIGNOFF PASS for all four. Frozen: setup slack 0.726 ns, hold slack
        0.104 ns, static drop 0.08 %. ECO: setup slack 0.444 ns, hold slack
        0.043 ns, static drop 0.09 %. 133 MHz grade: setup slack 0.205 ns at
-       7.5 ns, hold slack 0.084 ns, static drop 0.09 %. DRC and LVS clean on
-       all three. The layouts are byte for byte those of release 1.2
-     - Run f13
+       7.5 ns, hold slack 0.084 ns, static drop 0.09 %. 320-level
+       derivative: setup slack 0.538 ns, hold slack 0.085 ns, static drop
+       0.09 %. DRC and LVS clean on all four. The 128-level layouts are byte
+       for byte those of release 1.2 and the derivative's that of run d09
+     - Run f14; run f13 for release 1.2.1
    * - ECO changes and banned cells
      - 1,108 added, 498 removed, 63 resized (1,669 of the 4,688 allowed), none
        moved, no banned instance
@@ -2421,12 +2424,12 @@ Results
        RTL's x kept a value of its own
      - Proved for both grades, and its planted difference caught
      - ``bash .ci/run`` at commit 6fb1919
-   * - Whole sign-off of the 320-level derivative (not released), and the
-       same at the release bars
+   * - Whole sign-off of the 320-level derivative, and the same at the
+       release bars
      - SIGNOFF PASS, 29 and 30 checks: setup slack 0.538 ns (``shift``) and
        0.780 ns (``func``), hold slack 0.085 ns, static drop 0.09 %, DRC and
        LVS clean, no banned instance
-     - Runs d10 and d11
+     - Runs d10, d11 and f14
    * - The derivative's twelve entries on its RTL and, from four start
        states, on its synthesized and routed netlists, with the cases of
        ``tests/cases_320``
@@ -2444,7 +2447,16 @@ Results
        ``bench-320-id-bad``, ``bench-fill-change-bad GRADE=320``
    * - Netlists of the 120 and 133 MHz grades against release 1.2.1's
      - Equal byte for byte; a netlist with one cell changed fails
-     - ``make released-netlists-bad``, CI at commit 84bc3c2
+     - ``make released-netlists-bad``, CI at commit 84bc3c2, run f14
+   * - The derivative's hand-off views, read back, and a copy with the
+       frozen set's abstract and pin table
+     - Pass; the damaged copy fails on the abstract's size and the pin table
+     - ``make handoff``, ``make handoff-check-bad``, run f14
+   * - Equivalence of the derivative's placed netlist with the 320-level RTL,
+       from reset, with the RTL's x kept a value of its own
+     - Proved in 46 s
+     - ``make equivalence GRADE=320`` on run f14's build; CI from commit
+       a774e9e
 
 The surviving mutants and the cases that no run covers are listed in
 "Top-level testbench", sections Results and Not covered.
