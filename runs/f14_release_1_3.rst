@@ -204,7 +204,9 @@ After the run, the project's equivalence job proved the derivative's placed
 netlist of this build (``build/flow_320/6_place.v``) equivalent to the
 320-level RTL, from reset and with the RTL's x kept a value of its own, in
 46 s (``make equivalence GRADE=320``). ``make release`` does not run it, and
-CI runs it from the commit after the release.
+CI runs it from the commit after the release. CI at that commit, a774e9e,
+with an empty HOME and nothing beside it: 22 passed, 0 failed, 1,072 s, the
+derivative's flow through placement taking 61 s and its equivalence 41 s.
 
 Not checked
 -----------
