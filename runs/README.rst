@@ -90,3 +90,11 @@ are sign-off's. ``signoff.csv`` holds the main figures of f11 for
 
 Row f12 is the release run of release 1.2, ``make release`` in a clean clone
 of commit 7a795ff; its layouts are f11's, byte for byte.
+
+Row f13 is the release run of release 1.2.1 and row f14 that of release 1.3,
+each ``make release`` in a clean clone of the release commit (6fb1919 and
+e6fa86d). Their 128-level layouts are f11's, byte for byte. Where a column of
+f14 holds four figures, the fourth is the 320-level derivative's, whose
+layout is run d09's. Rows d01 to d11 are the derivative's trials and
+sign-offs, recorded in ``d01_derivative_floorplan.rst`` and
+``d10_closure.rst``.
