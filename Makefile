@@ -676,13 +676,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The design descriptions of the 133 MHz grade and of the 320-level
-# derivative, written from design.json; the outputs are committed
+# The design descriptions of the 133 MHz grade, of the 320-level derivative
+# and of revision 1, written from design.json; the outputs are committed
 .PHONY: grade-design
 grade-design: design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 7.5 --output design_133.json
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 --define KB_FILL_LEVELS=320 \
 	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --bench-seconds 40 --output design_320.json
+	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 \
+	  $(foreach file,$(REV1_SOURCES),--source $(file)=$(REV1_DIR)/$(file)) \
+	  $(foreach run,$(REV1_BENCH_RUNS),--plusargs '$(subst %, ,$(run))') --output design_rev1.json
 
 # Release: the whole sign-off of the four configurations at the release
 # bars, the bad cases that only CI runs otherwise, the loops and worst-path
@@ -804,3 +807,6 @@ include flow/handoff.mk
 
 # Paths that set the slack, and the one-cycle loops
 include flow/closure.mk
+
+# Revision 1 of the 120 MHz database: patched sources, synthesis and ECO
+include eco/rev1.mk

@@ -450,3 +450,101 @@ Shared resources
    * - Core registers
      - Two ring requests
      - The second leaves unserved while the first is pending.
+
+Revision 1
+----------
+
+Revision 1 is the same block with two changes to its registers. It is built
+by a functional ECO on the 120 MHz kit-update database
+(``kangaroo_bre_rev1``). Everything not listed here is as described above:
+ports, modes, clocks, port timing, line times, ``ID``, ``BG_COLOR``, the ring
+frames of every other address, and the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content in revision 1
+   * - 0x02
+     - ``REVISION``
+     - RO
+     - 1
+     - Bits 3:0 the revision, 1. Bits 31:4 read 0. Ring clock domain.
+   * - 0x20 to 0x24
+     - the five counters
+     - RO, clear on write
+     - 0
+     - As before on a read. A write of any value returns the count and clears
+       the counter.
+
+Telling the revisions apart
+   Read 0x02. Releases up to 1.3 answer with ``error`` 1, because 0x02 is
+   unlisted there. Revision 1 answers with ``error`` 0 and data 1. ``ID`` reads
+   0x4B42_0000 + ``FILL_LEVELS`` in both, so firmware written for release 1.3
+   runs unchanged on revision 1, as long as it never writes a counter.
+
+Reading and clearing a counter
+   A write to a counter is a core access like any other. It is taken, served
+   by the core in one ``clk`` cycle, and answered in the first empty slot after
+   the core has acknowledged. In the cycle in which the core serves it, the
+   write does two things:
+
+   - The answer is ``error`` 0 with ``data`` holding the counter's value in
+     that cycle, which is exactly what a read served in the same cycle would
+     return (a carry still pending into bits 31:16 included).
+   - The counter becomes 0. An event of that counter in the same cycle is
+     counted after the clear, so the counter then reads 1. A carry pending into
+     bits 31:16 in that cycle is dropped, since its count is in the value
+     returned.
+
+   The value returned plus the count read afterwards equals the number of
+   events since the previous clear (or reset), with none lost and none counted
+   twice. The data written is ignored. Reads are unchanged and never clear.
+
+Writes that change nothing
+   A write to a counter while ``RING_STATUS`` bit 0 is 1 is answered in place
+   with ``error`` 1, and the counter keeps counting, exactly as any core access
+   is then. A write to a counter while another core access is pending leaves
+   unserved, as any core request does, and the master sends it again. A write
+   to ``REVISION`` is answered in place with ``error`` 1 and changes nothing.
+   A read or write of any other unlisted address is answered as before.
+
+.. list-table:: Ring frames that differ in revision 1
+   :header-rows: 1
+
+   * - Request
+     - Release 1.3
+     - Revision 1
+   * - 0x02, read
+     - In place, ``error`` 1, ``data`` as it arrived
+     - In place, one cycle later, ``error`` 0, ``data`` 1
+   * - 0x02, write
+     - In place, ``error`` 1
+     - In place, ``error`` 1 (unchanged)
+   * - 0x20 to 0x24, write, core ready
+     - Taken and answered with ``error`` 1 and the data written; the counter
+       keeps counting
+     - Taken and answered with ``error`` 0 and the count in the served cycle;
+       the counter is cleared in that cycle
+
+.. list-table:: Requests that meet on a counter in revision 1
+   :header-rows: 1
+
+   * - Requests that can meet
+     - Outcome
+   * - Counter event and a clearing write served in the same ``clk`` cycle
+     - The value returned leaves that event out, and the counter reads 1
+       after it.
+   * - Carry pending into bits 31:16 and a clearing write served in the same
+       cycle
+     - The value returned includes the carry, and the carry is dropped, so the
+       counter reads 0, or 1 with an event in that cycle.
+   * - Core reset and a clearing write in flight
+     - As for any core access: answered with ``error`` 1 once the ring sees
+       the reset, and the counters are 0 anyway.
+   * - Ring reset and a clearing write taken by the node
+     - As for any core access: the clear is applied exactly once or not at
+       all, and its answer is lost with the ring.

@@ -32,6 +32,10 @@ def main():
                         help="the bench's data folders, in place of design.json's")
     parser.add_argument("--bench-seconds", type=int,
                         help="the longest bench run, in place of design.json's")
+    parser.add_argument("--source", action="append", default=[],
+                        help="OLD=NEW for an RTL or bench file replaced by a patched copy")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="a bench run added after design.json's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -55,7 +59,17 @@ def main():
     if args.bench_seconds:
         design["bench"]["seconds"] = args.bench_seconds
 
+    # Patched copies of sources, and added bench runs
+    sources = name_values(args.source, "--source")
+    for key, files in (("files", design["files"]), ("bench files", design["bench"]["files"])):
+        for index, name in enumerate(files):
+            files[index] = sources.pop(name, name)
+    if sources:
+        sys.exit(f"grade_design: {', '.join(sources)} not among {args.design}'s sources")
+    design["bench"]["plusargs"] += args.plusargs
+
     words = [f"clk at {args.period_ns:g} ns"] + [f"{name}={value}" for name, value in bench_defines.items()]
+    words += [f"{old} patched" for old in name_values(args.source, "--source")]
     design["_generated"] = (f"by scripts/grade_design.py from {args.design} (make grade-design): "
                             + ", ".join(words))
     with open(args.output, "w") as handle:
