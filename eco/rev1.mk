@@ -54,3 +54,55 @@ rev1-synthesis: $(REV1_DIR)/rtl.done $(KIT_ECO_VIEWS)
 
 rev1-base-synthesis: $(KIT_ECO_VIEWS)
 	@$(MAKE) --no-print-directory synthesis $(REV1_SYNTHESIS_SETTINGS) SYNTHESIS_DIR=$(REV1_BASE_SYNTHESIS_DIR)
+
+# The ECO on the routed kit-update database
+# It starts from make eco's database, whose final DEF must equal the one
+# released with 1.3, and saves a database after each step in build/rev1.
+REV1_START_SHA256 := bbdc35dfbbd626a8b5f8e75613c66ca49e3a3daca9ffe4d68ad5ac2825b9df4e
+REV1_SPARES_SCRIPT ?= flow/rev1_spares.tcl
+REV1_THREADS ?= 4
+REV1_ENV = REV1_DIR=$(abspath $(REV1_DIR)) ECO_LIB_DIR=$(abspath $(ECO_LIB_DIR)) \
+  ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_WIRE_RC_FILE=$(abspath $(ECO_WIRE_RC_FILE)) \
+  ECO_TECH_LEF=$(abspath $(ECO_TECH_LEF)) BANNED_CELLS_FILE=$(abspath $(ECO_BANNED)) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=$(REV1_THREADS)
+
+.PHONY: rev1 rev1-start
+
+rev1: $(REV1_DIR)/final.odb $(REV1_DIR)/final.gds
+
+rev1-start: $(ECO_DIR)/final.odb
+	@echo "$(REV1_START_SHA256)  $(ECO_DIR)/final.def" | sha256sum --check --quiet \
+	  || { echo "rev1: $(ECO_DIR)/final.def is not the kit-update database released with 1.3"; exit 1; }
+	@echo "rev1: the start $(ECO_DIR)/final.def is the released kit-update database"
+
+$(REV1_DIR)/4_hold.odb: $(ECO_DIR)/final.odb flow/rev1.tcl flow/rev1_setup.tcl $(REV1_SPARES_SCRIPT) eco/rev1.mk \
+    flow/figures.tcl flow/settings.tcl $(KIT_ECO_VIEWS) $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@$(MAKE) --no-print-directory rev1-start
+	@mkdir -p $(REV1_DIR) && rm -f $(REV1_DIR)/hold_repair.txt
+	@echo "== rev1"
+	@start=$$(date +%s); \
+	$(REV1_ENV) REV1_START_DB=$(abspath $(ECO_DIR)/final.odb) REV1_SPARES_SCRIPT=$(abspath $(REV1_SPARES_SCRIPT)) \
+	$(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(REV1_THREADS) flow/rev1.tcl 2>&1 | tee $(REV1_DIR)/rev1.log \
+	  | awk '/^rev1: |^spares: |^stage |^Error/' || { tail -n 30 $(REV1_DIR)/rev1.log; exit 1; }; \
+	test -s $(REV1_DIR)/hold_repair.txt || { echo "rev1: no hold repair table in $(REV1_DIR)"; exit 1; }; \
+	echo "rev1 $$(( $$(date +%s) - start )) s" | tee -a $(REV1_DIR)/times.txt
+
+# Fill, the router's own checks, extraction and the final views
+$(REV1_DIR)/final.odb: $(REV1_DIR)/4_hold.odb flow/rev1_finish.tcl flow/rev1_setup.tcl
+	@echo "== rev1 finish"
+	@start=$$(date +%s); \
+	$(REV1_ENV) REV1_INPUT_DB=$(abspath $(REV1_DIR)/4_hold.odb) \
+	$(PLACE_ROUTE_TOOL) -exit -no_splash -threads $(REV1_THREADS) flow/rev1_finish.tcl 2>&1 | tee $(REV1_DIR)/finish.log \
+	  | awk '/^rev1: |^stage |^Error/' || { tail -n 30 $(REV1_DIR)/finish.log; exit 1; }; \
+	echo "rev1 finish $$(( $$(date +%s) - start )) s" | tee -a $(REV1_DIR)/times.txt
+
+# Merge the kit's cell and SRAM layouts into the DEF
+$(REV1_DIR)/final.gds: $(REV1_DIR)/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(REV1_DIR)/final.def --top kangaroo_bre \
+	  --map $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map \
+	  --lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --lef $(KIT_DIR)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach shape,$(SRAM_SHAPES),--lef $(KIT_DIR)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(shape)_c2_bm_bist.lef) \
+	  --gds $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach shape,$(SRAM_SHAPES),--gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(shape)_c2_bm_bist.gds) \
+	  --output $@ 2>&1 | tee $(REV1_DIR)/gds.log
