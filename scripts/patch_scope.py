@@ -11,7 +11,7 @@ import sys
 import time
 
 CUT_PORT = "scope_cut"
-MAX_RUNS = 8
+MAX_RUNS = 20
 
 
 def read_liberty(paths):
