@@ -306,7 +306,7 @@ class Netlist:
         return found
 
 
-def check_chains(checker, layout, lef, settings):
+def check_chains(checker, layout, lef, settings, spare_pattern=None):
     netlist = Netlist(layout, lef)
     flops = {name for name, entry in layout.components.items() if (entry["master"], "SCD") in lef.pin_directions}
     chain_plan = tcl_list(settings["SCAN_CHAINS"])
@@ -359,12 +359,20 @@ def check_chains(checker, layout, lef, settings):
         if fnmatch.fnmatchcase(members[-1], first_stage):
             faults.append(f"chain {index}: ends on the synchronizer first stage {members[-1]}")
     loose = sorted(flops - set(chained))
+    spares = []
+    if spare_pattern:
+        spares = [name for name in loose if fnmatch.fnmatchcase(name, spare_pattern)]
+        loose = [name for name in loose if name not in spares]
+        faults += [f"spare {name} is in chain {chained[name]}" for name in sorted(chained)
+                   if fnmatch.fnmatchcase(name, spare_pattern)]
     if loose:
         faults.append(f"{len(loose)} flops are in no chain, such as {loose[0]}")
     unexpected = [name for name in layout.pins if name.startswith(scan_out + "[") and int(name[len(scan_out) + 1:-1]) not in expected]
     if unexpected:
         faults.append(f"ports {unexpected} have no planned chain")
     detail = f"{len(expected)} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, {len(chained)} of {len(flops)} flops"
+    if spare_pattern:
+        detail += f", {len(spares)} spare flops ({spare_pattern}) outside the chains"
     checker.result("scan chains", faults, detail)
 
 
@@ -374,6 +382,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--banned", required=True)
+    parser.add_argument("--spare-pattern", help="flops of this name pattern must stand outside the chains")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -394,7 +403,7 @@ def main():
     check_macros(checker, placed, lef, settings)
     check_pins(checker, placed, settings)
     check_layers(checker, placed, lef, settings)
-    check_chains(checker, placed, lef, settings)
+    check_chains(checker, placed, lef, settings, arguments.spare_pattern)
     check_banned(checker, placed, banned, settings)
 
     print(f"{checker.passed} passed, {checker.failed} failed")
