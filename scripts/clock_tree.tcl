@@ -177,6 +177,36 @@ foreach clock [all_clocks] {
 }
 close $report
 
+# Hold every register without a clock to the spare pattern
+# Spare flops have their clock tied low, so no clock reaches them; any other
+# register without a clock fails.
+if {[info exists ::env(CLOCK_SPARE_PATTERN)] && $::env(CLOCK_SPARE_PATTERN) ne ""} {
+  set spare_pattern $::env(CLOCK_SPARE_PATTERN)
+  set clocked [dict create]
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict set clocked [get_full_name $cell] 1
+    }
+  }
+  set spares 0
+  set unclocked 0
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set spare [string match $spare_pattern $name]
+    if {[dict exists $clocked $name]} {
+      if {$spare} {
+        lappend failures "spare $name is clocked"
+      }
+    } elseif {$spare} {
+      incr spares
+    } else {
+      incr unclocked
+      lappend failures "$name has no clock and is no spare"
+    }
+  }
+  puts "clock_tree: $corner [dict size $clocked] clocked registers, $spares spares ($spare_pattern) and $unclocked others without a clock"
+}
+
 foreach failure $failures {
   puts "FAIL $failure"
 }
