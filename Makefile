@@ -810,3 +810,6 @@ include flow/closure.mk
 
 # Revision 1 of the 120 MHz database: patched sources, synthesis and ECO
 include eco/rev1.mk
+
+# Revision 1 spare groups and their checks
+include eco/spares.mk
