@@ -41,6 +41,7 @@ set core_x [$core xMin]
 set core_y [$core yMin]
 set columns [expr {([$core dx] + $tile - 1) / $tile}]
 set rows [expr {([$core dy] + $tile - 1) / $tile}]
+set cell_count [dict create]
 foreach inst [$block getInsts] {
   if {[string match kb_spare_* [$inst getName]]} {
     error "spares: the database already holds [$inst getName]"
@@ -77,6 +78,7 @@ puts "spares: $columns x $rows tiles of $::env(SPARE_TILE) um, [dict size $cell_
 
 # Collect the obstacles of each row: placed cells and placement blockages
 set row_list {}
+set obstacles {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend row_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] \
