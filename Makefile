@@ -813,3 +813,6 @@ include eco/rev1.mk
 
 # Revision 1 spare groups and their checks
 include eco/spares.mk
+
+# Revision 1 scope of the patch
+include eco/scope.mk
