@@ -6,7 +6,7 @@ REV1_PATCHED_RTL := $(REV1_DIR)/rtl/kb_regs.sv $(REV1_DIR)/rtl/kb_ring_node.sv
 # Sources that the patches change, and the bench runs that the test patch adds
 # (a % stands for a space within one run)
 REV1_SOURCES := rtl/kb_regs.sv rtl/kb_ring_node.sv tb/kb_tb.sv
-REV1_BENCH_RUNS := +test=read_clear
+REV1_BENCH_RUNS := +test=revision,clear_words,clear_lines,clear_traffic,clear_refused
 
 .PHONY: rev1-sources rev1-synthesis rev1-base-synthesis
 
