@@ -685,7 +685,7 @@ grade-design: design.json scripts/grade_design.py
 	  --bench-define 'KB_CASE_ROOT="tests/cases_320/"' --data tests/cases_320 --bench-seconds 40 --output design_320.json
 	$(PYTHON) scripts/grade_design.py --design design.json --period-ns 8.333 \
 	  $(foreach file,$(REV1_SOURCES),--source $(file)=$(REV1_DIR)/$(file)) \
-	  $(foreach run,$(REV1_BENCH_RUNS),--plusargs '$(subst %, ,$(run))') --output design_rev1.json
+	  --extend-run '$(REV1_EXTENDED_RUN)=$(REV1_EXTENDED_RUN),$(REV1_BENCH_TESTS)' --output design_rev1.json
 
 # Release: the whole sign-off of the four configurations at the release
 # bars, the bad cases that only CI runs otherwise, the loops and worst-path
@@ -816,3 +816,6 @@ include eco/spares.mk
 
 # Revision 1 scope of the patch
 include eco/scope.mk
+
+# Revision 1 testbenches
+include eco/bench.mk

@@ -3,7 +3,7 @@
 REV1_BENCH_DIR := build/rev1_bench
 REV1_BENCH_PERIODS ?= 8.333 7.5 8.0
 # The added runs, and the released entry whose register checks the test patch changes
-REV1_BENCH_ENTRIES ?= $(REV1_BENCH_RUNS) +test=registers,counter_carry
+REV1_BENCH_ENTRIES ?= $(REV1_EXTENDED_RUN),$(REV1_BENCH_TESTS) +test=registers,counter_carry
 REV1_BENCH_RTL := $(foreach file,$(DESIGN_RTL),$(if $(filter $(REV1_DIR)/$(file),$(REV1_PATCHED_RTL)),$(REV1_DIR)/$(file),$(file)))
 REV1_BENCH_JOBS ?= 3
 REV1_BENCH_THREADS ?= 4

@@ -3,10 +3,11 @@
 REV1_DIR := build/rev1
 REV1_RTL_FILES := $(patsubst rtl/%,$(REV1_DIR)/rtl/%,$(filter rtl/%,$(SYNTHESIS_RTL)))
 REV1_PATCHED_RTL := $(REV1_DIR)/rtl/kb_regs.sv $(REV1_DIR)/rtl/kb_ring_node.sv
-# Sources that the patches change, and the bench runs that the test patch adds
-# (a % stands for a space within one run)
+# Sources that the patches change, and the tests that the test patch adds,
+# run after those of one released run because sign-off takes at most 12 runs
 REV1_SOURCES := rtl/kb_regs.sv rtl/kb_ring_node.sv tb/kb_tb.sv
-REV1_BENCH_RUNS := +test=revision,clear_words,clear_lines,clear_traffic,clear_refused
+REV1_EXTENDED_RUN := +test=edge_range
+REV1_BENCH_TESTS := revision,clear_words,clear_lines,clear_traffic,clear_refused
 
 .PHONY: rev1-sources rev1-synthesis rev1-base-synthesis
 

@@ -75,7 +75,7 @@ proc place_at_pins {inst} {
       continue
     }
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
+      if {[$other getInst] ne $inst && [[$other getInst] getPlacementStatus] ne "NONE"} {
         lassign [[$other getInst] getLocation] x y
         lappend xs $x
         lappend ys $y
@@ -383,6 +383,65 @@ foreach net [concat [lmap counter {0 1 2 3 4} {set clear($counter)}] [list $revi
     incr fanout_buffers
   }
   puts "rev1: [$net getName] drives [llength $loads] gates through $group buffers"
+}
+
+# Keep every net that the patch loads within the fanout limit
+# The new loads move behind a buffer of their own, with as many of the
+# net's other loads, nearest first, as bring the net back to the limit.
+proc keep_fanout {net limit} {
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  set excess [expr {[llength $loads] - $limit + 1}]
+  if {$excess <= 1} {
+    return
+  }
+  set moving [lmap pin $loads {expr {[string match rev1_* [[$pin getInst] getName]] ? $pin : [continue]}}]
+  set centre $moving
+  if {$centre eq {}} {
+    set centre $loads
+  }
+  set xs [lmap pin $centre {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $centre {lindex [[$pin getInst] getLocation] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set others {}
+  foreach pin $loads {
+    if {$pin ni $moving && [[$pin getMTerm] getName] ni {SCD SCE}} {
+      lassign [[$pin getInst] getLocation] px py
+      lappend others [list $pin [expr {abs($px - $x) + abs($py - $y)}]]
+    }
+  }
+  foreach entry [lsort -integer -index 1 $others] {
+    if {[llength $moving] >= $excess} {
+      break
+    }
+    lappend moving [lindex $entry 0]
+  }
+  if {[llength $moving] < $excess || [llength $moving] > $limit} {
+    error "rev1: [$net getName] has [llength $loads] loads, which one buffer cannot bring within $limit"
+  }
+  set branch [odb::dbNet_create [ord::get_db_block] rev1_fanout_$::fanout_count]
+  foreach pin $moving {
+    $pin disconnect
+    $pin connect $branch
+  }
+  set buffer [add_cell sg13g2_buf_2 rev1_fanout_$::fanout_count [dict create A $net X $branch]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::fanout_count
+  puts "rev1: [$net getName] keeps [expr {[llength $loads] - [llength $moving] + 1}] loads, [llength $moving] behind [$buffer getName]"
+}
+set fanout_count 0
+set patch_nets [dict create]
+foreach inst $patch_cells {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set patch_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $patch_nets {
+  keep_fanout $net 8
 }
 puts "rev1: patch of [llength $patch_cells] cells, $moved_loads core loads of request_write moved"
 

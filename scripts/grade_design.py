@@ -34,8 +34,8 @@ def main():
                         help="the longest bench run, in place of design.json's")
     parser.add_argument("--source", action="append", default=[],
                         help="OLD=NEW for an RTL or bench file replaced by a patched copy")
-    parser.add_argument("--plusargs", action="append", default=[],
-                        help="a bench run added after design.json's")
+    parser.add_argument("--extend-run", action="append", default=[],
+                        help="OLD=NEW for a bench run whose plusargs are replaced, such as a run given more tests")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -66,7 +66,12 @@ def main():
             files[index] = sources.pop(name, name)
     if sources:
         sys.exit(f"grade_design: {', '.join(sources)} not among {args.design}'s sources")
-    design["bench"]["plusargs"] += args.plusargs
+    runs = design["bench"]["plusargs"]
+    for word in args.extend_run:
+        old, equals, new = word.partition("=+")
+        if not equals or old not in runs:
+            sys.exit(f"grade_design: --extend-run {word!r} names no run of {args.design}")
+        runs[runs.index(old)] = "+" + new
 
     words = [f"clk at {args.period_ns:g} ns"] + [f"{name}={value}" for name, value in bench_defines.items()]
     words += [f"{old} patched" for old in name_values(args.source, "--source")]
