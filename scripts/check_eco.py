@@ -75,7 +75,14 @@ def main():
     parser.add_argument("--eco-netlist", required=True)
     parser.add_argument("--banned", required=True, help="banned cells, one per line")
     parser.add_argument("--budget-pct", type=float, default=8.0)
+    parser.add_argument("--start-def", help="an earlier ECO's layout that this one starts from; the changes of "
+                        "both count against the frozen layout's budget, and no cell of the start may move")
+    parser.add_argument("--patch-budget", type=int, help="changes allowed in this ECO outside the spare cells")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, counted apart from the patch")
     arguments = parser.parse_args()
+    if (arguments.patch_budget is None) != (arguments.spare_prefix is None) or \
+            (arguments.patch_budget is not None and arguments.start_def is None):
+        sys.exit("check_eco: --patch-budget and --spare-prefix go together, with --start-def")
 
     with open(arguments.banned) as handle:
         banned = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
@@ -88,24 +95,58 @@ def main():
     failures = []
 
     # Compare the standard cells, fill left out
-    frozen_cells = {name: state for name, state in frozen.items() if state[0].startswith("sg13g2_") and not is_fill(state[0])}
-    eco_cells = {name: state for name, state in eco.items() if state[0].startswith("sg13g2_") and not is_fill(state[0])}
-    added = sorted(set(eco_cells) - set(frozen_cells))
-    removed = sorted(set(frozen_cells) - set(eco_cells))
-    kept = set(frozen_cells) & set(eco_cells)
-    resized = sorted(name for name in kept if frozen_cells[name][0] != eco_cells[name][0])
-    moved = sorted(name for name in kept if frozen_cells[name][1:] != eco_cells[name][1:])
-    held_moved = [name for name in moved if name not in resized]
-    changes = len(added) + len(removed) + len(resized)
+    def standard_cells(components):
+        return {name: state for name, state in components.items()
+                if state[0].startswith("sg13g2_") and not is_fill(state[0])}
+
+    def changed(before, after, label):
+        added = sorted(set(after) - set(before))
+        removed = sorted(set(before) - set(after))
+        kept = set(before) & set(after)
+        resized = sorted(name for name in kept if before[name][0] != after[name][0])
+        moved = sorted(name for name in kept if before[name][1:] != after[name][1:])
+        held_moved = [name for name in moved if name not in resized]
+        print(f"check_eco: {label}: added {len(added)}, removed {len(removed)}, resized {len(resized)}, "
+              f"moved {len(moved)} ({len(held_moved)} of them not resized)")
+        return added, removed, resized, moved, held_moved
+
+    frozen_cells = standard_cells(frozen)
+    eco_cells = standard_cells(eco)
     budget = int(len(frozen_cells) * arguments.budget_pct / 100.0)
     print(f"check_eco: frozen standard cells {len(frozen_cells)}, ECO {len(eco_cells)}")
-    print(f"check_eco: added {len(added)}, removed {len(removed)}, resized {len(resized)}, "
-          f"moved {len(moved)} ({len(held_moved)} of them not resized)")
+    if arguments.start_def is None:
+        added, removed, resized, moved, held_moved = changed(frozen_cells, eco_cells, "against the frozen layout")
+        changes = len(added) + len(removed) + len(resized)
+        if held_moved:
+            failures.append(f"{len(held_moved)} unchanged cells moved, the first {held_moved[0]}")
+    else:
+        # Count the earlier ECO and this one, each against its own start
+        start, start_pins, start_die = read_def(arguments.start_def)
+        start_cells = standard_cells(start)
+        print(f"check_eco: start standard cells {len(start_cells)}")
+        earlier = changed(frozen_cells, start_cells, "earlier ECO against the frozen layout")
+        earlier_changes = len(earlier[0]) + len(earlier[1]) + len(earlier[2])
+        added, removed, resized, moved, held_moved = changed(start_cells, eco_cells, "this ECO against its start")
+        this_changes = len(added) + len(removed) + len(resized)
+        changes = earlier_changes + this_changes
+        print(f"check_eco: changes {earlier_changes} earlier and {this_changes} in this ECO")
+        if moved:
+            failures.append(f"{len(moved)} cells of the start moved, the first {moved[0]}")
+        if start_pins != eco_pins or start_die != eco_die:
+            failures.append("the pins or the die differ from the start")
+        if arguments.patch_budget is not None:
+            spares = [name for name in added if name.startswith(arguments.spare_prefix)]
+            patch = this_changes - len(spares)
+            stray = [name for name in removed + resized if name.startswith(arguments.spare_prefix)]
+            print(f"check_eco: this ECO: {len(spares)} spare cells and {patch} patch changes "
+                  f"against a patch budget of {arguments.patch_budget}")
+            if patch > arguments.patch_budget:
+                failures.append(f"{patch} patch changes, over the patch budget of {arguments.patch_budget}")
+            if stray:
+                failures.append(f"{len(stray)} spare-named cells of the start were removed or resized")
     print(f"check_eco: changes {changes} against a budget of {budget} ({arguments.budget_pct:g} %)")
     if changes > budget:
         failures.append(f"{changes} changed instances, over the budget of {budget}")
-    if held_moved:
-        failures.append(f"{len(held_moved)} unchanged cells moved, the first {held_moved[0]}")
 
     # Hold the macros, pins and outline
     frozen_macros = {name: state for name, state in frozen.items() if state[0].startswith("RM_IHPSG13")}
