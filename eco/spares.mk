@@ -71,25 +71,36 @@ check-layout-rev1-bad: $(REV1_CHECK_DIR)/unchained.def $(FLOW_DIR)/2_scan_swap.d
 	echo "check-layout-rev1-bad: the check failed $$flop out of its chain, as it must"
 
 # Scan shift through every chain of revision 1's netlist
-check-scan-rev1: SCAN_NETLIST = $(REV1_LAYOUT_DIR)/final.v
-check-scan-rev1: $(REV1_LAYOUT_DIR)/final.odb
-	@$(call scan_setup,$(REV1_CHECK_DIR)/scan,--spare-pattern '$(SPARE_PATTERN)')
+# The set-up runs on a copy without the spare cells, so that only the spare
+# flops may stand outside the chains.
+$(REV1_CHECK_DIR)/no_spares.v: $(REV1_LAYOUT_DIR)/final.odb scripts/strip_spares.py
+	@mkdir -p $(REV1_CHECK_DIR)
+	$(PYTHON) scripts/strip_spares.py --netlist $(REV1_LAYOUT_DIR)/final.v --prefix kb_spare_ --output $@
+
+$(REV1_CHECK_DIR)/unchained_no_spares.v: $(REV1_CHECK_DIR)/unchained.v scripts/strip_spares.py
+	$(PYTHON) scripts/strip_spares.py --netlist $< --prefix kb_spare_ --output $@
+
+check-scan-rev1: SCAN_NETLIST = $(REV1_CHECK_DIR)/no_spares.v
+check-scan-rev1: $(REV1_CHECK_DIR)/no_spares.v
+	@$(call scan_setup,$(REV1_CHECK_DIR)/scan,)
 	@start=$$SECONDS; \
 	$(call simulate,$(REV1_CHECK_DIR)/scan/files.f $(REV1_CHECK_DIR)/scan/chains.args,kb_scan_tb,$(REV1_CHECK_DIR)/scan/run.log) \
 	  && grep -q '^SCAN PASS$$' $(REV1_CHECK_DIR)/scan/run.log \
 	  || { echo "check-scan-rev1: the run failed, see $(REV1_CHECK_DIR)/scan/run.log"; exit 1; }; \
 	echo "check-scan-rev1: every chain shifted, $$(( SECONDS - start )) s"
 
-# The set-up must refuse the netlist with a flop out of its chain and name it
-check-scan-rev1-bad: SCAN_NETLIST = $(REV1_CHECK_DIR)/unchained.v
-check-scan-rev1-bad: $(REV1_CHECK_DIR)/unchained.v
-	@if { $(call scan_setup,$(REV1_CHECK_DIR)/scan_bad,--spare-pattern '$(SPARE_PATTERN)'); } \
-	    > $(REV1_CHECK_DIR)/scan_bad.log 2>&1; then \
-	  echo "check-scan-rev1-bad: the set-up passed a flop out of its chain"; exit 1; fi
-	@cat $(REV1_CHECK_DIR)/scan_bad.log
-	@flop=$(unchained_flop); test -n "$$flop" && grep -qF "in no chain and are no spares, such as \\$$flop" $(REV1_CHECK_DIR)/scan_bad.log \
-	  || { echo "check-scan-rev1-bad: the set-up failed without naming the unchained flop"; exit 1; }; \
-	echo "check-scan-rev1-bad: the set-up failed $$flop out of its chain, as it must"
+# The check must fail on the copy with one ordinary flop out of its chain:
+# the set-up counts it, since only spares are left out, and the shift breaks
+check-scan-rev1-bad: SCAN_NETLIST = $(REV1_CHECK_DIR)/unchained_no_spares.v
+check-scan-rev1-bad: $(REV1_CHECK_DIR)/unchained_no_spares.v
+	@$(call scan_setup,$(REV1_CHECK_DIR)/scan_bad,)
+	@if $(call simulate,$(REV1_CHECK_DIR)/scan_bad/files.f $(REV1_CHECK_DIR)/scan_bad/chains.args,kb_scan_tb,$(REV1_CHECK_DIR)/scan_bad/run.log); then \
+	  echo "check-scan-rev1-bad: the check passed a flop out of its chain"; exit 1; fi
+	@grep -q '^kb_scan_tb: chain [0-9]* length [0-9]* FAIL' $(REV1_CHECK_DIR)/scan_bad/run.log \
+	  && grep -q '^SCAN FAIL$$' $(REV1_CHECK_DIR)/scan_bad/run.log \
+	  || { echo "check-scan-rev1-bad: the run ended without naming a failing chain"; exit 1; }
+	@grep '^kb_scan_tb: chain [0-9]* length [0-9]* FAIL' $(REV1_CHECK_DIR)/scan_bad/run.log
+	@echo "check-scan-rev1-bad: the shift failed with $(unchained_flop) out of its chain, as it must"
 
 # Insertion delay and skew of revision 1 under the kit update's views, with
 # the spare flops' tied clocks accepted

@@ -105,9 +105,9 @@ proc add_cell {master name connections} {
   return $inst
 }
 
-# Add a gate whose output is a new net of the same name
+# Add a gate whose output is a new net named after it
 proc add_gate {master name connections output} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   add_cell $master $name [dict replace $connections $output $net]
   return $net
 }
@@ -187,7 +187,7 @@ set low_pair [add_gate sg13g2_or2_1 rev1_address_low_pair [dict create A $addres
 set counter_range [add_gate sg13g2_nand2_1 rev1_counter_range [dict create A $address(2) B $low_pair] Y]
 set counter_address [add_gate sg13g2_and3_1 rev1_counter_address \
   [dict create A $address(5) B $counter_page C $counter_range] X]
-set answer_write [odb::dbNet_create $block rev1_answer_write]
+set answer_write [odb::dbNet_create $block rev1_answer_write_out]
 
 # Find the core-side loads by the registers they reach
 proc reached_registers {pin} {
@@ -251,7 +251,7 @@ proc move_core_loads {net counterpart} {
       set master [[$inst getMaster] getName]
       set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
       if {[string match sg13g2_inv_* $master]} {
-        set inverted [add_gate sg13g2_inv_1 [$counterpart getName]_n [dict create A $counterpart] Y]
+        set inverted [add_gate sg13g2_inv_1 [regsub {_out$} [$counterpart getName] {}]_n [dict create A $counterpart] Y]
         puts "rev1: $pin feeds both sides, its core loads follow [$inverted getName]"
         move_core_loads [$output getNet] $inverted
       } elseif {[string match sg13g2_buf_* $master]} {
@@ -369,12 +369,13 @@ foreach net [concat [lmap counter {0 1 2 3 4} {set clear($counter)}] [list $revi
   set loads [lsearch -all -inline -not [$net getITerms] [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]]
   set group 0
   foreach pins [split_by_place $loads 8] {
-    set branch [odb::dbNet_create $block [$net getName]_branch_$group]
+    set base [regsub {_out$} [$net getName] {}]
+    set branch [odb::dbNet_create $block ${base}_branch_$group]
     foreach pin $pins {
       $pin disconnect
       $pin connect $branch
     }
-    set buffer [add_cell sg13g2_buf_2 [$net getName]_buffer_$group [dict create A $net X $branch]]
+    set buffer [add_cell sg13g2_buf_2 ${base}_buffer_$group [dict create A $net X $branch]]
     set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
     set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
     $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -419,7 +420,7 @@ proc keep_fanout {net limit} {
   if {[llength $moving] < $excess || [llength $moving] > $limit} {
     error "rev1: [$net getName] has [llength $loads] loads, which one buffer cannot bring within $limit"
   }
-  set branch [odb::dbNet_create [ord::get_db_block] rev1_fanout_$::fanout_count]
+  set branch [odb::dbNet_create [ord::get_db_block] rev1_fanout_${::fanout_count}_out]
   foreach pin $moving {
     $pin disconnect
     $pin connect $branch

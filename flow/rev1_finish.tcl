@@ -52,9 +52,9 @@ report_checks -path_delay max -corner $::env(REPORT_CORNER) -group_path_count 5 
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
 foreach corner {slow fast} {
   foreach delay {max min} {
-    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_clear_*] -digits 3 >> $report
-    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_answer_write] -digits 3 >> $report
-    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_revision_read] -digits 3 >> $report
+    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_clear_*_out] -digits 3 >> $report
+    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_answer_write_out] -digits 3 >> $report
+    report_checks -path_delay $delay -corner $corner -through [get_nets rev1_revision_read_out] -digits 3 >> $report
   }
 }
 

@@ -208,7 +208,7 @@ foreach tile_entry $tiles {
   set ties [expr {([llength $inputs] + $tie_loads - 1) / $tie_loads}]
   for {set n 0} {$n < $ties} {incr n} {
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$n]
-    set net [odb::dbNet_create $block ${prefix}_tie_$n]
+    set net [odb::dbNet_create $block ${prefix}_low_$n]
     [$tie findITerm L_LO] connect $net
     foreach pin [lrange $inputs [expr {$n * $tie_loads}] [expr {($n + 1) * $tie_loads - 1}]] {
       $pin connect $net

@@ -10,6 +10,11 @@ from layout_files import Def, Lef, read_settings, tcl_list
 
 PREFIX = "kb_spare_"
 TIE_MASTER = "sg13g2_tielo"
+
+
+def tie_net(tie):
+    """Name of the net that a tie cell drives; a net must not share a cell's name."""
+    return tie.replace("_tie_", "_low_")
 TIE_OUTPUT = "L_LO"
 TIE_LOADS = 8
 # Each kind: master, count, input pins, output pin
@@ -146,7 +151,7 @@ def check_groups(checker, layout, qualifying):
             continue
         groups.setdefault((int(match[1]), int(match[2])), []).append(name)
     for net in layout.layout.nets:
-        if net.startswith(PREFIX) and not re.fullmatch(r"kb_spare_\d{2}_\d{2}_tie_\d+", net):
+        if net.startswith(PREFIX) and not re.fullmatch(r"kb_spare_\d{2}_\d{2}_low_\d+", net):
             naming.append(f"net {net} is not a tie net name")
     checker.result("spare names", naming, f"{len(spares)} cells named kb_spare_*")
 
@@ -211,8 +216,8 @@ def check_connections(checker, layout, groups):
             if net is None:
                 tie_faults.append(f"{tie} drives nothing")
                 continue
-            if net != tie:
-                tie_faults.append(f"{tie} drives net {net}, not {tie}")
+            if net != tie_net(tie):
+                tie_faults.append(f"{tie} drives net {net}, not {tie_net(tie)}")
             loads = [(instance, pin) for instance, pin in nets[net] if (instance, pin) != (tie, TIE_OUTPUT)]
             drivers = [(instance, pin) for instance, pin in loads if layout.direction(instance, pin) != "INPUT"]
             inputs = [(instance, pin) for instance, pin in loads if layout.direction(instance, pin) == "INPUT"]
@@ -346,8 +351,8 @@ def damage(arguments):
 
     # Give the first group's tie_0 a ninth load
     overloaded = groups[0]
-    text.remove_connection(f"{overloaded}_tie_1", f"{overloaded}_inv_0", "A")
-    text.add_connection(f"{overloaded}_tie_0", f"{overloaded}_inv_0", "A")
+    text.remove_connection(f"{overloaded}_low_1", f"{overloaded}_inv_0", "A")
+    text.add_connection(f"{overloaded}_low_0", f"{overloaded}_inv_0", "A")
     print(f"check_spares: damage {overloaded}_tie_0 given a ninth load, {overloaded}_inv_0/A")
 
     # Take the second group out
@@ -397,8 +402,8 @@ def unchain(arguments):
     if victim is None or len(groups) < 2:
         print("check_spares: no flop to take out of its chain, or fewer than two spare groups")
         return 1
-    scan_tie = f"{groups[0]}_tie_2"
-    enable_tie = f"{groups[1]}_tie_2"
+    scan_tie = f"{groups[0]}_low_2"
+    enable_tie = f"{groups[1]}_low_2"
 
     # Rewire the DEF
     text = DefText(arguments.def_file)
