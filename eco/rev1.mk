@@ -107,3 +107,49 @@ $(REV1_DIR)/final.gds: $(REV1_DIR)/final.odb flow/gds.py
 	  --gds $(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  $(foreach shape,$(SRAM_SHAPES),--gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(shape)_c2_bm_bist.gds) \
 	  --output $@ 2>&1 | tee $(REV1_DIR)/gds.log
+
+# Own checks of revision 1
+.PHONY: check-rev1-changes check-rev1-changes-bad rev1-equivalence rev1-pin-order check-xprop-rev1
+
+# The change budget: the kit update's changes, the patch and the spares within
+# 8 % of the frozen layout's instances, the patch within 600, no cell moved
+REV1_PATCH_BUDGET := 600
+REV1_CHANGE_CHECK = $(PYTHON) scripts/check_eco.py --banned $(ECO_BANNED) --budget-pct 8 \
+  --frozen-def $(FLOW_DIR)/final.def --start-def $(ECO_DIR)/final.def \
+  --patch-budget $(REV1_PATCH_BUDGET) --spare-prefix kb_spare_
+
+check-rev1-changes: $(REV1_DIR)/final.odb scripts/check_eco.py
+	$(REV1_CHANGE_CHECK) --eco-def $(REV1_DIR)/final.def --eco-netlist $(REV1_DIR)/final.v
+
+# The check must fail on a copy with one start cell moved by a site and on one
+# whose spare cells are renamed into the patch, over its budget
+check-rev1-changes-bad: $(REV1_DIR)/final.odb scripts/check_eco.py
+	@mkdir -p $(REV1_DIR)/checks
+	@awk '!done && /^ *- _[0-9]+_ sg13g2_[a-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ \
+	  { $$7 = $$7 + 480; done = 1 } { print }' $(REV1_DIR)/final.def > $(REV1_DIR)/checks/moved.def
+	@sed 's/ kb_spare_/ rev1_extra_/' $(REV1_DIR)/final.def > $(REV1_DIR)/checks/renamed.def
+	@for case in moved renamed; do \
+	  if $(REV1_CHANGE_CHECK) --eco-def $(REV1_DIR)/checks/$$case.def --eco-netlist $(REV1_DIR)/final.v \
+	      > $(REV1_DIR)/checks/changes_$$case.log; then \
+	    echo "check-rev1-changes-bad: the check passed the $$case copy"; exit 1; fi; \
+	  grep '^FAIL' $(REV1_DIR)/checks/changes_$$case.log; \
+	done
+	@grep -q '^FAIL check_eco: 1 cells of the start moved' $(REV1_DIR)/checks/changes_moved.log \
+	  && grep -q '^FAIL check_eco: [0-9]* patch changes, over the patch budget of $(REV1_PATCH_BUDGET)' \
+	    $(REV1_DIR)/checks/changes_renamed.log \
+	  || { echo "check-rev1-changes-bad: a copy failed for another reason"; exit 1; }
+	@echo "check-rev1-changes-bad: the check failed a moved start cell and a patch over its budget, as it must"
+
+# The routed netlist against the patched RTL, by the project's equivalence job
+rev1-equivalence: $(REV1_DIR)/final.odb rev1-synthesis
+	@$(MAKE) --no-print-directory equivalence $(REV1_SYNTHESIS_SETTINGS) SYNTHESIS_DIR=$(REV1_SYNTHESIS_DIR) \
+	  SYNTHESIS_RTL='$(REV1_RTL_FILES)' EQUIVALENCE_NETLIST=$(REV1_DIR)/final.v EQUIVALENCE_DIR=build/equivalence_rev1
+
+# Pins of revision 1 against release 1.0's table
+rev1-pin-order: $(REV1_DIR)/final.odb
+	@$(MAKE) --no-print-directory pin-order-compare FLOW_DIR=$(REV1_DIR) PIN_COMPARE_DIR=build/pin_order_rev1
+
+# The released four-state bench on the patched RTL and on revision 1's netlist
+check-xprop-rev1: $(REV1_DIR)/final.odb $(REV1_DIR)/rtl.done
+	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(REV1_DIR)/final.v CHECK_DIR=$(REV1_DIR)/checks \
+	  DESIGN_RTL='$(REV1_RTL_FILES)'
