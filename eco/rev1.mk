@@ -76,7 +76,7 @@ rev1-start: $(ECO_DIR)/final.odb
 	  || { echo "rev1: $(ECO_DIR)/final.def is not the kit-update database released with 1.3"; exit 1; }
 	@echo "rev1: the start $(ECO_DIR)/final.def is the released kit-update database"
 
-$(REV1_DIR)/4_hold.odb: $(ECO_DIR)/final.odb flow/rev1.tcl flow/rev1_setup.tcl $(REV1_SPARES_SCRIPT) eco/rev1.mk \
+$(REV1_DIR)/4_hold.odb: $(ECO_DIR)/final.odb flow/rev1.tcl flow/rev1_setup.tcl $(REV1_SPARES_SCRIPT) \
     flow/figures.tcl flow/settings.tcl $(KIT_ECO_VIEWS) $(SDC_FILE) $(SHIFT_SDC_FILE)
 	@$(MAKE) --no-print-directory rev1-start
 	@mkdir -p $(REV1_DIR) && rm -f $(REV1_DIR)/hold_repair.txt
