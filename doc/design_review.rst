@@ -22,7 +22,8 @@ review of the 133 MHz speed grade, described below the table. R23 is a fault
 of the top-level testbench that the grade's sign-off at release 1.2 showed.
 R24 to R28 come from the review of the 320-level derivative's plan,
 described below the table, and R29 and R30 from the review of its sign-off
-records.
+records. R31 to R35 come from the review of revision 1, described below the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +482,69 @@ records.
        write-back buffers and 0.070 ns more clock skew.
      - Loop reports with input pins of both layouts, the ends and depth of
        each worst path in ``runs/d10_closure.rst``. Closed.
+   * - R31
+     - high
+     - About 70 spare scan flops with tied clocks and in no chain: the scan
+       set-up counts 12,995 + 70 flops against a chain report of 12,995 and
+       fails before shifting, the layout check fails with "70 flops are in no
+       chain", and sign-off's ``clock_tree`` comparison counts each added
+       flop.
+     - Every spare is named ``kb_spare_*``. The layout and clock checks take
+       that pattern and accept exactly those flops outside the chains and
+       without a clock. The scan check runs the locked set-up on a copy of
+       the netlist without the spare cells. Sign-off's ``[frozen]`` table
+       lists the pattern under ``except``.
+     - Run e03: 81 spare flops, layout check and scan shift of all nine
+       chains pass. ``check-layout-rev1-bad`` and ``check-scan-rev1-bad``
+       fail on a copy with one ordinary flop out of its chain, and
+       ``check-clocks-rev1-bad`` on the pattern that names no cell. Closed.
+   * - R32
+     - high
+     - One tie cell per spare group would drive the group's 23 inputs
+       against the kit's fanout limit of 8, so ``electrical`` fails at every
+       group.
+     - Three ``sg13g2_tielo`` per group, at most 8 loads each.
+     - ``check-spares``: 243 tie cells with 7 or 8 loads, and its bad case
+       fails on a tie cell given a ninth. ``electrical`` passes in
+       revision 1's sign-off (run e03). Closed.
+   * - R33
+     - medium
+     - Bits 15:12 of ``ID`` as the revision would make revision 1 read
+       0x4B42_1080, which firmware written to the released interface decodes
+       as 4,224 levels, and the four-state bench's exact check of ``ID``
+       fails.
+     - ``ID`` stays as released. The revision is a read-only ring-domain
+       register at 0x02, which answered ``error`` 1 before.
+     - Test patch, run ``revision``: ``REVISION`` reads 1 with ``error`` 0, a
+       write is answered with ``error`` 1, ``ID`` is unchanged. The released
+       four-state bench passes on revision 1's netlist
+       (``check-xprop-rev1``). Closed.
+   * - R34
+     - medium
+     - The counters have no clock gate, so there are no enables to map new
+       clears onto, and copying the 165 registers' fan-in cones would
+       remove and add about 800 gates against the patch's 600.
+     - The patch is a delta at the changed registers: a clear gate ahead of
+       each data pin, the clears' decode, the answer's select, the 0x02 read
+       and buffers.
+     - ``make check-rev1-changes``: 262 patch cells, no cell removed, resized
+       or moved, 2,984 changes of 4,688 in both ECOs. ``equiv`` and ``rtl``
+       pass in revision 1's sign-off, and the project's equivalence job
+       proves the routed netlist equal to the patched RTL. Closed.
+   * - R35
+     - medium
+     - A write that answers with its own data makes firmware read and then
+       clear about 48 core cycles later, and events of ``BAD_WORDS`` or
+       ``LINES_DONE`` that fall in between reach neither report.
+     - A write to a counter answers with the count of the served cycle, a
+       pending carry included, and clears the counter in that cycle. An
+       event of that cycle counts after the clear.
+     - Test patch, runs ``clear_words`` (a dropped word every cycle around
+       224 clears) and ``clear_lines``, and the register block's own bench
+       ``eco/kb_regs_tb.sv`` (an event in the served cycle, a clear on a
+       pending carry after 65,535 events, returned plus later count equal to
+       the events sent). The bad cases with the served cycle's event dropped
+       and with the carry kept fail. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors
@@ -541,3 +605,17 @@ Holding its registers to a box there cost the ``span_image`` path 0.66 ns and
 overflowed the global route by 14 tracks at the box's edges (run d02), so the
 placer places the level table, and no macro channel crosses the rows it takes
 (``runs/d01_derivative_floorplan.rst``).
+
+The plan of revision 1 was reviewed by one reviewer who read the
+requirements, the plan and the released specification, RTL, testbenches,
+scan and layout checks and ECO scripts, and worked the change through them in
+ordinary operation, at resets and mode changes, and against the budgets. Each
+finding was checked against the files it cites. The review also recomputed
+and found sound: 165 counter registers; the 8 % budget across both ECOs;
+about 150 um2 per spare group at the routed utilization; that the ring node
+already forwards 0x20 to 0x24 to the core; that the existing crossing of the
+held request words covers the new paths into the counters; fast-corner hold
+with buffers only; core reset, ring reset, a core that is not ready and an
+access pending at a reset; the four-state run, since the clear is gated by
+the served cycle, which is 0 after reset; and scan shift, which the scan
+multiplexers keep apart from the clear.

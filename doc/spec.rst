@@ -2292,6 +2292,132 @@ synthesis packed into the cell, which brought the count at 8.333 ns to 566.
 The count still moves by 30 to 60 with the synthesis seed, and the delay cells
 of r03 come from the hold repair after routing.
 
+Revision 1
+----------
+
+Revision 1 (``kangaroo_bre_rev1``) is the 120 MHz kit-update database with
+two register changes, made by a functional ECO. The five counters clear on a
+write, which answers with the count, and a read-only ``REVISION`` register at
+0x02 reads 1. "Kangaroo-BRE interface", section Revision 1, gives what the
+ports and registers show. The released RTL, testbench and scripts stay as
+they are. The RTL and test changes are the patches ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to copies in ``build/rev1``.
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+In the register block a write to 0x20 + i, in the cycle in which it is
+served, sets the counter's lower half to the event of that cycle, its upper
+half to 0 and its pending carry to 0. The answer's select takes the read
+value for a counter write, and its error is 0. In the ring node 0x02 joins
+the local addresses, and its value is the revision in bits 3:0. Nothing else
+changes. The scope job (``make rev1-scope``) compares the released and the
+patched synthesis, made with the same views and settings, register by
+register, and finds exactly 231 registers whose next state differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why the next state differs
+   * - ``u_regs.count_low``, ``count_high``, ``count_carry``
+     - 165
+     - The clear
+   * - ``u_regs.answer_data``, ``answer_error``
+     - 33
+     - A counter write answers with the count and error 0
+   * - ``u_ring.ring_out_data``, ``ring_out_error``
+     - 33
+     - A read of 0x02 answers with error 0 and the revision, where it
+       answered with error 1 and the arriving data
+
+The patch on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Copying the fan-in cones of the changed registers from the new synthesis
+would remove and add about 800 gates, because the counters are plain enabled
+registers. The ECO (``flow/rev1.tcl``) is instead a delta at the changed
+registers, with every other cell of the start held in place:
+
+- a gate ahead of each counter register's data pin, ``sg13g2_nor2b_1``
+  (next state and not clear) or, on bit 0 of each lower half,
+  ``sg13g2_mux2_1`` that takes the event;
+- the served cycle and the five clears decoded from the register block's
+  handshake registers and the held request words, with each clear split over
+  five ``sg13g2_buf_2``, since it reaches 33 gates against the kit's fanout
+  limit of 8;
+- ``request_write`` as the register block sees it, gated with "not a counter
+  address", so that the answer's error and select and the ``BG_COLOR`` write
+  take their revision 1 functions from it. The ring side and the scan chain
+  keep the register's own net;
+- the read of 0x02 decoded from the ring inputs, ahead of the 33 leaving-frame
+  registers, with the revision bits from tie cells;
+- a buffer on every net that the patch would push over 8 loads.
+
+The timing exceptions do not change. The new paths from the held request
+words into the counters are ring-to-core paths, which the constraints bound
+to one core period and exclude from hold, like the existing ones into the
+answer words (constraints, crossings between clk and ring_clk). The crossing
+itself is unchanged, because the clear is gated by the synchronized request.
+
+Revision cells and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision bit k is driven by ``u_ring.revision_bit<k>_hi`` or
+``_lo``, whichever gives its value, and the tie cell of the other value sits
+beside it with its output open. A later revision moves the bit's wire from
+one to the other in the metal layers.
+
+Spare groups stand in the free sites, one in each 200 by 200 um tile of the
+core whose logic cells cover at least 800 um2 (2 % of the tile). The six
+tiles below that hold a row or two of cells along a macro or in the core's
+last, 7.2 um wide column, where a change would find a group in the next tile.
+Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an
+``sg13g2_a21oi_2`` and a scan flop with reset, ``sg13g2_sdfrbpq_1``. Its 23
+inputs are tied low by three ``sg13g2_tielo``, at most 8 loads each. The
+outputs are open, and the flop's clock is tied and in no chain. Every spare
+is named ``kb_spare_<column>_<row>_<kind>``.
+
+Change budget
+~~~~~~~~~~~~~
+
+The requirements allow 8 % of the frozen layout's standard-cell instances to
+be added, removed or resized, so that the frozen floorplan's review stays
+valid. The budget is counted across both ECOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Derivation
+   * - Frozen layout
+     - 58,603 instances
+     - Standard cells, fill left out
+   * - All ECOs
+     - 4,688
+     - 8 % of 58,603
+   * - Kit update
+     - 1,669 (spent)
+     - 1,108 added, 498 removed, 63 resized
+   * - Revision 1
+     - 3,019
+     - 4,688 less 1,669, held by sign-off's goals on cells added, removed
+       and resized
+   * - Revision 1 patch, hold buffers included
+     - 600
+     - About 200 cells of delta and buffers, with room for hold repair
+   * - Cells moved
+     - 0
+     - The start's placement is held
+
+``scripts/check_eco.py`` holds the sum, the patch's 600 and the unmoved cells
+(``make check-rev1-changes``), and fails on a copy with one cell moved by a
+site and on one whose spares are counted as patch
+(``make check-rev1-changes-bad``).
+
 Verification
 ------------
 
