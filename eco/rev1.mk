@@ -145,9 +145,19 @@ rev1-equivalence: $(REV1_DIR)/final.odb rev1-synthesis
 	@$(MAKE) --no-print-directory equivalence $(REV1_SYNTHESIS_SETTINGS) SYNTHESIS_DIR=$(REV1_SYNTHESIS_DIR) \
 	  SYNTHESIS_RTL='$(REV1_RTL_FILES)' EQUIVALENCE_NETLIST=$(REV1_DIR)/final.v EQUIVALENCE_DIR=build/equivalence_rev1
 
-# Pins of revision 1 against release 1.0's table
-rev1-pin-order: $(REV1_DIR)/final.odb
-	@$(MAKE) --no-print-directory pin-order-compare FLOW_DIR=$(REV1_DIR) PIN_COMPARE_DIR=build/pin_order_rev1
+# Pins of revision 1 against release 1.0's table, in edge, order, layer and place
+REV1_PIN_DIR := build/pin_order_rev1
+rev1-pin-order: $(REV1_DIR)/final.odb scripts/pin_order.py
+	@mkdir -p $(REV1_PIN_DIR)
+	$(PYTHON) scripts/pin_order.py --def $(REV1_DIR)/final.def --command "make rev1-pin-order" \
+	  --output $(REV1_PIN_DIR)/built.rst
+	git show $(RELEASE_1_0):doc/pin_order.rst > $(REV1_PIN_DIR)/reference.rst
+	@rows=$$(tail -n +2 $(REV1_PIN_DIR)/built.rst | grep -c '^   "'); \
+	if [ "$$rows" -lt 300 ]; then echo "rev1-pin-order: only $$rows pin rows in the built table"; exit 1; fi; \
+	if diff <(tail -n +2 $(REV1_PIN_DIR)/reference.rst | cut -d, -f1-7) \
+	  <(tail -n +2 $(REV1_PIN_DIR)/built.rst | cut -d, -f1-7) > $(REV1_PIN_DIR)/diff.txt; then \
+	  echo "rev1-pin-order: all $$rows pins match release 1.0 (commit $(RELEASE_1_0)) in edge, order, layer and place"; \
+	else head -n 20 $(REV1_PIN_DIR)/diff.txt; echo "rev1-pin-order: the pin table differs from release 1.0's"; exit 1; fi
 
 # The released four-state bench on the patched RTL and on revision 1's netlist
 check-xprop-rev1: $(REV1_DIR)/final.odb $(REV1_DIR)/rtl.done
