@@ -651,7 +651,8 @@ signoff:
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "== 133 MHz grade"; \
-	{ $(MAKE) grade-design && git diff --exit-code --stat design_133.json design_320.json; } || failed="$$failed grade-design"; \
+	{ $(MAKE) grade-design && git diff --exit-code --stat design_133.json design_320.json design_rev1.json; } \
+	  || failed="$$failed grade-design"; \
 	$(MAKE) gds GRADE=133 || failed="$$failed gds-133"; \
 	echo "== sign-off command, 133 MHz grade"; \
 	signoff run signoff/kangaroo_bre_133.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-133"; \
@@ -673,6 +674,14 @@ signoff:
 	  echo "== $$check, 320-level derivative"; \
 	  $(MAKE) $$check GRADE=320 CLOCK_STAGE=final || failed="$$failed $$check-320"; \
 	done; \
+	echo "== revision 1"; \
+	$(MAKE) rev1-sources rev1 || failed="$$failed rev1"; \
+	echo "== sign-off command, revision 1"; \
+	signoff run signoff/kangaroo_bre_rev1.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-rev1"; \
+	for check in $(REV1_OWN_CHECKS); do \
+	  echo "== $$check, revision 1"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -687,10 +696,10 @@ grade-design: design.json scripts/grade_design.py
 	  $(foreach file,$(REV1_SOURCES),--source $(file)=$(REV1_DIR)/$(file)) \
 	  --extend-run '$(REV1_EXTENDED_RUN)=$(REV1_EXTENDED_RUN),$(REV1_BENCH_TESTS)' --output design_rev1.json
 
-# Release: the whole sign-off of the four configurations at the release
+# Release: the whole sign-off of the five configurations at the release
 # bars, the bad cases that only CI runs otherwise, the loops and worst-path
 # tables of the frozen layout, the grade and the derivative, then the hand-off
-# views of all four sets and their check, each run even when one before it fails
+# views of all five sets and their check, each run even when one before it fails
 CLOSURE_GRADES := 120 133 320
 .PHONY: release
 release:

@@ -108,7 +108,11 @@ $(REV1_DIR)/final.gds: $(REV1_DIR)/final.odb flow/gds.py
 	  $(foreach shape,$(SRAM_SHAPES),--gds $(KIT_DIR)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(shape)_c2_bm_bist.gds) \
 	  --output $@ 2>&1 | tee $(REV1_DIR)/gds.log
 
-# Own checks of revision 1
+# Own checks of revision 1, run by make signoff after its sign-off
+REV1_OWN_CHECKS := rev1-scope rev1-scope-bad rev1-regs-bench rev1-bench rev1-bench-bad \
+  check-rev1-changes check-rev1-changes-bad check-spares check-spares-bad \
+  check-layout-rev1 check-layout-rev1-bad check-scan-rev1 check-scan-rev1-bad \
+  check-clocks-rev1 check-clocks-rev1-bad check-xprop-rev1 rev1-pin-order rev1-equivalence
 .PHONY: check-rev1-changes check-rev1-changes-bad rev1-equivalence rev1-pin-order check-xprop-rev1
 
 # The change budget: the kit update's changes, the patch and the spares within
