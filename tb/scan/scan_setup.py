@@ -2,7 +2,6 @@
 """Scan shift set-up"""
 
 import argparse
-import fnmatch
 import re
 import shutil
 import sys
@@ -137,7 +136,6 @@ def main():
     parser.add_argument("--cells", action="append", default=[], help="cell models, for pin directions")
     parser.add_argument("--output", required=True, help="folder for the netlist copy and the arguments")
     parser.add_argument("--cut", type=int, help="rewire one scan hop of this chain")
-    parser.add_argument("--spare-pattern", help="scan flops of this name pattern must stand outside the chains")
     args = parser.parse_args()
 
     for path in [args.chains, args.netlist] + args.cells:
@@ -155,31 +153,9 @@ def main():
     instances = read_netlist(text)
     flops = sum(1 for _, pins in instances.values() if "SCD" in pins)
     chained = sum(length for _, length in chains.values())
-    spares = set()
-    if args.spare_pattern:
-        spares = {name for name, (_, pins) in instances.items()
-                  if "SCD" in pins and fnmatch.fnmatchcase(name.lstrip("\\"), args.spare_pattern)}
-        flops -= len(spares)
-        print(f"scan_setup: {len(spares)} spare flops ({args.spare_pattern}) left out of the count")
     print(f"scan_setup: {len(instances)} instances, {flops} scan flops, {chained} in the chains")
     if flops != chained:
         fail(f"{flops} scan flops in the netlist but {chained} in the chain report")
-
-    # Trace the chains, so that only the spares stand outside them
-    if args.spare_pattern:
-        directions = read_directions(args.cells)
-        orders = {index: trace_chain(instances, directions, index) for index in sorted(chains)}
-        members = set().union(*orders.values())
-        for name in sorted(members & spares):
-            fail(f"spare flop {name} is in a chain")
-        known = members | spares
-        loose = sorted(name for name, (_, pins) in instances.items() if "SCD" in pins and name not in known)
-        if loose:
-            fail(f"{len(loose)} scan flops are in no chain and are no spares, such as {loose[0]}")
-        for index, order in orders.items():
-            if len(order) != chains[index][1]:
-                fail(f"chain {index} traces through {len(order)} flops, {chains[index][1]} in the chain report")
-        print(f"scan_setup: {len(members)} flops traced in the chains, {len(spares)} spares outside them")
 
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
