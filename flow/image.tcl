@@ -47,6 +47,34 @@ set strip [expr {0.07 * $height}]
 add_label -position [list [expr {$width / 4}] [expr {-$strip / 2}]] -anchor center -color white -size 12 \
   $::env(IMAGE_CAPTION)
 
+# Mark cells by name, with a legend east of the clock pin
+# Each entry of IMAGE_MARKS is a pattern, colour, mark, size and legend. One mark
+# stands at the mean centre of the cells that share the pattern's first
+# capture, since single cells are under a pixel at this width.
+if {[info exists ::env(IMAGE_MARKS)]} {
+  set legend_x [expr {0.55 * $width}]
+  foreach {pattern color mark size legend} $::env(IMAGE_MARKS) {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if {[dict size $groups] == 0} {
+      error "image: no cell matches $pattern"
+    }
+    dict for {group centres} $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres] / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres] / $dbu}]
+      add_label -position [list $x $y] -anchor center -color $color -size $size $mark
+    }
+    puts "image: [dict size $groups] marks for $pattern, $legend"
+    add_label -position [list $legend_x [expr {-$strip / 2}]] -anchor {left center} -color $color -size 12 "$mark $legend"
+    set legend_x [expr {$legend_x + ([string length $legend] + 4) * 0.0125 * $width}]
+  }
+}
+
 # Draw without instance names and macro internals, and without the layers listed
 set options [list -display_option {Misc/Instances/Names false} \
   -display_option {Misc/Instances/Pins false} -display_option {Misc/Instances/Blockages false}]
