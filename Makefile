@@ -819,3 +819,6 @@ include eco/scope.mk
 
 # Revision 1 testbenches
 include eco/bench.mk
+
+# Revision 1 picture and cell table
+include eco/picture.mk
