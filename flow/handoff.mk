@@ -150,6 +150,14 @@ DERIVATIVE_DATABASE := build/flow_320/final.odb
 DERIVATIVE_GDS := build/flow_320/final.gds
 DERIVATIVE_DEF := build/flow_320/final.def
 
+# Revision 1, the functional ECO on the kit-update database, with the ECO
+# set's views. It alone hands off its routed DEF, and its check reads that
+# copy, so that every other view is held to the DEF that goes out.
+REV1_SET := kangaroo_bre_rev1
+REV1_DATABASE := build/rev1/final.odb
+REV1_GDS := build/rev1/final.gds
+REV1_HANDOFF_DEF := $(HANDOFF_DIR)/$(REV1_SET)/kangaroo_bre.def
+
 # Each set's constraints must carry its grade's period and budgets. The
 # frozen layout and the grade keep the committed pin order table, and the
 # derivative its own.
@@ -157,14 +165,17 @@ HANDOFF_CHECK_OPTIONS_frozen := --grade 120 --committed-table doc/pin_order.rst
 HANDOFF_CHECK_OPTIONS_eco := --grade 120
 HANDOFF_CHECK_OPTIONS_$(GRADE_SET) := --grade 133 --committed-table doc/pin_order.rst
 HANDOFF_CHECK_OPTIONS_$(DERIVATIVE_SET) := --grade 120 --committed-table doc/pin_order_320.rst
+HANDOFF_CHECK_OPTIONS_$(REV1_SET) := --grade 120 --committed-table doc/pin_order.rst
 
 .PHONY: handoff handoff-check handoff-check-bad pin-order handoff-$(GRADE_SET) handoff-check-$(GRADE_SET) \
-  handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET)
+  handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET) \
+  handoff-$(REV1_SET) handoff-check-$(REV1_SET) handoff-check-bad-$(REV1_SET)
 ifeq ($(GRADE),133)
 $(eval $(call handoff_set,$(GRADE_SET),$(GRADE_DATABASE),$(GRADE_GDS),$(GRADE_DEF),GRADE_LIBERTY,$(GRADE_RULES)))
 
 # Take the frozen and ECO sets from the 120 MHz databases whatever the grade
-handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco:
+handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco \
+  handoff-$(REV1_SET) handoff-check-$(REV1_SET) handoff-check-bad-$(REV1_SET):
 	@$(MAKE) --no-print-directory $@ GRADE=120
 
 handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET):
@@ -172,7 +183,8 @@ handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DE
 else ifeq ($(GRADE),320)
 $(eval $(call handoff_set,$(DERIVATIVE_SET),$(DERIVATIVE_DATABASE),$(DERIVATIVE_GDS),$(DERIVATIVE_DEF),GRADE_LIBERTY,$(GRADE_RULES)))
 
-handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco:
+handoff handoff-check handoff-check-bad pin-order handoff-frozen handoff-eco handoff-check-frozen handoff-check-eco \
+  handoff-$(REV1_SET) handoff-check-$(REV1_SET) handoff-check-bad-$(REV1_SET):
 	@$(MAKE) --no-print-directory $@ GRADE=120
 
 handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
@@ -205,6 +217,13 @@ handoff-check-bad-$(DERIVATIVE_SET):
 else
 $(eval $(call handoff_set,frozen,$(FROZEN_DATABASE),$(FROZEN_GDS),$(FROZEN_DEF),FROZEN_LIBERTY,$(FROZEN_RULES)))
 $(eval $(call handoff_set,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_DEF),ECO_LIBERTY,$(ECO_RCX_RULES)))
+$(eval $(call handoff_set,$(REV1_SET),$(REV1_DATABASE),$(REV1_GDS),$(REV1_HANDOFF_DEF),ECO_LIBERTY,$(ECO_RCX_RULES)))
+
+$(REV1_HANDOFF_DEF): build/rev1/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-$(REV1_SET): $(REV1_HANDOFF_DEF)
 
 handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
 	@$(MAKE) --no-print-directory $@ GRADE=133
@@ -212,9 +231,10 @@ handoff-$(GRADE_SET) handoff-check-$(GRADE_SET):
 handoff-$(DERIVATIVE_SET) handoff-check-$(DERIVATIVE_SET) handoff-check-bad-$(DERIVATIVE_SET):
 	@$(MAKE) --no-print-directory $@ GRADE=320
 
-handoff: handoff-frozen handoff-eco handoff-$(GRADE_SET) handoff-$(DERIVATIVE_SET)
+handoff: handoff-frozen handoff-eco handoff-$(GRADE_SET) handoff-$(DERIVATIVE_SET) handoff-$(REV1_SET)
 
-handoff-check: handoff-check-frozen handoff-check-eco handoff-check-$(GRADE_SET) handoff-check-$(DERIVATIVE_SET)
+handoff-check: handoff-check-frozen handoff-check-eco handoff-check-$(GRADE_SET) handoff-check-$(DERIVATIVE_SET) \
+  handoff-check-$(REV1_SET)
 
 # Pin order table of the frozen layout, committed as doc/pin_order.rst
 pin-order: $(FROZEN_DEF) scripts/pin_order.py
