@@ -309,4 +309,30 @@ handoff-check-bad:
 	  echo "handoff-check-bad: the check failed the grade's views on more than the damaged constraints"; exit 1; fi
 	@echo "handoff-check-bad: the check failed the grade's views with 120 MHz constraints, as it must"
 	@$(MAKE) --no-print-directory handoff-check-bad-$(DERIVATIVE_SET)
+	@$(MAKE) --no-print-directory handoff-check-bad-$(REV1_SET)
+
+# The check must fail on a copy of revision 1's views that holds the ECO
+# set's netlists in place of its own. Both have the same ports, pins and
+# outline, so only the parasitics of the patch and the spare cells show it.
+HANDOFF_BAD_REV1 := $(HANDOFF_DIR)/bad_rev1
+HANDOFF_CHECK_OPTIONS_bad_rev1 := $(HANDOFF_CHECK_OPTIONS_$(REV1_SET))
+handoff-check-bad-$(REV1_SET):
+	@for view in $(HANDOFF_FILES_$(REV1_SET)) $(HANDOFF_PORTS_$(REV1_SET)) $(REV1_HANDOFF_DEF) \
+	    $(HANDOFF_DIR)/eco/kangaroo_bre.v $(HANDOFF_DIR)/eco/kangaroo_bre_power.v; do test -s $$view \
+	  || { echo "handoff-check-bad: no $$view, build revision 1's and the ECO views first"; exit 1; }; done
+	@rm -rf $(HANDOFF_BAD_REV1) && mkdir -p $(HANDOFF_BAD_REV1)/ports
+	@for view in $(HANDOFF_FILES_$(REV1_SET)) $(REV1_HANDOFF_DEF); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_REV1)/; done
+	@for view in $(HANDOFF_PORTS_$(REV1_SET)); do ln -s $(CURDIR)/$$view $(HANDOFF_BAD_REV1)/ports/; done
+	@rm $(HANDOFF_BAD_REV1)/kangaroo_bre.v $(HANDOFF_BAD_REV1)/kangaroo_bre_power.v
+	@cp $(HANDOFF_DIR)/eco/kangaroo_bre.v $(HANDOFF_DIR)/eco/kangaroo_bre_power.v $(HANDOFF_BAD_REV1)/
+	@if $(call handoff_check,bad_rev1,$(HANDOFF_BAD_REV1)/kangaroo_bre.def) > $(HANDOFF_BAD_REV1)/check.log 2>&1; then \
+	  cat $(HANDOFF_BAD_REV1)/check.log; echo "handoff-check-bad: the check passed revision 1's views with the ECO netlists"; exit 1; fi
+	@grep '^FAIL\|^check_handoff: FAIL' $(HANDOFF_BAD_REV1)/check.log | cut -c1-200
+	@missed=""; for corner in $(HANDOFF_CORNERS); do \
+	  grep -q "^FAIL .*/kangaroo_bre_$${corner}.spef: [0-9]* nets that the netlist lacks" $(HANDOFF_BAD_REV1)/check.log \
+	    || missed="$$missed $$corner"; done; \
+	if [ -n "$$missed" ]; then echo "handoff-check-bad: the check did not report the stale netlist at$$missed"; exit 1; fi
+	@if grep '^FAIL' $(HANDOFF_BAD_REV1)/check.log | grep -v 'spef: [0-9]* nets that the netlist lacks'; then \
+	  echo "handoff-check-bad: the check failed revision 1's views on more than the ECO netlists"; exit 1; fi
+	@echo "handoff-check-bad: the check failed revision 1's views with the ECO set's netlists, as it must"
 endif
