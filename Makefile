@@ -675,7 +675,7 @@ signoff:
 	  $(MAKE) $$check GRADE=320 CLOCK_STAGE=final || failed="$$failed $$check-320"; \
 	done; \
 	echo "== revision 1"; \
-	$(MAKE) rev1-sources rev1 || failed="$$failed rev1"; \
+	$(MAKE) rev1-sources rev1-synthesis rev1 || failed="$$failed rev1"; \
 	echo "== sign-off command, revision 1"; \
 	signoff run signoff/kangaroo_bre_rev1.toml $(SIGNOFF_ARGS) || failed="$$failed signoff-rev1"; \
 	for check in $(REV1_OWN_CHECKS); do \

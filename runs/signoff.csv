@@ -71,3 +71,21 @@ kangaroo_bre_eco,setup_slack_ns,0.444423
 kangaroo_bre_eco,synth_cells,44960
 kangaroo_bre_eco,timed_endpoints,62639
 kangaroo_bre_eco,wire_length_um,3.94755e+06
+kangaroo_bre_rev1,bench_fill_change_one_cycles,790
+kangaroo_bre_rev1,bench_fill_change_table_cycles,917
+kangaroo_bre_rev1,bench_line_cycles,638
+kangaroo_bre_rev1,bench_startup_first_line_cycles,789
+kangaroo_bre_rev1,bench_startup_line_cycles,640
+kangaroo_bre_rev1,cell_area_um2,1.29914e+06
+kangaroo_bre_rev1,core_area_um2,3.62149e+06
+kangaroo_bre_rev1,die_area_um2,3.6542e+06
+kangaroo_bre_rev1,excepted_endpoints,8180
+kangaroo_bre_rev1,exceptions,17
+kangaroo_bre_rev1,hold_slack_ns,0.042684
+kangaroo_bre_rev1,max_delays_ns,8.333
+kangaroo_bre_rev1,period_ns,8.333
+kangaroo_bre_rev1,power_mw,52.5214
+kangaroo_bre_rev1,setup_slack_ns,0.443312
+kangaroo_bre_rev1,synth_cells,45720
+kangaroo_bre_rev1,timed_endpoints,62639
+kangaroo_bre_rev1,wire_length_um,3.97025e+06
