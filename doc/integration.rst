@@ -15,6 +15,9 @@ order, clock pin and SRAM placement, so you can place the block once and take
 any of them. At 120 MHz the ECO database is the one to tape out. The
 320-level derivative, for a printer that stacks more fill levels, resolves
 320 levels at 120 MHz in an outline of its own (see 320-level derivative).
+Revision 1 is the ECO database with read-and-clear counters and a revision
+register, made by a functional ECO with spare and revision cells (see
+Revision 1).
 
 These notes describe release 1.3. Its three 128-level databases and their
 views are release 1.2's, and release 1.3 adds the 320-level derivative and its
@@ -1410,3 +1413,85 @@ below are read from the ``func`` models as under Timing models.
 Time the chip with the derivative's own models and SDC files, and balance
 the chip's tree to them, since its clock tree, netlist and parasitics are its
 own.
+
+Revision 1
+----------
+
+Revision 1 (configuration ``kangaroo_bre_rev1``) is the ECO database with two
+register changes, made by a functional ECO on its routed layout: the five
+counters clear on a write, and a read-only ``REVISION`` register at 0x02 reads
+1 ("Kangaroo-BRE interface", section Revision 1). It keeps the ECO database's
+outline, pins, pin order, SRAM placement, clock tree and the place of every
+cell, so it drops into the same place on the chip. Its views are built from
+the kit update's Liberty and extraction rules, like the ECO set's. The
+figures below come from run e03 (``runs/e03_revision_1.rst``) and from the
+views that ``make handoff-kangaroo_bre_rev1`` built from its database.
+
+What the chip sees change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ECO database
+     - Revision 1
+   * - Read of 0x02
+     - ``error`` 1
+     - ``error`` 0, data 1
+   * - Write to 0x20 to 0x24
+     - ``error`` 1, the written data, the counter keeps counting
+     - ``error`` 0, the count, the counter is cleared
+   * - ``ID``
+     - 0x4B42_0080
+     - 0x4B42_0080
+   * - Setup and hold slack at sign-off
+     - 0.444 and 0.043 ns (run f14)
+     - 0.443 and 0.043 ns (run e03)
+   * - Power at the typical corner (sign-off)
+     - 52.51 mW (run f14)
+     - 52.52 mW (run e03)
+   * - Clock tree, mean arrival and skew (sign-off)
+     - 1.796 and 0.544 ns (run f14)
+     - 1.797 and 0.545 ns (run e03)
+   * - ``ring_clk`` minimum period in the ``func`` model at the slow corner
+     - 3.73 ns
+     - 3.90 ns
+   * - Standard cells placed
+     - 59,213
+     - 60,528, of which 1,053 are spare and tie cells
+
+The timing models keep every arc. The ``ring_in_*`` inputs need up to
+0.28 ns more setup and up to 0.19 ns less hold at the slow corner, because
+they now also feed the decode of the 0x02 read, and the ``ring_out_*`` outputs
+leave up to 0.02 ns later. Against the ring's 40 ns period and its 18 ns
+budgets each way this changes nothing at the top. Every other arc moves by
+5 ps or less. Against sign-off, the hand-off views read the ports' slack
+within 0.0001 ns on inputs and up to 0.066 ns tighter on outputs
+(``ring_out_data[15]``), never looser.
+
+The netlist has 501 more nets than the ECO set's, none removed. Thirteen nets
+have no parasitics in either set, all unread SRAM read-data bits. The spare
+cells' open outputs have no net, and their tie nets are extracted.
+
+Revision cells and spare groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of ``REVISION`` comes from a tie cell of its own in the ring node,
+with a tie cell of the other value beside it. To set a bit in a later
+revision, move the wire on the A1 pin of ``rev1_ring_out_data_<k>`` from one
+to the other. The mask change then stays in the metal layers.
+
+A metal-only change takes its gates from the spare group of the tile it
+falls in. Each group holds two ``nand2``, two ``nor2``, two ``inv``, a
+``mux2``, an ``xor2``, an ``a21oi_2`` and a scan flop with reset, with all
+inputs tied low and all outputs open. To use a cell, cut its inputs from the
+tie net, wire them to the nets of the fix, and route its output. A spare flop
+also needs a clock leaf of the tree and, if it must be scanned, a place in a
+chain, which a metal change can wire from the neighbouring chain flop. The
+tie cells drive at most 8 inputs, so a fix can take inputs off a tie net
+without breaking the fanout limit.
+
+.. include:: rev1_cells.inc
+
