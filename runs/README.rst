@@ -98,3 +98,8 @@ f14 holds four figures, the fourth is the 320-level derivative's, whose
 layout is run d09's. Rows d01 to d11 are the derivative's trials and
 sign-offs, recorded in ``d01_derivative_floorplan.rst`` and
 ``d10_closure.rst``.
+
+Row e03 is revision 1: ``make rev1`` on the kit-update database of release
+1.3 and its whole sign-off with ``--record``. Its figures are sign-off's, with
+the kit update's views. The ECO routes only the changed nets, so it has no
+overflow figure of its own.
