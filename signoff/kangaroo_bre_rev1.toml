@@ -40,6 +40,12 @@ rcx = "build/kit_eco/IHP_rcx_patterns.rules"
 start = "build/eco/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "revision 1 is a functional ECO on the signed-off kit-update layout, whose floorplan review must stay valid"
+# except: the spare cells (kb_spare_*). Their 81 flops are registers that the
+# start does not have, and the clock_tree item counts them as 81 changes of
+# the tree's sinks (run e03). Their clock pins are tied low and they are in no
+# chain, so the tree's cells, places and clocked sinks stay as released.
+# No gate of the start is removed by the patch (run e03: 0 removed, 0 moved),
+# so no removed gate is listed.
 except = ["kb_spare_*"]
 
 # The change budget of the specification's section Revision 1: the kit
