@@ -103,3 +103,8 @@ Row e03 is revision 1: ``make rev1`` on the kit-update database of release
 1.3 and its whole sign-off with ``--record``. Its figures are sign-off's, with
 the kit update's views. The ECO routes only the changed nets, so it has no
 overflow figure of its own.
+
+Row f15 is the release run of release 1.4, ``make release`` in a clean clone
+of commit 433288a. Its four released layouts are f14's and revision 1's is
+e03's, byte for byte; where a column holds five figures, the fifth is
+revision 1's.
