@@ -19,9 +19,13 @@ Revision 1 is the ECO database with read-and-clear counters and a revision
 register, made by a functional ECO with spare and revision cells (see
 Revision 1).
 
-These notes describe release 1.3. Its three 128-level databases and their
-views are release 1.2's, and release 1.3 adds the 320-level derivative and its
-views. The derivative's figures come from run f14, the release run of release
+These notes describe release 1.4. Its four released databases and their
+views are release 1.3's, and release 1.4 adds revision 1 and its views (see
+Revision 1). Run f15, the release run of release 1.4 from a clean clone of
+commit 433288a, rebuilt the four released databases byte for byte as run f14
+had and revision 1's as run e03 had, gave SIGNOFF PASS at the release bars
+for all five, and built and checked the views of all five. Release 1.3 added
+the 320-level derivative and its views. The derivative's figures come from run f14, the release run of release
 1.3 (see 320-level derivative). The other figures come from run f11, which
 built the frozen database from the RTL of commit b6abde3 with the scripts of
 commit d2d542c, took the kit update on it with the ECO, signed off all three
@@ -1425,7 +1429,11 @@ outline, pins, pin order, SRAM placement, clock tree and the place of every
 cell, so it drops into the same place on the chip. Its views are built from
 the kit update's Liberty and extraction rules, like the ECO set's. The
 figures below come from run e03 (``runs/e03_revision_1.rst``) and from the
-views that ``make handoff-kangaroo_bre_rev1`` built from its database.
+views that ``make handoff-kangaroo_bre_rev1`` built from its database. Run
+f15, the release run of release 1.4 (``runs/f15_release_1_4.rst``), rebuilt
+the same database byte for byte, printed the same sign-off figures and
+built and checked its set again (outputs at most 0.0655 ns tighter than
+sign-off, inputs within 0.0001 ns).
 
 What the chip sees change
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2301,7 +2301,9 @@ write, which answers with the count, and a read-only ``REVISION`` register at
 0x02 reads 1. "Kangaroo-BRE interface", section Revision 1, gives what the
 ports and registers show. The released RTL, testbench and scripts stay as
 they are. The RTL and test changes are the patches ``eco/rtl.patch`` and
-``eco/tb.patch``, which make applies to copies in ``build/rev1``.
+``eco/tb.patch``, which make applies to copies in ``build/rev1``. Revision 1
+is released with release 1.4 (run f15); run e03 built and first signed it
+off.
 
 Logic of the change
 ~~~~~~~~~~~~~~~~~~~
@@ -2502,6 +2504,27 @@ Results
    * - Check
      - Result
      - Where
+   * - Whole sign-off of the five configurations of release 1.4 at the
+       release bars, built from a clean clone
+     - SIGNOFF PASS for all five: the four released databases with the
+       figures of the row below, and revision 1 with 31 checks passed, setup
+       slack 0.443 ns, hold slack 0.043 ns, static drop 0.09 %, DRC and LVS
+       clean. The four released final DEFs are byte for byte those of run
+       f14 and revision 1's that of run e03
+     - Run f15
+   * - Revision 1: the scope of the patch, its change count, the spare
+       groups, the layout, scan, clock, four-state and pin checks, the
+       equivalence of the routed netlist with the patched RTL
+     - Pass: 231 registers changed; 262 patch cells, 1,053 spare and tie
+       cells, 2,984 of 4,688 changes with the kit update's, none moved; 81
+       groups. Each bad case fails
+     - Runs e03 and f15
+   * - Revision 1's runs and the register block's bench on the patched RTL;
+       coverage and mutants of the patched RTL
+     - Pass at 8.333, 7.5 and 8.0 ns; the released RTL and the two bad
+       patches fail. 100 % of lines (1,128) and branches (442); 27 of 30 and
+       19 of 20 mutants
+     - Run f15
    * - Whole sign-off of the four databases of release 1.3 at the release
        bars, built from a clean clone
      - SIGNOFF PASS for all four. Frozen: setup slack 0.726 ns, hold slack
