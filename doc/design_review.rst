@@ -619,3 +619,10 @@ with buffers only; core reset, ring reset, a core that is not ready and an
 access pending at a reset; the four-state run, since the clear is gated by
 the served cycle, which is 0 after reset; and scan shift, which the scan
 multiplexers keep apart from the clear.
+
+Run f15, the release run of release 1.4 (``runs/f15_release_1_4.rst``),
+repeated every covering check of R31 to R35 from a clean build: the layout,
+scan, clock and spare checks with their bad cases, revision 1's sign-off at
+the release bars with ``electrical``, ``equiv`` and ``rtl``, the change
+check, the project's equivalence job, the test patch's runs, the register
+block's bench and the two bad patches, with the figures of run e03.
