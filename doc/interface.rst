@@ -298,7 +298,7 @@ handshake.
      - ``RING_STATUS``
      - RO
      - 0
-     - Bit 0 the core is not ready (in reset, or within a few cycles after it), bit 1 a core access is pending
+     - Bit 0 the core is not ready (in reset, or within a few cycles after it), bit 1 a core access is pending, bits 31:2 read 0
    * - 0x10
      - ``BG_COLOR``
      - RW
@@ -330,8 +330,9 @@ handshake.
      - 0
      - Bands whose last line was sent
 
-Counters are 32 bits, wrap, and clear only with the core reset. ``BG_COLOR`` is
-sampled by the compositor at the start of each line.
+Counters are 32 bits, wrap, and clear only with the core reset. A counter
+includes an event from the second ``clk`` cycle after it. A dropped word
+counts when the intake checks it, after the words ahead of it have been taken.
 
 Ring frames
 -----------
@@ -342,6 +343,7 @@ arrives. A frame that is not for this node (another ``node``, or ``ack``
 already 1) leaves unchanged. A request is a frame with this node's number and
 ``ack`` at 0. The answer is a frame with ``ack`` at 1, the request's ``write``,
 ``node`` and ``addr``, and ``data`` holding the read value or the written one.
+An answer with ``error`` 1 carries the data of its request.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +365,9 @@ already 1) leaves unchanged. A request is a frame with this node's number and
        to a read-only core register is answered with ``error`` 1 and changes
        nothing.
 
-A core access takes about ten ``ring_clk`` cycles. At most one is pending.
+A core access takes about ten ``ring_clk`` cycles. It is pending from the slot
+that takes it until its answer leaves, and at most one is pending. The master
+must leave empty slots, because an answer waits at the node for the first one.
 
 Resets
 ------
@@ -445,8 +449,10 @@ Shared resources
        are full.
    * - ``BG_COLOR``
      - Ring write and compositor use
-     - The compositor takes the new value from the next line that starts after
-       the core has acknowledged the write.
+     - The compositor samples ``BG_COLOR`` when it takes up a line, which can
+       be while both line buffers are full. It takes up line y + 3 only after
+       pair 507 of line y has moved on ``pix_*``, so a write answered before
+       then shows from line y + 3 on.
    * - Core registers
      - Two ring requests
      - The second leaves unserved while the first is pending.
