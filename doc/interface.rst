@@ -384,12 +384,17 @@ cycle earlier, and the first word offered while ready is 1 moves normally.
 
 Core reset alone
    Rendering stops at once and every band, line and word in flight is lost.
-   The level flags, IMAGE rectangles, ``BG_COLOR`` and counters return to
-   their reset values. The fill table keeps its contents, but you must send
-   every FILL entry and IMAGE rectangle again before the next band. The ring
-   keeps running: ``RING_STATUS`` bit 0 reads 1, core accesses are answered
-   with ``error`` 1, and a pending core access is answered with ``error`` 1 as
-   soon as the ring sees the reset. After the core leaves reset,
+   The IMAGE rectangles reset to disabled, and the level flags, ``BG_COLOR``
+   and counters return to their reset values. The fill table keeps its
+   contents, but you must send every FILL entry again before the next band,
+   and every IMAGE rectangle that you want enabled. The ring keeps running:
+   ``RING_STATUS`` bit 0 reads 1, and core accesses are answered with
+   ``error`` 1. An access that the core has acknowledged keeps its answer,
+   and a core reset turns only one not yet acknowledged into ``error`` 1, as
+   soon as the ring sees the reset. The ring sees the acknowledge and the
+   reset through synchronizers, so an access that the core acknowledges less
+   than two ``ring_clk`` cycles before ``rst_n`` falls can end either way.
+   After the core leaves reset,
    ``RING_STATUS`` bit 0 stays 1 until the core has seen the request line low
    and the ring has seen the core ready, about six ``ring_clk`` cycles.
 
@@ -549,8 +554,9 @@ Writes that change nothing
      - The value returned includes the carry, and the carry is dropped, so the
        counter reads 0, or 1 with an event in that cycle.
    * - Core reset and a clearing write in flight
-     - As for any core access: answered with ``error`` 1 once the ring sees
-       the reset, and the counters are 0 anyway.
+     - As for any core access. Once the core has acknowledged the write, the
+       answer is ``error`` 0 with the count of the served cycle, and before
+       that it is ``error`` 1. The counters are 0 after the reset either way.
    * - Ring reset and a clearing write taken by the node
      - As for any core access: the clear is applied exactly once or not at
        all, and its answer is lost with the ring.

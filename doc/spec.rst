@@ -553,8 +553,8 @@ A short core reset needs one more step. After the core leaves reset,
 (``core_ready_seen``, synchronized), and then only in a later cycle in which
 the request is low. The extra cycle covers the two synchronizers resolving a
 cycle apart. The ring node answers with an error every core access that it
-took before ``core_ready`` rose, so a request that the ring refused during the
-reset is never served after it.
+holds without an acknowledge while it sees ``core_ready`` low, so a request
+that the ring refused during the reset is never served after it.
 
 A reset never reaches a flop of the other domain as an asynchronous clear.
 The ring's reset enters the core only as data through ``kb_sync``, and the
