@@ -220,15 +220,20 @@ Line marks
    ``pix_tuser`` is 1 on every word of line y+1 when, during the pass of line
    y, the active list for line y+1 reached its 256-edge cap and dropped an
    edge, or an edge had to be written to it out of order. It is 0 otherwise.
-   The edges kept are the first 256 that the insertion window writes, which
-   are the ones with the lowest x on line y+1 when no edge is out of order.
-   An edge written out of order gives its crossing at the position of the
-   crossing before it on that line. On a band's last line no edge goes to a
-   next list, so nothing is dropped or marked there. Edges that the insertion
-   window can no longer place wait in an eight-entry side buffer, shared
-   between the edges still to be merged on the current line and those set
-   aside for the next, so an edge is written out of order only once that
-   buffer is full.
+   On a band's last line no edge goes to a next list, so nothing is dropped
+   or marked there.
+
+   The edges for line y+1 reach the next list through an insertion window
+   that holds eight edges sorted by their x on line y+1. Once the window
+   holds eight edges, each further edge makes it write the smallest of those
+   eight and the new edge, and of equal ones the edge that arrived first. An
+   edge that lies left of the last edge written in order goes to the side
+   buffer instead. The side buffer holds eight edges, shared between the
+   edges still to be merged on the current line and those set aside for the
+   next. While it is full, such an edge is written out of order, and it gives
+   its crossing at the position of the crossing before it on that line. The
+   edges kept are the first 256 that the window writes, which are the ones
+   with the lowest x on line y+1 when no edge is out of order.
 
 Rendering
 ---------

@@ -204,12 +204,13 @@ Edge pass
    is used up.
 
 Insertion window
-   The window holds eight entries and writes its smallest to the next list
-   once it is full. Its compare-and-shift is a loop of one cycle. An edge that
-   has moved left past an entry already written goes to the side buffer,
-   which the next pass merges like starting edges. The next list holds at
-   most 256 edges, and a further edge is dropped, counted in ``LIST_DROPS``
-   and marked on ``pix_tuser``.
+   The window holds eight entries sorted by x. Once it is full, each further
+   edge makes it write one edge to the next list, and an edge that has moved
+   left past an edge already written goes to the side buffer, which the next
+   pass merges like starting edges. "Kangaroo-BRE interface", section Line
+   marks, gives which edge is written. The compare-and-shift is a loop of one
+   cycle. The next list holds at most 256 edges, and a further edge is
+   dropped, counted in ``LIST_DROPS`` and marked on ``pix_tuser``.
 
 Side buffer
    One buffer of eight entries serves two lines at once. It holds the late
