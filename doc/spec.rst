@@ -371,8 +371,10 @@ Other layers
    * - Opaque layers, up to 256 active edges
      - At most 640 cycles per line
    * - Each transparent layer over a pair
-     - One more cycle for that pair, so a pair with a bottom layer and three
-       transparent layers takes 4 cycles
+     - One more cycle for that pair, counted for each span that covers the
+       pair, so a pair with a bottom layer and three transparent layers takes
+       4 cycles, and a pair of two spans of a bottom and three transparent
+       layers each takes 8 cycles
    * - Image words
      - One FIFO read per word popped, so a pair covered by two image
        rectangles takes two cycles
@@ -381,9 +383,9 @@ Other layers
    * - More than 256 active edges on a line
      - One more stepper cycle per edge, and the line may pass 640 cycles
 
-A full-width opaque image costs no extra cycles, because while the FIFO is
-empty the words pass through the flop stage and the single-ported macro is
-neither written nor read.
+These costs add to the 640 cycles of a line. A full-width opaque image costs
+no extra cycles, because while the FIFO is empty the words pass through the
+flop stage and the single-ported macro is neither written nor read.
 
 Band boundary
 ~~~~~~~~~~~~~
@@ -417,7 +419,10 @@ leaves at most
 
    n + R + 535 \le n + 791
 
-cycles after the band before has left the compositor. The design review put
+cycles after the band before has left the compositor. Every word takes its
+cycle at the intake, so n counts every FILL and IMAGE word of the band,
+dropped ones included, and every other word that the intake drops ahead of
+the last record of line 0. The design review put
 the gap near 1,190 cycles for a single FILL word, when each record still
 crossed the new-edge buffer twice. FILL entries stay in force across bands,
 so you need to send them only when they change, for example once before the
@@ -435,6 +440,7 @@ are not measured.
 Start-up lines
 ~~~~~~~~~~~~~~
 
+An idle renderer has sent every line of the bands before on ``pix_*``.
 When a band reaches an idle renderer, the stepper takes it as soon as its
 BAND command is in and starts the pass of line 0 with the new-edge buffer
 empty. The records of the band's first lines then enter while those lines are
