@@ -831,3 +831,6 @@ include eco/bench.mk
 
 # Revision 1 picture and cell table
 include eco/picture.mk
+
+# Stress testbench
+include tb/stress.mk
