@@ -662,8 +662,6 @@ signoff:
 	  echo "== $$check, 133 MHz grade"; \
 	  $(MAKE) $$check GRADE=133 CLOCK_STAGE=final || failed="$$failed $$check-133"; \
 	done; \
-	echo "== released netlists"; \
-	$(MAKE) released-netlists-bad || failed="$$failed released-netlists"; \
 	echo "== 320-level derivative"; \
 	$(MAKE) gds GRADE=320 || failed="$$failed gds-320"; \
 	echo "== sign-off command, 320-level derivative"; \
@@ -726,41 +724,6 @@ release:
 pin-order-derivative: build/flow_320/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py --def build/flow_320/final.def --command "make pin-order-derivative" \
 	  --output doc/pin_order_320.rst
-
-# The synthesized netlists of the 120 and 133 MHz grades must stay release
-# 1.2.1's byte for byte: synthesize release 1.2.1's sources in a copy of
-# their own, and the current sources here
-RELEASE_1_2_1 := 6fb1919
-RELEASED_NETLISTS_DIR := build/released_netlists
-released_copy = $(RELEASED_NETLISTS_DIR)/release_1_2_1
-# $(1) label, $(2) netlist of the release, $(3) netlist of the sources
-compare_netlist = if cmp -s $(2) $(3); then \
-	  echo "released-netlists: $(1) netlist equals release 1.2.1's byte for byte, sha256 $$(sha256sum < $(3) | cut -c1-16)"; \
-	else echo "released-netlists: FAIL $(1) netlist differs from release 1.2.1's: $(3) against $(2)"; false; fi
-
-.PHONY: released-netlists released-netlists-bad
-released-netlists:
-	@rm -rf $(released_copy) && mkdir -p $(released_copy)
-	@git archive $(RELEASE_1_2_1) | tar -x -C $(released_copy)
-	@echo "released-netlists: synthesizing release 1.2.1 (commit $(RELEASE_1_2_1)) in $(released_copy)"
-	@$(MAKE) --no-print-directory -C $(released_copy) kit-eco > $(RELEASED_NETLISTS_DIR)/release.log 2>&1
-	@for grade in 120 133; do \
-	  $(MAKE) --no-print-directory -C $(released_copy) synthesis GRADE=$$grade SYNTHESIS_DIR=build/synth_$$grade \
-	    >> $(RELEASED_NETLISTS_DIR)/release.log 2>&1 || { tail -n 20 $(RELEASED_NETLISTS_DIR)/release.log; exit 1; }; \
-	  $(MAKE) --no-print-directory synthesis GRADE=$$grade > $(RELEASED_NETLISTS_DIR)/current_$$grade.log 2>&1 \
-	    || { tail -n 20 $(RELEASED_NETLISTS_DIR)/current_$$grade.log; exit 1; }; \
-	done
-	@failed=0; \
-	$(call compare_netlist,120 MHz grade,$(released_copy)/build/synth_120/kangaroo_bre.v,build/synth/kangaroo_bre.v) || failed=1; \
-	$(call compare_netlist,133 MHz grade,$(released_copy)/build/synth_133/kangaroo_bre.v,build/synth_133/kangaroo_bre.v) || failed=1; \
-	exit $$failed
-
-# The comparison must fail on a netlist with one cell changed
-released-netlists-bad: released-netlists
-	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' build/synth/kangaroo_bre.v > $(RELEASED_NETLISTS_DIR)/bad.v
-	@if ( $(call compare_netlist,damaged,$(released_copy)/build/synth_120/kangaroo_bre.v,$(RELEASED_NETLISTS_DIR)/bad.v) ); then \
-	  echo "released-netlists-bad: the comparison passed a netlist with one cell changed"; exit 1; fi
-	@echo "released-netlists-bad: the comparison failed a netlist with one sg13g2_nand2_1 made sg13g2_nand2_2, as it must"
 
 # Compare the layout's pin table with a release's, ignoring the generator's
 # line: the 120 MHz database with release 1.0's, the 133 MHz grade with

@@ -87,9 +87,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Asynchronous resets
-# Both resets assert asynchronously and are released through a reset
-# synchronizer. Bound the pin-to-register delay to one core period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The reset pins have no clock, so a hold check on them means nothing.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Reset pins
+# Each reset pin comes from a register on its own clock. It asserts its
+# domain through the reset synchronizer at once and closes the port
+# handshakes through one gate each, so time it against its clock like the
+# streams and the ring.
+set_input_delay {*}$core_clock -max $reset_input_max [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 18.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]

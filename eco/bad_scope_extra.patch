@@ -2,7 +2,7 @@ Bad case of the revision 1 scope: an unrelated second edit in the line writer's 
 
 --- a/rtl/kb_line_writer.sv
 +++ b/rtl/kb_line_writer.sv
-@@ -135,7 +135,7 @@
+@@ -137,7 +137,7 @@
        stage1_tlast <= read_end;
        stage2_tlast <= stage1_tlast;
        stage1_mark <= line_mark[read_select];

@@ -61,7 +61,7 @@ Revision 1 RTL: read-and-clear counters and the REVISION register
            count_low[i] <= count_low[i] + 16'd1;
 --- a/rtl/kb_ring_node.sv
 +++ b/rtl/kb_ring_node.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_RING_STATUS = 8'h01;
@@ -69,7 +69,7 @@ Revision 1 RTL: read-and-clear counters and the REVISION register
    localparam logic [31:0] ID_VALUE = 32'h4B42_0000 + 32'(FILL_LEVELS);
  
    logic        for_this_node;
-@@ -49,15 +50,23 @@
+@@ -51,15 +52,23 @@
    logic        send_answer;
    logic [31:0] local_value;
    logic [31:0] ring_status;

@@ -199,6 +199,8 @@ module kangaroo_bre #(
   );
 
   // Bring the handshake levels and the core reset into the ring
+  // The copy of core_ready is not reset with the ring, so it is true from the
+  // first slot that the node serves after a ring reset.
   kb_sync #(.RESET_VALUE(1'b1)) u_sync_acknowledge (
     .clk   (ring_clk),
     .rst_n (ring_logic_rst_n),
@@ -206,9 +208,9 @@ module kangaroo_bre #(
     .q     (core_acknowledge_ring)
   );
 
-  kb_sync #(.RESET_VALUE(1'b1)) u_sync_core_ready (
+  kb_sync u_sync_core_ready (
     .clk   (ring_clk),
-    .rst_n (ring_logic_rst_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_ring)
   );
@@ -217,6 +219,7 @@ module kangaroo_bre #(
   kb_edge_intake #(.FILL_LEVELS(FILL_LEVELS)) u_intake (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_n_pin        (rst_n),
     .scan_en          (scan_en),
     .edge_tvalid      (edge_tvalid),
     .edge_tready      (edge_tready),
@@ -369,6 +372,7 @@ module kangaroo_bre #(
   kb_image_fifo u_image_fifo (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_n_pin   (rst_n),
     .scan_en     (scan_en),
     .img_tvalid  (img_tvalid),
     .img_tready  (img_tready),
@@ -382,6 +386,7 @@ module kangaroo_bre #(
   kb_line_writer u_writer (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .rst_n_pin    (rst_n),
     .scan_en      (scan_en),
     .lb_write     (lb_write),
     .lb_addr      (lb_addr),
@@ -429,6 +434,7 @@ module kangaroo_bre #(
   ) u_ring (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_logic_rst_n),
+    .ring_rst_n_pin   (ring_rst_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_write    (ring_in_write),
     .ring_in_ack      (ring_in_ack),

@@ -55,7 +55,7 @@ module kb_compositor #(
 );
 
   localparam int SPAN_DEPTH = 6;
-  localparam int LAYER_DEPTH = 10;
+  localparam int LAYER_DEPTH = 16;
 
   typedef struct packed {
     logic [31:0] match;
@@ -110,9 +110,7 @@ module kb_compositor #(
 
   // Count buffer entries
   function automatic logic [3:0] advance_layer(logic [3:0] slot, logic [2:0] step);
-    logic [4:0] sum;
-    sum = {1'b0, slot} + {2'b00, step};
-    return sum >= 5'(LAYER_DEPTH) ? 4'(sum - 5'(LAYER_DEPTH)) : sum[3:0];
+    return slot + {1'b0, step};
   endfunction
 
   function automatic logic [2:0] advance_slot(logic [2:0] slot, logic [1:0] step);
@@ -127,13 +125,13 @@ module kb_compositor #(
   logic [SPAN_DEPTH-1:0] span_complete;
   logic [2:0]  span_after_head;
   logic [3:0]  layer_tail;
-  logic [3:0]  layer_used;
+  logic [4:0]  layer_used;
   logic        span_free;
   logic        layer_free;
 
   assign span_free = span_used < 4'(SPAN_DEPTH);
   assign span_after_head = advance_slot(span_head, 2'd1);
-  assign layer_free = layer_used < 4'(LAYER_DEPTH);
+  assign layer_free = layer_used < 5'(LAYER_DEPTH);
 
   // Fetch the span at the input
   // The layers of a span arrive on span_* one at a time, bottom layer first,
@@ -483,10 +481,9 @@ module kb_compositor #(
   assign pair_done = can_work && finish[0] && finish[1] && pending_left == 8'd0;
 
   // Select each pixel's operands
-  // Entries 8 and 9 are read apart from the first eight, because a single
-  // ten-way read is built from five-input AND-OR-INVERT cells, which the kit
-  // update bans. A background span blends with weight 0, which passes the
-  // base through, so its source is left as the layer read gives it.
+  // Each half of the buffer is read by an eight-way multiplexer of its own.
+  // A background span blends with weight 0, which passes the base through,
+  // so its source is left as the layer read gives it.
   logic [3:0]   layer_index [2];
   layer_entry_t layer_low   [2];
   layer_entry_t layer_high  [2];
@@ -495,7 +492,7 @@ module kb_compositor #(
     for (int q = 0; q < 2; q++) begin
       layer_index[q] = advance_layer(pixel_span[q].first, op_count[q]);
       layer_low[q] = layer_mem[{1'b0, layer_index[q][2:0]}];
-      layer_high[q] = layer_index[q][0] ? layer_mem[9] : layer_mem[8];
+      layer_high[q] = layer_mem[{1'b1, layer_index[q][2:0]}];
       layer[q] = layer_index[q][3] ? layer_high[q] : layer_low[q];
       source[q] = need[q] ? image_data[32*q +: 32] : layer[q].color;
       weight[q] = pixel_span[q].layers == 3'd0 ? 9'd0 : layer[q].weight;
@@ -600,7 +597,7 @@ module kb_compositor #(
       span_head <= advance_slot(span_head, retire_count);
       span_used <= span_used + {3'b000, fetch_alloc} - {2'b00, retire_count};
       layer_tail <= advance_layer(layer_tail, {2'b00, fetch_issue});
-      layer_used <= layer_used + {3'b000, fetch_issue} - retire_layers;
+      layer_used <= layer_used + {4'b0000, fetch_issue} - {1'b0, retire_layers};
       for (int e = 0; e < SPAN_DEPTH; e++) begin
         if (fetch_alloc && span_tail == 3'(e)) begin
           span_complete[e] <= 1'b0;

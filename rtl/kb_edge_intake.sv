@@ -5,6 +5,7 @@ module kb_edge_intake #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
 
   input  logic        edge_tvalid,
@@ -59,6 +60,7 @@ module kb_edge_intake #(
   // Input stage
   logic [65:0] stage_word [2];
   logic [1:0]  stage_full;
+  logic        edge_open;
   logic        accept;
   logic        consume;
   logic [1:0]  stage_count_next;
@@ -115,8 +117,12 @@ module kb_edge_intake #(
   logic [63:0] pass_word_back;
   logic [63:0] buffer_rdata;
 
+  // Close the port as soon as the reset pin falls
+  // The pin is driven from a clk register, so edge_tready changes in step
+  // with clk also when a core reset starts.
+  assign edge_tready = edge_open && rst_n_pin;
   assign arriving = {edge_tlast, edge_tuser, edge_tdata};
-  assign accept = edge_tvalid && edge_tready;
+  assign accept = edge_tvalid && edge_open;
 
   // Decode the head word
   assign word = stage_word[0][63:0];
@@ -156,9 +162,9 @@ module kb_edge_intake #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_full <= 2'b00;
-      edge_tready <= 1'b0;
+      edge_open <= 1'b0;
     end else begin
-      edge_tready <= (stage_count_next != 2'd2);
+      edge_open <= (stage_count_next != 2'd2);
       case (stage_count_next)
         2'd0:    stage_full <= 2'b00;
         2'd1:    stage_full <= 2'b01;

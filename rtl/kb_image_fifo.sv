@@ -3,6 +3,7 @@
 module kb_image_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
 
   input  logic        img_tvalid,
@@ -46,8 +47,10 @@ module kb_image_fifo (
 
   // Open the intake in the first cycle after reset
   // intake_open leaves reset at 1 and rst_n keeps the port closed in reset.
-  assign img_tready = intake_open & rst_n;
-  assign intake_push = img_tvalid & img_tready;
+  // The reset pin, driven from a clk register, closes it as soon as a core
+  // reset starts.
+  assign img_tready = intake_open & rst_n & rst_n_pin;
+  assign intake_push = img_tvalid & intake_open & rst_n;
   assign intake_head = intake_word[intake_read_pointer];
   assign output_pop = image_valid & image_ready;
   assign image_valid = output_count != 3'd0;

@@ -3,6 +3,7 @@
 module kb_line_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
 
   input  logic        lb_write,
@@ -65,6 +66,7 @@ module kb_line_writer (
   logic [66:0] output_word;
   logic        output_open;
   logic        output_load;
+  logic        word_valid;
   logic        output_move;
   logic        pix_band_end;
   logic [2:0]  claimed;
@@ -106,7 +108,7 @@ module kb_line_writer (
   // A read is issued only while the output register and the skid buffer have
   // room for it and for every read in flight, so pix_tready never has to stop
   // a read that is already under way.
-  assign claimed = {2'd0, pix_tvalid} + {1'b0, skid_count} + {2'd0, read_stage1} + {2'd0, read_stage2};
+  assign claimed = {2'd0, word_valid} + {1'b0, skid_count} + {2'd0, read_stage1} + {2'd0, read_stage2};
   assign read_issue = line_full[read_select] & (claimed < 3'(SKID_DEPTH + 1));
   assign read_end = read_issue & (read_addr == 9'd511);
 
@@ -166,8 +168,12 @@ module kb_line_writer (
   // A landing word is always written to the free slot at the write pointer,
   // and pix_tdata loads whenever it may change, so pix_tready only reaches
   // the pointers and one enable.
-  assign output_move = pix_tvalid & pix_tready;
-  assign output_open = ~pix_tvalid | pix_tready;
+  // Drop pix_tvalid as soon as the reset pin falls
+  // The pin is driven from a clk register, so pix_tvalid changes in step with
+  // clk also when a core reset starts.
+  assign pix_tvalid = word_valid & rst_n_pin;
+  assign output_move = word_valid & pix_tready;
+  assign output_open = ~word_valid | pix_tready;
   assign output_load = output_open & ((skid_count != 2'd0) | read_stage2);
   assign skid_pop = output_load & (skid_count != 2'd0);
   assign skid_push = read_stage2 & ~(output_load & (skid_count == 2'd0));
@@ -205,7 +211,7 @@ module kb_line_writer (
       skid_read_pointer <= 2'd0;
       skid_write_pointer <= 2'd0;
       skid_count <= 2'd0;
-      pix_tvalid <= 1'b0;
+      word_valid <= 1'b0;
       pix_tlast <= 1'b0;
       pix_tuser <= 1'b0;
       pix_band_end <= 1'b0;
@@ -223,12 +229,12 @@ module kb_line_writer (
       skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
       if (output_load) begin
-        pix_tvalid <= 1'b1;
+        word_valid <= 1'b1;
         pix_tlast <= output_word[64];
         pix_tuser <= output_word[65];
         pix_band_end <= output_word[66];
       end else if (output_move) begin
-        pix_tvalid <= 1'b0;
+        word_valid <= 1'b0;
       end
 
       count_line <= output_move & pix_tlast;

@@ -6,6 +6,7 @@ module kb_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_rst_n_pin,
 
   input  logic        ring_in_valid,
   input  logic        ring_in_write,
@@ -44,6 +45,7 @@ module kb_ring_node #(
   logic        ack_wait_low;
   logic        answer_ready;
   logic        answer_failed;
+  logic        frame_valid;
   logic        access_pending;
   logic        take_request;
   logic        send_answer;
@@ -111,10 +113,15 @@ module kb_ring_node #(
     end
   end
 
+  // Drop the frame's valid as soon as the ring reset pin falls
+  // The pin is driven from a ring_clk register, so ring_out_valid changes in
+  // step with ring_clk also when a ring reset starts.
+  assign ring_out_valid = frame_valid & ring_rst_n_pin;
+
   // Register the leaving frame
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      frame_valid <= 1'b0;
       ring_out_write <= 1'b0;
       ring_out_ack <= 1'b0;
       ring_out_error <= 1'b0;
@@ -122,7 +129,7 @@ module kb_ring_node #(
       ring_out_addr <= 8'd0;
       ring_out_data <= 32'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      frame_valid <= ring_in_valid;
       ring_out_write <= ring_in_write;
       ring_out_ack <= ring_in_ack;
       ring_out_error <= ring_in_error;
@@ -131,7 +138,7 @@ module kb_ring_node #(
       ring_out_data <= ring_in_data;
 
       if (send_answer) begin
-        ring_out_valid <= 1'b1;
+        frame_valid <= 1'b1;
         ring_out_write <= request_write;
         ring_out_ack <= 1'b1;
         ring_out_error <= answer_failed | answer_error;
@@ -146,7 +153,7 @@ module kb_ring_node #(
         ring_out_ack <= 1'b1;
         ring_out_error <= 1'b1;
       end else if (take_request) begin
-        ring_out_valid <= 1'b0;
+        frame_valid <= 1'b0;
       end
     end
   end

@@ -38,18 +38,19 @@ module kb_span_gen #(
   localparam int INDEX_BITS = $clog2(FILL_LEVELS);
   localparam int TABLE_SIZE = 1 << INDEX_BITS;
   localparam int PAYLOAD_BITS = 13;
-  localparam int ENTRY_BITS = PAYLOAD_BITS + 2 + INDEX_BITS;
+  localparam int ENTRY_BITS = PAYLOAD_BITS + 1 + INDEX_BITS;
   localparam int QUEUE_ENTRIES = 256;
   localparam int BANK_ENTRIES = QUEUE_ENTRIES / 4;
   localparam int POINTER_BITS = $clog2(QUEUE_ENTRIES);
   localparam int CAPACITY = QUEUE_ENTRIES + 1;
 
-  // Each layer of a span takes one queue place, so a place stands for at
-  // least one compositor cycle. A token in flight holds four places until its
-  // span is written, because its layer count is not known before then. Stall
-  // while fewer than eight places are free: four for the token that arrives
-  // with the decision and four for the token sent in the cycle the stepper
-  // sees the stall.
+  // A span takes one place for its top layer and its payload, and the layers
+  // below it share places of two levels each, so a place stands for at least
+  // one compositor cycle. A token in flight holds four places until its span
+  // is written, because its layer count is not known before then. Stall while
+  // fewer than eight places are free: four for the token that arrives with
+  // the decision and four for the token sent in the cycle the stepper sees
+  // the stall.
   localparam int STALL_LIMIT = CAPACITY - 8;
 
   logic        taken_valid;
@@ -79,10 +80,15 @@ module kb_span_gen #(
 
   logic                    token_dropped;
   logic                    span_pop;
+  logic                    place_done;
   logic [2:0]              result_places;
   logic [8:0]              reserved;
   logic [8:0]              reserved_next;
 
+  logic [ENTRY_BITS-1:0]   top_entry;
+  logic [INDEX_BITS-1:0]   lower_level;
+  logic [INDEX_BITS-1:0]   lower_second;
+  logic [ENTRY_BITS-1:0]   lower_entry [2];
   logic [ENTRY_BITS-1:0]   bank_entry [4][BANK_ENTRIES];
   logic [ENTRY_BITS-1:0]   bank_write_entry [4];
   logic [3:0]              bank_write;
@@ -98,7 +104,11 @@ module kb_span_gen #(
   logic                    head_mark;
   logic                    head_empty;
   logic                    head_final;
-  logic [INDEX_BITS-1:0]   head_level;
+  logic [INDEX_BITS-1:0]   head_second;
+  logic                    head_more;
+  logic [INDEX_BITS-1:0]   next_level;
+  logic                    rest_waiting;
+  logic [INDEX_BITS-1:0]   rest_level;
 
   // Register the token
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,14 +187,15 @@ module kb_span_gen #(
     .result_level     (result_level)
   );
 
-  // Count the places that each result takes, one for a span without layers
-  assign result_places = (result_layers == 3'd0) ? 3'd1 : result_layers;
+  // Count the places that each result takes
+  assign result_places = (result_layers == 3'd4) ? 3'd3 : (result_layers >= 3'd2) ? 3'd2 : 3'd1;
 
   // Count places reserved and held, and stall before the queue can overflow
   assign token_dropped = taken_valid & ~close;
   assign span_pop = span_valid & span_ready;
+  assign place_done = span_pop & ~rest_waiting;
   assign reserved_next = reserved + (token_valid ? 9'd4 : 9'd0) - (token_dropped ? 9'd4 : 9'd0)
-                       - (result_valid ? 9'(3'd4 - result_places) : 9'd0) - 9'(span_pop);
+                       - (result_valid ? 9'(3'd4 - result_places) : 9'd0) - 9'(place_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,21 +207,31 @@ module kb_span_gen #(
     end
   end
 
-  // Spread the layers of a span over four banks, bottom layer first
-  // Layer j of a span goes to place write_pointer + j, which lies in bank
-  // (write_pointer + j) mod 4, so every bank takes at most one layer a cycle.
+  // Pack the layers below the top one, bottom layer first
+  // A second slot past the span's last lower layer repeats the first, which
+  // never happens within a span, so the reader knows where to stop. The top
+  // flag's bit lies between the slots and is 0.
+  assign lower_level = result_level[result_layers == 3'd4 ? 3 : (result_layers == 3'd3 ? 2 : 1)][INDEX_BITS-1:0];
+  assign lower_second = result_level[result_layers == 3'd4 ? 2 : 1][INDEX_BITS-1:0];
+  assign lower_entry[0] = ENTRY_BITS'({lower_second, 1'b0, lower_level});
+  assign lower_entry[1] = ENTRY_BITS'({result_level[1][INDEX_BITS-1:0], 1'b0, result_level[1][INDEX_BITS-1:0]});
+
+  // Store the stop without its bit 10, which is set exactly when the other
+  // ten bits are 0, because a crossing closes a span only right of pixel 0.
+  assign top_entry = {result_payload[PAYLOAD_BITS-2:0], result_layers == 3'd0, 1'b1, result_level[0][INDEX_BITS-1:0]};
+
+  // Spread the places of a span over four banks, top place last
+  // Place j of a span goes to write_pointer + j, which lies in bank
+  // (write_pointer + j) mod 4, so every bank takes at most one place a cycle.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [1:0] offset;
-      logic [1:0] layer;
       logic [POINTER_BITS-1:0] place;
       offset = 2'(b) - write_pointer[1:0];
-      layer = result_layers[1:0] - 2'd1 - offset;
       place = write_pointer + POINTER_BITS'(offset);
       bank_write[b] = result_valid & (3'(offset) < result_places);
       bank_write_index[b] = place[POINTER_BITS-1:2];
-      bank_write_entry[b] = {result_payload, result_layers == 3'd0, 3'(offset) == result_places - 3'd1,
-                             result_level[layer][INDEX_BITS-1:0]};
+      bank_write_entry[b] = (3'(offset) == result_places - 3'd1) ? top_entry : lower_entry[offset[0]];
     end
   end
 
@@ -253,11 +274,18 @@ module kb_span_gen #(
     end
   end
 
-  // Read the head place and look up its image flag
+  // Read the head place
+  // A place of lower layers is presented over two cycles when its second
+  // slot holds a layer, which then waits in rest_level. The place leaves the
+  // count of reserved places with its last layer.
   assign load = ~span_valid | span_ready;
-  assign queue_read = load & (queue_count != '0);
+  assign queue_read = load & ~rest_waiting & (queue_count != '0);
   assign head_entry = bank_entry[read_pointer[1:0]][read_pointer[POINTER_BITS-1:2]];
-  assign {head_stop, head_last, head_mark, head_empty, head_final, head_level} = head_entry;
+  assign {head_stop[9:0], head_last, head_mark, head_empty, head_final} = head_entry[ENTRY_BITS-1:INDEX_BITS];
+  assign head_stop[10] = head_stop[9:0] == 10'd0;
+  assign head_second = head_entry[2*INDEX_BITS:INDEX_BITS+1];
+  assign head_more = ~head_final & (head_second != head_entry[INDEX_BITS-1:0]);
+  assign next_level = rest_waiting ? rest_level : head_entry[INDEX_BITS-1:0];
   assign image_padded = TABLE_SIZE'(level_image);
 
   // Present the head layer
@@ -271,17 +299,30 @@ module kb_span_gen #(
       span_final <= 1'b0;
       span_level <= '0;
       span_image <= 1'b0;
+      rest_waiting <= 1'b0;
     end else if (load) begin
-      span_valid <= queue_read;
+      span_valid <= queue_read | rest_waiting;
+      rest_waiting <= queue_read & head_more;
       if (queue_read) begin
+        span_final <= head_final;
+        span_empty <= head_final & head_empty;
+      end
+      if (queue_read & head_final) begin
         span_stop <= head_stop;
         span_last <= head_last;
         span_mark <= head_mark;
-        span_empty <= head_empty;
-        span_final <= head_final;
-        span_level <= 9'(head_level);
-        span_image <= image_padded[head_level];
       end
+      if (queue_read | rest_waiting) begin
+        span_level <= 9'(next_level);
+        span_image <= image_padded[next_level];
+      end
+    end
+  end
+
+  // Keep the second layer of a place of lower layers
+  always_ff @(posedge clk) begin
+    if (queue_read) begin
+      rest_level <= head_second;
     end
   end
 

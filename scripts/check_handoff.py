@@ -28,6 +28,7 @@ GRADE_BUDGET_PORTS = (
     ("edge_input_max", "INPUT", re.compile(r"^edge_")),
     ("image_input_max", "INPUT", re.compile(r"^(img_|pix_tready$)")),
     ("clk_output_max", "OUTPUT", re.compile(r"^(edge_|img_|pix_)")),
+    ("reset_input_max", "INPUT", re.compile(r"^rst_n$")),
 )
 PORT_DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{([^}]+)\}\]$")
 

@@ -65,12 +65,8 @@ from = ["u_regs.answer_data*", "u_regs.answer_error*"]
 reason = "the answer words are held from before the acknowledge rises until the next request, and the ring node reads them only after its synchronized acknowledge is high"
 
 # Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset pin asserts its domain asynchronously and is released through that domain's kb_reset_sync"
-
+# In the functional mode each reset pin has an input budget against its own
+# clock, so it is no crossing there.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
