@@ -23,7 +23,9 @@ of the top-level testbench that the grade's sign-off at release 1.2 showed.
 R24 to R28 come from the review of the 320-level derivative's plan,
 described below the table, and R29 and R30 from the review of its sign-off
 records. R31 to R35 come from the review of revision 1, described below the
-table.
+table. R36 to R39 are faults seen at the ports after release 1.4. Their fixes
+change the compositor's layer buffer and the span queue, and that change has
+not yet had a review round of its own.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +547,52 @@ table.
        pending carry after 65,535 events, returned plus later count equal to
        the events sent). The bad cases with the served cycle's event dropped
        and with the carry kept fail. Closed.
+   * - R36
+     - high
+     - A pair shared by two spans of a bottom and three transparent layers
+       took about 12 cycles, so a line of 126 such pairs took 1,896 cycles
+       against 640 + 762. The layer buffer of 10 entries holds the pair's 8
+       layers until the pair is done, and only two of the next pair's could be
+       fetched meanwhile.
+     - The layer buffer has 16 entries. The specification counts a
+       transparent layer for each span that covers the pair.
+     - Stress testbench, run ``layered_pair``: 1,394 cycles (bound 1,402),
+       885 and 1,138 with one and two transparent levels (bounds 894 and
+       1,148), at 128 and 320 levels. It fails on the RTL of release 1.4.
+       The layouts are not rebuilt yet. Open.
+   * - R37
+     - high
+     - An opaque line after a line of one-pair spans under three transparent
+       levels took up to 703 cycles. Each layer took a queue place, so a full
+       queue held about 57 such spans, fewer cycles than the stepper needed
+       for the rest of the line and the next one.
+     - The layers below a span's top layer share places of two levels, so a
+       span of four layers takes three places and a span of one layer still
+       one.
+     - Stress testbench, run ``layered_next``: at most 584 cycles, at 128 and
+       320 levels. The specification's estimate for spans of two and four
+       layers stays above 640 (section Edge pass against a wide span). It
+       fails on the RTL of release 1.4. The layouts are not rebuilt yet.
+       Open.
+   * - R38
+     - medium
+     - After a ring reset with the core held in reset, ``RING_STATUS`` bit 0
+       read 0 in the first two slots, and a core request in those slots was
+       taken and answered later with ``error`` 1.
+     - The ring's copy of ``core_ready`` is not reset with the ring.
+     - Stress testbench, run ``ring_reset_core_held``, and the ring reset
+       runs of the top-level testbench. It fails on the RTL of release 1.4.
+       The layouts are not rebuilt yet. Open.
+   * - R39
+     - medium
+     - A core reset cleared ``edge_tready`` and ``pix_tvalid`` and dropped
+       ``img_tready`` at any time in the ``clk`` cycle, through the reset tree
+       and the registers' clear pins, which no timing check follows.
+     - The reset pins are driven from a register on their clock, with an
+       input budget, and close the four handshakes through one gate each, so
+       sign-off times the pin-to-port paths against the output budgets.
+     - The constraints' budgets, and sign-off's timing of the rebuilt
+       layouts, which are not built yet. Open.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors

@@ -315,13 +315,17 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
-low and asynchronous. Each is asserted at once when its pin falls, and is
-released inside the block through a two-stage synchronizer on the second
-rising edge of its own clock after the pin rises. You therefore need no timing
-relation between a reset pin and its clock, but the clock must run for the
-release. Any low pulse on a reset pin resets its domain, so drive both pins
-free of glitches. Inside the block, the path from each reset pin to its
-registers is held to 8.333 ns.
+low. Drive each from a register on its own clock, as you drive the stream
+inputs: ``rst_n`` must settle within 1.5 ns of the rising edge of ``clk``
+(1.35 ns in the 133 MHz grade) and ``ring_rst_n`` within 18 ns of the rising
+edge of ``ring_clk``, counted as under Port budgets. A reset pin asserts its
+domain's reset at once, and it closes that domain's handshakes
+(``edge_tready``, ``img_tready`` and ``pix_tvalid``, or ``ring_out_valid``)
+through one gate each, so those ports change only in step with the clock and
+meet their output budgets. The reset is released inside the block through a
+two-stage synchronizer on the second rising edge of the clock after the pin
+rises, and the clock must run for the release. Any low pulse on a reset pin
+resets its domain, so drive both pins free of glitches.
 
 You may reset either domain alone while the other runs. The outcome of each
 case, and that no port accepts a transfer while the logic behind it is in
@@ -369,6 +373,16 @@ functional port budgets also hold in scan shift.
      - 18 ns
      - ``ring_clk``
      - 21.75 ns each way
+   * - ``rst_n``
+     - 1.5 ns
+     -
+     - ``clk``
+     - 2.38 ns to the three stream handshakes
+   * - ``ring_rst_n``
+     - 18 ns
+     -
+     - ``ring_clk``
+     - 3.75 ns to ``ring_out_valid``
    * - ``scan_in``, ``scan_out``, in scan shift
      - 10 ns
      - 10 ns
@@ -377,8 +391,11 @@ functional port budgets also hold in scan shift.
 
 The time left inside is the period less the budget and the 0.25 ns setup
 uncertainty. The minimum delay on every port is 0 ns against the same
-arrival. ``edge_tready``, ``img_tready``, ``pix_*`` and ``ring_out_*`` come
-straight from registers, and every port that switches has one buffer next to
+arrival. ``pix_tdata``, ``pix_tuser``, ``pix_tlast`` and the ``ring_out_*``
+ports other than ``ring_out_valid`` come straight from registers.
+``edge_tready``, ``img_tready``, ``pix_tvalid`` and ``ring_out_valid`` leave a
+register through one gate with their reset pin, and ``img_tready`` also with
+the core's released reset. Every port that switches has one buffer next to
 its pin. In run f11 sign-off's timing check passed on both 120 MHz databases
 in both modes at every corner, on extracted wires and with these budgets in
 the constraints. The setup slack was 0.726 ns on the frozen database and
@@ -390,8 +407,7 @@ wiring. If a neighbor drives more weakly or loads a pin more, the block's
 timing views no longer cover that pin.
 
 ``scan_en`` and ``test_mode`` have no budget in functional mode, where they
-are held at 0. ``rst_n`` and ``ring_rst_n`` have no budget either, and are
-timed only from the pin to the registers, as given under Resets.
+are held at 0.
 
 Power
 -----
@@ -935,15 +951,19 @@ the slow corner, as described under Port budgets, with the same minimum of
      - 18 ns
      - ``ring_clk``
      - 21.75 ns each way
+   * - ``rst_n``
+     - 1.35 ns
+     -
+     - ``clk``
+     - 2.12 ns to the three stream handshakes
    * - ``scan_in``, ``scan_out``, in scan shift
      - 10 ns
      - 10 ns
      - ``clk`` for chains 0 to 7, ``ring_clk`` for chain 8
      - 29.75 ns each way
 
-``ring_clk`` and both clocks in scan shift stay at 40 ns. The path from each
-reset pin to its registers, and every path between ``clk`` and ``ring_clk``,
-is held to 7.5 ns instead of 8.333 ns.
+``ring_clk`` and both clocks in scan shift stay at 40 ns. Every path between
+``clk`` and ``ring_clk`` is held to 7.5 ns instead of 8.333 ns.
 
 Sign-off
 ~~~~~~~~

@@ -377,11 +377,15 @@ must leave empty slots, because an answer waits at the node for the first one.
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a
+Each domain has its own reset pin, which you drive from a register on the
+domain's clock within the budget given in the integration notes (section
+Resets). The pin asserts the reset at once and releases it through a
 two-stage synchronizer, so the logic leaves reset on the second rising edge of
-its clock after the reset pin rises. While a domain is in reset its ports take
+its clock after the pin rises. While a domain is in reset its ports take
 nothing: ``edge_tready``, ``img_tready`` and ``pix_tvalid`` are 0 for the core,
 and ``ring_out_valid`` is 0 for the ring, so frames that arrive then are lost.
+Each of these four leaves its register through a gate with the reset pin, so
+it falls with the pin, in step with the clock that drives the pin.
 The ring node takes a frame that arrives in the first ``ring_clk`` cycle after
 its logic leaves reset. ``edge_tready`` is registered and first rises on the
 third rising edge of ``clk`` after ``rst_n`` rises, ``img_tready`` may rise one
@@ -407,7 +411,10 @@ Ring reset alone
    Rendering goes on and the core's registers keep their values. A core access
    that had been taken is either applied exactly once or not at all; its answer
    is lost with the ring. No access is applied without a request, and none is
-   applied twice.
+   applied twice. The ring node's copy of the core's ready state is not reset
+   with the ring, so ``RING_STATUS`` bit 0 is true from the first slot that
+   the node serves. If ``rst_n`` is low as well, it reads 1 and a core request
+   is answered in place with ``error`` 1 from that slot on.
 
 After either reset a read of ``BG_COLOR`` returns the value that the
 compositor uses. Test mode (``test_mode`` at 1) passes both reset pins straight

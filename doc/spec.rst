@@ -260,18 +260,25 @@ Spans
 
 Span queue
    A queue of 256 places and the register that presents its head sit between
-   the span generator and the compositor. Each layer of a span takes one
-   place, bottom layer first, and a span without layers (background) takes
-   one place, so every place stands for at least one compositor cycle. The
-   places are spread over four banks, and the up to four layers of a span are
-   written in one cycle, one to each bank. The queue lets the edge pass run
+   the span generator and the compositor. A span's top layer takes one place,
+   which also holds the span's stop and marks, and the layers below it share
+   places of two levels each, bottom layer first. A span of no layer
+   (background) or one layer therefore takes one place, a span of two or
+   three layers two places, and a span of four layers three, so every place
+   stands for at least one compositor cycle. The second level of a shared
+   place repeats the first when the span has no layer for it, which never
+   happens within a span. The stop is stored without its bit 10, which is set
+   exactly when the other ten bits are 0. A place is 21 bits at 128 levels
+   and 23 at 320. The places are spread over four banks, and the up to three
+   places of a span are written in one cycle, one to each bank. The queue lets the edge pass run
    ahead of the compositor while it paints a wide span, and it covers the
    pipeline latency at the change of line. The section "Edge pass against a
    wide span" below derives its size.
 
    The span generator counts the places held and reserves four places for
    every token in flight, because a token's layer count is known only when
-   its span is written. It stalls the stepper when fewer than eight places
+   its span is written. Reserving four rather than three keeps the stall of
+   one-place spans as it was before the layers shared places. It stalls the stepper when fewer than eight places
    are free. Four take the token that arrives in the cycle of the decision
    and four the token that the stepper sends in the cycle it sees the stall,
    because the stall is registered.
@@ -279,7 +286,12 @@ Span queue
 Compositor
    The compositor fetches one fill entry per cycle, one for an opaque span and
    one per layer for a transparent one, and writes one pixel pair per cycle. A
-   pair shared by two spans is assembled and written once. A background span
+   pair shared by two spans is assembled and written once. The fetched layers
+   wait in a buffer of 16 entries until the last pair of their span is
+   written. A pair shared by two spans of four layers holds 8 of them, and the
+   next such pair's 8 layers are fetched while it is blended, so the fetch
+   never waits for the blend. With 10 entries such pairs took about 12 cycles
+   instead of 8. A background span
    takes an input cycle but no fetch, and it completes through the same
    two-cycle stage as a fetched span, so every pair is written a fixed five
    cycles after its last span is taken. With a shorter path for background
@@ -350,6 +362,28 @@ stepper's token register and the queue, and each holds four places, so a
 full queue of 256 places still holds at least 256 + 1 - 8 - 5 x 4 = 229
 places when the stepper stalls. The estimate then gives at most 567 cycles
 plus the pipeline latency of about 12 cycles.
+
+Spans with layers change the count through the places that a span takes.
+With N one-pair spans of k layers each, p places a span (1, 2, 2 and 3 for k
+of 1 to 4) and S = Q / p spans queued at the stall, the compositor has N k
+cycles left in L when the background ends, and the stepper 514 - S tokens.
+L + 1 then follows L after about
+
+.. math::
+
+   512 + (514 - S) - N\,k \le 1026 - S\,(1 + k)
+
+cycles, which is 568, 683, 568 and 644 cycles for k of 1 to 4 with Q of 229.
+The estimate leaves out the compositor's span buffer, which takes up to five
+spans ahead of the one it paints and frees their places while the background
+is painted, and it takes N as small as S. The ``layered_next`` run of the
+stress testbench ("Top-level testbench", section Stress testbench) sweeps N
+from 76 to 250 with 0 to 3 transparent layers over an opaque one, with the
+outside edges left and right of the column, at both level counts. The worst
+line after a line of layered spans took 628 cycles, with two layers a span
+and N of 150; with four layers the worst was 584 cycles (N of 76). Before the
+layers shared places, a span of four layers took four places, and such lines
+took up to 703 cycles.
 
 A queue of 128 places (commit 912f64e) held at least 101 places when it
 stalled. It met the first line of such a pair, and the review of that change
@@ -547,9 +581,13 @@ Clocks, resets and modes
      - 25 MHz (40 ns), asynchronous to ``clk``
      - Ring node and its two registers
 
-Each domain has its own reset pin, ``rst_n`` and ``ring_rst_n``, asserted
-asynchronously and released through ``kb_reset_sync``, a two-stage
-synchronizer. Each reset is also brought, synchronized, into the other domain,
+Each domain has its own reset pin, ``rst_n`` and ``ring_rst_n``, driven from
+a register on the domain's clock. It asserts the reset at once and releases it
+through ``kb_reset_sync``, a two-stage synchronizer, and it closes the
+domain's port handshakes through one gate each, so that they change in a
+path that is timed from the pin's input budget to the outputs' budgets.
+The ring side's copy of ``core_ready`` is not reset with the ring, so the
+ring node knows the core's state from its first slot after a ring reset. Each reset is also brought, synchronized, into the other domain,
 so that either reset returns both halves of every handshake to idle. A reset
 of one domain alone therefore never creates, repeats or loses a transfer. The
 held data words of the handshakes are not reset. What you see at the ports
@@ -1250,8 +1288,10 @@ with ``clk`` at 7.5 ns in ``func``. Every figure is for the slow corner with
      - 18 ns each way against ``ring_clk``
    * - Scan ports in ``shift``
      - 10 ns each way. The stream ports keep the budgets above.
-   * - Crossings between ``clk`` and ``ring_clk``, reset pins
+   * - Crossings between ``clk`` and ``ring_clk``
      - One ``clk`` period (7.5 ns), without clock latency
+   * - ``rst_n``
+     - 1.35 ns against ``clk``
    * - Insertion delay
      - At most 2.7 ns to every flop, latch and SRAM clock pin
    * - Skew
