@@ -963,16 +963,17 @@ module kb_stress_tb;
   // outside the column, so its only span covers the line, and it must follow
   // the even line within 640 cycles (specification, sections Worst opaque
   // line and Start-up lines).
+  int narrow [6];
+
   task automatic layered_next_case(input int transparent, input string label, output int worst);
-    int narrow [6];
     int first;
     int others;
     int cycles;
-    narrow = '{76, 100, 124, 128, 90, 110};
     power_on();
     background = 32'h2040_6080;
     write_bg(background);
-    $display("%s: column %0d, one-pair spans n = 76, 100, 124, 128, 90, 110 on the even lines", label, COLUMN);
+    $display("%s: column %0d, one-pair spans n = %0d, %0d, %0d, %0d, %0d, %0d on the even lines", label, COLUMN,
+             narrow[0], narrow[1], narrow[2], narrow[3], narrow[4], narrow[5]);
     put_band(12);
     put_fill_table(-1);
     for (int line = 0; line < 12; line++) begin
@@ -1014,12 +1015,31 @@ module kb_stress_tb;
     end
   endtask
 
+  // The sweep's wider runs of one-pair spans, under 0 to 3 transparent
+  // levels, hold the odd lines to the same 640 cycles
   task automatic test_layered_next();
     int worst [2];
+    int sweep [4];
+    int sweep_worst;
+    string names [4];
+    narrow = '{76, 100, 124, 128, 90, 110};
     layered_next_case(3, "three transparent levels", worst[0]);
     layered_next_case(2, "two transparent levels", worst[1]);
+
+    narrow = '{150, 170, 190, 210, 230, 250};
+    names = '{"no transparent level", "one transparent level", "two transparent levels",
+              "three transparent levels"};
+    sweep_worst = 0;
+    for (int transparent = 0; transparent < 4; transparent++) begin
+      layered_next_case(transparent, {"sweep, ", names[transparent]}, sweep[transparent]);
+      if (sweep[transparent] > sweep_worst)
+        sweep_worst = sweep[transparent];
+    end
+    $display("  sweep worst odd line with 0, 1, 2 and 3 transparent levels: %0d, %0d, %0d and %0d cycles",
+             sweep[0], sweep[1], sweep[2], sweep[3]);
     $display("FIGURE layered_next_cycles %0d", worst[0]);
     $display("FIGURE layered_next_two_cycles %0d", worst[1]);
+    $display("FIGURE layered_next_sweep_cycles %0d", sweep_worst);
   endtask
 
   // Image band for the reset runs
