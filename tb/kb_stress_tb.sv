@@ -38,7 +38,13 @@ module kb_stress_tb;
   string test_name;
   string run_name = "";
   real period_ns = clock_period();
-  real half_ns = period_ns / 2.0;
+
+  // Input budgets of the reset pins after the rising edge of their clocks,
+  // 18 % of the period for rst_n (1.5 ns at 8.333 ns, 1.35 ns at 7.5 ns) and
+  // 18 ns for ring_rst_n (integration notes, sections Resets and Port
+  // budgets)
+  real core_budget_ns = 0.18 * period_ns;
+  real ring_budget_ns = 18.0;
 
   // Ports
   logic clk = 1'b0;
@@ -350,41 +356,55 @@ module kb_stress_tb;
     end
   end
 
-  // Handshakes change only on clock edges
+  // Handshakes change only inside the reset pin's budget after a clock edge
 
-  // Every register of the design changes in the time step of its clock's
-  // rising edge, so a change of a handshake at any other instant comes from
-  // an asynchronous path. The design's registers update after this block in
-  // that time step, so the edge's time is already recorded.
+  // The registers change at a rising edge, and the reset pin, driven within
+  // its budget after that edge, closes the handshakes through a gate. In this
+  // zero-delay simulation every change therefore falls in the window from a
+  // rising edge to the edge plus the pin's budget. The design's registers
+  // update after this block in the edge's time step, so the edge's time is
+  // already recorded.
   bit core_watch = 1'b0;
   bit ring_watch = 1'b0;
   realtime clk_rise_time = -1.0;
   realtime ring_rise_time = -1.0;
   int core_step_misses = 0;
   int ring_step_misses = 0;
+  int core_gated = 0;
+  int ring_gated = 0;
 
   always @(posedge clk) clk_rise_time = $realtime;
   always @(posedge ring_clk) ring_rise_time = $realtime;
 
   task automatic check_step(input bit watched, input string name, input realtime rise_time, input string clock,
-                            inout int step_misses);
-    if (!watched || $realtime == rise_time)
+                            input real budget, inout int step_misses, inout int gated);
+    if (!watched)
       return;
+    if ($realtime >= rise_time && $realtime - rise_time <= budget + 0.0001) begin
+      if ($realtime > rise_time)
+        gated = gated + 1;
+      return;
+    end
     step_misses = step_misses + 1;
     if (step_misses <= 24)
-      miss($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s, not on an edge",
-                     name, $realtime, $realtime - rise_time, clock));
+      miss($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s, outside its %0.3f ns window",
+                     name, $realtime, $realtime - rise_time, clock, budget));
   endtask
 
-  always @(edge_tready) check_step(core_watch, "edge_tready", clk_rise_time, "clk", core_step_misses);
-  always @(img_tready) check_step(core_watch, "img_tready", clk_rise_time, "clk", core_step_misses);
-  always @(pix_tvalid) check_step(core_watch, "pix_tvalid", clk_rise_time, "clk", core_step_misses);
-  always @(ring_out_valid) check_step(ring_watch, "ring_out_valid", ring_rise_time, "ring_clk", ring_step_misses);
+  always @(edge_tready)
+    check_step(core_watch, "edge_tready", clk_rise_time, "clk", core_budget_ns, core_step_misses, core_gated);
+  always @(img_tready)
+    check_step(core_watch, "img_tready", clk_rise_time, "clk", core_budget_ns, core_step_misses, core_gated);
+  always @(pix_tvalid)
+    check_step(core_watch, "pix_tvalid", clk_rise_time, "clk", core_budget_ns, core_step_misses, core_gated);
+  always @(ring_out_valid)
+    check_step(ring_watch, "ring_out_valid", ring_rise_time, "ring_clk", ring_budget_ns, ring_step_misses,
+               ring_gated);
 
   // Ports held in reset
 
   // While one of these is set, every falling edge checks that the domain's
-  // handshakes are 0, as the rising edge before left them.
+  // handshakes are 0.
   bit core_held = 1'b0;
   bit ring_held = 1'b0;
   int core_held_misses = 0;
@@ -889,25 +909,15 @@ module kb_stress_tb;
     ring_frames.delete();
   endtask
 
-  // Move from a falling edge of clk to offset ns after the next rising edge
+  // Move to offset ns after the next rising edge
   task automatic to_clk_phase(input real offset);
-    if (offset < 0.0) begin
-      #(half_ns + offset);
-    end else begin
-      wait_clk_rise();
-      if (offset > 0.0)
-        #(offset);
-    end
+    wait_clk_rise();
+    #(offset);
   endtask
 
   task automatic to_ring_phase(input real offset);
-    if (offset < 0.0) begin
-      #(20.0 + offset);
-    end else begin
-      wait_ring_rise();
-      if (offset > 0.0)
-        #(offset);
-    end
+    wait_ring_rise();
+    #(offset);
   endtask
 
   // Layered spans against the line time
@@ -1233,25 +1243,28 @@ module kb_stress_tb;
              pixel_lines, edge_move, image_move, pixel_move);
   endtask
 
-  // Drop rst_n at fall_offset ns from a rising edge and raise it hold
-  // falling edges later at rise_offset. The core enters reset on the third
-  // rising edge after the fall at the latest. After the rise edge_tready
-  // first rises on the third rising edge, img_tready on the second at the
-  // earliest, and the word offered since before the release moves on the
-  // fourth (interface, section Resets).
+  // Drop rst_n fall_offset ns after a rising edge and raise it hold falling
+  // edges later rise_offset ns after one. The handshakes fall with the pin
+  // and stay 0 until it rises. After the rise edge_tready first rises on the
+  // third rising edge, img_tready on the second at the earliest, and the word
+  // offered since before the release moves on the fourth (interface, section
+  // Resets).
   task automatic core_reset_phase(input real fall_offset, input real rise_offset, input int hold);
     wait_traffic(2);
     to_clk_phase(fall_offset);
     rst_n = 1'b0;
-    $display("  rst_n falls at %0.3f ns, %0.3f ns from a rising edge of clk", $realtime, fall_offset);
+    $display("  rst_n falls at %0.3f ns, %0.3f ns after a rising edge of clk", $realtime, fall_offset);
 
-    // From the third rising edge the core must be in reset
-    repeat (3) wait_clk_rise();
+    // Check just after the fall, still inside the budget's window
+    #0.01;
     core_held = 1'b1;
+    if (edge_tready !== 1'b0 || img_tready !== 1'b0 || pix_tvalid !== 1'b0)
+      miss($sformatf("edge_tready %b img_tready %b pix_tvalid %b 0.01 ns after rst_n fell",
+                     edge_tready, img_tready, pix_tvalid));
 
     // Offer the next band from before the release. A pixel word that moved
-    // on the third edge is checked on the falling edge after it, so the
-    // reference changes one edge later.
+    // on the edge before the fall is checked on the falling edge after it,
+    // so the reference changes two falling edges later.
     repeat (2) wait_clk_fall();
     tag_image_words();
     start_band();
@@ -1259,7 +1272,7 @@ module kb_stress_tb;
     to_clk_phase(rise_offset);
     core_held = 1'b0;
     rst_n = 1'b1;
-    $display("  rst_n rises at %0.3f ns, %0.3f ns from a rising edge of clk", $realtime, rise_offset);
+    $display("  rst_n rises at %0.3f ns, %0.3f ns after a rising edge of clk", $realtime, rise_offset);
 
     wait_clk_rise();
     wait_clk_fall();
@@ -1283,22 +1296,25 @@ module kb_stress_tb;
       miss("the edge word offered since before the release did not move on the fourth rising edge after it");
   endtask
 
-  // Drop ring_rst_n at fall_offset ns from a rising edge of ring_clk with a
+  // Drop ring_rst_n fall_offset ns after a rising edge of ring_clk with a
   // frame for another node in every slot, and raise it hold falling edges
-  // later at rise_offset. The frames of the first two slots after the rise
-  // are lost, and the third passes.
+  // later rise_offset ns after one. ring_out_valid falls with the pin, the
+  // frames of the first two slots after the rise are lost, and the third
+  // passes.
   task automatic ring_reset_phase(input real fall_offset, input real rise_offset, input int hold);
     wait_ring_fall();
     to_ring_phase(fall_offset);
     ring_rst_n = 1'b0;
-    $display("  ring_rst_n falls at %0.3f ns, %0.3f ns from a rising edge of ring_clk", $realtime, fall_offset);
-    repeat (3) wait_ring_rise();
+    $display("  ring_rst_n falls at %0.3f ns, %0.3f ns after a rising edge of ring_clk", $realtime, fall_offset);
+    #0.01;
     ring_held = 1'b1;
+    if (ring_out_valid !== 1'b0)
+      miss($sformatf("ring_out_valid %b 0.01 ns after ring_rst_n fell", ring_out_valid));
     repeat (hold) wait_ring_fall();
     to_ring_phase(rise_offset);
     ring_held = 1'b0;
     ring_rst_n = 1'b1;
-    $display("  ring_rst_n rises at %0.3f ns, %0.3f ns from a rising edge of ring_clk", $realtime, rise_offset);
+    $display("  ring_rst_n rises at %0.3f ns, %0.3f ns after a rising edge of ring_clk", $realtime, rise_offset);
     for (int edge_count = 1; edge_count <= 2; edge_count++) begin
       wait_ring_rise();
       wait_ring_fall();
@@ -1314,18 +1330,24 @@ module kb_stress_tb;
                      $sampled(ring_out_valid), $sampled(ring_out_node), $sampled(ring_out_data), ring_cycle));
   endtask
 
-  // Offsets in ns from a rising edge: 0.1 ns before and after, mid-cycle
-  // (the falling edge), on the edge, a quarter cycle after and 1 ns before
+  // Offsets after a rising edge: 0.1 ns, half the budget and the budget
+  // less 0.05 ns, each fall paired with the two other rise offsets
   task automatic test_reset_phase();
     real fall_offsets [6];
     real rise_offsets [6];
     real ring_fall_offsets [6];
     real ring_rise_offsets [6];
     frame_t frame;
-    fall_offsets = '{-0.1, 0.1, half_ns, 0.0, half_ns / 2.0, -1.0};
-    rise_offsets = '{0.1, -0.1, 0.0, half_ns, -1.0, half_ns / 2.0};
-    ring_fall_offsets = '{-0.1, 0.1, 20.0, 0.0, 10.0, -1.0};
-    ring_rise_offsets = '{0.1, -0.1, 0.0, 20.0, -1.0, 10.0};
+    fall_offsets = '{0.1, core_budget_ns / 2.0, core_budget_ns - 0.05, 0.1, core_budget_ns / 2.0,
+                     core_budget_ns - 0.05};
+    rise_offsets = '{core_budget_ns / 2.0, core_budget_ns - 0.05, 0.1, core_budget_ns - 0.05, 0.1,
+                     core_budget_ns / 2.0};
+    ring_fall_offsets = '{0.1, ring_budget_ns / 2.0, ring_budget_ns - 0.05, 0.1, ring_budget_ns / 2.0,
+                          ring_budget_ns - 0.05};
+    ring_rise_offsets = '{ring_budget_ns / 2.0, ring_budget_ns - 0.05, 0.1, ring_budget_ns - 0.05, 0.1,
+                          ring_budget_ns / 2.0};
+    $display("rst_n budget %0.3f ns after clk, ring_rst_n budget %0.3f ns after ring_clk", core_budget_ns,
+             ring_budget_ns);
 
     power_on();
     core_watch = 1'b1;
@@ -1350,6 +1372,8 @@ module kb_stress_tb;
       ring_reset_phase(ring_fall_offsets[i], ring_rise_offsets[i], 3 + i);
     end
     stop_ring_traffic();
+    $display("  %0d handshake changes of the core and %0d of the ring came after a rising edge, inside the budget",
+             core_gated, ring_gated);
     wait_core_ready("after the ring resets");
     ring_access(1'b0, ADDR_ID, '0, 1'b1, frame);
     if (frame.error || frame.data !== 32'h4B42_0000 + FILL_LEVELS)
