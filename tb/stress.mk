@@ -62,7 +62,10 @@ bench-stress: $(REV1_DIR)/rtl.done
 	if [ -n "$$failed" ]; then echo "bench-stress: runs missed in$$failed, $$(( SECONDS - start )) s"; exit 1; fi; \
 	echo "bench-stress: every run passed in the three configurations, $$(( SECONDS - start )) s"
 
-# The released RTL of tag v1.4, which each test must fail with its message
+# The released RTL of tag v1.4, which each layered test and
+# ring_reset_core_held must fail with its message. reset_phase passes there,
+# because the released handshakes also fall with their reset pin.
+STRESS_BAD_RUNS := layered_pair layered_next ring_reset_core_held
 STRESS_BAD_TAG := v1.4
 STRESS_BAD_DIR := build/stress_bad
 STRESS_BAD_PERIOD := 8.333
@@ -72,8 +75,6 @@ STRESS_BAD_layered_next := three transparent levels: line 1 took [0-9]* cycles a
 STRESS_BAD_layered_next_two := two transparent levels: line 3 took [0-9]* cycles after line 2 (n = 100)
 STRESS_BAD_ring_reset_core_held := RING_STATUS read 1 after the ring reset reads [0-9a-f]*
 STRESS_BAD_ring_reset_core_held_in_place := the BG_COLOR read in served slot 1 after the ring reset
-STRESS_BAD_reset_phase := \(edge_tready\|img_tready\|pix_tvalid\) changed at [0-9.]* ns
-STRESS_BAD_reset_phase_ring := ring_out_valid changed at [0-9.]* ns
 
 # A second message that the same log must hold
 # $(1) test, $(2) pattern
@@ -90,12 +91,11 @@ bench-stress-bad:
 	  $(SRAM_MODELS) $(CELL_MODELS) > $(STRESS_BAD_DIR)/files.f
 	@echo "bench-stress-bad: the RTL of $(STRESS_BAD_TAG) ($$(git rev-parse --short $(STRESS_BAD_TAG)^{commit})) in $(STRESS_BAD_DIR)/release"
 	@start=$$SECONDS; \
-	$(foreach run,$(STRESS_RUNS),$(stress_slot); \
+	$(foreach run,$(STRESS_BAD_RUNS),$(stress_slot); \
 	  $(call stress_one,$(STRESS_BAD_DIR)/files.f,$(STRESS_BAD_DIR)/$(run).log,bench-stress-bad,$(run),$(STRESS_BAD_PERIOD),$(STRESS_BAD_$(run))) &) \
 	wait; \
 	$(call stress_also,layered_pair,$(STRESS_BAD_layered_pair_two)); \
 	$(call stress_also,layered_next,$(STRESS_BAD_layered_next_two)); \
 	$(call stress_also,ring_reset_core_held,$(STRESS_BAD_ring_reset_core_held_in_place)); \
-	$(call stress_also,reset_phase,$(STRESS_BAD_reset_phase_ring)); \
-	$(call stress_summary,$(STRESS_BAD_DIR),bench-stress-bad,$(words $(STRESS_RUNS))) \
-	&& echo "bench-stress-bad: every test failed on the released RTL as it must, $$(( SECONDS - start )) s"
+	$(call stress_summary,$(STRESS_BAD_DIR),bench-stress-bad,$(words $(STRESS_BAD_RUNS))) \
+	&& echo "bench-stress-bad: $(STRESS_BAD_RUNS) failed on the released RTL as they must, $$(( SECONDS - start )) s"
