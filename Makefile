@@ -233,6 +233,28 @@ check-layout-routed-bad: $(FLOW_DIR)/final.def $(FLOW_DIR)/2_scan_swap.def $(KIT
 	  || { echo "check-layout-routed-bad: the check failed without naming the banned cell"; exit 1; }
 	@echo "check-layout-routed-bad: the check failed the layout with a delay cell, as it must"
 
+# Reset pins to the port handshakes on the placed layout
+# Each reset pin closes its domain's handshakes through one gate, and the
+# constraints time that path from the pin's input budget to the port's
+# output budget. The bad case asks the same of pix_tlast, which the core
+# reset clears through its registers' clear pins, where no timing check goes.
+RESET_PORT_PAIRS := rst_n {edge_tready img_tready pix_tvalid} ring_rst_n {ring_out_valid}
+.PHONY: reset-ports reset-ports-bad
+reset-ports: $(FLOW_DIR)/6_place.odb
+	CHECK_STAGE=6_place RESET_PORT_PAIRS='$(RESET_PORT_PAIRS)' RESET_PORTS_REPORT=$(abspath $(REPORT_DIR))/reset_ports.rpt \
+	  $(FLOW_RUN) flow/report_reset_ports.tcl 2>&1 | tee $(LOG_DIR)/reset_ports.log \
+	  | awk '/^report_reset_ports|^FAIL|^Error/'
+	@grep -q '^report_reset_ports: pass' $(LOG_DIR)/reset_ports.log
+
+reset-ports-bad: $(FLOW_DIR)/6_place.odb
+	@if CHECK_STAGE=6_place RESET_PORT_PAIRS='rst_n {pix_tvalid pix_tlast}' \
+	    RESET_PORTS_REPORT=$(abspath $(REPORT_DIR))/reset_ports_bad.rpt $(FLOW_RUN) flow/report_reset_ports.tcl \
+	    > $(LOG_DIR)/reset_ports_bad.log 2>&1; then \
+	  echo "reset-ports-bad: the check passed pix_tlast"; exit 1; fi
+	@grep -q '^FAIL report_reset_ports: no timed path from rst_n to pix_tlast' $(LOG_DIR)/reset_ports_bad.log \
+	  || { echo "reset-ports-bad: the check failed for another reason, see $(LOG_DIR)/reset_ports_bad.log"; exit 1; }
+	@echo "reset-ports-bad: the check found no timed path from rst_n to pix_tlast, as it must"
+
 # Placement gate for continuous integration
 ci-place: $(FLOW_DIR)/6_place.odb
 	CHECK_STAGE=6_place $(FLOW_RUN) flow/check_place.tcl 2>&1 | tee $(LOG_DIR)/check_place.log \

@@ -16,9 +16,9 @@ if {[info exists ::KB_GRADE]} {
 # grade: clk period, edge_* inputs, img_* and pix_tready inputs, clk outputs
 # The 320-level derivative runs at the 120 MHz grade's period and budgets.
 set kb_grades {
-  120 {8.333 3.3  3.7  4.2  1.5}
-  133 {7.5   2.97 3.33 3.78 1.35}
-  320 {8.333 3.3  3.7  4.2  1.5}
+  120 {8.333 3.3  3.7  4.2  1.2}
+  133 {7.5   2.97 3.33 3.78 1.08}
+  320 {8.333 3.3  3.7  4.2  1.2}
 }
 if {![dict exists $kb_grades $kb_grade]} {
   error "kangaroo_bre_grade.sdc: no speed grade $kb_grade"

@@ -316,8 +316,8 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low. Drive each from a register on its own clock, as you drive the stream
-inputs: ``rst_n`` must settle within 1.5 ns of the rising edge of ``clk``
-(1.35 ns in the 133 MHz grade) and ``ring_rst_n`` within 18 ns of the rising
+inputs: ``rst_n`` must settle within 1.2 ns of the rising edge of ``clk``
+(1.08 ns in the 133 MHz grade) and ``ring_rst_n`` within 18 ns of the rising
 edge of ``ring_clk``, counted as under Port budgets. A reset pin asserts its
 domain's reset at once, and it closes that domain's handshakes
 (``edge_tready``, ``img_tready`` and ``pix_tvalid``, or ``ring_out_valid``)
@@ -374,10 +374,10 @@ functional port budgets also hold in scan shift.
      - ``ring_clk``
      - 21.75 ns each way
    * - ``rst_n``
-     - 1.5 ns
+     - 1.2 ns
      -
      - ``clk``
-     - 2.38 ns to the three stream handshakes
+     - 2.68 ns to the three stream handshakes
    * - ``ring_rst_n``
      - 18 ns
      -
@@ -952,10 +952,10 @@ the slow corner, as described under Port budgets, with the same minimum of
      - ``ring_clk``
      - 21.75 ns each way
    * - ``rst_n``
-     - 1.35 ns
+     - 1.08 ns
      -
      - ``clk``
-     - 2.12 ns to the three stream handshakes
+     - 2.39 ns to the three stream handshakes
    * - ``scan_in``, ``scan_out``, in scan shift
      - 10 ns
      - 10 ns

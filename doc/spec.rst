@@ -1291,7 +1291,7 @@ with ``clk`` at 7.5 ns in ``func``. Every figure is for the slow corner with
    * - Crossings between ``clk`` and ``ring_clk``
      - One ``clk`` period (7.5 ns), without clock latency
    * - ``rst_n``
-     - 1.35 ns against ``clk``
+     - 1.08 ns against ``clk``
    * - Insertion delay
      - At most 2.7 ns to every flop, latch and SRAM clock pin
    * - Skew
