@@ -40,10 +40,10 @@ module kb_stress_tb;
   real period_ns = clock_period();
 
   // Input budgets of the reset pins after the rising edge of their clocks,
-  // 18 % of the period for rst_n (1.5 ns at 8.333 ns, 1.35 ns at 7.5 ns) and
-  // 18 ns for ring_rst_n (integration notes, sections Resets and Port
+  // 14.4 % of the period for rst_n (1.2 ns at 8.333 ns, 1.08 ns at 7.5 ns)
+  // and 18 ns for ring_rst_n (integration notes, sections Resets and Port
   // budgets)
-  real core_budget_ns = 0.18 * period_ns;
+  real core_budget_ns = 0.144 * period_ns;
   real ring_budget_ns = 18.0;
 
   // Ports
