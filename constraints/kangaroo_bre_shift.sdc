@@ -92,10 +92,15 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # A hold check between unrelated edges means nothing, so drop it and keep the bound above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# Asynchronous resets
-# Both resets assert asynchronously and are released through a reset
-# synchronizer, or go straight to the registers under test_mode. Bound the
+# Core reset pin
+# Under test_mode rst_n goes straight to the core's registers. Bound the
 # pin-to-register delay to the functional period, as in the functional mode.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The reset pins have no clock, so a hold check on them means nothing.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds the pin, so a hold check on it means nothing.
+set_false_path -hold -from [get_ports rst_n]
+
+# Ring reset pin
+# ring_rst_n comes from a register on ring_clk and closes ring_out_valid
+# through one gate, so it keeps its functional budget against ring_clk.
+set_input_delay {*}$ring_clock -max 18.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports ring_rst_n]

@@ -103,6 +103,7 @@ module kangaroo_bre #(
   logic        token_valid;
   logic        token_stall;
   logic        token_end;
+  logic        token_placeless;
   logic [10:0] token_t;
   logic [8:0]  token_level;
   logic        token_dir;
@@ -288,6 +289,7 @@ module kangaroo_bre #(
     .token_dir          (token_dir),
     .token_last         (token_last),
     .token_mark         (token_mark),
+    .token_placeless    (token_placeless),
     .count_out_of_order (count_out_of_order),
     .count_list_drop    (count_list_drop)
   );
@@ -305,6 +307,7 @@ module kangaroo_bre #(
     .token_dir   (token_dir),
     .token_last  (token_last),
     .token_mark  (token_mark),
+    .token_placeless (token_placeless),
     .flag_write  (flag_write),
     .flag_level  (flag_level),
     .flag_rule   (flag_rule),

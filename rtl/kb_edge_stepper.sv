@@ -28,6 +28,7 @@ module kb_edge_stepper (
   output logic        token_dir,
   output logic        token_last,
   output logic        token_mark,
+  output logic        token_placeless,
 
   output logic        count_out_of_order,
   output logic        count_list_drop
@@ -136,7 +137,10 @@ module kb_edge_stepper (
   logic [10:0] t_previous;
   logic        token_held;
 
-  assign advance = !stall_seen;
+  // Step on through a stall while the token held gives no queue place
+  // A crossing at the pixel of the token before it, or right of the column,
+  // never closes a span, so it needs no place and may pass the stall.
+  assign advance = !stall_seen || !token_held || token_placeless;
   assign band_ready = (state == STEP_IDLE);
   assign band_start = band_valid && band_ready;
 
@@ -308,6 +312,7 @@ module kb_edge_stepper (
       token_dir <= 1'b0;
       token_last <= 1'b0;
       token_mark <= 1'b0;
+      token_placeless <= 1'b0;
     end else if (advance) begin
       token_held <= e2_valid;
       if (e2_valid) begin
@@ -317,6 +322,7 @@ module kb_edge_stepper (
         token_dir <= !e2_end && e2_entry[0];
         token_last <= e2_end && e2_last;
         token_mark <= e2_end && e2_mark;
+        token_placeless <= !e2_end && (t_out == t_previous || t_out[10]);
       end
     end
   end

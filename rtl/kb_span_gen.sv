@@ -15,6 +15,7 @@ module kb_span_gen #(
   input  logic        token_dir,
   input  logic        token_last,
   input  logic        token_mark,
+  input  logic        token_placeless,
 
   input  logic        flag_write,
   input  logic [8:0]  flag_level,
@@ -46,12 +47,12 @@ module kb_span_gen #(
 
   // A span takes one place for its top layer and its payload, and the layers
   // below it share places of two levels each, so a place stands for at least
-  // one compositor cycle. A token in flight holds four places until its span
-  // is written, because its layer count is not known before then. Stall while
-  // fewer than eight places are free: four for the token that arrives with
-  // the decision and four for the token sent in the cycle the stepper sees
-  // the stall.
-  localparam int STALL_LIMIT = CAPACITY - 8;
+  // one compositor cycle. A token in flight holds three places, as many as a
+  // span of four layers takes, until its span is written, because its layer
+  // count is not known before then. Stall while fewer than six places are
+  // free: three for the token that arrives with the decision and three for
+  // the token sent in the cycle the stepper sees the stall.
+  localparam int STALL_LIMIT = CAPACITY - 6;
 
   logic        taken_valid;
   logic        taken_end;
@@ -60,6 +61,7 @@ module kb_span_gen #(
   logic        taken_dir;
   logic        taken_last;
   logic        taken_mark;
+  logic        taken_placeless;
 
   logic        crossing;
   logic        line_end;
@@ -120,6 +122,7 @@ module kb_span_gen #(
       taken_dir <= 1'b0;
       taken_last <= 1'b0;
       taken_mark <= 1'b0;
+      taken_placeless <= 1'b0;
     end else begin
       taken_valid <= token_valid;
       taken_end <= token_end;
@@ -128,6 +131,7 @@ module kb_span_gen #(
       taken_dir <= token_dir;
       taken_last <= token_last;
       taken_mark <= token_mark;
+      taken_placeless <= token_placeless;
     end
   end
 
@@ -194,8 +198,9 @@ module kb_span_gen #(
   assign token_dropped = taken_valid & ~close;
   assign span_pop = span_valid & span_ready;
   assign place_done = span_pop & ~rest_waiting;
-  assign reserved_next = reserved + (token_valid ? 9'd4 : 9'd0) - (token_dropped ? 9'd4 : 9'd0)
-                       - (result_valid ? 9'(3'd4 - result_places) : 9'd0) - 9'(place_done);
+  assign reserved_next = reserved + (token_valid & ~token_placeless ? 9'd3 : 9'd0)
+                       - (token_dropped & ~taken_placeless ? 9'd3 : 9'd0)
+                       - (result_valid ? 9'(3'd3 - result_places) : 9'd0) - 9'(place_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -65,13 +65,13 @@ from = ["u_regs.answer_data*", "u_regs.answer_error*"]
 reason = "the answer words are held from before the acknowledge rises until the next request, and the ring node reads them only after its synchronized acknowledge is high"
 
 # Reset pins
-# In the functional mode each reset pin has an input budget against its own
-# clock, so it is no crossing there.
+# Each reset pin has an input budget against its own clock, so it is no
+# crossing, except rst_n in scan shift.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives every register's reset straight from the pins"
+reason = "test_mode bypasses the core's reset synchronizer, so the tester drives every core register's reset straight from the pin"
 
 # SRAM input latches
 [[allow]]
