@@ -58,10 +58,8 @@ module kangaroo_bre #(
 );
 
   logic        core_rst_n;
-  // The ring's reset also goes to a core synchronizer as data
-  // verilator lint_off SYNCASYNCNET
   logic        ring_logic_rst_n;
-  // verilator lint_on SYNCASYNCNET
+  logic        ring_released;
 
   logic        column_push;
   logic [12:0] column_value;
@@ -165,17 +163,21 @@ module kangaroo_bre #(
     .clk       (clk),
     .rst_n_pin (rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .released  ()
   );
 
   kb_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .test_mode (test_mode),
-    .rst_n     (ring_logic_rst_n)
+    .rst_n     (ring_logic_rst_n),
+    .released  (ring_released)
   );
 
   // Bring the handshake levels and the ring reset into the core
+  // The ring's reset comes from its synchronizer's second stage, which
+  // test_mode does not bypass, so the core never samples the reset pin.
   // The request synchronizer leaves reset at 1, so after a core reset the
   // registers wait for the request to be seen low before serving one.
   kb_sync #(.RESET_VALUE(1'b1)) u_sync_request (
@@ -188,7 +190,7 @@ module kangaroo_bre #(
   kb_sync #(.RESET_VALUE(1'b1)) u_sync_ring_alive (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (ring_logic_rst_n),
+    .d     (ring_released),
     .q     (ring_alive_core)
   );
 

@@ -4,7 +4,8 @@ module kb_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic released
 );
 
   logic first_stage;
@@ -22,5 +23,6 @@ module kb_reset_sync (
 
   // Bypass in test mode so that scan controls the reset from the pin
   assign rst_n = test_mode ? rst_n_pin : second_stage;
+  assign released = second_stage;
 
 endmodule
