@@ -1052,6 +1052,99 @@ module kb_stress_tb;
     $display("FIGURE layered_next_sweep_cycles %0d", sweep_worst);
   endtask
 
+  // Each even line ends in N one-pair spans of two layers: level 100 over
+  // level 1, both from pixel 1,024 - 2N, with level 0 cutting the spans
+  // under them. Its other records lie right of the column. Each odd line has
+  // 256 records outside the column and must follow the even line within 640
+  // cycles (specification, sections Start-up lines and Edge pass against a
+  // wide span).
+  localparam int TWO_FIRST = 120;
+  localparam int TWO_LAST = 160;
+  localparam int TWO_PAIRS = LINES_MAX / 2;
+
+  int two_worst = 0;
+  int two_worst_n = 0;
+  int two_side_worst [2] = '{0, 0};
+
+  task automatic layered_two_band(input int band, input int bands, input int spans [$], input bit left [$]);
+    int first;
+    int cycles;
+    string label;
+    label = $sformatf("band %0d of %0d", band, bands);
+    power_on();
+    background = 32'h2040_6080;
+    write_bg(background);
+    $display("%s: column %0d, N = %0d to %0d on the even lines", label, COLUMN, spans[0], spans[spans.size() - 1]);
+    put_band(2 * spans.size());
+    put_fill_table(-1);
+    foreach (spans[p]) begin
+      first = LINE_PIXELS - 2 * spans[p];
+      put_record(COLUMN + first, 2 * p, 1, 1, 1'b1);
+      put_record(COLUMN + first, 2 * p, 1, 100, 1'b1);
+      for (int j = 1; j < spans[p]; j++)
+        put_record(COLUMN + first + 2 * j, 2 * p, 1, 0, 1'b1);
+      for (int k = 0; k < 256 - (spans[p] + 1); k++)
+        put_record(COLUMN + 1100 + k, 2 * p, 1, 5, 1'b1);
+      for (int k = 0; k < 256; k++)
+        put_record(left[p] ? COLUMN - 400 + k : COLUMN + 1030 + k, 2 * p + 1, 1, 5 + k % 3, 1'b1);
+    end
+    close_band();
+    image_total = 0;
+    model_band();
+    start_band();
+    finish_band(label);
+
+    // Time the odd lines
+    for (int line = 1; line < band_lines; line++) begin
+      cycles = line_last_at[line] - line_last_at[line - 1];
+      if (line % 2 == 0) begin
+        $display("  %s: line %0d (N = %0d) took %0d cycles after the line before, not held", label, line,
+                 spans[line / 2], cycles);
+        continue;
+      end
+      $display("  %s: line %0d, edges %s of the column, took %0d cycles after line %0d (N = %0d)", label, line,
+               left[line / 2] ? "left" : "right", cycles, line - 1, spans[line / 2]);
+      if (cycles > two_worst) begin
+        two_worst = cycles;
+        two_worst_n = spans[line / 2];
+      end
+      if (cycles > two_side_worst[left[line / 2]])
+        two_side_worst[left[line / 2]] = cycles;
+      if (cycles > LINE_CYCLES_MAX)
+        miss($sformatf("%s: line %0d took %0d cycles after line %0d (N = %0d), more than %0d",
+                       label, line, cycles, line - 1, spans[line / 2], LINE_CYCLES_MAX));
+    end
+  endtask
+
+  // Sweep N twice, with the odd line's edges on the other side the second
+  // time, eight line pairs to a band
+  task automatic test_layered_two();
+    int spans [$];
+    bit left [$];
+    int all_spans [$];
+    bit all_left [$];
+    int bands;
+    for (int pass = 0; pass < 2; pass++)
+      for (int n = TWO_FIRST; n <= TWO_LAST; n++) begin
+        all_spans.push_back(n);
+        all_left.push_back((n - TWO_FIRST + pass) % 2 == 0);
+      end
+    bands = (all_spans.size() + TWO_PAIRS - 1) / TWO_PAIRS;
+    for (int band = 0; band < bands; band++) begin
+      spans.delete();
+      left.delete();
+      for (int p = band * TWO_PAIRS; p < all_spans.size() && p < (band + 1) * TWO_PAIRS; p++) begin
+        spans.push_back(all_spans[p]);
+        left.push_back(all_left[p]);
+      end
+      layered_two_band(band + 1, bands, spans, left);
+    end
+    $display("  worst odd line with its edges left and right of the column: %0d and %0d cycles", two_side_worst[1],
+             two_side_worst[0]);
+    $display("FIGURE layered_two_cycles %0d", two_worst);
+    $display("FIGURE layered_two_n %0d", two_worst_n);
+  endtask
+
   // Image band for the reset runs
 
   // An opaque image over the whole column is the top level on every line,
@@ -1412,6 +1505,7 @@ module kb_stress_tb;
       case (run_name)
         "layered_pair": test_layered_pair();
         "layered_next": test_layered_next();
+        "layered_two": test_layered_two();
         "ring_reset_core_held": test_ring_reset_core_held();
         "reset_phase": test_reset_phase();
         default: fail($sformatf("unknown test %s", run_name));
