@@ -1,7 +1,7 @@
 # Stress testbench runs in the simulator
 
 STRESS_BENCH := tb/kb_stress_tb.sv
-STRESS_RUNS := layered_pair layered_next ring_reset_core_held reset_phase
+STRESS_RUNS := layered_pair layered_next layered_two ring_reset_core_held reset_phase
 STRESS_PERIODS ?= 8.333 7.5 8.0
 # One run with one simulation thread keeps three to four processor threads
 # busy while the simulator builds it, so the runs go one at a time
@@ -65,7 +65,7 @@ bench-stress: $(REV1_DIR)/rtl.done
 # The released RTL of tag v1.4, which each layered test and
 # ring_reset_core_held must fail with its message. reset_phase passes there,
 # because the released handshakes also fall with their reset pin.
-STRESS_BAD_RUNS := layered_pair layered_next ring_reset_core_held
+STRESS_BAD_RUNS := layered_pair layered_next layered_two ring_reset_core_held
 STRESS_BAD_TAG := v1.4
 STRESS_BAD_DIR := build/stress_bad
 STRESS_BAD_PERIOD := 8.333
@@ -73,6 +73,8 @@ STRESS_BAD_layered_pair := three transparent levels: line [0-9]* took [0-9]* cyc
 STRESS_BAD_layered_pair_two := two transparent levels: line [0-9]* took [0-9]* cycles after the line before
 STRESS_BAD_layered_next := three transparent levels: line 1 took [0-9]* cycles after line 0 (n = 76)
 STRESS_BAD_layered_next_two := two transparent levels: line 3 took [0-9]* cycles after line 2 (n = 100)
+STRESS_BAD_layered_two := band 2 of 11: line 9 took [0-9]* cycles after line 8 (N = 132)
+STRESS_BAD_layered_two_right := band 7 of 11: line 11 took [0-9]* cycles after line 10 (N = 132)
 STRESS_BAD_ring_reset_core_held := RING_STATUS read 1 after the ring reset reads [0-9a-f]*
 STRESS_BAD_ring_reset_core_held_in_place := the BG_COLOR read in served slot 1 after the ring reset
 
@@ -96,6 +98,7 @@ bench-stress-bad:
 	wait; \
 	$(call stress_also,layered_pair,$(STRESS_BAD_layered_pair_two)); \
 	$(call stress_also,layered_next,$(STRESS_BAD_layered_next_two)); \
+	$(call stress_also,layered_two,$(STRESS_BAD_layered_two_right)); \
 	$(call stress_also,ring_reset_core_held,$(STRESS_BAD_ring_reset_core_held_in_place)); \
 	$(call stress_summary,$(STRESS_BAD_DIR),bench-stress-bad,$(words $(STRESS_BAD_RUNS))) \
 	&& echo "bench-stress-bad: $(STRESS_BAD_RUNS) failed on the released RTL as they must, $$(( SECONDS - start )) s"
