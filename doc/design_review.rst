@@ -24,8 +24,10 @@ R24 to R28 come from the review of the 320-level derivative's plan,
 described below the table, and R29 and R30 from the review of its sign-off
 records. R31 to R35 come from the review of revision 1, described below the
 table. R36 to R39 are faults seen at the ports after release 1.4. Their fixes
-change the compositor's layer buffer and the span queue, and that change has
-not yet had a review round of its own.
+change the compositor's layer buffer and the span queue. That change had one
+review round of its own, by an engineer who had not written it, which ran
+four-layer spans for N of 40 to 252, 46 random layered bands with and without
+back-pressure at both level counts, and the four-state run, and found R40.
 
 .. list-table::
    :header-rows: 1
@@ -569,11 +571,12 @@ not yet had a review round of its own.
      - The layers below a span's top layer share places of two levels, so a
        span of four layers takes three places and a span of one layer still
        one.
-     - Stress testbench, run ``layered_next``: at most 584 cycles, at 128 and
-       320 levels. The specification's estimate for spans of two and four
-       layers stays above 640 (section Edge pass against a wide span). It
-       fails on the RTL of release 1.4. The layouts are not rebuilt yet.
-       Open.
+     - Stress testbench, run ``layered_next``: at most 572 cycles, and 606 in
+       its sweep of 0 to 3 transparent levels, at 128 and 320 levels. It
+       fails on the RTL of release 1.4. The specification's estimate for
+       spans of two layers stays above 640 (section Edge pass against a wide
+       span), so for them the bound rests on measurement. The layouts are
+       not rebuilt yet. Open.
    * - R38
      - medium
      - After a ring reset with the core held in reset, ``RING_STATUS`` bit 0
@@ -591,8 +594,22 @@ not yet had a review round of its own.
      - The reset pins are driven from a register on their clock, with an
        input budget, and close the four handshakes through one gate each, so
        sign-off times the pin-to-port paths against the output budgets.
-     - The constraints' budgets, and sign-off's timing of the rebuilt
-       layouts, which are not built yet. Open.
+     - The constraints' budgets, ``make reset-ports`` on the placed layout
+       (its bad case fails on ``pix_tlast``), and sign-off's timing of the
+       rebuilt layouts, which are not built yet. Open.
+   * - R40
+     - medium
+     - An opaque line after a line of one-pair spans of exactly two layers
+       (an opaque and a transparent one) took 645 cycles for N of 132 (648
+       on the RTL of release 1.4). The queue held about 115 such spans, and
+       the crossings outside the column behind them passed the stall only as
+       fast as the compositor freed places, although they take none.
+     - A crossing at the pixel of the token before it, or right of the
+       column, passes the stall and reserves no place, and a token in flight
+       reserves three places instead of four.
+     - Stress testbench, run ``layered_two``: N of 120 to 160 with the outside
+       edges on either side, at most 638 cycles (N of 136). It fails on the
+       RTL of release 1.4 (648). The layouts are not rebuilt yet. Open.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors

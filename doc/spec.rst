@@ -275,13 +275,15 @@ Span queue
    pipeline latency at the change of line. The section "Edge pass against a
    wide span" below derives its size.
 
-   The span generator counts the places held and reserves four places for
-   every token in flight, because a token's layer count is known only when
-   its span is written. Reserving four rather than three keeps the stall of
-   one-place spans as it was before the layers shared places. It stalls the stepper when fewer than eight places
-   are free. Four take the token that arrives in the cycle of the decision
-   and four the token that the stepper sends in the cycle it sees the stall,
-   because the stall is registered.
+   The span generator counts the places held and reserves three places, as
+   many as a span of four layers takes, for every token in flight, because a
+   token's layer count is known only when its span is written. It stalls the
+   stepper when fewer than six places are free. Three take the token that
+   arrives in the cycle of the decision and three the token that the stepper
+   sends in the cycle it sees the stall, because the stall is registered.
+   A token whose crossing lies at the pixel of the token before it, or right
+   of the column, never closes a span. The stepper marks it, sends it through
+   a stall, and it reserves no place.
 
 Compositor
    The compositor fetches one fill entry per cycle, one for an opaque span and
@@ -338,9 +340,10 @@ The bound of 640 cycles holds only while the compositor sets the pace. When
 it paints a wide span, the edge pass runs ahead until the span queue is full
 and then stalls. From then on the stepper is only as far ahead as the queued
 places, each at least one compositor cycle. Crossings beyond either end of the
-column, and crossings between the same two pixel centers, give no place, and
-when the stepper meets a long run of them the compositor finishes the queued
-places and then waits.
+column, and crossings between the same two pixel centers, give no place. They
+pass a stall, but they still take the stepper a cycle each, so when the
+stepper meets a long run of them behind a full queue the compositor finishes
+the queued places and then waits.
 
 The longest such run spans two lines. Take a line L with wide background and
 then N one-pixel spans at the right end, with its other 256 - N edges right of
@@ -358,9 +361,9 @@ L + 1 before L + 1's first place. L + 1 then follows L after about
 cycles, which stays within 640 only for Q of at least 193. With the outside
 edges left of the column the count is 769 - Q, and the line L itself takes
 at most about 769 - 1.5 Q. Up to five tokens are in flight between the
-stepper's token register and the queue, and each holds four places, so a
-full queue of 256 places still holds at least 256 + 1 - 8 - 5 x 4 = 229
-places when the stepper stalls. The estimate then gives at most 567 cycles
+stepper's token register and the queue, and each holds three places, so a
+full queue of 256 places still holds at least 256 + 1 - 6 - 5 x 3 = 236
+places when the stepper stalls. The estimate then gives at most 553 cycles
 plus the pipeline latency of about 12 cycles.
 
 Spans with layers change the count through the places that a span takes.
@@ -373,17 +376,23 @@ L + 1 then follows L after about
 
    512 + (514 - S) - N\,k \le 1026 - S\,(1 + k)
 
-cycles, which is 568, 683, 568 and 644 cycles for k of 1 to 4 with Q of 229.
-The estimate leaves out the compositor's span buffer, which takes up to five
-spans ahead of the one it paints and frees their places while the background
-is painted, and it takes N as small as S. The ``layered_next`` run of the
-stress testbench ("Top-level testbench", section Stress testbench) sweeps N
-from 76 to 250 with 0 to 3 transparent layers over an opaque one, with the
-outside edges left and right of the column, at both level counts. The worst
-line after a line of layered spans took 628 cycles, with two layers a span
-and N of 150; with four layers the worst was 584 cycles (N of 76). Before the
-layers shared places, a span of four layers took four places, and such lines
-took up to 703 cycles.
+cycles, which is 554, 672, 554 and 633 cycles for k of 1 to 4 with Q of 236.
+For two layers a span the estimate does not show the bound. It takes N as
+small as S, where the layered tokens all fit in the queue before the
+background ends and the outside tokens behind them then pass the stall
+during the background, and it leaves out the compositor's span buffer, which
+takes up to five spans ahead of the one it paints. For these spans the bound
+rests on measurement. The ``layered_next`` run of the stress testbench
+("Top-level testbench", section Stress testbench) sweeps N from 76 to 250
+with 0 to 3 transparent layers over an opaque one, with the outside edges
+left and right of the column, at both level counts, and its worst line after
+a line of layered spans took 606 cycles. Its ``layered_two`` run sweeps
+one-pair spans of exactly two layers (an opaque one and a transparent one
+over it) with N of 120 to 160, where the queue stops holding the whole line,
+and its worst line took 638 cycles (N of 136). Before the layers shared places, a span
+of four layers took four places and such lines took up to 703 cycles, and
+before the crossings that give no place passed the stall, the two-layer case
+took 645.
 
 A queue of 128 places (commit 912f64e) held at least 101 places when it
 stalled. It met the first line of such a pair, and the review of that change
