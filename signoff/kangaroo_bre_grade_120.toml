@@ -33,3 +33,16 @@ output_ns = [0.0, 4.2]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.2]
+
+# The reset pins come from a register on their own clock. rst_n closes the
+# stream handshakes through one gate each, so its budget leaves that path its
+# share of the cycle, and ring_rst_n keeps the ring's budget in both modes.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 18.0]
