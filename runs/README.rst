@@ -108,3 +108,10 @@ Row f15 is the release run of release 1.4, ``make release`` in a clean clone
 of commit 433288a. Its four released layouts are f14's and revision 1's is
 e03's, byte for byte; where a column holds five figures, the fifth is
 revision 1's.
+
+Row h01 holds the routed layouts of the RTL mended after release 1.4, built
+in the project's build folder: where a column holds five figures, they are
+the frozen layout's, the kit update's ECO, the 133 MHz grade's, the
+derivative's and revision 1's. Its figures are the flow's own timing at the
+slow corner in both modes, and its cell area and utilization those of
+``make gds``'s final step.
