@@ -58,7 +58,9 @@ def main():
     # Job
     # Registers are paired by name and every pin of each pair is compared,
     # with register outputs, macro outputs and inputs free. No reset or
-    # constant is named, so nothing narrows the claim.
+    # constant is named, so nothing narrows the claim. Two clocks need
+    # control_rule off, as in the equivalence job, so glitches and crossings
+    # are left to the sign-off crossing check.
     libraries = ", ".join("'%s'" % os.path.realpath(library) for library in args.liberty)
     clocks = ", ".join("'%s'" % clock for clock in args.clock)
     lines = [
@@ -68,6 +70,7 @@ def main():
         "liberty_files: [%s]" % libraries,
         "registers: paired",
         "clock: [%s]" % clocks,
+    ] + (["control_rule: off"] if len(args.clock) > 1 else []) + [
         "threads: %d" % args.threads,
         "budget_wall_s: %d" % args.wall,
         "max_reported_differences: 100000",
