@@ -430,9 +430,9 @@ back-pressure at both level counts, and the four-state run, and found R40.
      - Sign-off's ``equiv`` and ``rtl`` checks prove the derivative's
        netlists against the 320-level RTL (runs d06, d09 and d10). ``make
        bench-320-id-bad`` fails all twelve runs with the 128-level top
-       (``ID reads 4b420080, expected 4b420140``). ``make
-       released-netlists`` finds the 120 and 133 MHz netlists byte for byte
-       release 1.2.1's. Closed.
+       (``ID reads 4b420080, expected 4b420140``). At release 1.3 the
+       120 and 133 MHz netlists were byte for byte release 1.2.1's.
+       Closed.
    * - R26
      - medium
      - The shared sign-off settings held ``bench_fill_change_table_cycles``

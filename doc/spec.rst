@@ -2650,9 +2650,6 @@ Results
      - Each fails as it must, naming the wrong pixel, the ID or the bound
      - ``make bench-320-level-bit-bad``, ``bench-320-fill-address-bad``,
        ``bench-320-id-bad``, ``bench-fill-change-bad GRADE=320``
-   * - Netlists of the 120 and 133 MHz grades against release 1.2.1's
-     - Equal byte for byte; a netlist with one cell changed fails
-     - ``make released-netlists-bad``, CI at commit 84bc3c2, run f14
    * - The derivative's hand-off views, read back, and a copy with the
        frozen set's abstract and pin table
      - Pass; the damaged copy fails on the abstract's size and the pin table
@@ -2706,10 +2703,10 @@ The 320-level derivative's RTL freeze is commit 8e1a920. Its only RTL change
 lets the top take the default of ``FILL_LEVELS`` from the define
 ``KB_FILL_LEVELS`` (128 when it is not defined), so that the derivative's
 design description can set 320 for synthesis, the testbench and every
-sign-off check of the RTL. The 120 and 133 MHz grades' synthesized netlists
-stay byte for byte those of release 1.2.1 (``make released-netlists``, which
-synthesizes commit 6fb1919 beside the current sources and compares), so the
-three released databases need no rebuild. The flow scripts that the
+sign-off check of the RTL. At release 1.3 the 120 and 133 MHz grades'
+synthesized netlists were byte for byte those of release 1.2.1 (commit
+6fb1919 synthesized beside the sources and compared), so the three released
+databases needed no rebuild then. The flow scripts that the
 derivative changed rebuild the frozen database and the 133 MHz grade byte
 for byte as released (final DEFs of commit 3ec57c7 equal to run f13's). The derivative's outline was
 derived from the netlist of commit 8e1a920 and fixed with the flow settings
