@@ -73,6 +73,13 @@ foreach master {sg13g2_slgcp_1 sg13g2_dllrq_1} {
 # Constraints of the functional mode
 read_sdc -read_dir $::env(SYNTHESIS_SDC_DIR) $::env(SYNTHESIS_SDC)
 
+# Leave the ring reset pin untimed in synthesis
+# With the pin's 18 ns budget against ring_clk the synthesis run added about
+# 2,700 buffers (4,488 against 1,774 at 320 levels) without reporting a path
+# of its own, which put the derivative's starting utilization over its target.
+# The layout and sign-off time the pin with its budget.
+set_false_path -from [get_ports ring_rst_n]
+
 # Build
 synthesize -stages $out_dir/stages -tradeoff 10
 write_netlist $out_dir/$top.v
