@@ -108,9 +108,9 @@ module kb_span_gen #(
   logic                    head_final;
   logic [INDEX_BITS-1:0]   head_second;
   logic                    head_more;
-  logic [INDEX_BITS-1:0]   next_level;
   logic                    rest_waiting;
   logic [INDEX_BITS-1:0]   rest_level;
+  logic                    rest_image;
 
   // Register the token
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,8 +281,10 @@ module kb_span_gen #(
 
   // Read the head place
   // A place of lower layers is presented over two cycles when its second
-  // slot holds a layer, which then waits in rest_level. The place leaves the
-  // count of reserved places with its last layer.
+  // slot holds a layer, which then waits in rest_level with its image flag.
+  // That flag is looked up beside the first slot's, so the read of the head
+  // passes one lookup on its way to span_image. The place leaves the count
+  // of reserved places with its last layer.
   assign load = ~span_valid | span_ready;
   assign queue_read = load & ~rest_waiting & (queue_count != '0);
   assign head_entry = bank_entry[read_pointer[1:0]][read_pointer[POINTER_BITS-1:2]];
@@ -290,7 +292,6 @@ module kb_span_gen #(
   assign head_stop[10] = head_stop[9:0] == 10'd0;
   assign head_second = head_entry[2*INDEX_BITS:INDEX_BITS+1];
   assign head_more = ~head_final & (head_second != head_entry[INDEX_BITS-1:0]);
-  assign next_level = rest_waiting ? rest_level : head_entry[INDEX_BITS-1:0];
   assign image_padded = TABLE_SIZE'(level_image);
 
   // Present the head layer
@@ -318,8 +319,8 @@ module kb_span_gen #(
         span_mark <= head_mark;
       end
       if (queue_read | rest_waiting) begin
-        span_level <= 9'(next_level);
-        span_image <= image_padded[next_level];
+        span_level <= queue_read ? 9'(head_entry[INDEX_BITS-1:0]) : 9'(rest_level);
+        span_image <= queue_read ? image_padded[head_entry[INDEX_BITS-1:0]] : rest_image;
       end
     end
   end
@@ -328,6 +329,7 @@ module kb_span_gen #(
   always_ff @(posedge clk) begin
     if (queue_read) begin
       rest_level <= head_second;
+      rest_image <= image_padded[head_second];
     end
   end
 

@@ -165,4 +165,48 @@ slack, clocks, constrained, exceptions, sdc) passed with setup slack 0.790 ns
 and hold slack 0.088 ns after the reset pins' budgets were added to the
 sign-off configuration as port entries.
 
-Not done in h01: a whole sign-off, which is run h02's.
+Synthesis and the derivative's utilization
+------------------------------------------
+
+A first clean-clone ``make signoff SIGNOFF_ARGS=--record`` at commit ce7b9b8
+gave SIGNOFF PASS for the frozen database (29 checks passed), the ECO
+database (30) and the 133 MHz grade (29), and was stopped in the
+derivative's sign-off: CI at commit 7734365 had failed the derivative's
+floorplan check at 54.3 % against 53 % and its 1 % tolerance. Trial
+syntheses at 320 levels located the growth in the synthesis buffers, not in
+the RTL's storage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis at 320 levels
+     - Buffers
+     - Cell area (um2)
+   * - RTL and constraints of release 1.4
+     - 1,686
+     - 1,186,399
+   * - Present RTL, constraints of release 1.4
+     - 1,863
+     - 1,209,243
+   * - RTL of release 1.4, present constraints
+     - 4,573
+     - 1,221,568
+   * - Present RTL and constraints
+     - 4,488
+     - 1,242,725
+   * - The same, ``rst_n`` bounded as before
+     - 4,489
+     - 1,243,481
+   * - The same, the ring reset pin untimed in synthesis
+     - 1,774
+     - 1,209,678
+
+Undoing the stepper's pass through the stall, the layer buffer's growth or the
+queue's packing each left the buffers above 4,300. The ring reset pin's input
+budget against ``ring_clk`` alone drove them, without a path of its own in
+the synthesis report, so synthesis now leaves that pin untimed, and the
+layout and sign-off time it. Every layout of h01 was then built again, and
+these are run h02's.
+
+Not done in h01: a whole sign-off of the layouts that are released, which is
+run h02's.
