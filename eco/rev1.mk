@@ -59,7 +59,7 @@ rev1-base-synthesis: $(KIT_ECO_VIEWS)
 # The ECO on the routed kit-update database
 # It starts from make eco's database, whose final DEF must equal the one
 # released with 1.5, and saves a database after each step in build/rev1.
-REV1_START_SHA256 := dcb4af3ac80a53a31a3d65c65762f46dcac94549179892f832f48e45c45433e4
+REV1_START_SHA256 := f8dbacbb7768d0e0fb38764a7853afe99f880d5306ad5006fe5c10392ff88c50
 REV1_SPARES_SCRIPT ?= flow/rev1_spares.tcl
 REV1_THREADS ?= 4
 REV1_ENV = REV1_DIR=$(abspath $(REV1_DIR)) ECO_LIB_DIR=$(abspath $(ECO_LIB_DIR)) \

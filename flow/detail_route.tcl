@@ -90,13 +90,22 @@ if {$misses > 0} {
 
 # Repair hold in both modes, and route the repairs
 # The new wires move hold again, so the repair goes on for up to three
-# rounds until the extracted wires meet the margin.
+# rounds until the extracted wires meet the margin. A round also repairs
+# setup where the extracted wires come within 0.05 ns of missing it, which
+# leaves room for sign-off's own extraction. The derivative's routed
+# winding-counter path missed by 0.008 ns, three rounds without the margin
+# left it at 0.004 ns, and one round with it at 0.066 ns (run h01).
 set margin 0.03
+set setup_margin 0.05
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin
+      && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
     break
   }
   global_route -start_incremental
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  }
   repair_timing -hold -hold_margin $margin
   detailed_placement
   global_route -end_incremental

@@ -110,7 +110,6 @@ module kb_span_gen #(
   logic                    head_more;
   logic                    rest_waiting;
   logic [INDEX_BITS-1:0]   rest_level;
-  logic                    rest_image;
 
   // Register the token
   always_ff @(posedge clk or negedge rst_n) begin
@@ -281,10 +280,10 @@ module kb_span_gen #(
 
   // Read the head place
   // A place of lower layers is presented over two cycles when its second
-  // slot holds a layer, which then waits in rest_level with its image flag.
-  // That flag is looked up beside the first slot's, so the read of the head
-  // passes one lookup on its way to span_image. The place leaves the count
-  // of reserved places with its last layer.
+  // slot holds a layer, which then waits in rest_level. Its image flag is
+  // looked up from rest_level in a lookup of its own, so the read of the
+  // head passes one lookup on its way to span_image. The place leaves the
+  // count of reserved places with its last layer.
   assign load = ~span_valid | span_ready;
   assign queue_read = load & ~rest_waiting & (queue_count != '0);
   assign head_entry = bank_entry[read_pointer[1:0]][read_pointer[POINTER_BITS-1:2]];
@@ -320,7 +319,7 @@ module kb_span_gen #(
       end
       if (queue_read | rest_waiting) begin
         span_level <= queue_read ? 9'(head_entry[INDEX_BITS-1:0]) : 9'(rest_level);
-        span_image <= queue_read ? image_padded[head_entry[INDEX_BITS-1:0]] : rest_image;
+        span_image <= queue_read ? image_padded[head_entry[INDEX_BITS-1:0]] : image_padded[rest_level];
       end
     end
   end
@@ -329,7 +328,6 @@ module kb_span_gen #(
   always_ff @(posedge clk) begin
     if (queue_read) begin
       rest_level <= head_second;
-      rest_image <= image_padded[head_second];
     end
   end
 

@@ -120,10 +120,12 @@ The global route left one track of overflow on the frozen grade, five on the
 derivative and 17, then 11, on the 133 MHz grade in placements of the
 intermediate RTL, always among the level priority's first-stage registers.
 The router ended every one of them with no violation, so detailed routing may
-now start from up to five tracks (11 on the 133 MHz grade). The frozen grade
-and the derivative had none in their last placements.
+now start from up to 12 tracks on every grade (first five, and 11 on the
+133 MHz grade, until the derivative's placement after the synthesis change
+below left six). The frozen grade and the derivative had none in the
+placements of the table below.
 
-.. list-table:: Last layouts of h01 (flow's own timing, slow corner, both modes)
+.. list-table:: Layouts of commit ce7b9b8 (flow's own timing, slow corner, both modes)
    :header-rows: 1
 
    * - Layout
@@ -205,8 +207,15 @@ Undoing the stepper's pass through the stall, the layer buffer's growth or the
 queue's packing each left the buffers above 4,300. The ring reset pin's input
 budget against ``ring_clk`` alone drove them, without a path of its own in
 the synthesis report, so synthesis now leaves that pin untimed, and the
-layout and sign-off time it. Every layout of h01 was then built again, and
-these are run h02's.
+layout and sign-off time it. The derivative's floorplan then came to 53.5 %.
+
+The 133 MHz grade built from that netlist missed setup by 0.088 ns at the
+slow corner, from ``u_span.read_pointer[5]`` to ``u_span.span_image``, whose
+path now passed the choice between the head's first level and the waiting
+second level before the image flag's lookup (launch clock 1.960 ns, capture
+1.595 ns). The waiting level now takes its image flag with it, looked up when
+the place is read, so the head's path again has one lookup and a choice after
+it. Every layout was then built again, and these are run h02's.
 
 Not done in h01: a whole sign-off of the layouts that are released, which is
 run h02's.

@@ -46,19 +46,19 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the kit update is taken by ECO on the signed-off layout, whose floorplan review must stay valid"
 
 # The specification's change budget: at most 8 % of the frozen layout's
-# 60,694 standard-cell instances, fill left out, added, removed or resized.
+# 60,301 standard-cell instances, fill left out, added, removed or resized.
 # Each figure is held to the whole budget; scripts/check_eco.py holds their sum.
 [[goal]]
 figure = "cells_added"
-max = 4855
+max = 4824
 
 [[goal]]
 figure = "cells_removed"
-max = 4855
+max = 4824
 
 [[goal]]
 figure = "cells_resized"
-max = 4855
+max = 4824
 
 [[goal]]
 figure = "cells_moved"

@@ -49,20 +49,20 @@ reason = "revision 1 is a functional ECO on the signed-off kit-update layout, wh
 except = ["kb_spare_*"]
 
 # The change budget of the specification's section Revision 1: the kit
-# update's 682 changes, the patch and the spares together within 8 % of the
-# frozen layout's 60,694 instances (4,855), so this ECO has 4,173. Each figure
+# update's 1,387 changes, the patch and the spares together within 8 % of the
+# frozen layout's 60,301 instances (4,824), so this ECO has 3,437. Each figure
 # is held to that; scripts/check_eco.py holds their sum and the patch's 600.
 [[goal]]
 figure = "cells_added"
-max = 4173
+max = 3437
 
 [[goal]]
 figure = "cells_removed"
-max = 4173
+max = 3437
 
 [[goal]]
 figure = "cells_resized"
-max = 4173
+max = 3437
 
 [[goal]]
 figure = "cells_moved"
