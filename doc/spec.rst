@@ -1795,10 +1795,9 @@ macro above 256 levels. Cell counts below are standard cells (the seven macros
 left out) from synthesis with the slow Liberty.
 
 The design stays off the estimate with ``FILL_LEVELS`` at 128, the bottom of
-its accepted range, so the planned size is the measured one: 44,960 standard
-cells and 12,995 registers in the synthesis of record (commit 4ccafae, whose
-RTL is that of commit b6abde3), with nothing cut or padded to meet the
-estimate. Section Cells by unit gives the planned size of each unit. The
+its accepted range, so the planned size is the measured one: 46,029 standard
+cells and 13,252 registers in the synthesis of commit 896f597, with nothing
+cut or padded to meet the estimate. Section Cells by unit gives the planned size of each unit. The
 ceiling on the planned size is 62,000 cells, twice the estimate, because
 synthesis settings alone can move a count by half. This ceiling is the
 ``cells`` figure of the locked limits, and the size check of sign-off fails
@@ -1871,6 +1870,22 @@ ceiling and not a second planned size.
      - 8.0 ns
      - 54,226
      - 16,251
+   * - 896f597, layer buffer of 16 entries and shared queue places (runs
+       h01 and h02)
+     - 128
+     - 8.0 ns
+     - 46,029
+     - 13,252
+   * - 896f597, 133 MHz grade on the kit update's views
+     - 128
+     - 7.2 ns
+     - 47,761
+     - 13,252
+   * - 896f597, 320-level derivative on the kit update's views
+     - 320
+     - 8.0 ns
+     - 55,994
+     - 16,510
 
 Run p01 gives the first count as 43,863 cells, which includes the macros.
 Run p07 was built from commit dcbe973, which carries the RTL of 2901c53. The
@@ -1913,6 +1928,8 @@ cells, about 25 % more than the requirements plan, and with the span queue of
 256 places (commit ab542ce) it has 46,590, about 50 % more. The record pass
 of the new-edge buffer (commit adc214a) brought it to 47,239, and the
 clock-gated capture registers (commit b6abde3) to 44,960, about 45 % more.
+The layer buffer of 16 entries and the shared queue places (commit 896f597)
+bring it to 46,029, about 48 % more.
 
 Cells by unit
 ~~~~~~~~~~~~~
