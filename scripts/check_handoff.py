@@ -24,11 +24,13 @@ BUDGET_TOLERANCE_NS = 2e-4
 GRADE_ROW = re.compile(r"^\s*(\d+)\s+\{([-\d.\s]+)\}\s*$")
 GRADE_NAMES = re.compile(r"^lassign \[dict get \$kb_grades \$kb_grade\] (.+)$", re.M)
 # Ports whose -max delay against clk is the grade's budget of that name
+# Budget, direction, ports and the modes that carry it; in scan shift rst_n
+# goes straight to the core's registers and has a bound instead
 GRADE_BUDGET_PORTS = (
-    ("edge_input_max", "INPUT", re.compile(r"^edge_")),
-    ("image_input_max", "INPUT", re.compile(r"^(img_|pix_tready$)")),
-    ("clk_output_max", "OUTPUT", re.compile(r"^(edge_|img_|pix_)")),
-    ("reset_input_max", "INPUT", re.compile(r"^rst_n$")),
+    ("edge_input_max", "INPUT", re.compile(r"^edge_"), ("func", "shift")),
+    ("image_input_max", "INPUT", re.compile(r"^(img_|pix_tready$)"), ("func", "shift")),
+    ("clk_output_max", "OUTPUT", re.compile(r"^(edge_|img_|pix_)"), ("func", "shift")),
+    ("reset_input_max", "INPUT", re.compile(r"^rst_n$"), ("func",)),
 )
 PORT_DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{([^}]+)\}\]$")
 
@@ -233,7 +235,7 @@ def read_grade(path, grade):
         rows[match.group(1)] = dict(zip(names, (float(value) for value in match.group(2).split())))
     if grade not in rows:
         raise ValueError(f"{path}: no speed grade {grade}, only {sorted(rows)}")
-    missing = [name for name in ["clk_period"] + [name for name, _, _ in GRADE_BUDGET_PORTS] if name not in rows[grade]]
+    missing = [name for name in ["clk_period"] + [name for name, _, _, _ in GRADE_BUDGET_PORTS] if name not in rows[grade]]
     if missing:
         raise ValueError(f"{path}: the grade table has no {missing}")
     return rows[grade]
@@ -274,7 +276,9 @@ def check_grade(failures, path, text, label, grade, values, arrivals, ports):
             if clock == "clk":
                 budget = float(delay) - late if direction == "input" else float(delay) + early
                 budgets[name] = budget
-    for name, direction, pattern in GRADE_BUDGET_PORTS:
+    for name, direction, pattern, modes in GRADE_BUDGET_PORTS:
+        if mode not in modes:
+            continue
         group = sorted(port for port in budgets if ports.get(port) == direction and pattern.match(port))
         if not failures.check(group, f"{path}: no {direction.lower()} port with a {name} budget against clk"):
             continue
@@ -304,7 +308,7 @@ def check_grade(failures, path, text, label, grade, values, arrivals, ports):
                               f"grade's period {period:g} ns, e.g. {wrong[:2]}")
     if len(failures) == before:
         print(f"check_handoff: {label} SDC carries the {grade} MHz grade's period {period:g} ns and budgets "
-              f"({', '.join(f'{name} {values[name]:g}' for name, _, _ in GRADE_BUDGET_PORTS)} ns) "
+              f"({', '.join(f'{name} {values[name]:g}' for name, _, _, modes in GRADE_BUDGET_PORTS if mode in modes)} ns) "
               f"on {len(budgets)} clk ports and {count} ignored-latency bounds")
 
 
