@@ -499,17 +499,20 @@ bench-periods:
 BENCH_BAD_DIR := build/bench_periods_bad$(BENCH_SUFFIX)
 BENCH_BAD_EDGE_ENTRIES := +test=core_reset,ring_reset +test=reset_sweep
 BENCH_BAD_PIXEL_ENTRIES := +test=core_reset,ring_reset
-# $(1) copy, $(2) file, $(3) register
+# The handshake's register loses its reset and the port its gate with the
+# reset pin, either of which alone keeps the port at 0 in reset
+# $(1) copy, $(2) file, $(3) register, $(4) port
 bench_bad_copy = mkdir -p $(BENCH_BAD_DIR)/$(1)/rtl && cp $(DESIGN_RTL) $(BENCH_BAD_DIR)/$(1)/rtl/ \
 	&& sed -i '0,/^ *$(3) <= 1.b0;$$/{//d}' $(BENCH_BAD_DIR)/$(1)/rtl/$(2) \
-	&& { ! cmp -s rtl/$(2) $(BENCH_BAD_DIR)/$(1)/rtl/$(2) \
-	  || { echo "bench-periods-bad: the reset of $(3) was not found in $(2)"; exit 1; }; }
+	&& sed -i 's/^\( *assign $(4) = $(3)\) [&]*  *rst_n_pin;$$/\1;/' $(BENCH_BAD_DIR)/$(1)/rtl/$(2) \
+	&& test "$$(diff rtl/$(2) $(BENCH_BAD_DIR)/$(1)/rtl/$(2) | grep -c '^<')" = 2 \
+	  || { echo "bench-periods-bad: the reset of $(3) or the gate of $(4) was not found in $(2)"; exit 1; }
 
 bench-periods-bad: SIMULATOR_THREADS = $(BENCH_THREADS)
 bench-periods-bad:
 	@rm -rf $(BENCH_BAD_DIR)
-	@$(call bench_bad_copy,edge,kb_edge_intake.sv,edge_tready)
-	@$(call bench_bad_copy,pixel,kb_line_writer.sv,pix_tvalid)
+	@$(call bench_bad_copy,edge,kb_edge_intake.sv,edge_open,edge_tready)
+	@$(call bench_bad_copy,pixel,kb_line_writer.sv,word_valid,pix_tvalid)
 	@$(call bench_runs,$(BENCH_BAD_DIR)/edge/runs,$(patsubst rtl/%,$(BENCH_BAD_DIR)/edge/rtl/%,$(DESIGN_RTL)),$(BENCH_BAD_EDGE_ENTRIES),$(BENCH_PERIODS),bench-periods-bad,BENCH FAIL edge_tready)
 	@$(call bench_runs,$(BENCH_BAD_DIR)/pixel/runs,$(patsubst rtl/%,$(BENCH_BAD_DIR)/pixel/rtl/%,$(DESIGN_RTL)),$(BENCH_BAD_PIXEL_ENTRIES),$(BENCH_PERIODS),bench-periods-bad,BENCH FAIL pix_tvalid)
 	@echo "bench-periods-bad: every run failed on RTL without the reset of edge_tready or pix_tvalid, naming it, as it must"
