@@ -172,6 +172,11 @@ set ::env(SCAN_BAND) 40
 # same lead and must keep that margin too.
 set ::env(SRAM_LEAD_MAX) 0.4
 set ::env(SRAM_READ_MARGIN) 0.3
+# The lead must also keep the tree's skew over every flop and SRAM clock pin
+# within its 0.6 ns. A lead planned on the tree grew by 0.048 ns to the routed
+# layout (run h02), so the plan keeps 0.1 ns of that limit free.
+set ::env(CLOCK_SKEW_MAX) 0.6
+set ::env(SRAM_SKEW_MARGIN) 0.1
 set ::env(SRAM_LEAD_BUFFER) sg13g2_buf_8
 
 # Placement

@@ -67,6 +67,15 @@ proc plan_sram_leads {} {
   set lead_max $::env(SRAM_LEAD_MAX)
   set margin $::env(SRAM_READ_MARGIN)
   set buffer_master [[ord::get_db] findMaster $::env(SRAM_LEAD_BUFFER)]
+
+  # Latest clock arrival at a register, which bounds how early a macro's
+  # clock may come within the skew limit
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set earliest_allowed [expr {$latest - $::env(CLOCK_SKEW_MAX) + $::env(SRAM_SKEW_MARGIN)}]
+  puts [format "cts: latest register clock %.3f ns, SRAM clocks no earlier than %.3f ns" $latest $earliest_allowed]
   set report [open $::env(REPORTS_DIR)/7_cts_sram_lead.txt w]
   puts $report "# macro, read slack, input slack, lead before (ns), extra lead planned, tap net, tap arrival"
   set index 0
@@ -89,7 +98,7 @@ proc plan_sram_leads {} {
     }
     # The extra lead that the read needs, and what the inputs and the budget allow
     set wanted [expr {max(0.0, $margin - $read)}]
-    set allowed [expr {min($lead_max - max($lead, 0.0), $inputs - $margin)}]
+    set allowed [expr {min($lead_max - max($lead, 0.0), $inputs - $margin, $arrival - $earliest_allowed)}]
     set extra [expr {max(0.0, min($wanted, $allowed))}]
     set tap_name "-"
     set tap_arrival $arrival
