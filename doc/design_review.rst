@@ -561,7 +561,7 @@ back-pressure at both level counts, and the four-state run, and found R40.
      - Stress testbench, run ``layered_pair``: 1,394 cycles (bound 1,402),
        885 and 1,138 with one and two transparent levels (bounds 894 and
        1,148), at 128 and 320 levels. It fails on the RTL of release 1.4.
-       The layouts are not rebuilt yet. Open.
+       Run h02 repeated it on the RTL of its layouts. Closed.
    * - R37
      - high
      - An opaque line after a line of one-pair spans under three transparent
@@ -575,8 +575,8 @@ back-pressure at both level counts, and the four-state run, and found R40.
        its sweep of 0 to 3 transparent levels, at 128 and 320 levels. It
        fails on the RTL of release 1.4. The specification's estimate for
        spans of two layers stays above 640 (section Edge pass against a wide
-       span), so for them the bound rests on measurement. The layouts are
-       not rebuilt yet. Open.
+       span), so for them the bound rests on measurement. Run h02 repeated
+       it on the RTL of its layouts. Closed.
    * - R38
      - medium
      - After a ring reset with the core held in reset, ``RING_STATUS`` bit 0
@@ -585,7 +585,7 @@ back-pressure at both level counts, and the four-state run, and found R40.
      - The ring's copy of ``core_ready`` is not reset with the ring.
      - Stress testbench, run ``ring_reset_core_held``, and the ring reset
        runs of the top-level testbench. It fails on the RTL of release 1.4.
-       The layouts are not rebuilt yet. Open.
+       Run h02 repeated both. Closed.
    * - R39
      - medium
      - A core reset cleared ``edge_tready`` and ``pix_tvalid`` and dropped
@@ -594,9 +594,10 @@ back-pressure at both level counts, and the four-state run, and found R40.
      - The reset pins are driven from a register on their clock, with an
        input budget, and close the four handshakes through one gate each, so
        sign-off times the pin-to-port paths against the output budgets.
-     - The constraints' budgets, ``make reset-ports`` on the placed layout
-       (its bad case fails on ``pix_tlast``), and sign-off's timing of the
-       rebuilt layouts, which are not built yet. Open.
+     - The constraints' budgets, held by sign-off's port entries, ``make
+       reset-ports`` on the placed layouts (its bad case fails on
+       ``pix_tlast``), and sign-off's timing of the layouts of run h02, which
+       passed on the five configurations. Closed.
    * - R40
      - medium
      - An opaque line after a line of one-pair spans of exactly two layers
@@ -609,7 +610,7 @@ back-pressure at both level counts, and the four-state run, and found R40.
        reserves three places instead of four.
      - Stress testbench, run ``layered_two``: N of 120 to 160 with the outside
        edges on either side, at most 638 cycles (N of 136). It fails on the
-       RTL of release 1.4 (648). The layouts are not rebuilt yet. Open.
+       RTL of release 1.4 (648). Run h02 repeated it. Closed.
 
 The change for R19 and R20 (commit adc214a) had one review round of its
 own, by an engineer who had not written it, hunting faults at limits, errors

@@ -19,28 +19,16 @@ Revision 1 is the ECO database with read-and-clear counters and a revision
 register, made by a functional ECO with spare and revision cells (see
 Revision 1).
 
-These notes describe release 1.4. Its four released databases and their
-views are release 1.3's, and release 1.4 adds revision 1 and its views (see
-Revision 1). Run f15, the release run of release 1.4 from a clean clone of
-commit 433288a, rebuilt the four released databases byte for byte as run f14
-had and revision 1's as run e03 had, gave SIGNOFF PASS at the release bars
-for all five, and built and checked the views of all five. Release 1.3 added
-the 320-level derivative and its views. The derivative's figures come from run f14, the release run of release
-1.3 (see 320-level derivative). The other figures come from run f11, which
-built the frozen database from the RTL of commit b6abde3 with the scripts of
-commit d2d542c, took the kit update on it with the ECO, signed off all three
-databases with the sign-off command's record option, and built and checked the
-views of all three with ``make handoff``. The grade's database is the routed
-layout of run g09, which commit d2d542c rebuilds figure for figure. A figure
-from another run names that run. Run f13, the release run of release 1.2.1
-from a clean clone of commit 6fb1919, rebuilt the three databases byte for
-byte as runs f11 and f12 had, gave SIGNOFF PASS at the release bars for all
-three, and built and checked the views of all three. Release 1.2.1 changes
-only the testbench and its checks, so the views are those of release 1.2. Run
-f14, the release run of release 1.3 from a clean clone of commit e6fa86d,
-rebuilt the three databases byte for byte once more and the derivative's as
-run d09 had, gave SIGNOFF PASS at the release bars for all four, and built and
-checked the views of all four.
+These notes describe the databases of run h02, which built all five again
+from a clean clone of the RTL mended after release 1.4 and signed them off
+with the sign-off command's record option (section Databases of run h02).
+Outline, pins, pin order, SRAM placement and power grid are those of release
+1.4. What the chip must do differently is given under Resets and Port
+budgets: both reset pins come from a register on their own clock, within an
+input budget. Figures that name runs f11 to f15, g09, d09 to d11 or e03 were
+measured on the databases of release 1.4 and earlier. They stay as those
+releases' record and do not describe the databases of run h02, whose figures
+name that run.
 
 The die of the 128-level databases is 2,416.80 by 1,512.00 um, around a core
 of 2,407.20 by 1,504.44 um at 1.6:1, frozen with the 256-place span queue (RTL
@@ -52,6 +40,56 @@ specification", section Floorplan and clocking.
 The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
 power and time the block on the chip.
+
+Databases of run h02
+--------------------
+
+Run h02 (``runs/h02_mended_rtl.rst``) is the sign-off of the RTL mended after
+release 1.4. It is not a release run, and nothing after release 1.4 is
+tagged. Its figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Verdict
+     - Setup and hold slack
+     - Clock insertion delay and skew (``make check-clocks``)
+     - Power, static drop
+   * - Frozen, 120 MHz
+     - SIGNOFF PASS
+     - 0.785 ns, 0.088 ns
+     - 1.716 to 2.001 ns, 0.285 ns
+     - 51.3 mW, 0.07 %
+   * - ECO, 120 MHz
+     - SIGNOFF PASS
+     - 0.361 ns, 0.048 ns
+     - 1.779 to 2.092 ns, 0.312 ns
+     - 52.2 mW, 0.07 %
+   * - 133 MHz grade
+     - SIGNOFF OPEN: one latch clock pin at 218 ps of slew at the typical
+       corner against 150 ps
+     - 0.176 ns, 0.083 ns
+     - 1.505 to 1.990 ns, skew 0.485 ns
+     - 57.8 mW, 0.09 %
+   * - 320-level derivative
+     - SIGNOFF OPEN: four clock pins at 176 ps of slew at the typical corner
+       against 150 ps
+     - 0.141 ns, 0.080 ns
+     - 1.740 to 2.078 ns, 0.337 ns
+     - 59.9 mW, 0.09 %
+   * - Revision 1
+     - SIGNOFF PASS
+     - 0.365 ns, 0.048 ns
+     - 1.780 to 2.097 ns, 0.318 ns
+     - 52.2 mW, 0.07 %
+
+The kit update's ECO changed 1,387 cells of the frozen layout's 60,301 (924
+added, 458 removed, 5 resized), and revision 1 adds 260 patch cells and
+1,066 spare and tie cells in 82 groups. ``make handoff`` built the five sets
+of views from these databases and ``check_handoff`` passed on each
+(``build/handoff``). The reset pins are timed to the handshakes in each
+set's functional SDC with the budgets of section Port budgets.
 
 Changes from release 1.1
 ------------------------

@@ -2577,6 +2577,29 @@ Results
    * - Check
      - Result
      - Where
+   * - Whole sign-off of the five configurations of the mended RTL, built
+       from a clean clone, with the record option
+     - SIGNOFF PASS for the frozen database (setup slack 0.785 ns, hold
+       slack 0.088 ns), the ECO database (0.361 and 0.048 ns) and revision 1
+       (0.365 and 0.048 ns). SIGNOFF OPEN for the 133 MHz grade (0.176 and
+       0.083 ns): one latch clock pin at 218 ps of slew at the typical corner
+       against 150 ps, and for the 320-level derivative (0.141 and 0.080 ns):
+       four clock pins at 176 ps.
+       DRC and LVS clean on all five
+     - Run h02
+   * - Stress testbench: line times with transparent layers, the line after
+       layered spans, ``RING_STATUS`` after a ring reset, the reset pins'
+       phases, at 8.333, 7.5 and 8.0 ns on the 128-level, 320-level and
+       revision 1 RTL
+     - Pass: 1,394 cycles for a line of 126 pairs of two four-layer spans
+       (bound 1,402), at most 572, 606 and 638 cycles for the line after a
+       line of layered spans (bound 640). The RTL of release 1.4 fails
+       (1,896, 702 and 648)
+     - ``make bench-stress``, ``make bench-stress-bad``, run h02
+   * - Reset pins to the port handshakes on the placed layouts
+     - Timed and met at all three grades; the check fails on ``pix_tlast``,
+       which has no timed path
+     - ``make reset-ports``, ``make reset-ports-bad``, run h02
    * - Whole sign-off of the five configurations of release 1.4 at the
        release bars, built from a clean clone
      - SIGNOFF PASS for all five: the four released databases with the

@@ -115,3 +115,8 @@ the frozen layout's, the kit update's ECO, the 133 MHz grade's, the
 derivative's and revision 1's. Its figures are the flow's own timing at the
 slow corner in both modes, and its cell area and utilization those of
 ``make gds``'s final step.
+
+Row h02 is the whole sign-off of the mended RTL from a clean clone, with the
+record option. Its five figures are ordered as in row h01 and are
+sign-off's, except overflow, cell area and utilization, which are the
+flow's. The 133 MHz grade's figures are those of its second build.
