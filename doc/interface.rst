@@ -387,8 +387,8 @@ and ``ring_out_valid`` is 0 for the ring, so frames that arrive then are lost.
 Each of these four leaves its register through a gate with the reset pin, so
 it falls with the pin, in step with the clock that drives the pin.
 The ring node takes a frame that arrives in the first ``ring_clk`` cycle after
-its logic leaves reset. ``edge_tready`` is registered and first rises on the
-third rising edge of ``clk`` after ``rst_n`` rises, ``img_tready`` may rise one
+its logic leaves reset. ``edge_tready`` first rises on the third rising edge
+of ``clk`` after ``rst_n`` rises, ``img_tready`` may rise one
 cycle earlier, and the first word offered while ready is 1 moves normally.
 
 Core reset alone
@@ -403,9 +403,9 @@ Core reset alone
    soon as the ring sees the reset. The ring sees the acknowledge and the
    reset through synchronizers, so an access that the core acknowledges less
    than two ``ring_clk`` cycles before ``rst_n`` falls can end either way.
-   After the core leaves reset,
-   ``RING_STATUS`` bit 0 stays 1 until the core has seen the request line low
-   and the ring has seen the core ready, about six ``ring_clk`` cycles.
+   After the core leaves reset, ``RING_STATUS`` bit 0 stays 1 until the core
+   has seen the request line low and the ring has seen the core ready, about
+   six ``ring_clk`` cycles.
 
 Ring reset alone
    Rendering goes on and the core's registers keep their values. A core access
