@@ -62,11 +62,12 @@ bench-stress: $(REV1_DIR)/rtl.done
 	if [ -n "$$failed" ]; then echo "bench-stress: runs missed in$$failed, $$(( SECONDS - start )) s"; exit 1; fi; \
 	echo "bench-stress: every run passed in the three configurations, $$(( SECONDS - start )) s"
 
-# The released RTL of tag v1.4, which each layered test and
+# The RTL of release 1.4, commit 433288a, which each layered test and
 # ring_reset_core_held must fail with its message. reset_phase passes there,
 # because the released handshakes also fall with their reset pin.
 STRESS_BAD_RUNS := layered_pair layered_next layered_two ring_reset_core_held
-STRESS_BAD_TAG := v1.4
+# The commit is named by its hash, since a clone need not carry the tags.
+STRESS_BAD_REV := 433288afb4142f3a6981128a474e1bf905088cdd
 STRESS_BAD_DIR := build/stress_bad
 STRESS_BAD_PERIOD := 8.333
 STRESS_BAD_layered_pair := three transparent levels: line [0-9]* took [0-9]* cycles after the line before
@@ -87,11 +88,13 @@ stress_also = grep -q 'STRESS BENCH FAIL $(1): $(2)' $(STRESS_BAD_DIR)/$(1).log 
 bench-stress-bad: SIMULATOR_THREADS = 1
 bench-stress-bad:
 	@rm -rf $(STRESS_BAD_DIR) && mkdir -p $(STRESS_BAD_DIR)/release
-	@git archive $(STRESS_BAD_TAG) rtl design.json | tar -x -C $(STRESS_BAD_DIR)/release
+	@git cat-file -e $(STRESS_BAD_REV)^{commit} 2>/dev/null \
+	  || { echo "bench-stress-bad: commit $(STRESS_BAD_REV) of release 1.4 is not in this clone"; exit 1; }
+	@git archive $(STRESS_BAD_REV) rtl design.json | tar -x -C $(STRESS_BAD_DIR)/release
 	@printf '%s\n' $(STRESS_BENCH) \
 	  $$($(PYTHON) -c 'import json; print(" ".join("$(STRESS_BAD_DIR)/release/" + f for f in json.load(open("$(STRESS_BAD_DIR)/release/design.json"))["files"]))') \
 	  $(SRAM_MODELS) $(CELL_MODELS) > $(STRESS_BAD_DIR)/files.f
-	@echo "bench-stress-bad: the RTL of $(STRESS_BAD_TAG) ($$(git rev-parse --short $(STRESS_BAD_TAG)^{commit})) in $(STRESS_BAD_DIR)/release"
+	@echo "bench-stress-bad: the RTL of release 1.4 ($$(git rev-parse --short $(STRESS_BAD_REV))) in $(STRESS_BAD_DIR)/release"
 	@start=$$SECONDS; \
 	$(foreach run,$(STRESS_BAD_RUNS),$(stress_slot); \
 	  $(call stress_one,$(STRESS_BAD_DIR)/files.f,$(STRESS_BAD_DIR)/$(run).log,bench-stress-bad,$(run),$(STRESS_BAD_PERIOD),$(STRESS_BAD_$(run))) &) \
