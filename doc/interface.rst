@@ -25,8 +25,9 @@ Ports
        speed grade
    * - ``rst_n``
      - in
-     - async
-     - Core reset, active low, asserted asynchronously
+     - ``clk``
+     - Core reset, active low, driven from a register on ``clk`` (section
+       Resets)
    * - ``edge_tvalid``, ``edge_tready``
      - in, out
      - ``clk``
@@ -77,8 +78,9 @@ Ports
      - Register ring clock, 25 MHz, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
-     - async
-     - Ring reset, active low, asserted asynchronously
+     - ``ring_clk``
+     - Ring reset, active low, driven from a register on ``ring_clk``
+       (section Resets)
    * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_error``
      - in
      - ``ring_clk``

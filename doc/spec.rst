@@ -292,8 +292,7 @@ Compositor
    wait in a buffer of 16 entries until the last pair of their span is
    written. A pair shared by two spans of four layers holds 8 of them, and the
    next such pair's 8 layers are fetched while it is blended, so the fetch
-   never waits for the blend. With 10 entries such pairs took about 12 cycles
-   instead of 8. A background span
+   never waits for the blend. A background span
    takes an input cycle but no fetch, and it completes through the same
    two-cycle stage as a fetched span, so every pair is written a fixed five
    cycles after its last span is taken. With a shorter path for background
@@ -389,10 +388,7 @@ left and right of the column, at both level counts, and its worst line after
 a line of layered spans took 606 cycles. Its ``layered_two`` run sweeps
 one-pair spans of exactly two layers (an opaque one and a transparent one
 over it) with N of 120 to 160, where the queue stops holding the whole line,
-and its worst line took 638 cycles (N of 136). Before the layers shared places, a span
-of four layers took four places and such lines took up to 703 cycles, and
-before the crossings that give no place passed the stall, the two-layer case
-took 645.
+and its worst line took 638 cycles (N of 136).
 
 A queue of 128 places (commit 912f64e) held at least 101 places when it
 stalled. It met the first line of such a pair, and the review of that change
@@ -1101,8 +1097,10 @@ corner too. Port budgets count from the mean clock arrival at the registers
      - 3.7 ns
    * - Stream outputs (``edge_tready``, ``img_tready``, ``pix_*``)
      - 4.2 ns
-   * - Ring inputs and outputs
+   * - Ring inputs (``ring_rst_n`` among them) and outputs
      - 18 ns each way against ``ring_clk``
+   * - ``rst_n``
+     - 1.2 ns against ``clk``
    * - Drive and load at every port
      - ``sg13g2_buf_2``, 20 fF
    * - Insertion delay
@@ -1293,7 +1291,7 @@ with ``clk`` at 7.5 ns in ``func``. Every figure is for the slow corner with
    * - Every ``clk`` output (``edge_tready``, ``img_tready``, ``pix_*``, and
        ``scan_out[7:0]`` in ``func``)
      - 3.78 ns
-   * - Ring inputs and outputs
+   * - Ring inputs (``ring_rst_n`` among them) and outputs
      - 18 ns each way against ``ring_clk``
    * - Scan ports in ``shift``
      - 10 ns each way. The stream ports keep the budgets above.
