@@ -328,7 +328,7 @@ route_stage = $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS),$(call 
 
 $(eval $(call stage,7_cts,cts,$(FLOW_DIR)/6_place.odb flow/figures.tcl flow/sram_lead.tcl $(KIT_OUT)/banned_cells.txt))
 $(eval $(call route_stage,8_global_route,global_route,$(FLOW_DIR)/7_cts.odb flow/figures.tcl))
-$(eval $(call route_stage,9_route,detail_route,$(FLOW_DIR)/8_global_route.odb flow/figures.tcl $(SHIFT_SDC_FILE)))
+$(eval $(call route_stage,9_route,detail_route,$(FLOW_DIR)/8_global_route.odb flow/figures.tcl flow/clock_slew.tcl $(SHIFT_SDC_FILE)))
 $(eval $(call route_stage,final,finish,$(FLOW_DIR)/9_route.odb flow/figures.tcl))
 $(FLOW_DIR)/8_global_route.odb $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/final.odb: private NUM_CORES = $(ROUTE_THREADS)
 

@@ -88,6 +88,37 @@ if {$misses > 0} {
   slack_figures detail_route "after the electrical repair, both modes"
 }
 
+# Split the clock nets whose far sinks miss the typical corner's slew target
+# (clock_slew.tcl), then route and measure again, for up to two rounds
+source [file join [file dirname [info script]] clock_slew.tcl]
+for {set round 1} {1} {incr round} {
+  set found [clock_pins_over $::env(CLOCK_PIN_SLEW_TARGET)]
+  set over [dict get $found over]
+  set pins 0
+  dict for {net loads} $over {
+    incr pins [llength $loads]
+  }
+  puts [format "detail_route: clock-pin slew at typ, worst %.4f ns at %s; %d of %d pins on %d nets over %.3f ns" \
+    [dict get $found worst] [dict get $found worst_pin] $pins [dict get $found count] [dict size $over] \
+    $::env(CLOCK_PIN_SLEW_TARGET)]
+  if {[dict size $over] == 0 || $round > 2} {
+    break
+  }
+  global_route -start_incremental
+  foreach net [dict keys $over] {
+    split_clock_net $net
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $violations \
+    -verbose 1
+  read_extracted 9_route shift_
+  slack_figures detail_route "after clock-net split round $round, both modes"
+}
+
 # Repair hold in both modes, and route the repairs
 # The new wires move hold again, so the repair goes on for up to three
 # rounds until the extracted wires meet the margin. A round also repairs

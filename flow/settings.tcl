@@ -213,6 +213,11 @@ if {[info exists ::env(KB_GRADE)] && $::env(KB_GRADE) == 133} {
 # it, and g04 and g06 made it worse. More than 12 tracks stop the flow.
 set ::env(ROUTE_OVERFLOW_LIMIT) 12
 
+# Clock-pin slew at the typical corner that detailed routing holds the
+# clock nets to (clock_slew.tcl), 15 ps under sign-off's 150 ps; the flow's
+# extraction read the two misses of run h02 within 2 ps of sign-off
+set ::env(CLOCK_PIN_SLEW_TARGET) 0.135
+
 # Placement gate
 # Placed setup slack before the clock tree may miss by at most this share of
 # the clk period (specification, 133 MHz speed grade).
