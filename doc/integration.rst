@@ -19,16 +19,16 @@ Revision 1 is the ECO database with read-and-clear counters and a revision
 register, made by a functional ECO with spare and revision cells (see
 Revision 1).
 
-These notes describe the databases of run h02, which built all five again
-from a clean clone of the RTL mended after release 1.4 and signed them off
-with the sign-off command's record option (section Databases of run h02).
+These notes describe the databases of release 1.5 (commit 451eed8), which
+its release run h03 built from a clean clone and signed off at the release
+bars (section Databases of release 1.5).
 Outline, pins, pin order, SRAM placement and power grid are those of release
 1.4. What the chip must do differently is given under Resets and Port
 budgets: both reset pins come from a register on their own clock, within an
 input budget. Figures that name runs f11 to f15, g09, d09 to d11 or e03 were
 measured on the databases of release 1.4 and earlier. They stay as those
-releases' record and do not describe the databases of run h02, whose figures
-name that run.
+releases' record and do not describe the databases of release 1.5, whose
+figures name run h03.
 
 The die of the 128-level databases is 2,416.80 by 1,512.00 um, around a core
 of 2,407.20 by 1,504.44 um at 1.6:1, frozen with the 256-place span queue (RTL
@@ -41,18 +41,18 @@ The ports, formats, registers and reset behavior are given in "Kangaroo-BRE
 interface". This page covers only what you need to place, connect, clock,
 power and time the block on the chip.
 
-Databases of run h02
---------------------
+Databases of release 1.5
+------------------------
 
-Run h02 (``runs/h02_mended_rtl.rst``) is the sign-off of the RTL mended after
-release 1.4. It is not a release run, and nothing after release 1.4 is
-tagged. Its figures at the slow corner:
+Run h03 (``runs/h03_release_1_5.rst``) is the release run of release 1.5,
+``make release`` from a clean clone of commit 451eed8. Its figures at the
+slow corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Database
-     - Verdict
+     - Verdict at the release bars
      - Setup and hold slack
      - Clock insertion delay and skew (``make check-clocks``)
      - Power, static drop
@@ -67,16 +67,14 @@ tagged. Its figures at the slow corner:
      - 1.779 to 2.092 ns, 0.312 ns
      - 52.2 mW, 0.07 %
    * - 133 MHz grade
-     - SIGNOFF OPEN: one latch clock pin at 218 ps of slew at the typical
-       corner against 150 ps
+     - SIGNOFF PASS
      - 0.176 ns, 0.083 ns
      - 1.505 to 1.990 ns, skew 0.485 ns
      - 57.8 mW, 0.09 %
    * - 320-level derivative
-     - SIGNOFF OPEN: four clock pins at 176 ps of slew at the typical corner
-       against 150 ps
-     - 0.141 ns, 0.080 ns
-     - 1.740 to 2.078 ns, 0.337 ns
+     - SIGNOFF PASS
+     - 0.140 ns, 0.080 ns
+     - 1.740 to 2.120 ns, 0.380 ns
      - 59.9 mW, 0.09 %
    * - Revision 1
      - SIGNOFF PASS

@@ -1059,6 +1059,18 @@ SRAM clock is launched early. ``ring_clk`` reached its 100 flops in 0.467 to
 0.474 ns at the slow corner in run r02, the routed trial of the netlist before
 (commit dfbfff0).
 
+Sign-off holds every flop and latch clock pin to 150 ps of slew at the
+typical corner, far below the Liberty's limits that the flow's repairs hold.
+The tree builder can leave a leaf net with its sinks in two groups far
+apart, which the placement estimate does not show. After the electrical
+repair on the routed wires, detailed routing therefore measures every such
+pin at the typical corner and, on a net with a pin over 135 ps, gives the
+sinks beyond the largest gap of at least 40 um from the driver an
+``sg13g2_buf_8`` of their own at their centroid, then routes and extracts
+again, for up to two rounds (``flow/clock_slew.tcl``). In run h03 this split
+one leaf net in the 133 MHz grade and one in the derivative and none in the
+frozen layout; the worst clock pins at sign-off were 135.09 and 133.56 ps.
+
 SRAM input latch
 ~~~~~~~~~~~~~~~~
 
@@ -2575,16 +2587,15 @@ Results
    * - Check
      - Result
      - Where
-   * - Whole sign-off of the five configurations of the mended RTL, built
-       from a clean clone, with the record option
-     - SIGNOFF PASS for the frozen database (setup slack 0.785 ns, hold
-       slack 0.088 ns), the ECO database (0.361 and 0.048 ns) and revision 1
-       (0.365 and 0.048 ns). SIGNOFF OPEN for the 133 MHz grade (0.176 and
-       0.083 ns): one latch clock pin at 218 ps of slew at the typical corner
-       against 150 ps, and for the 320-level derivative (0.141 and 0.080 ns):
-       four clock pins at 176 ps.
-       DRC and LVS clean on all five
-     - Run h02
+   * - Whole sign-off of the five configurations of release 1.5 at the
+       release bars, built from a clean clone
+     - SIGNOFF PASS for all five: the frozen database (setup slack 0.785 ns,
+       hold slack 0.088 ns), the ECO database (0.361 and 0.048 ns), the
+       133 MHz grade (0.176 and 0.083 ns), the 320-level derivative (0.140
+       and 0.080 ns) and revision 1 (0.365 and 0.048 ns). The worst clock
+       pin at the typical corner is 135.09 ps in the grade and 133.56 ps in
+       the derivative (at most 150 ps). DRC and LVS clean on all five
+     - Run h03
    * - Stress testbench: line times with transparent layers, the line after
        layered spans, ``RING_STATUS`` after a ring reset, the reset pins'
        phases, at 8.333, 7.5 and 8.0 ns on the 128-level, 320-level and

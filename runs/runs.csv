@@ -56,3 +56,4 @@ e03,cac80c0 FILL_LEVELS 128 with eco/rtl.patch (revision 1),functional ECO on th
 f15,b6abde3 FILL_LEVELS 128 and 8e1a920 FILL_LEVELS 320 and cac80c0 with eco/rtl.patch (revision 1),release run of release 1.4 (make release; SIGNOFF PASS at the release bars for the frozen and ECO databases and the 133 MHz grade and the 320-level derivative and revision 1; layouts byte for byte those of f14 and e03),0.726 / 0.444 / 0.205 / 0.538 / 0.443,0.000,0.104 / 0.043 / 0.084 / 0.085 / 0.043,0 / - / 1 / 0 / -,0,1279627 / 1282694 / 1291221 / 1610251 / 1299136,55.9 / 56.0 / 56.2 / 57.3 / 56.4,0.08 / 0.09 / 0.09 / 0.09 / 0.09,f15_release_1_4.rst
 h01,ce7b9b8 FILL_LEVELS 128 and 320 (mended RTL),routed layouts of the mended RTL in the build folder (frozen / ECO / 133 MHz grade / derivative / revision 1; partial sign-off of the frozen layout),0.616 / 0.173 / 0.056 / 0.539 / 0.164,0.000,0.056 / 0.040 / 0.055 / 0.055 / 0.040,0 / - / 11 / 0 / -,0,1307883 / - / 1317819 / 1643614 / -,56.7 / - / 56.9 / 58.1 / -,,h01_layered_spans.rst
 h02,896f597 FILL_LEVELS 128 and 320 (mended RTL; the 133 MHz grade again at 478d852),whole sign-off with the record option from a clean clone (SIGNOFF PASS for the frozen and ECO databases and revision 1; SIGNOFF OPEN for the 133 MHz grade and the derivative on clock-pin slew at the typical corner),0.785 / 0.361 / 0.176 / 0.141 / 0.365,0.000,0.088 / 0.048 / 0.083 / 0.080 / 0.048,0 / - / 0 / 6 / -,0,1307810 / 1310405 / 1318278 / 1646503 / -,56.7 / - / 56.9 / 58.1 / -,0.07 / 0.07 / 0.09 / 0.09 / 0.07,h02_mended_rtl.rst
+h03,451eed8 FILL_LEVELS 128 and 320 (mended RTL) and eco/rtl.patch (revision 1),release run of release 1.5 (make release from a clean clone; SIGNOFF PASS at the release bars for the frozen and ECO databases and the 133 MHz grade and the 320-level derivative and revision 1; clock nets split for clock-pin slew at the typical corner in the grade and the derivative),0.785 / 0.361 / 0.176 / 0.140 / 0.365,0.000,0.088 / 0.048 / 0.083 / 0.080 / 0.048,0 / - / 0 / 6 / -,0,1307810 / 1310405 / 1318350 / 1646096 / 1327001,56.7 / 56.7 / 56.9 / 58.1 / 57.2,0.07 / 0.07 / 0.09 / 0.09 / 0.07,h03_release_1_5.rst
